@@ -1,0 +1,370 @@
+BEAMISH-CSCE specification
+==========================
+
+BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-only LTE and 5G broadcast receiver for vehicle telematics. Samples from the RF front end arrive on ``smp_clk`` at 30.72 Msps, are decimated to 1.92 Msps and cross into ``core_clk`` through an asynchronous FIFO. A primary-sync matched-filter bank then finds the timing and N_ID2 of the strongest cell, and a secondary-sync detector finds its cell group and half frame. Separately, subcarriers of MBSFN subframes arrive from the FFT, and the estimator turns their reference signals into one channel estimate for each resource element of symbols 2 to 11 on both antennas. Software configures the block and reads its results through AXI4-Lite.
+
+The ports, link rules and register map are in the interface document. This document defines the arithmetic of every unit bit by bit, so that the reference model (``model/``) and the RTL can be compared word by word, and then derives the clocking, floorplan and power plan.
+
+Notation
+--------
+
+All values are two's complement unless called unsigned. ``x >>> n`` is an arithmetic shift right (rounding towards minus infinity). ``sat_w(x)`` clips x to the range of a w-bit signed value. ``mag(a, b)`` is ``max(|a|, |b|) + (min(|a|, |b|) >> 1)``, an estimate of the complex magnitude that needs no multiplier. Complex values are written (I, Q).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock domain
+   * - Sample capture
+     - ``smp_capture``
+     - sample (``smp_clk`` behind ``smp_gate``)
+   * - Sample FIFO
+     - ``smp_fifo``
+     - sample write, search read
+   * - PSS matched-filter bank
+     - ``pss_search``
+     - search (``core_clk`` behind ``search_gate``)
+   * - SSS detector
+     - ``sss_detect``
+     - search
+   * - RS extractor
+     - ``est_extract``
+     - estimator (``core_clk`` behind ``est_gate``)
+   * - Delay-spread estimator
+     - ``est_spread``
+     - estimator
+   * - Interpolator
+     - ``est_interp``
+     - estimator
+   * - Estimate store
+     - ``est_store``
+     - estimator
+   * - Link buffers
+     - ``link_rx``, ``link_tx``
+     - estimator
+   * - Register file
+     - ``axil_regs``
+     - cfg
+   * - Control
+     - ``csce_ctrl``
+     - core free and sample free
+   * - Wrappers
+     - ``sram_512x32``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``
+     -
+
+Sample capture
+~~~~~~~~~~~~~~
+
+Capture runs four identical channels (antenna 0 I and Q, antenna 1 I and Q) on each accepted input sample.
+
+Each channel is a third-order CIC decimator by 16 with a differential delay of one, followed by a five-tap compensation filter at the output rate. The integrators and combs are 24 bits wide and wrap modulo 2^24, which is exact for a 12-bit input because the CIC gain is 16^3 = 2^12.
+
+#. Integrators, for every accepted input x: ``i1 += x``, ``i2 += i1``, ``i3 += i2``. All three update together, so ``i2`` adds the value that ``i1`` held before this sample, and ``i3`` likewise.
+#. A decimation group is 16 accepted samples. After the 16th sample of a group (the counter wraps from 15 to 0) the comb input is the new ``i3``: ``c0 = i3``, ``c1 = c0 - c0_prev``, ``c2 = c1 - c1_prev``, ``c3 = c2 - c2_prev``, where each ``_prev`` is the value of the previous group.
+#. ``v = c3 >>> 12``, with c3 read as a signed 24-bit value, which brings it back to the input scale (12 bits).
+#. Compensation filter on the decimated sequence v[n]: ``y[n] = sat_12((18 v[n-2] - v[n] - v[n-4]) >>> 4)``. Before the first outputs, the missing v values are 0.
+
+All CIC registers, the group counter and the filter history reset to 0. The decimated sample word is ``{ant1_q, ant1_i, ant0_q, ant0_i}``, 12 bits each (48 bits, ``ant0_i`` in bits [11:0]), and is offered to the FIFO once for each group.
+
+The compensation filter raises the response at the edge of the synchronization signals (0.465 MHz) by about 1.9 dB against a CIC droop of about 2.5 dB.
+
+Sample FIFO
+~~~~~~~~~~~
+
+The FIFO has 16 words of 48 bits in flip-flops, with Gray-coded 5-bit pointers. The write pointer is synchronized into ``core_clk`` by three flip-flops on the free core clock, so that the FIFO level seen by control keeps counting while the search domain is stopped. The read pointer is synchronized into the sample domain by three flip-flops.
+
+Either reset empties the FIFO without disturbing the other side asynchronously. Each side keeps a flush request that is set by its own reset (and on the read side also by a flush command from the search engine) and is passed to the other side through ``sync_2ff``. The other side clears its own pointer synchronously and answers with an acknowledge through ``sync_2ff``. A side with a request or an acknowledge outstanding neither reads nor writes, and the read side reports the FIFO as empty. The pointer synchronizers have one stage more than the request synchronizers, so a pointer that was cleared before the acknowledge was sent is seen as cleared by the time the acknowledge arrives. A flush whose other side has a stopped clock completes when that clock runs again.
+
+A write is dropped when the write side sees the FIFO full, when a flush is outstanding, or when control has disabled FIFO writes (search stopped with the wake disabled). Each dropped word toggles an event signal that control counts in ``OVERFLOW``.
+
+PSS matched-filter bank
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank correlates both antennas against the time-domain primary synchronization signals of the three roots u = 25, 29 and 34 (N_ID2 = 0, 1, 2). Taps are sign-quantized, so each tap is one of (±1, ±1) and a multiply is an add or subtract of I and Q.
+
+The tap sequence of root u is built from the 62-element Zadoff-Chu sequence d_u(n) of 3GPP TS 36.211, section 6.11.1.1, placed on subcarriers -31 to -1 (n = 0 to 30) and 1 to 31 (n = 31 to 61) of a 128-point inverse DFT with DC empty. For t = 0 to 127 and p_u(t) the inverse DFT output, ``sI_u(t) = +1`` if ``Re p_u(t) >= 0`` and -1 otherwise, and ``sQ_u(t)`` likewise from ``Im p_u(t)``. The generated table ``rtl/pss_taps_pkg.sv`` holds the signs, and ``model/tables.py`` generates it.
+
+The bank keeps the last 128 decimated samples x_a of each antenna a. For sample n, with the 128 samples x_a[n-127] to x_a[n], and t counting from the oldest:
+
+* each of the four segments s = 0 to 3 covers t = 32 s to 32 s + 31;
+* ``A_aus = sum over t in segment s of (xI sI + xQ sQ, xQ sI - xI sQ)``, with x = x_a[n-127+t] and the signs of root u at t (19 bits each, exact);
+* ``M_u[n] = sum over a and s of mag(A_aus)`` (unsigned, 23 bits, exact).
+
+Multiplying by (sI - j sQ) correlates against the conjugate tap. The segment magnitudes are summed without their phase, which is what makes the metric tolerate a frequency offset: a segment spans 16.7 us, so an offset of 7.5 kHz turns the phase by only 45 degrees within one segment.
+
+After a reset or a new window start the 128-sample history holds zeros. Candidates start each window at metric 0 and index 0. The search window has W samples (register ``WINDOW``, clamped to 128 to 9600). Samples are numbered i = 0 to W - 1 within the window, and i of the sample that completes the correlation (n) is its index. For each root, the window keeps the largest ``M_u`` and its index. A later sample replaces the kept one only if its metric is strictly larger. When sample W - 1 has been processed, the three best metrics and indices are copied to ``PSS_METRIC`` and ``PSS_INDEX``, the best root is the u with the largest metric (the smallest u on a tie), the window done event is raised, and the next window starts at the next sample with cleared candidates. The history is not cleared between windows.
+
+Each sample takes at most 34 core cycles: 32 cycles for the 32 taps of every segment, in which all 24 accumulators (2 antennas, 3 roots, 4 segments) work in parallel, then one cycle to copy the accumulators into a snapshot, and one cycle to start the next sample. Magnitudes, sums and the candidate compare run on the snapshot while the next sample's taps run. At 41.02 core cycles for each decimated sample, this leaves 7 cycles for each sample to drain the FIFO after a search stop.
+
+SSS detector
+~~~~~~~~~~~~
+
+At the end of each window the detector takes the best root u* and its index i*. The SSS symbol of that cell lies D samples before the PSS symbol, with D = 137 for the normal cyclic prefix and D = 160 for the extended one (``CTRL.cp_extended``). The detector waits for the next occurrence, one window later, and records the 128 samples starting at global sample g = n* - 127 - D + W, where n* is the global number of the sample with index i*. If g is already past when the window ends, it takes g + W instead. Only the sign bits of I and Q of each antenna are recorded (128 x 4 bits).
+
+Then, for each antenna, it computes the 62 DFT bins of the recorded symbol at subcarriers k = -31 to -1 and 1 to 31:
+
+* ``Y_a(k) = sum over t of (qI(t), qQ(t)) * (C(k t mod 128), -S(k t mod 128))``, with q = +1 for a clear sign bit and -1 for a set one, and ``C(m) = round(127 cos(2 pi m / 128))``, ``S(m) = round(127 sin(2 pi m / 128))``. Sums are exact (16 bits).
+* Each bin is kept as ``Y_a(k) >>> 8`` (8 bits each of I and Q).
+
+The SSS elements n = 0 to 61 sit on the same subcarriers as the PSS elements. With c0, c1, s and z the sequences of 3GPP TS 36.211, section 6.11.2.1, for N_ID2 = u*:
+
+#. Even elements e_a(m) = Y_a of element 2m, m = 0 to 30. For each shift a = 0 to 30: ``E(a) = sum over antennas of mag(sum over m of e_a(m) c0(m) s((m + a) mod 31))``. The first shift with the largest E is â.
+#. Odd elements o_a(m) = Y_a of element 2m + 1. For each shift b: ``O(b) = sum over antennas of mag(sum over m of o_a(m) c1(m) z((m + (â mod 8)) mod 31) s((m + b) mod 31))``. The first shift with the largest O is b̂.
+#. If â < b̂, the symbol came from subframe 0 with m0 = â and m1 = b̂. Otherwise it came from subframe 5 with m0 = b̂ and m1 = â.
+#. N_ID1 is the value 0 to 167 whose (m0, m1) of that section's table equals the result. If no value matches, the result is marked not valid.
+
+If no N_ID1 matches, which includes â = b̂, the result is not valid (N_ID1 reads 0), and the half-frame bit and ``SSS_INDEX`` are still written.
+
+The detector takes one job at a time. A job for window w starts at the end of window w, unless the last sample of the earlier job's recording (g + 127) comes after window w's last sample, in which case window w gets no SSS decode and the SSS registers keep their values. Decoding runs four DFT accumulations in each cycle (two bins on each antenna) and one shift of both antennas in each cycle of the search, so it takes under 4,000 core cycles. That is shorter than the gap between the end of one recording and the start of the next, which is at least D + 1 samples (5,600 cycles), so a decode never delays a recording.
+
+``SSS_RESULT`` then holds N_ID1, N_ID2 = u*, the half-frame bit and the cell identity, and the SSS done event is raised. ``SSS_INDEX`` holds i*. Software derives the frame timing from i* and the half-frame bit.
+
+RS extractor
+~~~~~~~~~~~~
+
+For an MBSFN subframe (15 kHz, extended prefix), the reference signals of 3GPP TS 36.211, section 6.10.2, sit on symbols 2, 6 and 10 of the subframe. Symbol 2 is l = 2 of slot 2 sf, symbol 6 is l = 0 of slot 2 sf + 1, and symbol 10 is l = 4 of slot 2 sf + 1, where sf is ``fft_subframe``. Pilots of symbols 2 and 10 sit on even subcarriers k = 2m, and those of symbol 6 on odd subcarriers k = 2m + 1, m = 0 to 599.
+
+For each RS row:
+
+* ``c_init = 2^9 (7 (ns + 1) + l + 1) (2 N + 1) + N``, with ns the slot and N the MBSFN area identity (``MBSFN_ID``);
+* c(n) is the Gold sequence of that standard's section 7.2 with Nc = 1600;
+* for pilot m the reference symbol uses m' = m + 30 (N_RB max 110, N_RB 100): ``a = 1 - 2 c(2 m')`` and ``b = 1 - 2 c(2 m' + 1)``;
+* ``LS(m) = (sat_16((a YI + b YQ) >>> 1), sat_16((a YQ - b YI) >>> 1))``, where Y is the received subcarrier.
+
+This is Y times the conjugate of (a + jb), divided by 2, so it is the channel seen by a reference symbol with components of plus or minus 1 (the standard's symbol scaled by the square root of 2).
+
+Rows of other symbols are accepted and discarded. The RTL evaluates the 1,660-step advance of the second Gold register by a fixed 31-by-31 binary matrix applied to c_init, and the first register's state after 1,660 steps is a constant. Both come from ``model/tables.py``.
+
+Estimate store
+~~~~~~~~~~~~~~
+
+Each antenna has three slots of 600 words, one for each RS symbol (slot 0 for symbol 2, slot 1 for symbol 6, slot 2 for symbol 10), in four ``sram_512x32`` macros. Antenna 0 uses macros 0 to 3 and antenna 1 macros 4 to 7. Word m of slot s is kept in:
+
+* macro ``(s + q) mod 4``, with ``q = floor(m / 150)``,
+* at address ``150 s + (m mod 150)``.
+
+Each macro therefore holds three pieces of 150 words (addresses 0 to 449), one from each slot. Any two slots at the same m lie in different macros, so the two reads that one time-interpolated value needs take one cycle. Port 0 of every macro is written by the extractor and port 1 is read by the interpolator. The word format is I in [15:0] and Q in [31:16].
+
+The macro gives read data after the falling edge of its clock, so the capture register after ``dout1`` has half a cycle and is placed next to the macro's data pins.
+
+Delay-spread estimator
+~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator measures the frequency correlation of the LS estimates of RS symbols 2 and 6 of both antennas (four rows) as they are written. For each row, with h(m) = LS(m) >>> 8 (8 bits each of I and Q):
+
+* ``R += sum over m = 0 to 598 of h(m) conj(h(m + 1))``, that is ``RI += hI(m) hI(m+1) + hQ(m) hQ(m+1)`` and ``RQ += hQ(m) hI(m+1) - hI(m) hQ(m+1)``;
+* ``P += sum over m = 0 to 599 of hI(m)^2 + hQ(m)^2``.
+
+R and P start at 0 for each subframe, and the sums are exact. Adjacent pilots are two subcarriers (30 kHz) apart, so |R| / P falls as the delay spread grows. After the last of the four rows the class is the number of i in 1 to 7 for which ``8 mag(RI, RQ) < (8 - i) P``, a value of 0 (flat channel) to 7 (long delay spread). The class is kept for the output of that subframe and shown in ``STATUS``.
+
+Interpolator
+~~~~~~~~~~~~
+
+Output starts once the six RS rows of a subframe are stored. The class is taken at that time. For each output row (symbol l = 2 to 11, antenna a) and subcarrier k = 0 to 1199:
+
+* time interpolation uses only pilots on the same subcarrier. For even k = 2m: ``T(k) = sat_16((H2(m) (10 - l) + H10(m) (l - 2)) >>> 3)``, which is linear between symbols 2 and 10 and extrapolates to symbol 11. For odd k = 2m + 1: ``T(k) = H6(m)``. H2, H6 and H10 are the stored LS values of antenna a, and I and Q are treated alike;
+* the frequency filter is symmetric with an odd number of taps ``FREQ_TAPS`` = 2J + 1 (9, 11 or 13), centred on k: ``y(k) = sat_16((sum over j = -J to J of C(|j|) T(clamp(k + j, 0, 1199))) >>> 10)``, where C(j) = ``COEF[class][j]`` and clamp repeats the edge value. A class whose coefficients sum to 1024 has unit gain.
+
+An even number of taps cannot be centred on k, and would shift every estimate by half a subcarrier (45 degrees for a path delayed by the extended prefix), so ``FREQ_TAPS`` is odd. It is set from the first synthesis to the value whose cell count is nearest 38,000.
+
+Rows follow each other without a gap, so with ``est_ready`` high the 24,000 estimates of a subframe leave in 24,000 consecutive cycles. The filter takes its window across row edges and replaces the values beyond an edge by the edge value. At the end of a subframe the pipeline runs J more cycles without reading.
+
+A slot's writer stores word m of a new subframe only after the reader of the previous subframe has passed every use of m in that antenna's last row (symbol 11), that is once it reads subcarrier 2m + 2 or later of that row, or once the previous subframe's output has ended. While it waits, ``fft_ready`` is low.
+
+Coefficient classes
+~~~~~~~~~~~~~~~~~~~
+
+The coefficient registers reset to the identity filter. The classes below are the ones that the reference model designs for ``FREQ_TAPS`` = 11 (``model/gen_cases.py``), and the testbench loads them. Each is a least-squares low-pass filter, flat up to the largest two-path delay that the delay-spread estimator can map to that class, and each sums to 1024 over its eleven taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - C(0)
+     - C(1)
+     - C(2)
+     - C(3)
+     - C(4)
+     - C(5)
+   * - 0
+     - 362
+     - 293
+     - 129
+     - -36
+     - -92
+     - 37
+   * - 1
+     - 394
+     - 306
+     - 108
+     - -64
+     - -87
+     - 52
+   * - 2
+     - 436
+     - 316
+     - 66
+     - -87
+     - -43
+     - 42
+   * - 3
+     - 494
+     - 324
+     - 8
+     - -104
+     - 24
+     - 13
+   * - 4
+     - 538
+     - 325
+     - -33
+     - -106
+     - 67
+     - -10
+   * - 5
+     - 564
+     - 323
+     - -58
+     - -96
+     - 84
+     - -23
+   * - 6
+     - 590
+     - 317
+     - -81
+     - -74
+     - 84
+     - -29
+   * - 7
+     - 1024
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+With these classes, a static channel of two equal paths 10 us apart at 45 dB SNR must be estimated with a normalized mean-square error of at most -28 dB over symbols 2 to 11 of both antennas, and at most -25 dB in any one output row. ``model/check_dr1.py`` checks this bound on the model. The class statistic cannot tell a weak late path from a strong early one, so a path 6 dB down at 15 us gets class 2 and about -12 dB of error. Software that expects such channels should load wider filters into the low classes.
+
+Link buffers
+~~~~~~~~~~~~
+
+``link_rx`` is a two-entry registered skid buffer between the FFT port and the extractor, so ``fft_ready`` comes from a register. ``link_tx`` is a two-entry registered skid buffer between the interpolator and the estimate port, so ``est_valid``, ``est_data`` and the sideband come from registers. The interpolator's read pipeline issues reads only when its output buffer has room for every read in flight, so back-pressure from ``est_ready`` never loses an estimate.
+
+Register file
+~~~~~~~~~~~~~
+
+``axil_regs`` holds the register map of the interface document and runs on ``cfg_clk``. Configuration values cross into ``core_clk`` as timed synchronous paths and are used as they are. Commands and events follow the cfg phase rule below.
+
+Control
+~~~~~~~
+
+``csce_ctrl`` holds the root-gate enable registers, the stop and restart handshakes, the FIFO wake, the subframe timer and schedule, the event counters, and the reset synchronizers of every domain.
+
+cfg phase. ``cfg_clk`` rising edges coincide with every other ``core_clk`` rising edge. The register file toggles a register on every ``cfg_clk`` edge. Control samples it on every ``core_clk`` edge and so knows which core edges are also cfg edges. A one-cfg-cycle command strobe is therefore seen by the core on two core edges, and control acts on it only at the first of them. An event from the core is held in a core register until a cfg edge has sampled it, and is then cleared, so that no event is lost or taken twice. Control reports core ready to the register file only after its reset has been released and it has seen the toggle change.
+
+Stop and restart. Each gated domain has an enable register on its free clock, placed next to its root gate, with no logic between the register and the gate. A stop request is passed to the domain, which answers with a stop acknowledge once it is at its clean point. The enable register then clears. A start request sets the enable register in the next cycle and withdraws any pending stop request. The enable of the sample domain is also cleared, synchronously on the free ``smp_clk``, two cycles after ``smp_clk_valid`` falls, and the clear is held off in test mode.
+
+Reset synchronizers. Each reset port drives a ``reset_sync`` for every domain that it resets: ``core_rst_n`` for core free, search and estimator; ``smp_rst_n`` for sample free and sample; ``cfg_rst_n`` for cfg. Each is clocked by its own domain's clock, behind the root gate for a gated domain, so a gated domain leaves reset only once its clock runs. In test mode ``reset_sync`` passes the port straight through.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Hold uncertainty (ns)
+     - Insertion limit (ns)
+   * - ``core_clk``
+     - 12.698
+     - 0.381
+     - 0.05
+     - 3.5
+   * - ``cfg_clk``
+     - 25.396
+     - 0.762
+     - 0.05
+     - 3.5
+   * - ``smp_clk``
+     - 32.552
+     - 0.977
+     - 0.05
+     - 3.0
+   * - ``scan_clk``
+     - 40.0
+     - 1.2
+     - 0.05
+     -
+
+Setup uncertainty is 3% of each period. Timing is signed off at ss_100C_1v60 for setup and hold and at ff_n40C_1v95 for hold, with 5% on-chip variation on cells and nets and 10% on the SRAM macros, whose only timing view is typical.
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1, a ``clock_mux`` at each of the three functional clock ports selects ``scan_clk`` ahead of the root gates, every clock gate is open through its test input, and every reset synchronizer passes its port straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clock
+     - Root gate
+     - Reset
+     - Contents
+   * - sample free
+     - ``smp_clk``
+     - none
+     - ``smp_rst_n``
+     - sample enable register, synchronizers into the sample side, refused-sample counter
+   * - sample
+     - ``smp_clk`` gated
+     - ``smp_gate``
+     - ``smp_rst_n``
+     - capture, FIFO write side
+   * - core free
+     - ``core_clk``
+     - none
+     - ``core_rst_n``
+     - control, schedule, root-gate enables, FIFO level
+   * - search
+     - ``core_clk`` gated
+     - ``search_gate``
+     - ``core_rst_n``
+     - FIFO read side, PSS bank, SSS detector
+   * - estimator
+     - ``core_clk`` gated
+     - ``est_gate``
+     - ``core_rst_n``
+     - links, extractor, delay spread, store, interpolator
+   * - cfg
+     - ``cfg_clk``
+     - leaf gates only
+     - ``cfg_rst_n``
+     - AXI4-Lite slave, registers
+
+Leaf clock gates come from synthesis on every register group with an enable, so that at least 90% of flip-flops sit behind a gate.
+
+Each root gate sits ahead of nearly its whole tree, so its enable loses most of the insertion delay. The enable register therefore drives the gate with no logic between them and is placed beside it. With 3.5 ns of insertion the enable path still has about 8 ns of slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - sample to search, sample words
+     - asynchronous FIFO, Gray pointers through three flops
+   * - FIFO flush requests and acknowledges, both ways
+     - ``sync_2ff``
+   * - core free to sample free, run request and FIFO write enable
+     - ``sync_2ff``
+   * - sample to core, running state, refused count (Gray), overflow toggle, ``smp_clk_valid``
+     - ``sync_2ff``
+   * - cfg and core, both ways
+     - synchronous, timed with one core period, cfg phase rule for commands and events
+   * - cfg to sample, none
+     -
+
+The core tree reaches about 2,300 um from the ``core_clk`` pin to the far corners. Its insertion budget at ss is 0.25 ns for the port buffer, 0.3 ns for the test mux, 0.35 ns for the root gate, 1.5 ns for a trunk of ``clkbuf_16`` stages and 0.4 ns for a leaf gate of at most 16 flip-flops, 2.8 ns in all against the 3.5 ns limit. The ``cfg_clk`` tree is padded to within 0.6 ns of the core tree so that the synchronous crossing keeps its skew limit.
