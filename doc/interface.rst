@@ -235,7 +235,7 @@ What each reset does when it is used alone:
      - the running state of the three domains, search and estimator state
      - the AXI ready signals are low while it is low. An outstanding AXI transaction is dropped. Coefficient classes return to their reset values, which the estimator uses from then on.
 
-After ``core_rst_n`` rises, the AXI ready signals stay low until the core has left reset and found the ``cfg_clk`` phase (about 5 core cycles). An AXI access that arrives in the first cycle after that is accepted and acts normally. After ``cfg_rst_n`` rises, the first AXI access is accepted in the second ``cfg_clk`` cycle.
+After ``core_rst_n`` rises, the AXI ready signals stay low until the core has left reset and found the ``cfg_clk`` phase, which takes 4 or 5 core cycles depending on the phase. An AXI access that arrives in the first cycle after that is accepted and acts normally. After ``cfg_rst_n`` rises, the AXI ready signals rise after the third ``cfg_clk`` edge (two synchronizer edges and the ready register), and an access offered from the release on is accepted then.
 
 Domains, stop and restart
 -------------------------
