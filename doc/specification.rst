@@ -169,7 +169,7 @@ Output starts once the six RS rows of a subframe are stored. The class is taken 
 * time interpolation uses only pilots on the same subcarrier. For even k = 2m: ``T(k) = sat_16((H2(m) (10 - l) + H10(m) (l - 2)) >>> 3)``, which is linear between symbols 2 and 10 and extrapolates to symbol 11. For odd k = 2m + 1: ``T(k) = H6(m)``. H2, H6 and H10 are the stored LS values of antenna a, and I and Q are treated alike;
 * the frequency filter is symmetric with an odd number of taps ``FREQ_TAPS`` = 2J + 1 (9, 11 or 13), centred on k: ``y(k) = sat_16((sum over j = -J to J of C(|j|) T(clamp(k + j, 0, 1199))) >>> 10)``, where C(j) = ``COEF[class][j]`` and clamp repeats the edge value. A class whose coefficients sum to 1024 has unit gain.
 
-An even number of taps cannot be centred on k, and would shift every estimate by half a subcarrier (45 degrees for a path delayed by the extended prefix), so ``FREQ_TAPS`` is odd. It is set from the first synthesis to the value whose cell count is nearest 38,000.
+An even number of taps cannot be centred on k, and would shift every estimate by half a subcarrier (45 degrees for a path delayed by the extended prefix), so ``FREQ_TAPS`` is odd. It is set from the first synthesis to the value whose cell count is nearest 38,000. That synthesis, at 11 taps, gave 82,790 cells, so every allowed value lies above 38,000 and the design uses 9 taps, the smallest.
 
 Rows follow each other without a gap, so with ``est_ready`` high the 24,000 estimates of a subframe leave in 24,000 consecutive cycles. The filter takes its window across row edges and replaces the values beyond an edge by the edge value. At the end of a subframe the pipeline runs J more cycles without reading.
 
@@ -178,7 +178,7 @@ A slot's writer stores word m of a new subframe only after the reader of the pre
 Coefficient classes
 ~~~~~~~~~~~~~~~~~~~
 
-The coefficient registers reset to the identity filter. The classes below are the ones that the reference model designs for ``FREQ_TAPS`` = 11 (``model/gen_cases.py``), and the testbench loads them. Each is a least-squares low-pass filter, flat up to the largest two-path delay that the delay-spread estimator can map to that class, and each sums to 1024 over its eleven taps.
+The coefficient registers reset to the identity filter. The classes below are the ones that the reference model designs for ``FREQ_TAPS`` = 9 (``model/gen_cases.py``), and the testbench loads them. Each is a least-squares low-pass filter, flat up to the largest two-path delay that the delay-spread estimator can map to that class, and each sums to 1024 over its nine taps.
 
 .. list-table::
    :header-rows: 1
@@ -189,59 +189,50 @@ The coefficient registers reset to the identity filter. The classes below are th
      - C(2)
      - C(3)
      - C(4)
-     - C(5)
    * - 0
-     - 362
-     - 293
-     - 129
-     - -36
-     - -92
-     - 37
+     - 384
+     - 300
+     - 102
+     - -61
+     - -21
    * - 1
-     - 394
-     - 306
-     - 108
-     - -64
-     - -87
-     - 52
+     - 448
+     - 322
+     - 54
+     - -116
+     - 28
    * - 2
-     - 436
-     - 316
-     - 66
-     - -87
-     - -43
-     - 42
+     - 474
+     - 328
+     - 29
+     - -127
+     - 45
    * - 3
-     - 494
-     - 324
-     - 8
-     - -104
-     - 24
-     - 13
+     - 500
+     - 327
+     - 3
+     - -118
+     - 50
    * - 4
-     - 538
-     - 325
-     - -33
-     - -106
-     - 67
-     - -10
+     - 542
+     - 321
+     - -38
+     - -88
+     - 46
    * - 5
-     - 564
-     - 323
-     - -58
-     - -96
-     - 84
-     - -23
+     - 596
+     - 309
+     - -89
+     - -37
+     - 31
    * - 6
-     - 590
-     - 317
-     - -81
-     - -74
-     - 84
-     - -29
+     - 648
+     - 295
+     - -132
+     - 13
+     - 12
    * - 7
      - 1024
-     - 0
      - 0
      - 0
      - 0

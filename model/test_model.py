@@ -451,7 +451,7 @@ def test_search_record_layout_rejects_moved_field():
 
 def test_estimator_formula_rejects_changed_coefficient():
     table = gen_cases.coefficient_classes()
-    table[:, 5] += 1
+    table[:, (gen_cases.FREQ_TAPS - 1) // 2] += 1
     assert estimator_formula_problems(table) != []
 
 

@@ -1,7 +1,7 @@
 // AXI4-Lite register file
 
 module axil_regs #(
-  parameter int FREQ_TAPS = 11
+  parameter int FREQ_TAPS = 9
 ) (
   input  logic         cfg_clk,
   input  logic         cfg_domain_rst_n,

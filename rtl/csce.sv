@@ -1,7 +1,7 @@
 // BEAMISH-CSCE top
 
 module csce #(
-  parameter int FREQ_TAPS = 11
+  parameter int FREQ_TAPS = 9
 ) (
   // sample port, north edge
   input  logic        smp_clk,

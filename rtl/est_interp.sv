@@ -1,7 +1,7 @@
 // Interpolator
 
 module est_interp #(
-  parameter int FREQ_TAPS = 11
+  parameter int FREQ_TAPS = 9
 ) (
   input  logic         clk,
   input  logic         rst_n,
