@@ -61,7 +61,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - ``cfg_clk`` edges fall on every other core edge. A one-cycle core strobe at a core edge that is also a cfg edge was missed by cfg, and a cfg write strobe was seen on two core edges and acted twice.
      - moderate
      - Core samples a cfg toggle register for the cfg phase. A core event is held until cfg has taken it, and a cfg strobe acts in core only in the marked cycle.
-     - ``+test=stall`` and ``+test=regs`` (accesses at both phases, every command acting exactly once)
+     - ``+test=regs`` (``SUBFRAME`` loads at both cfg phases checked to the exact cycle, so a load taken twice fails, and every ``CMD`` bit at both phases checked for its effect). A command acting twice is seen only through the ``SUBFRAME`` load.
    * - DR11
      - The core tree reaches about 2,300 um, and a stock tree with 500 um stages gave about 4.0 ns of insertion at ss against the 3.5 ns limit.
      - moderate
@@ -86,14 +86,14 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - The defined idle state keeps capture on, stops search and disables the FIFO wake. After 3 ms of idle the FIFO held 64 samples that were 3 ms old, which the search then joined to current ones, so the reported timing was wrong.
      - serious
      - While search is stopped with the wake disabled, decimated samples are not written into the FIFO and are counted. The next start empties the FIFO and begins a new window with the first fresh sample.
-     - ``+test=restart`` (search stopped with the wake disabled; not yet in place)
+     - ``+test=restart`` (search stopped with stale words in the FIFO and the wake disabled: ``OVERFLOW`` exact, FIFO level unchanged, and the next two windows exact for a window that starts at the first fresh sample; seed 1 restarts by command, seed 2 by the wake)
    * - R2-5
      - A schedule stop at the end of a broadcast subframe froze the estimator while about 13,000 of the subframe's estimates were still unsent, possibly for many milliseconds.
      - serious
      - A register stop acts after the link transfer in progress. A schedule stop acts only once the last estimate of the subframe being sent has been accepted.
-     - ``+test=stall`` with the schedule enabled (not yet in place)
+     - ``+test=stall`` (a schedule stop during a stalled output leaves the estimator running until the subframe's last estimate is accepted, then stops it)
    * - R2-6
      - The AXI slave accepted a restart command while ``core_rst_n`` held control in reset, and the command was lost.
      - serious
      - The AXI ready signals stay low until the core has left reset and found the cfg phase.
-     - ``+test=reset`` (AXI access held from the release of ``core_rst_n``)
+     - ``+test=reset`` (a read and a restart ``CMD`` write held through ``core_rst_n``: ready stays low, the request is accepted at the third or fourth cfg edge after the release, and the command acts)

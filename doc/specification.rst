@@ -119,7 +119,7 @@ The SSS elements n = 0 to 61 sit on the same subcarriers as the PSS elements. Wi
 
 If no N_ID1 matches, which includes â = b̂, the result is not valid (N_ID1 reads 0), and the half-frame bit and ``SSS_INDEX`` are still written.
 
-The detector takes one job at a time. A job for window w starts at the end of window w, unless the last sample of the earlier job's recording (g + 127) comes after window w's last sample, in which case window w gets no SSS decode and the SSS registers keep their values. Decoding runs four DFT accumulations in each cycle (two bins on each antenna) and one shift of both antennas in each cycle of the search, so it takes under 4,000 core cycles. That is shorter than the gap between the end of one recording and the start of the next, which is at least D + 1 samples (5,600 cycles), so a decode never delays a recording.
+The detector takes one job at a time. A job for window w starts at the end of window w, unless the last sample of the earlier job's recording (g + 127) comes after window w's last sample, in which case window w gets no SSS decode and the SSS registers keep their values. Decoding runs four DFT accumulations in each cycle (two bins on each antenna) and one shift of both antennas in each cycle of the search, so it takes under 4,000 core cycles. That is shorter than the gap between the end of one recording and the start of the next, which is at least D + 1 samples (5,600 cycles), so a decode never delays a recording. A new window start (after a stop with FIFO writes disabled) abandons the job in progress at any stage, from the wait for the recording to the last decoding step, so no result is written for it and the SSS registers keep their values.
 
 ``SSS_RESULT`` then holds N_ID1, N_ID2 = u*, the half-frame bit and the cell identity, and the SSS done event is raised. ``SSS_INDEX`` holds i*. Software derives the frame timing from i* and the half-frame bit.
 
