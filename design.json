@@ -77,6 +77,7 @@
     "plusargs": [
       "+test=workload",
       "+test=search",
+      "+test=search +case=edge",
       "+test=restart +seed=1",
       "+test=restart +seed=2",
       "+test=reset",

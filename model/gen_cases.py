@@ -36,6 +36,16 @@ CELL_FREQUENCY_OFFSET = 2000.0
 CELL_SAMPLE_RATE = 30.72e6
 CELL_SNR_DB = 6.0
 
+EDGE_N_ID1 = 61
+EDGE_N_ID2 = 2
+EDGE_OTHER_N_ID1 = 5
+EDGE_UNLISTED_SHIFTS = (4, 13)
+EDGE_COLLISION_PERIOD = 6
+EDGE_BORROW_WINDOW = 1
+EDGE_CARRY_WINDOW = 3
+EDGE_CARRY_ROOT = 0
+CIC_MODULUS = 1 << 24
+
 
 def write_hex(directory, name, words, digits):
     sentinel = (1 << (4 * digits)) - 1
@@ -227,14 +237,18 @@ def ofdm_symbol(values, prefix):
     return np.concatenate((body[-prefix:], body))
 
 
-def cell_baseband(periods, random):
-    # Build each 512-sample period from a filler symbol, the SSS and the PSS at 1.92 Msps.
-    # SSS of subframe 0 and subframe 5 alternate, as in a real cell.
-    pss = tables.zadoff_chu(tables.PSS_ROOTS[CELL_N_ID2])
+def cell_sss(period):
+    # SSS of subframe 0 and subframe 5 alternate, as in a real cell
+    return tables.sss_symbol(CELL_N_ID1, CELL_N_ID2, 0 if period % 2 == 0 else 5)
+
+
+def cell_baseband(periods, random, n_id2=CELL_N_ID2, sss_of_period=cell_sss):
+    # Build each 512-sample period from a filler symbol, the SSS and the PSS at 1.92 Msps
+    pss = tables.zadoff_chu(tables.PSS_ROOTS[n_id2])
     stream = []
     for period in range(periods):
         filler = random_qpsk(random, 72, 0.5)
-        sss = tables.sss_symbol(CELL_N_ID1, CELL_N_ID2, 0 if period % 2 == 0 else 5)
+        sss = sss_of_period(period)
         stream.append(ofdm_symbol(filler, 110))
         stream.append(ofdm_symbol(np.concatenate((sss, random_qpsk(random, 10, 0.5))), 9))
         stream.append(ofdm_symbol(np.concatenate((pss, random_qpsk(random, 10, 0.5))), 9))
@@ -257,11 +271,15 @@ def multipath(signal, paths, random):
 
 def cell_case():
     random = np.random.default_rng(3003)
+    baseband = cell_baseband(CELL_WINDOWS + 2, random)[CELL_OFFSET:]
+    return received_samples(baseband, random)
+
+
+def received_samples(baseband, random):
     decimated_count = CELL_WINDOWS * CELL_WINDOW + 480
     input_count = 16 * decimated_count + 32
 
-    # Build and upsample the cell signal
-    baseband = cell_baseband(CELL_WINDOWS + 2, random)[CELL_OFFSET:]
+    # Upsample the cell signal
     stuffed = np.zeros(16 * len(baseband), dtype=complex)
     stuffed[::16] = baseband
     upsampled = np.convolve(stuffed, interpolation_filter())[:input_count]
@@ -309,9 +327,236 @@ def write_cell_case(directory):
     if len(records) != CELL_WINDOWS:
         raise RuntimeError("search case: wrong number of completed windows")
 
-    write_hex(directory, "srch_cell_smp.hex", [csce_model.pack_sample(row) for row in samples], 12)
-    write_hex(directory, "srch_cell_cfg.hex", [CELL_WINDOW, 0, len(samples)], 8)
-    write_hex(directory, "srch_cell_exp.hex", [csce_model.pack_search_record(record) for record in records], 40)
+    write_search_files(directory, "cell", samples, records)
+    return samples, records
+
+
+def write_search_files(directory, name, samples, records):
+    write_hex(directory, f"srch_{name}_smp.hex", [csce_model.pack_sample(row) for row in samples], 12)
+    write_hex(directory, f"srch_{name}_cfg.hex", [CELL_WINDOW, 0, len(samples)], 8)
+    write_hex(directory, f"srch_{name}_exp.hex", [csce_model.pack_search_record(record) for record in records], 40)
+
+
+# Search edge case
+
+def shifted_sss(m0, m1, n_id2, subframe):
+    # SSS of 3GPP TS 36.211 section 6.11.2.1 for any pair of shifts, listed or not
+    s_tilde, c_tilde, z_tilde = tables.sss_sequences()
+    n = np.arange(31)
+    c0 = c_tilde[(n + n_id2) % 31]
+    c1 = c_tilde[(n + n_id2 + 3) % 31]
+    s0 = s_tilde[(n + m0) % 31]
+    s1 = s_tilde[(n + m1) % 31]
+    d = np.zeros(62, dtype=np.int64)
+    if subframe == 0:
+        d[0::2] = s0 * c0
+        d[1::2] = s1 * c1 * z_tilde[(n + m0 % 8) % 31]
+    else:
+        d[0::2] = s1 * c0
+        d[1::2] = s0 * c1 * z_tilde[(n + m1 % 8) % 31]
+    return d
+
+
+def edge_sss(period):
+    # Odd periods carry a pair of shifts that no N_ID1 has, 9 apart.
+    # One even period adds a second cell of equal power, which leaves the
+    # even search with a near tie between the two first shifts.
+    if period % 2 == 1:
+        return shifted_sss(*EDGE_UNLISTED_SHIFTS, EDGE_N_ID2, 0)
+    subframe = 0 if period % 4 == 0 else 5
+    sss = tables.sss_symbol(EDGE_N_ID1, EDGE_N_ID2, subframe)
+    if period == EDGE_COLLISION_PERIOD:
+        sss = sss + tables.sss_symbol(EDGE_OTHER_N_ID1, EDGE_N_ID2, subframe)
+    return sss
+
+
+def cic_combs(samples):
+    # Return c2 and c3 of every group and channel, both modulo 2^24
+    samples = np.asarray(samples, dtype=np.int64)
+    groups = len(samples) // 16
+    second = np.zeros((groups, samples.shape[1]), dtype=np.int64)
+    third = np.zeros_like(second)
+    for channel in range(samples.shape[1]):
+        i1 = np.cumsum(samples[:, channel]) % CIC_MODULUS
+        i2 = np.cumsum(np.concatenate(([0], i1[:-1]))) % CIC_MODULUS
+        i3 = np.cumsum(np.concatenate(([0], i2[:-1]))) % CIC_MODULUS
+        c1 = np.diff(i3[15:16 * groups:16], prepend=0) % CIC_MODULUS
+        second[:, channel] = np.diff(c1, prepend=0) % CIC_MODULUS
+        third[:, channel] = np.diff(second[:, channel], prepend=0) % CIC_MODULUS
+    return second, third
+
+
+def compensate(v):
+    padded = np.concatenate((np.zeros(4, dtype=np.int64), v))
+    return csce_model.saturate((18 * padded[2:-2] - padded[4:] - padded[:-4]) >> 4, 12)
+
+
+def comb_responses():
+    # c2 and c3 of groups 0 to 3 for a unit input at each position of group 0
+    responses = []
+    for position in range(16):
+        impulse = np.zeros((64, 1), dtype=np.int64)
+        impulse[position, 0] = 1
+        second, third = cic_combs(impulse)
+        responses.append((csce_model.wrap(second[:, 0], 24), csce_model.wrap(third[:, 0], 24)))
+    return responses
+
+
+def input_deltas(value):
+    # Changes that keep an input sample within 12 bits, smallest first
+    deltas = np.arange(-2048 - value, 2048 - value)
+    return deltas[np.argsort(np.abs(deltas), kind="stable")]
+
+
+def place_comb_borrow(samples, groups):
+    # Find the smallest change of one input sample after which c3 of a group
+    # has its low 12 bits all ones with c2 even, so that the last comb borrows
+    # from bit 1 upwards and c3 >>> 12 sits on a rounding edge.
+    second, third = cic_combs(samples)
+    responses = comb_responses()
+    best = None
+    for group in groups:
+        for channel in range(4):
+            for offset in range(16):
+                position = 16 * group + offset
+                deltas = input_deltas(samples[position, channel])
+                response_second, response_third = responses[offset]
+                new_third = (third[group, channel] + deltas * response_third[0]) % CIC_MODULUS
+                new_second = (second[group, channel] + deltas * response_second[0]) % CIC_MODULUS
+                hits = deltas[((new_third & 0xFFF) == 0xFFF) & ((new_second & 1) == 0)]
+                if len(hits) and (best is None or abs(hits[0]) < abs(best[3])):
+                    best = (group, channel, position, int(hits[0]))
+    return best
+
+
+def segment_sums(decimated, sample, root):
+    # Return the Q parts of A_aus of both antennas at one sample, as (antenna, segment)
+    sign_i, sign_q = tables.pss_signs()
+    sums = np.zeros((2, 4), dtype=np.int64)
+    for antenna in range(2):
+        history = decimated[sample - 127:sample + 1, 2 * antenna:2 * antenna + 2]
+        part = history[:, 1] * sign_i[root] - history[:, 0] * sign_q[root]
+        sums[antenna] = part.reshape(4, 32).sum(axis=1)
+    return sums
+
+
+def place_magnitude_carry(samples, decimated, sample, root):
+    # Find the smallest change of one input sample after which a Q part of
+    # A_aus at the given sample is a negative multiple of 1024, so that its
+    # magnitude carries across the low 10 bits.
+    _, third = cic_combs(samples)
+    v = csce_model.wrap(third, 24) >> 12
+    responses = comb_responses()
+    sign_i, sign_q = tables.pss_signs()
+    base = segment_sums(decimated, sample, root)
+    first = sample - 127
+    best = None
+    for group in range(first - 3, sample - 1):
+        for channel in range(4):
+            antenna, part = divmod(channel, 2)
+            for offset in range(16):
+                position = 16 * group + offset
+                deltas = input_deltas(samples[position, channel])
+                _, response_third = responses[offset]
+
+                # New v of groups group to group + 3, then y of group to group + 7
+                local = np.tile(v[group - 4:group + 8, channel], (len(deltas), 1))
+                for k in range(4):
+                    local[:, 4 + k] = csce_model.wrap(third[group + k, channel] + deltas * response_third[k], 24) >> 12
+                outputs = csce_model.saturate((18 * local[:, 2:10] - local[:, 4:12] - local[:, 0:8]) >> 4, 12)
+                change = outputs - decimated[group:group + 8, channel][None, :]
+
+                # Add the change to the Q parts
+                sums = np.tile(base[antenna], (len(deltas), 1))
+                for k in range(8):
+                    t = group + k - first
+                    if 0 <= t < 128:
+                        weight = sign_i[root][t] if part == 1 else -sign_q[root][t]
+                        sums[:, t // 32] += weight * change[:, k]
+                hits = deltas[((sums < 0) & (sums % 1024 == 0)).any(axis=1)]
+                if len(hits) and (best is None or abs(hits[0]) < abs(best[3])):
+                    best = (group, channel, position, int(hits[0]))
+    return best
+
+
+def edge_case():
+    random = np.random.default_rng(4004)
+    baseband = cell_baseband(CELL_WINDOWS + 2, random, EDGE_N_ID2, edge_sss)[CELL_OFFSET:]
+    samples = received_samples(baseband, random)
+    decimated = csce_model.capture(samples)
+    record = csce_model.search(decimated, CELL_WINDOW, 0)[EDGE_BORROW_WINDOW]
+
+    # Place a comb borrow in the history of the cell's peak in one window
+    peak = EDGE_BORROW_WINDOW * CELL_WINDOW + record["index"][EDGE_N_ID2]
+    borrow = place_comb_borrow(samples, range(peak - 120, peak - 8))
+    samples[borrow[2], borrow[1]] += borrow[3]
+
+    # Place a carry of a segment magnitude at the best sample of another root,
+    # again if the change moves that best sample
+    for attempt in range(4):
+        decimated = csce_model.capture(samples)
+        record = csce_model.search(decimated, CELL_WINDOW, 0)[EDGE_CARRY_WINDOW]
+        peak = EDGE_CARRY_WINDOW * CELL_WINDOW + record["index"][EDGE_CARRY_ROOT]
+        sums = segment_sums(decimated, peak, EDGE_CARRY_ROOT)
+        if attempt and ((sums < 0) & (sums % 1024 == 0)).any():
+            break
+        carry = place_magnitude_carry(samples, decimated, peak, EDGE_CARRY_ROOT)
+        samples[carry[2], carry[1]] += carry[3]
+    return samples, borrow, carry
+
+
+def write_edge_case(directory):
+    print("gen_cases: building search case edge")
+    samples, borrow, carry = edge_case()
+    decimated = csce_model.capture(samples)
+    records = csce_model.search(decimated, CELL_WINDOW, 0)
+    if len(records) != CELL_WINDOWS:
+        raise RuntimeError("edge case: wrong number of completed windows")
+
+    # Check the PSS, the SSS jobs and each decode
+    m0_table, m1_table = tables.sss_m_table()
+    for record in records:
+        index = record["index"][record["best_root"]]
+        sss = record["sss"]
+        period = record["window"] + 1
+        print(f"gen_cases: window {record['window']} root {record['best_root']} index {index}"
+              f" shifts {sss['first_shift']} {sss['second_shift']} n_id1 {sss['n_id1']} half {sss['half_frame']} valid {sss['valid']}")
+        if record["best_root"] != EDGE_N_ID2 or not 300 <= index <= 500:
+            raise RuntimeError("edge case: PSS not found where it was placed")
+        if not (record["sss_job"] and record["sss_complete"]) or record["capture_start"] + 227 >= len(decimated):
+            raise RuntimeError("edge case: a window lacks its own SSS decode")
+        if period % 2 == 1:
+            expected = [(0, 0, EDGE_UNLISTED_SHIFTS[0], EDGE_UNLISTED_SHIFTS[1])]
+        else:
+            expected = [(1, n_id1, int(m0_table[n_id1]), int(m1_table[n_id1])) for n_id1 in (EDGE_N_ID1, EDGE_OTHER_N_ID1)]
+            expected = expected if period == EDGE_COLLISION_PERIOD else expected[:1]
+        found = (sss["valid"], sss["n_id1"], min(sss["first_shift"], sss["second_shift"]),
+                 max(sss["first_shift"], sss["second_shift"]))
+        if found not in expected:
+            raise RuntimeError(f"edge case: window {record['window']} decodes to {found}, expected one of {expected}")
+
+    # Check the comb borrow and that an error of one in its v reaches the window result
+    group, channel, position, delta = borrow
+    second, third = cic_combs(samples)
+    if (third[group, channel] & 0xFFF) != 0xFFF or second[group, channel] & 1:
+        raise RuntimeError("edge case: comb borrow not in place")
+    v = csce_model.wrap(third[:, channel], 24) >> 12
+    v[group] += 1
+    changed = decimated.copy()
+    changed[:, channel] = compensate(v)
+    if csce_model.search(changed, CELL_WINDOW, 0)[EDGE_BORROW_WINDOW]["metric"] == records[EDGE_BORROW_WINDOW]["metric"]:
+        raise RuntimeError("edge case: the comb borrow does not reach the window result")
+    print(f"gen_cases: comb borrow at group {group} channel {channel}, input {position} changed by {delta}")
+
+    # Check the magnitude carry at the best sample
+    peak = EDGE_CARRY_WINDOW * CELL_WINDOW + records[EDGE_CARRY_WINDOW]["index"][EDGE_CARRY_ROOT]
+    sums = segment_sums(decimated, peak, EDGE_CARRY_ROOT)
+    if not ((sums < 0) & (sums % 1024 == 0)).any():
+        raise RuntimeError("edge case: magnitude carry not in place")
+    print(f"gen_cases: magnitude carry at sample {peak} root {EDGE_CARRY_ROOT}, Q parts {sums.reshape(-1).tolist()},"
+          f" input {carry[2]} channel {carry[1]} changed by {carry[3]}")
+
+    write_search_files(directory, "edge", samples, records)
     return samples, records
 
 
@@ -331,6 +576,7 @@ def main(directory=CASE_DIRECTORY):
 
     # Write search case
     write_cell_case(directory)
+    write_edge_case(directory)
     print(f"gen_cases: done in {time.time() - started:.1f} s")
 
 

@@ -216,6 +216,7 @@ module csce_tb;
   real period_ns = 12.698;
   real core_half_ns = 6.349;
   string test_name = "";
+  string search_case = "cell";
   int seed = 1;
   longint watchdog_cycles = 100000;
   bit [31:0] random_state = 32'h2545_F491;
@@ -897,7 +898,7 @@ module csce_tb;
     string prefix;
     int lines;
 
-    prefix = "tests/cases/srch_cell";
+    prefix = {"tests/cases/srch_", search_case};
     require_file({prefix, "_smp.hex"});
     require_file({prefix, "_cfg.hex"});
     require_file({prefix, "_exp.hex"});
@@ -945,8 +946,8 @@ module csce_tb;
     if (expected_n_id1 < 0)
       fail($sformatf("%s_exp.hex: no window has a valid SSS result", prefix));
 
-    note($sformatf("search case: WINDOW %0d, cp_extended %0d, %0d samples, %0d windows, N_ID2 %0d, N_ID1 %0d, index %0d",
-                   search_window, search_cp_extended, sample_count, search_line_count,
+    note($sformatf("search case %s: WINDOW %0d, cp_extended %0d, %0d samples, %0d windows, N_ID2 %0d, N_ID1 %0d, index %0d",
+                   search_case, search_window, search_cp_extended, sample_count, search_line_count,
                    expected_root, expected_n_id1, expected_best_index));
   endtask
 
@@ -1234,8 +1235,11 @@ module csce_tb;
       expected = {1'b1, 6'b0, 9'(3 * n_id1 + n_id2), 5'b0, line[135], 2'(n_id2), 8'(n_id1)};
       if (result != expected)
         fail($sformatf("window %0d: SSS_RESULT 0x%08h, expected 0x%08h", line_number, result, expected));
-    end else if (result[31]) begin
-      fail($sformatf("window %0d: SSS_RESULT 0x%08h marked valid, expected not valid", line_number, result));
+    end else begin
+      // N_ID1 reads 0 when no value matches, and N_ID2 and the half-frame bit are still written
+      expected = {1'b0, 6'b0, 9'(n_id2), 5'b0, line[135], 2'(n_id2), 8'd0};
+      if (result != expected)
+        fail($sformatf("window %0d: SSS_RESULT 0x%08h, expected 0x%08h (not valid)", line_number, result, expected));
     end
   endtask
 
@@ -3317,6 +3321,8 @@ module csce_tb;
       test_name = "";
     if ($value$plusargs("seed=%d", seed) == 0)
       seed = 1;
+    if ($value$plusargs("case=%s", search_case) == 0)
+      search_case = "cell";
     random_state = 32'(seed) * 32'h9E37_79B9 ^ 32'h2545_F491;
     if (random_state == 0)
       random_state = 32'h2545_F491;
