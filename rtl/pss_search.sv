@@ -33,16 +33,9 @@ module pss_search
   // Segment k is segment k mod 4 of antenna k / 4
   localparam int SEGMENTS = 8;
 
-  // Add with a ripple carry
-  // The adders of this unit have most of a cycle, and a ripple carry needs
-  // about a third of the cells of the prefix adder that synthesis builds for +.
-  function automatic logic [22:0] ripple_add(input logic [22:0] a, input logic [22:0] b, input logic carry_in);
-    logic carry;
-    carry = carry_in;
-    for (int i = 0; i < 23; i++) begin
-      ripple_add[i] = a[i] ^ b[i] ^ carry;
-      carry         = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
-    end
+  // Add with a carry in
+  function automatic logic [22:0] add_carry(input logic [22:0] a, input logic [22:0] b, input logic carry_in);
+    return a + b + 23'(carry_in);
   endfunction
 
   // Clamp the window length
@@ -196,8 +189,8 @@ module pss_search
       step_final      <= 1'b0;
     end else begin
       for (int k = 0; k < SEGMENTS; k++) begin
-        pair_sum[k]        <= 13'(ripple_add(23'($signed(history[k][0][11:0])), 23'($signed(history[k][0][23:12])), 1'b0));
-        pair_difference[k] <= 13'(ripple_add(23'($signed(history[k][0][11:0])), ~23'($signed(history[k][0][23:12])), 1'b1));
+        pair_sum[k]        <= 13'(add_carry(23'($signed(history[k][0][11:0])), 23'($signed(history[k][0][23:12])), 1'b0));
+        pair_difference[k] <= 13'(add_carry(23'($signed(history[k][0][11:0])), ~23'($signed(history[k][0][23:12])), 1'b1));
       end
       for (int u = 0; u < 3; u++) begin
         for (int s = 0; s < 4; s++) begin
@@ -240,8 +233,8 @@ module pss_search
         base_q    = step_first ? 19'd0 : accumulator_q[k][u];
 
         // Add or subtract it
-        accumulator_i_next[k][u] = 19'(ripple_add(23'(base_i), 23'($signed(operand_i)) ^ {23{negate_i}}, negate_i));
-        accumulator_q_next[k][u] = 19'(ripple_add(23'(base_q), 23'($signed(operand_q)) ^ {23{negate_q}}, negate_q));
+        accumulator_i_next[k][u] = 19'(add_carry(23'(base_i), 23'($signed(operand_i)) ^ {23{negate_i}}, negate_i));
+        accumulator_q_next[k][u] = 19'(add_carry(23'(base_q), 23'($signed(operand_q)) ^ {23{negate_q}}, negate_q));
       end
     end
   end
@@ -308,8 +301,8 @@ module pss_search
   // Drop the signs
   always_comb begin
     for (int u = 0; u < 3; u++) begin
-      absolute_i_next[u] = 18'(ripple_add(23'(snapshot_i[0][u][17:0] ^ {18{snapshot_i[0][u][18]}}), 23'd0, snapshot_i[0][u][18]));
-      absolute_q_next[u] = 18'(ripple_add(23'(snapshot_q[0][u][17:0] ^ {18{snapshot_q[0][u][18]}}), 23'd0, snapshot_q[0][u][18]));
+      absolute_i_next[u] = 18'(add_carry(23'(snapshot_i[0][u][17:0] ^ {18{snapshot_i[0][u][18]}}), 23'd0, snapshot_i[0][u][18]));
+      absolute_q_next[u] = 18'(add_carry(23'(snapshot_q[0][u][17:0] ^ {18{snapshot_q[0][u][18]}}), 23'd0, snapshot_q[0][u][18]));
     end
   end
 
@@ -352,7 +345,7 @@ module pss_search
         end
 
         // Add half the smaller part
-        magnitude[u] <= 18'(ripple_add(23'(larger[u]), 23'(smaller[u][17:1]), 1'b0));
+        magnitude[u] <= 18'(add_carry(23'(larger[u]), 23'(smaller[u][17:1]), 1'b0));
       end
     end
   end
@@ -369,7 +362,7 @@ module pss_search
       metric_done <= magnitude_valid && magnitude_final && !new_window;
       if (magnitude_valid) begin
         for (int u = 0; u < 3; u++) begin
-          metric[u] <= ripple_add(magnitude_first ? 23'd0 : metric[u], 23'(magnitude[u]), 1'b0);
+          metric[u] <= add_carry(magnitude_first ? 23'd0 : metric[u], 23'(magnitude[u]), 1'b0);
         end
       end
     end

@@ -15,17 +15,9 @@ module smp_capture (
   output logic [47:0] sample_data
 );
 
-  // Add with a ripple carry
-  // The sample clock leaves most of its period to these adders, and a ripple
-  // carry needs about a third of the cells of the prefix adder that synthesis
-  // builds for +.
-  function automatic logic [23:0] ripple_add(input logic [23:0] a, input logic [23:0] b, input logic carry_in);
-    logic carry;
-    carry = carry_in;
-    for (int i = 0; i < 24; i++) begin
-      ripple_add[i] = a[i] ^ b[i] ^ carry;
-      carry         = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
-    end
+  // Add with a carry in
+  function automatic logic [23:0] add_carry(input logic [23:0] a, input logic [23:0] b, input logic carry_in);
+    return a + b + 24'(carry_in);
   endfunction
 
   // Channels in word order: ant0 I, ant0 Q, ant1 I, ant1 Q
@@ -51,7 +43,7 @@ module smp_capture (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      integrator3_next[c] = ripple_add(integrator3[c], integrator2[c], 1'b0);
+      integrator3_next[c] = add_carry(integrator3[c], integrator2[c], 1'b0);
     end
   end
 
@@ -62,8 +54,8 @@ module smp_capture (
       integrator3 <= '0;
     end else if (take) begin
       for (int c = 0; c < 4; c++) begin
-        integrator1[c] <= ripple_add(integrator1[c], 24'($signed(channel_input[c])), 1'b0);
-        integrator2[c] <= ripple_add(integrator2[c], integrator1[c], 1'b0);
+        integrator1[c] <= add_carry(integrator1[c], 24'($signed(channel_input[c])), 1'b0);
+        integrator2[c] <= add_carry(integrator2[c], integrator1[c], 1'b0);
         integrator3[c] <= integrator3_next[c];
       end
     end
@@ -106,7 +98,7 @@ module smp_capture (
   logic             comb3_valid;
 
   // Keep the last comb scaled back to 12 bits
-  assign comb3_full = ripple_add(comb2, ~comb2_previous[0], 1'b1);
+  assign comb3_full = add_carry(comb2, ~comb2_previous[0], 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,8 +112,8 @@ module smp_capture (
       comb1_valid <= send_valid;
       comb2_valid <= comb1_valid;
       comb3_valid <= comb2_valid;
-      comb1       <= ripple_add(group_value[0], ~comb0_previous[0], 1'b1);
-      comb2       <= ripple_add(comb1, ~comb1_previous[0], 1'b1);
+      comb1       <= add_carry(group_value[0], ~comb0_previous[0], 1'b1);
+      comb2       <= add_carry(comb1, ~comb1_previous[0], 1'b1);
       decimated   <= comb3_full[23:12];
     end
   end

@@ -21,16 +21,9 @@ module sss_detect
   output logic        sss_toggle
 );
 
-  // Add with a ripple carry
-  // The adders of this unit have most of a cycle, and a ripple carry needs
-  // about a third of the cells of the prefix adder that synthesis builds for +.
-  function automatic logic [15:0] ripple_add(input logic [15:0] a, input logic [15:0] b, input logic carry_in);
-    logic carry;
-    carry = carry_in;
-    for (int i = 0; i < 16; i++) begin
-      ripple_add[i] = a[i] ^ b[i] ^ carry;
-      carry         = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
-    end
+  // Add with a carry in
+  function automatic logic [15:0] add_carry(input logic [15:0] a, input logic [15:0] b, input logic carry_in);
+    return a + b + 16'(carry_in);
   endfunction
 
   // Build C(m) + S(m) or C(m) - S(m) for m = 0 to 127
@@ -103,7 +96,7 @@ module sss_detect
   // Count from the window end to g = n* - 127 - D + W
   // The count i* - 126 - D is the distance from the last sample of the window
   // to g. While it is not positive, g is past and a window length is added.
-  assign countdown_start = 15'(ripple_add(16'(window_index), cp_extended ? 16'(-(126 + 160)) : 16'(-(126 + 137)), 1'b0));
+  assign countdown_start = 15'(add_carry(16'(window_index), cp_extended ? 16'(-(126 + 160)) : 16'(-(126 + 137)), 1'b0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,7 +121,7 @@ module sss_detect
         case (record_state)
           RECORD_WAIT: begin
             if (countdown_past) begin
-              countdown <= 15'(ripple_add(16'(countdown), 16'(window_size), 1'b0));
+              countdown <= 15'(add_carry(16'(countdown), 16'(window_size), 1'b0));
             end else if (sample_strobe) begin
               countdown <= countdown - 15'd1;
               if (countdown == 15'd1) begin
@@ -296,8 +289,8 @@ module sss_detect
         base_q     = lookup_first ? 16'd0 : bin_q[b][a];
 
         // Add or subtract it
-        bin_i_next[b][a] = ripple_add(base_i, 16'($signed(operand_i)) ^ {16{negative_i}}, negative_i);
-        bin_q_next[b][a] = ripple_add(base_q, 16'($signed(operand_q)) ^ {16{negative_q}}, negative_q);
+        bin_i_next[b][a] = add_carry(base_i, 16'($signed(operand_i)) ^ {16{negative_i}}, negative_i);
+        bin_q_next[b][a] = add_carry(base_q, 16'($signed(operand_q)) ^ {16{negative_q}}, negative_q);
       end
     end
   end
@@ -346,8 +339,8 @@ module sss_detect
           new_sum[a][part]        = 9'($signed(second));
           new_difference[a][part] = 9'($signed(second));
         end else begin
-          new_sum[a][part]        = 9'(ripple_add(16'($signed(first)), 16'($signed(second)), 1'b0));
-          new_difference[a][part] = 9'(ripple_add(16'($signed(first)), ~16'($signed(second)), 1'b1));
+          new_sum[a][part]        = 9'(add_carry(16'($signed(first)), 16'($signed(second)), 1'b0));
+          new_difference[a][part] = 9'(add_carry(16'($signed(first)), ~16'($signed(second)), 1'b1));
         end
       end
     end
@@ -530,7 +523,7 @@ module sss_detect
       for (int a = 0; a < 2; a++) begin
         // Drop the signs
         for (int part = 0; part < 2; part++) begin
-          absolute[a][part] <= 12'(ripple_add(16'(correlation[a][part][11:0] ^ {12{correlation[a][part][12]}}), 16'd0,
+          absolute[a][part] <= 12'(add_carry(16'(correlation[a][part][11:0] ^ {12{correlation[a][part][12]}}), 16'd0,
                                               correlation[a][part][12]));
         end
 
@@ -545,8 +538,8 @@ module sss_detect
       end
 
       // Add the two magnitudes
-      score <= 14'(ripple_add(ripple_add(16'(larger[0]), 16'(smaller[0][11:1]), 1'b0),
-                              ripple_add(16'(larger[1]), 16'(smaller[1][11:1]), 1'b0), 1'b0));
+      score <= 14'(add_carry(add_carry(16'(larger[0]), 16'(smaller[0][11:1]), 1'b0),
+                              add_carry(16'(larger[1]), 16'(smaller[1][11:1]), 1'b0), 1'b0));
     end
   end
 
