@@ -57,15 +57,22 @@ module sss_detect
     end
   endfunction
 
-  // Sum 17 signed terms and a count of the negated ones
-  // The sum is left to synthesis, which builds a carry-save tree for it.
-  function automatic logic [12:0] tree_sum(input logic [16:0][8:0] term, input logic [4:0] correction);
-    logic [12:0] total;
-    total = 13'(correction);
-    for (int p = 0; p < 17; p++) begin
-      total = total + 13'($signed(term[p]));
+  // Sum nine signed terms and a correction as a balanced tree
+  function automatic logic [12:0] tree_sum(input logic [8:0][8:0] term, input logic [4:0] correction);
+    logic [9:0][12:0] level;
+    for (int p = 0; p < 9; p++) begin
+      level[p] = 13'($signed(term[p]));
     end
-    return total;
+    level[9] = 13'(correction);
+    for (int width = 10; width > 1; width = (width + 1) / 2) begin
+      for (int p = 0; p < width / 2; p++) begin
+        level[p] = level[2 * p] + level[2 * p + 1];
+      end
+      if (width % 2 == 1) begin
+        level[width / 2] = level[width - 1];
+      end
+    end
+    return level[0];
   endfunction
 
   // Recorder states
@@ -458,8 +465,11 @@ module sss_detect
   end
 
   // Correlate each antenna and part
-  logic [1:0][1:0][12:0] correlation;
-  logic [1:0][1:0][12:0] correlation_next;
+  // The terms are summed in two halves, which are registered before the
+  // last add, because selection and a 17-term sum do not fit one cycle.
+  logic [1:0][1:0][1:0][12:0] half_sum;
+  logic [1:0][1:0][1:0][12:0] half_sum_next;
+  logic [1:0][1:0][12:0]      correlation;
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
@@ -476,12 +486,15 @@ module sss_detect
         term[16] = single_present ? (9'($signed(single[a][part])) ^ {9{single_negative}}) : 9'd0;
 
         // Add the terms
-        correlation_next[a][part] = tree_sum(term, carry_count);
+        half_sum_next[a][part][0] = tree_sum(term[8:0], 5'd0);
+        half_sum_next[a][part][1] = tree_sum({9'd0, term[16:9]}, carry_count);
       end
     end
   end
 
   // Score each shift as the sum of the antenna magnitudes
+  logic                  half_valid;
+  logic [4:0]            half_shift;
   logic                  correlation_valid;
   logic [4:0]            correlation_shift;
   logic                  absolute_valid;
@@ -497,6 +510,9 @@ module sss_detect
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      half_valid        <= 1'b0;
+      half_shift        <= '0;
+      half_sum          <= '0;
       correlation_valid <= 1'b0;
       correlation_shift <= '0;
       correlation       <= '0;
@@ -511,9 +527,11 @@ module sss_detect
       score_shift       <= '0;
       score             <= '0;
     end else begin
-      correlation_valid <= search_active && !restart;
-      correlation_shift <= search_shift;
-      correlation       <= correlation_next;
+      half_valid        <= search_active && !restart;
+      half_shift        <= search_shift;
+      half_sum          <= half_sum_next;
+      correlation_valid <= half_valid && !restart;
+      correlation_shift <= half_shift;
       absolute_valid    <= correlation_valid && !restart;
       absolute_shift    <= correlation_shift;
       ordered_valid     <= absolute_valid && !restart;
@@ -521,6 +539,10 @@ module sss_detect
       score_valid       <= ordered_valid && !restart;
       score_shift       <= ordered_shift;
       for (int a = 0; a < 2; a++) begin
+        for (int part = 0; part < 2; part++) begin
+          correlation[a][part] <= half_sum[a][part][0] + half_sum[a][part][1];
+        end
+
         // Drop the signs
         for (int part = 0; part < 2; part++) begin
           absolute[a][part] <= 12'(add_carry(16'(correlation[a][part][11:0] ^ {12{correlation[a][part][12]}}), 16'd0,
