@@ -423,50 +423,80 @@ module sss_detect
     end
   end
 
-  // Form the signed terms of one shift
-  logic [30:0]      element_negative;
-  logic [15:0]      slot_present;
-  logic [15:0]      slot_first_negative;
-  logic [15:0]      slot_second_negative;
-  logic             single_present;
-  logic             single_negative;
-  logic [16:0]      term_carry;
-  logic [4:0]       carry_count;
+  // Form the signs of one shift
+  // The signs are registered ahead of the terms, because the mode select and
+  // the 17-term sum together do not fit one cycle. The slots are reloaded only
+  // between rounds, long after the last shift of a search has left this stage.
+  logic [30:0] element_negative;
+  logic [15:0] slot_present_next;
+  logic [15:0] slot_first_negative_next;
+  logic [15:0] slot_second_negative_next;
+  logic [16:0] term_carry;
+  logic [4:0]  carry_count_next;
 
   assign element_negative = weight_negative ^ shift_negative;
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
       if (!search_odd) begin
-        slot_present[p]         = p < 15;
-        slot_first_negative[p]  = element_negative[(2 * p) % 31];
-        slot_second_negative[p] = element_negative[(2 * p + 1) % 31];
+        slot_present_next[p]         = p < 15;
+        slot_first_negative_next[p]  = element_negative[(2 * p) % 31];
+        slot_second_negative_next[p] = element_negative[(2 * p + 1) % 31];
       end else if (p == 0) begin
-        slot_present[p]         = 1'b1;
-        slot_first_negative[p]  = element_negative[0];
-        slot_second_negative[p] = element_negative[0];
+        slot_present_next[p]         = 1'b1;
+        slot_first_negative_next[p]  = element_negative[0];
+        slot_second_negative_next[p] = element_negative[0];
       end else begin
-        slot_present[p]         = 1'b1;
-        slot_first_negative[p]  = element_negative[2 * p - 1];
-        slot_second_negative[p] = element_negative[2 * p];
+        slot_present_next[p]         = 1'b1;
+        slot_first_negative_next[p]  = element_negative[2 * p - 1];
+        slot_second_negative_next[p] = element_negative[2 * p];
       end
-      term_carry[p] = slot_present[p] && slot_first_negative[p];
+      term_carry[p] = slot_present_next[p] && slot_first_negative_next[p];
     end
-    single_present  = !search_odd;
-    single_negative = element_negative[30];
-    term_carry[16]  = single_present && single_negative;
+    term_carry[16] = !search_odd && element_negative[30];
   end
 
   always_comb begin
-    carry_count = '0;
+    carry_count_next = '0;
     for (int p = 0; p < 17; p++) begin
-      carry_count = carry_count + 5'(term_carry[p]);
+      carry_count_next = carry_count_next + 5'(term_carry[p]);
+    end
+  end
+
+  logic        sign_valid;
+  logic [4:0]  sign_shift;
+  logic [15:0] slot_present;
+  logic [15:0] slot_first_negative;
+  logic [15:0] slot_second_negative;
+  logic        single_present;
+  logic        single_negative;
+  logic [4:0]  carry_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sign_valid           <= 1'b0;
+      sign_shift           <= '0;
+      slot_present         <= '0;
+      slot_first_negative  <= '0;
+      slot_second_negative <= '0;
+      single_present       <= 1'b0;
+      single_negative      <= 1'b0;
+      carry_count          <= '0;
+    end else begin
+      sign_valid           <= search_active && !restart;
+      sign_shift           <= search_shift;
+      slot_present         <= slot_present_next;
+      slot_first_negative  <= slot_first_negative_next;
+      slot_second_negative <= slot_second_negative_next;
+      single_present       <= !search_odd;
+      single_negative      <= element_negative[30];
+      carry_count          <= carry_count_next;
     end
   end
 
   // Correlate each antenna and part
   // The terms are summed in two halves, which are registered before the
-  // last add, because selection and a 17-term sum do not fit one cycle.
+  // last add.
   logic [1:0][1:0][1:0][12:0] half_sum;
   logic [1:0][1:0][1:0][12:0] half_sum_next;
   logic [1:0][1:0][12:0]      correlation;
@@ -527,8 +557,8 @@ module sss_detect
       score_shift       <= '0;
       score             <= '0;
     end else begin
-      half_valid        <= search_active && !restart;
-      half_shift        <= search_shift;
+      half_valid        <= sign_valid && !restart;
+      half_shift        <= sign_shift;
       half_sum          <= half_sum_next;
       correlation_valid <= half_valid && !restart;
       correlation_shift <= half_shift;
