@@ -39,8 +39,8 @@ module est_interp #(
   localparam int LINE_LENGTH   = 2 * SIDE_TAPS + 1;
   localparam int STORE_LATENCY = 4;
 
-  // A read reaches the buffer nine cycles after it is issued, and its credit returns two cycles later.
-  localparam int BUFFER_DEPTH  = STORE_LATENCY + 7;
+  // A read reaches the buffer ten cycles after it is issued, and its credit returns two cycles later.
+  localparam int BUFFER_DEPTH  = STORE_LATENCY + 8;
 
   localparam logic [1:0] IDLE  = 2'd0;
   localparam logic [1:0] READ  = 2'd1;
@@ -209,22 +209,61 @@ module est_interp #(
     end
   end
 
-  // Weight the difference.
-  // H10 + (w (H2 - H10) >>> 3) equals (H2 w + H10 (8 - w)) >>> 3 and needs one multiplier.
-  logic signed [15:0] early      [2];
-  logic signed [15:0] late       [2];
-  logic signed [16:0] difference [2];
-  logic signed [20:0] product    [2];
+  // Take the difference
+  // The stored values arrive from the capture registers in the SRAM field,
+  // so the subtract and the multiply get a cycle each.
+  logic signed [15:0] early [2];
+  logic signed [15:0] late  [2];
 
   assign early[0] = read_early_data[15:0];
   assign early[1] = read_early_data[31:16];
   assign late[0]  = read_late_data[15:0];
   assign late[1]  = read_late_data[31:16];
 
+  logic               split_valid;
+  logic               split_data;
+  logic               split_first;
+  logic               split_last;
+  logic               split_odd;
+  logic signed [4:0]  split_weight;
+  logic signed [15:0] split_base       [2];
+  logic signed [16:0] split_difference [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      split_valid  <= 1'b0;
+      split_data   <= 1'b0;
+      split_first  <= 1'b0;
+      split_last   <= 1'b0;
+      split_odd    <= 1'b0;
+      split_weight <= '0;
+      for (int c = 0; c < 2; c++) begin
+        split_base[c]       <= '0;
+        split_difference[c] <= '0;
+      end
+    end else begin
+      split_valid  <= tag_valid[STORE_LATENCY];
+      split_data   <= tag_data[STORE_LATENCY];
+      split_first  <= tag_first[STORE_LATENCY];
+      split_last   <= tag_last[STORE_LATENCY];
+      split_odd    <= tag_odd[STORE_LATENCY];
+      split_weight <= tag_weight[STORE_LATENCY];
+
+      // Pass H6 unchanged
+      for (int c = 0; c < 2; c++) begin
+        split_base[c]       <= tag_odd[STORE_LATENCY] ? early[c] : late[c];
+        split_difference[c] <= 17'(early[c]) - 17'(late[c]);
+      end
+    end
+  end
+
+  // Weight the difference.
+  // H10 + (w (H2 - H10) >>> 3) equals (H2 w + H10 (8 - w)) >>> 3 and needs one multiplier.
+  logic signed [20:0] product [2];
+
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      difference[c] = 17'(early[c]) - 17'(late[c]);
-      product[c]    = difference[c] * tag_weight[STORE_LATENCY];
+      product[c] = split_difference[c] * split_weight;
     end
   end
 
@@ -246,15 +285,13 @@ module est_interp #(
         weighted_product[c] <= '0;
       end
     end else begin
-      weighted_valid <= tag_valid[STORE_LATENCY];
-      weighted_data  <= tag_data[STORE_LATENCY];
-      weighted_first <= tag_first[STORE_LATENCY];
-      weighted_last  <= tag_last[STORE_LATENCY];
-
-      // Pass H6 unchanged
+      weighted_valid <= split_valid;
+      weighted_data  <= split_data;
+      weighted_first <= split_first;
+      weighted_last  <= split_last;
       for (int c = 0; c < 2; c++) begin
-        weighted_base[c]    <= tag_odd[STORE_LATENCY] ? early[c] : late[c];
-        weighted_product[c] <= tag_odd[STORE_LATENCY] ? 21'sd0 : product[c];
+        weighted_base[c]    <= split_base[c];
+        weighted_product[c] <= split_odd ? 21'sd0 : product[c];
       end
     end
   end
@@ -427,7 +464,7 @@ module est_interp #(
 
   // Find steps in flight
   always_comb begin
-    pipeline_busy = weighted_valid || line_moved || folded_valid || product_valid;
+    pipeline_busy = split_valid || weighted_valid || line_moved || folded_valid || product_valid;
     for (int s = 0; s <= STORE_LATENCY; s++) begin
       pipeline_busy = pipeline_busy || tag_valid[s];
     end
