@@ -361,3 +361,43 @@ Each root gate sits ahead of nearly its whole tree, so its enable loses most of 
      -
 
 The core tree reaches about 2,300 um from the ``core_clk`` pin to the far corners. Its insertion budget at ss is 0.25 ns for the port buffer, 0.3 ns for the test mux, 0.35 ns for the root gate, 1.5 ns for a trunk of ``clkbuf_16`` stages and 0.4 ns for a leaf gate of at most 16 flip-flops, 2.8 ns in all against the 3.5 ns limit. The ``cfg_clk`` tree is padded to within 0.6 ns of the core tree so that the synchronous crossing keeps its skew limit.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as tall as it is wide, with its long west edge towards the FFT and the equalizer. Its size follows from the 45% starting utilization, counted as the synthesized cell area with scan flops over the core area outside the macros and their 10 um halos. The first synthesis at ``FREQ_TAPS`` = 9 gives 826,536 um2 of cells with scan flops, and with 2,455,450 um2 of macros and halos this sets a die of 1,709 x 2,563.5 um with a 10 um margin to the core. The outline joins the limits at RTL freeze.
+
+The eight SRAMs form a field of two columns and four rows against the east edge, flush with the core edge less its halo, because rows narrower than 14 um beside a macro get no tap cell. Antenna 0 takes the two northern rows and antenna 1 the two southern rows, with banks 0 and 1 in the upper row of each antenna and banks 2 and 3 in the lower one. Rows 1 and 3 are mirrored, so that the port 1 data pins of rows 1 and 2 face each other across a read channel, and likewise rows 3 and 4, while the port 0 data pins of rows 2 and 3 share the write channel. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, the offset at which its top pins route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Value (um)
+     - Derivation
+   * - Centre channel
+     - 60
+     - control pins on both facing macro edges, no rows or taps
+   * - Read and write channels
+     - 45
+     - 32 data pins a macro on one edge, with the read capture registers
+   * - West strip
+     - 242.1
+     - what is left of the core width beside the field
+   * - North band
+     - 560.8
+     - the capture, FIFO and PSS areas at 48% of the band
+   * - South band
+     - 164.1
+     - the rest of the core height
+
+Samples and ``smp_clk_valid`` enter on the north edge above the capture unit, the FFT and estimate links on the west edge with ``core_clk`` at mid-height, and AXI4-Lite, ``cfg_clk``, the resets and the scan ports on the south edge. The SSS detector and the link buffers sit in the west strip, the estimator datapaths in the field's channels and the west strip, and the register file and interpolator in the south band. Soft blockages keep global placement out of the channel mouths, which otherwise overflow in global routing.
+
+Signals route on met1 to met4 and clocks on met3 and met4.
+
+Power
+-----
+
+The grid uses met1 rails on every row, vertical met4 straps 1.6 um wide at a 54.4 um pitch that stop at the macro halos, and horizontal met5 straps 3.2 um wide at a 40 um pitch across the whole die. The met5 straps cross every SRAM and join its met4 ``vccd1`` and ``vssd1`` pins through via4. The block's supply pins are the met5 straps where they meet the west and east edges.
+
+The static drop must stay within 3% (54 mV at 1.8 V) on each rail, with 5 mW for each SRAM, which is an estimate, and the standard-cell power of the workload run.

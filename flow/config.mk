@@ -1,0 +1,51 @@
+# Flow settings for csce
+
+export DESIGN := csce
+export BUILD_DIR ?= build/csce
+
+# Kit and views
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+export FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# SRAM macro and its run-time copies
+export SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_KIT_LEF := $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+SRAM_KIT_LIB := $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+export SRAM_LEF := $(BUILD_DIR)/views/$(SRAM_NAME).lef
+export SRAM_LIB := $(BUILD_DIR)/views/$(SRAM_NAME).lib
+
+# Constraints
+export FUNC_SDC := constraints/csce_func.sdc
+export SHIFT_SDC := constraints/csce_shift.sdc
+
+# Cells kept out of synthesis and repair
+export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_*
+export CLOCK_GATE_CELL := sky130_fd_sc_hd__sdlclkp_1
+export TIE_CELL := sky130_fd_sc_hd__conb_1
+export BUFFER_CELL := sky130_fd_sc_hd__buf_4
+
+# Floorplan
+export CORE_UTILIZATION := 45
+export DIE_WIDTH ?=
+export CORE_MARGIN := 10
+export MACRO_HALO := 10
+export MAX_ROUTING_LAYER := met4
+export MIN_ROUTING_LAYER := met1
+
+# Placement and scan
+# The placer fills the busiest region to about this density and repair
+# adds 1 to 2 points, which keeps every region under 55%.
+export PLACE_DENSITY := 0.52
+export LARGE_NET_LOADS := 500
+export MAX_FANOUT := 20
+export TREE_BUFFER_CELL := sky130_fd_sc_hd__buf_8
+export SCAN_CHAINS := 16
+export THREADS := 8
+export SEED := 42

@@ -1,0 +1,36 @@
+# Global placement of csce
+
+source flow/common.tcl
+source flow/fanout.tcl
+open_stage 3_pdn
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Remove the synthesis buffers, which repair replaces once cells are placed
+remove_buffers
+
+# Place for wire length to find where the loads of the large nets lie
+global_placement -density $::env(PLACE_DENSITY)
+
+# Buffer the large nets by location
+# The placer's timing repair estimates a net again after each buffer that
+# it adds, and on scan_en and the domain resets (over 10,000 loads each)
+# it had not finished one net in 15 minutes.
+foreach net [large_nets $::env(LARGE_NET_LOADS)] {
+  buffer_by_location $net $::env(MAX_FANOUT) $::env(TREE_BUFFER_CELL)
+}
+
+# Place again from the start, timing driven, with the trees in place
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Connect the supplies of the trees and of the placer's repair buffers
+global_connect
+
+# Report and save
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+write_db $build/4_1_gpl.odb
+puts "global_place: done"

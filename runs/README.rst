@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v60 with 5% derates and the specification's uncertainty, in ns, for ``core_clk`` unless the record says otherwise. Hold is at the same corner until the tree is built. Area is the standard-cell area in um2. A record of each run that decided something is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-1
+     - ``fcc69de``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 770,861
+     - ``synth_1.rst``
+   * - synth-2
+     - ``6453196``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 689,539
+     - ``synth_1.rst``
+   * - place-A
+     - ``6453196``
+     - placement
+     - -3.99
+     - -1008.4
+     - 
+     - 
+     - 
+     - 
+     - ``place_1.rst``
+   * - place-B
+     - ``789da5b``
+     - placement
+     - -6.49
+     - -206.0
+     - 
+     - 
+     - 
+     - 
+     - ``place_1.rst``
+   * - place-C
+     - ``0138a81``
+     - placement
+     - -1.22
+     - -36.1
+     - 0.45
+     - 
+     - 
+     - 944,511
+     - ``place_1.rst``
+   * - place-D
+     - ``46d1ab6``
+     - placement
+     - -0.32
+     - -1.6
+     - 0.45
+     - 
+     - 
+     - 936,722
+     - ``place_1.rst``
+   * - place-E
+     - ``28c9e93``
+     - placement
+     - -0.13
+     - -0.4
+     - 0.45
+     - not measured
+     - 
+     - 937,732
+     - ``place_1.rst``
