@@ -365,7 +365,7 @@ The core tree reaches about 2,300 um from the ``core_clk`` pin to the far corner
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as tall as it is wide, with its long west edge towards the FFT and the equalizer. Its size follows from the 45% starting utilization, counted as the synthesized cell area with scan flops over the core area outside the macros and their 10 um halos. The first synthesis at ``FREQ_TAPS`` = 9 gives 826,536 um2 of cells with scan flops, and with 2,455,450 um2 of macros and halos this sets a die of 1,709 x 2,563.5 um with a 10 um margin to the core. The outline joins the limits at RTL freeze.
+The outline is a rectangle 1.5 times as tall as it is wide, with its long west edge towards the FFT and the equalizer. Its size follows from the 45% starting utilization, counted as the synthesized cell area with scan flops over the core area outside the macros and their 10 um halos. The synthesis of placement run E (``runs/place_1.rst``) gives 832,518 um2 of cells with scan flops, and with 2,455,450 um2 of macros and halos this sets a die of 1,711 x 2,566.5 um with a 10 um margin to the core. The outline joins the limits at RTL freeze.
 
 The eight SRAMs form a field of two columns and four rows against the east edge, flush with the core edge less its halo, because rows narrower than 14 um beside a macro get no tap cell. Antenna 0 takes the two northern rows and antenna 1 the two southern rows, with banks 0 and 1 in the upper row of each antenna and banks 2 and 3 in the lower one. Rows 1 and 3 are mirrored, so that the port 1 data pins of rows 1 and 2 face each other across a read channel, and likewise rows 3 and 4, while the port 0 data pins of rows 2 and 3 share the write channel. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, the offset at which its top pins route.
 
@@ -382,10 +382,10 @@ The eight SRAMs form a field of two columns and four rows against the east edge,
      - 45
      - 32 data pins a macro on one edge, with the read capture registers
    * - West strip
-     - 242.1
+     - 243.9
      - what is left of the core width beside the field
    * - North band
-     - 560.8
+     - 563.5
      - the capture, FIFO and PSS areas at 48% of the band
    * - South band
      - 164.1
