@@ -121,10 +121,12 @@ ci-check-shift: $(BUILD_DIR)/4_2_scan.odb
 
 # Test command: model checks, bench and mutants, the flow through
 # global placement with its checks, and the placed floorplan check
+CI_CHECKS := lock,design,bench,mutants
+
 ci:
 	python3 model/test_model.py
 	python3 model/check_dr1.py
-	$(call timed,signoff run signoff/csce.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_DIR)/ci)
+	$(call timed,signoff run signoff/csce.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_DIR)/ci)
 	$(MAKE) ci-place
 	$(MAKE) check-floorplan
 
