@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Three short checks cover properties of csce that the sign-off command does not judge: control outputs that stay known after reset, the share of flip-flops behind clock gates, and scan shift through every chain. Each prints its progress as it runs. A run that passes ends with the line ``<NAME> PASS`` and exits with status 0, and every other run exits non-zero: a failed check, or a check that cannot run (a missing tool or file, a netlist or simulation output it cannot parse, a crash, and for the two simulations a time-out). Run them from the root of the repository with ``PDK_ROOT`` set, and with ``FLOW_HOME`` set for the clock gate count.
+Short checks of the project's own cover what the sign-off command does not judge: control outputs that stay known after reset, the share of flip-flops behind clock gates, scan shift through every chain, and, in CI, the flow's constraints, macros, supplies and floorplan. Each prints its progress as it runs. A run that passes ends with the line ``<NAME> PASS`` and exits with status 0, and every other run exits non-zero: a failed check, or a check that cannot run (a missing tool or file, a netlist or simulation output it cannot parse, a crash, and for the two simulations a time-out). Run them from the root of the repository with ``PDK_ROOT`` set, and with ``FLOW_HOME`` set for the clock gate count.
 
 Reset X check
 -------------
@@ -145,3 +145,18 @@ In the second copy the chain was left whole and the ``SCE`` pin of the same flip
    SCAN_FLUSH FAIL
 
 Both ended with status 1. The unmodified stitched netlist passed, with 64 of 64 bits matched on each of the 16 chains (lengths 915, 914, 637, twelve of 1067 and 1055).
+
+Flow checks in CI
+-----------------
+
+``flow/ci_check.tcl`` runs on the stitched global placement (``4_2_scan.odb``) once for each mode's constraints (``make ci-check``). It fails on an unconstrained endpoint or any other finding of ``check_setup``, on a constraint that matches nothing, on a macro that is unplaced, overlaps another or leaves the core, and on a cell or macro supply pin that is not connected or not reached by the grid. It was seen to fail on an SDC that names a port that does not exist (STA-0366), on an SDC without the ``scan_out`` output delays (16 unconstrained endpoints), on a copy of the database with one SRAM moved onto another, on a copy with one cell's ``VPWR`` disconnected, and on a copy with the via4 under one SRAM removed. It also found a real fault once: repair buffers without a supply connection, which ``global_connect`` after placement now prevents.
+
+``scripts/check_floorplan.tcl`` holds the placed design and the flow settings to the floorplan and scan targets (``make check-floorplan``): the utilization of each region (at most 55%) and of the whole core, the starting utilization within 2 points of 45%, the macro halos and orientations and the row order of the field, rows clear of the keep-outs, every pin on its edge and below ``met4``, the routing layers, and 16 chains that hold every scan flop. ``CHECK_DB`` names another database. On a copy of placement run E with ``u_est_store.sram_a0_b2.sram_macro`` turned to R180 it gave 164 findings and exited with status 1, among them::
+
+   check_floorplan: FAIL u_est_store.sram_a0_b2.sram_macro orientation R180, planned R0
+   check_floorplan: FAIL row 3 is not south of row 2
+   check_floorplan: FAIL row ROW_247_1 enters a macro keep-out
+   check_floorplan: FAIL west region at 100.0%, above 55%
+   check_floorplan: FAILED with 164 findings
+
+On placement run E itself it passed.

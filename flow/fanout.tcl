@@ -73,7 +73,7 @@ proc buffer_by_location {net fanout buffer_name} {
     for {set start 0} {$start < [llength $ordered]} {incr start $fanout} {
       set group [lrange $ordered $start [expr {$start + $fanout - 1}]]
       set name "[string map {[ _ ] _ . _} [$net getName]]_tree${level}_[expr {$start / $fanout}]"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       set branch [odb::dbNet_create $block $name]
       set x 0.0
       set y 0.0
