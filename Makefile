@@ -79,7 +79,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/3_pdn.log flow/pdn.tcl)
 
 # Global placement
-$(BUILD_DIR)/gpl.stamp: flow/global_place.tcl flow/common.tcl flow/config.mk $(FUNC_SDC) $(BUILD_DIR)/3_pdn.odb FORCE
+$(BUILD_DIR)/gpl.stamp: flow/global_place.tcl flow/fanout.tcl flow/common.tcl flow/config.mk $(FUNC_SDC) $(BUILD_DIR)/3_pdn.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/4_1_gpl.odb: $(BUILD_DIR)/gpl.stamp
