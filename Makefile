@@ -147,3 +147,6 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Clock trees, routing, GDS and sign-off
+include flow/route.mk

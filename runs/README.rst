@@ -86,3 +86,23 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 937,732
      - ``place_1.rst``
+   * - cts-1
+     - ``46d1ab6``
+     - clock and reset trees, repair
+     - 0.042
+     - 0.000
+     - 0.040 (ff)
+     - 
+     - 
+     - 1,025,824
+     - ``route_1_tree.rst``
+   * - grt-1
+     - ``46d1ab6``
+     - global route, stopped on congestion
+     - 
+     - 
+     - 
+     - 48,567
+     - 
+     - 1,025,824
+     - ``route_2_grt.rst``

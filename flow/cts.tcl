@@ -1,0 +1,682 @@
+# Clock trees of csce
+
+# Read both corners
+# The stage reads its own views, since corners must be defined before any
+# Liberty is read.
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+define_corners ss ff
+read_liberty -corner ss $::env(SLOW_LIB)
+read_liberty -corner ff $::env(FAST_LIB)
+foreach corner {ss ff} {
+  read_liberty -corner $corner $::env(SRAM_LIB)
+}
+read_db $build/4_place.odb
+puts "cts: opened 4_place.odb"
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+set reports $build/reports
+file mkdir $reports
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Put a buffer between a port and its loads
+proc buffer_port {port master_name} {
+  global db block
+  set port_net [$block findNet $port]
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] ${port}_port_buffer]
+  set net [odb::dbNet_create $block ${port}_port]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $port_net
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+# Move an instance to a point in um, for the legalizer to settle
+proc put {inst x y} {
+  global dbu
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Split points into a number of groups of equal count by cutting the
+# longer side of their bounding box, so each group stays compact
+proc bisect {points count} {
+  if {$count <= 1} {
+    return [list $points]
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set first [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $sorted]) * $first / $count))}]
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [bisect [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+# Split points into groups of at most a fanout, and halve any group whose
+# half perimeter exceeds a span in um, so an outlying point gets a short
+# branch of its own rather than stretching a group across the die
+proc cluster {points fanout {span 1e9}} {
+  global dbu
+  set groups {}
+  foreach group [bisect $points [expr {int(ceil(double([llength $points]) / $fanout))}]] {
+    set xs [lsort -real [lmap point $group {lindex $point 1}]]
+    set ys [lsort -real [lmap point $group {lindex $point 2}]]
+    set half_perimeter [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    if {$half_perimeter > $span && [llength $group] > 1} {
+      lappend groups {*}[cluster $group [expr {([llength $group] + 1) / 2}] $span]
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
+# Drive each group from a new buffer at its centre, and return the inputs
+proc drive_groups {groups master_name prefix {type CLOCK}} {
+  global db block
+  set master [$db findMaster $master_name]
+  set inputs {}
+  set index 0
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_$index]
+    $net setSigType $type
+    set x 0.0
+    set y 0.0
+    foreach point $group {
+      lassign $point iterm px py
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set x [expr {round($x / [llength $group])}]
+    set y [expr {round($y / [llength $group])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $net
+    lappend inputs [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  return $inputs
+}
+
+# Plant a tree on a root net
+# Registers and macro pins get leaf buffers, and the leaf gates join the
+# leaf buffers one level up, so both kinds of register sit the same
+# number of stages from the root. Branches above the first level drive
+# four loads each, since their wires span the die. Root gates stay on
+# the root net, and a trunk buffer beside the root drives the rest.
+proc plant_tree {net prefix} {
+  global db block domain_nets
+  set sinks {}
+  set leaves {}
+  set root_gates 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match *_gate.gate_cell [$inst getName]]} {
+      incr root_gates
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+      lappend leaves [list $iterm $x $y]
+    } else {
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set points $leaves
+  if {[llength $sinks] > 0} {
+    lappend points {*}[drive_groups [cluster $sinks 16 150] sky130_fd_sc_hd__clkbuf_16 ${prefix}_clk_leaf]
+  }
+  set level 1
+  set fanout 8
+  set span 400
+  while {[llength $points] > $fanout} {
+    set points [drive_groups [cluster $points $fanout $span] sky130_fd_sc_hd__clkbuf_16 ${prefix}_clk_branch$level]
+    incr level
+    set fanout 4
+    set span [expr {2 * $span}]
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set trunk [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] ${prefix}_clk_trunk]
+  set trunk_net [odb::dbNet_create $block ${prefix}_clk_trunk]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $net
+  [$trunk findITerm X] connect $trunk_net
+  $trunk setLocation {*}[$driver getLocation]
+  $trunk setPlacementStatus PLACED
+  set net $trunk_net
+  dict set domain_nets $prefix [$net getName]
+  foreach point $points {
+    set iterm [lindex $point 0]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  puts "cts: [$net getName] planted with [llength $sinks] registers and [llength $leaves] leaf gates over $level levels"
+}
+
+# Place the port buffer, test mux, root gates and enable registers
+# Each root sits just inside the core beside its port and steps inward
+# from the edge, so the trunk starts at the pin. An enable register goes
+# beside its gate, since its path loses the whole insertion delay.
+set roots {
+  core_clk core_clk_mux {search_gate est_gate}
+  cfg_clk cfg_clk_mux {}
+  smp_clk smp_clk_mux {smp_gate}
+}
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set step 8.0
+foreach {port mux gates} $roots {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$x <= $core_left} {
+    set x [expr {$core_left + 2.0}]
+    lassign [list $step 0.0] dx dy
+  } elseif {$y >= $core_top} {
+    set y [expr {$core_top - 4.0}]
+    lassign [list 0.0 -$step] dx dy
+  } elseif {$y <= $core_bottom} {
+    set y [expr {$core_bottom + 2.0}]
+    lassign [list 0.0 $step] dx dy
+  } else {
+    error "cts: port $port lies on no edge that the roots expect"
+  }
+  put [buffer_port $port sky130_fd_sc_hd__clkbuf_8] $x $y
+  put [$block findInst $mux.mux_cell] [expr {$x + $dx}] [expr {$y + $dy}]
+  set side -1
+  foreach gate $gates {
+    set gate_inst [$block findInst $gate.gate_cell]
+    set gx [expr {$x + 2 * $dx + $side * abs($dy) * 0.5}]
+    set gy [expr {$y + 2 * $dy + $side * abs($dx) * 0.5}]
+    put $gate_inst $gx $gy
+    set enable [[[$gate_inst findITerm GATE] getNet] getFirstOutput]
+    put [$enable getInst] [expr {$gx + $dx}] [expr {$gy + $dy}]
+    set side 1
+  }
+  puts [format "cts: %s root at %.1f %.1f" $port $x $y]
+}
+
+# Split each leaf gate into copies of at most 16 registers
+# Synthesis gives one gate to each enable, and some enables hold a thousand
+# registers across a band. Each copy shares the gate's clock, enable and
+# test enable, and sits at the centre of its registers, so every gated
+# register is one gate from the trunk, as are the ungated ones from a leaf
+# buffer.
+set gate_limit 16
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![string match *_gate.gate_cell [$inst getName]]} {
+    lappend leaf_gates $inst
+  }
+}
+set copies 0
+foreach inst $leaf_gates {
+  set name [$inst getName]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    lappend points [list $iterm $x $y]
+  }
+  if {[llength $points] == 0} {
+    continue
+  }
+  set group 0
+  foreach members [cluster $points $gate_limit 150] {
+    set master [$db findMaster [expr {[llength $members] > 8 ? "sky130_fd_sc_hd__sdlclkp_4" : "sky130_fd_sc_hd__sdlclkp_2"}]]
+    if {$group == 0} {
+      set gate $inst
+      $gate swapMaster $master
+      set net $gated_net
+    } else {
+      set gate [odb::dbInst_create $block $master ${name}_copy$group]
+      set net [odb::dbNet_create $block ${name}_copy${group}_gclk]
+      foreach pin {CLK GATE SCE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$gate findITerm GCLK] connect $net
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1]}]
+      set y [expr {$y + [lindex $member 2]}]
+    }
+    $gate setLocation [expr {round($x / [llength $members])}] [expr {round($y / [llength $members])}]
+    $gate setPlacementStatus PLACED
+    incr group
+  }
+}
+puts "cts: [llength $leaf_gates] leaf gates, $copies copies added"
+
+# Collect the loads below a net through its buffers, removing them
+proc unbuffer {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      set below [[$inst findITerm X] getNet]
+      lappend loads {*}[unbuffer $below]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Rebuild the reset tree of every domain from its synchronizer
+# Every release pin then sits the same number of stages from the root.
+# The synchronizer and its output mux move to the centre of the tree's
+# top branches, the estimator's to the centre of the SRAM field. Repair
+# may not touch a tree afterwards, since repeaters on one long branch
+# alone spread the releases past 1.5 ns.
+set field [list 1e12 1e12 0 0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lassign $field x1 y1 x2 y2
+    set field [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  }
+}
+lassign $field x1 y1 x2 y2
+set field_centre [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+set reset_nets {core_free_rst_n search_rst_n est_rst_n smp_free_rst_n smp_domain_rst_n cfg_domain_rst_n}
+foreach name $reset_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "cts: reset net $name not found"
+  }
+  set points {}
+  foreach iterm [unbuffer $net] {
+    lassign [$iterm getAvgXY] ok px py
+    lappend points [list $iterm $px $py]
+  }
+  set prefix [string map {_rst_n _reset} $name]
+  set points [drive_groups [cluster $points 16 150] sky130_fd_sc_hd__buf_8 ${prefix}_leaf SIGNAL]
+  set level 1
+  set span 400
+  while {[llength $points] > 8} {
+    set points [drive_groups [cluster $points 8 $span] sky130_fd_sc_hd__buf_16 ${prefix}_branch$level SIGNAL]
+    incr level
+    set span [expr {2 * $span}]
+  }
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    [lindex $point 0] connect $net
+    set x [expr {$x + [lindex $point 1]}]
+    set y [expr {$y + [lindex $point 2]}]
+  }
+  lassign [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]] cx cy
+  if {$name eq "est_rst_n"} {
+    lassign $field_centre cx cy
+  }
+  set root [[$net getFirstOutput] getInst]
+  set stage2 [[[$root findITerm A0] getNet] getFirstOutput]
+  set stage2_name [[$stage2 getInst] getName]
+  $root setLocation $cx $cy
+  foreach stage {release_stage1_reg release_stage2_reg} {
+    [$block findInst [regsub {release_stage2_reg$} $stage2_name $stage]] setLocation $cx [expr {$cy + 2720}]
+  }
+  $net setDoNotTouch 1
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+  }
+  puts [format "cts: %s rebuilt over %d levels from %.0f %.0f" $name $level [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+}
+
+# Legalize the roots and gates
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement -max_displacement {400 400}
+check_placement
+
+# Plant the trees of every root
+foreach {root pin prefix} {
+  core_clk_mux.mux_cell X core_free
+  search_gate.gate_cell GCLK search
+  est_gate.gate_cell GCLK est
+  cfg_clk_mux.mux_cell X cfg
+  smp_clk_mux.mux_cell X smp_free
+  smp_gate.gate_cell GCLK smp
+} {
+  plant_tree [[[$block findInst $root] findITerm $pin] getNet] $prefix
+}
+global_connect
+
+# Legalize the tree and time it
+detailed_placement -max_displacement {400 400}
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# Name the domain that a clock net belongs to, walking back to its root
+set domain_roots {
+  core_clk_mux.mux_cell core_free search_gate.gate_cell search est_gate.gate_cell est
+  cfg_clk_mux.mux_cell cfg smp_clk_mux.mux_cell smp_free smp_gate.gate_cell smp
+}
+proc domain_of {net} {
+  global domain_roots domain_cache
+  set name [get_full_name $net]
+  if {[info exists domain_cache($name)]} {
+    return $domain_cache($name)
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set domain ""
+  if {$driver ne ""} {
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    if {[dict exists $domain_roots $cell_name]} {
+      set domain [dict get $domain_roots $cell_name]
+    } else {
+      set input [get_pins -quiet $cell_name/[expr {[string match *sdlclkp* [get_property $cell ref_name]] ? "CLK" : "A"}]]
+      if {$input ne ""} {
+        set domain [domain_of [get_nets -of_objects $input]]
+      }
+    }
+  }
+  set domain_cache($name) $domain
+  return $domain
+}
+
+# Collect the arrival at every register and macro clock pin by domain
+proc domain_arrivals {kind} {
+  global domain_cache
+  array unset domain_cache
+  set arrivals {}
+  foreach clock {core_clk cfg_clk smp_clk} {
+    foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
+      set domain [domain_of [get_nets -of_objects $pin]]
+      if {$domain eq ""} {
+        error "cts: [get_full_name $pin] reaches no clock root"
+      }
+      dict lappend arrivals $domain [get_property $pin arrival_${kind}_rise]
+    }
+  }
+  return $arrivals
+}
+
+# Summarize a list of numbers as count, least, mean and most
+proc spread {values} {
+  set sorted [lsort -real $values]
+  set sum 0.0
+  foreach value $sorted {
+    set sum [expr {$sum + $value}]
+  }
+  return [list [llength $sorted] [lindex $sorted 0] [expr {$sum / [llength $sorted]}] [lindex $sorted end]]
+}
+
+# Report arrivals by domain and by clock, and keep the means
+proc report_arrivals {title kind channel} {
+  global mean
+  set arrivals [domain_arrivals $kind]
+  puts $channel $title
+  puts $channel [format "%-9s %-9s %7s %9s %9s %9s %9s" clock domain sinks "least ns" "mean ns" "worst ns" "skew ns"]
+  foreach {clock domains} {core_clk {core_free search est} cfg_clk {cfg} smp_clk {smp_free smp}} {
+    set all {}
+    foreach domain $domains {
+      if {![dict exists $arrivals $domain]} {
+        error "cts: no register clock pins in the $domain domain"
+      }
+      set values [dict get $arrivals $domain]
+      lappend all {*}$values
+      lassign [spread $values] count least mean($domain) most
+      set line [format "%-9s %-9s %7d %9.3f %9.3f %9.3f %9.3f" $clock $domain $count $least $mean($domain) $most [expr {$most - $least}]]
+      puts $channel $line
+      puts "cts: $line"
+    }
+    lassign [spread $all] count least mean($clock) most
+    set line [format "%-9s %-9s %7d %9.3f %9.3f %9.3f %9.3f" $clock all $count $least $mean($clock) $most [expr {$most - $least}]]
+    puts $channel $line
+    puts "cts: $line"
+  }
+  puts $channel ""
+}
+
+# Pad a domain by one buffer at the top of its own tree
+proc pad_domain {domain} {
+  global db block pads domain_nets
+  set net [$block findNet [dict get $domain_nets $domain]]
+  set driver [[$net getFirstOutput] getInst]
+  dict incr pads $domain
+  set name ${domain}_clk_pad[dict get $pads $domain]
+  set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+  set padded [odb::dbNet_create $block $name]
+  $padded setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $padded
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $padded
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+set channel [open $reports/5_cts_latency.txt w]
+report_arrivals "Arrival at register and macro clock pins at ss_100C_1v60 as planted" max $channel
+
+# Pad the shallower domains to the deepest of their group
+# The core domains and cfg share timed paths, as do the two sample domains.
+# Each pad adds about 0.2 ns, and the new cells are legalized once at the end.
+set pads {}
+for {set round 0} {$round < 6} {incr round} {
+  set padded 0
+  foreach group {{core_free search est cfg} {smp_free smp}} {
+    set target [tcl::mathfunc::max {*}[lmap domain $group {set mean($domain)}]]
+    foreach domain $group {
+      for {set count [expr {int(($target - $mean($domain)) / 0.2)}]} {$count > 0} {incr count -1} {
+        pad_domain $domain
+        incr padded
+      }
+    }
+  }
+  if {$padded == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set silent [open /dev/null w]
+  report_arrivals "" max $silent
+  close $silent
+}
+puts "cts: domain pads [expr {[dict size $pads] ? $pads : "none"}]"
+
+# Even out the leaves
+# Each leaf buffer or leaf gate whose output is early against the 95th
+# percentile of its group gets one or two delay cells ahead of its input.
+# Their delays at ss, driving a leaf, are listed with each cell.
+set leaf_group {core_free core search core est core cfg core smp_free sample smp sample}
+set leaf_arrivals {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *_clk_leaf_* $name]} {
+    lassign {A X} input output
+  } elseif {[string match *sdlclkp* [[$inst getMaster] getName]] && ![string match *_gate.gate_cell $name]} {
+    lassign {CLK GCLK} input output
+  } else {
+    continue
+  }
+  set domain [domain_of [get_nets -of_objects [get_pins $name/$input]]]
+  dict lappend leaf_arrivals [dict get $leaf_group $domain] \
+    [list $inst $input [get_property [get_pins $name/$output] arrival_max_rise]]
+}
+set delay_cells {
+  0.20 sky130_fd_sc_hd__clkbuf_2
+  0.31 sky130_fd_sc_hd__clkdlybuf4s15_1
+  0.47 sky130_fd_sc_hd__clkdlybuf4s25_1
+  0.80 sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+set choices {}
+foreach {first first_name} $delay_cells {
+  lappend choices [list $first $first_name]
+  foreach {second second_name} $delay_cells {
+    lappend choices [list [expr {$first + $second}] $first_name $second_name]
+  }
+}
+set skew_cells 0
+dict for {group drivers} $leaf_arrivals {
+  set sorted [lsort -real -index 2 $drivers]
+  set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}] 2]
+  foreach driver $drivers {
+    lassign $driver inst input arrival
+    set gap [expr {$target - $arrival}]
+    if {$gap < 0.15} {
+      continue
+    }
+    set best {}
+    foreach choice $choices {
+      if {$best eq "" || abs([lindex $choice 0] - $gap) < abs([lindex $best 0] - $gap)} {
+        set best $choice
+      }
+    }
+    set iterm [$inst findITerm $input]
+    set net [$iterm getNet]
+    $iterm disconnect
+    set index 0
+    foreach master_name [lrange $best 1 end] {
+      set cell [odb::dbInst_create $block [$db findMaster $master_name] [$inst getName]_skew$index]
+      set next [odb::dbNet_create $block [$inst getName]_skew$index]
+      $next setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $next
+      $cell setLocation {*}[$inst getLocation]
+      $cell setPlacementStatus PLACED
+      set net $next
+      incr index
+      incr skew_cells
+    }
+    $iterm connect $net
+  }
+  puts [format "cts: %s leaves evened to %.3f ns" $group $target]
+}
+puts "cts: $skew_cells delay cells added at the leaves"
+detailed_placement -max_displacement {400 400}
+global_connect
+estimate_parasitics -placement
+report_arrivals "Arrival at ss_100C_1v60 right after the tree, padded ($pads) and evened" max $channel
+report_arrivals "Arrival at ff_n40C_1v95 right after the tree" min $channel
+close $channel
+
+# Collect the release arrival at every load of a reset net, through buffers
+proc release_arrivals {net} {
+  set arrivals {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {__buf_[0-9]+$} [get_property $cell ref_name]]} {
+      lappend arrivals {*}[release_arrivals [get_nets -of_objects [get_pins [get_full_name $cell]/X]]]
+    } elseif {[get_property $pin lib_pin_name] in {RESET_B SET_B}} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+# Report the release spread of each reset tree at ss
+proc report_release {title channel} {
+  puts $channel $title
+  puts $channel [format "%-17s %6s %9s %9s %9s" net pins "first ns" "last ns" "spread ns"]
+  foreach name $::reset_nets {
+    lassign [spread [release_arrivals [get_nets $name]]] count least mean most
+    set line [format "%-17s %6d %9.3f %9.3f %9.3f" $name $count $least $most [expr {$most - $least}]]
+    puts $channel $line
+    puts "cts: $line"
+  }
+  puts $channel ""
+}
+set channel [open $reports/5_cts_reset.txt w]
+report_release "Reset release at ss_100C_1v60 from each synchronizer, before repair" $channel
+close $channel
+
+# Repair slew and capacitance on the nets that the trees moved
+repair_design
+detailed_placement -max_displacement {400 400}
+
+# Repair setup, then hold at both corners
+# Scan enable is freed for hold, so that shift paths between registers
+# of one domain get hold repair too.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement -max_displacement {400 400}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Report timing by clock and corner
+estimate_parasitics -placement
+set summary {}
+foreach corner {ss ff} {
+  foreach clock {core_clk cfg_clk smp_clk} {
+    foreach {delay kind} {max setup min hold} {
+      set worst [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 1]
+      set slack [expr {$worst eq "" ? "none" : [format %.3f [get_property [lindex $worst 0] slack]]}]
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+        set total [expr {$total + [get_property $path slack]}]
+        incr failing
+      }
+      lappend summary "${kind}_wns_${clock}_$corner=$slack" "${kind}_tns_${clock}_$corner=[format %.3f $total]" \
+        "${kind}_failing_${clock}_$corner=$failing"
+    }
+  }
+}
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -scenes ss -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/5_cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -scenes ff -format full_clock_expanded \
+  -digits 3 > $reports/5_cts_hold.txt
+set channel [open $reports/5_cts_reset.txt a]
+report_release "Reset release at ss_100C_1v60 after repair" $channel
+close $channel
+set channel [open $reports/5_cts_summary.txt w]
+puts $channel [join $summary "\n"]
+close $channel
+puts "cts: [join $summary {, }]"
+
+# Save
+write_db $build/5_cts.odb
+puts "cts: done"

@@ -1,0 +1,35 @@
+# Detailed route of csce
+
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+read_db $build/6_1_grt.odb
+puts "detail_route: opened 6_1_grt.odb"
+set reports $build/reports
+file mkdir $reports
+
+# Route on the global routes
+detailed_route -output_drc $reports/6_2_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 1
+
+# Repair antennas that the router's detours made, and route the new
+# diodes, up to three rounds
+check_antennas -report_file $reports/6_2_route_antenna.rpt
+for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
+  puts "detail_route: [ant::antenna_violation_count] antenna violations, repair round $round"
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  global_connect
+  detailed_route -output_drc $reports/6_2_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+  check_antennas -report_file $reports/6_2_route_antenna.rpt
+}
+
+# Report and save
+set channel [open $reports/6_2_route_summary.txt w]
+puts $channel "drc_violations=[drt::detailed_route_num_drvs]"
+puts $channel "antenna_violations=[ant::antenna_violation_count]"
+close $channel
+puts "detail_route: [drt::detailed_route_num_drvs] routing violations, [ant::antenna_violation_count] antenna violations"
+write_db $build/6_2_route.odb
+puts "detail_route: done"

@@ -1,0 +1,66 @@
+# Fill and final views of csce
+
+# Read both corners
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+define_corners ss ff
+read_liberty -corner ss $::env(SLOW_LIB)
+read_liberty -corner ff $::env(FAST_LIB)
+foreach corner {ss ff} {
+  read_liberty -corner $corner $::env(SRAM_LIB)
+}
+read_db $build/6_2_route.odb
+puts "finish: opened 6_2_route.odb"
+set reports $build/reports
+file mkdir $reports
+
+# Fill the empty sites of every row
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# Write the database, layout and netlist
+# They are written ahead of extraction, which drops the router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# Time the extracted layout in the functional mode
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+# The parasitics pass through a scratch file that is removed again, so
+# the stage leaves no SPEF behind.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file join $build 6_final_timing.spef]
+write_spef $spef
+read_spef $spef
+file delete $spef
+set summary {}
+foreach corner {ss ff} {
+  foreach clock {core_clk cfg_clk smp_clk} {
+    foreach {delay kind} {max setup min hold} {
+      set worst [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 1]
+      set slack [expr {$worst eq "" ? "none" : [format %.3f [get_property [lindex $worst 0] slack]]}]
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+        set total [expr {$total + [get_property $path slack]}]
+        incr failing
+      }
+      lappend summary "${kind}_wns_${clock}_$corner=$slack" "${kind}_tns_${clock}_$corner=[format %.3f $total]" \
+        "${kind}_failing_${clock}_$corner=$failing"
+    }
+  }
+}
+foreach corner {ss ff} {
+  report_checks -path_delay min_max -group_path_count 3 -endpoint_path_count 1 -scenes $corner \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/6_final_paths_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_limits.txt
+set channel [open $reports/6_final_summary.txt w]
+puts $channel [join $summary "\n"]
+close $channel
+puts "finish: [join $summary {, }]"
+puts "finish: done"

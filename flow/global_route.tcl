@@ -1,0 +1,85 @@
+# Global route of csce
+
+# Read both corners
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+define_corners ss ff
+read_liberty -corner ss $::env(SLOW_LIB)
+read_liberty -corner ff $::env(FAST_LIB)
+foreach corner {ss ff} {
+  read_liberty -corner $corner $::env(SRAM_LIB)
+}
+read_db $build/5_cts.odb
+puts "global_route: opened 5_cts.odb"
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $build/reports
+file mkdir $reports
+
+# Route signals on met1 to met4 and clocks on met3 and met4
+# The lower layers keep spare tracks for pin access in detailed routing.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_congestion.rpt -verbose
+
+# Report timing by clock and corner
+proc report_stage {stage} {
+  global reports
+  set summary {}
+  foreach corner {ss ff} {
+    foreach clock {core_clk cfg_clk smp_clk} {
+      foreach {delay kind} {max setup min hold} {
+        set worst [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 1]
+        set slack [expr {$worst eq "" ? "none" : [format %.3f [get_property [lindex $worst 0] slack]]}]
+        set total 0.0
+        set failing 0
+        foreach path [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner \
+          -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+          set total [expr {$total + [get_property $path slack]}]
+          incr failing
+        }
+        lappend summary "${kind}_wns_${clock}_$corner=$slack" "${kind}_tns_${clock}_$corner=[format %.3f $total]" \
+          "${kind}_failing_${clock}_$corner=$failing"
+      }
+    }
+  }
+  set channel [open $reports/${stage}_summary.txt w]
+  puts $channel [join $summary "\n"]
+  close $channel
+  puts "global_route: [join $summary {, }]"
+}
+estimate_parasitics -global_routing
+report_stage 6_1_grt_before_repair
+
+# Repair timing on the routed estimates
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.02
+set_case_analysis 0 [get_ports scan_en]
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
+
+# Protect long nets into gates and SRAM inputs with diodes
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+# Report and save
+estimate_parasitics -global_routing
+report_stage 6_1_grt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -scenes ss -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/6_1_grt_setup.txt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -scenes ff -digits 3 > $reports/6_1_grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_grt_limits.txt
+write_db $build/6_1_grt.odb
+puts "global_route: done"
