@@ -116,6 +116,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
   $bterm disconnect
   if {$net ne "NULL" && [llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
+  } elseif {$net ne "NULL"} {
+    # Rename a constant net that keeps other loads. It still carries the
+    # port's name, which the written netlist would then declare twice.
+    $net rename "scan_out_constant_$index"
   }
 }
 
