@@ -6,7 +6,7 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 ## Status
 
-The design is not signed off. The RTL, the top-level testbench and the flow through placement are in place, and the placed design meets the trial timing target. Clock tree synthesis, routing, GDS and a whole sign-off run are not yet done, so no routed figure exists. Each figure below names the run and the commit that made it.
+The design is not signed off. The RTL, the top-level testbench and the flow through placement are in place, and the placed design meets the trial timing target. The clock and reset trees are built, but their insertion delay misses its limit, and the first global route overflowed because logic was placed in the channels between SRAM rows. Detailed routing, GDS and a whole sign-off run are not yet done, so no routed figure exists. Each figure below names the run and the commit that made it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -15,9 +15,9 @@ The design is not signed off. The RTL, the top-level testbench and the flow thro
 | Setup slack, core_clk, placed, ss_100C_1v60 | at least -0.63 ns (trial) | -0.13 ns | `runs/place_1.rst`, run E | `28c9e93` |
 | Setup slack, cfg_clk and smp_clk, placed | at least -1.27 and -1.63 ns (trial) | +4.08 and +9.86 ns | `runs/place_1.rst`, run E | `28c9e93` |
 | Setup and hold at ss and ff, routed, both modes | met | not yet | | |
-| Insertion delay (core, cfg / smp) | 3.5 / 3.0 ns | not yet | | |
-| Skew within a domain and across core/cfg | 0.6 ns | not yet | | |
-| Reset release spread | 1.5 ns | not yet | | |
+| Insertion delay (core, cfg / smp) | 3.5 / 3.0 ns | 5.75, 5.58 / 3.76 ns after the tree, placement parasitics: missed | `runs/route_1_tree.rst` | `0c24226` |
+| Skew within a domain and across core/cfg | 0.6 ns | 0.55 (core), 0.31 (cfg), 0.37 (smp) ns after the tree, cfg mean 0.002 ns from core | `runs/route_1_tree.rst` | `0c24226` |
+| Reset release spread | 1.5 ns | at most 0.99 ns after the tree and repair | `runs/route_1_tree.rst` | `0c24226` |
 | Recovery and removal, both modes | met | not yet | | |
 | Idle power ratio | at most 15% | not yet | | |
 | Flops behind clock gates | at least 90% | 98.9% at placement | `make place`, placement report | `28c9e93` |
@@ -31,7 +31,7 @@ Open items, besides the stages not yet run:
 - The design has 1.55 times the requirement's 38,000 cells. The PSS bank and the interpolator are the largest units (`runs/synth_1.rst`).
 - Two mutants survive. A new window start on the one decode cycle in which it changes the SSS result cannot be aimed from the ports, and the SSS record ring's reset value is never read.
 - Bench checks not yet seen failing on a bad input: the 50,000-cycle limit and the restart counts of `+test=restart`, and the equalizer stall counter of `+test=stall`.
-- The scan flush has run only on a netlist stitched in a scratch folder, not on the flow's placed netlist.
+- The scan flush (`scripts/scan_flush.sh`) and the reset X check (`scripts/xcheck_reset.sh`) have run on the stitched global placement of commit `946e207` (16 of 16 chains passed, no unknown control output), not yet on a routed netlist.
 
 ## Tools
 
