@@ -24,6 +24,7 @@ The design is not signed off. The RTL, the top-level testbench and the flow thro
 | Starting utilization | 45% | 45.9% (synthesized cells with scan flops), 50.8% placed | `runs/place_1.rst`, run E | `28c9e93` |
 | Static IR drop per rail | at most 3% | not yet | | |
 | Cells | about 38,000 | 58,769 at synthesis | `runs/place_1.rst`, run E | `28c9e93` |
+| RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff run --only coverage` | `cccbb26` |
 | Bench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` | `789da5b` |
 
 Open items, besides the stages not yet run:
