@@ -69,14 +69,41 @@ set_output_delay {*}$cfg_outside -min 0.0 $axi_outputs
 
 # Scan ports
 # The chains are unused here, but their heads and tails still switch, so
-# the scan ports get half a core period. Chains on the sample and cfg trees
-# are bounded by the crossing limits below.
-set scan_inputs [get_ports {scan_in[*]}]
+# the scan ports get half a core period. Chain tails on the sample and cfg
+# trees are bounded by the crossing limits below.
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max 6.3 $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set_output_delay {*}$core_outside -max 6.3 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+
+# Time each scan input from the clock of the chain that it starts
+# A head on the sample tree timed from core_clk falls under the crossing
+# limit below, whose one core period the core insertion delay and this
+# budget already fill, although the port is launched on the sample clock's
+# chain. Stitching decides which chains start on the sample tree, so the
+# head register is found through the port's buffers.
+set smp_registers {}
+foreach register [all_registers -clock smp_clk] {
+  dict set smp_registers [get_full_name $register] 1
+}
+proc chain_head {net} {
+  if {$net eq ""} {
+    return ""
+  }
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match *__*buf_* [get_property $cell ref_name]]} {
+      return [chain_head [get_nets -of_objects [get_pins [get_full_name $cell]/X]]]
+    }
+    return [get_full_name $cell]
+  }
+  return ""
+}
+foreach port [get_ports {scan_in[*]}] {
+  set head [chain_head [get_nets -quiet [get_full_name $port]]]
+  set outside [expr {[dict exists $smp_registers $head] ? $smp_outside : $core_outside}]
+  set_input_delay {*}$outside -max 6.3 $port
+  set_input_delay {*}$outside -min 0.0 $port
+}
 
 # Asynchronous inputs
 # Resets assert asynchronously and are released through reset_sync, and

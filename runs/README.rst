@@ -106,3 +106,33 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 1,025,824
      - ``route_2_grt.rst``
+   * - place-F
+     - ``0c24226`` + channel fence
+     - placement
+     - -0.065
+     - -0.131
+     - 0.46
+     - not measured
+     - 
+     - 952,524
+     - ``place_2_channels.rst``
+   * - cts-2
+     - ``0c24226`` + channel fence
+     - clock and reset trees, repair
+     - 0.055
+     - 0.000
+     - 0.047 (ff)
+     - 
+     - 
+     - 1,042,874
+     - ``route_3_tree.rst``
+   * - grt-2
+     - ``0c24226`` + channel fence
+     - global route, stopped on congestion
+     - 
+     - 
+     - 
+     - 81,719
+     - 
+     - 1,042,874
+     - ``route_4_grt.rst``

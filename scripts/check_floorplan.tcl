@@ -93,6 +93,102 @@ if {[llength $macros] == 8 && [array size rows_of] == 8} {
   }
 }
 
+# Check that the row and centre channels hold only est_store registers
+# Besides those, only their own tree and repair buffers, which the flow
+# adds to the est_store group, and physical cells may lie there. A buffer
+# counts as their own when it has a pin on a net of an est_store register
+# or SRAM. Every
+# capture register and every other member of the group must lie in them.
+set channels {}
+if {[llength $macros] == 8 && [array size rows_of] == 8} {
+  for {set row 0} {$row < 3} {incr row} {
+    set upper [$rows_of($row,0) getBBox]
+    set lower [$rows_of([expr {$row + 1}],0) getBBox]
+    lappend channels [list [$upper xMin] [$lower yMax] [$core xMax] [$upper yMin]]
+  }
+  set west_top [$rows_of(0,0) getBBox]
+  set west_bottom [$rows_of(3,0) getBBox]
+  lappend channels [list [$west_top xMax] [$west_bottom yMin] [[$rows_of(0,1) getBBox] xMin] [$west_top yMax]]
+} else {
+  fail "channels not measured, the SRAM field is incomplete"
+}
+set est_group [$block findGroup est_store]
+if {$est_group eq "NULL"} {
+  fail "no est_store group fences the channels"
+} elseif {[[$est_group getRegion] getRegionType] ne "EXCLUSIVE"} {
+  fail "est_store region is [[$est_group getRegion] getRegionType], planned EXCLUSIVE"
+}
+
+proc serves_est_store {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[string match u_est_store.* [[$other getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set intruders 0
+set est_cells 0
+set est_outside 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {__(tapvpwrvgnd|fill|decap)_} [$master getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set est [string match u_est_store.* $name]
+  set box [$inst getBBox]
+  set inside 0
+  foreach channel $channels {
+    lassign $channel x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      set inside 1
+      break
+    }
+  }
+  set member [expr {$est_group ne "NULL" && [$inst getGroup] eq $est_group}]
+  if {[string match u_est_store.capture* $name] || ($est && $member)} {
+    incr est_cells
+    if {!$inside} {
+      incr est_outside
+      if {$est_outside <= 5} {
+        fail "$name lies outside the SRAM channels"
+      }
+    }
+    continue
+  }
+  if {$est} {
+    continue
+  }
+  if {!$inside} {
+    continue
+  }
+  set allowed [expr {$member &&
+    [regexp {__(clk)?buf_|__clkdlybuf|__dlygate|__dlymetal|__(clk)?inv_|__sdlclkp_} [$master getName]] &&
+    [serves_est_store $inst]}]
+  if {!$allowed} {
+    incr intruders
+    if {$intruders <= 10} {
+      lassign [$inst getLocation] x y
+      fail [format "%s (%s) at %.1f %.1f lies in an SRAM channel" $name [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+}
+puts "check_floorplan: $intruders other cells in the SRAM channels, $est_outside of $est_cells fenced est_store registers outside them"
+if {$intruders > 10} {
+  fail "[expr {$intruders - 10}] more cells in the SRAM channels"
+}
+if {$est_outside > 5} {
+  fail "[expr {$est_outside - 5}] more fenced est_store registers outside the SRAM channels"
+}
+
 # Check that no row lies in a keep-out or is too short for taps
 set short_rows 0
 foreach row [$block getRows] {
