@@ -151,7 +151,7 @@ Flow checks in CI
 
 ``flow/ci_check.tcl`` runs on the stitched global placement (``4_2_scan.odb``) once for each mode's constraints (``make ci-check``). It fails on an unconstrained endpoint or any other finding of ``check_setup``, on a constraint that matches nothing, on a macro that is unplaced, overlaps another or leaves the core, and on a cell or macro supply pin that is not connected or not reached by the grid. It was seen to fail on an SDC that names a port that does not exist (STA-0366), on an SDC without the ``scan_out`` output delays (16 unconstrained endpoints), on a copy of the database with one SRAM moved onto another, on a copy with one cell's ``VPWR`` disconnected, and on a copy with the via4 under one SRAM removed. It also found a real fault once: repair buffers without a supply connection, which ``global_connect`` after placement now prevents.
 
-``scripts/check_floorplan.tcl`` holds the placed design and the flow settings to the floorplan and scan targets (``make check-floorplan``): the utilization of each region (at most 55%) and of the whole core, the starting utilization within 2 points of 45%, the macro halos and orientations and the row order of the field, rows clear of the keep-outs, the channels of the field, every pin on its edge and below ``met4``, the routing layers, and 16 chains that hold every scan flop. ``CHECK_DB`` names another database. On a copy of placement run E with ``u_est_store.sram_a0_b2.sram_macro`` turned to R180 it gave 164 findings and exited with status 1, among them::
+``scripts/check_floorplan.tcl`` holds the placed design and the flow settings to the floorplan and scan targets (``make check-floorplan``): the utilization of each region (at most 55%) and of the whole core, the starting utilization within 2 points of 45%, the macro halos and orientations and the row order of the field, rows clear of the keep-outs, every pin on its edge and below ``met4``, the routing layers, and 16 chains that hold every scan flop. ``CHECK_DB`` names another database. On a copy of placement run E with ``u_est_store.sram_a0_b2.sram_macro`` turned to R180 it gave 164 findings and exited with status 1, among them::
 
    check_floorplan: FAIL u_est_store.sram_a0_b2.sram_macro orientation R180, planned R0
    check_floorplan: FAIL row 3 is not south of row 2
@@ -159,15 +159,4 @@ Flow checks in CI
    check_floorplan: FAIL west region at 100.0%, above 55%
    check_floorplan: FAILED with 164 findings
 
-Placement run E itself passed those checks.
-
-The channel check takes the three row channels and the centre channel from the placed macros. A cell that overlaps one of them fails unless it is an ``est_store`` cell, a filler, tap or decap cell, or a buffer, inverter, delay cell or clock gate that belongs to the ``est_store`` group and has a pin on a net of an ``est_store`` register or SRAM. Every capture register and every other ``est_store`` member of the group must lie in a channel, and the group must exist with an exclusive region. On the database of placement run E, which has no fence, it gave 12 findings and exited with status 1, among them::
-
-   check_floorplan: FAIL no est_store group fences the channels
-   check_floorplan: FAIL _40123_ (sky130_fd_sc_hd__conb_1) at 1112.3 633.8 lies in an SRAM channel
-   check_floorplan: FAIL place19418 (sky130_fd_sc_hd__buf_2) at 1453.6 1096.2 lies in an SRAM channel
-   check_floorplan: 3115 other cells in the SRAM channels, 0 of 256 fenced est_store registers outside them
-   check_floorplan: FAIL 3105 more cells in the SRAM channels
-   check_floorplan: FAILED with 12 findings
-
-On placement F (``runs/place_2_channels.rst``) it found no cell in the channels and failed on the north and west region limits, at 56.4% and 57.2%.
+On placement run E itself it passed.

@@ -224,19 +224,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $halo -halo_width_y $halo
 
-# Keep the row channels for the est_store registers
-# The row channels open only at their west mouths, so any other logic there
-# has its nets cross the macros, which block met1 to met4. Hard blockages keep
-# global placement out, and placement turns them into an exclusive region
-# for legalization. Global placement diverged in a region this sparse, so
-# the est_store registers are fixed at their pins ahead of it instead.
-set channel_boxes {}
-foreach upper [lrange $row_bottoms 0 2] lower [lrange $row_bottoms 1 3] {
-  set box [list $west_left [expr {$lower + $sram_height}] $core_right $upper]
-  lappend channel_boxes $box
-  create_blockage -region $box
-}
-
 # Keep the placer out of the channel mouths
 # A soft blockage stops global placement from packing the mouths, which
 # otherwise overflow in global routing, and still lets legalized cells in.

@@ -2,12 +2,10 @@
 
 source flow/common.tcl
 source flow/fanout.tcl
-source flow/fence.tcl
 open_stage 3_pdn
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-pin_est_store
 
 # Remove the synthesis buffers, which repair replaces once cells are placed
 remove_buffers

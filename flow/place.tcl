@@ -1,13 +1,10 @@
 # Repair and detailed placement of csce
 
 source flow/common.tcl
-source flow/fence.tcl
-source flow/legalize.tcl
 open_stage 4_2_scan
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-fence_channels
 
 # Free scan_en and test_mode so that their nets get buffers
 # Both are constant in this mode only, and buffer_ports and repair_design
@@ -21,11 +18,9 @@ repair_design
 
 # Legalize
 # Tie cells get a site of padding on each side, since a conb_1 that abuts
-# some cells breaks npc.2. Cells that fence_buffers moves to the edge of
-# the SRAM field can still pile up there, hence the wide displacement.
+# some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-fence_buffers
-detailed_placement -max_displacement {900 900}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
@@ -33,8 +28,7 @@ check_placement -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
-fence_buffers
-detailed_placement -max_displacement {900 900}
+detailed_placement
 check_placement -verbose
 global_connect
 

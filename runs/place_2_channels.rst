@@ -67,3 +67,5 @@ The worst paths are inside the interpolator (``coefficient`` to ``tap_product``,
    check_floorplan: FAILED with 2 findings
 
 These two stand as misses. The free area outside the channels is 1,673,000 um2 for 940,000 um2 of cells, so no placement of this netlist keeps every region under 55% on this outline. Meeting the limit needs a larger core or a new limit in the plan. Global placement took 210 s and repair and legalization 46 s.
+
+The fence was taken out again after the global route of ``route_4_grt.rst``.

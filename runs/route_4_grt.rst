@@ -80,3 +80,8 @@ Next
 The fence removes the channel logic but not the shortage of routes around the field. What remains needs a floorplan decision in the plan: more room around the field (wider centre channel and row channels with rows, or a core larger than the specification's 1,711 x 2,566.5 um so that the bands fall under 55%), SRAM driver and repair cells kept at the pins that they drive in the centre channel, and the control pins of the east column reached from a channel along the east core edge. Routing signals over the macros on met5 is outside the specification (met1 to met4) and did not help on its own.
 
 Not run: detailed routing, antenna repair after routing, fill, GDS and sign-off.
+
+Decision
+--------
+
+The fence made global routing worse (81,719 overflow against 48,567 on run E) and put the north and west regions over 55%, so it was taken out again in the commit after ``420c7ec``, which keeps its scripts in the history. The flow is back at the floorplan of run E, with the two changes of the same commit that stand on their own: each ``scan_in`` port timed from the clock of its chain, and the routing makefile on the Makefile's own stamps. The next attempt starts from the options above, judged at global routing.
