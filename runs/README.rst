@@ -87,7 +87,7 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 937,732
      - ``place_1.rst``
    * - cts-1
-     - ``46d1ab6``
+     - ``28c9e93`` placement (run E), ``0c24226`` tree
      - clock and reset trees, repair
      - 0.042
      - 0.000
@@ -97,7 +97,7 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 1,025,824
      - ``route_1_tree.rst``
    * - grt-1
-     - ``46d1ab6``
+     - ``28c9e93`` placement (run E), ``0c24226`` route
      - global route, stopped on congestion
      - 
      - 
@@ -107,7 +107,7 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 1,025,824
      - ``route_2_grt.rst``
    * - place-F
-     - ``0c24226`` + channel fence
+     - ``420c7ec``
      - placement
      - -0.065
      - -0.131
@@ -117,7 +117,7 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 952,524
      - ``place_2_channels.rst``
    * - cts-2
-     - ``0c24226`` + channel fence
+     - ``420c7ec``
      - clock and reset trees, repair
      - 0.055
      - 0.000
@@ -127,7 +127,7 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 1,042,874
      - ``route_3_tree.rst``
    * - grt-2
-     - ``0c24226`` + channel fence
+     - ``420c7ec``
      - global route, stopped on congestion
      - 
      - 

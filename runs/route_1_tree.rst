@@ -1,7 +1,7 @@
 Clock and reset trees, first routed run
 =======================================
 
-This run took the placement of 15:59 (commit ``46d1ab6`` RTL, 16,590 flops, 937,732 um2 of cells, setup WNS -0.132 ns on ``core_clk`` with ideal clocks) through ``flow/cts.tcl``. The stage builds its own trees. OpenROAD's tree builder was tried first, on an earlier placement of the same floorplan (``0138a81`` RTL), and is described below because its result decided the approach.
+This run took placement run E (commit ``28c9e93``, 16,590 flops, 937,732 um2 of cells, setup WNS -0.132 ns on ``core_clk`` with ideal clocks) through ``flow/cts.tcl``. The stage builds its own trees. OpenROAD's tree builder was tried first, on an earlier placement of the same floorplan (``0138a81`` RTL), and is described below because its result decided the approach.
 
 The tool's tree
 ---------------

@@ -6,7 +6,7 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 ## Status
 
-The design is not signed off. The RTL, the top-level testbench and the flow through placement are in place, and the placed design meets the trial timing target. The clock and reset trees are built, but their insertion delay misses its limit, and the first global route overflowed because logic was placed in the channels between SRAM rows. Detailed routing, GDS and a whole sign-off run are not yet done, so no routed figure exists. Each figure below names the run and the commit that made it.
+The design is not signed off. The RTL, the top-level testbench and the flow through placement are in place, and the placed design meets the trial timing target. The clock and reset trees are built, but their insertion delay misses its limit. Global routing does not yet finish: the first attempt overflowed by 48,567 because the routes around the SRAM field are too few, and keeping logic out of the channels between SRAM rows made it worse (81,719, `runs/route_4_grt.rst`). Detailed routing, GDS and a whole sign-off run are not yet done, so no routed figure exists. Each figure below names the run and the commit that made it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -29,6 +29,8 @@ The design is not signed off. The RTL, the top-level testbench and the flow thro
 
 Open items, besides the stages not yet run:
 
+- Global routing overflows around the SRAM field. The floorplan needs more routing room around the field or a different place for the logic that drives the SRAMs (`runs/route_4_grt.rst`).
+- Clock insertion is 5.7 to 5.9 ns on `core_clk` against 3.5 ns, because the top stages of the trees cross the die at 0.65 to 1.0 ns each (`runs/route_1_tree.rst`).
 - The design has 1.55 times the requirement's 38,000 cells. The PSS bank and the interpolator are the largest units (`runs/synth_1.rst`).
 - Two mutants survive. A new window start on the one decode cycle in which it changes the SSS result cannot be aimed from the ports, and the SSS record ring's reset value is never read.
 - Bench checks not yet seen failing on a bad input: the 50,000-cycle limit and the restart counts of `+test=restart`, and the equalizer stall counter of `+test=stall`.
