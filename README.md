@@ -27,6 +27,8 @@ The design is not signed off. The RTL, the top-level testbench and the flow thro
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff run --only coverage` | `cccbb26` |
 | Bench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` | `789da5b` |
 
+`make ci` passed from a clean checkout with an empty home folder in 595 s at commit `314d316`.
+
 Open items, besides the stages not yet run:
 
 - Global routing overflows around the SRAM field. The floorplan needs more routing room around the field or a different place for the logic that drives the SRAMs (`runs/route_4_grt.rst`).
