@@ -219,6 +219,8 @@ module csce_tb;
   string search_case = "cell";
   int seed = 1;
   longint watchdog_cycles = 100000;
+  longint restart_phase_limit = RESTART_PHASE_CYCLES;
+  longint rs2_stall_min = 1;
   bit [31:0] random_state = 32'h2545_F491;
 
   // clocks and cycle count
@@ -338,6 +340,8 @@ module csce_tb;
   int overflow_events = 0;
   int refused_events = 0;
   bit monitor_started = 1'b0;
+  bit monitor_paused = 1'b0;
+  bit monitor_busy = 1'b0;
 
   //------------------------------------------------------------------
   // reporting
@@ -1369,7 +1373,8 @@ module csce_tb;
     int empty_reads;
     empty_reads = 0;
     forever begin
-      wait (axi_irq === 1'b1);
+      wait (axi_irq === 1'b1 && !monitor_paused);
+      monitor_busy = 1'b1;
       read_register(ADDR_EVENTS, events);
       events = events & EVENT_ALL;
       if (events == 0) begin
@@ -1392,6 +1397,7 @@ module csce_tb;
       end
       cfg_drive_point();
       cfg_drive_point();
+      monitor_busy = 1'b0;
     end
   endtask
 
@@ -1598,7 +1604,7 @@ module csce_tb;
   // search: every window and SSS result against the model
 
   task automatic run_search();
-    watchdog_cycles = 200000;
+    watchdog_cycles = 300000;
     load_search_case();
     reset_and_identify();
     configure_search(32'h0);
@@ -1619,6 +1625,10 @@ module csce_tb;
     wait_cycles(200);
     check_count_registers(0, 0);
     note($sformatf("%0d windows and their SSS results match", window_line));
+
+    // a new window start abandons an SSS job at its last decoding step
+    if (search_case == "cell")
+      abandon_last_step();
     pass();
   endtask
 
@@ -1857,6 +1867,13 @@ module csce_tb;
     total_overflow = dropped;
   endtask
 
+  int count_misses = 0;
+
+  task automatic count_miss(input string reason);
+    $display("BENCH FAIL %s", reason);
+    count_misses++;
+  endtask
+
   task automatic run_restart();
     logic [31:0] fifo_max;
     logic [31:0] count;
@@ -1890,15 +1907,26 @@ module csce_tb;
     est_ready_want = 1'b1;
     note($sformatf("restarts done in %0d core cycles: sample %0d, search %0d, estimator %0d",
                    phase_cycles, standby_count + sample_command_count, search_restart_count, est_restart_count));
-    if (phase_cycles > RESTART_PHASE_CYCLES)
-      fail($sformatf("restarts took %0d core cycles, more than %0d", phase_cycles, RESTART_PHASE_CYCLES));
-    if (standby_count + sample_command_count < RESTARTS || search_restart_count < RESTARTS || est_restart_count < RESTARTS)
-      fail("fewer than 100 stops and restarts of a domain");
+    if (phase_cycles > restart_phase_limit)
+      fail($sformatf("restarts took %0d core cycles, more than %0d", phase_cycles, restart_phase_limit));
+
+    // report every short count before failing
+    count_misses = 0;
+    if (standby_count + sample_command_count < RESTARTS)
+      count_miss($sformatf("sample domain stopped and restarted %0d times, fewer than %0d",
+                           standby_count + sample_command_count, RESTARTS));
+    if (search_restart_count < RESTARTS)
+      count_miss($sformatf("search domain stopped and restarted %0d times, fewer than %0d", search_restart_count, RESTARTS));
+    if (est_restart_count < RESTARTS)
+      count_miss($sformatf("estimator stopped and restarted %0d times, fewer than %0d", est_restart_count, RESTARTS));
     if (restart_count < RESTARTS)
-      fail($sformatf("only %0d estimator restart latencies measured", restart_count));
-    if (pending_restarts == 0 || mid_group_standbys == 0)
-      fail($sformatf("%0d restarts with a stop pending, %0d standby periods in mid-group", pending_restarts,
-                     mid_group_standbys));
+      count_miss($sformatf("only %0d estimator restart latencies measured", restart_count));
+    if (pending_restarts == 0)
+      count_miss("no estimator restart with a stop pending");
+    if (mid_group_standbys == 0)
+      count_miss("no standby period in mid-group");
+    if (count_misses > 0)
+      fail($sformatf("%0d restart counts short", count_misses));
     wait_cycles(300);
     check_count_registers(0, 0);
     read_register(ADDR_FIFO_MAX, fifo_max);
@@ -2578,12 +2606,154 @@ module csce_tb;
     if (fft_taken != limit)
       fail($sformatf("%0d FFT words taken, expected %0d", fft_taken, limit));
     check_count_registers(int'(total_refused), total_overflow);
-    if (rs2_stall_cycles == 0)
-      fail("no stall while the next subframe's RS 2 waited for the previous output");
+    if (rs2_stall_cycles < rs2_stall_min)
+      fail($sformatf("RS 2 rows of the next subframe waited %0d cycles with est_ready low, expected at least %0d",
+                     rs2_stall_cycles, rs2_stall_min));
     note($sformatf("RS 2 rows waited %0d cycles for the previous output, %0d of them with est_ready low",
                    rs2_wait_cycles, rs2_stall_cycles));
     note($sformatf("%0d estimate restarts, worst latency %0d cycles", restart_count, restart_worst));
     pass();
+  endtask
+
+  //------------------------------------------------------------------
+  // search: a new window start at the last decoding step of an SSS job
+
+  localparam int ABANDON_WINDOW = 128;
+  localparam int ABANDON_GROUPS = 400;
+  localparam int ABANDON_QUIET_CYCLES = 400;
+
+  // The SSS done interrupt rises on the first cfg edge after the result, 43
+  // or 44 core edges after the last decoding step. The search clock stops two
+  // edges after a stop request and the new window reaches the detector on the
+  // second search edge after the start, so the job must be frozen on step 126
+  // of round 30, which a request 4 edges before the last step does. Requests
+  // are handed over on the edge after a cfg edge, so only the lead of 47 is
+  // possible, and it hits when the last step came 43 edges before the
+  // interrupt. The second of the two streams covers the other case.
+  localparam int ABANDON_STOP_LEAD = 47;
+
+  longint replay_base = 0;
+  longint irq_rise_edge = -1;
+
+  // first core edge with axi_irq high since the last replay reset
+  always @(negedge core_clk)
+    if (irq_rise_edge < 0 && axi_irq === 1'b1 && core_rst_n)
+      irq_rise_edge = core_cycle;
+
+  // Reset the block and restart smp_clk at a fixed core edge, so that every
+  // replay of a stream runs exactly alike, then stream decimated samples
+  // first_group onwards with a 128-sample window.
+  task automatic replay_stream(input int first_group);
+    // hold every reset with smp_clk stopped
+    cfg_drive_point();
+    cfg_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    smp_rst_n = 1'b0;
+    smp_stream = 1'b0;
+    smp_clock_on = 1'b0;
+    wait_cycles(16);
+
+    // restart smp_clk at a drive point and release the resets 24 cycles later
+    cfg_drive_point();
+    smp_clock_on = 1'b1;
+    replay_base = core_cycle;
+    wait_cycles(24);
+    cfg_drive_point();
+    cfg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    smp_rst_n = 1'b1;
+    irq_rise_edge = -1;
+
+    // search and capture with the FIFO wake off, SSS done the only interrupt
+    wait_status(STATUS_CORE_READY, STATUS_CORE_READY, 100, "core after the replay reset");
+    write_register(ADDR_WINDOW, 32'(ABANDON_WINDOW));
+    write_register(ADDR_CTRL, search_ctrl(32'h0));
+    write_register(ADDR_IRQ_ENABLE, EVENT_SSS_DONE);
+    command_only(CMD_SEARCH_START | CMD_SMP_START);
+    wait_status(STATUS_SAMPLE_RUNNING | STATUS_SEARCH_RUNNING, STATUS_SAMPLE_RUNNING | STATUS_SEARCH_RUNNING,
+                200, "search and sample domains after the replay start");
+    smp_next = longint'(first_group) * GROUP_SAMPLES;
+    smp_limit = smp_next + longint'(ABANDON_GROUPS) * GROUP_SAMPLES;
+    smp_wrap = 1'b0;
+    smp_stream = 1'b1;
+  endtask
+
+  // run the stream to its SSS done interrupt and return that edge
+  task automatic abandon_calibrate(input int first_group, output longint irq_edge);
+    logic [31:0] result;
+    logic [31:0] index;
+    replay_stream(first_group);
+    while (irq_rise_edge < 0) begin
+      wait_cycles(100);
+      if (core_cycle - replay_base > 60000)
+        fail($sformatf("stream from group %0d: no SSS done within 60000 cycles", first_group));
+    end
+    irq_edge = irq_rise_edge - replay_base;
+    read_register(ADDR_SSS_RESULT, result);
+    read_register(ADDR_SSS_INDEX, index);
+    note($sformatf("stream from group %0d: SSS done at replay edge %0d, SSS_RESULT 0x%08h, SSS_INDEX %0d",
+                   first_group, irq_edge, result, index));
+  endtask
+
+  // replay the stream, freeze its decode before the last step and start a new window
+  task automatic abandon_at_last_step(input int first_group, input longint irq_edge);
+    longint target;
+    longint request_edge;
+    logic [31:0] events;
+    replay_stream(first_group);
+
+    // hand the stop request over on the edge after a cfg edge
+    target = irq_edge - ABANDON_STOP_LEAD;
+    if (target % 2 != 1)
+      fail($sformatf("stream from group %0d: SSS done at replay edge %0d, not on a cfg edge", first_group, irq_edge));
+    while (core_cycle < replay_base + target - 12)
+      wait_cycles(1);
+    lock_write();
+    while (core_cycle < replay_base + target - 7)
+      @(negedge core_clk);
+    axi_write_raw(ADDR_CMD, CMD_SEARCH_STOP, 4'hF, 1'b0);
+    unlock_write();
+    request_edge = write_edge + 1 - replay_base;
+    if (request_edge != target)
+      fail($sformatf("stream from group %0d: search stop handed over at replay edge %0d, meant for %0d",
+                     first_group, request_edge, target));
+    wait_status(STATUS_SEARCH_RUNNING, 32'h0, 100, "search after the stop before the last decoding step");
+    if (irq_rise_edge >= 0)
+      fail($sformatf("stream from group %0d: SSS done at replay edge %0d, before the new window start",
+                     first_group, irq_rise_edge - replay_base));
+
+    // FIFO writes were off while stopped, so this start opens a new window
+    command_only(CMD_SEARCH_START);
+    wait_status(STATUS_SEARCH_RUNNING, STATUS_SEARCH_RUNNING, 100, "search after the new window start");
+    wait_cycles(ABANDON_QUIET_CYCLES);
+    if (irq_rise_edge >= 0)
+      fail($sformatf("stream from group %0d: SSS done at replay edge %0d for a job abandoned by a new window start",
+                     first_group, irq_rise_edge - replay_base));
+    read_register(ADDR_EVENTS, events);
+    if (events & EVENT_SSS_DONE)
+      fail($sformatf("stream from group %0d: EVENTS 0x%08h after a job abandoned by a new window start",
+                     first_group, events));
+    check_register(ADDR_SSS_RESULT, 32'h0, "SSS_RESULT after the abandoned job");
+    check_register(ADDR_SSS_INDEX, 32'h0, "SSS_INDEX after the abandoned job");
+    note($sformatf("stream from group %0d: stop at replay edge %0d, new window start, no SSS result",
+                   first_group, request_edge));
+  endtask
+
+  // Two streams one group apart put the PSS peak at index 127 and 126 of the
+  // first window, so their recordings end one decimated sample apart. Takes
+  // are 33 or 65 cycles apart, so their last decoding steps fall on core edges
+  // of opposite parity, and one of them can be frozen on step 126.
+  task automatic abandon_last_step();
+    longint irq_edge;
+    int first_group;
+    monitor_paused = 1'b1;
+    wait (!monitor_busy);
+    search_mode = SEARCH_OFF;
+    for (int v = 0; v < 2; v++) begin
+      first_group = expected_best_index - 127 + v;
+      abandon_calibrate(first_group, irq_edge);
+      abandon_at_last_step(first_group, irq_edge);
+    end
   endtask
 
   //------------------------------------------------------------------
@@ -3323,6 +3493,23 @@ module csce_tb;
       seed = 1;
     if ($value$plusargs("case=%s", search_case) == 0)
       search_case = "cell";
+    // stops of each domain in the restart run, fewer than 100 only to see its count checks fail
+    if ($value$plusargs("restarts=%d", restart_total) != 0 && restart_total < 1) begin
+      clocks_on = 1'b1;
+      fail($sformatf("+restarts=%0d, expected at least 1", restart_total));
+    end
+
+    // Bounds that a plusarg may tighten, never loosen, so that a check can
+    // be seen to fail on a passing design.
+    if ($value$plusargs("restart_phase_limit=%d", restart_phase_limit) != 0
+        && restart_phase_limit > RESTART_PHASE_CYCLES) begin
+      clocks_on = 1'b1;
+      fail($sformatf("+restart_phase_limit=%0d is looser than %0d", restart_phase_limit, RESTART_PHASE_CYCLES));
+    end
+    if ($value$plusargs("rs2_stall_min=%d", rs2_stall_min) != 0 && rs2_stall_min < 1) begin
+      clocks_on = 1'b1;
+      fail($sformatf("+rs2_stall_min=%0d is looser than 1", rs2_stall_min));
+    end
     random_state = 32'(seed) * 32'h9E37_79B9 ^ 32'h2545_F491;
     if (random_state == 0)
       random_state = 32'h2545_F491;
