@@ -160,3 +160,249 @@ Flow checks in CI
    check_floorplan: FAILED with 164 findings
 
 On placement run E itself it passed.
+
+Clock and reset checks on the layout
+------------------------------------
+
+Two checks time the layout in OpenROAD at ss_100C_1v60, with the slow cell Liberty, the SRAM view that the flow reads (``build/csce/views/*.lib``) and the functional constraints ``constraints/csce_func.sdc``, read with every clock propagated. They read the database named by ``CHECK_DB`` (``build/csce/6_final.odb`` unless set) and the extracted parasitics of the ss corner named by ``SPEF``. The flow's final stage removes its own SPEF, so you give one that was extracted from the routed database, such as the one that a sign-off run extracts for ss into its ``parasitics`` folder. Run them from the root of the repository:
+
+::
+
+   CHECK_DB=build/csce/6_final.odb SPEF=$SPEF openroad -no_init -exit -threads 2 scripts/clock_tree.tcl
+   CHECK_DB=build/csce/6_final.odb SPEF=$SPEF openroad -no_init -exit -threads 2 scripts/reset_release.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Use
+   * - ``CHECK_DB``
+     - database to time, default ``build/csce/6_final.odb``
+   * - ``SPEF``
+     - extracted parasitics at ss, needed unless ``PARASITICS=placement``
+   * - ``PARASITICS``
+     - ``spef`` (default) or ``placement``
+   * - ``BUILD_DIR``
+     - build folder for the SRAM view and the synchronizer list, default ``build/csce``
+   * - ``SYNCHRONIZERS``
+     - synchronizer list of the reset check, default ``build/csce/synchronizers.txt``
+   * - ``PDK_ROOT``, ``FLOW_HOME``
+     - kit, and the layer RC of the placement estimate
+
+Before a routed database exists, you can set ``PARASITICS=placement`` to time a placed database with ``estimate_parasitics -placement``. The check then says that every figure is an estimate. A check fails when a file is missing or cannot be read, when the SPEF does not parse, and when a net of the measured clock or reset trees has no parasitics after reading it.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_tree.tcl`` measures the arrival of the rising clock edge at every register and SRAM clock pin of ``core_clk``, ``cfg_clk`` and ``smp_clk``. The arrival is the late one, with the SDC's derates, counted from the edge at the clock port. Clock gate pins are not sinks and are not measured. Each pin is placed in its domain by walking its clock net back through buffers, delay cells and clock gates, and over the functional input of the clock mux, to the first root gate or the port. A walk that meets an inverter or any other cell stops the check, as does a register clock pin that no functional clock reaches.
+
+The figures are defined as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Limit (ns)
+   * - Insertion of ``core_clk``, ``cfg_clk``
+     - latest arrival over the clock's pins
+     - 3.5
+   * - Insertion of ``smp_clk``
+     - latest arrival over the clock's pins
+     - 3.0
+   * - Skew of a clock
+     - latest minus earliest arrival over all pins of the clock, gated and free domains together
+     - 0.6
+   * - Crossing skew
+     - arrival at the capture register minus arrival at the launch register, for every register pair joined by a path between ``core_clk`` and ``cfg_clk``
+     - 0.6 either way
+
+The report also lists each domain's pins, first and last arrival and skew, for information. The crossing pairs are found by tracing from the outputs of every ``cfg_clk`` register forward to the endpoints that ``core_clk`` captures, and from its inputs back to the ``core_clk`` registers that launch into it, on timing arcs that the case analysis leaves enabled. An SRAM endpoint is captured by the clock of its port (``clk0`` or ``clk1``).
+
+On the tree database ``5_cts.odb`` of this build, with the placement estimate, it read:
+
+.. code-block:: text
+
+   clock_tree: parasitics estimated from placement, so every figure below is an estimate
+   clock_tree: 4177 clock nets, 0 without parasitics
+   clock     domain          pins  first ns   last ns   skew ns
+   core_clk  estimator       2643     5.307     5.827     0.520
+   core_clk  search         11319     5.274     5.681     0.406
+   core_clk  core free        178     5.381     5.675     0.294
+   core_clk  all            14140     5.274     5.827     0.553
+   cfg_clk   cfg              637     5.373     5.698     0.324
+   cfg_clk   all              637     5.373     5.698     0.324
+   smp_clk   sample          1788     3.197     3.538     0.341
+   smp_clk   sample free       41     3.236     3.455     0.218
+   smp_clk   all             1829     3.197     3.538     0.341
+   clock_tree: FAIL core_clk latency 5.827 ns, above 3.5 ns
+   clock_tree: FAIL cfg_clk latency 5.698 ns, above 3.5 ns
+   clock_tree: FAIL smp_clk latency 3.538 ns, above 3.0 ns
+   clock_tree: 387 register pairs from core_clk to cfg_clk
+   clock_tree: 1164 register pairs from cfg_clk to core_clk
+   clock_tree: crossing skew -0.308 ns, launch u_regs.coefficients[210]_reg/CLK, capture u_interp.coefficient[42]_reg/CLK
+   clock_tree: crossing skew +0.250 ns, launch u_sss.n_id2[0]_reg/CLK, capture u_regs.axi_rdata[18]_reg/CLK
+   clock_tree: figures are estimates from placement
+   clock_tree: 3 findings
+   CLOCK_TREE FAIL
+
+The skews are within their limits, and the insertion of all three trees is over its limit. In the outputs here, ``$S`` stands for a scratch folder. ``tests/clock_tree/run_tests.sh`` gives the check bad inputs and expects each to fail for its own reason. It writes a SPEF of the database with ``estimate_parasitics -placement -spef_file``, and makes a copy of the database with one delay cell (``clkdlybuf4s50_1``) ahead of the clock pin of ``u_regs.axi_rdata[18]_reg``::
+
+   $ tests/clock_tree/run_tests.sh --db $S/5_cts.odb --work $S/clock_tree_tests
+   clock_tree_tests: checking the parasitics inputs on $S/5_cts.odb
+   clock_tree_tests: no_spef failed with 'set SPEF' as expected
+   clock_tree_tests: missing_spef failed with 'cannot read SPEF' as expected
+   clock_tree_tests: bad_mode failed with 'PARASITICS is global' as expected
+   clock_tree_tests: writing a placement SPEF
+   clock_tree_tests: truncated_spef failed with 'cannot read SPEF' as expected
+   clock_tree_tests: placement_spef failed with 'clock nets without parasitics' as expected
+   clock_tree_tests: delaying the clock of u_regs.axi_rdata[18]_reg
+   clock_tree_tests: late_register_skew failed with 'FAIL cfg_clk skew' as expected
+   clock_tree_tests: late_register_crossing failed with 'FAIL crossing skew' as expected
+   CLOCK_TREE_TESTS PASS
+
+The SPEF cut after 200,000 lines stopped the reader with a syntax error (STA-1670). The whole placement SPEF was read, but its node names clash where a net and a cell share a name, as the tree buffers and their nets do, so 3294 of the 4177 clock nets were left without parasitics and the check stopped. With the delayed register the check gave, among its findings::
+
+   clock_tree: FAIL cfg_clk skew 1.026 ns, above 0.6 ns
+   clock_tree: crossing skew +1.090 ns, launch u_sss.n_id2[0]_reg/CLK, capture u_regs.axi_rdata[18]_reg/CLK
+   clock_tree: FAIL crossing skew +1.090 ns, beyond 0.6 ns
+   CLOCK_TREE FAIL
+
+Reset release
+~~~~~~~~~~~~~
+
+``scripts/reset_release.tcl`` measures, for each reset synchronizer, how far apart its release reaches the asynchronous pins that it drives. A synchronizer is a scope of ``synchronizers.txt`` that holds ``release_stage2_reg``, which gives the six ``reset_sync`` instances of ``u_ctrl``. From the ``Q`` of the second stage the check follows the net through buffers, inverters, delay cells and the test mux to every ``RESET_B`` and ``SET_B`` pin. Scan data pins on the way are skipped, and any other load is listed as not timed. The release is the rising edge at each pin, launched by the second stage on its domain clock, and its arrival is the late one. The spread of a synchronizer is its last arrival minus its first, and must be at most 1.5 ns.
+
+Every other asynchronous pin in the design must be driven from a reset port or a tie cell through repeaters, as the two stages of each synchronizer are. A pin driven from anything else fails the check.
+
+On ``5_cts.odb`` with the placement estimate it read:
+
+.. code-block:: text
+
+   reset_release: 6 reset synchronizers among 18 synchronizer scopes
+   reset_release: u_ctrl.search_reset_sync also drives _43135_/A2 (sky130_fd_sc_hd__o22ai_1), not timed here
+   reset_release: 2 asynchronous pins driven from port cfg_rst_n, such as u_ctrl.cfg_reset_sync.release_stage1_reg/RESET_B
+   reset_release: 6 asynchronous pins driven from port core_rst_n, such as u_ctrl.core_free_reset_sync.release_stage1_reg/RESET_B
+   reset_release: 4 asynchronous pins driven from port smp_rst_n, such as u_ctrl.smp_domain_reset_sync.release_stage1_reg/RESET_B
+   reset_release: 16578 asynchronous pins released by synchronizers
+   synchronizer                       pins  other  nets  first ns   last ns spread ns
+   u_ctrl.cfg_reset_sync               635      0    56     8.079     8.296     0.217
+   u_ctrl.core_free_reset_sync         176      0    52     9.036     9.526     0.490
+   u_ctrl.est_reset_sync              2625      0   339     9.498    10.815     1.317
+   u_ctrl.search_reset_sync          11317      1   863     9.840    10.889     1.049
+   u_ctrl.smp_domain_reset_sync       1786      0   155     6.650     6.972     0.322
+   u_ctrl.smp_free_reset_sync           39      0    35     6.598     7.057     0.459
+   reset_release: figures are estimates from placement
+   reset_release: every release within 1.5 ns
+   RESET_RELEASE PASS
+
+The spreads agree with the second table of ``5_cts_reset.txt``, which the tree stage writes after repair. ``tests/reset_release/run_tests.sh`` runs it without a SPEF, with a missing and with an empty synchronizer list, and on a copy of the database with two delay cells (``clkdlybuf4s50_1``) ahead of the leaf buffer ``search_reset_leaf_0``::
+
+   $ tests/reset_release/run_tests.sh --db $S/5_cts.odb --work $S/reset_release_tests
+   reset_release_tests: checking the inputs on $S/5_cts.odb
+   reset_release_tests: no_spef failed with 'set SPEF' as expected
+   reset_release_tests: no_scopes failed with 'cannot read' as expected
+   reset_release_tests: empty_scopes failed with 'no reset_sync instance' as expected
+   reset_release_tests: delaying search_reset_leaf_0
+   reset_release_tests: late_leaf failed with 'FAIL u_ctrl.search_reset_sync spread' as expected
+   RESET_RELEASE_TESTS PASS
+
+With the delayed leaf the check gave::
+
+   u_ctrl.search_reset_sync          11317      1   865     9.831    11.695     1.864
+   reset_release: FAIL u_ctrl.search_reset_sync spread 1.864 ns, from u_pss.history[3404]_reg/RESET_B to u_pss.history[3637]_reg/RESET_B, above 1.5 ns
+   RESET_RELEASE FAIL
+
+Starting utilization
+--------------------
+
+The specification sets the outline from a 45% starting utilization, counted as the placed standard-cell area with scan flops over the core area outside the macros and their 10 um halos. ``scripts/utilization.tcl`` measures it on the database of the placement stage, which holds the scan flops and the port, fanout and repair buffers of placement, before any clock tree. Tap cells (LEF class ``CORE WELLTAP``), fill (``CORE SPACER`` and ``fill_*``) and decaps are left out, and every other standard cell counts. The halos are merged where they meet and are clipped to the core. The figure must lie between 44.5% and 45.5%. The specification gives no tolerance, and half a point leaves room for the rounding of the die to a whole micron and of the core to the rows.
+
+The floorplan sizes the outline from the synthesized cells times ``PLACEMENT_GROWTH`` (``flow/config.mk``), the ratio of placed to synthesized area that a placement of this design gave. The check also prints the share of the synthesized cells on the floorplan database, which is not judged.
+
+::
+
+   openroad -no_init -exit -threads 1 scripts/utilization.tcl
+
+``CHECK_DB`` changes the judged database from ``build/csce/4_place.odb`` and ``FLOORPLAN_DB`` the reported one from ``build/csce/2_floorplan.odb``. On the placement of the enlarged outline (1,762 x 2,643 um) it read:
+
+.. code-block:: text
+
+   utilization: synthesized cells on the floorplan at 39.44%, not judged
+   utilization: reading 4_place.odb
+   utilization: 69333 cells of 954291 um2, 69333 of them placed, leaving out 26914 taps, 0 fill and 0 decap cells
+   utilization: core 4566510 um2, 8 macros with 10 um halos keep out 2455450 um2, 2111059 um2 left
+   utilization: starting utilization 45.20%, target 45% within 0.5 points
+   UTILIZATION PASS
+
+``tests/utilization/run_tests.sh`` runs it on a missing floorplan, a missing placement and a placement cut after 1 MB, and on a copy of the placement with every ``sdfrtp_1`` swapped for ``sdfrtp_4``. Each case ended with status 1 and ``UTILIZATION FAIL``, the last one with ``lies outside 44.5% to 45.5%``, and the runner passed.
+
+Recovery and removal
+--------------------
+
+``scripts/reset_timing.py`` reads the recovery and removal slack of every asynchronous pin from the timing tables of a sign-off run, in both modes and at every corner that the run timed:
+
+::
+
+   python3 scripts/reset_timing.py build/signoff/csce
+
+The run folder must hold ``report.json`` with a ``slack`` check, and ``timing/func`` and ``timing/shift`` with a folder for each corner, each holding the timer's table ``sta.tsv``. The table has one tab-separated row per fact, and its last row is ``end``. Of its rows the check uses those of kind ``slack``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - 1
+     - ``slack``
+   * - 2
+     - ``max`` or ``min``
+   * - 3
+     - check (``setup``, ``hold``, ``recovery``, ``removal`` and others)
+   * - 4
+     - 1 for a port endpoint, else 0
+   * - 5
+     - slack in ns
+   * - 6
+     - endpoint pin
+   * - 7
+     - startpoint
+
+Recovery rows must be on the ``max`` side and removal rows on the ``min`` side. The check fails on a missing file or folder, a table without its ``end`` row, a row of unknown kind, a ``slack`` row with a field count other than seven or a slack that is not a number, a mode and corner with no recovery or no removal row, and any negative slack. It reports the worst slack and the number of pins of each check for every mode and corner, and the number of asynchronous pins in each mode.
+
+This format was read from the timing script that sign-off 1.6d writes into each corner folder. No routed database existed yet, so no full run has produced a table here. A run with ``--only slack,parasitics`` on the present build found no ``6_final.odb``, and the same run with ``-D stage=5_cts`` found no routed net to extract, so neither wrote a table, and the check fails on both::
+
+   $ python3 scripts/reset_timing.py $S/signoff_probe
+   reset_timing: reading $S/signoff_probe/report.json
+   reset_timing: sign-off 1.6d verdict FAIL, slack check error
+   reset_timing: reading $S/signoff_probe/timing/func/ff_n40C_1v95/sta.tsv
+   reset_timing: cannot read the timing table: [Errno 2] No such file or directory: '$S/signoff_probe/timing/func/ff_n40C_1v95/sta.tsv'
+   RESET_TIMING FAIL
+
+The early run of CI (``build/signoff/early``) has no ``slack`` check, and the check fails on it too. The test run ``tests/cases/reset_timing`` holds small tables in that format for two corners of each mode. ``tests/reset_timing/run_tests.sh`` expects a pass on it and a failure on nine altered copies::
+
+   $ tests/reset_timing/run_tests.sh --work $S/reset_timing_tests
+   reset_timing_tests: clean gave RESET_TIMING PASS as expected
+   reset_timing_tests: negative_removal gave RESET_TIMING FAIL as expected
+   reset_timing_tests: no_recovery gave RESET_TIMING FAIL as expected
+   reset_timing_tests: truncated gave RESET_TIMING FAIL as expected
+   reset_timing_tests: unknown_row gave RESET_TIMING FAIL as expected
+   reset_timing_tests: short_row gave RESET_TIMING FAIL as expected
+   reset_timing_tests: no_shift gave RESET_TIMING FAIL as expected
+   reset_timing_tests: no_table gave RESET_TIMING FAIL as expected
+   reset_timing_tests: no_slack_check gave RESET_TIMING FAIL as expected
+   reset_timing_tests: no_run gave RESET_TIMING FAIL as expected
+   RESET_TIMING_TESTS PASS
+
+With a removal slack of the shift mode at ff set to -0.042 ns it gave::
+
+   reset_timing: FAIL shift ff_n40C_1v95 removal -0.042 ns at u_regs.axi_bvalid_reg/RESET_B
+   mode   corner         recovery pins  worst ns  removal pins  worst ns
+   func   ff_n40C_1v95               2     7.802             2     0.187
+   func   ss_100C_1v60               3     1.904             2     0.488
+   shift  ff_n40C_1v95               2    24.310             2    -0.042
+   shift  ss_100C_1v60               2    18.420             2     2.870
+   reset_timing: 1 findings
+   RESET_TIMING FAIL
+
+In the functional mode the two stages of each reset synchronizer have a recovery check but no removal check, because the SDC removes the hold check from the reset ports. A session of the timer on ``5_cts.odb`` with the placement estimate found 16590 recovery and 16578 removal endpoints in that mode at ss.

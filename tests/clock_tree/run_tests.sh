@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# Cases of the clock insertion and skew check
+set -euo pipefail
+
+fail() {
+  echo "clock_tree_tests: $*"
+  echo "CLOCK_TREE_TESTS FAIL"
+  exit 1
+}
+
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+work=$repo/build/clock_tree_tests
+database=$repo/build/csce/5_cts.odb
+while [ $# -gt 0 ]; do
+  case $1 in
+    --db) database=${2:?}; shift 2 ;;
+    --work) work=${2:?}; shift 2 ;;
+    *) echo "usage: $0 [--db FILE] [--work DIR]"; exit 2 ;;
+  esac
+done
+command -v openroad > /dev/null || fail "openroad not found"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+[ -f "$database" ] || fail "missing $database"
+rm -rf "$work"
+mkdir -p "$work"
+openroad_run() {
+  openroad -no_init -no_splash -exit -threads 2 "$@"
+}
+
+# Run the check and compare its last line, then look for the reason
+missed=0
+expect() {
+  local name=$1 reason=$2 got=0
+  shift 2
+  env "$@" openroad -no_init -no_splash -exit -threads 2 "$repo/scripts/clock_tree.tcl" > "$work/$name.log" 2>&1 || got=$?
+  if [ "$got" -ne 0 ] && [ "$(tail -n 1 "$work/$name.log")" = "CLOCK_TREE FAIL" ] && grep -q -- "$reason" "$work/$name.log"; then
+    echo "clock_tree_tests: $name failed with '$reason' as expected"
+  else
+    echo "clock_tree_tests: $name gave status $got without '$reason', see $work/$name.log"
+    missed=$((missed + 1))
+  fi
+}
+
+# Check the parasitics inputs
+echo "clock_tree_tests: checking the parasitics inputs on $database"
+expect no_spef "set SPEF" CHECK_DB="$database" SPEF=
+expect missing_spef "cannot read SPEF" CHECK_DB="$database" SPEF="$work/missing.spef"
+expect bad_mode "PARASITICS is global" CHECK_DB="$database" PARASITICS=global
+
+# Write a SPEF from placement and cut it short
+echo "clock_tree_tests: writing a placement SPEF"
+cat > "$work/write_spef.tcl" <<END
+read_liberty $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach lib [glob $repo/build/csce/views/*.lib] { read_liberty \$lib }
+read_db $database
+source $FLOW_HOME/platforms/sky130hd/setRC.tcl
+estimate_parasitics -placement -spef_file $work/placement.spef
+END
+openroad_run "$work/write_spef.tcl" > "$work/write_spef.log" 2>&1 || fail "cannot write a SPEF, see $work/write_spef.log"
+head -n 200000 "$work/placement.spef" > "$work/truncated.spef"
+expect truncated_spef "cannot read SPEF" CHECK_DB="$database" SPEF="$work/truncated.spef"
+
+# Read the whole placement SPEF
+# Its node names clash where a net and a cell share a name, as the tree
+# nets and buffers do, so the reader drops those nets.
+expect placement_spef "clock nets without parasitics" CHECK_DB="$database" SPEF="$work/placement.spef"
+
+# Delay one cfg register that reads core state
+echo "clock_tree_tests: delaying the clock of u_regs.axi_rdata[18]_reg"
+IN_DB=$database OUT_DB=$work/late_register.odb INSTANCE='u_regs.axi_rdata\[18\]_reg' PIN=CLK COUNT=1 \
+  openroad_run "$repo/tests/clock_tree/add_delay.tcl" > "$work/add_delay.log" 2>&1 \
+  || fail "cannot add the delay, see $work/add_delay.log"
+expect late_register_skew "FAIL cfg_clk skew" CHECK_DB="$work/late_register.odb" PARASITICS=placement
+expect late_register_crossing "FAIL crossing skew" CHECK_DB="$work/late_register.odb" PARASITICS=placement
+
+# Conclude
+if [ "$missed" -gt 0 ]; then
+  fail "$missed cases did not fail as expected, logs in $work"
+fi
+echo "CLOCK_TREE_TESTS PASS"
