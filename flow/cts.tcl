@@ -15,6 +15,9 @@ read_db $build/4_place.odb
 puts "cts: opened 4_place.odb"
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock wires run on met3 across and met4 up and down, as routed, rather
+# than on met3 alone as the platform's setting has it.
+set_wire_rc -clock -layers {met3 met4}
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
 set reports $build/reports
@@ -114,24 +117,208 @@ proc drive_groups {groups master_name prefix {type CLOCK}} {
   return $inputs
 }
 
+# Find the output pin of an instance
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] eq "SIGNAL"} {
+      return $iterm
+    }
+  }
+  error "cts: [$inst getName] has no output"
+}
+
+# Add a tree cell at a point in dbu driven by a net, and return its output net
+proc add_stage {master_name name x y input} {
+  global db block
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [output_of $inst] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Carry a net to a point through inverters at most a repeater span apart
+# The count is even unless parity asks for an odd one. A line that starts
+# at its source puts its first cell there, so that the source drives only
+# that cell, and makes it a buffer where parity would otherwise cost one
+# more inverter.
+proc carry {net from to name {parity 0} {start 0}} {
+  global dbu tree_inverter line_buffer repeater_span
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set length [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}]
+  set count [expr {max($start, int(ceil($length / $repeater_span)) - 1 + $start)}]
+  set first $tree_inverter
+  if {$count % 2 != $parity} {
+    if {$start} {
+      set first $line_buffer
+    } else {
+      incr count
+    }
+  }
+  set inversions 0
+  for {set index 1} {$index <= $count} {incr index} {
+    set t [expr {double($index - $start) / ($count + 1 - $start)}]
+    set master [expr {$index == 1 ? $first : $tree_inverter}]
+    set net [add_stage $master ${name}_$index [expr {$x1 + $t * ($x2 - $x1)}] [expr {$y1 + $t * ($y2 - $y1)}] $net]
+    if {$master eq $tree_inverter} {
+      incr inversions
+    }
+  }
+  return [list $net $inversions]
+}
+
+# Split points into regions around centres that move to the mean of
+# their points, starting from groups of equal count
+proc regions {points count} {
+  set centres [lmap group [bisect $points $count] {centre_of $group}]
+  for {set round 0} {$round < 10} {incr round} {
+    foreach point $points {
+      lassign $point iterm x y
+      set nearest 0
+      set best 1e30
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+        incr index
+      }
+      lappend bucket($nearest) $point
+    }
+    set regions {}
+    foreach index [lsort -integer [array names bucket]] {
+      lappend regions $bucket($index)
+    }
+    array unset bucket
+    set centres [lmap region $regions {centre_of $region}]
+  }
+  return $regions
+}
+
+# Mean position of points
+proc centre_of {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 1]}]
+    set y [expr {$y + [lindex $point 2]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Lay out a tree over points, bottom up
+# The points are split down to groups of equal count, in halves while
+# the number of groups left is an odd power of two and in quarters
+# below, and each group gets a bottom node at its centre. A parent of
+# two goes on the shortest path between them, where the wire below it
+# is equally long both ways, and a parent of four at the centre of its
+# children. A node is a list of position, wire length below, children
+# and points.
+proc lay_out {points groups} {
+  if {$groups == 1} {
+    return [list [centre_of $points] 0.0 {} $points]
+  }
+  set levels [expr {int(round(log($groups) / log(2)))}]
+  set parts [expr {$levels % 2 ? 2 : 4}]
+  set children {}
+  foreach part [bisect $points $parts] {
+    if {[llength $part] > 0} {
+      lappend children [lay_out $part [expr {$groups / $parts}]]
+    }
+  }
+  if {[llength $children] == 2} {
+    lassign [lindex $children 0] first first_length
+    lassign [lindex $children 1] second second_length
+    lassign $first x1 y1
+    lassign $second x2 y2
+    set span [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set reach [expr {max(0.0, min($span, ($span + $second_length - $first_length) / 2.0))}]
+    set along [expr {min($reach, abs($x2 - $x1))}]
+    set at [list [expr {$x1 + ($x2 >= $x1 ? $along : -$along)}] [expr {$y1 + ($y2 >= $y1 ? 1 : -1) * ($reach - $along)}]]
+  } else {
+    set xs [lsort -real [lmap child $children {lindex $child 0 0}]]
+    set ys [lsort -real [lmap child $children {lindex $child 0 1}]]
+    set at [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]]
+  }
+  set length 0.0
+  foreach child $children {
+    lassign $child position below
+    set length [expr {max($length, $below + abs([lindex $position 0] - [lindex $at 0]) + abs([lindex $position 1] - [lindex $at 1]))}]
+  }
+  return [list $at $length $children {}]
+}
+
+# Build the cells of a laid-out tree below a net
+# Every node is an inverter, and every edge gets repeaters at most a
+# repeater span apart. The edge into a bottom node takes one repeater
+# more where its points would otherwise see an inverted clock.
+proc build {node net from prefix level inversions} {
+  global tree_inverter node_count
+  lassign $node at below children points
+  dict incr node_count $level
+  set name ${prefix}_clk_node${level}_[dict get $node_count $level]
+  set parity [expr {[llength $children] == 0 ? ($inversions + 1) % 2 : 0}]
+  lassign [carry $net $from $at ${name}_repeat $parity] net count
+  set net [add_stage $tree_inverter $name {*}$at $net]
+  incr inversions [expr {$count + 1}]
+  foreach point $points {
+    set iterm [lindex $point 0]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  foreach child $children {
+    build $child $net $at $prefix [expr {$level + 1}] $inversions
+  }
+}
+
+# Count the inverters between a net and its root driver
+proc inversions {net root} {
+  set count 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "cts: [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {$inst eq $root} {
+      return $count
+    }
+    if {[string match *inv* [[$inst getMaster] getName]]} {
+      incr count
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # Plant a tree on a root net
-# Registers and macro pins get leaf buffers, and the leaf gates join the
-# leaf buffers one level up, so both kinds of register sit the same
-# number of stages from the root. Branches above the first level drive
-# four loads each, since their wires span the die. Root gates stay on
-# the root net, and a trunk buffer beside the root drives the rest.
+# Registers and macro pins get leaf buffers, which join the leaf gates as
+# the points of the tree. The points fall into regions of about eight
+# bottom groups, each region gets a tree of inverters laid out for equal
+# wire length, and each tree top is fed from the root by a line of its
+# own. The lines and trees are all inverters, which take about half the
+# delay of clkbuf_16 for the same wire, and the count on every path is
+# kept even.
 proc plant_tree {net prefix} {
-  global db block domain_nets
+  global block domain_nets leaf_buffer root_inverter tree_inverter bottom_fanout region_groups node_count
+  set root [[$net getFirstOutput] getInst]
   set sinks {}
   set leaves {}
-  set root_gates 0
+  set shared 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     if {[string match *_gate.gate_cell [$inst getName]]} {
-      incr root_gates
+      set shared 1
       continue
     }
     lassign [$iterm getAvgXY] ok x y
@@ -143,35 +330,51 @@ proc plant_tree {net prefix} {
   }
   set points $leaves
   if {[llength $sinks] > 0} {
-    lappend points {*}[drive_groups [cluster $sinks 16 150] sky130_fd_sc_hd__clkbuf_16 ${prefix}_clk_leaf]
+    lappend points {*}[drive_groups [cluster $sinks 16 150] $leaf_buffer ${prefix}_clk_leaf]
   }
-  set level 1
-  set fanout 8
-  set span 400
-  while {[llength $points] > $fanout} {
-    set points [drive_groups [cluster $points $fanout $span] sky130_fd_sc_hd__clkbuf_16 ${prefix}_clk_branch$level]
-    incr level
-    set fanout 4
-    set span [expr {2 * $span}]
+
+  # Split the points into regions and lay out a tree in each
+  set count [expr {max(1, int(round(double([llength $points]) / ($bottom_fanout * $region_groups))))}]
+  set tops {}
+  foreach region [regions $points $count] {
+    set groups [expr {2 ** max(0, int(ceil(log(double([llength $region]) / $bottom_fanout) / log(2))))}]
+    set levels [expr {int(round(log($groups) / log(2)))}]
+    lappend tops [list [lay_out $region $groups] [expr {$levels / 2 + $levels % 2}]]
   }
-  set driver [[$net getFirstOutput] getInst]
-  set trunk [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] ${prefix}_clk_trunk]
-  set trunk_net [odb::dbNet_create $block ${prefix}_clk_trunk]
-  $trunk_net setSigType CLOCK
-  [$trunk findITerm A] connect $net
-  [$trunk findITerm X] connect $trunk_net
-  $trunk setLocation {*}[$driver getLocation]
-  $trunk setPlacementStatus PLACED
-  set net $trunk_net
+
+  # Feed each region from the root along a line of its own
+  # Where the root net also feeds root gates, a small inverter takes the
+  # clock so that the mux keeps a light load. With several regions a
+  # large inverter beside the root drives the first cell of every line.
+  lassign [$root getLocation] rx ry
+  set inversions 0
+  if {$shared} {
+    set net [add_stage $root_inverter ${prefix}_clk_feed $rx $ry $net]
+    incr inversions
+  }
   dict set domain_nets $prefix [$net getName]
-  foreach point $points {
-    set iterm [lindex $point 0]
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-    $iterm connect $net
+  if {[llength $tops] > 1} {
+    set net [add_stage $tree_inverter ${prefix}_clk_root $rx $ry $net]
+    incr inversions
   }
-  puts "cts: [$net getName] planted with [llength $sinks] registers and [llength $leaves] leaf gates over $level levels"
+  set node_count {}
+  set index 0
+  foreach top $tops {
+    lassign $top node depth
+    set parity [expr {($inversions + $depth + 1) % 2}]
+    lassign [carry $net [list $rx $ry] [lindex $node 0] ${prefix}_clk_line$index $parity 1] line lines
+    build $node $line [lindex $node 0] $prefix 0 [expr {$inversions + $lines}]
+    incr index
+  }
+
+  # Check the polarity at every point
+  foreach point $points {
+    if {[inversions [[lindex $point 0] getNet] $root] % 2} {
+      error "cts: [[[lindex $point 0] getInst] getName] sees an inverted clock"
+    }
+  }
+  puts [format "cts: %s planted with %d registers and %d leaf gates in %d regions, %s nodes by level" \
+    $prefix [llength $sinks] [llength $leaves] [llength $tops] [join [dict values $node_count] /]]
 }
 
 # Place the port buffer, test mux, root gates and enable registers
@@ -248,7 +451,7 @@ foreach inst $leaf_gates {
   }
   set group 0
   foreach members [cluster $points $gate_limit 150] {
-    set master [$db findMaster [expr {[llength $members] > 8 ? "sky130_fd_sc_hd__sdlclkp_4" : "sky130_fd_sc_hd__sdlclkp_2"}]]
+    set master [$db findMaster [expr {[llength $members] > 4 ? "sky130_fd_sc_hd__sdlclkp_4" : "sky130_fd_sc_hd__sdlclkp_2"}]]
     if {$group == 0} {
       set gate $inst
       $gate swapMaster $master
@@ -371,6 +574,13 @@ detailed_placement -max_displacement {400 400}
 check_placement
 
 # Plant the trees of every root
+set leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set root_inverter sky130_fd_sc_hd__clkinv_4
+set tree_inverter sky130_fd_sc_hd__clkinv_16
+set line_buffer sky130_fd_sc_hd__clkbuf_16
+set repeater_span 1500.0
+set bottom_fanout 16
+set region_groups 8
 foreach {root pin prefix} {
   core_clk_mux.mux_cell X core_free
   search_gate.gate_cell GCLK search
@@ -465,10 +675,18 @@ proc report_arrivals {title kind channel} {
       puts "cts: $line"
     }
     lassign [spread $all] count least mean($clock) most
+    set bounds($clock) [list $least $most]
     set line [format "%-9s %-9s %7d %9.3f %9.3f %9.3f %9.3f" $clock all $count $least $mean($clock) $most [expr {$most - $least}]]
     puts $channel $line
     puts "cts: $line"
   }
+
+  # Give the worst skew between a core and a cfg register
+  lassign $bounds(core_clk) core_least core_most
+  lassign $bounds(cfg_clk) cfg_least cfg_most
+  set line [format "core_clk to cfg_clk skew %.3f ns" [expr {max($core_most - $cfg_least, $cfg_most - $core_least)}]]
+  puts $channel $line
+  puts "cts: $line"
   puts $channel ""
 }
 
@@ -524,8 +742,10 @@ puts "cts: domain pads [expr {[dict size $pads] ? $pads : "none"}]"
 
 # Even out the leaves
 # Each leaf buffer or leaf gate whose output is early against the 95th
-# percentile of its group gets one or two delay cells ahead of its input.
-# Their delays at ss, driving a leaf, are listed with each cell.
+# percentile of its group gets one or two delay cells ahead of its input,
+# the longest pair that passes the gap by at most 0.05 ns. Their mean
+# delays at ss ahead of a leaf, as measured on this tree, are listed with
+# each cell.
 set leaf_group {core_free core search core est core cfg core smp_free sample smp sample}
 set leaf_arrivals {}
 foreach inst [$block getInsts] {
@@ -542,10 +762,10 @@ foreach inst [$block getInsts] {
     [list $inst $input [get_property [get_pins $name/$output] arrival_max_rise]]
 }
 set delay_cells {
-  0.20 sky130_fd_sc_hd__clkbuf_2
-  0.31 sky130_fd_sc_hd__clkdlybuf4s15_1
-  0.47 sky130_fd_sc_hd__clkdlybuf4s25_1
-  0.80 sky130_fd_sc_hd__clkdlybuf4s50_1
+  0.22 sky130_fd_sc_hd__clkbuf_2
+  0.41 sky130_fd_sc_hd__clkdlybuf4s15_1
+  0.55 sky130_fd_sc_hd__clkdlybuf4s25_1
+  0.93 sky130_fd_sc_hd__clkdlybuf4s50_1
 }
 set choices {}
 foreach {first first_name} $delay_cells {
@@ -566,9 +786,12 @@ dict for {group drivers} $leaf_arrivals {
     }
     set best {}
     foreach choice $choices {
-      if {$best eq "" || abs([lindex $choice 0] - $gap) < abs([lindex $best 0] - $gap)} {
+      if {[lindex $choice 0] <= $gap + 0.05 && ($best eq "" || [lindex $choice 0] > [lindex $best 0])} {
         set best $choice
       }
+    }
+    if {$best eq ""} {
+      continue
     }
     set iterm [$inst findITerm $input]
     set net [$iterm getNet]
