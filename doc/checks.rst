@@ -406,3 +406,101 @@ With a removal slack of the shift mode at ff set to -0.042 ns it gave::
    RESET_TIMING FAIL
 
 In the functional mode the two stages of each reset synchronizer have a recovery check but no removal check, because the SDC removes the hold check from the reset ports. A session of the timer on ``5_cts.odb`` with the placement estimate found 16590 recovery and 16578 removal endpoints in that mode at ss.
+
+Idle power ratio
+----------------
+
+The idle power ratio is the standard-cell power with the search and estimator domains stopped over the standard-cell power at full load, and it must not exceed 15%. In idle the sample domain runs with capture on, the FIFO wake is disabled by ``CTRL``, and ``cfg_clk`` runs without AXI traffic. ``scripts/idle_power.sh`` measures both powers on a gate netlist and prints the ratio. Give it the final netlist, with ``--spef FILE`` for the routed parasitics::
+
+   scripts/idle_power.sh build/csce/4_place.v
+
+The script makes a zero-delay model of every cell that the netlist uses from the Liberty functions of ``sky130_fd_sc_hd__tt_025C_1v80`` (``tests/power/cell_models.py``), builds the testbench ``tests/power/power_tb.sv`` with the netlist and a two-state SRAM model (``tests/power/sram_model.v``) in Verilator, and runs it once for each window. The bench drives ``core_clk`` and ``smp_clk`` at the periods of ``design.json`` and ``cfg_clk`` at twice the core period, and it reads the case files of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Setup before the window
+     - Length
+     - Checked by the bench
+   * - full
+     - the subframes of ``est_workload`` on the schedule with ``CTRL.sched_en`` set, rows offered at symbol timing from 2,000 cycles into the first subframe, the samples of ``srch_cell`` streaming and repeated, ``est_ready`` high, as in ``+test=workload``
+     - the second subframe period, 78,750 core cycles, which holds the rows of that subframe and the output of the first
+     - every estimate against the case, a search window completed before the window, FFT words and estimates inside it
+   * - idle
+     - ``CTRL`` with the wake and the schedule disabled, all domains started, the search and the estimator stopped 4,000 cycles later, samples streaming
+     - 20,000 core cycles (``--idle-cycles``)
+     - ``STATUS`` with only the sample domain running, ``OVERFLOW`` counting before the window, ``fft_ready`` and ``est_valid`` low and no AXI access inside it
+
+Each run writes a SAIF file with the toggles and high time of every instance pin. Verilator counts toggles from the start of the window but reports the duration from time 0, so ``tests/power/saif_window.py`` sets the duration to the window. It also counts one toggle for a bit that is high when the window opens, which is at most one toggle for each pin. OpenSTA (``tests/power/power.tcl``) then reads the typical Liberty of the cells and the SRAM, the netlist, the functional SDC for drivers and loads, the SPEF when one is given, and the activity, and runs ``report_power``. The standard-cell power is the total less the ``Macro`` group, so the SRAM macros are excluded. Without a SPEF only pin loads count and the result is an estimate, which the script prints.
+
+The check fails when:
+
+* fewer than 95% of the netlist's pins have activity from the SAIF file in either window;
+* a root gate clock (``GCLK`` of ``smp_gate``, ``search_gate`` and ``est_gate`` in the SAIF file) is stopped in the full window, or any but the sample clock runs in the idle window;
+* the ratio is above the limit (``--limit``, 15 by default).
+
+``--work DIR`` moves the build folder from ``build/idle_power``. The run takes about 5 minutes on 3 threads, of which the Verilator build takes 3.5 minutes.
+
+On the placed netlist ``build/csce/4_place.v`` without a SPEF it reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Sequential (mW)
+     - Combinational (mW)
+     - Clock (mW)
+     - Standard cells (mW)
+     - SRAM macros, excluded (mW)
+   * - full
+     - 21.167
+     - 11.813
+     - 2.578
+     - 35.558
+     - 26.039
+   * - idle
+     - 1.667
+     - 0.565
+     - 0.471
+     - 2.703
+     - 0.142
+
+::
+
+   idle_power: full: activity on 269280 of 269280 pins (100.0%)
+   idle_power: idle: activity on 269280 of 269280 pins (100.0%)
+   idle_power: idle 2.703 mW over full load 35.558 mW is 7.60%, limit 15%
+   IDLE_POWER PASS
+
+On the synthesized netlist ``build/csce/1_synth.v`` it reported 2.290 mW over 30.565 mW, a ratio of 7.49%, with activity on 214656 of 214656 pins, and passed.
+
+It was seen to fail on a copy of that netlist in which the enable of the search root gate was tied high, so that the search clock keeps running while control reports the domain stopped::
+
+   $ sed 's/^\( sky130_fd_sc_hd__sdlclkp_4 \\search_gate\.gate_cell  (\.GATE(\)[^)]*)/\11'"'"'b1)/' \
+       $S/4_place.v > $S/search_gate_open.v
+   $ scripts/idle_power.sh $S/search_gate_open.v --work $S/run_bad
+   ...
+   idle_power: no SPEF given, so the powers are an estimate from pin loads without wires
+   ...
+   power_tb: window idle opens at 73631353 ps, core edge 5799
+   power_tb: window idle closes at 327591353 ps, core edge 25799
+   power_tb: 7801 samples, 0 FFT words, 0 estimates in the window
+   saif_window: 340334 nets, 5098434889 toggles in 999967500 ps
+   saif_window: 340334 nets, 946284039 toggles in 253960000 ps
+   idle_power: power at tt_025C_1v80 in OpenSTA
+   idle_power: full: activity on 269280 of 269280 pins (100.0%)
+   ...
+   idle_power: full: sequential 21.166 mW, combinational 11.813 mW, clock 2.578 mW, standard cells 35.558 mW, SRAM macros 26.039 mW (excluded)
+   idle_power: idle: activity on 269280 of 269280 pins (100.0%)
+   idle_power: idle: smp_gate clock running, 61.44 toggles/us
+   idle_power: idle: search_gate clock running, 157.51 toggles/us
+   idle_power: idle: search_gate clock is running, against the window's definition
+   idle_power: idle: est_gate clock stopped, 0.00 toggles/us
+   idle_power: idle: sequential 12.194 mW, combinational 7.560 mW, clock 1.338 mW, standard cells 21.091 mW, SRAM macros 0.142 mW (excluded)
+   idle_power: idle 21.091 mW over full load 35.558 mW is 59.32%, limit 15%
+   idle_power: idle power ratio above the limit
+   idle_power: the ratio check did not pass
+   IDLE_POWER FAIL
+
+The exit status was 1. The full window of the bench does not include the register reads that the event monitor of ``+test=workload`` makes, and glitches are not counted because the cell models have no delay.
