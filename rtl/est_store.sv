@@ -60,21 +60,33 @@ module est_store (
   assign write_offset = offset_of(write_word, write_piece);
   assign write_macro  = write_slot + write_piece;
 
-  // Register the write port
+  // Register the write port.
+  // Each macro has its own address and data registers, loaded only when that
+  // macro is written, so that each register set sits beside its own macro's
+  // pins and no shared bus runs across the SRAM field.
   logic [7:0]  macro_write_enable;
-  logic [8:0]  macro_write_address;
-  logic [31:0] macro_write_data;
+  logic [8:0]  macro_write_address [8];
+  logic [31:0] macro_write_data    [8];
+  logic [2:0]  write_target;
+
+  assign write_target = {write_antenna, write_macro};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      macro_write_enable  <= '0;
-      macro_write_address <= '0;
-      macro_write_data    <= '0;
+      macro_write_enable <= '0;
+      for (int m = 0; m < 8; m++) begin
+        macro_write_address[m] <= '0;
+        macro_write_data[m]    <= '0;
+      end
     end else begin
-      macro_write_enable  <= '0;
-      macro_write_enable[{write_antenna, write_macro}] <= write_valid;
-      macro_write_address <= slot_base(write_slot) + 9'(write_offset);
-      macro_write_data    <= write_data;
+      macro_write_enable <= '0;
+      macro_write_enable[write_target] <= write_valid;
+      for (int m = 0; m < 8; m++) begin
+        if (write_valid && write_target == 3'(m)) begin
+          macro_write_address[m] <= slot_base(write_slot) + 9'(write_offset);
+          macro_write_data[m]    <= write_data;
+        end
+      end
     end
   end
 
@@ -99,20 +111,26 @@ module est_store (
   end
 
   // Register the read ports.
-  // Both antennas share the address of each macro index, and only the enables differ.
+  // Each macro has its own address register, loaded only when that macro is
+  // read, for the same reason as the write registers.
   logic [7:0]  macro_read_enable;
-  logic [8:0]  macro_read_address [4];
+  logic [7:0]  read_targets;
+  logic [8:0]  macro_read_address [8];
+
+  assign read_targets = read_valid ? (read_antenna ? {read_macros, 4'b0} : {4'b0, read_macros}) : 8'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_read_enable <= '0;
-      for (int b = 0; b < 4; b++) begin
-        macro_read_address[b] <= '0;
+      for (int m = 0; m < 8; m++) begin
+        macro_read_address[m] <= '0;
       end
     end else begin
-      macro_read_enable <= read_valid ? (read_antenna ? {read_macros, 4'b0} : {4'b0, read_macros}) : 8'b0;
-      for (int b = 0; b < 4; b++) begin
-        macro_read_address[b] <= slot_base(2'(b) - read_piece) + 9'(read_offset);
+      macro_read_enable <= read_targets;
+      for (int m = 0; m < 8; m++) begin
+        if (read_targets[m]) begin
+          macro_read_address[m] <= slot_base(2'(m % 4) - read_piece) + 9'(read_offset);
+        end
       end
     end
   end
@@ -139,8 +157,8 @@ module est_store (
   sram_512x32 sram_a0_b0 (
     .clk           (clk),
     .write_enable  (macro_write_enable[0]),
-    .write_address (macro_write_address),
-    .write_data    (macro_write_data),
+    .write_address (macro_write_address[0]),
+    .write_data    (macro_write_data[0]),
     .read_enable   (macro_read_enable[0]),
     .read_address  (macro_read_address[0]),
     .read_data     (macro_data[0])
@@ -149,8 +167,8 @@ module est_store (
   sram_512x32 sram_a0_b1 (
     .clk           (clk),
     .write_enable  (macro_write_enable[1]),
-    .write_address (macro_write_address),
-    .write_data    (macro_write_data),
+    .write_address (macro_write_address[1]),
+    .write_data    (macro_write_data[1]),
     .read_enable   (macro_read_enable[1]),
     .read_address  (macro_read_address[1]),
     .read_data     (macro_data[1])
@@ -159,8 +177,8 @@ module est_store (
   sram_512x32 sram_a0_b2 (
     .clk           (clk),
     .write_enable  (macro_write_enable[2]),
-    .write_address (macro_write_address),
-    .write_data    (macro_write_data),
+    .write_address (macro_write_address[2]),
+    .write_data    (macro_write_data[2]),
     .read_enable   (macro_read_enable[2]),
     .read_address  (macro_read_address[2]),
     .read_data     (macro_data[2])
@@ -169,8 +187,8 @@ module est_store (
   sram_512x32 sram_a0_b3 (
     .clk           (clk),
     .write_enable  (macro_write_enable[3]),
-    .write_address (macro_write_address),
-    .write_data    (macro_write_data),
+    .write_address (macro_write_address[3]),
+    .write_data    (macro_write_data[3]),
     .read_enable   (macro_read_enable[3]),
     .read_address  (macro_read_address[3]),
     .read_data     (macro_data[3])
@@ -179,40 +197,40 @@ module est_store (
   sram_512x32 sram_a1_b0 (
     .clk           (clk),
     .write_enable  (macro_write_enable[4]),
-    .write_address (macro_write_address),
-    .write_data    (macro_write_data),
+    .write_address (macro_write_address[4]),
+    .write_data    (macro_write_data[4]),
     .read_enable   (macro_read_enable[4]),
-    .read_address  (macro_read_address[0]),
+    .read_address  (macro_read_address[4]),
     .read_data     (macro_data[4])
   );
 
   sram_512x32 sram_a1_b1 (
     .clk           (clk),
     .write_enable  (macro_write_enable[5]),
-    .write_address (macro_write_address),
-    .write_data    (macro_write_data),
+    .write_address (macro_write_address[5]),
+    .write_data    (macro_write_data[5]),
     .read_enable   (macro_read_enable[5]),
-    .read_address  (macro_read_address[1]),
+    .read_address  (macro_read_address[5]),
     .read_data     (macro_data[5])
   );
 
   sram_512x32 sram_a1_b2 (
     .clk           (clk),
     .write_enable  (macro_write_enable[6]),
-    .write_address (macro_write_address),
-    .write_data    (macro_write_data),
+    .write_address (macro_write_address[6]),
+    .write_data    (macro_write_data[6]),
     .read_enable   (macro_read_enable[6]),
-    .read_address  (macro_read_address[2]),
+    .read_address  (macro_read_address[6]),
     .read_data     (macro_data[6])
   );
 
   sram_512x32 sram_a1_b3 (
     .clk           (clk),
     .write_enable  (macro_write_enable[7]),
-    .write_address (macro_write_address),
-    .write_data    (macro_write_data),
+    .write_address (macro_write_address[7]),
+    .write_data    (macro_write_data[7]),
     .read_enable   (macro_read_enable[7]),
-    .read_address  (macro_read_address[3]),
+    .read_address  (macro_read_address[7]),
     .read_data     (macro_data[7])
   );
 
