@@ -111,7 +111,7 @@ These runs show that each comparison is reached and fails the run. They do not s
 Mutants
 -------
 
-``signoff run signoff/csce.toml --only lock,design,bench,coverage,mutants -j 3`` passed, with 28 of 30 mutants caught (26 needed) and 20 of 20 control mutants. Coverage was 99.5% of lines and 97.7% of branches. Mutant 104 was proved equivalent and replaced. The numbers below are those of that draw, which follows the RTL text and moves when the RTL changes.
+``signoff run signoff/csce.toml --only lock,design,bench,coverage,mutants -j 4`` passed, with 27 of 30 mutants caught (26 needed) and 20 of 20 control mutants. Coverage was 99.5% of lines and 97.7% of branches. Mutant 104 was proved equivalent and replaced. The numbers below are those of that draw, which follows the RTL text and moves when the RTL changes.
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +119,9 @@ Mutants
    * - Mutant
      - Change
      - Verdict
+   * - 15
+     - ``'!write_enable'`` stuck at 0 in ``sram_512x32``, so ``csb0`` of ``sram_a0_b0`` stays low
+     - survives, no output can show it
    * - 17
      - ``'!restart'`` stuck at 1 in ``lookup_valid`` of ``sss_detect``
      - caught by ``+test=search`` (the stream from group 278 gives an SSS done at replay edge 19398)
@@ -128,6 +131,10 @@ Mutants
    * - 23
      - the 0 taken for an absent slot in ``half_sum_next`` of ``sss_detect`` becomes 32
      - survives
+
+Mutant 15 selects port 0 of ``sram_a0_b0`` in every cycle. Because ``web0`` is tied to 0, every select is a write of the address and data that the SRAM's own write registers hold. These registers are loaded only when that SRAM is written, so after its first write the SRAM stores the last written value again at the same address, and every read returns what it would without the mutant. Between a core reset and the first write the registers hold 0, and address 0 is cleared. After an estimator reset the extractor waits for a row of symbol 2, antenna 0 (the interface, section Where requests meet), whose word 0 is the first value stored, and the specification (section Estimate store) places that word at address 0 of macro 0. The cleared word is therefore overwritten before any output can read it. What remains is an SRAM write in every cycle, which costs power and collides with reads of the last written address. The SRAM model reports such a collision only as a warning and returns the stored value.
+
+Only a check inside the design can see ``csb0``, and the design check forbids that for the testbench (item ``bench/inside``). The mutant and gate-level netlists also name the macros differently from the RTL. For these reasons the testbench has no such check, and mutant 15 stays a survivor. As evidence, a copy of the RTL in a scratch folder had ``csb0`` tied low in all eight SRAMs, and the testbench passed all nine runs on it. A copy of the testbench that counted the cycles with ``csb0`` low and compared the count with half the RS row words taken failed all nine runs on that RTL. On the clean RTL its count matched in every run that has estimator traffic without abandoned rows (workload, stall and dr1, and 0 in the search and regs runs). It did not match in the reset and restart runs, which abandon rows. The design check failed that copy of the testbench with 8 places where it reaches inside the design.
 
 Mutant 19 changes nothing that an output can show, because a decode reads only ring positions that its own recording has written. Recording starts with ``record_count`` at 0, which reset, a new window start and the end of the last recording all leave behind, and ends after exactly 128 record steps, each of which shifts one sample into the ring. While it records, no decode runs, because a recording starts only when no decode is busy. The decode then rotates the ring 128 positions a round, so it reads the 128 recorded samples and nothing older. The sign-off proof for this mutant did not finish within its time limit, so it stays a survivor. As evidence from simulation, a copy of ``sss_detect`` in a scratch folder was given a shadow register of 128 bits, cleared by reset, set at each record step and rotated with the ring, which prints a line for each decoding read of a position not written since reset. In all nine runs it printed none, over 134,400 decoding reads. In the same copy with recordings cut to 121 steps it printed 210 such reads in ``+test=search``, and that run failed.
 
