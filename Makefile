@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 LOG_DIR := $(BUILD_DIR)/logs
 SIGNOFF_DIR := build/signoff
 
-.PHONY: all ci synth floorplan pdn gpl scan place ci-place ci-check ci-check-func ci-check-shift check-floorplan figures clean FORCE
+.PHONY: probe all ci synth floorplan pdn gpl scan place ci-place ci-check ci-check-func ci-check-shift check-floorplan figures clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -79,7 +79,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/3_pdn.log flow/pdn.tcl)
 
 # Global placement
-$(BUILD_DIR)/gpl.stamp: flow/global_place.tcl flow/fanout.tcl flow/common.tcl flow/config.mk $(PLATFORM_DIR)/setRC.tcl $(FUNC_SDC) $(BUILD_DIR)/3_pdn.odb FORCE
+$(BUILD_DIR)/gpl.stamp: flow/global_place.tcl flow/fanout.tcl flow/fence.tcl flow/common.tcl flow/config.mk $(PLATFORM_DIR)/setRC.tcl $(FUNC_SDC) $(BUILD_DIR)/3_pdn.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/4_1_gpl.odb: $(BUILD_DIR)/gpl.stamp
@@ -93,7 +93,7 @@ $(BUILD_DIR)/4_2_scan.odb: $(BUILD_DIR)/scan.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/4_2_scan.log flow/stitch.tcl)
 
 # Repair and detailed placement
-$(BUILD_DIR)/place.stamp: flow/place.tcl flow/common.tcl flow/config.mk $(PLATFORM_DIR)/setRC.tcl $(FUNC_SDC) $(BUILD_DIR)/4_2_scan.odb FORCE
+$(BUILD_DIR)/place.stamp: flow/place.tcl flow/fence.tcl flow/legalize.tcl flow/common.tcl flow/config.mk $(PLATFORM_DIR)/setRC.tcl $(FUNC_SDC) $(BUILD_DIR)/4_2_scan.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
@@ -150,3 +150,11 @@ FORCE:
 
 # Clock trees, routing, GDS and sign-off
 include flow/route.mk
+
+# Global route probe of the placement, with its overflow by region
+PROBE_DB ?= $(BUILD_DIR)/4_place.odb
+PROBE_ITERATIONS ?= 10
+export PROBE_DB PROBE_ITERATIONS
+probe: $(PROBE_DB)
+	$(call timed,$(OPENROAD) -log $(LOG_DIR)/probe_route.log flow/probe_route.tcl)
+	python3 scripts/overflow_map.py $(BUILD_DIR)/reports/probe_congestion.rpt | tee $(BUILD_DIR)/reports/probe_overflow_map.txt

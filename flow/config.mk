@@ -33,6 +33,8 @@ export BUFFER_CELL := sky130_fd_sc_hd__buf_4
 
 # Floorplan
 export CORE_UTILIZATION := 45
+# Placed over synthesized and scan cell area in the fenced placement run F
+export PLACEMENT_GROWTH := 1.14
 export DIE_WIDTH ?=
 export CORE_MARGIN := 10
 export MACRO_HALO := 10

@@ -12,6 +12,7 @@ foreach corner {ss ff} {
   read_liberty -corner $corner $::env(SRAM_LIB)
 }
 read_db $build/4_place.odb
+source flow/legalize.tcl
 puts "cts: opened 4_place.odb"
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -506,7 +507,8 @@ proc unbuffer {net} {
 # Rebuild the reset tree of every domain from its synchronizer
 # Every release pin then sits the same number of stages from the root.
 # The synchronizer and its output mux move to the centre of the tree's
-# top branches, the estimator's to the centre of the SRAM field. Repair
+# top branches, the estimator's to the west edge of the SRAM field at
+# mid-height, since its channels take no logic but est_store's. Repair
 # may not touch a tree afterwards, since repeaters on one long branch
 # alone spread the releases past 1.5 ns.
 set field [list 1e12 1e12 0 0]
@@ -519,7 +521,7 @@ foreach inst [$block getInsts] {
   }
 }
 lassign $field x1 y1 x2 y2
-set field_centre [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+set field_west [list [expr {$x1 - 30 * $dbu}] [expr {($y1 + $y2) / 2}]]
 set reset_nets {core_free_rst_n search_rst_n est_rst_n smp_free_rst_n smp_domain_rst_n cfg_domain_rst_n}
 foreach name $reset_nets {
   set net [$block findNet $name]
@@ -549,7 +551,7 @@ foreach name $reset_nets {
   }
   lassign [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]] cx cy
   if {$name eq "est_rst_n"} {
-    lassign $field_centre cx cy
+    lassign $field_west cx cy
   }
   set root [[$net getFirstOutput] getInst]
   set stage2 [[[$root findITerm A0] getNet] getFirstOutput]
@@ -570,7 +572,8 @@ foreach name $reset_nets {
 
 # Legalize the roots and gates
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-detailed_placement -max_displacement {400 400}
+fence_buffers
+detailed_placement -max_displacement {600 600}
 check_placement
 
 # Plant the trees of every root
@@ -594,7 +597,8 @@ foreach {root pin prefix} {
 global_connect
 
 # Legalize the tree and time it
-detailed_placement -max_displacement {400 400}
+fence_buffers
+detailed_placement -max_displacement {600 600}
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
@@ -814,7 +818,8 @@ dict for {group drivers} $leaf_arrivals {
   puts [format "cts: %s leaves evened to %.3f ns" $group $target]
 }
 puts "cts: $skew_cells delay cells added at the leaves"
-detailed_placement -max_displacement {400 400}
+fence_buffers
+detailed_placement -max_displacement {600 600}
 global_connect
 estimate_parasitics -placement
 report_arrivals "Arrival at ss_100C_1v60 right after the tree, padded ($pads) and evened" max $channel
@@ -853,7 +858,8 @@ close $channel
 
 # Repair slew and capacitance on the nets that the trees moved
 repair_design
-detailed_placement -max_displacement {400 400}
+fence_buffers
+detailed_placement -max_displacement {600 600}
 
 # Repair setup, then hold at both corners
 # Scan enable is freed for hold, so that shift paths between registers
@@ -863,7 +869,8 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement -max_displacement {400 400}
+fence_buffers
+detailed_placement -max_displacement {600 600}
 optimize_mirroring
 check_placement -verbose
 global_connect

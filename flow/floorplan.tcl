@@ -69,11 +69,14 @@ set sram_height [expr {double([$sram getHeight]) / $dbu}]
 # Derive the outline from the utilization target
 # Height is 1.5 times the width, and the core keeps a margin on every side.
 # Utilization counts the cells over the core outside the macros and halos.
+# Placement adds port and repair buffers to the synthesized and scan cells,
+# so the outline is sized for the placed area that PLACEMENT_GROWTH predicts.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set growth $::env(PLACEMENT_GROWTH)
 set margin $::env(CORE_MARGIN)
 set halo $::env(MACRO_HALO)
 set keepout [expr {8 * ($sram_width + 2 * $halo) * ($sram_height + 2 * $halo)}]
-set needed [expr {$cell_area / $utilization + $keepout}]
+set needed [expr {$growth * $cell_area / $utilization + $keepout}]
 set constant [expr {4.0 * $margin * $margin - $needed}]
 set die_width [expr {(5.0 * $margin + sqrt(25.0 * $margin * $margin - 6.0 * $constant)) / 3.0}]
 set die_width [expr {ceil($die_width)}]
@@ -84,8 +87,9 @@ if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
 set die_height [expr {1.5 * $die_width}]
 set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
 puts [format "floorplan: cell area %.0f um2, macro keep-out %.0f um2" $cell_area $keepout]
-puts [format "floorplan: die %.2f x %.2f um, core %.0f um2, utilization %.1f%%" \
-  $die_width $die_height $core_area [expr {100.0 * $cell_area / ($core_area - $keepout)}]]
+puts [format "floorplan: die %.2f x %.2f um, core %.0f um2, utilization %.1f%% synthesized, %.1f%% placed as predicted" \
+  $die_width $die_height $core_area [expr {100.0 * $cell_area / ($core_area - $keepout)}] \
+  [expr {100.0 * $growth * $cell_area / ($core_area - $keepout)}]]
 
 # Create the outline, rows and tracks
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
@@ -101,12 +105,13 @@ set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
 # Read the unit areas of synthesis and add the scan flops
-# Each unit is counted in the region that the plan gives it. What no unit
-# holds, such as ties and buffers, is counted in the south band.
+# Each unit is counted in the region that the plan gives it. The store
+# counts in the south band: only the registers at its SRAM pins go into the
+# channels, and placement puts the rest with the south band's logic.
 set unit_regions {
   smp_capture north  smp_fifo north  pss_search north
   sss_detect west  est_extract west  est_spread west  link_rx west  link_tx west
-  est_store field
+  est_store south
   est_interp south  axil_regs south  csce_ctrl south
 }
 set scan_growth [expr {$swapped > 0 ? $scan_area / $swapped : 0.0}]
@@ -136,28 +141,26 @@ foreach line $unit_lines {
 if {$counted <= 0.0} {
   error "floorplan: no unit areas in cells_by_unit.txt"
 }
-set region_cells(south) [expr {$region_cells(south) + $cell_area - $counted}]
+foreach region {north west field south} {
+  set region_cells($region) [expr {$region_cells($region) * $cell_area / $counted}]
+}
 
 # Size the SRAM field and the bands around it
 # Rows from the north: antenna 0 banks 0 and 1, antenna 0 banks 2 and 3,
 # then antenna 1 alike. Rows 1 and 3 are mirrored, so read channels lie
 # between rows 1 and 2 and rows 3 and 4, and the write channel between 2 and 3.
-# The north band is sized for its units at 48%, which leaves room under
-# 55% for the buffers, trees and sizing that placement adds (about 9% in
-# the north band), and the south band takes the rest. The estimator spreads into the field channels and the west strip.
+# The bands share the height left by the field in proportion to their units,
+# so both start at the same density.
 set site_width 0.46
 set row_height 2.72
 set centre_channel 60.0
+set east_channel 30.0
 set read_channel 45.0
 set write_channel 45.0
 set field_height [expr {4 * $sram_height + 2 * $read_channel + $write_channel + 2 * $halo}]
 set core_width [expr {$core_right - $core_left}]
 set band_height [expr {$core_top - $core_bottom - $field_height}]
-set north_density 0.48
-set north_height [expr {$region_cells(north) / ($north_density * $core_width)}]
-if {$north_height >= $band_height} {
-  error "floorplan: the north band needs [format %.0f $north_height] um, only [format %.0f $band_height] um are left"
-}
+set north_height [expr {$band_height * $region_cells(north) / ($region_cells(north) + $region_cells(south))}]
 set north_band [expr {$north_height + $halo}]
 
 # Snap each SRAM to the rows, with its top edge 0.8 um above a multiple
@@ -176,7 +179,7 @@ proc snap_row {bottom} {
   }
   return [lindex $best 0]
 }
-set east_left [expr {$core_right - $halo - $sram_width}]
+set east_left [expr {$core_right - $east_channel - $sram_width}]
 set west_left [expr {$east_left - $centre_channel - $sram_width}]
 set east_left [expr {$core_left + ceil(($east_left - $core_left) / $site_width) * $site_width}]
 set west_left [expr {$core_left + floor(($west_left - $core_left) / $site_width) * $site_width}]
@@ -224,6 +227,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $halo -halo_width_y $halo
 
+# Keep global placement out of the row channels
+# The row channels open only at their west mouths, so any other logic there
+# has its nets cross the macros, which block met1 to met4. Hard blockages keep
+# global placement out, and the est_store registers are fixed at their pins
+# ahead of it. Placement removes the blockages again before legalization.
+foreach upper [lrange $row_bottoms 0 2] lower [lrange $row_bottoms 1 3] {
+  create_blockage -region [list $west_left [expr {$lower + $sram_height}] $core_right $upper]
+}
+
 # Keep the placer out of the channel mouths
 # A soft blockage stops global placement from packing the mouths, which
 # otherwise overflow in global routing, and still lets legalized cells in.
@@ -239,19 +251,28 @@ foreach y [list [expr {$row1_bottom + $sram_height}] $row4_bottom] {
   create_blockage -region [list $centre_left [expr {$y - $mouth_length}] [expr {$centre_left + $centre_channel}] [expr {$y + $mouth_length}]] -soft
 }
 
-# Remove the rows of the centre channel and their taps
+# Remove the rows of the centre and east channels and their taps
 # The timing-driven placer strung the SSS detector's sums along the narrow
-# channels beside the SRAMs, which cost 6 ns of wire, so the centre channel
-# is left to the SRAM pins' routing and the field stands flush east. Rows
-# go rather than a blockage, since taps in blocked rows fail the checks.
-set channel_left [expr {round(($centre_left + $halo - 5.0) * $dbu)}]
-set channel_right [expr {round(($centre_left + $centre_channel - $halo + 5.0) * $dbu)}]
-set channel_bottom [expr {round($field_bottom * $dbu)}]
-set channel_top [expr {round($field_top * $dbu)}]
+# channels beside the SRAMs, which cost 6 ns of wire, so both upright
+# channels are left to the routing of the SRAM control pins on the macro
+# ends. Rows go rather than a blockage, since taps in blocked rows fail
+# the checks.
+set east_right [expr {$east_left + $sram_width}]
+set channel_boxes {}
+foreach {left right} [list [expr {$centre_left + $halo}] [expr {$centre_left + $centre_channel - $halo}] \
+  [expr {$east_right + $halo}] $core_right] {
+  lappend channel_boxes [list [expr {round(($left - 5.0) * $dbu)}] [expr {round($field_bottom * $dbu)}] \
+    [expr {round(($right + 5.0) * $dbu)}] [expr {round($field_top * $dbu)}]]
+}
 proc in_channel {box} {
-  global channel_left channel_right channel_bottom channel_top
-  return [expr {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right &&
-    [$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top}]
+  global channel_boxes
+  foreach channel $channel_boxes {
+    lassign $channel left bottom right top
+    if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+      return 1
+    }
+  }
+  return 0
 }
 set channel_rows {}
 foreach row [$block getRows] {
@@ -282,7 +303,7 @@ set removed_rows [llength $channel_rows]
 foreach row $channel_rows {
   odb::dbRow_destroy $row
 }
-puts "floorplan: removed $removed_rows rows and $removed_taps taps from the centre channel"
+puts "floorplan: removed $removed_rows rows and $removed_taps taps from the centre and east channels"
 
 # Place the pins by edge
 set north_pins {}

@@ -2,10 +2,14 @@
 
 source flow/common.tcl
 source flow/fanout.tcl
+source flow/fence.tcl
 open_stage 3_pdn
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+pin_est_store
+group_units
+drop_channel_blockages
 
 # Remove the synthesis buffers, which repair replaces once cells are placed
 remove_buffers
@@ -21,8 +25,17 @@ foreach net [large_nets $::env(LARGE_NET_LOADS)] {
   buffer_by_location $net $::env(MAX_FANOUT) $::env(TREE_BUFFER_CELL)
 }
 
-# Place again from the start, timing driven, with the trees in place
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Group the new tree buffers with the units that they serve
+ungroup_units
+group_units
+
+# Place again from the start with the trees in place
+# The timing-driven mode's repair buffers join no group, and kept they
+# were all pushed to the south band's top edge. With its repair virtual it
+# gave a worse core_clk slack after repair than this mode (-2.90 against
+# -2.28 ns) and took three times as long.
+global_placement -density $::env(PLACE_DENSITY)
+ungroup_units
 
 # Connect the supplies of the trees and of the placer's repair buffers
 global_connect

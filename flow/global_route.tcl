@@ -10,6 +10,7 @@ foreach corner {ss ff} {
   read_liberty -corner $corner $::env(SRAM_LIB)
 }
 read_db $build/5_cts.odb
+source flow/legalize.tcl
 puts "global_route: opened 5_cts.odb"
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -64,7 +65,8 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-detailed_placement
+fence_buffers
+detailed_placement -max_displacement {600 600}
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt

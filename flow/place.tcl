@@ -1,10 +1,18 @@
 # Repair and detailed placement of csce
 
 source flow/common.tcl
+source flow/fence.tcl
+source flow/legalize.tcl
 open_stage 4_2_scan
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+fence_channels
+
+# Give each constant pin a tie cell of its own
+# Synthesis maps every constant to one tie cell, whose net then spans the die.
+repair_tie_fanout -separation 5 $::env(TIE_CELL)/HI
+repair_tie_fanout -separation 5 $::env(TIE_CELL)/LO
 
 # Free scan_en and test_mode so that their nets get buffers
 # Both are constant in this mode only, and buffer_ports and repair_design
@@ -20,7 +28,8 @@ repair_design
 # Tie cells get a site of padding on each side, since a conb_1 that abuts
 # some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+fence_buffers
+detailed_placement -max_displacement {600 600}
 optimize_mirroring
 check_placement -verbose
 
@@ -28,7 +37,8 @@ check_placement -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
-detailed_placement
+fence_buffers
+detailed_placement -max_displacement {600 600}
 check_placement -verbose
 global_connect
 

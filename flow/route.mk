@@ -15,14 +15,14 @@ final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
 # Clock trees, reset trees and timing repair
-$(BUILD_DIR)/cts.stamp: flow/cts.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/4_place.odb FORCE
+$(BUILD_DIR)/cts.stamp: flow/cts.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/4_place.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/5_cts.log flow/cts.tcl)
 
 # Global route, repair and antenna diodes
-$(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_cts.odb FORCE
+$(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_cts.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt.stamp

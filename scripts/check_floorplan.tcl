@@ -114,9 +114,8 @@ if {$short_rows > 0} {
 
 # Measure utilization overall and by region
 # Cells other than taps count over the core outside the macros and their
-# halos. The outline is held to its target by the cells that synthesis gave,
-# scan flops included, since the buffers and sizing of placement come later.
-# No region may pass 55% at first placement.
+# halos, with scan flops and the buffers of placement, which the outline is
+# sized for. No region may pass 55% at first placement.
 set region_limit 55.0
 set field_left [$core xMax]
 set field_bottom [$core yMax]
@@ -181,8 +180,8 @@ set utilization [expr {100.0 * $cell_area / $free_total}]
 set planned [expr {100.0 * $synthesis_area / $free_total}]
 puts [format "check_floorplan: utilization %.1f%%, %.1f%% from synthesized cells, target %s%%" \
   $utilization $planned $::env(CORE_UTILIZATION)]
-if {abs($planned - $::env(CORE_UTILIZATION)) > 2.0} {
-  fail [format "synthesized cells fill %.1f%%, more than 2 points off %s%%" $planned $::env(CORE_UTILIZATION)]
+if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
+  fail [format "placed cells fill %.1f%%, more than 1 point off %s%%" $utilization $::env(CORE_UTILIZATION)]
 }
 
 # Check the outline
@@ -261,7 +260,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
       lappend found $inst
-    } elseif {[regexp {__(clk)?buf_|__dlygate} $master]} {
+    } elseif {[regexp {__(clk)?buf_|__clkdlybuf|__dlygate|__dlymetal} $master]} {
       set output [$inst findITerm X]
       if {[$output getNet] ne "NULL"} {
         lappend found {*}[scan_loads [$output getNet]]
