@@ -367,7 +367,7 @@ Floorplan
 
 The outline is a rectangle 1.5 times as tall as it is wide, with its long west edge towards the FFT and the equalizer. Its size follows from the 45% starting utilization, counted as the placed standard-cell area with scan flops over the core area outside the macros and their 10 um halos. Placement adds port, tie and repair buffers to the synthesized cells, so the outline is sized for the synthesized and scan cell area times a growth of 1.14, the ratio that placement gave on earlier outlines. The synthesis of commit ``096f1ed`` gives 843,772 um2 of cells with scan flops, and with 2,455,450 um2 of macros and halos this sets a die of 1,767 x 2,650.5 um with a 10 um margin to the core. The outline joins the limits at RTL freeze.
 
-The eight SRAMs form a field of two columns and four rows against the east edge, flush with the core edge less its halo, because rows narrower than 14 um beside a macro get no tap cell. Antenna 0 takes the two northern rows and antenna 1 the two southern rows, with banks 0 and 1 in the upper row of each antenna and banks 2 and 3 in the lower one. Rows 1 and 3 are mirrored, so that the port 1 data pins of rows 1 and 2 face each other across a read channel, and likewise rows 3 and 4, while the port 0 data pins of rows 2 and 3 share the write channel. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, the offset at which its top pins route. The macros block met1 to met4, so every route between the north and south bands runs through the west strip or the centre and east channels.
+The eight SRAMs form a field of two columns and four rows against the east edge, flush with the core edge less its halo, because rows narrower than 14 um beside a macro get no tap cell. Antenna 0 takes the two northern rows and antenna 1 the two southern rows, with banks 0 and 1 in the upper row of each antenna and banks 2 and 3 in the lower one. Rows 1 and 3 are mirrored, so that the port 1 data pins of rows 1 and 2 face each other across a read channel, and likewise rows 3 and 4, while the port 0 data pins of rows 2 and 3 share the write channel. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, the offset at which its top pins route. The macros block met1 to met4, so every route between the north and south bands runs through the west strip or the centre and east channels, and every route into a row channel through its west mouth or the centre channel.
 
 .. list-table::
    :header-rows: 1
@@ -382,21 +382,21 @@ The eight SRAMs form a field of two columns and four rows against the east edge,
      - 30
      - port 1 control pins of the east column, no rows or taps
    * - Read and write channels
-     - 45
-     - 32 data pins a macro on one edge, with the read capture registers
+     - 70
+     - 32 data pins a macro on one edge, the read capture registers, and every net into the field at the west mouth
    * - West strip
      - 280.3
      - what is left of the core width beside the field
    * - North band
-     - 558.1
+     - 536.3
      - the capture, FIFO and PSS areas, split with the south band by unit area
    * - South band
-     - 253.8
+     - 191.3
      - the rest of the core height after the field, split with the north band by unit area
 
 Samples and ``smp_clk_valid`` enter on the north edge above the capture unit, the FFT and estimate links on the west edge with ``core_clk`` at mid-height, and AXI4-Lite, ``cfg_clk``, the resets and the scan ports on the south edge.
 
-Placement keeps each unit in its region with a group for each region (``flow/fence.tcl``). Registers join the group of their unit, and every other cell joins the group that most of its neighbours have. The north band takes the capture unit, the FIFO and the PSS bank. The west strip is split by area: its upper part takes the SSS detector, next to the PSS bank, and the store's logic beside the channel mouths, and its lower part the extractor, the spread estimator, the link buffers and the register file, which sits there between the PSS results and the AXI4-Lite pins. The south band takes the interpolator and the control unit. The band heights still count the register file and the store's logic in the south band, which is why it fills to only 41% (``runs/place_3_bands.rst``, run H2). Without the groups, global placement split the SSS detector and the PSS bank's back end between the north and south bands, and their paths crossed the field. The groups hold through global placement only, so that repair and legalization move cells freely.
+Placement keeps each unit in its region with a group for each region (``flow/fence.tcl``). Registers join the group of their unit, and every other cell joins the group that most of its neighbours have. The north band takes the capture unit, the FIFO and the PSS bank. The west strip is split by area: its upper part takes the SSS detector, next to the PSS bank, and the store's logic beside the channel mouths, and its lower part the extractor, the spread estimator, the link buffers and the register file, which sits there between the PSS results and the AXI4-Lite pins. The south band takes the interpolator and the control unit. Without the groups, global placement split the SSS detector and the PSS bank's back end between the north and south bands, and their paths crossed the field. The groups hold through global placement only, so that repair and legalization move cells freely.
 
 Ahead of global placement each ``est_store`` register whose data or address reaches an SRAM pin is fixed at the mean position of those pins, in the channel or band edge nearest to them, so the capture registers sit at the ``dout1`` pins with half a cycle to capture. The read selection registers are fixed 30 um west of the write channel's mouth. From repair onwards the three row channels are an exclusive region for these registers and the buffers and ties that serve them or an SRAM (``flow/legalize.tcl``), and every other cell is moved out of the field, so that no repair buffer of a long net lands in a channel. Soft blockages keep global placement out of the channel mouths.
 

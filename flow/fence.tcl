@@ -54,10 +54,10 @@ proc pin_est_store {} {
           continue
         }
         lassign [$other getAvgXY] found px py
-        # Pins on the macro ends vote for the nearest channel within 40 um
+        # Pins on the macro ends vote for the nearest channel within 100 um
         set index 0
         set nearest -1
-        set distance [expr {40 * $dbu}]
+        set distance [expr {100 * $dbu}]
         foreach box $channel_boxes {
           lassign $box x1 y1 x2 y2
           if {$px >= $x1 && $px <= $x2} {
@@ -245,6 +245,8 @@ proc group_units {} {
   }
 
   # Spread the labels over the logic between registers
+  # Every pin of a net up to 200 pins votes, so that a decoder goes with
+  # the 52 mux selects that it drives rather than with its two inputs.
   for {set pass 0} {$pass < 12} {incr pass} {
     set waiting {}
     set labeled 0
@@ -252,7 +254,7 @@ proc group_units {} {
       set votes [dict create north 0 upper 0 west 0 south 0]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 200} {
           continue
         }
         foreach neighbour [$net getITerms] {

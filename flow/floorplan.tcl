@@ -105,14 +105,14 @@ set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
 # Read the unit areas of synthesis and add the scan flops
-# Each unit is counted in the region that the plan gives it. The store
-# counts in the south band: only the registers at its SRAM pins go into the
-# channels, and placement puts the rest with the south band's logic.
+# Each unit is counted in the region where placement puts it. Only the
+# store's registers at the SRAM pins go into the channels, and the rest of
+# the store and the register file go to the west strip.
 set unit_regions {
   smp_capture north  smp_fifo north  pss_search north
   sss_detect west  est_extract west  est_spread west  link_rx west  link_tx west
-  est_store south
-  est_interp south  axil_regs south  csce_ctrl south
+  est_store west
+  est_interp south  axil_regs west  csce_ctrl south
 }
 set scan_growth [expr {$swapped > 0 ? $scan_area / $swapped : 0.0}]
 foreach region {north west field south} {
@@ -155,8 +155,10 @@ set site_width 0.46
 set row_height 2.72
 set centre_channel 60.0
 set east_channel 30.0
-set read_channel 45.0
-set write_channel 45.0
+# Every net into the field passes a channel's west mouth, and at 45 um the
+# mouths overflowed in global routing (probe 12,292 against 9,397 at 70 um)
+set read_channel 70.0
+set write_channel 70.0
 set field_height [expr {4 * $sram_height + 2 * $read_channel + $write_channel + 2 * $halo}]
 set core_width [expr {$core_right - $core_left}]
 set band_height [expr {$core_top - $core_bottom - $field_height}]

@@ -7,12 +7,14 @@ open_stage 3_pdn
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Remove the synthesis buffers, which repair replaces once cells are placed
+# This comes first, so that the store's registers see the SRAM pins that
+# they drive.
+remove_buffers
 pin_est_store
 group_units
 drop_channel_blockages
-
-# Remove the synthesis buffers, which repair replaces once cells are placed
-remove_buffers
 
 # Place for wire length to find where the loads of the large nets lie
 global_placement -density $::env(PLACE_DENSITY)
