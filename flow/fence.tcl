@@ -225,6 +225,33 @@ set ::unit_bands {
   interp south  regs west  ctrl south  est_store upper
 }
 
+# Tell the band beside a fixed store register
+# Those above the field's mid-height vote for the upper west strip, and
+# those below for the lower, so that the read multiplexer of each antenna
+# lies at the mouth of its own read channel.
+proc field_side {inst} {
+  if {![info exists ::field_rows]} {
+    set bottom 1e12
+    set top 0
+    foreach macro [[ord::get_db_block] getInsts] {
+      if {[[$macro getMaster] isBlock]} {
+        set box [$macro getBBox]
+        set bottom [expr {min($bottom, [$box yMin])}]
+        set top [expr {max($top, [$box yMax])}]
+      }
+    }
+    set ::field_rows [list $bottom $top]
+  }
+  lassign $::field_rows bottom top
+  lassign [$inst getLocation] x y
+  if {$y > $top} {
+    return north
+  } elseif {$y < $bottom} {
+    return south
+  }
+  return [expr {$y >= ($bottom + $top) / 2 ? "upper" : "west"}]
+}
+
 proc group_units {} {
   set block [ord::get_db_block]
   set bands {north upper west south}
@@ -237,7 +264,9 @@ proc group_units {} {
     if {[$master isBlock] || [$master getType] ne "CORE"} {
       continue
     }
-    if {[regexp {^u_([a-z_]+)\.} [$inst getName] -> unit] && [dict exists $::unit_bands $unit]} {
+    if {[$inst isFixed] && [string match u_est_store.* [$inst getName]]} {
+      dict set label $inst [field_side $inst]
+    } elseif {[regexp {^u_([a-z_]+)\.} [$inst getName] -> unit] && [dict exists $::unit_bands $unit]} {
       dict set label $inst [dict get $::unit_bands $unit]
     } else {
       lappend unlabeled $inst

@@ -65,3 +65,46 @@ In E3 the probe's worst nets were repair buffer chains whose buffers lay in the 
 H2's probe overflow lies in the west strip at 700 to 1,250 um (up to 500 a 100 um tile, vertical) and where nets from the south band cross row 4 and row 3 of the west column. The worst nets are still two-pin repeater links from the south band at x 600 to 1,400 um to the west strip at 900 to 1,250 um, and the address nets of ``sram_a1_b1`` from the west strip to the centre channel. Metal 2 carries 9,292 of the 16,083.
 
 Not run: the region check of ``make check-floorplan`` on these runs.
+
+Channel mouths
+--------------
+
+H2 went through the tree stage and a full global route (commit ``7c61f3f``). The route stopped after its 50 congestion iterations with 73,816 overflow, four and a half times the probe's, almost all of it over the west SRAM column and in the west strip beside it. Nets into the field can enter a row channel only at its west mouth or from the centre channel, and in the tree database 727 nets joined a pin inside the field to one outside it, among them 134 to SRAM pins and 330 that carry a scan link.
+
+Runs I1 and I2 then removed the synthesis buffers before the store's registers are pinned, pinned those whose SRAM pin lies up to 100 um along a macro end (600 against 560), and let nets of up to 200 pins vote in the band labels. In H2 a decoder with two inputs from the register file stayed in the south band and drove 52 mux selects of the PSS bank 2.2 mm away, since only nets of up to 24 pins voted. I2 also counts the register file and the store's logic in the west strip when sizing the bands. J1 and J2 widened the three row channels to 90 and 70 um, and K1 ordered the scan flops of each channel as a loop from its mouth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``core_clk`` WNS, TNS (ns)
+     - ``cfg_clk`` WNS (ns)
+     - North, west, south, field (%)
+     - Probe overflow
+   * - I1
+     - -1.583
+     - -1.567
+     - 50.8, 50.9, 41.1, 9.4
+     - 12,523
+   * - I2
+     - -1.457, -10.6
+     - -1.668
+     - 47.2, 50.6, 50.9, 8.8
+     - 12,292
+   * - J1 (90 um)
+     - -1.861, -12.0
+     - -0.053
+     - 57.1, 47.4, 58.6, 4.9
+     - 7,778
+   * - J2 (70 um)
+     - -1.667, -13.1
+     - -2.240
+     - 52.8, 48.8, 54.7, 6.0
+     - 9,397
+   * - K1 (I2 with scan loops)
+     - -1.592
+     - -1.645
+     - not read
+     - 12,298
+
+The full global route of I2 ended at 50,527. K1 changed nothing in the probe, so the scan loops were dropped. J1 breaks the 55% region limit, and J2, at 70 um, is the floorplan of commit ``6824556``. In I2 and J2 the worst ``core_clk`` paths run from ``u_interp.read_word`` to the read address registers of the east column, now pinned at the east end of the channels, and the worst ``cfg_clk`` path from ``u_pss.best_index0`` to ``u_regs.axi_rdata``. J2's probe overflow lies at the mouths of the southern read channel and the write channel and in the west strip beside them (x 200 to 500 um, y 700 to 1,100 um).

@@ -34,7 +34,7 @@ proc walk_clock {net} {
       set input CLK
     } elseif {[regexp {__mux2_} $master]} {
       set input A0
-    } elseif {[regexp {__(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_} $master]} {
+    } elseif {[regexp {__(buf|clkbuf|inv|clkinv|clkinvlp|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_} $master]} {
       set input A
     } else {
       give_up "clock net $net_name is driven by $name ($master), which the walk does not pass"

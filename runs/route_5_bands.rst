@@ -1,0 +1,42 @@
+Tree and global route of the banded placement
+=============================================
+
+``make cts grt`` ran on placement J2 (``place_3_bands.rst``, commit ``6824556``) at 8 threads. The tree stage (``flow/cts.tcl``) now moves every cell that is not in the store's group out of the row channels before each legalization (``flow/legalize.tcl``), and places the estimator's reset synchronizer 30 um west of the field at mid-height, since the field's centre lies in the fenced write channel. It took 201 s.
+
+Clock and reset trees
+---------------------
+
+Arrival at ss_100C_1v60 right after the tree, padded and evened, as the stage reports it with placement parasitics:
+
+.. code-block:: text
+
+   clock     domain      sinks  least ns   mean ns  worst ns   skew ns
+   core_clk  search      11319     3.661     3.794     3.962     0.301
+   core_clk  est          2969     3.632     3.770     4.233     0.601
+   core_clk  all         14466     3.632     3.789     4.233     0.601
+   cfg_clk   all           637     3.710     3.797     3.990     0.280
+   smp_clk   all          1829     3.021     3.160     3.257     0.236
+   core_clk to cfg_clk skew 0.523 ns
+
+The own check ``scripts/clock_tree.tcl`` on ``5_cts.odb`` with ``PARASITICS=placement`` failed with five findings, all estimates: ``core_clk`` latency 4.513 ns at ``u_est_store.macro_read_address[35]_reg`` and skew 0.780 ns, ``cfg_clk`` latency 3.989 ns, ``smp_clk`` latency 3.426 ns, and a crossing skew of -0.659 ns from ``u_ctrl.est_count[3]_reg`` to ``u_regs.axi_rdata[3]_reg``. The check first stopped on the tree's inverters (``clock net core_free_clk_node1_1 is driven by ... clkinv_16, which the walk does not pass``), since it was written before the trees were built from inverters, and now walks through them. ``scripts/reset_release.tcl`` passed with every release within 1.5 ns, and the stage's own report gives the estimator's reset the widest spread, 0.897 ns after repair.
+
+Setup after the tree and its repair was -1.644 ns on ``core_clk`` and -1.709 ns on ``cfg_clk`` at ss, and hold +0.046 ns on ``core_clk`` at ff.
+
+Global route
+------------
+
+The first global routes of the banded placements used layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, and all ended their 50 congestion iterations with overflow: 73,816 for H2 and 50,527 for I2. A probe of I2's tree database with ten iterations gave 17,784 with clock nets and 15,477 without, so the extra iterations did not converge and the trees added little. The same probe with adjustments of 0.30, 0.20, 0.05 and 0.05 gave 4,296, and with 0.15, 0.10, 0 and 0 gave 658. The stage and the probe now use 0.30, 0.20, 0.05 and 0.05, which the probe of placement J2 took from 9,397 to 1,580.
+
+The global route of J2's tree database with these adjustments ran all 50 iterations and stopped:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            434073        239085           55.08%            13 /  1 / 2785
+   met2            542100        300339           55.40%             2 / 29 / 4600
+   met3            439443        195949           44.59%            23 /  2 / 1548
+   met4            292618         77254           26.40%             1 /  7 / 926
+   Total          1708234        812627           47.57%            39 / 39 / 9859
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow now lies in one place: the west strip beside row 3 and the west end of ``sram_a1_b0`` (x 200 to 700 um, y 700 to 1,000 um), where routes pass over the macro for lack of room beside it. The nets there include the read capture data of the southern read channel (``u_est_store.capture[45]``), which runs up the west strip to the read selection at the write channel's mouth, the scan enable and estimator clock trees, and the traffic between the bands. Elsewhere the die is clear. Repair, antenna diodes, detailed routing, GDS and sign-off were not run.
