@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v60 with 5% derates and the specification's uncertainty, in ns, for ``core_clk`` unless the record says otherwise. Hold is at the same corner until the tree is built. Area is the standard-cell area in um2. A record of each run that decided something is named in the last column.
+Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v60 with 5% derates and the specification's uncertainty, in ns, for ``core_clk`` unless the record says otherwise. Hold is at the same corner until the tree is built. Area is the standard-cell area in um2. A probe is ``make probe``, ten global routing iterations on the placed database with the clock nets left out. A record of each run that decided something is named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +136,123 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 1,042,874
      - ``route_4_grt.rst``
+   * - place-E3
+     - ``7c61f3f`` variant, see record
+     - placement, probe
+     - -2.279
+     - -30.3
+     - 0.63
+     - 34,107 (probe, clocks included)
+     - 
+     - 961,671
+     - ``place_3_bands.rst``
+   * - place-F1
+     - ``7c61f3f`` variant
+     - placement, probe
+     - -2.785
+     - -34.1
+     - 0.63
+     - 24,572 (probe)
+     - 
+     - 962,317
+     - ``place_3_bands.rst``
+   * - place-G1
+     - ``7c61f3f`` variant
+     - placement, probe
+     - -3.033
+     - -29.4
+     - 0.63
+     - 27,940 (probe)
+     - 
+     - 964,270
+     - ``place_3_bands.rst``
+   * - place-H1
+     - ``7c61f3f`` variant
+     - placement
+     - -2.936
+     - -25.6
+     - 0.63
+     - 
+     - 
+     - 959,117
+     - ``place_3_bands.rst``
+   * - place-H2
+     - ``7c61f3f``
+     - placement, probe
+     - -0.517
+     - -8.9
+     - 0.63
+     - 16,083 (probe)
+     - 
+     - 956,206
+     - ``place_3_bands.rst``
+   * - cts-3
+     - ``7c61f3f``
+     - clock and reset trees, repair
+     - -0.474
+     - -0.703
+     - 0.055 (ff)
+     - 
+     - 
+     - 
+     - ``place_3_bands.rst``
+   * - grt-3
+     - ``7c61f3f``
+     - global route, stopped on congestion
+     - 
+     - 
+     - 
+     - 73,816
+     - 
+     - 
+     - ``place_3_bands.rst``
+   * - place-I2
+     - ``6824556`` with 45 um channels
+     - placement, probe
+     - -1.457
+     - -10.6
+     - 0.63
+     - 12,292 (probe)
+     - 
+     - 954,298
+     - ``place_3_bands.rst``
+   * - cts-4
+     - ``6824556`` with 45 um channels
+     - clock and reset trees, repair
+     - -1.574
+     - -3.272
+     - 0.051 (ff)
+     - 
+     - 
+     - 
+     - ``place_3_bands.rst``
+   * - grt-4
+     - ``6824556`` with 45 um channels
+     - global route, stopped on congestion
+     - 
+     - 
+     - 
+     - 50,527
+     - 
+     - 
+     - ``place_3_bands.rst``
+   * - place-J1
+     - ``6824556`` with 90 um channels
+     - placement, probe
+     - -1.861
+     - -12.0
+     - 0.63
+     - 7,778 (probe)
+     - 
+     - 956,161
+     - ``place_3_bands.rst``
+   * - place-J2
+     - ``6824556``
+     - placement, probe
+     - -1.667
+     - -13.1
+     - 0.63
+     - 9,397 (probe)
+     - 
+     - 957,601
+     - ``place_3_bands.rst``
