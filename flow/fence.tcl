@@ -1,5 +1,37 @@
 # Channel fence of the SRAM field
 
+# Put a cell on the nearest row and site to a point
+# A fixed cell off the rows has its supply pins off the rails, and the
+# power grid check of the placed database then fails. Rows within three
+# row heights count, since the halos cut the rows next to a macro.
+proc snap_to_row {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  set distance 1e12
+  set reach [expr {3 * ([[ord::get_db_block] getDbUnitsPerMicron] * 272 / 100)}]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] - $reach || $y >= [$box yMax] + $reach} {
+      continue
+    }
+    set gap [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x + $width > [$box xMax] ? $x + $width - [$box xMax] : 0)}]
+    set gap [expr {$gap + ($y < [$box yMin] ? [$box yMin] - $y : ($y >= [$box yMax] ? $y - [$box yMax] + 1 : 0))}]
+    if {$gap < $distance} {
+      set distance $gap
+      set best $row
+    }
+  }
+  if {$best eq ""} {
+    error "fence: no row near [expr {$y / 1000.0}] um for [$inst getName]"
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+  set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x [$box yMin]
+}
+
 # Fix each est_store register at the SRAM pins that it reaches
 # It goes to the channel that holds most of its SRAM data, address and
 # control pins, at their mean position, and stays fixed through global
@@ -95,7 +127,7 @@ proc pin_est_store {} {
     set master [$inst getMaster]
     set x [expr {min(max($sum_x / $most - [$master getWidth] / 2, $x1), $x2 - [$master getWidth])}]
     set y [expr {min(max($sum_y / $most, $y1 + $margin), $y2 - $margin - [$master getHeight])}]
-    $inst setLocation $x $y
+    snap_to_row $inst $x $y
     $inst setPlacementStatus FIRM
     incr pinned
   }
@@ -118,7 +150,7 @@ proc pin_est_store {} {
     if {[regexp {^u_est_store\.(read_early_data|read_late_data|selection)} [$inst getName]]} {
       set column [expr {$selected % 8}]
       set line [expr {$selected / 8 - 5}]
-      $inst setLocation [expr {$x - ($column + 1) * $pitch}] [expr {$y + $line * $row}]
+      snap_to_row $inst [expr {$x - ($column + 1) * $pitch}] [expr {$y + $line * $row}]
       $inst setPlacementStatus FIRM
       incr selected
     }
