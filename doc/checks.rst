@@ -194,7 +194,7 @@ Before a routed database exists, you can set ``PARASITICS=placement`` to time a 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/clock_tree.tcl`` measures the arrival of the rising clock edge at every register and SRAM clock pin of ``core_clk``, ``cfg_clk`` and ``smp_clk``. The arrival is the late one, with the SDC's derates, counted from the edge at the clock port. Clock gate pins are not sinks and are not measured. Each pin is placed in its domain by walking its clock net back through buffers, delay cells and clock gates, and over the functional input of the clock mux, to the first root gate or the port. A walk that meets an inverter or any other cell stops the check, as does a register clock pin that no functional clock reaches.
+``scripts/clock_tree.tcl`` measures the arrival of the rising clock edge at every register and SRAM clock pin of ``core_clk``, ``cfg_clk`` and ``smp_clk``. The arrival is the late one, with the SDC's derates, counted from the edge at the clock port. Clock gate pins are not sinks and are not measured. Each pin is placed in its domain by walking its clock net back through buffers, inverters, delay cells and clock gates, and over the functional input of the clock mux, to the first root gate or the port. A walk that meets any other cell stops the check, as does a register clock pin that no functional clock reaches.
 
 The figures are defined as follows:
 
@@ -219,34 +219,36 @@ The figures are defined as follows:
 
 The report also lists each domain's pins, first and last arrival and skew, for information. The crossing pairs are found by tracing from the outputs of every ``cfg_clk`` register forward to the endpoints that ``core_clk`` captures, and from its inputs back to the ``core_clk`` registers that launch into it, on timing arcs that the case analysis leaves enabled. An SRAM endpoint is captured by the clock of its port (``clk0`` or ``clk1``).
 
-On the tree database ``5_cts.odb`` of this build, with the placement estimate, it read:
+On the tree database ``5_cts.odb`` of run J2 (``runs/route_5_bands.rst``), with the placement estimate, it read:
 
 .. code-block:: text
 
    clock_tree: parasitics estimated from placement, so every figure below is an estimate
-   clock_tree: 4177 clock nets, 0 without parasitics
+   clock_tree: 3241 clock nets, 0 without parasitics
    clock     domain          pins  first ns   last ns   skew ns
-   core_clk  estimator       2643     5.307     5.827     0.520
-   core_clk  search         11319     5.274     5.681     0.406
-   core_clk  core free        178     5.381     5.675     0.294
-   core_clk  all            14140     5.274     5.827     0.553
-   cfg_clk   cfg              637     5.373     5.698     0.324
-   cfg_clk   all              637     5.373     5.698     0.324
-   smp_clk   sample          1788     3.197     3.538     0.341
-   smp_clk   sample free       41     3.236     3.455     0.218
-   smp_clk   all             1829     3.197     3.538     0.341
-   clock_tree: FAIL core_clk latency 5.827 ns, above 3.5 ns
-   clock_tree: FAIL cfg_clk latency 5.698 ns, above 3.5 ns
-   clock_tree: FAIL smp_clk latency 3.538 ns, above 3.0 ns
+   core_clk  estimator       2969     3.735     4.513     0.778
+   core_clk  search         11319     3.733     4.040     0.307
+   core_clk  core free        178     3.821     4.427     0.606
+   core_clk  all            14466     3.733     4.513     0.780
+   cfg_clk   cfg              637     3.707     3.989     0.282
+   cfg_clk   all              637     3.707     3.989     0.282
+   smp_clk   sample          1788     2.994     3.294     0.300
+   smp_clk   sample free       41     3.290     3.426     0.137
+   smp_clk   all             1829     2.994     3.426     0.432
+   clock_tree: FAIL core_clk latency 4.513 ns, above 3.5 ns
+   clock_tree: FAIL core_clk skew 0.780 ns, above 0.6 ns
+   clock_tree: FAIL cfg_clk latency 3.989 ns, above 3.5 ns
+   clock_tree: FAIL smp_clk latency 3.426 ns, above 3.0 ns
    clock_tree: 387 register pairs from core_clk to cfg_clk
    clock_tree: 1164 register pairs from cfg_clk to core_clk
-   clock_tree: crossing skew -0.308 ns, launch u_regs.coefficients[210]_reg/CLK, capture u_interp.coefficient[42]_reg/CLK
-   clock_tree: crossing skew +0.250 ns, launch u_sss.n_id2[0]_reg/CLK, capture u_regs.axi_rdata[18]_reg/CLK
+   clock_tree: FAIL crossing skew -0.659 ns, beyond 0.6 ns
    clock_tree: figures are estimates from placement
-   clock_tree: 3 findings
+   clock_tree: 5 findings
    CLOCK_TREE FAIL
 
-The skews are within their limits, and the insertion of all three trees is over its limit. In the outputs here, ``$S`` stands for a scratch folder. ``tests/clock_tree/run_tests.sh`` gives the check bad inputs and expects each to fail for its own reason. It writes a SPEF of the database with ``estimate_parasitics -placement -spef_file``, and makes a copy of the database with one delay cell (``clkdlybuf4s50_1``) ahead of the clock pin of ``u_regs.axi_rdata[18]_reg``::
+The trees of that run are built from inverters, and the walk stopped on them (``which the walk does not pass``) until it was given inverters. An earlier tree of buffers, on placement run E, read 5.827, 5.698 and 3.538 ns of insertion with every skew within its limit.
+
+In the outputs here, ``$S`` stands for a scratch folder. ``tests/clock_tree/run_tests.sh`` gives the check bad inputs and expects each to fail for its own reason. It writes a SPEF of the database with ``estimate_parasitics -placement -spef_file``, and makes a copy of the database with one delay cell (``clkdlybuf4s50_1``) ahead of the clock pin of ``u_regs.axi_rdata[18]_reg``::
 
    $ tests/clock_tree/run_tests.sh --db $S/5_cts.odb --work $S/clock_tree_tests
    clock_tree_tests: checking the parasitics inputs on $S/5_cts.odb

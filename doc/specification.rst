@@ -396,11 +396,11 @@ The eight SRAMs form a field of two columns and four rows against the east edge,
 
 Samples and ``smp_clk_valid`` enter on the north edge above the capture unit, the FFT and estimate links on the west edge with ``core_clk`` at mid-height, and AXI4-Lite, ``cfg_clk``, the resets and the scan ports on the south edge.
 
-Placement keeps each unit in its region with a group for each region (``flow/fence.tcl``). Registers join the group of their unit, and every other cell joins the group that most of its neighbours have. The north band takes the capture unit, the FIFO and the PSS bank. The west strip is split by area: its upper part takes the SSS detector, next to the PSS bank, and the store's logic beside the channel mouths, and its lower part the extractor, the spread estimator, the link buffers and the register file, which sits there between the PSS results and the AXI4-Lite pins. The south band takes the interpolator and the control unit. Without the groups, global placement split the SSS detector and the PSS bank's back end between the north and south bands, and their paths crossed the field. The groups hold through global placement only, so that repair and legalization move cells freely.
+Placement keeps each unit in its region with a group for each region (``flow/fence.tcl``). Registers join the group of their unit, and every other cell joins the group that most of its neighbours have. The north band takes the capture unit, the FIFO and the PSS bank. The west strip is split by area: its upper part takes the SSS detector, next to the PSS bank, and its lower part the extractor, the spread estimator, the link buffers and the register file, which sits there between the PSS results and the AXI4-Lite pins. The store's logic goes with the fixed register beside it, above or below the field's mid-height, so each antenna's read multiplexer lies at the mouth of its own read channel. The south band takes the interpolator and the control unit. Without the groups, global placement split the SSS detector and the PSS bank's back end between the north and south bands, and their paths crossed the field. The groups hold through global placement only, so that repair and legalization move cells freely.
 
-Ahead of global placement each ``est_store`` register whose data or address reaches an SRAM pin is fixed at the mean position of those pins, in the channel or band edge nearest to them, so the capture registers sit at the ``dout1`` pins with half a cycle to capture. The read selection registers are fixed 30 um west of the write channel's mouth. From repair onwards the three row channels are an exclusive region for these registers and the buffers and ties that serve them or an SRAM (``flow/legalize.tcl``), and every other cell is moved out of the field, so that no repair buffer of a long net lands in a channel. Soft blockages keep global placement out of the channel mouths.
+Ahead of global placement each ``est_store`` register whose data or address reaches an SRAM pin is fixed on the row nearest to the mean position of those pins, in the channel or band edge nearest to them (within 100 um of a macro end), so the capture registers sit at the ``dout1`` pins with half a cycle to capture. The read selection registers are fixed 30 um west of the write channel's mouth. From repair onwards the three row channels are an exclusive region for these registers and the buffers and ties that serve them or an SRAM (``flow/legalize.tcl``), and every other cell is moved out of the field, so that no repair buffer of a long net lands in a channel. Soft blockages keep global placement out of the channel mouths.
 
-Signals route on met1 to met4 and clocks on met3 and met4.
+Signals route on met1 to met4 and clocks on met3 and met4. Global routing leaves 25% of the met1 tracks and 15% of the met2 tracks to detailed routing for pin access, and counts every track of met3 and met4 (``runs/route_5_bands.rst``).
 
 Power
 -----

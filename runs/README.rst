@@ -256,3 +256,73 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 957,601
      - ``place_3_bands.rst``
+   * - place-M2
+     - ``0243bf4``
+     - placement, probe
+     - -0.587
+     - -27.2
+     - 0.63
+     - 1,103 (probe)
+     - 
+     - 954,030
+     - ``place_3_bands.rst``
+   * - cts-5
+     - ``0243bf4``
+     - clock and reset trees, repair
+     - -0.152
+     - -0.152
+     - 0.051 (ff)
+     - 
+     - 
+     - 
+     - ``route_5_bands.rst``
+   * - grt-5 (J2)
+     - ``c12a3c4``
+     - global route, stopped on congestion
+     - 
+     - 
+     - 
+     - 9,859
+     - 
+     - 
+     - ``route_5_bands.rst``
+   * - grt-6 (M2)
+     - ``c12a3c4``
+     - global route, stopped on congestion
+     - 
+     - 
+     - 
+     - 8,210
+     - 
+     - 
+     - ``route_5_bands.rst``
+   * - grt-7 (M3)
+     - ``2502243`` route settings on the tree of ``0243bf4``
+     - global route, stopped on congestion
+     - 
+     - 
+     - 
+     - 231
+     - 
+     - 
+     - ``route_5_bands.rst``
+   * - grt-8 (M4)
+     - ``0243bf4``, adjustments 0.20, 0.10, 0, 0
+     - global route, stopped on congestion
+     - 
+     - 
+     - 
+     - 225
+     - 
+     - 
+     - ``route_5_bands.rst``
+   * - place-N1
+     - ``2502243``
+     - placement, probe
+     - -0.431
+     - -13.3
+     - 0.63
+     - 73 (probe)
+     - 
+     - 956,855
+     - ``place_3_bands.rst``

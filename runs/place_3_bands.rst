@@ -108,3 +108,32 @@ Runs I1 and I2 then removed the synthesis buffers before the store's registers a
      - 12,298
 
 The full global route of I2 ended at 50,527. K1 changed nothing in the probe, so the scan loops were dropped. J1 breaks the 55% region limit, and J2, at 70 um, is the floorplan of commit ``6824556``. In I2 and J2 the worst ``core_clk`` paths run from ``u_interp.read_word`` to the read address registers of the east column, now pinned at the east end of the channels, and the worst ``cfg_clk`` path from ``u_pss.best_index0`` to ``u_regs.axi_rdata``. J2's probe overflow lies at the mouths of the southern read channel and the write channel and in the west strip beside them (x 200 to 500 um, y 700 to 1,100 um).
+
+Read multiplexer by antenna
+---------------------------
+
+In J2 the store's fixed registers all voted for the upper west strip, so the read multiplexer of the southern read channel's antenna lay above the write channel, and its 128 capture nets ran up the west strip beside row 3, where J2's global route overflowed. Run M2 (commit ``0243bf4``) labels each fixed register by its side of the field's mid-height, so each antenna's multiplexer lies at its own channel's mouth. Commit ``2502243`` then snaps the fixed registers to rows (placement N1), with which the power grid check of ``make ci-check`` passes again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``core_clk`` WNS, TNS (ns)
+     - ``cfg_clk`` WNS (ns)
+     - North, west, south, field (%)
+     - Probe overflow, adjustments 0.30, 0.20, 0.05, 0.05
+   * - J2
+     - -1.667, -13.1
+     - -2.240
+     - 52.8, 48.8, 54.7, 6.0
+     - 1,580
+   * - M2
+     - -0.587, -27.2
+     - -0.384
+     - 52.7, 48.6, 54.0, 6.2
+     - 1,103
+   * - N1
+     - -0.431, -13.3
+     - -0.415
+     - 52.9, 48.4, 54.4, 6.2
+     - 73 at 0.25, 0.15, 0, 0

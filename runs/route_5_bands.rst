@@ -39,4 +39,36 @@ The global route of J2's tree database with these adjustments ran all 50 iterati
    Total          1708234        812627           47.57%            39 / 39 / 9859
    [ERROR GRT-0116] Global routing finished with congestion.
 
-The overflow now lies in one place: the west strip beside row 3 and the west end of ``sram_a1_b0`` (x 200 to 700 um, y 700 to 1,000 um), where routes pass over the macro for lack of room beside it. The nets there include the read capture data of the southern read channel (``u_est_store.capture[45]``), which runs up the west strip to the read selection at the write channel's mouth, the scan enable and estimator clock trees, and the traffic between the bands. Elsewhere the die is clear. Repair, antenna diodes, detailed routing, GDS and sign-off were not run.
+The overflow now lies in one place: the west strip beside row 3 and the west end of ``sram_a1_b0`` (x 200 to 700 um, y 700 to 1,000 um), where routes pass over the macro for lack of room beside it. The nets there include the read capture data of the southern read channel (``u_est_store.capture[45]``), which runs up the west strip to the read selection at the write channel's mouth, the scan enable and estimator clock trees, and the traffic between the bands. Elsewhere the die is clear.
+
+Run M1 routed the same tree database at 0.25, 0.15, 0 and 0 and ended with 1,189. Placement M2 (``place_3_bands.rst``) puts each antenna's read multiplexer at its own channel's mouth, and its tree stage took 158 s. After the tree its setup was -0.152 ns on ``core_clk`` and +0.115 ns on ``cfg_clk`` at ss and hold +0.051 ns at ff. Its worst arrivals were 4.296 ns (``core_clk``), 3.958 ns (``cfg_clk``) and 3.294 ns (``smp_clk``), with a core skew of 0.630 ns, and the widest reset release spread was the estimator's, 0.905 ns. Its global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Adjustments on met1 to met4
+     - Overflow after 50 iterations
+   * - J2
+     - J2
+     - 0.30, 0.20, 0.05, 0.05
+     - 9,859
+   * - M1
+     - J2
+     - 0.25, 0.15, 0, 0
+     - 1,189
+   * - M2
+     - M2
+     - 0.30, 0.20, 0.05, 0.05
+     - 8,210
+   * - M3
+     - M2
+     - 0.25, 0.15, 0, 0
+     - 231
+   * - M4
+     - M2
+     - 0.20, 0.10, 0, 0
+     - 225
+
+M3 and M4 differ by 6, so the last overflow does not follow capacity. M4's congestion report names two GCells at the top edge of ``sram_a1_b2`` in the southern read channel, at x 483 and 580 um, where the SRAM's ``dout1`` nets (``u_est_store.sram_a1_b2.read_data[11]``) meet the capture registers on the channel's first row and the scan enable and reset trees that feed them. The stage and the probe now use 0.25, 0.15, 0 and 0, which leave met3 and met4 to detailed routing without reserve. Repair, antenna diodes, detailed routing, GDS and sign-off were not run on any of these.
