@@ -2,41 +2,44 @@
 
 BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-only LTE and 5G broadcast receiver, built from SystemVerilog RTL for sky130hd at 78.75 MHz. A capture unit decimates two antennas' samples from 30.72 to 1.92 Msps into an asynchronous FIFO. A PSS matched-filter bank and an SSS detector find the cell and its frame timing. In MBSFN subframes an extractor, a delay-spread estimator and an interpolator turn the reference signals into 24,000 two-antenna channel estimates a subframe, one a cycle, held in eight 512x32 SRAMs. AXI4-Lite configures the block and reads its results.
 
-![Placed layout](runs/csce_place.png)
+![Placed layout, cell density of run N1 at commit 2502243](runs/csce_place.png)
 
 ## Status
 
-The design is not signed off. The RTL, the top-level testbench and the flow through placement are in place, and the placed design meets the trial timing target. The clock and reset trees are built, but their insertion delay misses its limit. Global routing does not yet finish: the first attempt overflowed by 48,567 because the routes around the SRAM field are too few, and keeping logic out of the channels between SRAM rows made it worse (81,719, `runs/route_4_grt.rst`). Detailed routing, GDS and a whole sign-off run are not yet done, so no routed figure exists. Each figure below names the run and the commit that made it.
+The design is not signed off. The RTL, the top-level testbench and the flow through the clock trees are in place. Placement keeps each unit in its band and fences the SRAM row channels for the store (`runs/place_3_bands.rst`). Global routing ends with 225 overflow at two places beside one SRAM, so detailed routing, GDS and a whole sign-off run have not been done and no routed figure exists. The clock insertion delay misses its limit. Each figure below names the run and the commit that made it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Estimator throughput (`est_subframe_cycles`) | at most 24,000 cycles | 24,000 | bench `+test=workload` | `28c9e93` |
-| Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 | bench `+test=restart` | `28c9e93` |
-| Setup slack, core_clk, placed, ss_100C_1v60 | at least -0.63 ns (trial) | -0.13 ns | `runs/place_1.rst`, run E | `28c9e93` |
-| Setup slack, cfg_clk and smp_clk, placed | at least -1.27 and -1.63 ns (trial) | +4.08 and +9.86 ns | `runs/place_1.rst`, run E | `28c9e93` |
+| Estimator throughput (`est_subframe_cycles`) | at most 24,000 cycles | 24,000 | bench `+test=workload` | `096f1ed` |
+| Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 | bench `+test=restart` | `096f1ed` |
+| Setup slack, core_clk, placed, ss_100C_1v60 | at least -0.63 ns (trial) | -0.431 ns | `runs/place_3_bands.rst`, run N1 | `2502243` |
+| Setup slack, cfg_clk and smp_clk, placed | at least -1.27 and -1.63 ns (trial) | -0.415 and +9.68 ns | `runs/place_3_bands.rst`, run N1 | `2502243` |
+| Setup slack after the tree, core_clk and cfg_clk, ss | met | -0.152 and +0.115 ns (placement parasitics) | `runs/route_5_bands.rst`, run M2 | `0243bf4` |
 | Setup and hold at ss and ff, routed, both modes | met | not yet | | |
-| Insertion delay (core, cfg / smp) | 3.5 / 3.0 ns | 5.75, 5.58 / 3.76 ns after the tree, placement parasitics: missed | `runs/route_1_tree.rst` | `0c24226` |
-| Skew within a domain and across core/cfg | 0.6 ns | 0.55 (core), 0.31 (cfg), 0.37 (smp) ns after the tree, cfg mean 0.002 ns from core | `runs/route_1_tree.rst` | `0c24226` |
-| Reset release spread | 1.5 ns | at most 0.99 ns after the tree and repair | `runs/route_1_tree.rst` | `0c24226` |
+| Insertion delay (core, cfg / smp) | 3.5 / 3.0 ns | 4.513, 3.989 / 3.426 ns on the tree with placement parasitics: missed | `scripts/clock_tree.tcl` on tree J2, `runs/route_5_bands.rst` | `0243bf4` |
+| Skew within a domain and across core/cfg | 0.6 ns | 0.780 (core), 0.282 (cfg), 0.432 (smp) ns, crossing -0.659 ns: core and crossing missed | `scripts/clock_tree.tcl` on tree J2 | `0243bf4` |
+| Reset release spread | 1.5 ns | at most 0.897 ns (estimator), with placement parasitics | `scripts/reset_release.tcl` on tree J2 | `0243bf4` |
+| Global route overflow | none | 225 after 50 iterations, at two GCells by `sram_a1_b2` | `runs/route_5_bands.rst`, run M4 | `0243bf4` |
 | Recovery and removal, both modes | met | not yet | | |
-| Idle power ratio | at most 15% | not yet | | |
-| Flops behind clock gates | at least 90% | 98.9% at placement | `make place`, placement report | `28c9e93` |
-| Starting utilization | 45% | 45.9% (synthesized cells with scan flops), 50.8% placed | `runs/place_1.rst`, run E | `28c9e93` |
+| Idle power ratio | at most 15% | 7.60% on a placed netlist (estimate, no SPEF) | `doc/checks.rst`, Idle power | `3da434a` |
+| Flops behind clock gates | at least 90% | 99.0% at placement | placement report, run M2 | `0243bf4` |
+| Starting utilization | 45% | 44.8% placed | `runs/place_3_bands.rst`, run N1 | `2502243` |
 | Static IR drop per rail | at most 3% | not yet | | |
-| Cells | about 38,000 | 58,769 at synthesis | `runs/place_1.rst`, run E | `28c9e93` |
-| RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff run --only coverage` | `cccbb26` |
-| Bench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` | `789da5b` |
+| Cells | about 38,000 | 59,073 at synthesis | `make synth` | `096f1ed` |
+| RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff run --only coverage` | `096f1ed` |
+| Bench mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` | `096f1ed` |
 
-`make ci` passed from a clean checkout with an empty home folder in 595 s at commit `314d316`.
+`make ci` passed from a clean checkout with an empty home folder in 731 s at commit `2502243`.
 
 Open items, besides the stages not yet run:
 
-- Global routing overflows around the SRAM field. The floorplan needs more routing room around the field or a different place for the logic that drives the SRAMs (`runs/route_4_grt.rst`).
-- Clock insertion is 5.7 to 5.9 ns on `core_clk` against 3.5 ns, because the top stages of the trees cross the die at 0.65 to 1.0 ns each (`runs/route_1_tree.rst`).
+- Global routing ends with 225 overflow, at two GCells where the `dout1` pins of `sram_a1_b2` meet the capture registers in the southern read channel, so repair at global route, detailed routing, GDS and sign-off have not run (`runs/route_5_bands.rst`). Every net into the SRAM field passes a row channel's west mouth or the centre channel, and every route between the north and south bands the west strip, which sets how much logic the floorplan can take there.
+- Clock insertion is over its limit on all three trees (`runs/route_1_tree.rst` describes the trees). The estimator's branch, which reaches the SRAM clock pins at the east end of the channels, sets the core tree's worst arrival.
+- Setup after the tree misses by 0.152 ns on one `core_clk` endpoint with placement parasitics. The longest paths run from the interpolator's read word to the read address registers at the east end of the channels, and from the PSS results in the north band to `axi_rdata` in the west strip.
 - The design has 1.55 times the requirement's 38,000 cells. The PSS bank and the interpolator are the largest units (`runs/synth_1.rst`).
-- Two mutants survive. A new window start on the one decode cycle in which it changes the SSS result cannot be aimed from the ports, and the SSS record ring's reset value is never read.
-- Bench checks not yet seen failing on a bad input: the 50,000-cycle limit and the restart counts of `+test=restart`, and the equalizer stall counter of `+test=stall`.
-- The scan flush (`scripts/scan_flush.sh`) and the reset X check (`scripts/xcheck_reset.sh`) have run on the stitched global placement of commit `946e207` (16 of 16 chains passed, no unknown control output), not yet on a routed netlist.
+- Three mutants survive. Mutant 15 (an SRAM's write port held selected) only rewrites the last word and shows at no output, and no check outside the testbench sees the SRAM pins. Mutant 19 (the SSS record ring's reset) is never read, and mutant 23 (32 added to absent-slot correlations) needs a near-tie SSS case from the model's case generator (`doc/testbench.rst`).
+- The scan flush (`scripts/scan_flush.sh`) and the reset X check (`scripts/xcheck_reset.sh`) have run on the stitched global placement of commit `946e207` (16 of 16 chains passed, no unknown control output), not yet on a routed netlist. The idle power ratio has run on a placed netlist only. The clock, reset and recovery checks of `doc/checks.rst` have run on a tree database with placement parasitics only.
+- The outline (1,767 x 2,650.5 um) is not yet in the limits, and RTL freeze is not declared: the routing work may still call for RTL changes to the store.
 
 ## Tools
 
@@ -61,6 +64,8 @@ The project needs the installed tools below and nothing else.
 | `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `bash scripts/run_bench.sh` | builds and runs every testbench run outside sign-off |
 | `make place` | synthesis, floorplan, power grid and placement into `build/csce` |
+| `make probe` | ten global routing iterations on the placed database, with the overflow by 100 um tile (`scripts/overflow_map.py`) |
+| `make cts`, `make grt` | the clock and reset trees, and global routing with repair and antenna diodes |
 | `bash tests/unit/<unit>/run.sh` | unit tests of the control, search and estimator paths |
 
 `build/` is a scratch folder, and every result in it is rebuilt from the committed files.
