@@ -326,3 +326,23 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 956,855
      - ``place_3_bands.rst``
+   * - cts-6
+     - ``2502243``
+     - clock and reset trees, repair
+     - -0.206
+     - 
+     - 0.049 (ff)
+     - 
+     - 
+     - 
+     - ``route_5_bands.rst``
+   * - grt-9 (N1)
+     - ``2502243``
+     - global route, stopped on congestion
+     - 
+     - 
+     - 
+     - 283
+     - 
+     - 
+     - ``route_5_bands.rst``

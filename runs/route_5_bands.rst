@@ -71,4 +71,14 @@ Run M1 routed the same tree database at 0.25, 0.15, 0 and 0 and ended with 1,189
      - 0.20, 0.10, 0, 0
      - 225
 
-M3 and M4 differ by 6, so the last overflow does not follow capacity. M4's congestion report names two GCells at the top edge of ``sram_a1_b2`` in the southern read channel, at x 483 and 580 um, where the SRAM's ``dout1`` nets (``u_est_store.sram_a1_b2.read_data[11]``) meet the capture registers on the channel's first row and the scan enable and reset trees that feed them. The stage and the probe now use 0.25, 0.15, 0 and 0, which leave met3 and met4 to detailed routing without reserve. Repair, antenna diodes, detailed routing, GDS and sign-off were not run on any of these.
+M3 and M4 differ by 6, so the last overflow does not follow capacity. M4's congestion report names two GCells at the top edge of ``sram_a1_b2`` in the southern read channel, at x 483 and 580 um, where the SRAM's ``dout1`` nets (``u_est_store.sram_a1_b2.read_data[11]``) meet the capture registers on the channel's first row and the scan enable and reset trees that feed them. Placement N1 (commit ``2502243``, the store's fixed registers on rows) took the same path through the tree (207 s, then setup -0.206 ns on ``core_clk`` and -0.114 ns on ``cfg_clk`` at ss, and hold +0.049 ns at ff) and global route at 0.25, 0.15, 0 and 0, which ended with 283 overflow in 125 GCells, each over by one track, in the west strip between x 234 and 303 um and y 650 and 940 um, beside row 3:
+
+.. code-block:: text
+
+   met1            471578        230309           48.84%             1 /  0 / 13
+   met2            554859        273991           49.38%             0 /  2 / 59
+   met3            489371        188312           38.48%             2 /  1 / 99
+   met4            341765         82351           24.10%             1 /  2 / 112
+   Total          1857573        774963           41.72%             4 /  5 / 283
+
+The stage and the probe now use 0.25, 0.15, 0 and 0, which leave met3 and met4 to detailed routing without reserve. Repair, antenna diodes, detailed routing, GDS and sign-off were not run on any of these.

@@ -6,7 +6,7 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 ## Status
 
-The design is not signed off. The RTL, the top-level testbench and the flow through the clock trees are in place. Placement keeps each unit in its band and fences the SRAM row channels for the store (`runs/place_3_bands.rst`). Global routing ends with 225 overflow at two places beside one SRAM, so detailed routing, GDS and a whole sign-off run have not been done and no routed figure exists. The clock insertion delay misses its limit. Each figure below names the run and the commit that made it.
+The design is not signed off. The RTL, the top-level testbench and the flow through the clock trees are in place. Placement keeps each unit in its band and fences the SRAM row channels for the store (`runs/place_3_bands.rst`). Global routing ends with 283 overflow, one track over in each of 125 places in the west strip beside the SRAM field, so detailed routing, GDS and a whole sign-off run have not been done and no routed figure exists. The clock insertion delay misses its limit. Each figure below names the run and the commit that made it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -14,12 +14,12 @@ The design is not signed off. The RTL, the top-level testbench and the flow thro
 | Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 | bench `+test=restart` | `096f1ed` |
 | Setup slack, core_clk, placed, ss_100C_1v60 | at least -0.63 ns (trial) | -0.431 ns | `runs/place_3_bands.rst`, run N1 | `2502243` |
 | Setup slack, cfg_clk and smp_clk, placed | at least -1.27 and -1.63 ns (trial) | -0.415 and +9.68 ns | `runs/place_3_bands.rst`, run N1 | `2502243` |
-| Setup slack after the tree, core_clk and cfg_clk, ss | met | -0.152 and +0.115 ns (placement parasitics) | `runs/route_5_bands.rst`, run M2 | `0243bf4` |
+| Setup slack after the tree, core_clk and cfg_clk, ss | met | -0.206 and -0.114 ns (placement parasitics) | `runs/route_5_bands.rst`, run N1 | `2502243` |
 | Setup and hold at ss and ff, routed, both modes | met | not yet | | |
 | Insertion delay (core, cfg / smp) | 3.5 / 3.0 ns | 4.513, 3.989 / 3.426 ns on the tree with placement parasitics: missed | `scripts/clock_tree.tcl` on tree J2, `runs/route_5_bands.rst` | `0243bf4` |
 | Skew within a domain and across core/cfg | 0.6 ns | 0.780 (core), 0.282 (cfg), 0.432 (smp) ns, crossing -0.659 ns: core and crossing missed | `scripts/clock_tree.tcl` on tree J2 | `0243bf4` |
 | Reset release spread | 1.5 ns | at most 0.897 ns (estimator), with placement parasitics | `scripts/reset_release.tcl` on tree J2 | `0243bf4` |
-| Global route overflow | none | 225 after 50 iterations, at two GCells by `sram_a1_b2` | `runs/route_5_bands.rst`, run M4 | `0243bf4` |
+| Global route overflow | none | 283 after 50 iterations, 125 GCells over by one track each, in the west strip beside row 3 | `runs/route_5_bands.rst`, run N1 | `2502243` |
 | Recovery and removal, both modes | met | not yet | | |
 | Idle power ratio | at most 15% | 7.60% on a placed netlist (estimate, no SPEF) | `doc/checks.rst`, Idle power | `3da434a` |
 | Flops behind clock gates | at least 90% | 99.0% at placement | placement report, run M2 | `0243bf4` |
@@ -33,9 +33,9 @@ The design is not signed off. The RTL, the top-level testbench and the flow thro
 
 Open items, besides the stages not yet run:
 
-- Global routing ends with 225 overflow, at two GCells where the `dout1` pins of `sram_a1_b2` meet the capture registers in the southern read channel, so repair at global route, detailed routing, GDS and sign-off have not run (`runs/route_5_bands.rst`). Every net into the SRAM field passes a row channel's west mouth or the centre channel, and every route between the north and south bands the west strip, which sets how much logic the floorplan can take there.
+- Global routing ends with 283 overflow, one track over in each of 125 GCells of the west strip beside row 3, where the lower west units, the read channels' mouths and the traffic between the bands meet. Repair at global route, detailed routing, GDS and sign-off have therefore not run (`runs/route_5_bands.rst`). Every net into the SRAM field passes a row channel's west mouth or the centre channel, and every route between the north and south bands the west strip, which sets how much logic the floorplan can take there.
 - Clock insertion is over its limit on all three trees (`runs/route_1_tree.rst` describes the trees). The estimator's branch, which reaches the SRAM clock pins at the east end of the channels, sets the core tree's worst arrival.
-- Setup after the tree misses by 0.152 ns on one `core_clk` endpoint with placement parasitics. The longest paths run from the interpolator's read word to the read address registers at the east end of the channels, and from the PSS results in the north band to `axi_rdata` in the west strip.
+- Setup after the tree misses by 0.206 ns on `core_clk` and 0.114 ns on `cfg_clk` with placement parasitics. The longest paths run from the interpolator's read word to the read address registers at the east end of the channels, and from the PSS results in the north band to `axi_rdata` in the west strip.
 - The design has 1.55 times the requirement's 38,000 cells. The PSS bank and the interpolator are the largest units (`runs/synth_1.rst`).
 - Three mutants survive. Mutant 15 (an SRAM's write port held selected) only rewrites the last word and shows at no output, and no check outside the testbench sees the SRAM pins. Mutant 19 (the SSS record ring's reset) is never read, and mutant 23 (32 added to absent-slot correlations) needs a near-tie SSS case from the model's case generator (`doc/testbench.rst`).
 - The scan flush (`scripts/scan_flush.sh`) and the reset X check (`scripts/xcheck_reset.sh`) have run on the stitched global placement of commit `946e207` (16 of 16 chains passed, no unknown control output), not yet on a routed netlist. The idle power ratio has run on a placed netlist only. The clock, reset and recovery checks of `doc/checks.rst` have run on a tree database with placement parasitics only.
