@@ -1,5 +1,23 @@
 # Channel fence of the SRAM field
 
+# Find the bounding box of the SRAM macros in database units
+proc field_box {} {
+  set left 1e12
+  set bottom 1e12
+  set right 0
+  set top 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set left [expr {min($left, [$box xMin])}]
+      set bottom [expr {min($bottom, [$box yMin])}]
+      set right [expr {max($right, [$box xMax])}]
+      set top [expr {max($top, [$box yMax])}]
+    }
+  }
+  return [list $left $bottom $right $top]
+}
+
 # Put a cell on the nearest row and site to a point
 # A fixed cell off the rows has its supply pins off the rails, and the
 # power grid check of the placed database then fails. Rows within three
@@ -55,19 +73,7 @@ proc pin_est_store {} {
 
   # The write pins of the outer rows face the bands: a strip of three halos
   # along the field's north and south edges takes their registers
-  set left 1e12
-  set right 0
-  set bottom 1e12
-  set top 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      set left [expr {min($left, [$box xMin])}]
-      set right [expr {max($right, [$box xMax])}]
-      set bottom [expr {min($bottom, [$box yMin])}]
-      set top [expr {max($top, [$box yMax])}]
-    }
-  }
+  lassign [field_box] left bottom right top
   lappend channel_boxes [list $left $top $right [expr {$top + 3 * $margin}]]
   lappend channel_boxes [list $left [expr {$bottom - 3 * $margin}] $right $bottom]
   set pinned 0
@@ -263,18 +269,9 @@ set ::unit_bands {
 # lies at the mouth of its own read channel.
 proc field_side {inst} {
   if {![info exists ::field_rows]} {
-    set bottom 1e12
-    set top 0
-    foreach macro [[ord::get_db_block] getInsts] {
-      if {[[$macro getMaster] isBlock]} {
-        set box [$macro getBBox]
-        set bottom [expr {min($bottom, [$box yMin])}]
-        set top [expr {max($top, [$box yMax])}]
-      }
-    }
-    set ::field_rows [list $bottom $top]
+    set ::field_rows [field_box]
   }
-  lassign $::field_rows bottom top
+  lassign $::field_rows left bottom right top
   lassign [$inst getLocation] x y
   if {$y > $top} {
     return north
@@ -345,17 +342,7 @@ proc group_units {} {
 
   # Bound the bands by the SRAM field and its halo
   set dbu [$block getDbUnitsPerMicron]
-  set left 1e12
-  set bottom 1e12
-  set top 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      set left [expr {min($left, [$box xMin])}]
-      set bottom [expr {min($bottom, [$box yMin])}]
-      set top [expr {max($top, [$box yMax])}]
-    }
-  }
+  lassign [field_box] left bottom right top
   set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
   set core [$block getCoreArea]
 

@@ -25,11 +25,7 @@ foreach net [$block getNets] {
 puts "probe_route: $clock_nets clock nets left out"
 set reports $build/reports
 file mkdir $reports
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.0
+source flow/route_layers.tcl
 global_route -congestion_iterations $::env(PROBE_ITERATIONS) -allow_congestion \
   -congestion_report_file $reports/probe_congestion.rpt -verbose
 puts "probe_route: done"

@@ -22,7 +22,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/5_cts.log flow/cts.tcl)
 
 # Global route, repair and antenna diodes
-$(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_cts.odb FORCE
+$(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_cts.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt.stamp
