@@ -81,4 +81,6 @@ M3 and M4 differ by 6, so the last overflow does not follow capacity. M4's conge
    met4            341765         82351           24.10%             1 /  2 / 112
    Total          1857573        774963           41.72%             4 /  5 / 283
 
+The same route of N1's tree with 100 iterations (run N2) ended with 242, so more iterations do not clear it either. A placement with the second global placement routability driven (run P1) gave a probe of 69 against 73, with ``core_clk`` at -1.013 ns and the south band at 55.5%, over its limit, and was stopped after its tree.
+
 The stage and the probe now use 0.25, 0.15, 0 and 0, which leave met3 and met4 to detailed routing without reserve. Repair, antenna diodes, detailed routing, GDS and sign-off were not run on any of these.

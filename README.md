@@ -29,7 +29,7 @@ The design is not signed off. The RTL, the top-level testbench and the flow thro
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff run --only coverage` | `096f1ed` |
 | Bench mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` | `096f1ed` |
 
-`make ci` passed from a clean checkout with an empty home folder in 731 s at commit `2502243`.
+`make ci` passed from a clean checkout with an empty home folder in 723 s at commit `e83fa8c`.
 
 Open items, besides the stages not yet run:
 
@@ -38,7 +38,7 @@ Open items, besides the stages not yet run:
 - Setup after the tree misses by 0.206 ns on `core_clk` and 0.114 ns on `cfg_clk` with placement parasitics. The longest paths run from the interpolator's read word to the read address registers at the east end of the channels, and from the PSS results in the north band to `axi_rdata` in the west strip.
 - The design has 1.55 times the requirement's 38,000 cells. The PSS bank and the interpolator are the largest units (`runs/synth_1.rst`).
 - Three mutants survive. Mutant 15 (an SRAM's write port held selected) only rewrites the last word and shows at no output, and no check outside the testbench sees the SRAM pins. Mutant 19 (the SSS record ring's reset) is never read, and mutant 23 (32 added to absent-slot correlations) needs a near-tie SSS case from the model's case generator (`doc/testbench.rst`).
-- The scan flush (`scripts/scan_flush.sh`) and the reset X check (`scripts/xcheck_reset.sh`) have run on the stitched global placement of commit `946e207` (16 of 16 chains passed, no unknown control output), not yet on a routed netlist. The idle power ratio has run on a placed netlist only. The clock, reset and recovery checks of `doc/checks.rst` have run on a tree database with placement parasitics only.
+- The scan flush (`scripts/scan_flush.sh`) and the reset X check (`scripts/xcheck_reset.sh`) have run on the stitched global placement of commit `946e207` (16 of 16 chains passed, no unknown control output), not yet on a routed netlist. The idle power ratio has run on a placed netlist only. The clock and reset release checks of `doc/checks.rst` have run on a tree database with placement parasitics only, and the recovery and removal check (`scripts/reset_timing.py`) has not yet read a sign-off run. The bad-input tests of the clock check (`tests/clock_tree/run_tests.sh`) on tree J2 gave 6 of 7 cases as expected. The case `placement_spef` fails for another reason than it expects: the placement SPEF of that tree no longer parses (STA-1670), so the check stops with `cannot read SPEF` before it can find clock nets without parasitics.
 - The outline (1,767 x 2,650.5 um) is not yet in the limits, and RTL freeze is not declared: the routing work may still call for RTL changes to the store.
 
 ## Tools
