@@ -141,12 +141,14 @@ proc pin_est_store {} {
     error "fence: no est_store register reaches an SRAM pin"
   }
 
-  # Fix the read selection at the west mouth of the middle channel
-  # The capture registers of both read channels feed it, and the
-  # interpolator takes its output, so every path runs along a channel and
-  # then the west strip, never across a macro row.
+  # Fix the read selection at the west mouth of the southern read channel
+  # Each antenna's multiplexer sits at its own read channel's mouth and
+  # feeds it, and the interpolator in the south band takes its output. At
+  # the write channel's mouth both its inputs from the south and its
+  # outputs to the south crossed the west strip beside row 3, where global
+  # routing overflowed (run N1).
   set boxes [lsort -integer -index 1 [lrange $channel_boxes 0 [expr {$channels - 1}]]]
-  lassign [lindex $boxes 1] x1 y1 x2 y2
+  lassign [lindex $boxes 0] x1 y1 x2 y2
   set x [expr {$x1 - 3 * $margin}]
   set y [expr {($y1 + $y2) / 2}]
   set selected 0
@@ -164,7 +166,7 @@ proc pin_est_store {} {
   if {$selected == 0} {
     error "fence: no read selection registers in est_store"
   }
-  puts "fence: $selected read selection registers fixed at the middle channel's west mouth"
+  puts "fence: $selected read selection registers fixed at the southern read channel's west mouth"
   puts "fence: $pinned est_store registers fixed at their SRAM pins in $channels channels and along the field's edges"
 }
 
