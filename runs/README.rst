@@ -346,3 +346,33 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_5_bands.rst``
+   * - place-R1
+     - ``78200fa``
+     - placement, probe
+     - -0.308
+     - -8.6
+     - 0.63
+     - 1 (probe)
+     - 
+     - 953,990
+     - ``place_3_bands.rst``
+   * - cts-7
+     - ``78200fa``
+     - clock and reset trees, repair
+     - -0.127
+     - -0.127
+     - 0.056 (ff)
+     - 
+     - 
+     - 
+     - ``route_5_bands.rst``
+   * - grt-10 (R1)
+     - ``78200fa``
+     - global route without overflow; repair stopped in legalization (DPL-0036)
+     - -1.240 before repair
+     - -303.2
+     - -0.278 (ss)
+     - 0
+     - 
+     - 
+     - ``route_5_bands.rst``

@@ -137,3 +137,10 @@ In J2 the store's fixed registers all voted for the upper west strip, so the rea
      - -0.415
      - 52.9, 48.4, 54.4, 6.2
      - 73 at 0.25, 0.15, 0, 0
+   * - R1
+     - -0.308, -8.6
+     - -0.093
+     - 52.9, 48.1, 54.2, 6.2
+     - 1 at 0.25, 0.15, 0, 0
+
+Run R1 (commit ``78200fa``) fixes the read selection registers at the southern read channel's mouth instead of the write channel's, so neither the southern antenna's read data nor the selected data for the interpolator pass the west strip beside row 3. Its probe left one unit of overflow.

@@ -84,3 +84,28 @@ M3 and M4 differ by 6, so the last overflow does not follow capacity. M4's conge
 The same route of N1's tree with 100 iterations (run N2) ended with 242, so more iterations do not clear it either. A placement with the second global placement routability driven (run P1) gave a probe of 69 against 73, with ``core_clk`` at -1.013 ns and the south band at 55.5%, over its limit, and was stopped after its tree.
 
 The stage and the probe now use 0.25, 0.15, 0 and 0, which leave met3 and met4 to detailed routing without reserve. Repair, antenna diodes, detailed routing, GDS and sign-off were not run on any of these.
+
+Global route without overflow
+-----------------------------
+
+Placement R1 (``place_3_bands.rst``, commit ``78200fa``) went through the tree in 160 s. After it, setup was -0.127 ns on ``core_clk`` (one endpoint) and +0.106 ns on ``cfg_clk`` at ss, and hold +0.056 ns at ff. The stage reported worst arrivals of 4.186 ns (``core_clk``), 3.801 ns (``cfg_clk``) and 3.336 ns (``smp_clk``), a core skew of 0.625 ns and a core/cfg skew of 0.621 ns, and the estimator's reset spread 1.417 ns after repair, within 1.5 ns but the closest yet.
+
+Its global route found no overflow:
+
+.. code-block:: text
+
+   met1            471389        220073           46.69%             0 /  0 /  0
+   met2            554859        252246           45.46%             0 /  0 /  0
+   met3            489371        177375           36.25%             0 /  0 /  0
+   met4            341765         83091           24.31%             0 /  0 /  0
+   Total          1857384        732785           39.45%             0 /  0 /  0
+
+With routed estimates, setup before repair was -1.240 ns on ``core_clk`` (542 endpoints, -303.2 ns total) and -1.251 ns on ``cfg_clk``, and hold -0.278 ns on ``core_clk`` at ss (8 endpoints). The stage's repair then stopped in legalization:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 29 instances:
+   [INFO DPL-0035]  wire6646
+   [ERROR DPL-0036] Detailed placement failed.
+
+The 29 are repair buffers (``wire*`` and ``rebuffer*``) that no row within the 600 um displacement that the stage allows could take. Antenna repair, detailed routing, GDS and sign-off were not run.

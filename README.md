@@ -2,28 +2,29 @@
 
 BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-only LTE and 5G broadcast receiver, built from SystemVerilog RTL for sky130hd at 78.75 MHz. A capture unit decimates two antennas' samples from 30.72 to 1.92 Msps into an asynchronous FIFO. A PSS matched-filter bank and an SSS detector find the cell and its frame timing. In MBSFN subframes an extractor, a delay-spread estimator and an interpolator turn the reference signals into 24,000 two-antenna channel estimates a subframe, one a cycle, held in eight 512x32 SRAMs. AXI4-Lite configures the block and reads its results.
 
-![Placed layout, cell density of run N1 at commit 2502243](runs/csce_place.png)
+![Placed layout, cell density of run R1 at commit 78200fa](runs/csce_place.png)
 
 ## Status
 
-The design is not signed off. The RTL, the top-level testbench and the flow through the clock trees are in place. Placement keeps each unit in its band and fences the SRAM row channels for the store (`runs/place_3_bands.rst`). Global routing ends with 283 overflow, one track over in each of 125 places in the west strip beside the SRAM field, so detailed routing, GDS and a whole sign-off run have not been done and no routed figure exists. The clock insertion delay misses its limit. Each figure below names the run and the commit that made it.
+The design is not signed off. The RTL, the top-level testbench and the flow through the clock trees are in place. Placement keeps each unit in its band and fences the SRAM row channels for the store (`runs/place_3_bands.rst`). Global routing now finishes without overflow, but the repair that follows it stopped when 29 of its buffers could not be legalized, so detailed routing, GDS and a whole sign-off run have not been done and no routed figure exists. The clock insertion delay misses its limit. Each figure below names the run and the commit that made it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Estimator throughput (`est_subframe_cycles`) | at most 24,000 cycles | 24,000 | bench `+test=workload` | `096f1ed` |
 | Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 | bench `+test=restart` | `096f1ed` |
-| Setup slack, core_clk, placed, ss_100C_1v60 | at least -0.63 ns (trial) | -0.431 ns | `runs/place_3_bands.rst`, run N1 | `2502243` |
-| Setup slack, cfg_clk and smp_clk, placed | at least -1.27 and -1.63 ns (trial) | -0.415 and +9.68 ns | `runs/place_3_bands.rst`, run N1 | `2502243` |
-| Setup slack after the tree, core_clk and cfg_clk, ss | met | -0.206 and -0.114 ns (placement parasitics) | `runs/route_5_bands.rst`, run N1 | `2502243` |
+| Setup slack, core_clk, placed, ss_100C_1v60 | at least -0.63 ns (trial) | -0.308 ns | `runs/place_3_bands.rst`, run R1 | `78200fa` |
+| Setup slack, cfg_clk and smp_clk, placed | at least -1.27 and -1.63 ns (trial) | -0.093 and +9.68 ns | `runs/place_3_bands.rst`, run R1 | `78200fa` |
+| Setup slack after the tree, core_clk and cfg_clk, ss | met | -0.127 and +0.106 ns (placement parasitics) | `runs/route_5_bands.rst`, run R1 | `78200fa` |
+| Setup and hold with global route estimates, ss | met | -1.240 ns setup (542 endpoints), -0.278 ns hold on core_clk before repair; repair stopped (DPL-0036) | `runs/route_5_bands.rst`, run R1 | `78200fa` |
 | Setup and hold at ss and ff, routed, both modes | met | not yet | | |
 | Insertion delay (core, cfg / smp) | 3.5 / 3.0 ns | 4.513, 3.989 / 3.426 ns on the tree with placement parasitics: missed | `scripts/clock_tree.tcl` on tree J2, `runs/route_5_bands.rst` | `0243bf4` |
 | Skew within a domain and across core/cfg | 0.6 ns | 0.780 (core), 0.282 (cfg), 0.432 (smp) ns, crossing -0.659 ns: core and crossing missed | `scripts/clock_tree.tcl` on tree J2 | `0243bf4` |
 | Reset release spread | 1.5 ns | at most 0.897 ns (estimator), with placement parasitics | `scripts/reset_release.tcl` on tree J2 | `0243bf4` |
-| Global route overflow | none | 283 after 50 iterations, 125 GCells over by one track each, in the west strip beside row 3 | `runs/route_5_bands.rst`, run N1 | `2502243` |
+| Global route overflow | none | none | `runs/route_5_bands.rst`, run R1 | `78200fa` |
 | Recovery and removal, both modes | met | not yet | | |
 | Idle power ratio | at most 15% | 7.60% on a placed netlist (estimate, no SPEF) | `doc/checks.rst`, Idle power | `3da434a` |
-| Flops behind clock gates | at least 90% | 99.0% at placement | placement report, run M2 | `0243bf4` |
-| Starting utilization | 45% | 44.8% placed | `runs/place_3_bands.rst`, run N1 | `2502243` |
+| Flops behind clock gates | at least 90% | 99.0% at placement | placement report, run R1 | `78200fa` |
+| Starting utilization | 45% | 44.7% placed | `runs/place_3_bands.rst`, run R1 | `78200fa` |
 | Static IR drop per rail | at most 3% | not yet | | |
 | Cells | about 38,000 | 59,073 at synthesis | `make synth` | `096f1ed` |
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff run --only coverage` | `096f1ed` |
@@ -33,9 +34,9 @@ The design is not signed off. The RTL, the top-level testbench and the flow thro
 
 Open items, besides the stages not yet run:
 
-- Global routing ends with 283 overflow, one track over in each of 125 GCells of the west strip beside row 3, where the lower west units, the read channels' mouths and the traffic between the bands meet. Repair at global route, detailed routing, GDS and sign-off have therefore not run (`runs/route_5_bands.rst`). Every net into the SRAM field passes a row channel's west mouth or the centre channel, and every route between the north and south bands the west strip, which sets how much logic the floorplan can take there.
+- Global routing finishes without overflow (run R1), but the repair of the global route stage stopped because 29 repair buffers found no row within its 600 um displacement (DPL-0036). Antenna repair, detailed routing, GDS and sign-off have therefore not run (`runs/route_5_bands.rst`). Every net into the SRAM field passes a row channel's west mouth or the centre channel, and every route between the north and south bands the west strip, which leaves little room there.
 - Clock insertion is over its limit on all three trees (`runs/route_1_tree.rst` describes the trees). The estimator's branch, which reaches the SRAM clock pins at the east end of the channels, sets the core tree's worst arrival.
-- Setup after the tree misses by 0.206 ns on `core_clk` and 0.114 ns on `cfg_clk` with placement parasitics. The longest paths run from the interpolator's read word to the read address registers at the east end of the channels, and from the PSS results in the north band to `axi_rdata` in the west strip.
+- Setup misses by 0.127 ns on one `core_clk` endpoint after the tree, and by 1.240 ns (542 endpoints) with global route estimates before repair. The longest paths run from the interpolator's read word to the read address registers at the east end of the channels, and from the PSS results in the north band to `axi_rdata` in the west strip.
 - The design has 1.55 times the requirement's 38,000 cells. The PSS bank and the interpolator are the largest units (`runs/synth_1.rst`).
 - Three mutants survive. Mutant 15 (an SRAM's write port held selected) only rewrites the last word and shows at no output, and no check outside the testbench sees the SRAM pins. Mutant 19 (the SSS record ring's reset) is never read, and mutant 23 (32 added to absent-slot correlations) needs a near-tie SSS case from the model's case generator (`doc/testbench.rst`).
 - The scan flush (`scripts/scan_flush.sh`) and the reset X check (`scripts/xcheck_reset.sh`) have run on the stitched global placement of commit `946e207` (16 of 16 chains passed, no unknown control output), not yet on a routed netlist. The idle power ratio has run on a placed netlist only. The clock and reset release checks of `doc/checks.rst` have run on a tree database with placement parasitics only, and the recovery and removal check (`scripts/reset_timing.py`) has not yet read a sign-off run. The bad-input tests of the clock check (`tests/clock_tree/run_tests.sh`) on tree J2 gave 6 of 7 cases as expected. The case `placement_spef` fails for another reason than it expects: the placement SPEF of that tree no longer parses (STA-1670), so the check stops with `cannot read SPEF` before it can find clock nets without parasitics.
