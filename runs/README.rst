@@ -376,3 +376,13 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_5_bands.rst``
+   * - grt-11 (R2)
+     - ``78200fa`` with no displacement limit in the stage's legalization
+     - global route without overflow; repair stopped in legalization (DPL-0036)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``route_5_bands.rst``

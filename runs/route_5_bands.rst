@@ -108,4 +108,4 @@ With routed estimates, setup before repair was -1.240 ns on ``core_clk`` (542 en
    [INFO DPL-0035]  wire6646
    [ERROR DPL-0036] Detailed placement failed.
 
-The 29 are repair buffers (``wire*`` and ``rebuffer*``) that no row within the 600 um displacement that the stage allows could take. Antenna repair, detailed routing, GDS and sign-off were not run.
+The 29 are repair buffers (``wire*`` and ``rebuffer*``) that no row within the 600 um displacement that the stage allows could take. Run R2 repeated the stage on the same tree without a displacement limit and stopped in the same way, so the cause is where the buffers must go, not how far they may move: the likely cause is the exclusive channel region and the field's macros, which leave no legal row near the buffers that repair puts inside the field, and it has not been read further. Antenna repair, detailed routing, GDS and sign-off were not run.

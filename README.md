@@ -30,11 +30,11 @@ The design is not signed off. The RTL, the top-level testbench and the flow thro
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff run --only coverage` | `096f1ed` |
 | Bench mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` | `096f1ed` |
 
-`make ci` passed from a clean checkout with an empty home folder in 723 s at commit `e83fa8c`.
+`make ci` passed from a clean checkout with an empty home folder in 771 s at commit `78200fa`.
 
 Open items, besides the stages not yet run:
 
-- Global routing finishes without overflow (run R1), but the repair of the global route stage stopped because 29 repair buffers found no row within its 600 um displacement (DPL-0036). Antenna repair, detailed routing, GDS and sign-off have therefore not run (`runs/route_5_bands.rst`). Every net into the SRAM field passes a row channel's west mouth or the centre channel, and every route between the north and south bands the west strip, which leaves little room there.
+- Global routing finishes without overflow (run R1), but the repair of the global route stage stopped because 29 repair buffers found no legal row (DPL-0036), with the 600 um displacement limit and without it (runs R1 and R2). Antenna repair, detailed routing, GDS and sign-off have therefore not run (`runs/route_5_bands.rst`). Every net into the SRAM field passes a row channel's west mouth or the centre channel, and every route between the north and south bands the west strip, which leaves little room there.
 - Clock insertion is over its limit on all three trees (`runs/route_1_tree.rst` describes the trees). The estimator's branch, which reaches the SRAM clock pins at the east end of the channels, sets the core tree's worst arrival.
 - Setup misses by 0.127 ns on one `core_clk` endpoint after the tree, and by 1.240 ns (542 endpoints) with global route estimates before repair. The longest paths run from the interpolator's read word to the read address registers at the east end of the channels, and from the PSS results in the north band to `axi_rdata` in the west strip.
 - The design has 1.55 times the requirement's 38,000 cells. The PSS bank and the interpolator are the largest units (`runs/synth_1.rst`).
