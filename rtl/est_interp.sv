@@ -13,7 +13,7 @@ module est_interp #(
   output logic [9:0]   writable_words_0,
   output logic [9:0]   writable_words_1,
 
-  // reads, data four cycles later
+  // reads, data five cycles later
   output logic         read_valid,
   output logic         read_antenna,
   output logic [9:0]   read_word,
@@ -37,9 +37,9 @@ module est_interp #(
 
   localparam int SIDE_TAPS     = (FREQ_TAPS - 1) / 2;
   localparam int LINE_LENGTH   = 2 * SIDE_TAPS + 1;
-  localparam int STORE_LATENCY = 4;
+  localparam int STORE_LATENCY = 5;
 
-  // A read reaches the buffer ten cycles after it is issued, and its credit returns two cycles later.
+  // A read reaches the buffer eleven cycles after it is issued, and its credit returns two cycles later.
   localparam int BUFFER_DEPTH  = STORE_LATENCY + 8;
 
   localparam logic [1:0] IDLE  = 2'd0;

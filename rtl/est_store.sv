@@ -11,7 +11,7 @@ module est_store (
   input  logic [9:0]  write_word,
   input  logic [31:0] write_data,
 
-  // reads, data four cycles later
+  // reads, data five cycles later
   input  logic        read_valid,
   input  logic        read_antenna,
   input  logic [9:0]  read_word,
@@ -110,14 +110,37 @@ module est_store (
     end
   end
 
+  // Stage the read.
+  // The address is computed a cycle ahead of the macro address registers,
+  // since the request comes from the south band and fans out to registers
+  // up to 2 mm apart. Computed and spread in one cycle, it took 11.6 ns.
+  logic [7:0]  read_targets;
+  logic [7:0]  stage_targets;
+  logic [8:0]  stage_address [4];
+
+  assign read_targets = read_valid ? (read_antenna ? {read_macros, 4'b0} : {4'b0, read_macros}) : 8'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_targets <= '0;
+      for (int b = 0; b < 4; b++) begin
+        stage_address[b] <= '0;
+      end
+    end else begin
+      stage_targets <= read_targets;
+      for (int b = 0; b < 4; b++) begin
+        if (read_valid) begin
+          stage_address[b] <= slot_base(2'(b) - read_piece) + 9'(read_offset);
+        end
+      end
+    end
+  end
+
   // Register the read ports.
   // Each macro has its own address register, loaded only when that macro is
   // read, for the same reason as the write registers.
   logic [7:0]  macro_read_enable;
-  logic [7:0]  read_targets;
   logic [8:0]  macro_read_address [8];
-
-  assign read_targets = read_valid ? (read_antenna ? {read_macros, 4'b0} : {4'b0, read_macros}) : 8'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,27 +149,28 @@ module est_store (
         macro_read_address[m] <= '0;
       end
     end else begin
-      macro_read_enable <= read_targets;
+      macro_read_enable <= stage_targets;
       for (int m = 0; m < 8; m++) begin
-        if (read_targets[m]) begin
-          macro_read_address[m] <= slot_base(2'(m % 4) - read_piece) + 9'(read_offset);
+        if (stage_targets[m]) begin
+          macro_read_address[m] <= stage_address[m % 4];
         end
       end
     end
   end
 
   // Delay the selection
-  logic [4:0] selection [3];
+  logic [4:0] selection [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 4; s++) begin
         selection[s] <= '0;
       end
     end else begin
       selection[0] <= {read_antenna, late_macro, early_macro};
       selection[1] <= selection[0];
       selection[2] <= selection[1];
+      selection[3] <= selection[2];
     end
   end
 
@@ -255,8 +279,8 @@ module est_store (
       read_early_data <= '0;
       read_late_data  <= '0;
     end else begin
-      read_early_data <= capture[{selection[2][4], selection[2][1:0]}];
-      read_late_data  <= capture[{selection[2][4], selection[2][3:2]}];
+      read_early_data <= capture[{selection[3][4], selection[3][1:0]}];
+      read_late_data  <= capture[{selection[3][4], selection[3][3:2]}];
     end
   end
 
