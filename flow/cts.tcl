@@ -29,21 +29,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Put a buffer between a port and its loads
-proc buffer_port {port master_name} {
-  global db block
-  set port_net [$block findNet $port]
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] ${port}_port_buffer]
-  set net [odb::dbNet_create $block ${port}_port]
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$inst findITerm A] connect $port_net
-  [$inst findITerm X] connect $net
-  return $inst
-}
-
 # Move an instance to a point in um, for the legalizer to settle
 proc put {inst x y} {
   global dbu
@@ -141,142 +126,209 @@ proc add_stage {master_name name x y input} {
   return $output
 }
 
+# Tell whether a point in dbu lies in a row channel of the SRAM field
+proc in_channel {x y} {
+  global channels
+  foreach box $channels {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Tell whether a tree cell may not sit at a point in dbu
+proc blocked {x y channel_ok} {
+  global keep_out
+  lassign $keep_out x1 y1 x2 y2
+  if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} {
+    return 0
+  }
+  return [expr {!($channel_ok && [in_channel $x $y])}]
+}
+
+# Move a point in dbu off the SRAM field to the nearest free spot
+# A channel is a free spot only for cells that lead to est_store cells in
+# it, since the legalizer pushes every other cell in the field out to the
+# west, north or south edge of the field.
+proc legal_spot {x y channel_ok} {
+  global keep_out channels dbu
+  if {![blocked $x $y $channel_ok]} {
+    return [list $x $y]
+  }
+  lassign $keep_out x1 y1 x2 y2
+  set margin [expr {5 * $dbu}]
+  set spots [list [list [expr {$x1 - $margin}] $y] [list $x [expr {$y2 + $margin}]] [list $x [expr {$y1 - $margin}]]]
+  if {$channel_ok} {
+    foreach box $channels {
+      lassign $box bx1 by1 bx2 by2
+      lappend spots [list [expr {min(max($x, $bx1 + $margin), $bx2 - $margin)}] [expr {($by1 + $by2) / 2}]]
+    }
+  }
+  set best {}
+  set nearest 1e30
+  foreach spot $spots {
+    set distance [expr {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set best $spot
+    }
+  }
+  return $best
+}
+
+# Find the point a distance in dbu along a path through a corner
+proc along {from corner to distance} {
+  lassign $from x1 y1
+  lassign $corner cx cy
+  lassign $to x2 y2
+  set first [expr {abs($cx - $x1) + abs($cy - $y1)}]
+  if {$distance > $first} {
+    lassign [list $cx $cy $x2 $y2] x1 y1 cx cy
+    set distance [expr {$distance - $first}]
+  }
+  set dx [expr {$cx > $x1 ? 1 : $cx < $x1 ? -1 : 0}]
+  set dy [expr {$cy > $y1 ? 1 : $cy < $y1 ? -1 : 0}]
+  return [list [expr {$x1 + $dx * $distance}] [expr {$y1 + $dy * $distance}]]
+}
+
 # Carry a net to a point through inverters at most a repeater span apart
-# The count is even unless parity asks for an odd one. A line that starts
-# at its source puts its first cell there, so that the source drives only
-# that cell, and makes it a buffer where parity would otherwise cost one
-# more inverter.
-proc carry {net from to name {parity 0} {start 0}} {
-  global dbu tree_inverter line_buffer repeater_span
+# The first inverter sits at the source, so that a branch point carries
+# only the inputs of its lines, and the count takes the parity asked for.
+# The line follows whichever of its two L-shaped paths crosses less of the
+# SRAM field, since the macros block met1 to met4.
+proc carry {net from to name parity channel_ok} {
+  global tree_inverter line_cells
   lassign $from x1 y1
   lassign $to x2 y2
-  set length [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}]
-  set count [expr {max($start, int(ceil($length / $repeater_span)) - 1 + $start)}]
-  set first $tree_inverter
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set count [plain_count $from $to]
   if {$count % 2 != $parity} {
-    if {$start} {
-      set first $line_buffer
-    } else {
-      incr count
+    incr count
+  }
+  set best {}
+  set least 1e30
+  foreach corner [list [list $x2 $y1] [list $x1 $y2]] {
+    set crossed 0
+    for {set step 1} {$step < 40} {incr step} {
+      incr crossed [blocked {*}[along $from $corner $to [expr {$length * $step / 40.0}]] $channel_ok]
+    }
+    if {$crossed < $least} {
+      set least $crossed
+      set best $corner
     }
   }
-  set inversions 0
-  for {set index 1} {$index <= $count} {incr index} {
-    set t [expr {double($index - $start) / ($count + 1 - $start)}]
-    set master [expr {$index == 1 ? $first : $tree_inverter}]
-    set net [add_stage $master ${name}_$index [expr {$x1 + $t * ($x2 - $x1)}] [expr {$y1 + $t * ($y2 - $y1)}] $net]
-    if {$master eq $tree_inverter} {
-      incr inversions
-    }
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [along $from $best $to [expr {$length * $index / double($count)}]] x y
+    set net [add_stage $tree_inverter ${name}_[expr {$index + 1}] {*}[legal_spot $x $y $channel_ok] $net]
+    incr line_cells
   }
-  return [list $net $inversions]
+  return [list $net $count]
 }
 
-# Split points into regions around centres that move to the mean of
-# their points, starting from groups of equal count
-proc regions {points count} {
-  set centres [lmap group [bisect $points $count] {centre_of $group}]
-  for {set round 0} {$round < 10} {incr round} {
-    foreach point $points {
-      lassign $point iterm x y
-      set nearest 0
-      set best 1e30
-      set index 0
-      foreach centre $centres {
-        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-        if {$distance < $best} {
-          set best $distance
-          set nearest $index
-        }
-        incr index
+# Drive each group of points from an inverter at its centre, and return
+# the inputs with a flag for nodes that serve a row channel
+proc drive_nodes {groups prefix} {
+  global db block tree_inverter
+  set master [$db findMaster $tree_inverter]
+  set nodes {}
+  set index 0
+  foreach group $groups {
+    set name ${prefix}_clk_node_$index
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [output_of $inst] connect $net
+    set channel_ok 0
+    set x 0.0
+    set y 0.0
+    foreach point $group {
+      lassign $point iterm px py
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
       }
-      lappend bucket($nearest) $point
+      $iterm connect $net
+      set channel_ok [expr {$channel_ok || [in_channel $px $py]}]
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
     }
-    set regions {}
-    foreach index [lsort -integer [array names bucket]] {
-      lappend regions $bucket($index)
-    }
-    array unset bucket
-    set centres [lmap region $regions {centre_of $region}]
+    lassign [legal_spot [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}] $channel_ok] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    lappend nodes [list [$inst findITerm A] $x $y $channel_ok]
+    incr index
   }
-  return $regions
+  return $nodes
 }
 
-# Mean position of points
-proc centre_of {points} {
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 1]}]
-    set y [expr {$y + [lindex $point 2]}]
-  }
-  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+# Count the inverters that a line of no set parity takes between points
+proc plain_count {from to} {
+  global dbu repeater_span
+  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  return [expr {max(1, int(ceil($length / double($dbu) / $repeater_span)))}]
 }
 
-# Lay out a tree over points, bottom up
-# The points are split down to groups of equal count, in halves while
-# the number of groups left is an odd power of two and in quarters
-# below, and each group gets a bottom node at its centre. A parent of
-# two goes on the shortest path between them, where the wire below it
-# is equally long both ways, and a parent of four at the centre of its
-# children. A node is a list of position, wire length below, children
-# and points.
-proc lay_out {points groups} {
-  if {$groups == 1} {
-    return [list [centre_of $points] 0.0 {} $points]
+# Find where the lines of a part start
+# This is the corner of the part's bounding box nearest the source, which
+# lies on a shortest path to every node in the part.
+proc part_corner {from part} {
+  lassign $from fx fy
+  set xs [lsort -real [lmap node $part {lindex $node 1}]]
+  set ys [lsort -real [lmap node $part {lindex $node 2}]]
+  set channel_ok 1
+  foreach node $part {
+    set channel_ok [expr {$channel_ok && [lindex $node 3]}]
   }
-  set levels [expr {int(round(log($groups) / log(2)))}]
-  set parts [expr {$levels % 2 ? 2 : 4}]
-  set children {}
-  foreach part [bisect $points $parts] {
-    if {[llength $part] > 0} {
-      lappend children [lay_out $part [expr {$groups / $parts}]]
-    }
-  }
-  if {[llength $children] == 2} {
-    lassign [lindex $children 0] first first_length
-    lassign [lindex $children 1] second second_length
-    lassign $first x1 y1
-    lassign $second x2 y2
-    set span [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    set reach [expr {max(0.0, min($span, ($span + $second_length - $first_length) / 2.0))}]
-    set along [expr {min($reach, abs($x2 - $x1))}]
-    set at [list [expr {$x1 + ($x2 >= $x1 ? $along : -$along)}] [expr {$y1 + ($y2 >= $y1 ? 1 : -1) * ($reach - $along)}]]
-  } else {
-    set xs [lsort -real [lmap child $children {lindex $child 0 0}]]
-    set ys [lsort -real [lmap child $children {lindex $child 0 1}]]
-    set at [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]]
-  }
-  set length 0.0
-  foreach child $children {
-    lassign $child position below
-    set length [expr {max($length, $below + abs([lindex $position 0] - [lindex $at 0]) + abs([lindex $position 1] - [lindex $at 1]))}]
-  }
-  return [list $at $length $children {}]
+  set at [legal_spot [expr {min(max($fx, [lindex $xs 0]), [lindex $xs end])}] \
+    [expr {min(max($fy, [lindex $ys 0]), [lindex $ys end])}] $channel_ok]
+  return [list $at $channel_ok]
 }
 
-# Build the cells of a laid-out tree below a net
-# Every node is an inverter, and every edge gets repeaters at most a
-# repeater span apart. The edge into a bottom node takes one repeater
-# more where its points would otherwise see an inverted clock.
-proc build {node net from prefix level inversions} {
-  global tree_inverter node_count
-  lassign $node at below children points
-  dict incr node_count $level
-  set name ${prefix}_clk_node${level}_[dict get $node_count $level]
-  set parity [expr {[llength $children] == 0 ? ($inversions + 1) % 2 : 0}]
-  lassign [carry $net $from $at ${name}_repeat $parity] net count
-  set net [add_stage $tree_inverter $name {*}$at $net]
-  incr inversions [expr {$count + 1}]
-  foreach point $points {
-    set iterm [lindex $point 0]
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-    $iterm connect $net
+# List the plain inverter counts from a point down to each node
+proc depths {from nodes parts} {
+  global branch_fanout
+  if {[llength $nodes] <= $parts} {
+    return [lmap node $nodes {plain_count $from [lrange $node 1 2]}]
   }
-  foreach child $children {
-    build $child $net $at $prefix [expr {$level + 1}] $inversions
+  set counts {}
+  foreach part [bisect $nodes $parts] {
+    set at [lindex [part_corner $from $part] 0]
+    set count [plain_count $from $at]
+    foreach below [depths $at $part $branch_fanout] {
+      lappend counts [expr {$count + $below}]
+    }
+  }
+  return $counts
+}
+
+# Feed nodes from a net at a point
+# The nodes are split into a number of parts of equal count until a part
+# has no more nodes than a branch takes, and each node then gets a line of
+# its own whose count leaves the node's points an even number of
+# inverters from the root. Each line into a part takes the parity that
+# most of the part's nodes need, so that the extra inverter falls on the
+# long upper lines, where it costs little, rather than on a short last one.
+proc feed {net from nodes prefix inversions parts} {
+  global branch_fanout line_count
+  if {[llength $nodes] <= $parts} {
+    foreach node $nodes {
+      lassign $node iterm x y channel_ok
+      lassign [carry $net $from [list $x $y] ${prefix}_clk_line[incr line_count] [expr {($inversions + 1) % 2}] $channel_ok] line
+      $iterm connect $line
+    }
+    return
+  }
+  foreach part [bisect $nodes $parts] {
+    lassign [part_corner $from $part] at channel_ok
+    set count [plain_count $from $at]
+    set wrong 0
+    foreach below [depths $at $part $branch_fanout] {
+      incr wrong [expr {($inversions + $count + $below + 1) % 2}]
+    }
+    set parity [expr {($count + (2 * $wrong > [llength $part])) % 2}]
+    lassign [carry $net $from $at ${prefix}_clk_line[incr line_count] $parity $channel_ok] line count
+    feed $line $at $part $prefix [expr {$inversions + $count}] $branch_fanout
   }
 }
 
@@ -301,14 +353,13 @@ proc inversions {net root} {
 
 # Plant a tree on a root net
 # Registers and macro pins get leaf buffers, which join the leaf gates as
-# the points of the tree. The points fall into regions of about eight
-# bottom groups, each region gets a tree of inverters laid out for equal
-# wire length, and each tree top is fed from the root by a line of its
-# own. The lines and trees are all inverters, which take about half the
-# delay of clkbuf_16 for the same wire, and the count on every path is
-# kept even.
+# the points of the tree. Compact groups of points each get a bottom node,
+# and the nodes are fed from the root through lines of inverters, which
+# take about half the delay of clkbuf_16 for the same wire. No cell drives
+# more than one long wire, since a node driving four branches at once
+# took 0.5 to 0.7 ns.
 proc plant_tree {net prefix} {
-  global block domain_nets leaf_buffer root_inverter tree_inverter bottom_fanout region_groups node_count
+  global block domain_nets leaf_buffer root_inverter bottom_fanout bottom_span line_count line_cells
   set root [[$net getFirstOutput] getInst]
   set sinks {}
   set leaves {}
@@ -333,20 +384,13 @@ proc plant_tree {net prefix} {
   if {[llength $sinks] > 0} {
     lappend points {*}[drive_groups [cluster $sinks 16 150] $leaf_buffer ${prefix}_clk_leaf]
   }
+  set nodes [drive_nodes [cluster $points $bottom_fanout $bottom_span] $prefix]
 
-  # Split the points into regions and lay out a tree in each
-  set count [expr {max(1, int(round(double([llength $points]) / ($bottom_fanout * $region_groups))))}]
-  set tops {}
-  foreach region [regions $points $count] {
-    set groups [expr {2 ** max(0, int(ceil(log(double([llength $region]) / $bottom_fanout) / log(2))))}]
-    set levels [expr {int(round(log($groups) / log(2)))}]
-    lappend tops [list [lay_out $region $groups] [expr {$levels / 2 + $levels % 2}]]
-  }
-
-  # Feed each region from the root along a line of its own
+  # Feed the nodes from the root
   # Where the root net also feeds root gates, a small inverter takes the
-  # clock so that the mux keeps a light load. With several regions a
-  # large inverter beside the root drives the first cell of every line.
+  # clock so that the mux keeps a light load. The root then drives the
+  # first cells of two lines, which costs a root gate less than a large
+  # inverter of its own.
   lassign [$root getLocation] rx ry
   set inversions 0
   if {$shared} {
@@ -354,19 +398,9 @@ proc plant_tree {net prefix} {
     incr inversions
   }
   dict set domain_nets $prefix [$net getName]
-  if {[llength $tops] > 1} {
-    set net [add_stage $tree_inverter ${prefix}_clk_root $rx $ry $net]
-    incr inversions
-  }
-  set node_count {}
-  set index 0
-  foreach top $tops {
-    lassign $top node depth
-    set parity [expr {($inversions + $depth + 1) % 2}]
-    lassign [carry $net [list $rx $ry] [lindex $node 0] ${prefix}_clk_line$index $parity 1] line lines
-    build $node $line [lindex $node 0] $prefix 0 [expr {$inversions + $lines}]
-    incr index
-  }
+  set line_count 0
+  set line_cells 0
+  feed $net [list $rx $ry] $nodes $prefix $inversions 2
 
   # Check the polarity at every point
   foreach point $points {
@@ -374,14 +408,16 @@ proc plant_tree {net prefix} {
       error "cts: [[[lindex $point 0] getInst] getName] sees an inverted clock"
     }
   }
-  puts [format "cts: %s planted with %d registers and %d leaf gates in %d regions, %s nodes by level" \
-    $prefix [llength $sinks] [llength $leaves] [llength $tops] [join [dict values $node_count] /]]
+  puts [format "cts: %s planted with %d registers, %d leaf gates, %d nodes and %d line cells" \
+    $prefix [llength $sinks] [llength $leaves] [llength $nodes] $line_cells]
 }
 
-# Place the port buffer, test mux, root gates and enable registers
+# Place the test mux, root gates and enable registers
 # Each root sits just inside the core beside its port and steps inward
-# from the edge, so the trunk starts at the pin. An enable register goes
-# beside its gate, since its path loses the whole insertion delay.
+# from the edge, so the trunk starts at the pin. The port drives the mux
+# directly, and the mux takes the 8x drive, which together save about
+# 0.3 ns against a port buffer and mux2_4. An enable register goes beside
+# its gate, since its path loses the whole insertion delay.
 set roots {
   core_clk core_clk_mux {search_gate est_gate}
   cfg_clk cfg_clk_mux {}
@@ -407,13 +443,14 @@ foreach {port mux gates} $roots {
   } else {
     error "cts: port $port lies on no edge that the roots expect"
   }
-  put [buffer_port $port sky130_fd_sc_hd__clkbuf_8] $x $y
-  put [$block findInst $mux.mux_cell] [expr {$x + $dx}] [expr {$y + $dy}]
+  set mux_inst [$block findInst $mux.mux_cell]
+  $mux_inst swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
+  put $mux_inst $x $y
   set side -1
   foreach gate $gates {
     set gate_inst [$block findInst $gate.gate_cell]
-    set gx [expr {$x + 2 * $dx + $side * abs($dy) * 0.5}]
-    set gy [expr {$y + 2 * $dy + $side * abs($dx) * 0.5}]
+    set gx [expr {$x + $dx + $side * abs($dy) * 0.5}]
+    set gy [expr {$y + $dy + $side * abs($dx) * 0.5}]
     put $gate_inst $gx $gy
     set enable [[[$gate_inst findITerm GATE] getNet] getFirstOutput]
     put [$enable getInst] [expr {$gx + $dx}] [expr {$gy + $dy}]
@@ -545,13 +582,25 @@ foreach name $reset_nets {
   set x 0.0
   set y 0.0
   foreach point $points {
-    [lindex $point 0] connect $net
     set x [expr {$x + [lindex $point 1]}]
     set y [expr {$y + [lindex $point 2]}]
   }
   lassign [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]] cx cy
   if {$name eq "est_rst_n"} {
     lassign $field_west cx cy
+  }
+
+  # Drive the top branches from a buffer beside the root
+  # The synchronizer's output mux alone drove 0.8 pF of est_rst_n at a
+  # 3.5 ns slew, since the estimator's top branches lie up to 2 mm apart.
+  set top [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_16] ${prefix}_root]
+  set top_net [odb::dbNet_create $block ${prefix}_root]
+  [$top findITerm A] connect $net
+  [$top findITerm X] connect $top_net
+  $top setLocation $cx $cy
+  $top setPlacementStatus PLACED
+  foreach point $points {
+    [lindex $point 0] connect $top_net
   }
   set root [[$net getFirstOutput] getInst]
   set stage2 [[[$root findITerm A0] getNet] getFirstOutput]
@@ -576,14 +625,24 @@ fence_buffers
 detailed_placement -max_displacement {600 600}
 check_placement
 
+# Keep tree cells off the SRAMs
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+lassign $field x1 y1 x2 y2
+set keep_out [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+set channels [lmap box [[[$block findGroup est_store] getRegion] getBoundaries] {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+
 # Plant the trees of every root
 set leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set root_inverter sky130_fd_sc_hd__clkinv_4
 set tree_inverter sky130_fd_sc_hd__clkinv_16
-set line_buffer sky130_fd_sc_hd__clkbuf_16
-set repeater_span 1500.0
-set bottom_fanout 16
-set region_groups 8
+# A 2,000 um span keeps a line stage near 0.5 pF and saves a stage on the
+# longest core and estimator lines, where 1,500 um gave 0.1 ns more.
+set repeater_span 2000.0
+set bottom_fanout 12
+set bottom_span 250
+set branch_fanout 4
 foreach {root pin prefix} {
   core_clk_mux.mux_cell X core_free
   search_gate.gate_cell GCLK search
@@ -747,9 +806,11 @@ puts "cts: domain pads [expr {[dict size $pads] ? $pads : "none"}]"
 # Even out the leaves
 # Each leaf buffer or leaf gate whose output is early against the 95th
 # percentile of its group gets one or two delay cells ahead of its input,
-# the longest pair that passes the gap by at most 0.05 ns. Their mean
-# delays at ss ahead of a leaf, as measured on this tree, are listed with
-# each cell.
+# the longest pair that does not pass the gap. The delays listed with each
+# cell are what it adds at ss ahead of a leaf on this tree, counting the
+# slower leaf behind its weak output, and a second cell adds 0.05 ns more
+# for the same reason. A leaf that overshoots the target becomes the
+# latest pin of its clock.
 set leaf_group {core_free core search core est core cfg core smp_free sample smp sample}
 set leaf_arrivals {}
 foreach inst [$block getInsts] {
@@ -767,15 +828,15 @@ foreach inst [$block getInsts] {
 }
 set delay_cells {
   0.22 sky130_fd_sc_hd__clkbuf_2
-  0.41 sky130_fd_sc_hd__clkdlybuf4s15_1
-  0.55 sky130_fd_sc_hd__clkdlybuf4s25_1
-  0.93 sky130_fd_sc_hd__clkdlybuf4s50_1
+  0.44 sky130_fd_sc_hd__clkdlybuf4s15_1
+  0.58 sky130_fd_sc_hd__clkdlybuf4s25_1
+  0.98 sky130_fd_sc_hd__clkdlybuf4s50_1
 }
 set choices {}
 foreach {first first_name} $delay_cells {
   lappend choices [list $first $first_name]
   foreach {second second_name} $delay_cells {
-    lappend choices [list [expr {$first + $second}] $first_name $second_name]
+    lappend choices [list [expr {$first + $second + 0.05}] $first_name $second_name]
   }
 }
 set skew_cells 0
@@ -785,12 +846,9 @@ dict for {group drivers} $leaf_arrivals {
   foreach driver $drivers {
     lassign $driver inst input arrival
     set gap [expr {$target - $arrival}]
-    if {$gap < 0.15} {
-      continue
-    }
     set best {}
     foreach choice $choices {
-      if {[lindex $choice 0] <= $gap + 0.05 && ($best eq "" || [lindex $choice 0] > [lindex $best 0])} {
+      if {[lindex $choice 0] <= $gap && ($best eq "" || [lindex $choice 0] > [lindex $best 0])} {
         set best $choice
       }
     }

@@ -3,6 +3,7 @@
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 read_db $build/6_1_grt.odb
+source flow/legalize.tcl
 puts "detail_route: opened 6_1_grt.odb"
 set reports $build/reports
 file mkdir $reports
@@ -14,15 +15,32 @@ detailed_route -output_drc $reports/6_2_route_drc.rpt \
 
 # Repair antennas that the router's detours made, and route the new
 # diodes, up to three rounds
+# The reset trees stay dont_touch against repair, which also refuses a
+# diode on them (ODB-0373), so they are freed until the rounds end.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
+}
 check_antennas -report_file $reports/6_2_route_antenna.rpt
 for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
   puts "detail_route: [ant::antenna_violation_count] antenna violations, repair round $round"
+  set fence [lift_channel_fence]
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  restore_channel_fence $fence
+  detailed_placement -max_displacement {600 600}
+  check_placement -verbose
   global_connect
   detailed_route -output_drc $reports/6_2_route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
   check_antennas -report_file $reports/6_2_route_antenna.rpt
+}
+
+foreach net $held {
+  $net setDoNotTouch 1
 }
 
 # Report and save

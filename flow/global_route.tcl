@@ -51,24 +51,56 @@ proc report_stage {stage} {
 estimate_parasitics -global_routing
 report_stage 6_1_grt_before_repair
 
-# Repair timing on the routed estimates
-global_route -start_incremental
+# Legalize the cells that a repair added or resized and route their nets
+# again. Repair runs outside incremental routing: inside it the resizer
+# legalizes on its own, with the placer's default reach and without
+# fence_buffers, and stopped there on buffers over the SRAMs (DPL-0036,
+# runs R1 and R2).
+proc legalize_repair {name} {
+  global reports
+  global_route -start_incremental
+  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+  fence_buffers
+  detailed_placement -max_displacement {600 600}
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports/6_1_congestion_$name.rpt
+  estimate_parasitics -global_routing
+}
+
+# Repair slew, capacitance and fanout on the routed estimates
 repair_design
+legalize_repair repair_design
+
+# Repair setup, then hold with scan enable free so that shift paths get it
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-fence_buffers
+legalize_repair repair_timing
+
+# Protect long nets into gates and SRAM inputs with diodes
+# The reset trees are dont_touch against repair, which also refuses a
+# diode on them (ODB-0373), so they are freed for this step alone.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
+}
+set fence [lift_channel_fence]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+restore_channel_fence $fence
+foreach net $held {
+  $net setDoNotTouch 1
+}
+global_route -start_incremental
 detailed_placement -max_displacement {600 600}
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
-
-# Protect long nets into gates and SRAM inputs with diodes
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement -verbose
-global_connect
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_antennas.rpt
+check_antennas -report_file $reports/6_1_grt_antenna.rpt
 
 # Report and save
 estimate_parasitics -global_routing

@@ -22,7 +22,7 @@ proc fence_buffers {} {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
       continue
     }
-    if {![regexp {__(clk)?buf_|__clkdlybuf|__dlygate|__dlymetal|__(clk)?inv_|__sdlclkp_|__conb_} [[$inst getMaster] getName]]} {
+    if {![regexp {__(clk)?buf_|__clkdlybuf|__dlygate|__dlymetal|__(clk)?inv_|__sdlclkp_|__conb_|__diode_} [[$inst getMaster] getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -88,7 +88,10 @@ proc fence_buffers {} {
       }
     }
   }
+  # The rowless channel east of the field counts as field too, since repair
+  # puts buffers of nets between the bands there (run U1, wire6537).
   lassign $field x1 y1 x2 y2
+  set x2 [[$block getCoreArea] xMax]
   set moved 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![$inst isPlaced] || [[$inst getMaster] isBlock]} {
@@ -113,4 +116,43 @@ proc fence_buffers {} {
     incr moved
   }
   puts "fence: $moved other cells moved out of the SRAM field"
+}
+
+# Lift the channel fence for a step that legalizes on its own
+# repair_antennas places its diodes with the placer's default reach and
+# no fence_buffers, and 236 diodes at SRAM pins then found no row outside
+# the fenced channels (DPL-0036, run S1). The fence's boxes and members
+# are returned for restore_channel_fence.
+proc lift_channel_fence {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup est_store]
+  if {$group eq "NULL"} {
+    error "fence: the database has no est_store group"
+  }
+  set region [$group getRegion]
+  set boxes [lmap box [$region getBoundaries] {
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set members [lmap inst [$group getInsts] {$inst getName}]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  puts "fence: channel fence lifted from [llength $members] cells"
+  return [list $boxes $members]
+}
+
+# Put the channel fence back with its members, and add the new cells that serve them
+proc restore_channel_fence {fence} {
+  set block [ord::get_db_block]
+  lassign $fence boxes members
+  set region [odb::dbRegion_create $block est_store_channels]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region est_store]
+  foreach name $members {
+    $group addInst [$block findInst $name]
+  }
+  puts "fence: channel fence restored with [llength $members] cells"
+  fence_buffers
 }
