@@ -9,9 +9,8 @@ set reports $build/reports
 file mkdir $reports
 
 # Route on the global routes
-detailed_route -output_drc $reports/6_2_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $reports/6_2_route_drc.rpt -verbose 1
 
 # Repair antennas that the router's detours made, and route the new
 # diodes, up to three rounds
@@ -33,9 +32,7 @@ for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr roun
   detailed_placement -max_displacement {600 600}
   check_placement -verbose
   global_connect
-  detailed_route -output_drc $reports/6_2_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+  detailed_route -output_drc $reports/6_2_route_drc.rpt -verbose 1
   check_antennas -report_file $reports/6_2_route_antenna.rpt
 }
 
