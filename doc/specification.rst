@@ -362,10 +362,12 @@ Each root gate sits ahead of nearly its whole tree, so its enable loses most of 
 
 The core tree reaches about 2,300 um from the ``core_clk`` pin to the far corners. Its insertion budget at ss is 0.25 ns for the port buffer, 0.3 ns for the test mux, 0.35 ns for the root gate, 1.5 ns for a trunk of ``clkbuf_16`` stages and 0.4 ns for a leaf gate of at most 16 flip-flops, 2.8 ns in all against the 3.5 ns limit. The ``cfg_clk`` tree is padded to within 0.6 ns of the core tree so that the synchronous crossing keeps its skew limit.
 
+The trees are built by ``flow/cts.tcl``. Each clock port drives its test mux (``mux2_8``) directly, without the budgeted port buffer. Below each root, registers are grouped by 16 under a ``clkbuf_16`` leaf buffer, and leaf buffers and leaf gates are grouped by up to 12 within 250 um under a ``clkinv_16`` bottom node. Each bottom node is fed from the root by a line of its own, ``clkinv_16`` stages at most 2,000 um apart along whichever L-shaped path crosses less of the SRAM field, since the macros block ``met1`` to ``met4``. No tree cell drives more than one long wire. The shallower domains are then padded at their roots with ``clkbuf_16`` stages to the deepest, and early leaves get up to two delay cells. The measured stages are longer than the budget: at ss the root gate takes about 0.63 ns and a leaf gate 0.44 ns, and the worst arrival right after the tree is 3.47 ns on ``core_clk``, 3.34 ns on ``cfg_clk`` and 2.78 ns on ``smp_clk`` with placement parasitics (``runs/route_6_repair.rst``).
+
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as tall as it is wide, with its long west edge towards the FFT and the equalizer. Its size follows from the 45% starting utilization, counted as the placed standard-cell area with scan flops over the core area outside the macros and their 10 um halos. Placement adds port, tie and repair buffers to the synthesized cells, so the outline is sized for the synthesized and scan cell area times a growth of 1.14, the ratio that placement gave on earlier outlines. The synthesis of commit ``096f1ed`` gives 843,772 um2 of cells with scan flops, and with 2,455,450 um2 of macros and halos this sets a die of 1,767 x 2,650.5 um with a 10 um margin to the core. The outline joins the limits at RTL freeze.
+The outline is a rectangle 1.5 times as tall as it is wide, with its long west edge towards the FFT and the equalizer. Its size follows from the 45% starting utilization, counted as the placed standard-cell area with scan flops over the core area outside the macros and their 10 um halos. Placement adds port, tie and repair buffers to the synthesized cells, so the outline is sized for the synthesized and scan cell area times a growth of 1.14, the ratio that placement gave on earlier outlines. The synthesis of commit ``04381d6`` gives 845,590 um2 of cells with scan flops, and with 2,455,450 um2 of macros and halos this sets a die of 1,768 x 2,652 um with a 10 um margin to the core. The outline joins the limits at RTL freeze.
 
 The eight SRAMs form a field of two columns and four rows against the east edge, flush with the core edge less its halo, because rows narrower than 14 um beside a macro get no tap cell. Antenna 0 takes the two northern rows and antenna 1 the two southern rows, with banks 0 and 1 in the upper row of each antenna and banks 2 and 3 in the lower one. Rows 1 and 3 are mirrored, so that the port 1 data pins of rows 1 and 2 face each other across a read channel, and likewise rows 3 and 4, while the port 0 data pins of rows 2 and 3 share the write channel. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, the offset at which its top pins route. The macros block met1 to met4, so every route between the north and south bands runs through the west strip or the centre and east channels, and every route into a row channel through its west mouth or the centre channel.
 
@@ -377,18 +379,18 @@ The eight SRAMs form a field of two columns and four rows against the east edge,
      - Derivation
    * - Centre channel
      - 60
-     - control pins on both facing macro edges, no rows or taps
+     - control pins on both facing macro edges, and rows for the repeaters of nets between the bands
    * - East channel
      - 30
-     - port 1 control pins of the east column, no rows or taps
+     - port 1 control pins of the east column, and rows for repeaters
    * - Read and write channels
      - 70
      - 32 data pins a macro on one edge, the read capture registers, and every net into the field at the west mouth
    * - West strip
-     - 280.3
+     - 281.2
      - what is left of the core width beside the field
    * - North band
-     - 536.3
+     - 539.1
      - the capture, FIFO and PSS areas, split with the south band by unit area
    * - South band
      - 191.3

@@ -619,6 +619,12 @@ foreach name $reset_nets {
   puts [format "cts: %s rebuilt over %d levels from %.0f %.0f" $name $level [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
 }
 
+# Give the moved synchronizers ties of their own
+# The first stage's tied input otherwise kept its tie at the old place,
+# a wire of up to 2 mm that took 44 diodes (run U1).
+repair_tie_fanout -separation 5 $::env(TIE_CELL)/HI
+repair_tie_fanout -separation 5 $::env(TIE_CELL)/LO
+
 # Legalize the roots and gates
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 fence_buffers

@@ -253,60 +253,6 @@ foreach y [list [expr {$row1_bottom + $sram_height}] $row4_bottom] {
   create_blockage -region [list $centre_left [expr {$y - $mouth_length}] [expr {$centre_left + $centre_channel}] [expr {$y + $mouth_length}]] -soft
 }
 
-# Remove the rows of the centre and east channels and their taps
-# The timing-driven placer strung the SSS detector's sums along the narrow
-# channels beside the SRAMs, which cost 6 ns of wire, so both upright
-# channels are left to the routing of the SRAM control pins on the macro
-# ends. Rows go rather than a blockage, since taps in blocked rows fail
-# the checks.
-set east_right [expr {$east_left + $sram_width}]
-set channel_boxes {}
-foreach {left right} [list [expr {$centre_left + $halo}] [expr {$centre_left + $centre_channel - $halo}] \
-  [expr {$east_right + $halo}] $core_right] {
-  lappend channel_boxes [list [expr {round(($left - 5.0) * $dbu)}] [expr {round($field_bottom * $dbu)}] \
-    [expr {round(($right + 5.0) * $dbu)}] [expr {round($field_top * $dbu)}]]
-}
-proc in_channel {box} {
-  global channel_boxes
-  foreach channel $channel_boxes {
-    lassign $channel left bottom right top
-    if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top} {
-      return 1
-    }
-  }
-  return 0
-}
-set channel_rows {}
-foreach row [$block getRows] {
-  if {[in_channel [$row getBBox]]} {
-    lappend channel_rows $row
-  }
-}
-set removed_taps 0
-foreach inst [$block getInsts] {
-  if {![string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {![in_channel $box]} {
-    continue
-  }
-  foreach row $channel_rows {
-    set row_box [$row getBBox]
-    if {[$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] &&
-        [$box yMin] >= [$row_box yMin] && [$box yMax] <= [$row_box yMax]} {
-      odb::dbInst_destroy $inst
-      incr removed_taps
-      break
-    }
-  }
-}
-set removed_rows [llength $channel_rows]
-foreach row $channel_rows {
-  odb::dbRow_destroy $row
-}
-puts "floorplan: removed $removed_rows rows and $removed_taps taps from the centre and east channels"
-
 # Place the pins by edge
 set north_pins {}
 set west_pins {}

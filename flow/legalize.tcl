@@ -1,39 +1,53 @@
 # Cell moves ahead of legalization
 
-# Add the buffers and ties that serve est_store or an SRAM inside the channels to its group
+# Add the buffers, ties and diodes in the row channels that serve est_store or an SRAM to its group
 # Tree and repair buffers join no group, so the legalizer would otherwise
 # push the buffer of a capture register out of the channel, up to several
-# hundred um away. Every other cell in the field is moved to its edge.
+# hundred um away. Every other cell over a macro or in a row channel moves
+# to the nearest place with free rows: an upright channel or a band.
 proc fence_buffers {} {
   set block [ord::get_db_block]
   set group [$block findGroup est_store]
   if {$group eq "NULL"} {
     error "fence: the database has no est_store group"
   }
-  set boxes [lmap box [[$group getRegion] getBoundaries] {
+  set channels [lmap box [[$group getRegion] getBoundaries] {
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }]
 
-  # Repeat until no buffer joins, since a chain of delay cells joins one
-  # link at a time from the group member outwards.
-  set added 0
+  # Find the macros with their halos
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set closed [concat $macros $channels]
+
+  # Collect the buffers, ties and diodes in a row channel
+  # Those over a macro stay out of the group, since with them the group
+  # outgrew its channels and the legalizer crashed (run U3).
   set candidates {}
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![$inst isPlaced]} {
       continue
     }
     if {![regexp {__(clk)?buf_|__clkdlybuf|__dlygate|__dlymetal|__(clk)?inv_|__sdlclkp_|__conb_|__diode_} [[$inst getMaster] getName]]} {
       continue
     }
-    lassign [$inst getLocation] x y
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-        lappend candidates $inst
-        break
-      }
+    if {[inside $inst $channels]} {
+      lappend candidates $inst
     }
   }
+
+  # Join those that serve the group or an SRAM
+  # Repeat until none joins, since a chain of delay cells joins one link
+  # at a time from the group member outwards.
+  set added 0
   set joined 1
   while {$joined > 0} {
     set joined 0
@@ -55,67 +69,113 @@ proc fence_buffers {} {
           break
         }
       }
-      if {$serves} {
-        $group addInst $inst
-        incr joined
-      } else {
+      if {!$serves} {
         lappend waiting $inst
+        continue
       }
+      $group addInst $inst
+      incr joined
     }
     set candidates $waiting
     incr added $joined
   }
   puts "fence: $added buffers joined the est_store group"
 
-  # Move every other movable cell in the field to its nearest edge
-  # Cells that repair or the trees put over an SRAM or in a channel may
-  # lie farther from a free row than the legalizer searches, up to 1,400 um
-  # at the east end of the write channel.
-  set dbu [$block getDbUnitsPerMicron]
-  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-  set field {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      set edges [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-      if {$field eq ""} {
-        set field $edges
-      } else {
-        lassign $field x1 y1 x2 y2
-        lassign $edges ex1 ey1 ex2 ey2
-        set field [list [expr {min($x1, $ex1)}] [expr {min($y1, $ey1)}] [expr {max($x2, $ex2)}] [expr {max($y2, $ey2)}]]
+  # Find the places with free rows around and between the macros
+  # These are the bands, the west strip and the upright channels between
+  # the macro columns and east of them, outside the row channels.
+  set core [$block getCoreArea]
+  lassign [bounds $macros] fx1 fy1 fx2 fy2
+  set open [list \
+    [list [$core xMin] [$core yMin] $fx1 [$core yMax]] \
+    [list [$core xMin] $fy2 [$core xMax] [$core yMax]] \
+    [list [$core xMin] [$core yMin] [$core xMax] $fy1]]
+  set columns {}
+  foreach box [lsort -integer -index 0 $macros] {
+    lassign $box x1 y1 x2 y2
+    if {[llength $columns] > 0 && $x1 <= [lindex $columns end 1]} {
+      lset columns end 1 [expr {max($x2, [lindex $columns end 1])}]
+    } else {
+      lappend columns [list $x1 $x2]
+    }
+  }
+  lappend columns [list [$core xMax] [$core xMax]]
+  set bottoms [list $fy1]
+  set tops {}
+  foreach box [lsort -integer -index 1 $channels] {
+    lappend tops [lindex $box 1]
+    lappend bottoms [lindex $box 3]
+  }
+  lappend tops $fy2
+  foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+    foreach bottom $bottoms top $tops {
+      if {[lindex $right 0] > [lindex $left 1] && $top > $bottom} {
+        lappend open [list [lindex $left 1] $bottom [lindex $right 0] $top]
       }
     }
   }
-  # The rowless channel east of the field counts as field too, since repair
-  # puts buffers of nets between the bands there (run U1, wire6537).
-  lassign $field x1 y1 x2 y2
-  set x2 [[$block getCoreArea] xMax]
+
+  # Move every other movable cell over a macro or in a row channel
   set moved 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![$inst isPlaced] || [[$inst getMaster] isBlock]} {
       continue
     }
-    lassign [$inst getLocation] x y
-    if {$x < $x1 || $x >= $x2 || $y < $y1 || $y >= $y2} {
+    if {[inside $inst $closed]} {
+      move_into $inst $open
+      incr moved
+    }
+  }
+  puts "fence: $moved other cells moved off the macros and out of the row channels"
+}
+
+# Tell whether the origin of a cell lies in one of some boxes
+proc inside {inst boxes} {
+  lassign [$inst getLocation] x y
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Give the bounding box of some boxes
+proc bounds {boxes} {
+  lassign [lindex $boxes 0] x1 y1 x2 y2
+  foreach box $boxes {
+    set x1 [expr {min($x1, [lindex $box 0])}]
+    set y1 [expr {min($y1, [lindex $box 1])}]
+    set x2 [expr {max($x2, [lindex $box 2])}]
+    set y2 [expr {max($y2, [lindex $box 3])}]
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+
+# Move a cell to the nearest point of some boxes where it fits whole
+proc move_into {inst boxes} {
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set best ""
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x2 - $x1 < $width || $y2 - $y1 < $height} {
       continue
     }
-    set master [$inst getMaster]
-    set west [expr {$x - $x1}]
-    set north [expr {$y2 - $y}]
-    set south [expr {$y - $y1}]
-    if {$west <= $north && $west <= $south} {
-      set x [expr {$x1 - [$master getWidth] - $dbu}]
-    } elseif {$north <= $south} {
-      set y [expr {$y2 + $dbu}]
-    } else {
-      set y [expr {$y1 - [$master getHeight] - $dbu}]
+    set cx [expr {min(max($x, $x1), $x2 - $width)}]
+    set cy [expr {min(max($y, $y1), $y2 - $height)}]
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $cx $cy]
     }
-    $inst setLocation $x $y
-    incr moved
   }
-  puts "fence: $moved other cells moved out of the SRAM field"
+  if {$best eq ""} {
+    error "fence: no box takes [$inst getName]"
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
 }
 
 # Lift the channel fence for a step that legalizes on its own

@@ -40,3 +40,55 @@ Read address
 ------------
 
 The endpoints left after repair in run S1 were the eight macro read address registers. Their data path took 11.6 ns of the 12.7 ns period at ss: the interpolator's ``read_word`` register in the south band, the piece and offset arithmetic, and the spread to eight registers up to 2 mm apart beside their macros, mostly wire buffers. Commit ``04381d6`` stages the four piece addresses and the eight targets in a register of their own, so each half of the old path gets a cycle. Read data now arrive five cycles after the request (``STORE_LATENCY`` of 5, and one more entry in the interpolator's output buffer). The top-level testbench (15 of 15 runs), the estimator unit tests (35 of 35), coverage and mutants (27 of 30, the same survivors) passed on it, with 24,000 cycles a subframe and a restart latency of 2 cycles.
+
+New trees and the staged read (run U1)
+--------------------------------------
+
+Run U1 rebuilt the design from synthesis at commit ``4d31def``, with the staged read address and the new clock trees (compact groups of up to 12 points, each fed from the root by a line of its own). After the tree, with placement parasitics at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R1, old trees
+     - U1
+   * - Worst arrival, core_clk / cfg_clk / smp_clk
+     - 4.186 / 3.801 / 3.336 ns
+     - 3.474 / 3.344 / 2.782 ns
+   * - Skew, core_clk / cfg_clk / smp_clk
+     - 0.625 / 0.236 / 0.297 ns
+     - 0.445 / 0.263 / 0.264 ns
+   * - Skew between core_clk and cfg_clk registers
+     - 0.621 ns
+     - 0.393 ns
+   * - Estimator reset release spread
+     - 1.417 ns
+     - 1.447 ns
+   * - Setup core_clk / cfg_clk, ss
+     - -0.127 / +0.106 ns
+     - -0.206 / +0.090 ns
+   * - Hold, ff
+     - +0.056 ns
+     - +0.057 ns
+
+Global routing again ended without overflow (39.4% of the tracks used, met4 at 25%). With routed estimates before repair, setup was -1.219 ns on ``core_clk`` and -1.273 ns on ``cfg_clk``. The worst core paths were no longer in the store: they run from the FIFO's read pointer in the north band to ``u_ctrl.search_new_window`` in the south band, through a chain of twelve ``wire*`` buffers (3.5 ns), and through the interpolator's multipliers. Of the 541 failing core endpoints, 380 were in the interpolator's output buffer and 101 in its tap products.
+
+The first run stopped in legalization after ``repair_design`` on one buffer, ``wire6537``, at x 1,742 um in the rowless channel east of the field, on a net between the south and north bands. ``fence_buffers`` then moved such cells to the field's north or south edge as well (run U1b). Repair took ``core_clk`` to -0.131 ns (13 endpoints), and hold to +0.028 ns. Antenna repair then found 1,439 violations and, in five rounds, inserted 10,206 diodes, 45 of them on one SRAM address net. After it, setup was -0.482 ns on ``core_clk`` (355 endpoints) and -0.953 ns on ``cfg_clk``, hold -0.128 ns at ff, and 3,300 pins broke the slew limit, up to 5.37 ns at ``sram_a1_b0`` ``addr1[4]``. Reading the database showed three causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Example
+     - Fix
+   * - A hold buffer that serves an SRAM pin but was placed over the macro was moved to the field's west edge, 700 um from its pin
+     - ``hold7219`` on ``addr1[4]`` of ``sram_a1_b0``, 45 diodes
+     - such cells move into the nearest row channel and join the store's group
+   * - Chains of wire buffers in the east channel were moved to the field's edges, leaving 2 mm of unbuffered wire between the last of one edge and the first of the other
+     - 13 nets with 55 diodes each, driven by ``wire3908`` and the like
+     - repair buffers in the field that serve neither the store nor an SRAM are removed
+   * - The tree stage moves each reset synchronizer to its tree's root, but the tie cell of its first stage stayed behind
+     - ``u_ctrl.smp_domain_reset_sync`` first stage, 44 diodes
+     - ties are rebuilt after the synchronizers move
+
+Detailed routing of U1b was started to try the stage script, which stopped at once, since ``-bottom_routing_layer`` is no longer accepted (DRT-0509); the layers are now set by ``set_routing_layers``.
