@@ -1,7 +1,12 @@
 # Detailed route of csce
 
 set build $::env(BUILD_DIR)
-set_thread_count $::env(THREADS)
+
+# Route on 14 threads
+# Detailed routing is most of the run's time and the only stage that
+# scales beyond the flow's 8 threads. The count is fixed so that the
+# routes repeat.
+set_thread_count 14
 read_db $build/6_1_grt.odb
 source flow/legalize.tcl
 puts "detail_route: opened 6_1_grt.odb"

@@ -68,18 +68,10 @@ proc legalize_repair {name} {
   estimate_parasitics -global_routing
 }
 
-# Repair slew, capacitance and fanout on the routed estimates
-repair_design
-legalize_repair repair_design
-
-# Repair setup, then hold with scan enable free so that shift paths get it
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.02
-set_case_analysis 0 [get_ports scan_en]
-legalize_repair repair_timing
-
 # Protect long nets into gates and SRAM inputs with diodes
+# Diodes go in ahead of timing repair, which then sees their load. Put in
+# after it, they took core_clk from -0.227 to -0.852 ns and cfg_clk to
+# -1.581 ns at ss (run U3).
 # The reset trees are dont_touch against repair, which also refuses a
 # diode on them (ODB-0373), so they are freed for this step alone.
 set held {}
@@ -95,11 +87,19 @@ restore_channel_fence $fence
 foreach net $held {
   $net setDoNotTouch 1
 }
-global_route -start_incremental
-detailed_placement -max_displacement {600 600}
-check_placement -verbose
-global_connect
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_antennas.rpt
+legalize_repair antennas
+
+# Repair slew, capacitance and fanout on the routed estimates
+repair_design
+legalize_repair repair_design
+
+# Repair setup, then hold with scan enable free so that shift paths get it
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.02
+set_case_analysis 0 [get_ports scan_en]
+legalize_repair repair_timing
+
 check_antennas -report_file $reports/6_1_grt_antenna.rpt
 
 # Report and save
