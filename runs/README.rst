@@ -386,3 +386,93 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_5_bands.rst``
+   * - grt-12 (S1)
+     - ``78200fa`` with repair outside incremental routing
+     - global route and repair; antenna repair stopped on a dont_touch reset net (ODB-0373)
+     - -0.316 after repair
+     - -1.5 (24 endpoints)
+     - -0.030 (after hold repair)
+     - 0
+     - 
+     - 
+     - ``route_6_repair.rst``
+   * - grt-13 (S1b)
+     - S1 with the reset nets freed for diodes
+     - antenna repair stopped in its own legalization (DPL-0036, 236 diodes)
+     - -0.316 after repair
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``route_6_repair.rst``
+   * - cts-8 (U1)
+     - ``4d31def``
+     - synthesis to the new clock trees, repair
+     - -0.206
+     - -0.421
+     - 0.057 (ff)
+     - 
+     - 
+     - 
+     - ``route_6_repair.rst``
+   * - grt-14 (U1)
+     - ``4d31def``
+     - global route without overflow; stopped in legalization on a buffer in the east channel (DPL-0036)
+     - -1.029 before repair
+     - -296.3
+     - 
+     - 0
+     - 
+     - 
+     - ``route_6_repair.rst``
+   * - grt-15 (U1b)
+     - ``4d31def`` with the east channel cleared
+     - global route, repair, 10,206 diodes, 47 antenna nets left
+     - -0.482 (cfg_clk -0.953)
+     - -38.8
+     - -0.128 (ff)
+     - 0
+     - 
+     - 
+     - ``route_6_repair.rst``
+   * - route-1 (U1dr)
+     - ``8086da7``
+     - detailed route of U1b, stopped after four passes
+     - 
+     - 
+     - 
+     - 
+     - 23,653
+     - 
+     - ``route_6_repair.rst``
+   * - place-U2, place-U3
+     - ``c7bfe57`` with the store's group taking cells over the macros
+     - placement stopped, the legalizer crashed (signal 11 in group placement)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_6_repair.rst``
+   * - grt-16 (U3b)
+     - ``c7bfe57``
+     - placement to global route with rows in the upright channels; diodes after repair
+     - -0.852 (cfg_clk -1.581)
+     - 
+     - -0.225 (ff)
+     - 0
+     - 80,293 (first pass)
+     - 
+     - ``route_6_repair.rst``
+   * - grt-17 (U5)
+     - ``c7bfe57`` at 0.40 and 0.25 on met1 and met2
+     - global route stopped with congestion (GRT-0116)
+     - -1.219 before repair
+     - 
+     - 
+     - 112
+     - 
+     - 
+     - ``route_6_repair.rst``

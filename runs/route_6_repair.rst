@@ -92,3 +92,38 @@ The first run stopped in legalization after ``repair_design`` on one buffer, ``w
      - ties are rebuilt after the synchronizers move
 
 Detailed routing of U1b was started to try the stage script, which stopped at once, since ``-bottom_routing_layer`` is no longer accepted (DRT-0509); the layers are now set by ``set_routing_layers``.
+
+Rows in the upright channels (runs U2, U3, U3b)
+-----------------------------------------------
+
+The centre and east channels had no rows, so a repeater of a net between the bands had no legal place there. Commit ``c7bfe57`` keeps their rows and taps. Every cell is in a band's group during global placement, so no unit is strung along them as before the groups existed. ``fence_buffers`` now moves a cell over a macro or in a row channel to the nearest free rows (an upright channel, the west strip or a band) rather than to the field's bounding edge, and the tree stage rebuilds the ties of the synchronizers that it moves.
+
+A first version also let buffers over the macros that serve the store join its group, moved into the nearest row channel. At placement that put 644 cells in the group, 386 of them moved off the macros, and the legalizer crashed in its group placement (signal 11 in ``dpl::Opendp::placeGroups2``) in runs U2 and U3. Only cells already in a row channel join the group now, and placement ran through (U3b): 308 cells joined, 1,254 were moved to free rows, and ``make check-floorplan`` passed on it, with regions at 52.3%, 47.9% and 53.6%.
+
+Global route of U3b ended without overflow. Repair took ``core_clk`` to -0.227 ns (10 endpoints), but antenna repair then found 1,345 violations, inserted about 10,000 diodes in five rounds, and left setup at -0.852 ns on ``core_clk`` (370 endpoints) and -1.581 ns on ``cfg_clk``, hold at -0.225 ns at ff and 3,220 pins over the slew limit, 769 of them diode pins. So the diodes' load, not the moved buffers, had cost most of U1b's timing. The stage now inserts diodes ahead of timing repair.
+
+A check of the antennas of the tree database after global routing (``check_antennas``) counted 834 nets and 1,111 violations, all of the side-area ratio: 683 on met3, 159 on met4, 143 on met2 and 126 on met1, and 60 of them at SRAM pins. The long met3 and met4 runs of the nets that cross the field cause most of them.
+
+Layer adjustments
+-----------------
+
+Detailed routing of U1b (run U1dr, 14 threads not yet set) started from 87,903 violations and stood at 49,337 after three passes, 29,512 of them met1 shorts and 7,761 met2 shorts, with 1.69 m of wire on met1. It was stopped after the fourth pass (23,653). The same routing of U3b started from 80,293. Both routes had left 25% of met1 and 15% of met2 to detailed routing. Probes of placement U3 (ten global routing iterations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - met1, met2, met3, met4
+     - Probe overflow
+     - Full route
+   * - 0.25, 0.15, 0, 0
+     - 5
+     - none (U3b)
+   * - 0.35, 0.15, 0, 0
+     - 
+     - none (U6)
+   * - 0.40, 0.25, 0, 0
+     - 37
+     - 112, on met3 and met4 (U5)
+   * - 0.45, 0.30, 0, 0
+     - 230
+     - 
