@@ -78,6 +78,7 @@
       "+test=workload",
       "+test=search",
       "+test=search +case=edge",
+      "+test=search +case=near",
       "+test=restart +seed=1",
       "+test=restart +seed=2",
       "+test=reset",

@@ -6,7 +6,7 @@ The testbench ``tb/csce_tb.sv`` drives ``csce`` through its ports only. It gener
 Runs
 ----
 
-The sign-off command runs the testbench once for each entry of ``bench.plusargs`` in ``design.json`` and adds ``+period_ns`` last. You can run them all outside sign-off with ``bash scripts/run_bench.sh``. The times below are the Verilator wall-clock times of one sign-off run, 11.0 s in all.
+The sign-off command runs the testbench once for each entry of ``bench.plusargs`` in ``design.json`` and adds ``+period_ns`` last. You can run them all outside sign-off with ``bash scripts/run_bench.sh``. The times below are the Verilator wall-clock times of one sign-off run, 13.0 s in all. The near case's time comes from a later run than the others.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +23,9 @@ The sign-off command runs the testbench once for each entry of ``bench.plusargs`
    * - ``+test=search +case=edge``
      - the same for the edge case (a second cell, an SSS that matches no N_ID1)
      - 1.15 s
+   * - ``+test=search +case=near``
+     - the same for the near case (two cells in antiphase whose best even-search shifts lie close)
+     - 1.97 s
    * - ``+test=restart +seed=1``, ``+seed=2``
      - 100 stops and restarts of each domain against the others, the estimator restart latency, the search restarted with stale FIFO words
      - 1.36 s, 1.26 s
@@ -130,7 +133,7 @@ Mutants
      - survives, no output can show it
    * - 23
      - the 0 taken for an absent slot in ``half_sum_next`` of ``sss_detect`` becomes 32
-     - survives
+     - survives, no output can show it
 
 Mutant 15 selects port 0 of ``sram_a0_b0`` in every cycle. Because ``web0`` is tied to 0, every select is a write of the address and data that the SRAM's own write registers hold. These registers are loaded only when that SRAM is written, so after its first write the SRAM stores the last written value again at the same address, and every read returns what it would without the mutant. Between a core reset and the first write the registers hold 0, and address 0 is cleared. After an estimator reset the extractor waits for a row of symbol 2, antenna 0 (the interface, section Where requests meet), whose word 0 is the first value stored, and the specification (section Estimate store) places that word at address 0 of macro 0. The cleared word is therefore overwritten before any output can read it. What remains is an SRAM write in every cycle, which costs power and collides with reads of the last written address. The SRAM model reports such a collision only as a warning and returns the stored value.
 
@@ -138,4 +141,10 @@ Only a check inside the design can see ``csb0``, and the design check forbids th
 
 Mutant 19 changes nothing that an output can show, because a decode reads only ring positions that its own recording has written. Recording starts with ``record_count`` at 0, which reset, a new window start and the end of the last recording all leave behind, and ends after exactly 128 record steps, each of which shifts one sample into the ring. While it records, no decode runs, because a recording starts only when no decode is busy. The decode then rotates the ring 128 positions a round, so it reads the 128 recorded samples and nothing older. The sign-off proof for this mutant did not finish within its time limit, so it stays a survivor. As evidence from simulation, a copy of ``sss_detect`` in a scratch folder was given a shadow register of 128 bits, cleared by reset, set at each record step and rotated with the ring, which prints a line for each decoding read of a position not written since reset. In all nine runs it printed none, over 134,400 decoding reads. In the same copy with recordings cut to 121 steps it printed 210 such reads in ``+test=search``, and that run failed.
 
-Mutant 23 adds 32 to every even-search correlation of both antennas, because slot 15 is absent only in the even search. It can change a result only where the bias reorders the best shifts of the even search, for example two shifts whose correlations have opposite signs and magnitudes less than 64 apart. Neither search case has such an SSS, and a case that has one must come from the reference model's case generator.
+Mutant 23 changes the value taken for an absent slot, but only in slot 10 of one antenna and part, and slot 10 is present in both searches. ``slot_present`` is loaded from ``slot_present_next`` on every edge, and bit 10 of that is 1 in the even and in the odd search. The mutated 32 is therefore selected only on the first edge after reset, while ``slot_present`` still holds its reset value. No valid flag of the correlation pipeline is set on that edge, so the sum never reaches a score. The sign-off proof did not show the mutant equivalent within its time limit, so it stays a survivor.
+
+The fault that the mutant points at, a 32 taken for slot 15, which is absent only in the even search, adds 32 to every even-search correlation of both antennas. It can change a result only where the bias reorders the best shifts of the even search, and the near case (``+test=search +case=near``) is made for it. It sends a second cell (N_ID1 140) with the same N_ID2 and power as the cell (N_ID1 88), in antiphase, so the correlations at the two cells' shifts have opposite signs. In every window the two best even scores belong to the two cells and are between 12 and 66 apart. The case generator checks that an offset of 32 on every correlation reverses their order. The windows decode to the two cells in turn. As evidence, a copy of the RTL in a scratch folder took 32 for slot 15 only. ``+test=search`` and ``+test=search +case=edge`` passed on it, and the near case failed on the first SSS result::
+
+   BENCH FAIL window 0: SSS_RESULT 0x81080458, expected 0x81a4048c
+
+In a sign-off mutant run with the near case added, the testbench passed all ten runs on mutant 23, and 27 of 30 mutants and 20 of 20 control mutants were caught.

@@ -46,6 +46,11 @@ EDGE_CARRY_WINDOW = 3
 EDGE_CARRY_ROOT = 0
 CIC_MODULUS = 1 << 24
 
+NEAR_N_ID1 = 88
+NEAR_N_ID2 = 0
+NEAR_OTHER_N_ID1 = 140
+NEAR_CORRELATION_OFFSET = 32
+
 
 def write_hex(directory, name, words, digits):
     sentinel = (1 << (4 * digits)) - 1
@@ -560,6 +565,86 @@ def write_edge_case(directory):
     return samples, records
 
 
+# Search near-tie case
+
+def near_sss(period):
+    # A second cell of equal power is sent in antiphase, so the even search
+    # sees two close shifts whose correlations have opposite signs.
+    subframe = 0 if period % 2 == 0 else 5
+    return (tables.sss_symbol(NEAR_N_ID1, NEAR_N_ID2, subframe)
+            - tables.sss_symbol(NEAR_OTHER_N_ID1, NEAR_N_ID2, subframe))
+
+
+def even_correlations(recording, n_id2):
+    # Return the even-search correlations as (antenna, I/Q, shift), as sss_decode forms them
+    q = np.where(np.asarray(recording, dtype=np.int64) < 0, -1, 1)
+    cosine, sine = tables.sss_trig()
+    s_tilde, c_tilde, _ = tables.sss_sequences()
+    phase = np.outer(tables.sync_subcarriers(), np.arange(128)) % 128
+    m = np.arange(31)
+    shifted = s_tilde[(m[None, :] + m[:, None]) % 31]
+    c0 = c_tilde[(m + n_id2) % 31]
+    correlations = np.zeros((2, 2, 31), dtype=np.int64)
+    for antenna in range(2):
+        q_i = q[:, 2 * antenna]
+        q_q = q[:, 2 * antenna + 1]
+        bin_i = (cosine[phase] @ q_i + sine[phase] @ q_q) >> 8
+        bin_q = (cosine[phase] @ q_q - sine[phase] @ q_i) >> 8
+        correlations[antenna, 0] = shifted @ (bin_i[0::2] * c0)
+        correlations[antenna, 1] = shifted @ (bin_q[0::2] * c0)
+    return correlations
+
+
+def even_scores(correlations, offset):
+    return sum(csce_model.mag(correlations[antenna, 0] + offset, correlations[antenna, 1] + offset)
+               for antenna in range(2))
+
+
+def write_near_case(directory):
+    print("gen_cases: building search case near")
+    random = np.random.default_rng(6002)
+    baseband = cell_baseband(CELL_WINDOWS + 2, random, NEAR_N_ID2, near_sss)[CELL_OFFSET:]
+    samples = received_samples(baseband, random)
+    decimated = csce_model.capture(samples)
+    records = csce_model.search(decimated, CELL_WINDOW, 0)
+    if len(records) != CELL_WINDOWS:
+        raise RuntimeError("near case: wrong number of completed windows")
+
+    # Check the PSS, the SSS jobs and that each window decodes to one of the cells
+    m0_table, m1_table = tables.sss_m_table()
+    cells = (NEAR_N_ID1, NEAR_OTHER_N_ID1)
+    for record in records:
+        index = record["index"][record["best_root"]]
+        sss = record["sss"]
+        if record["best_root"] != NEAR_N_ID2 or not 300 <= index <= 500:
+            raise RuntimeError("near case: PSS not found where it was placed")
+        if not (record["sss_job"] and record["sss_complete"]) or record["capture_start"] + 227 >= len(decimated):
+            raise RuntimeError("near case: a window lacks its own SSS decode")
+        if not sss["valid"] or sss["n_id1"] not in cells:
+            raise RuntimeError(f"near case: window {record['window']} decodes to N_ID1 {sss['n_id1']} valid {sss['valid']}")
+
+        # Check that the two best even shifts belong to the two cells and
+        # that an offset on every correlation reverses their order
+        period = record["window"] + 1
+        table = m0_table if period % 2 == 0 else m1_table
+        shifts = sorted(int(table[n_id1]) for n_id1 in cells)
+        start = record["capture_start"]
+        correlations = even_correlations(decimated[start:start + 128], NEAR_N_ID2)
+        plain = even_scores(correlations, 0)
+        offset = even_scores(correlations, NEAR_CORRELATION_OFFSET)
+        best, runner = (int(k) for k in np.argsort(-plain, kind="stable")[:2])
+        print(f"gen_cases: window {record['window']} n_id1 {sss['n_id1']} half {sss['half_frame']}"
+              f" shift {best} score {plain[best]} against shift {runner} score {plain[runner]},"
+              f" {offset[best]} against {offset[runner]} with offset {NEAR_CORRELATION_OFFSET}")
+        if best != sss["first_shift"] or sorted((best, runner)) != shifts:
+            raise RuntimeError(f"near case: window {record['window']} best even shifts {best} {runner}, expected {shifts}")
+        if offset[runner] <= offset[best]:
+            raise RuntimeError(f"near case: window {record['window']} is no near tie")
+
+    write_search_files(directory, "near", samples, records)
+    return samples, records
+
+
 def main(directory=CASE_DIRECTORY):
     started = time.time()
     os.makedirs(directory, exist_ok=True)
@@ -574,9 +659,10 @@ def main(directory=CASE_DIRECTORY):
     rows, responses = dr1_case()
     write_estimator_case(directory, "dr1", rows, {DR1_SUBFRAME: responses}, DR1_MBSFN_ID, table, False)
 
-    # Write search case
+    # Write search cases
     write_cell_case(directory)
     write_edge_case(directory)
+    write_near_case(directory)
     print(f"gen_cases: done in {time.time() - started:.1f} s")
 
 
