@@ -3,6 +3,8 @@ Own checks
 
 Short checks of the project's own cover what the sign-off command does not judge: control outputs that stay known after reset, the share of flip-flops behind clock gates, scan shift through every chain, and, in CI, the flow's constraints, macros, supplies and floorplan. Each prints its progress as it runs. A run that passes ends with the line ``<NAME> PASS`` and exits with status 0, and every other run exits non-zero: a failed check, or a check that cannot run (a missing tool or file, a netlist or simulation output it cannot parse, a crash, and for the two simulations a time-out). Run them from the root of the repository with ``PDK_ROOT`` set, and with ``FLOW_HOME`` set for the clock gate count.
 
+``make checks`` runs every check below that reads the routed design, on ``build/csce/6_final.odb`` and its netlist, with the parasitics and timing tables of the sign-off run in ``build/signoff/csce`` (``parasitics/ss_100C_1v60.spef`` and ``parasitics/tt_025C_1v80.spef``). Each check's output goes to ``build/csce/checks``, and ``make signoff`` runs it after the sign-off command. It has not yet run, since no routed database exists.
+
 Reset X check
 -------------
 
@@ -219,34 +221,42 @@ The figures are defined as follows:
 
 The report also lists each domain's pins, first and last arrival and skew, for information. The crossing pairs are found by tracing from the outputs of every ``cfg_clk`` register forward to the endpoints that ``core_clk`` captures, and from its inputs back to the ``core_clk`` registers that launch into it, on timing arcs that the case analysis leaves enabled. An SRAM endpoint is captured by the clock of its port (``clk0`` or ``clk1``).
 
-On the tree database ``5_cts.odb`` of run J2 (``runs/route_5_bands.rst``), with the placement estimate, it read:
+On the tree database ``5_cts.odb`` of run U3b (``runs/route_6_repair.rst``, commit ``c7bfe57``), with the placement estimate, it read:
 
 .. code-block:: text
 
    clock_tree: parasitics estimated from placement, so every figure below is an estimate
-   clock_tree: 3241 clock nets, 0 without parasitics
+   clock_tree: 334 drivers without parasitics in the design
+   clock_tree: core_clk reaches 14554 register and SRAM clock pins
+   clock_tree: cfg_clk reaches 637 register and SRAM clock pins
+   clock_tree: smp_clk reaches 1829 register and SRAM clock pins
+   clock_tree: 3523 clock nets, 0 without parasitics
    clock     domain          pins  first ns   last ns   skew ns
-   core_clk  estimator       2969     3.735     4.513     0.778
-   core_clk  search         11319     3.733     4.040     0.307
-   core_clk  core free        178     3.821     4.427     0.606
-   core_clk  all            14466     3.733     4.513     0.780
-   cfg_clk   cfg              637     3.707     3.989     0.282
-   cfg_clk   all              637     3.707     3.989     0.282
-   smp_clk   sample          1788     2.994     3.294     0.300
-   smp_clk   sample free       41     3.290     3.426     0.137
-   smp_clk   all             1829     2.994     3.426     0.432
-   clock_tree: FAIL core_clk latency 4.513 ns, above 3.5 ns
-   clock_tree: FAIL core_clk skew 0.780 ns, above 0.6 ns
-   clock_tree: FAIL cfg_clk latency 3.989 ns, above 3.5 ns
-   clock_tree: FAIL smp_clk latency 3.426 ns, above 3.0 ns
+   core_clk  estimator       3057     3.063     3.589     0.526
+   core_clk  search         11319     3.031     3.467     0.436
+   core_clk  core free        178     3.115     3.457     0.342
+   core_clk  all            14554     3.031     3.589     0.558
+   cfg_clk   cfg              637     3.047     3.335     0.288
+   cfg_clk   all              637     3.047     3.335     0.288
+   smp_clk   sample          1788     2.494     2.787     0.293
+   smp_clk   sample free       41     2.773     2.921     0.148
+   smp_clk   all             1829     2.494     2.921     0.427
+   clock_tree: core_clk latency 3.589 ns at u_interp.line[201]_reg/CLK, limit 3.5 ns
+   clock_tree: FAIL core_clk latency 3.589 ns, above 3.5 ns
+   clock_tree: core_clk skew 0.558 ns, from u_sss.weight_negative[13]_reg/CLK to u_interp.line[201]_reg/CLK, limit 0.6 ns
+   clock_tree: cfg_clk latency 3.335 ns at u_regs.window_length[6]_reg/CLK, limit 3.5 ns
+   clock_tree: cfg_clk skew 0.288 ns, from u_regs.coefficients[293]_reg/CLK to u_regs.window_length[6]_reg/CLK, limit 0.6 ns
+   clock_tree: smp_clk latency 2.921 ns at u_ctrl.smp_free_reset_sync.release_stage2_reg/CLK, limit 3.0 ns
+   clock_tree: smp_clk skew 0.427 ns, from u_fifo.storage[234]_reg/CLK to u_ctrl.smp_free_reset_sync.release_stage2_reg/CLK, limit 0.6 ns
    clock_tree: 387 register pairs from core_clk to cfg_clk
    clock_tree: 1164 register pairs from cfg_clk to core_clk
-   clock_tree: FAIL crossing skew -0.659 ns, beyond 0.6 ns
+   clock_tree: crossing skew -0.352 ns, launch u_ctrl.smp_clk_valid_core_sync.q_reg/CLK, capture u_regs.axi_rdata[4]_reg/CLK
+   clock_tree: crossing skew +0.487 ns, launch u_regs.coefficients[140]_reg/CLK, capture u_interp.coefficient[20]_reg/CLK
    clock_tree: figures are estimates from placement
-   clock_tree: 5 findings
+   clock_tree: 1 findings
    CLOCK_TREE FAIL
 
-The trees of that run are built from inverters, and the walk stopped on them (``which the walk does not pass``) until it was given inverters. An earlier tree of buffers, on placement run E, read 5.827, 5.698 and 3.538 ns of insertion with every skew within its limit.
+The tree of run J2 (``runs/route_5_bands.rst``), built before the trees were fed by lines of their own, read 4.513, 3.989 and 3.426 ns of insertion, a core skew of 0.780 ns and a crossing skew of -0.659 ns, with five findings. An earlier tree of buffers, on placement run E, read 5.827, 5.698 and 3.538 ns of insertion with every skew within its limit.
 
 In the outputs here, ``$S`` stands for a scratch folder. ``tests/clock_tree/run_tests.sh`` gives the check bad inputs and expects each to fail for its own reason. It writes a SPEF of the database with ``estimate_parasitics -placement -spef_file``, and makes a copy of the database with one delay cell (``clkdlybuf4s50_1``) ahead of the clock pin of ``u_regs.axi_rdata[18]_reg``::
 

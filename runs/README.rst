@@ -476,3 +476,33 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_6_repair.rst``
+   * - place-U3b
+     - ``c7bfe57``
+     - placement with rows in the upright channels
+     - -1.077
+     - -11.1
+     - 0.629 (ss)
+     - 
+     - 
+     - 953,028
+     - ``route_6_repair.rst``
+   * - grt-18 (U6)
+     - ``dc8fa30``
+     - global route at 0.35 and 0.15 on met1 and met2; stopped after the diodes (EST-0104)
+     - -1.097 before diodes
+     - -351.2
+     - 
+     - 0
+     - 
+     - 
+     - ``route_6_repair.rst``
+   * - grt-19 (U7)
+     - ``5f81493``
+     - global route, 9,427 diodes ahead of repair, repair; the final incremental reroute had not ended after 20 minutes
+     - -0.947 after setup repair
+     - -363.5
+     - -0.981 (before hold repair)
+     - 0
+     - 
+     - 
+     - ``route_6_repair.rst``

@@ -127,3 +127,33 @@ Detailed routing of U1b (run U1dr, 14 threads not yet set) started from 87,903 v
    * - 0.45, 0.30, 0, 0
      - 230
      - 
+
+Diodes ahead of repair (runs U6 and U7)
+---------------------------------------
+
+Run U6 (commit ``dc8fa30``, 0.35 and 0.15 on met1 and met2) routed without overflow, 40.2% of the tracks used. Its antenna repair, now ahead of timing repair, found 1,353 violations and put in 11,362 diodes in five rounds, and the parasitics estimate after it stopped:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+Run U7 (commit ``5f81493``) puts the diodes in right after the route, ahead of the first estimate, in three rounds (9,427 diodes, 253 violations left). With them, and before any repair, setup was -2.007 ns on ``core_clk`` (596 endpoints) and -1.380 ns on ``cfg_clk``, and hold -0.801 ns at ss and -0.950 ns at ff. ``repair_design`` (573 buffers, 993 resized cells) and setup repair ended at -0.947 ns (576 endpoints), far from U3b's -0.227 ns before its diodes. The order therefore does not save the timing: the diodes' load and the cells that they displace cost it either way. The incremental reroute after hold repair then ran single-threaded in the maze router for over 15 minutes.
+
+A trial on the tree database of U3b, routed as in U6 and repaired for antennas once at a ratio margin of 0, counted 835 violating nets after the route and 653 after the jumpers. One round put in 2,804 diodes and left 422 nets (496 pins) still violating. About half of the nets are thus not mended by the diodes of one round, which is why the stage's rounds add up to 9,000 to 11,000 diodes. Long met3 and met4 runs into small gates need more diode area than a few ``diode_2`` cells give, so a repeater near such a sink, or a last hop on the higher layer, is the likelier fix. It has not been tried.
+
+Detailed routing on 14 threads
+------------------------------
+
+Detailed routing of U3b's global route (run U3dr, commit ``c7bfe57`` with the detailed route stage of ``dc8fa30``) took about 9 minutes a pass at first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+   * - 0
+     - 80,293
+   * - 1
+     - 46,522
+   * - 2
+     - 44,721

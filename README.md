@@ -6,41 +6,43 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 ## Status
 
-The design is not signed off. The RTL, the top-level testbench and the flow through the clock trees are in place. Placement keeps each unit in its band and fences the SRAM row channels for the store (`runs/place_3_bands.rst`). Global routing now finishes without overflow, but the repair that follows it stopped when 29 of its buffers could not be legalized, so detailed routing, GDS and a whole sign-off run have not been done and no routed figure exists. The clock insertion delay misses its limit. Each figure below names the run and the commit that made it.
+The design is not signed off, and no routed layout exists yet. The RTL, the top-level testbench and the flow through global routing are in place, with detailed routing, fill, GDS and `make signoff` written but not yet run to the end. Global routing finishes without overflow, with repair and antenna diodes, but its timing is far from closed, and detailed routing of its result had not converged when this state was committed (`runs/route_6_repair.rst`). Each figure below names the run and the commit that made it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Estimator throughput (`est_subframe_cycles`) | at most 24,000 cycles | 24,000 | bench `+test=workload` | `096f1ed` |
-| Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 | bench `+test=restart` | `096f1ed` |
-| Setup slack, core_clk, placed, ss_100C_1v60 | at least -0.63 ns (trial) | -0.308 ns | `runs/place_3_bands.rst`, run R1 | `78200fa` |
-| Setup slack, cfg_clk and smp_clk, placed | at least -1.27 and -1.63 ns (trial) | -0.093 and +9.68 ns | `runs/place_3_bands.rst`, run R1 | `78200fa` |
-| Setup slack after the tree, core_clk and cfg_clk, ss | met | -0.127 and +0.106 ns (placement parasitics) | `runs/route_5_bands.rst`, run R1 | `78200fa` |
-| Setup and hold with global route estimates, ss | met | -1.240 ns setup (542 endpoints), -0.278 ns hold on core_clk before repair; repair stopped (DPL-0036) | `runs/route_5_bands.rst`, run R1 | `78200fa` |
+| Estimator throughput (`est_subframe_cycles`) | at most 24,000 cycles | 24,000 | bench `+test=workload` | `04381d6` |
+| Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 | bench `+test=restart` | `04381d6` |
+| Setup slack, core_clk and cfg_clk, placed, ss_100C_1v60 | at least -0.63 and -1.27 ns (trial) | -1.077 and -0.569 ns, 816 slew misses | placement of run U3b, `runs/route_6_repair.rst` | `c7bfe57` |
+| Setup slack after the tree, core_clk and cfg_clk, ss | met | -0.206 and +0.090 ns (placement parasitics) | run U1, `runs/route_6_repair.rst` | `4d31def` |
+| Hold after the tree, ff | met | +0.057 ns | run U1 | `4d31def` |
+| Setup and hold with global route estimates, ss and ff | met | after repair -0.227 ns setup on core_clk; after antenna diodes -0.852 ns (core_clk), -1.581 ns (cfg_clk), hold -0.225 ns at ff: missed | run U3b, `runs/route_6_repair.rst` | `c7bfe57` |
 | Setup and hold at ss and ff, routed, both modes | met | not yet | | |
-| Insertion delay (core, cfg / smp) | 3.5 / 3.0 ns | 4.513, 3.989 / 3.426 ns on the tree with placement parasitics: missed | `scripts/clock_tree.tcl` on tree J2, `runs/route_5_bands.rst` | `0243bf4` |
-| Skew within a domain and across core/cfg | 0.6 ns | 0.780 (core), 0.282 (cfg), 0.432 (smp) ns, crossing -0.659 ns: core and crossing missed | `scripts/clock_tree.tcl` on tree J2 | `0243bf4` |
-| Reset release spread | 1.5 ns | at most 0.897 ns (estimator), with placement parasitics | `scripts/reset_release.tcl` on tree J2 | `0243bf4` |
-| Global route overflow | none | none | `runs/route_5_bands.rst`, run R1 | `78200fa` |
+| Insertion delay (core, cfg / smp) | 3.5 / 3.0 ns | 3.589, 3.335 / 2.921 ns with placement parasitics: core missed | `scripts/clock_tree.tcl` on the tree of run U3b | `c7bfe57` |
+| Skew within a domain and across core/cfg | 0.6 ns | 0.558 (core), 0.288 (cfg), 0.427 (smp), crossings -0.352 and +0.487 ns, placement parasitics | `scripts/clock_tree.tcl` on the tree of run U3b | `c7bfe57` |
+| Reset release spread | 1.5 ns | at most 1.141 ns (estimator), placement parasitics | `scripts/reset_release.tcl` on the tree of run U3b | `c7bfe57` |
+| Global route overflow | none | none | runs U3b and U6 | `c7bfe57`, `dc8fa30` |
+| Detailed route violations | none | not converged: 80,293 after the first pass | run U3dr | `c7bfe57` with `dc8fa30`'s detailed route |
 | Recovery and removal, both modes | met | not yet | | |
 | Idle power ratio | at most 15% | 7.60% on a placed netlist (estimate, no SPEF) | `doc/checks.rst`, Idle power | `3da434a` |
-| Flops behind clock gates | at least 90% | 99.0% at placement | placement report, run R1 | `78200fa` |
-| Starting utilization | 45% | 44.7% placed | `runs/place_3_bands.rst`, run R1 | `78200fa` |
+| Flops behind clock gates | at least 90% | 99.0% at placement | placement of run U3b | `c7bfe57` |
+| Starting utilization | 45% | 44.51% placed (`scripts/utilization.tcl`) | placement of run U3b | `c7bfe57` |
 | Static IR drop per rail | at most 3% | not yet | | |
-| Cells | about 38,000 | 59,073 at synthesis | `make synth` | `096f1ed` |
-| RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff run --only coverage` | `096f1ed` |
-| Bench mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` | `096f1ed` |
+| Cells | about 38,000 | 59,388 at synthesis | `make synth` | `04381d6` |
+| RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | `signoff run --only coverage` | `04381d6` |
+| Bench mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` | `d3edc9e` |
 
-`make ci` passed from a clean checkout with an empty home folder in 771 s at commit `78200fa`.
+`make ci` passed from a clean checkout with an empty home folder in 967 s at commit `d3edc9e`.
 
-Open items, besides the stages not yet run:
+Open items:
 
-- Global routing finishes without overflow (run R1), but the repair of the global route stage stopped because 29 repair buffers found no legal row (DPL-0036), with the 600 um displacement limit and without it (runs R1 and R2). Antenna repair, detailed routing, GDS and sign-off have therefore not run (`runs/route_5_bands.rst`). Every net into the SRAM field passes a row channel's west mouth or the centre channel, and every route between the north and south bands the west strip, which leaves little room there.
-- Clock insertion is over its limit on all three trees (`runs/route_1_tree.rst` describes the trees). The estimator's branch, which reaches the SRAM clock pins at the east end of the channels, sets the core tree's worst arrival.
-- Setup misses by 0.127 ns on one `core_clk` endpoint after the tree, and by 1.240 ns (542 endpoints) with global route estimates before repair. The longest paths run from the interpolator's read word to the read address registers at the east end of the channels, and from the PSS results in the north band to `axi_rdata` in the west strip.
-- The design has 1.55 times the requirement's 38,000 cells. The PSS bank and the interpolator are the largest units (`runs/synth_1.rst`).
-- Three mutants survive. Mutant 15 (an SRAM's write port held selected) only rewrites the last word and shows at no output, and no check outside the testbench sees the SRAM pins. Mutant 19 (the SSS record ring's reset) is never read, and mutant 23 (32 added to absent-slot correlations) needs a near-tie SSS case from the model's case generator (`doc/testbench.rst`).
-- The scan flush (`scripts/scan_flush.sh`) and the reset X check (`scripts/xcheck_reset.sh`) have run on the stitched global placement of commit `946e207` (16 of 16 chains passed, no unknown control output), not yet on a routed netlist. The idle power ratio has run on a placed netlist only. The clock and reset release checks of `doc/checks.rst` have run on a tree database with placement parasitics only, and the recovery and removal check (`scripts/reset_timing.py`) has not yet read a sign-off run. The bad-input tests of the clock check (`tests/clock_tree/run_tests.sh`) on tree J2 gave 6 of 7 cases as expected. The case `placement_spef` fails for another reason than it expects: the placement SPEF of that tree no longer parses (STA-1670), so the check stops with `cannot read SPEF` before it can find clock nets without parasitics.
-- The outline (1,767 x 2,650.5 um) is not yet in the limits, and RTL freeze is not declared: the routing work may still call for RTL changes to the store.
+- Antenna repair after global routing finds about 1,350 violations, nearly all of the side-area ratio on the long met3 and met4 runs of nets that cross the SRAM field, and puts in 9,000 to 11,000 diodes. Before or after timing repair, their load costs 0.6 to 0.7 ns of setup on `core_clk`, and up to 1.6 ns on `cfg_clk` (runs U3b and U7).
+- Detailed routing starts from about 80,000 violations, most of them met1 shorts, and was not finished in any run. Global routing leaves 35% of met1 and 15% of met2 to it now (run U6), against 25% before.
+- Setup with global route estimates misses on paths between the bands: from the FIFO's read pointer in the north band to `u_ctrl.search_new_window` in the south band, from the control unit and the PSS results to `axi_rdata`, and in the interpolator's multipliers.
+- Clock insertion on `core_clk` is 3.589 ns with placement parasitics, 0.089 ns over its limit, at the interpolator's line buffer in the south band (`signoff/pending`). The other clock and reset figures are within their limits with placement parasitics, and none has been measured on extracted parasitics. The `smp_free` registers of the control unit sit in the south band, 3 mm from the `smp_clk` pin.
+- The design has 1.56 times the requirement's 38,000 cells. The PSS bank and the interpolator are the largest units (`runs/synth_1.rst`).
+- Three mutants survive. Mutant 15 (an SRAM's write port held selected) only rewrites the last word and shows at no output. Mutant 19 (the SSS record ring's reset) is never read. Mutant 23's constant feeds slot 10 of the SSS detector, whose presence flag is 1 from the first clock edge after reset, so no output can show it; the near-tie search case catches the fault in slot 15 that it was taken for (`doc/testbench.rst`).
+- `make signoff` and `make checks` have not yet run: no routed database exists for them. The scan flush and the reset X check last ran on the stitched global placement of commit `946e207`, the idle power ratio on a placed netlist, and the clock and reset release checks on a tree database with placement parasitics. `tests/clock_tree/run_tests.sh` gives 6 of 7 cases as expected on the tree of run U1; the case `placement_spef` stops with `cannot read SPEF` (STA-1670) instead of finding clock nets without parasitics.
+- RTL freeze is not declared, since the paths between the bands may still call for RTL changes. The outline of commit `04381d6`'s synthesis is 1,768 x 2,652 um at the 1.5:1 aspect ratio.
 
 ## Tools
 
@@ -66,7 +68,9 @@ The project needs the installed tools below and nothing else.
 | `bash scripts/run_bench.sh` | builds and runs every testbench run outside sign-off |
 | `make place` | synthesis, floorplan, power grid and placement into `build/csce` |
 | `make probe` | ten global routing iterations on the placed database, with the overflow by 100 um tile (`scripts/overflow_map.py`) |
-| `make cts`, `make grt` | the clock and reset trees, and global routing with repair and antenna diodes |
+| `make cts`, `make grt` | the clock and reset trees, and global routing with antenna diodes and repair |
+| `make route`, `make final`, `make gds` | detailed routing, fill and the final views, and the GDS from KLayout |
+| `make signoff` | the whole flow to GDS, `signoff run signoff/csce.toml` and then the own checks (`make checks`) |
 | `bash tests/unit/<unit>/run.sh` | unit tests of the control, search and estimator paths |
 
 `build/` is a scratch folder, and every result in it is rebuilt from the committed files.
