@@ -498,11 +498,21 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - ``route_6_repair.rst``
    * - grt-19 (U7)
      - ``5f81493``
-     - global route, 9,427 diodes ahead of repair, repair; the final incremental reroute had not ended after 20 minutes
-     - -0.947 after setup repair
-     - -363.5
-     - -0.981 (before hold repair)
+     - global route, 9,427 diodes ahead of repair, repair, 209 antenna nets left; 87 minutes
+     - -1.458 (cfg_clk -1.889)
+     - 
+     - -0.046 (ff)
      - 0
      - 
+     - 
+     - ``route_6_repair.rst``
+   * - route-2 (U3dr)
+     - ``c7bfe57`` with the detailed route of ``dc8fa30``
+     - detailed route of U3b on 14 threads, stopped after eight passes
+     - 
+     - 
+     - 
+     - 0
+     - 8,459
      - 
      - ``route_6_repair.rst``

@@ -137,14 +137,14 @@ Run U6 (commit ``dc8fa30``, 0.35 and 0.15 on met1 and met2) routed without overf
 
    [ERROR EST-0104] inconsistent parasitics state
 
-Run U7 (commit ``5f81493``) puts the diodes in right after the route, ahead of the first estimate, in three rounds (9,427 diodes, 253 violations left). With them, and before any repair, setup was -2.007 ns on ``core_clk`` (596 endpoints) and -1.380 ns on ``cfg_clk``, and hold -0.801 ns at ss and -0.950 ns at ff. ``repair_design`` (573 buffers, 993 resized cells) and setup repair ended at -0.947 ns (576 endpoints), far from U3b's -0.227 ns before its diodes. The order therefore does not save the timing: the diodes' load and the cells that they displace cost it either way. The incremental reroute after hold repair then ran single-threaded in the maze router for over 15 minutes.
+Run U7 (commit ``5f81493``) puts the diodes in right after the route, ahead of the first estimate, in three rounds (9,427 diodes, 253 violations left). With them, and before any repair, setup was -2.007 ns on ``core_clk`` (596 endpoints) and -1.380 ns on ``cfg_clk``, and hold -0.801 ns at ss and -0.950 ns at ff. ``repair_design`` (573 buffers, 993 resized cells) and setup repair ended at -0.947 ns (576 endpoints), far from U3b's -0.227 ns before its diodes. The order therefore does not save the timing: the diodes' load and the cells that they displace cost it either way. The incremental reroute after hold repair then ran single-threaded in the maze router (``GlobalRouter::endIncremental``) for about an hour, and the stage took 87 minutes in all. At its end setup was -1.458 ns on ``core_clk`` (618 endpoints) and -1.889 ns on ``cfg_clk``, hold -0.046 ns at ff, with 209 antenna nets and 3,068 limit misses left.
 
 A trial on the tree database of U3b, routed as in U6 and repaired for antennas once at a ratio margin of 0, counted 835 violating nets after the route and 653 after the jumpers. One round put in 2,804 diodes and left 422 nets (496 pins) still violating. About half of the nets are thus not mended by the diodes of one round, which is why the stage's rounds add up to 9,000 to 11,000 diodes. Long met3 and met4 runs into small gates need more diode area than a few ``diode_2`` cells give, so a repeater near such a sink, or a last hop on the higher layer, is the likelier fix. It has not been tried.
 
 Detailed routing on 14 threads
 ------------------------------
 
-Detailed routing of U3b's global route (run U3dr, commit ``c7bfe57`` with the detailed route stage of ``dc8fa30``) took about 9 minutes a pass at first:
+Detailed routing of U3b's global route (run U3dr, commit ``c7bfe57`` with the detailed route stage of ``dc8fa30``) took 9 minutes for its first pass and 4 to 6 minutes for each later one. Pass 3 shared the machine with another route for a while.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,27 @@ Detailed routing of U3b's global route (run U3dr, commit ``c7bfe57`` with the de
      - 46,522
    * - 2
      - 44,721
+   * - 3
+     - 20,064
+   * - 4
+     - 13,060
+   * - 5
+     - 10,742
+   * - 6
+     - 9,382
+   * - 7
+     - 8,459
+
+After pass 5 they were still mostly shorts and spacing on met1 and met2:
+
+.. code-block:: text
+
+   Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing         24      0      0      0      1      0      0      0
+   Metal Spacing        0   1298      0    897      0    149      0      1
+   Min Hole             0      4      0      2      0      0      0      0
+   Short                0   5326      6   2472      0    380      2    180
+
+The count falls by about a tenth a pass from pass 5 on, so the route would not have ended within the session, and it was stopped with it. This global route left 25% of met1 to detailed routing. Runs U6 and U7, at 35%, were not detailed-routed, since U7's timing after repair was worse (-1.458 ns on ``core_clk``, -1.889 ns on ``cfg_clk``, 209 antenna nets left) and its incremental reroute after hold repair took most of its 87 minutes.
+
+Not run on any of these: fill, the final views and extraction, GDS, ``make signoff`` and the own checks on a routed design.

@@ -21,7 +21,7 @@ The design is not signed off, and no routed layout exists yet. The RTL, the top-
 | Skew within a domain and across core/cfg | 0.6 ns | 0.558 (core), 0.288 (cfg), 0.427 (smp), crossings -0.352 and +0.487 ns, placement parasitics | `scripts/clock_tree.tcl` on the tree of run U3b | `c7bfe57` |
 | Reset release spread | 1.5 ns | at most 1.141 ns (estimator), placement parasitics | `scripts/reset_release.tcl` on the tree of run U3b | `c7bfe57` |
 | Global route overflow | none | none | runs U3b and U6 | `c7bfe57`, `dc8fa30` |
-| Detailed route violations | none | not converged: 80,293 after the first pass | run U3dr | `c7bfe57` with `dc8fa30`'s detailed route |
+| Detailed route violations | none | not converged: 80,293 after the first pass, 8,459 after the eighth, mostly met1 and met2 shorts | run U3dr, `runs/route_6_repair.rst` | `c7bfe57` with `dc8fa30`'s detailed route |
 | Recovery and removal, both modes | met | not yet | | |
 | Idle power ratio | at most 15% | 7.60% on a placed netlist (estimate, no SPEF) | `doc/checks.rst`, Idle power | `3da434a` |
 | Flops behind clock gates | at least 90% | 99.0% at placement | placement of run U3b | `c7bfe57` |
@@ -36,7 +36,7 @@ The design is not signed off, and no routed layout exists yet. The RTL, the top-
 Open items:
 
 - Antenna repair after global routing finds about 1,350 violations, nearly all of the side-area ratio on the long met3 and met4 runs of nets that cross the SRAM field, and puts in 9,000 to 11,000 diodes. Before or after timing repair, their load costs 0.6 to 0.7 ns of setup on `core_clk`, and up to 1.6 ns on `cfg_clk` (runs U3b and U7).
-- Detailed routing starts from about 80,000 violations, most of them met1 shorts, and was not finished in any run. Global routing leaves 35% of met1 and 15% of met2 to it now (run U6), against 25% before.
+- Detailed routing starts from about 80,000 violations, most of them met1 shorts, and was not finished in any run: the route of U3b stood at 8,459 after eight passes, falling by a tenth a pass. Global routing leaves 35% of met1 and 15% of met2 to it now (run U6), against 25% in U3b, but no route at 35% has been detail-routed.
 - Setup with global route estimates misses on paths between the bands: from the FIFO's read pointer in the north band to `u_ctrl.search_new_window` in the south band, from the control unit and the PSS results to `axi_rdata`, and in the interpolator's multipliers.
 - Clock insertion on `core_clk` is 3.589 ns with placement parasitics, 0.089 ns over its limit, at the interpolator's line buffer in the south band (`signoff/pending`). The other clock and reset figures are within their limits with placement parasitics, and none has been measured on extracted parasitics. The `smp_free` registers of the control unit sit in the south band, 3 mm from the `smp_clk` pin.
 - The design has 1.56 times the requirement's 38,000 cells. The PSS bank and the interpolator are the largest units (`runs/synth_1.rst`).
