@@ -31,7 +31,7 @@ The design is not signed off, and no routed layout exists yet. The RTL, the top-
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | `signoff run --only coverage` | `04381d6` |
 | Bench mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` | `d3edc9e` |
 
-`make ci` passed from a clean checkout with an empty home folder in 967 s at commit `d3edc9e`.
+`make ci` passed from a clean checkout with an empty home folder in 869 s at commit `9a670e5`; the later commits change only the README and `runs/`.
 
 Open items:
 
