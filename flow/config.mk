@@ -51,3 +51,11 @@ export TREE_BUFFER_CELL := sky130_fd_sc_hd__buf_8
 export SCAN_CHAINS := 16
 export THREADS := 8
 export SEED := 42
+
+# Detailed routing
+# Threads of the router, and the passes of its first route and of each
+# round of antenna repair after it (flow/detail_route.tcl)
+export ROUTE_THREADS ?= 14
+export DETAIL_ROUTE_ITERATIONS ?= 16
+export ANTENNA_ROUNDS ?= 1
+export ANTENNA_ROUTE_ITERATIONS ?= 6

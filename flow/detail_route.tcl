@@ -2,23 +2,27 @@
 
 set build $::env(BUILD_DIR)
 
-# Route on 14 threads
+# Route on ROUTE_THREADS threads (14 in the flow settings)
 # Detailed routing is most of the run's time and the only stage that
 # scales beyond the flow's 8 threads. The count is fixed so that the
 # routes repeat.
-set_thread_count 14
+set_thread_count $::env(ROUTE_THREADS)
 read_db $build/6_1_grt.odb
 source flow/legalize.tcl
 puts "detail_route: opened 6_1_grt.odb"
 set reports $build/reports
 file mkdir $reports
 
-# Route on the global routes
+# Route on the global routes, for at most DETAIL_ROUTE_ITERATIONS passes
+# The route of run U3b still had 6,677 violations after ten passes of
+# 5 to 14 minutes each, so the pass count is bounded and the stage
+# always ends with a database. What is left is reported, never hidden.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/6_2_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/6_2_route_drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+puts "detail_route: [drt::detailed_route_num_drvs] routing violations after the first route"
 
 # Repair antennas that the router's detours made, and route the new
-# diodes, up to three rounds
+# diodes, up to ANTENNA_ROUNDS rounds of ANTENNA_ROUTE_ITERATIONS passes
 # The reset trees stay dont_touch against repair, which also refuses a
 # diode on them (ODB-0373), so they are freed until the rounds end.
 set held {}
@@ -29,7 +33,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 check_antennas -report_file $reports/6_2_route_antenna.rpt
-for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [ant::antenna_violation_count] > 0} {incr round} {
   puts "detail_route: [ant::antenna_violation_count] antenna violations, repair round $round"
   set fence [lift_channel_fence]
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
@@ -37,7 +41,7 @@ for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr roun
   detailed_placement -max_displacement {600 600}
   check_placement -verbose
   global_connect
-  detailed_route -output_drc $reports/6_2_route_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/6_2_route_drc.rpt -verbose 1 -droute_end_iter $::env(ANTENNA_ROUTE_ITERATIONS)
   check_antennas -report_file $reports/6_2_route_antenna.rpt
 }
 

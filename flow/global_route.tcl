@@ -48,34 +48,6 @@ proc report_stage {stage} {
   close $channel
   puts "global_route: [join $summary {, }]"
 }
-
-# Protect long nets into gates and SRAM inputs with diodes
-# Diodes go in ahead of timing repair, which then sees their load. Put in
-# after it, they took core_clk from -0.227 to -0.852 ns and cfg_clk to
-# -1.581 ns at ss (run U3). They also go in ahead of the first parasitics
-# estimate, since estimating after them stopped with EST-0104 (run U6).
-# The reset trees are dont_touch against repair, which also refuses a
-# diode on them (ODB-0373), so they are freed for this step alone.
-set held {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend held $net
-  }
-}
-set fence [lift_channel_fence]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
-restore_channel_fence $fence
-foreach net $held {
-  $net setDoNotTouch 1
-}
-global_route -start_incremental
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-detailed_placement -max_displacement {600 600}
-check_placement -verbose
-global_connect
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_antennas.rpt
-
 estimate_parasitics -global_routing
 report_stage 6_1_grt_before_repair
 
@@ -107,6 +79,31 @@ repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
 legalize_repair repair_timing
 
+# Protect long nets into gates and SRAM inputs with diodes
+# Diodes go in after timing repair. Put in ahead of it (run U7) they cost
+# more setup (core_clk -1.458 ns against -0.852, cfg_clk -1.889 against
+# -1.581 at ss), and the incremental routing after hold repair took the
+# stage from 15 to 87 minutes.
+# The reset trees are dont_touch against repair, which also refuses a
+# diode on them (ODB-0373), so they are freed for this step alone.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
+}
+set fence [lift_channel_fence]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+restore_channel_fence $fence
+foreach net $held {
+  $net setDoNotTouch 1
+}
+global_route -start_incremental
+detailed_placement -max_displacement {600 600}
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_antennas.rpt
 check_antennas -report_file $reports/6_1_grt_antenna.rpt
 
 # Report and save
