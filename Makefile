@@ -121,7 +121,7 @@ ci-check-shift: $(BUILD_DIR)/4_2_scan.odb
 
 # Test command: model checks, bench and mutants, the flow through
 # global placement with its checks, and the placed floorplan check
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 ci:
 	python3 model/test_model.py

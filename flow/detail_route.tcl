@@ -19,35 +19,15 @@ file mkdir $reports
 # always ends with a database. What is left is reported, never hidden.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/6_2_route_drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
-puts "detail_route: [drt::detailed_route_num_drvs] routing violations after the first route"
+puts "detail_route: [drt::detailed_route_num_drvs] routing violations after the route"
 
-# Repair antennas that the router's detours made, and route the new
-# diodes, up to ANTENNA_ROUNDS rounds of ANTENNA_ROUTE_ITERATIONS passes
-# The reset trees stay dont_touch against repair, which also refuses a
-# diode on them (ODB-0373), so they are freed until the rounds end.
-set held {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend held $net
-  }
-}
+# Report the antennas that the router's detours made
+# Diodes go in at global routing alone. A round of antenna repair after
+# the route sent the next detailed_route back over the whole design: in
+# run V1 its first pass climbed from 37,165 to over 61,000 violations
+# with 436 um of cell displacement in all, so the passes spent before it
+# were lost. What is left here is for sign-off's antenna check.
 check_antennas -report_file $reports/6_2_route_antenna.rpt
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [ant::antenna_violation_count] > 0} {incr round} {
-  puts "detail_route: [ant::antenna_violation_count] antenna violations, repair round $round"
-  set fence [lift_channel_fence]
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  restore_channel_fence $fence
-  detailed_placement -max_displacement {600 600}
-  check_placement -verbose
-  global_connect
-  detailed_route -output_drc $reports/6_2_route_drc.rpt -verbose 1 -droute_end_iter $::env(ANTENNA_ROUTE_ITERATIONS)
-  check_antennas -report_file $reports/6_2_route_antenna.rpt
-}
-
-foreach net $held {
-  $net setDoNotTouch 1
-}
 
 # Report and save
 set channel [open $reports/6_2_route_summary.txt w]
