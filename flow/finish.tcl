@@ -19,6 +19,26 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 global_connect
 check_placement -verbose
 
+# Take the stray backslashes out of the names of the fanout trees
+# flow/fanout.tcl names its branch nets and buffers after the net that
+# they split, with brackets and dots mapped to underscores but the
+# escaping backslashes kept (u_sss_slot_present\_0\__tree0_9). The
+# parasitics reader stops on such a name in a SPEF (STA-1670, run V1),
+# so each backslash that escapes no bracket, dot or slash is removed.
+set block [ord::get_db_block]
+set renamed 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[regexp {\\[^\]\[./]} $name]} {
+    set plain [regsub -all {\\([^\]\[./])} $name {\1}]
+    if {![$object rename $plain]} {
+      error "finish: cannot rename $name to $plain"
+    }
+    incr renamed
+  }
+}
+puts "finish: $renamed names without stray backslashes"
+
 # Write the database, layout and netlist
 # They are written ahead of extraction, which drops the router's patches.
 write_db $build/6_final.odb
