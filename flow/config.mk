@@ -53,9 +53,7 @@ export THREADS := 8
 export SEED := 42
 
 # Detailed routing
-# Threads of the router, and the passes of its first route and of each
-# round of antenna repair after it (flow/detail_route.tcl)
+# Threads of the router and the last pass of its route
+# (flow/detail_route.tcl). Antenna diodes go in at global routing alone.
 export ROUTE_THREADS ?= 14
 export DETAIL_ROUTE_ITERATIONS ?= 16
-export ANTENNA_ROUNDS ?= 1
-export ANTENNA_ROUTE_ITERATIONS ?= 6

@@ -13,7 +13,7 @@ puts "detail_route: opened 6_1_grt.odb"
 set reports $build/reports
 file mkdir $reports
 
-# Route on the global routes, for at most DETAIL_ROUTE_ITERATIONS passes
+# Route on the global routes, up to pass DETAIL_ROUTE_ITERATIONS (from 0)
 # The route of run U3b still had 6,677 violations after ten passes of
 # 5 to 14 minutes each, so the pass count is bounded and the stage
 # always ends with a database. What is left is reported, never hidden.
