@@ -39,6 +39,26 @@ foreach object [concat [$block getNets] [$block getInsts]] {
 }
 puts "finish: $renamed names without stray backslashes"
 
+# Give nets that share a cell's name a name of their own
+# The tree stage names some buffers and their output nets alike
+# (_42999__copy14_skew0), which no Verilog netlist can hold: sign-off's
+# reading of V1's netlist stopped on it. Such a net gets the suffix _net.
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $cells $name]} {
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+      error "finish: cannot rename net $name to ${name}_net"
+    }
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from cells"
+
 # Write the database, layout and netlist
 # They are written ahead of extraction, which drops the router's patches.
 write_db $build/6_final.odb
