@@ -3,6 +3,11 @@
 include = "signoff/csce.limits.toml"
 design = "design.json"
 
+# cfg_clk comes from core_clk's generator at half its rate with aligned
+# edges, and the crossings between them are timed with one core period
+# (BEAMISH-CSCE architecture, Clocks, modes and resets)
+related_clocks = [["cfg_clk", "core_clk"]]
+
 # Stage of the layout under judgement, 6_final once routed
 [vars]
 stage = "6_final"
@@ -107,3 +112,41 @@ reason = "in test mode reset_sync passes the port straight through, and the test
 scheme = "synchroniser"
 from = ["smp_clk_valid"]
 reason = "outside pin with no timing relation to any clock, sampled by sync_2ff in the sample and core domains"
+
+# Sample FIFO and sample domain status, through sync_2ff
+# Synthesis merges the top bit of each binary pointer with the same bit of
+# its Gray count, so read_pointer[4] feeds a synchronizer as the Gray bit.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_pointer_gray[*]_reg", "u_fifo.write_pointer[4]_reg", "u_fifo.read_pointer_gray[*]_reg",
+  "u_fifo.read_pointer[4]_reg", "u_fifo.write_request_reg", "u_fifo.write_acknowledge_reg",
+  "u_fifo.read_request_reg", "u_fifo.read_acknowledge_reg", "u_fifo.overflow_toggle_reg",
+  "u_ctrl.fifo_write_allow_reg", "u_ctrl.refused_binary_sample[15]_reg", "u_ctrl.refused_gray_sample[*]_reg",
+  "u_ctrl.smp_enable_reg", "u_ctrl.smp_run_reg", "u_ctrl.smp_reset_done_reg"]
+reason = "Gray pointers, handshake requests and acknowledges, and run and status levels between the sample and core domains, each into a sync_2ff (BEAMISH-CSCE architecture, Clocks, modes and resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage[*]_reg"]
+reason = "FIFO words, read in the core domain only below the synchronized write pointer"
+
+# Chains that end on a sample-domain flop
+[[crossing]]
+scheme = "other"
+from = ["u_capture.history3[11]_reg", "u_capture.integrator1[90]_reg"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is read only in scan shift, on scan_clk; the functional mode's budget on it against core_clk is no path that carries data"
+
+# Register interface bits that the register map leaves unused
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]", "axi_rdata[26]", "axi_rdata[27]"]
+reason = "every access answers OKAY, and no register of the map has a bit 26 or 27 that can be 1 (doc/interface.rst)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb[2]",
+  "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]",
+  "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]"]
+reason = "registers are whole words, and no writable field of the map lies in bits 14 to 27 or needs byte lane 2 alone (doc/interface.rst)"
