@@ -16,6 +16,21 @@ file mkdir $reports
 
 # Fill the empty sites of every row
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Tie every cell's supply pins, the reset trees' too
+# The tree stage marks the reset trees dont_touch against repair, and
+# global_connect skips such cells (ODB-0383): on run V1's final database
+# sign-off found 5,860 supply pins on no net. Nothing is repaired after
+# this stage, so the marks are taken off before the supplies are tied.
+set block [ord::get_db_block]
+set freed 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    incr freed
+  }
+}
+puts "finish: $freed dont_touch marks taken off"
 global_connect
 check_placement -verbose
 
@@ -25,7 +40,6 @@ check_placement -verbose
 # escaping backslashes kept (u_sss_slot_present\_0\__tree0_9). The
 # parasitics reader stops on such a name in a SPEF (STA-1670, run V1),
 # so each backslash that escapes no bracket, dot or slash is removed.
-set block [ord::get_db_block]
 set renamed 0
 foreach object [concat [$block getNets] [$block getInsts]] {
   set name [$object getName]
