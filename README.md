@@ -6,7 +6,7 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 ## Status
 
-The design is not signed off, and no routed layout exists yet. The RTL, the top-level testbench and the flow through global routing are in place, with detailed routing, fill, GDS and `make signoff` written but not yet run to the end. Global routing finishes without overflow, with repair and antenna diodes, but its timing is far from closed, and detailed routing of its result had not converged when this state was committed (`runs/route_6_repair.rst`). Each figure below names the run and the commit that made it.
+The design is not signed off. `make signoff` from a clean checkout (run V2, commits `980d86b` to `1243ad1`, `runs/route_7_release.rst`) reached GDS with a detailed route bounded at 17 passes that leaves 1,511 violations, and a whole sign-off run in both modes: bench, gatesim, equivalence, crossings, structure, coverage, mutants, power, sdc and parasitics passed; routing, DRC, LVS, antennas, grid, IR, slack, clocks and electrical failed, each listed in `signoff/pending`. RTL freeze is declared at commit `04381d6` (the last RTL change); later RTL changes need a reason from a report, a review or a failing test. The outline at freeze is 1,768 x 2,652 um (45% starting utilization, 1.5:1, run V2 floorplan). `make ci` passed from a clean checkout with an empty home in 932 s at `731bfa2`; later commits change the final stage, the sign-off configuration and records, which CI does not run. The figures below the table's first rows are from earlier runs unless they name V2.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
