@@ -516,3 +516,53 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 8,459
      - 
      - ``route_6_repair.rst``
+   * - route-3 (V1)
+     - ``980d86b`` on U7's global route
+     - detailed route of three passes, one antenna round, final stage; stopped in reading its own SPEF (STA-1670)
+     - 
+     - 
+     - 
+     - 0
+     - 37,165, then 129,640 after the antenna round
+     - 
+     - ``route_7_release.rst``
+   * - route-4 (V2)
+     - ``980d86b`` to ``0e1601a``
+     - ``make signoff`` from a clean checkout: detailed route bounded at pass 16, final stage, GDS
+     - -0.715 (cfg_clk -1.263), own extraction
+     - 
+     - -0.236 (ff)
+     - 0
+     - 1,511
+     - 
+     - ``route_7_release.rst``
+   * - signoff-1 (V2)
+     - ``8a8e9c4``
+     - whole sign-off of V2, read before its rtl check ended
+     - 
+     - 
+     - 
+     - 
+     - 418 shorts
+     - 
+     - ``route_7_release.rst``
+   * - signoff-2 (V2b)
+     - ``1243ad1``
+     - final stage, GDS, whole sign-off and own checks again on V2's route: FAIL, 20 checks passed
+     - -2.099 (func ss, cfg_clk)
+     - -154.3
+     - -0.592 (shift ss)
+     - 0
+     - 1,423 router, 418 shorts
+     - 1,070,870
+     - ``route_8_signoff.rst``
+   * - grt-20 (V3)
+     - ``d12fb2f`` with the shift hold stage, tt for hold, repair after diodes and met1 at 0.35
+     - global route from V2's tree; stopped in antenna repair (GRT-0232)
+     - -1.246 before repair
+     - -404.1
+     - 
+     - 0
+     - 
+     - 
+     - ``route_8_signoff.rst``

@@ -6,43 +6,50 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 ## Status
 
-The design is not signed off. `make signoff` from a clean checkout (run V2, commits `980d86b` to `1243ad1`, `runs/route_7_release.rst`) reached GDS with a detailed route bounded at 17 passes that leaves 1,511 violations, and a whole sign-off run in both modes: bench, gatesim, equivalence, crossings, structure, coverage, mutants, power, sdc and parasitics passed; routing, DRC, LVS, antennas, grid, IR, slack, clocks and electrical failed, each listed in `signoff/pending`. RTL freeze is declared at commit `04381d6` (the last RTL change); later RTL changes need a reason from a report, a review or a failing test. The outline at freeze is 1,768 x 2,652 um (45% starting utilization, 1.5:1, run V2 floorplan). `make ci` passed from a clean checkout with an empty home in 932 s at `731bfa2`; later commits change the final stage, the sign-off configuration and records, which CI does not run. The figures below the table's first rows are from earlier runs unless they name V2.
+The design is not signed off. The figures below come from run V2b unless a row names another run: run V2's detailed route (a clean checkout of `980d86b` through `make signoff`, bounded at 17 passes, 1,511 violations left; `runs/route_7_release.rst`), with the final stage, GDS, a whole `signoff run` in both modes at three corners and the own checks (`make checks`) run again at commit `1243ad1` (`runs/route_8_signoff.rst`). Sign-off: FAIL, with 20 checks passed and rtl, routing, antenna, drc, lvs, slack, clocks, electrical and record failed, each listed in `signoff/pending` with its figure. RTL freeze is declared at commit `04381d6` (the last RTL change); later RTL changes need a reason from a report, a review or a failing test. The outline at freeze is 1,768 x 2,652 um (45% starting utilization, 1.5:1). The routed layout of V2b:
+
+![Routed layout of run V2b, commit 1243ad1](runs/csce_route.png)
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Estimator throughput (`est_subframe_cycles`) | at most 24,000 cycles | 24,000 | bench `+test=workload` | `04381d6` |
-| Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 | bench `+test=restart` | `04381d6` |
-| Setup slack, core_clk and cfg_clk, placed, ss_100C_1v60 | at least -0.63 and -1.27 ns (trial) | -1.077 and -0.569 ns, 816 slew misses | placement of run U3b, `runs/route_6_repair.rst` | `c7bfe57` |
-| Setup slack after the tree, core_clk and cfg_clk, ss | met | -0.206 and +0.090 ns (placement parasitics) | run U1, `runs/route_6_repair.rst` | `4d31def` |
-| Hold after the tree, ff | met | +0.057 ns | run U1 | `4d31def` |
-| Setup and hold with global route estimates, ss and ff | met | after repair -0.227 ns setup on core_clk; after antenna diodes -0.852 ns (core_clk), -1.581 ns (cfg_clk), hold -0.225 ns at ff: missed | run U3b, `runs/route_6_repair.rst` | `c7bfe57` |
-| Setup and hold at ss and ff, routed, both modes | met | not yet | | |
-| Insertion delay (core, cfg / smp) | 3.5 / 3.0 ns | 3.589, 3.335 / 2.921 ns with placement parasitics: core missed | `scripts/clock_tree.tcl` on the tree of run U3b | `c7bfe57` |
-| Skew within a domain and across core/cfg | 0.6 ns | 0.558 (core), 0.288 (cfg), 0.427 (smp), crossings -0.352 and +0.487 ns, placement parasitics | `scripts/clock_tree.tcl` on the tree of run U3b | `c7bfe57` |
-| Reset release spread | 1.5 ns | at most 1.141 ns (estimator), placement parasitics | `scripts/reset_release.tcl` on the tree of run U3b | `c7bfe57` |
-| Global route overflow | none | none | runs U3b and U6 | `c7bfe57`, `dc8fa30` |
-| Detailed route violations | none | not converged: 80,293 after the first pass, 8,459 after the eighth, mostly met1 and met2 shorts | run U3dr, `runs/route_6_repair.rst` | `c7bfe57` with `dc8fa30`'s detailed route |
-| Recovery and removal, both modes | met | not yet | | |
-| Idle power ratio | at most 15% | 7.60% on a placed netlist (estimate, no SPEF) | `doc/checks.rst`, Idle power | `3da434a` |
-| Flops behind clock gates | at least 90% | 99.0% at placement | placement of run U3b | `c7bfe57` |
-| Starting utilization | 45% | 44.51% placed (`scripts/utilization.tcl`) | placement of run U3b | `c7bfe57` |
-| Static IR drop per rail | at most 3% | not yet | | |
-| Cells | about 38,000 | 59,388 at synthesis | `make synth` | `04381d6` |
-| RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | `signoff run --only coverage` | `04381d6` |
-| Bench mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` | `d3edc9e` |
+| Estimator throughput (`est_subframe_cycles`) | at most 24,000 cycles | 24,000 | sign-off bench, V2b | `1243ad1` |
+| Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 | sign-off bench, V2b | `1243ad1` |
+| Bench on the final netlist (gatesim) | all runs pass | 20 of 20 | V2b | `1243ad1` |
+| Setup, routed, func | met at ss, tt, ff | -2.099 ns at ss (449 endpoints, `u_pss.best_metric2` to `u_regs.axi_rdata`); +3.177 tt, +4.243 ff: missed | V2b | `1243ad1` |
+| Hold, routed, func | met | -0.022 ss, -0.162 tt, -0.135 ff ns, at SRAM `addr1` pins: missed | V2b | `1243ad1` |
+| Setup and hold, routed, shift | met | setup +10.801 ns; hold -0.592 ss, -0.485 tt, -0.337 ff ns (cfg to core registers): missed | V2b | `1243ad1` |
+| Recovery and removal, both modes | met | recovery met everywhere; removal -0.029 ns in shift at ss (2 pins of `core_free_reset_sync`): missed | V2b, `scripts/reset_timing.py` | `1243ad1` |
+| Insertion delay (core, cfg / smp), routed, ss | 3.5 / 3.0 ns | 3.987, 3.615 / 3.654 ns: missed | V2b, `scripts/clock_tree.tcl` | `1243ad1` |
+| Skew within a domain and across core/cfg | 0.6 ns | core 0.875, cfg 0.393, smp 1.156; crossings -0.604 and +0.650 ns: missed | V2b, `scripts/clock_tree.tcl` | `1243ad1` |
+| Clock pin slew at tt | 150 ps | 298 ps, 5,332 pins over: missed | V2b, sign-off clocks | `1243ad1` |
+| Reset release spread per domain, ss | 1.5 ns | 1.681 ns (estimator), others at most 0.812: missed | V2b, `scripts/reset_release.tcl` | `1243ad1` |
+| Global route overflow | none | none | V2 | `980d86b` |
+| Detailed route and DRC | clean | 1,511 router violations after 17 passes; sign-off 418 shorts, DRC m1.2 199, m2.2 125 and others: missed | V2, V2b | `48d79b5`, `1243ad1` |
+| LVS | clean | 80 shorts from the unfinished route; all else matched | V2b | `1243ad1` |
+| Antenna | clean | 157 nets: missed | V2b | `1243ad1` |
+| Slew and capacitance | Liberty and SDC limits | 5,221 slew and 10 capacitance misses at ss: missed | V2b | `1243ad1` |
+| Static IR drop per rail | at most 3% | 0.049% VDD, 0.061% VSS (sign-off's default sources over all top straps) | V2b | `1243ad1` |
+| Idle power ratio | at most 15% | 6.00% (7.118 over 118.557 mW, tt, sign-off's SPEF) | V2b, `scripts/idle_power.sh` | `1243ad1` |
+| Flops behind clock gates | at least 90% | 99.0% | V2b, `scripts/gated_flops.tcl` | `1243ad1` |
+| Starting utilization | 45% | 44.51% | V2b, `scripts/utilization.tcl` | `1243ad1` |
+| No unknown control output after reset | none | none in 300 cycles of each clock, final netlist | V2b, `scripts/xcheck_reset.sh` | `1243ad1` |
+| Scan flush of the final netlist | all chains | 16 of 16 | V2b, `scripts/scan_flush.sh` | `1243ad1` |
+| Final netlist against the RTL (sign-off rtl) | proved | outputs, clocks, resets and macro inputs proved; 1,186 of 16,889 registers not shown equal (63 differ): missed, not yet analysed | V2b | `1243ad1` |
+| Cells | about 38,000 | 59,380 at synthesis | V2b, sign-off size | `1243ad1` |
+| RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | V2b | `1243ad1` |
+| Bench mutants | 85% of 30, 70% of 20 in control | 90%, 100% | V2b | `1243ad1` |
 
-`make ci` passed from a clean checkout with an empty home folder in 869 s at commit `9a670e5`; the later commits change only the README and `runs/`.
+`make ci` passed from a clean checkout with an empty home folder in 932 s at `731bfa2`, and when the work up to `d12fb2f` landed (1,066 s). CI runs the flow through placement only; the stages after it run in `make signoff`.
 
-Open items:
+Open items, beyond the misses in the table (`runs/route_8_signoff.rst` gives the reasons read from the reports):
 
-- Antenna repair after global routing finds about 1,350 violations, nearly all of the side-area ratio on the long met3 and met4 runs of nets that cross the SRAM field, and puts in 9,000 to 11,000 diodes. Before or after timing repair, their load costs 0.6 to 0.7 ns of setup on `core_clk`, and up to 1.6 ns on `cfg_clk` (runs U3b and U7).
-- Detailed routing starts from about 80,000 violations, most of them met1 shorts, and was not finished in any run: the route of U3b stood at 8,459 after eight passes, falling by a tenth a pass. Global routing leaves 35% of met1 and 15% of met2 to it now (run U6), against 25% in U3b, but no route at 35% has been detail-routed.
-- Setup with global route estimates misses on paths between the bands: from the FIFO's read pointer in the north band to `u_ctrl.search_new_window` in the south band, from the control unit and the PSS results to `axi_rdata`, and in the interpolator's multipliers.
-- Clock insertion on `core_clk` is 3.589 ns with placement parasitics, 0.089 ns over its limit, at the interpolator's line buffer in the south band (`signoff/pending`). The other clock and reset figures are within their limits with placement parasitics, and none has been measured on extracted parasitics. The `smp_free` registers of the control unit sit in the south band, 3 mm from the `smp_clk` pin.
-- The design has 1.56 times the requirement's 38,000 cells. The PSS bank and the interpolator are the largest units (`runs/synth_1.rst`).
-- Three mutants survive. Mutant 15 (an SRAM's write port held selected) only rewrites the last word and shows at no output. Mutant 19 (the SSS record ring's reset) is never read. Mutant 23's constant feeds slot 10 of the SSS detector, whose presence flag is 1 from the first clock edge after reset, so no output can show it; the near-tie search case catches the fault in slot 15 that it was taken for (`doc/testbench.rst`).
-- `make signoff` and `make checks` have not yet run: no routed database exists for them. The scan flush and the reset X check last ran on the stitched global placement of commit `946e207`, the idle power ratio on a placed netlist, and the clock and reset release checks on a tree database with placement parasitics. `tests/clock_tree/run_tests.sh` gives 6 of 7 cases as expected on the tree of run U1; the case `placement_spef` stops with `cannot read SPEF` (STA-1670) instead of finding clock nets without parasitics.
-- RTL freeze is not declared, since the paths between the bands may still call for RTL changes. The outline of commit `04381d6`'s synthesis is 1,768 x 2,652 um at the 1.5:1 aspect ratio.
+- 1,458 of the detailed route's 1,511 violations lie in the west strip between x = 100 and 300 um, at the `u_regs` coefficient registers and the western SRAMs' pins, which placement packed to 55 to 68% of the free area. Detailed routing took 4 h 18 min, its last passes mostly on one thread there.
+- The flow's timing is optimistic against sign-off's: sign-off's ss extraction gives 5.4% more wire capacitance and 20% more wire resistance than the flow's own, and `cfg_clk` reads -1.263 ns in the flow's final report against -2.099 ns in sign-off.
+- Hold is repaired in the functional mode at ss and ff only; the shift mode's cfg-to-core paths and the SRAMs' typical-only pins at tt miss. A shift-mode hold stage and tt for hold have been tried at global route only (run V3, `runs/route_8_signoff.rst`).
+- The antenna diodes go in after the last slew repair, and the long SRAM capture nets to the readback muxes carry up to 585 fF.
+- The IR figure uses sign-off's default of sources over all top straps, which `signoff help closing` says shows little; no pad or bump plan is given to it yet.
+- The three surviving mutants (15, 19, 23) are explained in `doc/testbench.rst`.
+- `tests/clock_tree/run_tests.sh` case `placement_spef` last stopped with STA-1670 (names with stray backslashes); it has not been rerun since the final stage cleans those names.
 
 ## Tools
 
@@ -64,7 +71,7 @@ The project needs the installed tools below and nothing else.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `bash scripts/run_bench.sh` | builds and runs every testbench run outside sign-off |
 | `make place` | synthesis, floorplan, power grid and placement into `build/csce` |
 | `make probe` | ten global routing iterations on the placed database, with the overflow by 100 um tile (`scripts/overflow_map.py`) |
