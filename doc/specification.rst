@@ -364,6 +364,8 @@ The core tree reaches about 2,300 um from the ``core_clk`` pin to the far corner
 
 The trees are built by ``flow/cts.tcl``. Each clock port drives its test mux (``mux2_8``) directly, without the budgeted port buffer. Below each root, registers are grouped by 16 under a ``clkbuf_16`` leaf buffer, and leaf buffers and leaf gates are grouped by up to 12 within 250 um under a ``clkinv_16`` bottom node. Each bottom node is fed from the root by a line of its own, ``clkinv_16`` stages at most 2,000 um apart along whichever L-shaped path crosses less of the SRAM field, since the macros block ``met1`` to ``met4``. No tree cell drives more than one long wire. The shallower domains are then padded at their roots with ``clkbuf_16`` stages to the deepest, and early leaves get up to two delay cells. The measured stages are longer than the budget: at ss the root gate takes about 0.63 ns and a leaf gate 0.44 ns, and the worst arrival right after the tree is 3.47 ns on ``core_clk``, 3.34 ns on ``cfg_clk`` and 2.78 ns on ``smp_clk`` with placement parasitics (``runs/route_6_repair.rst``).
 
+Hold is repaired in both modes. The tree stage repairs it with the functional constraints at ss and ff, with scan enable freed so that shift paths within a domain are seen. In shift mode ``scan_clk`` drives all three trees, so the paths between cfg and core registers, which are crossings in the functional mode, have a hold check too: ``flow/shift_hold.tcl`` reads the shift constraints alone after the tree and repairs hold at ss, ff and tt with a 0.1 ns margin. The global route stage repairs hold again at ss, ff and tt, tt because the SRAMs have a typical view only.
+
 Floorplan
 ---------
 

@@ -52,6 +52,9 @@ export SCAN_CHAINS := 16
 export THREADS := 8
 export SEED := 42
 
+# Hold margin of the shift mode's repair (flow/shift_hold.tcl)
+export SHIFT_HOLD_MARGIN ?= 0.1
+
 # Detailed routing
 # Threads of the router and the last pass of its route
 # (flow/detail_route.tcl). Antenna diodes go in at global routing alone.

@@ -3,15 +3,19 @@
 # Read both corners
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
-define_corners ss ff
+# The typical corner joins for hold: the SRAMs have a typical view only,
+# and V2's sign-off run read its worst hold at their address pins at
+# tt_025C_1v80 (-0.162 ns, 26 endpoints), not at ff.
+define_corners ss ff tt
 read_liberty -corner ss $::env(SLOW_LIB)
 read_liberty -corner ff $::env(FAST_LIB)
-foreach corner {ss ff} {
+read_liberty -corner tt $::env(TYPICAL_LIB)
+foreach corner {ss ff tt} {
   read_liberty -corner $corner $::env(SRAM_LIB)
 }
-read_db $build/5_cts.odb
+read_db $build/5_2_shift.odb
 source flow/legalize.tcl
-puts "global_route: opened 5_cts.odb"
+puts "global_route: opened 5_2_shift.odb"
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -26,7 +30,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_cong
 proc report_stage {stage} {
   global reports
   set summary {}
-  foreach corner {ss ff} {
+  foreach corner {ss ff tt} {
     foreach clock {core_clk cfg_clk smp_clk} {
       foreach {delay kind} {max setup min hold} {
         set worst [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 1]

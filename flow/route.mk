@@ -2,13 +2,14 @@
 
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
-STAGE_VIEWS := $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIB) $(PLATFORM_DIR)/setRC.tcl
+STAGE_VIEWS := $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(SRAM_LIB) $(PLATFORM_DIR)/setRC.tcl
 
 SIGNOFF_CONFIG ?= signoff/csce.toml
 SIGNOFF_FLAGS ?= -j $(THREADS)
 
-.PHONY: cts grt route final gds signoff route-figures
+.PHONY: cts shift grt route final gds signoff route-figures
 cts: $(BUILD_DIR)/5_cts.odb
+shift: $(BUILD_DIR)/5_2_shift.odb
 grt: $(BUILD_DIR)/6_1_grt.odb
 route: $(BUILD_DIR)/6_2_route.odb
 final: $(BUILD_DIR)/6_final.odb
@@ -21,8 +22,15 @@ $(BUILD_DIR)/cts.stamp: flow/cts.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/5_cts.log flow/cts.tcl)
 
+# Hold repair in scan shift mode
+$(BUILD_DIR)/shift.stamp: flow/shift_hold.tcl flow/legalize.tcl flow/config.mk $(SHIFT_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_cts.odb FORCE
+	$(stamp)
+
+$(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/shift.stamp
+	$(call timed,$(OPENROAD) -log $(LOG_DIR)/5_2_shift.log flow/shift_hold.tcl)
+
 # Global route, repair and antenna diodes
-$(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_cts.odb FORCE
+$(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_2_shift.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt.stamp

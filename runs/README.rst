@@ -566,3 +566,33 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_8_signoff.rst``
+   * - grt-21 (V3b)
+     - ``d12fb2f`` with the shift hold stage, tt for hold, a second repair after the diodes
+     - global route from V2's tree; stopped at the second repair (EST-0104)
+     - -1.028 before repair
+     - -340.8
+     - 
+     - 0
+     - 
+     - 
+     - ``route_8_signoff.rst``
+   * - grt-22 (V3c)
+     - as V3b, with 50% margins on the first repair instead
+     - stopped by hand after 25 minutes in the first repair
+     - -1.028 before repair
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``route_8_signoff.rst``
+   * - grt-23 (V3f)
+     - ``d12fb2f`` with the shift hold stage and tt for hold, as committed next
+     - global route from V2's tree, repair, 10,265 diodes
+     - -0.677 (cfg_clk -1.696)
+     - -56.6
+     - -0.024 (ff)
+     - 0
+     - 
+     - 
+     - ``route_8_signoff.rst``

@@ -137,3 +137,44 @@ With 35% of met1 kept back (V3), global routing had no overflow and 51.2% of the
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 Before timing repair V3 read -1.246 ns on ``core_clk`` and -1.541 ns on ``cfg_clk`` at ss, against V2's -0.994 and -1.648 ns. Met1 is back at 25% for run V3b.
+
+Run V3b kept met1 at 25% and routed without overflow. Before timing repair it read -1.028 ns on ``core_clk`` at ss. A second ``repair_design`` after the diodes, with 20% slew and capacitance margins, then stopped as in run U6:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+Run V3c moved the margins to the first ``repair_design`` instead (50%, the margin that ``signoff help closing`` reports for diodes at a top, with scan enable and test mode freed). It ran on one thread for over 25 minutes without finishing its first progress step on 69,839 nets, and was stopped. The stage keeps its plain ``repair_design``, and the diode nets' slew stays open.
+
+Run V3f is what the flow keeps: the shift hold stage, tt in the global route stage's corners, met1 at 25%, and the stage's plain ``repair_design``. From V2's tree it took 1,025 s for the global route stage. No overflow; 10,265 diodes in five rounds (4,469 in the first); 3,155 limit misses in the stage's report (V2: 2,907).
+
+.. list-table:: After repair and diodes, global route estimates
+   :header-rows: 1
+
+   * - Figure
+     - V2
+     - V3f
+   * - setup core_clk, ss
+     - -0.587 ns (248 endpoints)
+     - -0.677 ns (385)
+   * - setup cfg_clk, ss
+     - -0.695 ns (7)
+     - -1.696 ns (9)
+   * - hold core_clk, ff
+     - -0.136 ns (39)
+     - -0.018 ns (3)
+   * - hold cfg_clk, ff
+     - +0.069 ns
+     - -0.024 ns (1)
+   * - hold, tt
+     - not computed
+     - +0.072 ns (core_clk), +0.124 ns (cfg_clk)
+
+The ``cfg_clk`` miss is the readback path again, ``u_pss.best_index2[3]_reg`` to ``u_regs.axi_rdata``: the ``a222oi_1`` of the readback mux drives a long wire (2.29 ns), followed by twelve ``clkbuf_2`` repeaters and six ``buf_8``; no hold buffer is on it. The mux cell has no stronger size in the library, and the path's length follows from where placement puts the PSS results and ``u_regs``. Its slack moved by 1.0 ns between V2 and V3f, whose tree databases differ only by the shift stage's 97 hold buffers, which makes it a candidate for an RTL change (a register at the source side of the readback mux), with the slack report as its reason; none has been made.
+
+Leaf clock gates (runs V3d and V3e)
+-----------------------------------
+
+A scratch session of the timer, not a committed check, judged the trees: on a tree database at tt with placement parasitics it counts the register clock pins over 150 ps. On V2's tree it counted 5,075 of 17,869 pins over 150 ps (worst 242 ps), against sign-off's 5,332 pins and 298 ps on the routed design; every pin over came from one of 539 ``sdlclkp_4`` gate copies of 16 registers within 150 um.
+
+Run V3d split the leaf gates into copies of at most 8 registers within 75 um (1,436 copies added): no pin over 150 ps (worst 142 ps), 400 over 120 ps, 232 of those behind ``sdlclkp_2`` copies of up to 4 registers. The tree's latency stayed within 0.04 ns of V2's (core_clk worst 3.433 ns at ss after padding), and setup after the tree's repair read +0.024 ns on ``core_clk`` against V2's -0.057 ns. Run V3e gave every copy a ``sdlclkp_4``; its global route then ended with 151 overflow, 147 of them on met3, where the clock nets are routed, and stopped (GRT-0116).

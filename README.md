@@ -75,7 +75,7 @@ The project needs the installed tools below and nothing else.
 | `bash scripts/run_bench.sh` | builds and runs every testbench run outside sign-off |
 | `make place` | synthesis, floorplan, power grid and placement into `build/csce` |
 | `make probe` | ten global routing iterations on the placed database, with the overflow by 100 um tile (`scripts/overflow_map.py`) |
-| `make cts`, `make grt` | the clock and reset trees, and global routing with antenna diodes and repair |
+| `make cts`, `make shift`, `make grt` | the clock and reset trees, hold repair in shift mode, and global routing with antenna diodes and repair |
 | `make route`, `make final`, `make gds` | detailed routing, fill and the final views, and the GDS from KLayout |
 | `make signoff` | the whole flow to GDS, `signoff run signoff/csce.toml` and then the own checks (`make checks`) |
 | `bash tests/unit/<unit>/run.sh` | unit tests of the control, search and estimator paths |
