@@ -178,3 +178,5 @@ Leaf clock gates (runs V3d and V3e)
 A scratch session of the timer, not a committed check, judged the trees: on a tree database at tt with placement parasitics it counts the register clock pins over 150 ps. On V2's tree it counted 5,075 of 17,869 pins over 150 ps (worst 242 ps), against sign-off's 5,332 pins and 298 ps on the routed design; every pin over came from one of 539 ``sdlclkp_4`` gate copies of 16 registers within 150 um.
 
 Run V3d split the leaf gates into copies of at most 8 registers within 75 um (1,436 copies added): no pin over 150 ps (worst 142 ps), 400 over 120 ps, 232 of those behind ``sdlclkp_2`` copies of up to 4 registers. The tree's latency stayed within 0.04 ns of V2's (core_clk worst 3.433 ns at ss after padding), and setup after the tree's repair read +0.024 ns on ``core_clk`` against V2's -0.057 ns. Run V3e gave every copy a ``sdlclkp_4``; its global route then ended with 151 overflow, 147 of them on met3, where the clock nets are routed, and stopped (GRT-0116).
+
+Run V3g went back to 150 um with copies of at most 8 registers, all on ``sdlclkp_4`` (900 copies added): 471 clock pins over 150 ps at tt (worst 187 ps), 1,179 over 120 ps, all behind ``sdlclkp_4`` copies. Its global route had no overflow; after repair and 10,586 diodes it read -0.608 ns on ``core_clk`` and -1.095 ns on ``cfg_clk`` at ss, and hold -0.285 ns at ff (36 endpoints) and -0.202 ns at tt on ``core_clk``. Neither V3d's nor V3g's tree is taken into the flow yet: the first was not routed, and the second leaves too many pins near the limit for the routed design, which read about 1.2 times the slew of the estimate in V2.
