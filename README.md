@@ -39,7 +39,7 @@ The design is not signed off. The figures below come from run V2b unless a row n
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | V2b | `1243ad1` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 90%, 100% | V2b | `1243ad1` |
 
-`make ci` passed from a clean checkout with an empty home folder in 932 s at `731bfa2`, and when the work up to `d12fb2f` landed (1,066 s). CI runs the flow through placement only; the stages after it run in `make signoff`.
+`make ci` passed from a clean checkout with an empty home folder in 967 s at `b731834`. CI runs the flow through placement only; the stages after it run in `make signoff`, and the later commits change records, the README and the tree stage, which CI does not run.
 
 Open items, beyond the misses in the table (`runs/route_8_signoff.rst` gives the reasons read from the reports):
 
@@ -50,7 +50,7 @@ Open items, beyond the misses in the table (`runs/route_8_signoff.rst` gives the
 - The antenna diodes go in after the last slew repair, and the long SRAM capture nets to the readback muxes carry up to 585 fF.
 - The IR figure uses sign-off's default of sources over all top straps, which `signoff help closing` says shows little; no pad or bump plan is given to it yet.
 - The three surviving mutants (15, 19, 23) are explained in `doc/testbench.rst`.
-- `tests/clock_tree/run_tests.sh` case `placement_spef` last stopped with STA-1670 (names with stray backslashes); it has not been rerun since the final stage cleans those names.
+- `tests/clock_tree/run_tests.sh` on V2b's routed database: 6 of 7 cases fail as expected. The case `placement_spef` gives its SPEF from placement estimates, which on a routed database covers every clock net, so the check runs (and fails on insertion, 3.637 ns) instead of refusing the file; the case needs a bad input that still lacks clock parasitics there. It is a listed miss.
 
 ## Tools
 
