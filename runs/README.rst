@@ -596,3 +596,13 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_8_signoff.rst``
+   * - grt-24 (V3h)
+     - ``b731834`` with leaf gate copies of 8 within 100 um on ``sdlclkp_4``
+     - tree and global route from V2's placement; stopped by hand in the second antenna round
+     - -0.981 before repair
+     - -326.6
+     - 
+     - 0
+     - 
+     - 
+     - ``route_8_signoff.rst``
