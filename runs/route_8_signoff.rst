@@ -181,4 +181,4 @@ Run V3d split the leaf gates into copies of at most 8 registers within 75 um (1,
 
 Run V3g went back to 150 um with copies of at most 8 registers, all on ``sdlclkp_4`` (900 copies added): 471 clock pins over 150 ps at tt (worst 187 ps), 1,179 over 120 ps, all behind ``sdlclkp_4`` copies. Its global route had no overflow; after repair and 10,586 diodes it read -0.608 ns on ``core_clk`` and -1.095 ns on ``cfg_clk`` at ss, and hold -0.285 ns at ff (36 endpoints) and -0.202 ns at tt on ``core_clk``. Neither V3d's nor V3g's tree is taken into the flow yet: the first was not routed, and the second leaves too many pins near the limit for the routed design, which read about 1.2 times the slew of the estimate in V2.
 
-Run V3h split the leaf gates into copies of at most 8 registers within 100 um, all on ``sdlclkp_4`` (1,163 copies added): no clock pin over 150 ps at tt with placement parasitics (worst 144 ps), 432 over 120 ps. The tree's latency at ss after padding was 3.433 ns on ``core_clk``, 3.343 ns on ``cfg_clk`` and 2.871 ns on ``smp_clk``, and setup after the tree's repair +0.030 ns on ``core_clk``. Its global route had no overflow, with -0.981 ns on ``core_clk`` before repair. The second antenna round's incremental reroute then ran on one thread for over 30 minutes (4,451 and 2,303 diodes in the first two rounds), and the run was stopped at the end of the session's working time. The tree change is not in the flow: it still needs a global route that finishes, and a routed slew figure.
+Run V3h split the leaf gates into copies of at most 8 registers within 100 um, all on ``sdlclkp_4`` (1,163 copies added): no clock pin over 150 ps at tt with placement parasitics (worst 144 ps), 432 over 120 ps. The tree's latency at ss after padding was 3.433 ns on ``core_clk``, 3.343 ns on ``cfg_clk`` and 2.871 ns on ``smp_clk``, and setup after the tree's repair +0.030 ns on ``core_clk``. Its global route had no overflow, with -0.981 ns on ``core_clk`` before repair. The second antenna round's incremental reroute then ran on one thread for over 30 minutes (4,451 and 2,303 diodes in the first two rounds), and the run was stopped by hand. The tree change is not in the flow: it still needs a global route that finishes, and a routed slew figure.
