@@ -175,7 +175,7 @@ The ``cfg_clk`` miss is the readback path again, ``u_pss.best_index2[3]_reg`` to
 Leaf clock gates (runs V3d and V3e)
 -----------------------------------
 
-A scratch session of the timer, not a committed check, judged the trees: on a tree database at tt with placement parasitics it counts the register clock pins over 150 ps. On V2's tree it counted 5,075 of 17,869 pins over 150 ps (worst 242 ps), against sign-off's 5,332 pins and 298 ps on the routed design; every pin over came from one of 539 ``sdlclkp_4`` gate copies of 16 registers within 150 um.
+A scratch session of the timer, not a committed check, judged the trees: on a tree database at tt with placement parasitics it counts the register clock pins over 150 ps. On V2's tree it counted 5,075 of 17,869 pins over 150 ps (worst 242 ps), against sign-off's 5,332 pins and 298 ps on the routed design. On the routed database with sign-off's tt SPEF, the pins over 150 ps hang on 539 drivers; the 31 largest groups read out, 16 pins each, are all ``sdlclkp_4`` gate copies, which the tree builds with up to 16 registers within 150 um.
 
 Run V3d split the leaf gates into copies of at most 8 registers within 75 um (1,436 copies added): no pin over 150 ps (worst 142 ps), 400 over 120 ps, 232 of those behind ``sdlclkp_2`` copies of up to 4 registers. The tree's latency stayed within 0.04 ns of V2's (core_clk worst 3.433 ns at ss after padding), and setup after the tree's repair read +0.024 ns on ``core_clk`` against V2's -0.057 ns. Run V3e gave every copy a ``sdlclkp_4``; its global route then ended with 151 overflow, 147 of them on met3, where the clock nets are routed, and stopped (GRT-0116).
 
