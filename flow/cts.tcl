@@ -1,26 +1,15 @@
 # Clock trees of csce
 
 # Read both corners
-# The stage reads its own views, since corners must be defined before any
-# Liberty is read.
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
-define_corners ss ff
-read_liberty -corner ss $::env(SLOW_LIB)
-read_liberty -corner ff $::env(FAST_LIB)
-foreach corner {ss ff} {
-  read_liberty -corner $corner $::env(SRAM_LIB)
-}
+source flow/corners.tcl
+read_corners {ss ff}
 read_db $build/4_place.odb
 source flow/legalize.tcl
 puts "cts: opened 4_place.odb"
 read_sdc $::env(FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-# Clock wires run on met3 across and met4 up and down, as routed, rather
-# than on met3 alone as the platform's setting has it.
-set_wire_rc -clock -layers {met3 met4}
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+set_tree_wires
 set reports $build/reports
 file mkdir $reports
 

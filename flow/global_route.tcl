@@ -1,18 +1,13 @@
 # Global route of csce
 
-# Read both corners
-set build $::env(BUILD_DIR)
-set_thread_count $::env(THREADS)
+# Read the corners
 # The typical corner joins for hold: the SRAMs have a typical view only,
 # and V2's sign-off run read its worst hold at their address pins at
 # tt_025C_1v80 (-0.162 ns, 26 endpoints), not at ff.
-define_corners ss ff tt
-read_liberty -corner ss $::env(SLOW_LIB)
-read_liberty -corner ff $::env(FAST_LIB)
-read_liberty -corner tt $::env(TYPICAL_LIB)
-foreach corner {ss ff tt} {
-  read_liberty -corner $corner $::env(SRAM_LIB)
-}
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+source flow/corners.tcl
+read_corners {ss ff tt}
 read_db $build/5_2_shift.odb
 source flow/legalize.tcl
 puts "global_route: opened 5_2_shift.odb"

@@ -16,21 +16,21 @@ final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
 # Clock trees, reset trees and timing repair
-$(BUILD_DIR)/cts.stamp: flow/cts.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/4_place.odb FORCE
+$(BUILD_DIR)/cts.stamp: flow/cts.tcl flow/corners.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/4_place.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/5_cts.log flow/cts.tcl)
 
 # Hold repair in scan shift mode
-$(BUILD_DIR)/shift.stamp: flow/shift_hold.tcl flow/legalize.tcl flow/config.mk $(SHIFT_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_cts.odb FORCE
+$(BUILD_DIR)/shift.stamp: flow/shift_hold.tcl flow/corners.tcl flow/legalize.tcl flow/config.mk $(SHIFT_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_cts.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/shift.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/5_2_shift.log flow/shift_hold.tcl)
 
 # Global route, repair and antenna diodes
-$(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_2_shift.odb FORCE
+$(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_2_shift.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt.stamp

@@ -8,27 +8,19 @@
 # (the port budgets of the second SDC stop on the first's reference
 # pins), so this stage reads the shift constraints alone.
 
-set build $::env(BUILD_DIR)
-set_thread_count $::env(THREADS)
 # The typical corner joins for hold: the SRAMs have a typical view only,
 # and V2's sign-off run read its worst hold at their address pins at
 # tt_025C_1v80 (-0.162 ns, 26 endpoints), not at ff.
-define_corners ss ff tt
-read_liberty -corner ss $::env(SLOW_LIB)
-read_liberty -corner ff $::env(FAST_LIB)
-read_liberty -corner tt $::env(TYPICAL_LIB)
-foreach corner {ss ff tt} {
-  read_liberty -corner $corner $::env(SRAM_LIB)
-}
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+source flow/corners.tcl
+read_corners {ss ff tt}
 read_db $build/5_cts.odb
 source flow/legalize.tcl
 puts "shift_hold: opened 5_cts.odb"
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layers {met3 met4}
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+set_tree_wires
 set reports $build/reports
 file mkdir $reports
 
