@@ -35,7 +35,9 @@ export BUFFER_CELL := sky130_fd_sc_hd__buf_4
 export CORE_UTILIZATION := 45
 # Placed over synthesized and scan cell area in the fenced placement run F
 export PLACEMENT_GROWTH := 1.14
-export DIE_WIDTH ?=
+# The outline is fixed at RTL freeze (1,768 x 2,652 um, from 45% starting
+# utilization at 1.5:1), so that a later netlist cannot move it
+export DIE_WIDTH := 1768
 export CORE_MARGIN := 10
 export MACRO_HALO := 10
 export MAX_ROUTING_LAYER := met4

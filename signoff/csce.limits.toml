@@ -103,3 +103,8 @@ max = 24000
 [[goal]]
 figure = "bench_restart_cycles_max"
 max = 7
+
+# outline at RTL freeze: 1,768 x 2,652 um, from the 45% starting utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 4688736
