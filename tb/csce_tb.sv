@@ -1713,8 +1713,14 @@ module csce_tb;
   task automatic restart_search_domain();
     for (int i = 0; i < restart_total; i++) begin
       wait_cycles(paced_wait(i, 40, 300));
+
+      // Raise the wake level while the stop is awaited
+      // At level 8 the wake can restart the search within two cfg cycles of
+      // the stop, faster than STATUS can be polled.
+      write_register(ADDR_CTRL, search_ctrl(CTRL_FIFO_WAKE_EN | (32'd15 << 4)));
       command_only(CMD_SEARCH_STOP);
       wait_status(STATUS_SEARCH_RUNNING, 32'h0, 300, "search after search_stop");
+      write_register(ADDR_CTRL, search_ctrl(CTRL_FIFO_WAKE_EN | (32'd8 << 4)));
       wait_cycles(random_range(0, 200));
       command_only(CMD_SEARCH_START);
       search_restart_count++;
@@ -2276,9 +2282,10 @@ module csce_tb;
                      group_end_ns[stop_group % GROUP_TIMES] - assert_ns));
 
     // words dropped after the release are counted, those held in the FIFO are not
+    // A group's word reaches the FIFO 8 smp_clk edges after its last sample.
     overflow = 0;
     for (longint group = stop_group; group >= 0 && group > stop_group - 4; group--)
-      if (group_end_ns[group % GROUP_TIMES] > core_release_ns)
+      if (group_end_ns[group % GROUP_TIMES] + 16.0 * SMP_HALF_NS > core_release_ns)
         overflow++;
     check_register(ADDR_OVERFLOW, 32'(overflow), "OVERFLOW after core_rst_n");
     wait_status(STATUS_FIFO_LEVEL, 32'h0, 10, "FIFO after core_rst_n");
@@ -3149,6 +3156,19 @@ module csce_tb;
     end
     cfg_drive_point();
     axi_araddr = ADDR_ID;
+    cycles = 0;
+    forever begin
+      cfg_check_point();
+      if (axi_arready)
+        fail("second read accepted before the first response");
+      if (axi_rvalid)
+        break;
+      cycles++;
+      if (cycles > 40)
+        fail("no response to the first of two reads");
+      cfg_drive_point();
+    end
+    cfg_drive_point();
     repeat (4) begin
       cfg_check_point();
       if (axi_arready)
