@@ -312,18 +312,23 @@ module axil_regs #(
   assign axi_irq = |(events & irq_enable);
 
   // Accept a read
+  // A new read is not taken while the last one is between the group words
+  // and axi_rdata, because its arready would overwrite the group words.
   logic       read_offered;
   logic       read_ready;
+  logic       read_pending;
   logic [9:0] read_word;
 
-  assign read_offered = !read_ready && !axi_rvalid && axi_arvalid;
+  assign read_offered = !read_ready && !read_pending && !axi_rvalid && axi_arvalid;
 
   always_ff @(posedge cfg_clk or negedge cfg_domain_rst_n) begin
     if (!cfg_domain_rst_n) begin
-      read_ready <= 1'b0;
-      read_word  <= '0;
+      read_ready   <= 1'b0;
+      read_pending <= 1'b0;
+      read_word    <= '0;
     end else begin
-      read_ready <= read_offered && core_ready;
+      read_ready   <= read_offered && core_ready;
+      read_pending <= read_ready;
       if (read_offered) begin
         read_word <= axi_araddr[11:2];
       end
@@ -333,64 +338,115 @@ module axil_regs #(
   assign axi_arready = read_ready;
   assign axi_rresp   = 2'b00;
 
-  // Select the read data
+  // Select one word per source group
+  // Each group word is 0 unless the read addresses that group. It takes only
+  // its own group's inputs and read_word, so that it can be placed beside
+  // its source, and the long wires to axi_rdata are timed on cfg_clk.
   logic [8:0]  cell_identity;
-  logic [31:0] read_value;
+  logic [31:0] pss_value;
+  logic [31:0] sss_value;
+  logic [31:0] control_value;
+  logic [31:0] config_value;
+  logic [11:0] coefficient_read;
 
   assign cell_identity = {sss_n_id1, 1'b0} + {1'b0, sss_n_id1} + {7'b0, sss_n_id2};
 
   always_comb begin
-    read_value = '0;
     case (read_word)
-      WORD_ID:          read_value = BLOCK_ID;
-      WORD_CTRL:        read_value[7:0] = {wake_level, 1'b0, cp_extended, fifo_wake_en, sched_en};
-      WORD_STATUS: begin
-        read_value[2:0]   = domain_running;
-        read_value[3]     = core_ready;
-        read_value[4]     = smp_clk_valid_synced;
-        read_value[5]     = est_pending;
-        read_value[10:8]  = est_class;
-        read_value[20:16] = fifo_level;
-      end
-      WORD_EVENTS:      read_value[4:0] = events;
-      WORD_IRQ_ENABLE:  read_value[4:0] = irq_enable;
-      WORD_WINDOW:      read_value[13:0] = window_value;
-      WORD_MBSFN_ID:    read_value[7:0] = mbsfn_id;
-      WORD_SCHEDULE:    read_value[9:0] = schedule;
-      WORD_SUBFRAME:    read_value = {subframe_number, 11'b0, subframe_cycle};
-      WORD_REFUSED:     read_value[15:0] = refused_count;
-      WORD_OVERFLOW:    read_value[15:0] = overflow_count;
-      WORD_FIFO_MAX:    read_value[4:0] = fifo_max;
-      WORD_PSS_METRIC0: read_value[22:0] = pss_metric0;
-      WORD_PSS_INDEX0:  read_value[13:0] = pss_index0;
-      WORD_PSS_METRIC1: read_value[22:0] = pss_metric1;
-      WORD_PSS_INDEX1:  read_value[13:0] = pss_index1;
-      WORD_PSS_METRIC2: read_value[22:0] = pss_metric2;
-      WORD_PSS_INDEX2:  read_value[13:0] = pss_index2;
-      WORD_PSS_BEST:    read_value = {pss_result_valid, 29'b0, pss_best_root};
-      WORD_SSS_RESULT:  read_value = {sss_valid, 6'b0, cell_identity, 5'b0, sss_half_frame, sss_n_id2, sss_n_id1};
-      WORD_SSS_INDEX:   read_value[13:0] = sss_index;
-      WORD_EST_COUNT:   read_value[15:0] = est_count;
-      default: begin
-        if (read_word[9:6] == 4'b0001) begin
-          for (int c = 0; c < CLASSES; c++) begin
-            for (int j = 0; j < TAPS_KEPT; j++) begin
-              if (read_word[5:3] == 3'(c) && read_word[2:0] == 3'(j)) begin
-                read_value[11:0] = coefficient_value[c][j];
-              end
-            end
+      WORD_PSS_METRIC0: pss_value = 32'(pss_metric0);
+      WORD_PSS_INDEX0:  pss_value = 32'(pss_index0);
+      WORD_PSS_METRIC1: pss_value = 32'(pss_metric1);
+      WORD_PSS_INDEX1:  pss_value = 32'(pss_index1);
+      WORD_PSS_METRIC2: pss_value = 32'(pss_metric2);
+      WORD_PSS_INDEX2:  pss_value = 32'(pss_index2);
+      WORD_PSS_BEST:    pss_value = {pss_result_valid, 29'b0, pss_best_root};
+      default:          pss_value = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (read_word)
+      WORD_SSS_RESULT: sss_value = {sss_valid, 6'b0, cell_identity, 5'b0, sss_half_frame, sss_n_id2, sss_n_id1};
+      WORD_SSS_INDEX:  sss_value = 32'(sss_index);
+      default:         sss_value = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (read_word)
+      WORD_STATUS:    control_value = {11'b0, fifo_level, 5'b0, est_class, 2'b0, est_pending,
+                                       smp_clk_valid_synced, core_ready, domain_running};
+      WORD_SUBFRAME:  control_value = {subframe_number, 11'b0, subframe_cycle};
+      WORD_REFUSED:   control_value = 32'(refused_count);
+      WORD_OVERFLOW:  control_value = 32'(overflow_count);
+      WORD_EST_COUNT: control_value = 32'(est_count);
+      default:        control_value = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (read_word)
+      WORD_ID:         config_value = BLOCK_ID;
+      WORD_CTRL:       config_value = {24'b0, wake_level, 1'b0, cp_extended, fifo_wake_en, sched_en};
+      WORD_EVENTS:     config_value = 32'(events);
+      WORD_IRQ_ENABLE: config_value = 32'(irq_enable);
+      WORD_WINDOW:     config_value = 32'(window_value);
+      WORD_MBSFN_ID:   config_value = 32'(mbsfn_id);
+      WORD_SCHEDULE:   config_value = 32'(schedule);
+      WORD_FIFO_MAX:   config_value = 32'(fifo_max);
+      default:         config_value = '0;
+    endcase
+  end
+
+  always_comb begin
+    coefficient_read = '0;
+    if (read_word[9:6] == 4'b0001) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        for (int j = 0; j < TAPS_KEPT; j++) begin
+          if (read_word[5:3] == 3'(c) && read_word[2:0] == 3'(j)) begin
+            coefficient_read = coefficient_value[c][j];
           end
         end
       end
-    endcase
+    end
   end
+
+  // Capture the group words at the end of the arready cycle
+  // A write accepted in the same cycle lands at this edge too, so the read
+  // returns the value from before the write.
+  logic [31:0] read_pss;
+  logic [31:0] read_sss;
+  logic [31:0] read_control;
+  logic [31:0] read_config;
+  logic [11:0] read_coefficient;
+
+  always_ff @(posedge cfg_clk or negedge cfg_domain_rst_n) begin
+    if (!cfg_domain_rst_n) begin
+      read_pss         <= '0;
+      read_sss         <= '0;
+      read_control     <= '0;
+      read_config      <= '0;
+      read_coefficient <= '0;
+    end else if (read_ready) begin
+      read_pss         <= pss_value;
+      read_sss         <= sss_value;
+      read_control     <= control_value;
+      read_config      <= config_value;
+      read_coefficient <= coefficient_read;
+    end
+  end
+
+  // Merge the group words
+  logic [31:0] read_value;
+
+  assign read_value = read_pss | read_sss | read_control | read_config | {20'b0, read_coefficient};
 
   // Return the read data
   always_ff @(posedge cfg_clk or negedge cfg_domain_rst_n) begin
     if (!cfg_domain_rst_n) begin
       axi_rvalid <= 1'b0;
       axi_rdata  <= '0;
-    end else if (read_ready) begin
+    end else if (read_pending) begin
       axi_rvalid <= 1'b1;
       axi_rdata  <= read_value;
     end else if (axi_rready) begin

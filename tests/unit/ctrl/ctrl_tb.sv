@@ -858,6 +858,42 @@ module ctrl_tb;
     join
     end_section();
 
+    // Return read data two cfg cycles after arready
+    // A second read is offered from the first handshake on and must wait for
+    // the first response.
+    begin_section("read latency");
+    @(posedge cfg_clk);
+    #1;
+    axi_araddr  = ADDR_MBSFN_ID;
+    axi_arvalid = 1'b1;
+    do begin
+      @(posedge cfg_clk);
+      #1;
+    end while (!axi_arready);
+    axi_araddr = ADDR_ID;
+    count = 0;
+    do begin
+      @(posedge cfg_clk);
+      #1;
+      count++;
+      check(!axi_arready, $sformatf("no second read accepted %0d cfg cycles after the first", count));
+    end while (!axi_rvalid && count < 8);
+    check(count == 2, $sformatf("rvalid %0d cfg cycles after arready, expected 2", count));
+    check(axi_rdata == 32'h33, $sformatf("first read returns 0x%08x, expected 0x33", axi_rdata));
+    do begin
+      @(posedge cfg_clk);
+      #1;
+    end while (!axi_arready);
+    axi_arvalid = 1'b0;
+    do begin
+      @(posedge cfg_clk);
+      #1;
+    end while (!axi_rvalid);
+    check(axi_rdata == 32'h4353_4345, $sformatf("second read returns 0x%08x, expected ID", axi_rdata));
+    @(posedge cfg_clk);
+    #1;
+    end_section();
+
     // Take each command exactly once
     begin_section("commands act exactly once");
     for (int k = 0; k < 4; k++) begin
