@@ -384,7 +384,30 @@ Addresses are byte addresses. Every register is 32 bits wide, and bits not liste
      - j = 0: 1024, else 0
      - [11:0] two's complement coefficient j of class c (c = 0 to 7, j = 0 to 7). Only j up to (``FREQ_TAPS`` - 1)/2 is stored, and the others read as 0.
 
-The AXI4-Lite slave handles one transaction at a time for each direction. A write is accepted when ``axi_awvalid`` and ``axi_wvalid`` are both high, and ``axi_awready`` and ``axi_wready`` then rise together for one cycle. ``axi_bvalid`` follows in the next cycle and stays high until ``axi_bready``. A read is accepted with ``axi_arready`` high for one cycle, and ``axi_rvalid`` follows in the next cycle and stays high until ``axi_rready``. A new write is not accepted while ``axi_bvalid`` is high, nor a new read while ``axi_rvalid`` is high.
+The AXI4-Lite slave handles one transaction at a time for each direction. A write is accepted when ``axi_awvalid`` and ``axi_wvalid`` are both high, and ``axi_awready`` and ``axi_wready`` then rise together for one cycle. ``axi_bvalid`` follows in the next cycle and stays high until ``axi_bready``. A read is accepted with ``axi_arready`` high for one cycle, and ``axi_rvalid`` rises two cycles later and stays high until ``axi_rready``. A new write is not accepted while ``axi_bvalid`` is high, nor a new read before the response of the last one has been taken.
+
+A read takes these ``cfg_clk`` cycles, counted from the first cycle in which ``axi_arvalid`` is high and the slave is free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - What you see
+     - What the slave does at the end of the cycle
+   * - 0
+     - ``axi_arvalid`` high
+     - takes the address
+   * - 1
+     - ``axi_arready`` high
+     - samples the addressed register
+   * - 2
+     - nothing
+     - loads ``axi_rdata``
+   * - 3 and later
+     - ``axi_rvalid`` high, ``axi_rdata`` held
+     - ends the response at the first edge with ``axi_rready`` high
+
+The word returned is the value of the register at the ``cfg_clk`` edge that ends cycle 1, taken from all its bits at that one edge. With ``axi_rready`` held high, a read takes four cycles from ``axi_arvalid`` to the end of the response, and a master that keeps a read offered gets ``axi_arready`` every fourth cycle.
 
 Where requests meet
 -------------------

@@ -250,6 +250,32 @@ Register file
 
 ``axil_regs`` holds the register map of the interface document and runs on ``cfg_clk``. Configuration values cross into ``core_clk`` as timed synchronous paths and are used as they are. Commands and events follow the cfg phase rule below.
 
+A read passes two register stages. At the ``cfg_clk`` edge that ends the ``axi_arready`` cycle, each source group below loads one word, which is the addressed register if it belongs to that group and 0 otherwise. At the next edge ``axi_rdata`` loads the OR of the five group words, and ``axi_rvalid`` rises with it. A group word takes only its own group's inputs and the read address, so it can be placed beside its source. The core-to-cfg paths of the results therefore end at the group words, within one core period, and the long wires to ``axi_rdata`` start at cfg registers and have a whole cfg period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group word
+     - Registers
+     - Source
+   * - ``read_pss``
+     - ``PSS_METRIC``, ``PSS_INDEX``, ``PSS_BEST``
+     - ``pss_search``
+   * - ``read_sss``
+     - ``SSS_RESULT``, ``SSS_INDEX``
+     - ``sss_detect``
+   * - ``read_control``
+     - ``STATUS``, ``SUBFRAME``, ``REFUSED``, ``OVERFLOW``, ``EST_COUNT``
+     - ``csce_ctrl``, with the FIFO level and the class and pending bits of the estimator in ``STATUS``
+   * - ``read_config``
+     - ``ID``, ``CTRL``, ``EVENTS``, ``IRQ_ENABLE``, ``WINDOW``, ``MBSFN_ID``, ``SCHEDULE``, ``FIFO_MAX``
+     - ``axil_regs``
+   * - ``read_coefficient``
+     - ``COEF``
+     - ``axil_regs``
+
+Every bit of the returned word is sampled at that one edge, so the word is a value that the register held. A write accepted in the ``axi_arready`` cycle takes effect at the same edge, after the sample, so the read returns the value from before the write.
+
 Control
 ~~~~~~~
 
