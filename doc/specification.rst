@@ -56,6 +56,67 @@ Units
      - ``sram_512x32``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``
      -
 
+Size
+~~~~
+
+The block was first estimated at 38,000 cells. The design's own estimate is the synthesis below, at the smallest allowed ``FREQ_TAPS`` of 9 (commit ``79bee2a``, ``flow/synth.tcl``, cells of the sky130hd library without the SRAM macros). The PSS bank and the interpolator hold 61% of the cells. No function is cut to meet the first estimate. Of the 59,401 cells, 58,194 are logic cells once buffers and ties are left out. Scan flops add 14% to the synthesized area, and placement's port, tie and repair buffers another 13% (run U3b's placement of the frozen RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Area (um2)
+   * - Sample capture
+     - 3,680
+     - 987
+     - 41,546
+   * - Sample FIFO
+     - 1,689
+     - 830
+     - 26,898
+   * - PSS matched-filter bank
+     - 22,642
+     - 8,878
+     - 318,033
+   * - SSS detector
+     - 9,959
+     - 2,430
+     - 113,334
+   * - RS extractor
+     - 1,488
+     - 298
+     - 15,744
+   * - Delay-spread estimator
+     - 2,521
+     - 171
+     - 20,089
+   * - Interpolator
+     - 13,327
+     - 1,604
+     - 139,072
+   * - Estimate store
+     - 1,369
+     - 797
+     - 26,281
+   * - Link buffers
+     - 284
+     - 169
+     - 5,842
+   * - Register file
+     - 1,885
+     - 736
+     - 26,484
+   * - Control
+     - 551
+     - 205
+     - 7,577
+   * - Total
+     - 59,401
+     - 17,105
+     - 741,013
+
 Sample capture
 ~~~~~~~~~~~~~~
 
@@ -397,7 +458,7 @@ Floorplan
 
 The outline is a rectangle 1.5 times as tall as it is wide, with its long west edge towards the FFT and the equalizer. Its size follows from the 45% starting utilization, counted as the placed standard-cell area with scan flops over the core area outside the macros and their 10 um halos. Placement adds port, tie and repair buffers to the synthesized cells, so the outline is sized for the synthesized and scan cell area times a growth of 1.14, the ratio that placement gave on earlier outlines. The synthesis of commit ``04381d6`` gives 845,590 um2 of cells with scan flops, and with 2,455,450 um2 of macros and halos this sets a die of 1,768 x 2,652 um with a 10 um margin to the core. The outline joins the limits at RTL freeze.
 
-The eight SRAMs form a field of two columns and four rows against the east edge, flush with the core edge less its halo, because rows narrower than 14 um beside a macro get no tap cell. Antenna 0 takes the two northern rows and antenna 1 the two southern rows, with banks 0 and 1 in the upper row of each antenna and banks 2 and 3 in the lower one. Rows 1 and 3 are mirrored, so that the port 1 data pins of rows 1 and 2 face each other across a read channel, and likewise rows 3 and 4, while the port 0 data pins of rows 2 and 3 share the write channel. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, the offset at which its top pins route. The macros block met1 to met4, so every route between the north and south bands runs through the west strip or the centre and east channels, and every route into a row channel through its west mouth or the centre channel.
+The eight SRAMs form a field of two columns and four rows against the east edge, flush with the core edge less its halo, because rows narrower than 14 um beside a macro get no tap cell. Antenna 0 takes the two northern rows and antenna 1 the two southern rows, with banks 0 and 1 in the upper row of each antenna and banks 2 and 3 in the lower one. Rows 1 and 3 are mirrored, so that the port 1 data pins of rows 1 and 2 face each other across a read channel, and likewise rows 3 and 4, while the port 0 data pins of rows 2 and 3 share the write channel. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, the offset at which its top pins route, and each row snaps to that offset from its own planned place, so the south band keeps its planned height. The macros block met1 to met4, so every route between the north and south bands runs through the west strip or the centre and east channels, and every route into a row channel through its west mouth or the centre channel.
 
 .. list-table::
    :header-rows: 1
@@ -412,13 +473,13 @@ The eight SRAMs form a field of two columns and four rows against the east edge,
      - 30
      - port 1 control pins of the east column, and rows for repeaters
    * - Read and write channels
-     - 70
-     - 32 data pins a macro on one edge, the read capture registers, and every net into the field at the west mouth
+     - 70 planned; 66.5 (read) and 73.4 (write) as placed
+     - 32 data pins a macro on one edge, the read capture registers, and every net into the field at the west mouth; each macro then moves by at most 3.45 um to the pin offset below
    * - West strip
      - 281.2
      - what is left of the core width beside the field
    * - North band
-     - 539.1
+     - 546.5
      - the capture, FIFO and PSS areas, split with the south band by unit area
    * - South band
      - 191.3
@@ -426,7 +487,7 @@ The eight SRAMs form a field of two columns and four rows against the east edge,
 
 Samples and ``smp_clk_valid`` enter on the north edge above the capture unit, the FFT and estimate links on the west edge with ``core_clk`` at mid-height, and AXI4-Lite, ``cfg_clk``, the resets and the scan ports on the south edge.
 
-Placement keeps each unit in its region with a group for each region (``flow/fence.tcl``). Registers join the group of their unit, and every other cell joins the group that most of its neighbours have. The north band takes the capture unit, the FIFO and the PSS bank. The west strip is split by area: its upper part takes the SSS detector, next to the PSS bank, and its lower part the extractor, the spread estimator, the link buffers and the register file, which sits there between the PSS results and the AXI4-Lite pins. The store's logic goes with the fixed register beside it, above or below the field's mid-height, so each antenna's read multiplexer lies at the mouth of its own read channel. The south band takes the interpolator and the control unit. Without the groups, global placement split the SSS detector and the PSS bank's back end between the north and south bands, and their paths crossed the field. The groups hold through global placement only, so that repair and legalization move cells freely.
+Placement keeps each unit in its region with a group for each region (``flow/fence.tcl``). Registers join the group of their unit, and every other cell joins the group that most of its neighbours have. The north band takes the capture unit, the FIFO and the PSS bank. The west strip is split by area: its upper part takes the SSS detector, next to the PSS bank, and its lower part the extractor, the spread estimator, the link buffers and the register file, which sits there between the PSS results and the AXI4-Lite pins. The store's logic goes with the fixed register beside it, above or below the field's mid-height, so each antenna's read multiplexer lies at the mouth of its own read channel. The south band takes the interpolator and the control unit. The register file's read words of the PSS and SSS results (``read_pss``, ``read_sss``) join the groups of their sources, so that only ``cfg_clk`` paths run from them to ``axi_rdata``. The groups of the west strip and the north band stop 20 um short of the field's halo, which keeps global placement off the macros' pin edges and leaves that strip to repair and tree buffers. Without the groups, global placement split the SSS detector and the PSS bank's back end between the north and south bands, and their paths crossed the field. The groups hold through global placement only, so that repair and legalization move cells freely.
 
 Ahead of global placement each ``est_store`` register whose data or address reaches an SRAM pin is fixed on the row nearest to the mean position of those pins, in the channel or band edge nearest to them (within 100 um of a macro end), so the capture registers sit at the ``dout1`` pins with half a cycle to capture. The read selection registers are fixed 30 um west of the write channel's mouth. From repair onwards the three row channels are an exclusive region for these registers and the buffers and ties that serve them or an SRAM (``flow/legalize.tcl``), and every other cell is moved out of the field, so that no repair buffer of a long net lands in a channel. Soft blockages keep global placement out of the channel mouths.
 

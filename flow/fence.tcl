@@ -258,7 +258,8 @@ proc fence_channels {} {
 # region's bounding box, over the macros.
 # The store's logic between its fixed registers goes to the upper west
 # strip, which holds the mouths of the write channel and the northern read
-# channel.
+# channel. The register file's read words of the PSS and SSS results go
+# with their sources, so that only cfg_clk paths cross to the south band.
 set ::unit_bands {
   capture north  fifo north  pss north
   sss upper  extract west  spread west  link_rx west  link_tx west
@@ -297,6 +298,8 @@ proc group_units {} {
     }
     if {[$inst isFixed] && [string match u_est_store.* [$inst getName]]} {
       dict set label $inst [field_side $inst]
+    } elseif {[regexp {^u_regs\.read_(pss|sss)} [$inst getName] -> source]} {
+      dict set label $inst [dict get $::unit_bands $source]
     } elseif {[regexp {^u_([a-z_]+)\.} [$inst getName] -> unit] && [dict exists $::unit_bands $unit]} {
       dict set label $inst [dict get $::unit_bands $unit]
     } else {
@@ -364,10 +367,18 @@ proc group_units {} {
   set strip_bottom [expr {$bottom - $halo}]
   set share [expr {[dict get $area upper] / ([dict get $area upper] + [dict get $area west])}]
   set split [expr {$strip_top - round(($strip_top - $strip_bottom) * $share)}]
+
+  # Keep the groups back from the field's west and north faces
+  # Placement packed the bins beside the macros' pin edges there to 55 to
+  # 68%, and most detailed routing violations lay in them (run V2). The
+  # keep-out holds only through global placement, so repair and tree
+  # buffers may still use it. Placement counts a partial blockage's area
+  # against every group's region (GPL-0301), so none is used.
+  set keepout [expr {round(20 * $dbu)}]
   set boxes [dict create \
-    north [list [$core xMin] $strip_top [$core xMax] [$core yMax]] \
-    upper [list [$core xMin] $split [expr {$left - $halo}] $strip_top] \
-    west [list [$core xMin] $strip_bottom [expr {$left - $halo}] $split] \
+    north [list [$core xMin] [expr {$strip_top + $keepout}] [$core xMax] [$core yMax]] \
+    upper [list [$core xMin] $split [expr {$left - $halo - $keepout}] [expr {$strip_top + $keepout}]] \
+    west [list [$core xMin] $strip_bottom [expr {$left - $halo - $keepout}] $split] \
     south [list [$core xMin] [$core yMin] [$core xMax] $strip_bottom]]
   foreach band $bands {
     set region [odb::dbRegion_create $block band_$band]

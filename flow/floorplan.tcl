@@ -152,7 +152,6 @@ foreach region {north west field south} {
 # The bands share the height left by the field in proportion to their units,
 # so both start at the same density.
 set site_width 0.46
-set row_height 2.72
 set centre_channel 60.0
 set east_channel 30.0
 # Every net into the field passes a channel's west mouth, and at 45 um the
@@ -165,30 +164,29 @@ set band_height [expr {$core_top - $core_bottom - $field_height}]
 set north_height [expr {$band_height * $region_cells(north) / ($region_cells(north) + $region_cells(south))}]
 set north_band [expr {$north_height + $halo}]
 
-# Snap each SRAM to the rows, with its top edge 0.8 um above a multiple
-# of 6.9 um, the offset at which the top pins of this macro route cleanly.
+# Put each SRAM's top edge 0.8 um above a multiple of 6.9 um, the offset at
+# which the top pins of this macro route cleanly. The macros need not sit on
+# the rows, whose halos cut them anyway. Snapped to whole rows with the least
+# offset within four rows, all three channels came out at 59.5 um.
 proc snap_row {bottom} {
-  global core_bottom row_height sram_height
-  set base [expr {round(($bottom - $core_bottom) / $row_height)}]
-  set best ""
-  for {set step -4} {$step <= 4} {incr step} {
-    set y [expr {$core_bottom + ($base + $step) * $row_height}]
-    set offset [expr {fmod($y + $sram_height - 0.8, 6.9)}]
-    set error [expr {min($offset, 6.9 - $offset)}]
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $y $error]
-    }
-  }
-  return [lindex $best 0]
+  global sram_height
+  set top [expr {6.9 * round(($bottom + $sram_height - 0.8) / 6.9) + 0.8}]
+  return [expr {round(($top - $sram_height) * 1000.0) / 1000.0}]
 }
 set east_left [expr {$core_right - $east_channel - $sram_width}]
 set west_left [expr {$east_left - $centre_channel - $sram_width}]
 set east_left [expr {$core_left + ceil(($east_left - $core_left) / $site_width) * $site_width}]
 set west_left [expr {$core_left + floor(($west_left - $core_left) / $site_width) * $site_width}]
-set row1_bottom [snap_row [expr {$core_top - $north_band - $sram_height}]]
-set row2_bottom [snap_row [expr {$row1_bottom - $read_channel - $sram_height}]]
-set row3_bottom [snap_row [expr {$row2_bottom - $write_channel - $sram_height}]]
-set row4_bottom [snap_row [expr {$row3_bottom - $read_channel - $sram_height}]]
+# Each row snaps from its planned place, so that the offsets do not add up
+# and the south band keeps its planned height.
+set planned [expr {$core_top - $north_band - $sram_height}]
+set row1_bottom [snap_row $planned]
+set planned [expr {$planned - $read_channel - $sram_height}]
+set row2_bottom [snap_row $planned]
+set planned [expr {$planned - $write_channel - $sram_height}]
+set row3_bottom [snap_row $planned]
+set planned [expr {$planned - $read_channel - $sram_height}]
+set row4_bottom [snap_row $planned]
 set row_bottoms [list $row1_bottom $row2_bottom $row3_bottom $row4_bottom]
 set row_orients {MX R0 MX R0}
 
