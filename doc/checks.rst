@@ -166,7 +166,7 @@ On placement run E itself it passed.
 Clock and reset checks on the layout
 ------------------------------------
 
-Two checks time the layout in OpenROAD at ss_100C_1v60, with the slow cell Liberty, the SRAM view that the flow reads (``build/csce/views/*.lib``) and the functional constraints ``constraints/csce_func.sdc``, read with every clock propagated. They read the database named by ``CHECK_DB`` (``build/csce/6_final.odb`` unless set) and the extracted parasitics of the ss corner named by ``SPEF``. The flow's final stage removes its own SPEF, so you give one that was extracted from the routed database, such as the one that a sign-off run extracts for ss into its ``parasitics`` folder. Run them from the root of the repository:
+Three checks time the layout in OpenROAD, the clock tree and reset checks at ss_100C_1v60 and the slew check at tt_025C_1v80, each with the cell Liberty of its corner, the SRAM view that the flow reads (``build/csce/views/*.lib``) and the functional constraints ``constraints/csce_func.sdc``, read with every clock propagated. They read the database named by ``CHECK_DB`` (``build/csce/6_final.odb`` unless set) and the extracted parasitics of that corner named by ``SPEF``. The flow's final stage removes its own SPEF, so you give one that was extracted from the routed database, such as the one that a sign-off run extracts for ss into its ``parasitics`` folder. Run them from the root of the repository:
 
 ::
 
@@ -181,7 +181,7 @@ Two checks time the layout in OpenROAD at ss_100C_1v60, with the slow cell Liber
    * - ``CHECK_DB``
      - database to time, default ``build/csce/6_final.odb``
    * - ``SPEF``
-     - extracted parasitics at ss, needed unless ``PARASITICS=placement``
+     - extracted parasitics at the check's corner, needed unless ``PARASITICS=placement``
    * - ``PARASITICS``
      - ``spef`` (default) or ``placement``
    * - ``BUILD_DIR``
@@ -324,6 +324,46 @@ With the delayed leaf the check gave::
    u_ctrl.search_reset_sync          11317      1   865     9.831    11.695     1.864
    reset_release: FAIL u_ctrl.search_reset_sync spread 1.864 ns, from u_pss.history[3404]_reg/RESET_B to u_pss.history[3637]_reg/RESET_B, above 1.5 ns
    RESET_RELEASE FAIL
+
+Clock pin slew
+~~~~~~~~~~~~~~
+
+``scripts/clock_slew.tcl`` reads the same inputs at tt_025C_1v80, the corner of sign-off's clock pin slew limit of 150 ps, so the ``SPEF`` that you give it must be the tt one. It reads the slew at every register and SRAM clock pin of the three functional clocks and fails when any pin is over ``SLEW_LIMIT`` (0.150 ns unless set). It also counts the pins over ``SLEW_MARGIN`` (0.120 ns unless set) and names the ten drivers with most pins over that margin, because routing has raised the clock pin slew by about a fifth against the placement estimate (run V2b). Run it from the root of the repository:
+
+::
+
+   CHECK_DB=build/csce/5_cts.odb PARASITICS=placement openroad -no_init -exit -threads 2 scripts/clock_slew.tcl
+
+On the tree database of run W13 with the placement estimate it read:
+
+.. code-block:: text
+
+   clock_slew: core_clk reaches 14554 register and SRAM clock pins
+   clock_slew: cfg_clk reaches 637 register and SRAM clock pins
+   clock_slew: smp_clk reaches 1829 register and SRAM clock pins
+   clock_slew: worst 0.144 ns at u_pss.candidate_index[14]_reg/CLK
+   clock_slew: 0 of 17020 pins over 0.150 ns, 416 over 0.120 ns, behind 52 drivers
+   clock_slew:   8 pins over 0.120 ns behind _45109__copy4 (sky130_fd_sc_hd__sdlclkp_4)
+   clock_slew: figures are estimates from placement
+   CLOCK_SLEW PASS
+
+``tests/clock_slew/run_tests.sh`` runs it without a SPEF, on a missing database, with an unknown parasitics mode, and on a copy of the database in which the leaf buffer ``search_clk_leaf_0`` is a ``clkbuf_1`` (``tests/clock_slew/swap_master.tcl``)::
+
+   $ tests/clock_slew/run_tests.sh --db $S/5_cts.odb --work $S/clock_slew_tests
+   clock_slew_tests: checking the inputs on $S/5_cts.odb
+   clock_slew_tests: no_spef failed with 'set SPEF' as expected
+   clock_slew_tests: missing_db failed with 'cannot read' as expected
+   clock_slew_tests: bad_mode failed with 'PARASITICS is global' as expected
+   clock_slew_tests: making search_clk_leaf_0 a clkbuf_1
+   clock_slew_tests: weak_leaf failed with 'FAIL [0-9]* clock pins over' as expected
+   CLOCK_SLEW_TESTS PASS
+
+With the weak leaf buffer the check gave::
+
+   clock_slew: worst 0.326 ns at u_sss.half_sum[28]_reg/CLK
+   clock_slew: 2 of 17020 pins over 0.150 ns, 418 over 0.120 ns, behind 53 drivers
+   clock_slew: FAIL 2 clock pins over 0.150 ns
+   CLOCK_SLEW FAIL
 
 Starting utilization
 --------------------

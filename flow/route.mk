@@ -81,15 +81,20 @@ SLOW_SPEF ?= $(SIGNOFF_RUN)/parasitics/ss_100C_1v60.spef
 TYPICAL_SPEF ?= $(SIGNOFF_RUN)/parasitics/tt_025C_1v80.spef
 CHECK_LOGS := $(BUILD_DIR)/checks
 
-.PHONY: checks check-clock-tree check-reset-release check-reset-timing check-utilization \
+.PHONY: checks check-clock-tree check-clock-slew check-reset-release check-reset-timing check-utilization \
   check-gated-flops check-idle-power check-xcheck check-scan-flush
-checks: check-clock-tree check-reset-release check-reset-timing check-utilization \
+checks: check-clock-tree check-clock-slew check-reset-release check-reset-timing check-utilization \
   check-gated-flops check-idle-power check-xcheck check-scan-flush
 
 check-clock-tree:
 	@mkdir -p $(CHECK_LOGS)
 	CHECK_DB=$(BUILD_DIR)/6_final.odb SPEF=$(SLOW_SPEF) openroad -no_init -no_splash -exit -threads 2 \
 	  scripts/clock_tree.tcl 2>&1 | tee $(CHECK_LOGS)/clock_tree.log
+
+check-clock-slew:
+	@mkdir -p $(CHECK_LOGS)
+	CHECK_DB=$(BUILD_DIR)/6_final.odb SPEF=$(TYPICAL_SPEF) openroad -no_init -no_splash -exit -threads 2 \
+	  scripts/clock_slew.tcl 2>&1 | tee $(CHECK_LOGS)/clock_slew.log
 
 check-reset-release:
 	@mkdir -p $(CHECK_LOGS)

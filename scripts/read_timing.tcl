@@ -23,10 +23,14 @@ set parasitics [setting PARASITICS spef]
 if {![info exists ::env(PDK_ROOT)]} {
   give_up "PDK_ROOT is not set"
 }
-set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# Take ss unless the check names its corner before sourcing this
+if {![info exists check_corner]} {
+  set check_corner ss_100C_1v60
+}
+set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$check_corner.lib
 set sram_libs [lsort [glob -nocomplain $build/views/*.lib]]
 set sdc $root/constraints/csce_func.sdc
-foreach file [list $slow_lib $database $sdc] {
+foreach file [list $cell_lib $database $sdc] {
   if {![file readable $file]} {
     give_up "cannot read $file"
   }
@@ -37,7 +41,7 @@ if {[llength $sram_libs] == 0} {
 if {$parasitics eq "spef"} {
   set spef [setting SPEF ""]
   if {$spef eq ""} {
-    give_up "set SPEF to the extracted parasitics at ss, or PARASITICS=placement for an estimate"
+    give_up "set SPEF to the extracted parasitics at $check_corner, or PARASITICS=placement for an estimate"
   }
   if {![file readable $spef]} {
     give_up "cannot read SPEF $spef"
@@ -53,7 +57,7 @@ if {$parasitics eq "spef"} {
 # Read the views and the database
 puts "$check_tag: reading $database"
 if {[catch {
-  read_liberty $slow_lib
+  read_liberty $cell_lib
   foreach lib $sram_libs {
     read_liberty $lib
   }
@@ -65,7 +69,7 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} {
   give_up "$database holds no design"
 }
-puts "$check_tag: ss_100C_1v60 with [join [lmap lib $sram_libs {file tail $lib}] {, }]"
+puts "$check_tag: $check_corner with [join [lmap lib $sram_libs {file tail $lib}] {, }]"
 
 # Read the functional constraints with propagated clocks
 set ::clock_tree_built 1
