@@ -448,13 +448,17 @@ foreach {port mux gates} $roots {
   puts [format "cts: %s root at %.1f %.1f" $port $x $y]
 }
 
-# Split each leaf gate into copies of at most 16 registers
+# Split each leaf gate into copies of at most 8 registers within 100 um
 # Synthesis gives one gate to each enable, and some enables hold a thousand
 # registers across a band. Each copy shares the gate's clock, enable and
 # test enable, and sits at the centre of its registers, so every gated
 # register is one gate from the trunk, as are the ungated ones from a leaf
-# buffer.
-set gate_limit 16
+# buffer. Copies of 16 within 150 um gave 5,332 clock pins over 150 ps at
+# tt once routed (run V2b). Every copy is a sdlclkp_4, since the sdlclkp_2
+# copies of 4 registers or fewer held most of the pins over 120 ps (run
+# V3d).
+set gate_limit 8
+set gate_span 100
 set leaf_gates {}
 foreach inst [$block getInsts] {
   if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![string match *_gate.gate_cell [$inst getName]]} {
@@ -477,8 +481,8 @@ foreach inst $leaf_gates {
     continue
   }
   set group 0
-  foreach members [cluster $points $gate_limit 150] {
-    set master [$db findMaster [expr {[llength $members] > 4 ? "sky130_fd_sc_hd__sdlclkp_4" : "sky130_fd_sc_hd__sdlclkp_2"}]]
+  set master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+  foreach members [cluster $points $gate_limit $gate_span] {
     if {$group == 0} {
       set gate $inst
       $gate swapMaster $master
