@@ -639,8 +639,8 @@ set tree_inverter sky130_fd_sc_hd__clkinv_16
 # A 2,000 um span keeps a line stage near 0.5 pF and saves a stage on the
 # longest core and estimator lines, where 1,500 um gave 0.1 ns more.
 set repeater_span 2000.0
-set bottom_fanout 12
-set bottom_span 250
+set bottom_fanout 16
+set bottom_span 300
 set branch_fanout 4
 foreach {root pin prefix} {
   core_clk_mux.mux_cell X core_free
