@@ -348,7 +348,7 @@ proc inversions {net root} {
 # more than one long wire, since a node driving four branches at once
 # took 0.5 to 0.7 ns.
 proc plant_tree {net prefix} {
-  global block domain_nets leaf_buffer root_inverter bottom_fanout bottom_span line_count line_cells
+  global block domain_nets leaf_buffer root_inverter feed_inverter feed_buffer bottom_fanout bottom_span top_fanout line_count line_cells
   set root [[$net getFirstOutput] getInst]
   set sinks {}
   set leaves {}
@@ -377,19 +377,30 @@ proc plant_tree {net prefix} {
 
   # Feed the nodes from the root
   # Where the root net also feeds root gates, a small inverter takes the
-  # clock so that the mux keeps a light load. The root then drives the
-  # first cells of two lines, which costs a root gate less than a large
-  # inverter of its own.
+  # clock so that the mux keeps a light load. Elsewhere an inverter goes
+  # beside the root when most nodes lie an even number of line cells
+  # from it, since the parity would otherwise cost an extra line cell on
+  # a short first line. A root gate gets a clkbuf_16 in the other case,
+  # since it took 0.66 ns into the two clkinv_16 line cells.
   lassign [$root getLocation] rx ry
   set inversions 0
+  set even 0
+  foreach count [depths [list $rx $ry] $nodes $top_fanout] {
+    incr even [expr {1 - $count % 2}]
+  }
   if {$shared} {
     set net [add_stage $root_inverter ${prefix}_clk_feed $rx $ry $net]
     incr inversions
+  } elseif {2 * $even > [llength $nodes]} {
+    set net [add_stage $feed_inverter ${prefix}_clk_feed $rx $ry $net]
+    incr inversions
+  } elseif {[string match *sdlclkp* [[$root getMaster] getName]]} {
+    set net [add_stage $feed_buffer ${prefix}_clk_feed $rx $ry $net]
   }
   dict set domain_nets $prefix [$net getName]
   set line_count 0
   set line_cells 0
-  feed $net [list $rx $ry] $nodes $prefix $inversions 2
+  feed $net [list $rx $ry] $nodes $prefix $inversions $top_fanout
 
   # Check the polarity at every point
   foreach point $points {
@@ -635,12 +646,15 @@ set channels [lmap box [[[$block findGroup est_store] getRegion] getBoundaries] 
 # Plant the trees of every root
 set leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set root_inverter sky130_fd_sc_hd__clkinv_4
+set feed_inverter sky130_fd_sc_hd__clkinv_8
+set feed_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_inverter sky130_fd_sc_hd__clkinv_16
 # A 2,000 um span keeps a line stage near 0.5 pF and saves a stage on the
 # longest core and estimator lines, where 1,500 um gave 0.1 ns more.
 set repeater_span 2000.0
 set bottom_fanout 16
 set bottom_span 300
+set top_fanout 2
 set branch_fanout 4
 foreach {root pin prefix} {
   core_clk_mux.mux_cell X core_free
