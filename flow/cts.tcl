@@ -224,7 +224,7 @@ proc drive_nodes {groups prefix} {
   set nodes {}
   set index 0
   foreach group $groups {
-    set name ${prefix}_clk_node_$index
+    set name ${prefix}_node_$index
     set inst [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
@@ -303,7 +303,7 @@ proc feed {net from nodes prefix inversions parts} {
   if {[llength $nodes] <= $parts} {
     foreach node $nodes {
       lassign $node iterm x y channel_ok
-      lassign [carry $net $from [list $x $y] ${prefix}_clk_line[incr line_count] [expr {($inversions + 1) % 2}] $channel_ok] line
+      lassign [carry $net $from [list $x $y] ${prefix}_line[incr line_count] [expr {($inversions + 1) % 2}] $channel_ok] line
       $iterm connect $line
     }
     return
@@ -316,7 +316,7 @@ proc feed {net from nodes prefix inversions parts} {
       incr wrong [expr {($inversions + $count + $below + 1) % 2}]
     }
     set parity [expr {($count + (2 * $wrong > [llength $part])) % 2}]
-    lassign [carry $net $from $at ${prefix}_clk_line[incr line_count] $parity $channel_ok] line count
+    lassign [carry $net $from $at ${prefix}_line[incr line_count] $parity $channel_ok] line count
     feed $line $at $part $prefix [expr {$inversions + $count}] $branch_fanout
   }
 }
@@ -347,7 +347,7 @@ proc inversions {net root} {
 # take about half the delay of clkbuf_16 for the same wire. No cell drives
 # more than one long wire, since a node driving four branches at once
 # took 0.5 to 0.7 ns.
-proc plant_tree {net prefix} {
+proc plant_tree {net prefix {kind clk}} {
   global block domain_nets leaf_buffer root_inverter feed_inverter feed_buffer bottom_fanout bottom_span top_fanout line_count line_cells
   set root [[$net getFirstOutput] getInst]
   set sinks {}
@@ -371,9 +371,9 @@ proc plant_tree {net prefix} {
   }
   set points $leaves
   if {[llength $sinks] > 0} {
-    lappend points {*}[drive_groups [cluster $sinks 16 150] $leaf_buffer ${prefix}_clk_leaf]
+    lappend points {*}[drive_groups [cluster $sinks 16 150] $leaf_buffer ${prefix}_${kind}_leaf]
   }
-  set nodes [drive_nodes [cluster $points $bottom_fanout $bottom_span] $prefix]
+  set nodes [drive_nodes [cluster $points $bottom_fanout $bottom_span] ${prefix}_$kind]
 
   # Feed the nodes from the root
   # Where the root net also feeds root gates, a small inverter takes the
@@ -389,18 +389,18 @@ proc plant_tree {net prefix} {
     incr even [expr {1 - $count % 2}]
   }
   if {$shared} {
-    set net [add_stage $root_inverter ${prefix}_clk_feed $rx $ry $net]
+    set net [add_stage $root_inverter ${prefix}_${kind}_feed $rx $ry $net]
     incr inversions
   } elseif {2 * $even > [llength $nodes]} {
-    set net [add_stage $feed_inverter ${prefix}_clk_feed $rx $ry $net]
+    set net [add_stage $feed_inverter ${prefix}_${kind}_feed $rx $ry $net]
     incr inversions
   } elseif {[string match *sdlclkp* [[$root getMaster] getName]]} {
-    set net [add_stage $feed_buffer ${prefix}_clk_feed $rx $ry $net]
+    set net [add_stage $feed_buffer ${prefix}_${kind}_feed $rx $ry $net]
   }
   dict set domain_nets $prefix [$net getName]
   set line_count 0
   set line_cells 0
-  feed $net [list $rx $ry] $nodes $prefix $inversions $top_fanout
+  feed $net [list $rx $ry] $nodes ${prefix}_$kind $inversions $top_fanout
 
   # Check the polarity at every point
   foreach point $points {
@@ -545,13 +545,7 @@ proc unbuffer {net} {
   return $loads
 }
 
-# Rebuild the reset tree of every domain from its synchronizer
-# Every release pin then sits the same number of stages from the root.
-# The synchronizer and its output mux move to the centre of the tree's
-# top branches, the estimator's to the west edge of the SRAM field at
-# mid-height, since its channels take no logic but est_store's. Repair
-# may not touch a tree afterwards, since repeaters on one long branch
-# alone spread the releases past 1.5 ns.
+# Find the SRAM field
 set field [list 1e12 1e12 0 0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -561,8 +555,74 @@ foreach inst [$block getInsts] {
       [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
   }
 }
+
+# Keep tree cells off the SRAMs
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 lassign $field x1 y1 x2 y2
-set field_west [list [expr {$x1 - 30 * $dbu}] [expr {($y1 + $y2) / 2}]]
+set keep_out [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+set channels [lmap box [[[$block findGroup est_store] getRegion] getBoundaries] {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+
+# Tree cells and spans
+set leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set root_inverter sky130_fd_sc_hd__clkinv_4
+set feed_inverter sky130_fd_sc_hd__clkinv_8
+set feed_buffer sky130_fd_sc_hd__clkbuf_16
+set tree_inverter sky130_fd_sc_hd__clkinv_16
+# A 2,000 um span keeps a line stage near 0.5 pF and saves a stage on the
+# longest core and estimator lines, where 1,500 um gave 0.1 ns more.
+set repeater_span 2000.0
+set bottom_fanout 16
+set bottom_span 300
+set top_fanout 2
+set branch_fanout 4
+
+# Move a reset synchronizer and its output mux to a point in dbu
+proc put_synchronizer {net x y} {
+  global block
+  set root [[$net getFirstOutput] getInst]
+  set stage2 [[[$root findITerm A0] getNet] getFirstOutput]
+  set stage2_name [[$stage2 getInst] getName]
+  $root setLocation $x $y
+  foreach stage {release_stage1_reg release_stage2_reg} {
+    [$block findInst [regsub {release_stage2_reg$} $stage2_name $stage]] setLocation $x [expr {$y + 2720}]
+  }
+}
+
+# Plant a reset tree like a clock tree, from its synchronizer at the centre of its pins
+# The estimator's releases spread over 1.681 ns once routed on a tree of
+# buffered signal nets from the west edge of the SRAM field (run V2b).
+proc plant_reset {net points prefix} {
+  global block dbu
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    lassign $point iterm px py
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect $net
+    }
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  lassign [legal_spot [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}] 0] cx cy
+  put_synchronizer $net [expr {round($cx)}] [expr {round($cy)}]
+  plant_tree $net $prefix rst
+  $net setDoNotTouch 1
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_rst_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[output_of $inst] getNet] setDoNotTouch 1
+    }
+  }
+  puts [format "cts: %s planted from %.0f %.0f" [$net getName] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+}
+
+# Rebuild the reset tree of every domain from its synchronizer
+# Every release pin then sits the same number of stages from the root.
+# The synchronizer and its output mux move to the centre of the tree's
+# top branches. Repair may not touch a tree afterwards, since repeaters
+# on one long branch alone spread the releases past 1.5 ns.
 set reset_nets {core_free_rst_n search_rst_n est_rst_n smp_free_rst_n smp_domain_rst_n cfg_domain_rst_n}
 foreach name $reset_nets {
   set net [$block findNet $name]
@@ -575,6 +635,10 @@ foreach name $reset_nets {
     lappend points [list $iterm $px $py]
   }
   set prefix [string map {_rst_n _reset} $name]
+  if {$name eq "est_rst_n"} {
+    plant_reset $net $points $prefix
+    continue
+  }
   set points [drive_groups [cluster $points 16 150] sky130_fd_sc_hd__buf_8 ${prefix}_leaf SIGNAL]
   set level 1
   set span 400
@@ -590,9 +654,6 @@ foreach name $reset_nets {
     set y [expr {$y + [lindex $point 2]}]
   }
   lassign [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]] cx cy
-  if {$name eq "est_rst_n"} {
-    lassign $field_west cx cy
-  }
 
   # Drive the top branches from a buffer beside the root
   # The synchronizer's output mux alone drove 0.8 pF of est_rst_n at a
@@ -606,13 +667,7 @@ foreach name $reset_nets {
   foreach point $points {
     [lindex $point 0] connect $top_net
   }
-  set root [[$net getFirstOutput] getInst]
-  set stage2 [[[$root findITerm A0] getNet] getFirstOutput]
-  set stage2_name [[$stage2 getInst] getName]
-  $root setLocation $cx $cy
-  foreach stage {release_stage1_reg release_stage2_reg} {
-    [$block findInst [regsub {release_stage2_reg$} $stage2_name $stage]] setLocation $cx [expr {$cy + 2720}]
-  }
+  put_synchronizer $net $cx $cy
   $net setDoNotTouch 1
   foreach inst [$block getInsts] {
     if {[string match ${prefix}_* [$inst getName]]} {
@@ -635,27 +690,7 @@ fence_buffers
 detailed_placement -max_displacement {600 600}
 check_placement
 
-# Keep tree cells off the SRAMs
-set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-lassign $field x1 y1 x2 y2
-set keep_out [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
-set channels [lmap box [[[$block findGroup est_store] getRegion] getBoundaries] {
-  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]
-
 # Plant the trees of every root
-set leaf_buffer sky130_fd_sc_hd__clkbuf_16
-set root_inverter sky130_fd_sc_hd__clkinv_4
-set feed_inverter sky130_fd_sc_hd__clkinv_8
-set feed_buffer sky130_fd_sc_hd__clkbuf_16
-set tree_inverter sky130_fd_sc_hd__clkinv_16
-# A 2,000 um span keeps a line stage near 0.5 pF and saves a stage on the
-# longest core and estimator lines, where 1,500 um gave 0.1 ns more.
-set repeater_span 2000.0
-set bottom_fanout 16
-set bottom_span 300
-set top_fanout 2
-set branch_fanout 4
 foreach {root pin prefix} {
   core_clk_mux.mux_cell X core_free
   search_gate.gate_cell GCLK search
@@ -823,12 +858,16 @@ puts "cts: domain pads [expr {[dict size $pads] ? $pads : "none"}]"
 # cell are what it adds at ss ahead of a leaf on this tree, counting the
 # slower leaf behind its weak output, and a second cell adds 0.05 ns more
 # for the same reason. A leaf that overshoots the target becomes the
-# latest pin of its clock.
+# latest pin of its clock. The leaves of the estimator's reset tree are
+# evened by their release in the same way.
 set leaf_group {core_free core search core est core cfg core smp_free sample smp sample}
 set leaf_arrivals {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match *_clk_leaf_* $name]} {
+  if {[string match est_reset_rst_leaf_* $name]} {
+    dict lappend leaf_arrivals est_reset [list $inst A [get_property [get_pins $name/X] arrival_max_rise]]
+    continue
+  } elseif {[string match *_clk_leaf_* $name]} {
     lassign {A X} input output
   } elseif {[string match *sdlclkp* [[$inst getMaster] getName]] && ![string match *_gate.gate_cell $name]} {
     lassign {CLK GCLK} input output
@@ -870,6 +909,9 @@ dict for {group drivers} $leaf_arrivals {
     }
     set iterm [$inst findITerm $input]
     set net [$iterm getNet]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
     $iterm disconnect
     set index 0
     foreach master_name [lrange $best 1 end] {
@@ -880,11 +922,15 @@ dict for {group drivers} $leaf_arrivals {
       [$cell findITerm X] connect $next
       $cell setLocation {*}[$inst getLocation]
       $cell setPlacementStatus PLACED
+      $cell setDoNotTouch $held
+      $net setDoNotTouch $held
       set net $next
       incr index
       incr skew_cells
     }
     $iterm connect $net
+    $net setDoNotTouch $held
+    $inst setDoNotTouch $held
   }
   puts [format "cts: %s leaves evened to %.3f ns" $group $target]
 }
@@ -902,8 +948,8 @@ proc release_arrivals {net} {
   set arrivals {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
     set cell [get_cells -of_objects $pin]
-    if {[regexp {__buf_[0-9]+$} [get_property $cell ref_name]]} {
-      lappend arrivals {*}[release_arrivals [get_nets -of_objects [get_pins [get_full_name $cell]/X]]]
+    if {[regexp {__(clk)?(buf|inv)_[0-9]+$|__clkdlybuf4s[0-9]+_} [get_property $cell ref_name]]} {
+      lappend arrivals {*}[release_arrivals [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]]
     } elseif {[get_property $pin lib_pin_name] in {RESET_B SET_B}} {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
