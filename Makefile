@@ -79,7 +79,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/3_pdn.log flow/pdn.tcl)
 
 # Global placement
-$(BUILD_DIR)/gpl.stamp: flow/global_place.tcl flow/fanout.tcl flow/fence.tcl flow/common.tcl flow/config.mk $(PLATFORM_DIR)/setRC.tcl $(FUNC_SDC) $(BUILD_DIR)/3_pdn.odb FORCE
+$(BUILD_DIR)/gpl.stamp: flow/global_place.tcl flow/fanout.tcl flow/fence.tcl flow/common.tcl flow/config.mk flow/layer_rc.tcl $(FUNC_SDC) $(BUILD_DIR)/3_pdn.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/4_1_gpl.odb: $(BUILD_DIR)/gpl.stamp
@@ -93,14 +93,14 @@ $(BUILD_DIR)/4_2_scan.odb: $(BUILD_DIR)/scan.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/4_2_scan.log flow/stitch.tcl)
 
 # Repair and detailed placement
-$(BUILD_DIR)/place.stamp: flow/place.tcl flow/fence.tcl flow/legalize.tcl flow/common.tcl flow/config.mk $(PLATFORM_DIR)/setRC.tcl $(FUNC_SDC) $(BUILD_DIR)/4_2_scan.odb FORCE
+$(BUILD_DIR)/place.stamp: flow/place.tcl flow/fence.tcl flow/legalize.tcl flow/common.tcl flow/config.mk flow/layer_rc.tcl $(FUNC_SDC) $(BUILD_DIR)/4_2_scan.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/4_place.log flow/place.tcl)
 
 # Placement reports
-$(BUILD_DIR)/report.stamp: flow/place_report.tcl flow/common.tcl flow/config.mk $(FUNC_SDC) $(BUILD_DIR)/4_place.odb FORCE
+$(BUILD_DIR)/report.stamp: flow/place_report.tcl flow/layer_rc.tcl flow/common.tcl flow/config.mk $(FUNC_SDC) $(BUILD_DIR)/4_place.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/reports/4_place_summary.txt: $(BUILD_DIR)/report.stamp

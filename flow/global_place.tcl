@@ -5,7 +5,8 @@ source flow/fanout.tcl
 source flow/fence.tcl
 open_stage 3_pdn
 read_sdc $::env(FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
+set_layer_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Remove the synthesis buffers, which repair replaces once cells are placed

@@ -13,7 +13,7 @@ source flow/legalize.tcl
 puts "global_route: opened 5_2_shift.odb"
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_parasitics {ss ff tt}
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $build/reports
 file mkdir $reports

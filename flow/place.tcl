@@ -5,7 +5,8 @@ source flow/fence.tcl
 source flow/legalize.tcl
 open_stage 4_2_scan
 read_sdc $::env(FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
+set_layer_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 fence_channels
 

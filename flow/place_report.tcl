@@ -3,7 +3,8 @@
 source flow/common.tcl
 open_stage 4_place
 read_sdc $::env(FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
+set_layer_parasitics
 estimate_parasitics -placement
 set reports $build/reports
 file mkdir $reports

@@ -2,7 +2,7 @@
 
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
-STAGE_VIEWS := $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(SRAM_LIB) $(PLATFORM_DIR)/setRC.tcl
+STAGE_VIEWS := $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(SRAM_LIB) flow/layer_rc.tcl
 
 SIGNOFF_CONFIG ?= signoff/csce.toml
 SIGNOFF_FLAGS ?= -j $(THREADS)
