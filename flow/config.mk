@@ -11,6 +11,7 @@ export CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 export FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 
 # SRAM macro and its run-time copies
 export SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8

@@ -1,14 +1,10 @@
 # Fill and final views of csce
 
-# Read both corners
+# Read the corners
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
-define_corners ss ff
-read_liberty -corner ss $::env(SLOW_LIB)
-read_liberty -corner ff $::env(FAST_LIB)
-foreach corner {ss ff} {
-  read_liberty -corner $corner $::env(SRAM_LIB)
-}
+source flow/corners.tcl
+read_corners {ss tt ff}
 read_db $build/6_2_route.odb
 puts "finish: opened 6_2_route.odb"
 set reports $build/reports
@@ -82,16 +78,25 @@ write_verilog $build/6_final.v
 # Time the extracted layout in the functional mode
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-# The parasitics pass through a scratch file that is removed again, so
-# the stage leaves no SPEF behind.
+
+# Extract each corner with its own calibre rules, as sign-off does
+# OpenRCX reads each cut's resistance from the database, where
+# set_layer_parasitics writes the kit's. Each extraction replaces the one
+# before, so they pass through scratch SPEF files that are removed once read.
+set_layer_parasitics {ss tt ff}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file join $build 6_final_timing.spef]
-write_spef $spef
-read_spef $spef
-file delete $spef
+set rules [dict create ss max tt nom ff min]
+foreach corner {ss tt ff} {
+  extract_parasitics -ext_model_file \
+    $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.[dict get $rules $corner].calibre
+  write_spef $build/6_final_$corner.spef
+}
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $build/6_final_$corner.spef
+  file delete $build/6_final_$corner.spef
+}
 set summary {}
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   foreach clock {core_clk cfg_clk smp_clk} {
     foreach {delay kind} {max setup min hold} {
       set worst [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 1]
@@ -108,7 +113,7 @@ foreach corner {ss ff} {
     }
   }
 }
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   report_checks -path_delay min_max -group_path_count 3 -endpoint_path_count 1 -scenes $corner \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/6_final_paths_$corner.txt
 }
