@@ -49,6 +49,8 @@ def read_rules(path):
             rows = []
             index += 2
             while not lines[index].startswith("END DIST"):
+                if index == len(lines) - 1:
+                    fail(f"{path}: table '{header.group(0)}' has no END DIST")
                 rows.append([float(value) for value in lines[index].split()])
                 index += 1
             if len(rows) != int(size.group(1)):
