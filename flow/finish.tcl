@@ -84,6 +84,13 @@ read_sdc $::env(FUNC_SDC)
 # set_layer_parasitics writes the kit's. Each extraction replaces the one
 # before, so they pass through scratch SPEF files that are removed once read.
 set_layer_parasitics {ss tt ff}
+
+# Clear the technology vias' own resistance
+# OpenRCX gives a via with none the resistance of its cuts and keeps it, so
+# a value left from any earlier extraction would override the kit's.
+foreach via [[ord::get_db_tech] getVias] {
+  $via setResistance 0
+}
 define_process_corner -ext_model_index 0 X
 set rules [dict create ss max tt nom ff min]
 foreach corner {ss tt ff} {

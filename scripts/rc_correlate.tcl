@@ -52,7 +52,12 @@ if {$::env(RC_MODE) eq "routed"} {
   report_corners flow_rcx
 
   # Extract with each corner's calibre rules and the kit's vias
+  # The first extraction gave each via the resistance of its cuts, which
+  # OpenRCX keeps, so it is cleared to take the kit's.
   set_layer_parasitics {ss tt ff}
+  foreach via [[ord::get_db_tech] getVias] {
+    $via setResistance 0
+  }
   foreach corner {ss tt ff} {
     extract_parasitics -ext_model_file \
       $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rules $corner].calibre
