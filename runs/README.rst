@@ -606,3 +606,33 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_8_signoff.rst``
+   * - place-W0
+     - ``ec02dfc``, placed with ``setRC.tcl``, timed again with the per-corner figures
+     - placement
+     - -1.829 (cfg_clk -1.374), -1.077 with ``setRC.tcl``
+     - 
+     - 
+     - 
+     - 
+     - 953,028
+     - ``rc_1_correlation.rst``
+   * - place-W1
+     - ``1d1ac57``, repaired with the per-corner figures
+     - placement
+     - -1.065 (cfg_clk -2.458)
+     - -19.9
+     - 
+     - 
+     - 
+     - 975,501
+     - ``rc_1_correlation.rst``
+   * - gcd-1 (RC1)
+     - ``25ebc7c`` on OpenROAD-flow-scripts' gcd, with the project's routing layers
+     - detailed route, final stage
+     - -5.295 (gcd at 1.1 ns, calibre max), -5.095 with ``rcx_patterns.rules``
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``rc_1_correlation.rst``

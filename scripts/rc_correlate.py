@@ -7,6 +7,8 @@ import sys
 
 import numpy
 
+import layer_rc
+
 CUTS = {"L1M1": "mcon", "M1M2": "via", "M2M3": "via2", "M3M4": "via3", "M4M5": "via4"}
 CUT_OF_LAYERS = {("li1", "met1"): "mcon", ("met1", "met2"): "via", ("met2", "met3"): "via2",
                  ("met3", "met4"): "via3", ("met4", "met5"): "via4"}
@@ -159,7 +161,8 @@ def main():
     parser.add_argument("--reference", nargs=3, required=True, metavar=("SS", "TT", "FF"))
     parser.add_argument("--compare", nargs="+", default=[], metavar="LABEL=SS,TT,FF",
                         help="SPEF files of one kind, one a corner or one for all")
-    parser.add_argument("--spacing", action="store_true", help="also measure the routed wires' spacing")
+    parser.add_argument("--spacing", metavar="RULES", help="also measure the routed wires' spacing, "
+                        "and the one spacing that gives the same capacitance in this rule file")
     arguments = parser.parse_args()
 
     # Read the routed lengths and the reference extractions
@@ -178,9 +181,22 @@ def main():
 
     # Measure the spacing of the routed wires
     if arguments.spacing:
+        tables = layer_rc.read_rules(arguments.spacing)
         for layer, shares in spacing_shares(arguments.def_file).items():
+            width, pitch, _ = TRACKS[layer]
+            metal = LAYERS.index(layer) + 1
+            rows = tables[f"Metal {metal} OVER {metal - 1}"][1]
+
+            # Find the one spacing whose capacitance equals the mean over the sides
+            def side(tracks):
+                if tracks == 0:
+                    return rows[-1][2]
+                return layer_rc.lookup(rows, tracks * pitch - width, 1) + layer_rc.lookup(rows, tracks * pitch - width, 2)
+            mean = sum(share * side(tracks) for tracks, share in shares.items())
+            equal = min(numpy.arange(1.0, 6.0, 0.05), key=lambda tracks: abs(side(tracks) - mean))
             print(f"rc_correlate: spacing {layer} " + " ".join(
-                f"{'open' if tracks == 0 else f'{tracks} tracks'} {share * 100:.0f}%" for tracks, share in shares.items()))
+                f"{'open' if tracks == 0 else f'{tracks} tracks'} {share * 100:.0f}%" for tracks, share in shares.items())
+                + f", as {equal:.2f} tracks ({2 * mean * 1e3:.4f} fF/um)")
 
     # Fit each layer's capacitance and resistance per um, and each cut's resistance, to the reference
     layers = [layer for layer in LAYERS if sum(routed[net][layer] for net in common) > 0]
