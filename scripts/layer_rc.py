@@ -37,7 +37,7 @@ def read_lef(path):
     return layers
 
 
-# Read the rule tables into {(metal, context): (width, [(distance, coupling, fringe, resistance)])}
+# Read the rule tables by header, each as its width and rows of distance, coupling, fringe and resistance
 def read_rules(path):
     tables = {}
     lines = open(path).read().splitlines()
