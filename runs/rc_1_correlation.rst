@@ -175,6 +175,8 @@ The worst paths of W0 stay the same under both figures (``u_pss.best_root[1]_reg
 
 W1's worst ``cfg_clk`` path runs from ``u_ctrl.est_count[4]_reg`` through an ``a222oi_1`` and a chain of 24 ``clkbuf_1`` and ``clkbuf_2`` repeaters from ``repair_design`` into the readback mux. It is the same kind of path as sign-off's worst in V2b, which now shows at placement. The placement stage took 977 s at 2 threads, and the cell area grew by 2.4%.
 
+The tree stage then ran on W1 with each corner's figures (``make cts`` at 2 threads, 817 s). After its repair it read -0.925 ns on ``core_clk`` (6 endpoints) and -0.849 ns on ``cfg_clk`` (1) at ss, with hold at +0.362 ns at ss and +0.066 ns at ff. The core clock arrived at 3.210 to 3.629 ns at ss. No tree of W0 was built, so these figures have no counterpart from the old figures.
+
 What was not checked
 --------------------
 
