@@ -636,3 +636,33 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 0
      - 
      - ``rc_1_correlation.rst``
+   * - place-base (this session)
+     - ``ec02dfc``
+     - placement
+     - -1.077 (``cfg_clk`` -0.569)
+     - -11.093
+     - 
+     - 
+     - 
+     - 953,028
+     - ``place_4_regions.rst``
+   * - place-P1
+     - ``79bee2a`` with the register file in the south band and the FIFO in the upper west strip
+     - placement
+     - -4.121 (``cfg_clk`` -4.392)
+     - -38.395
+     - 
+     - 
+     - 
+     - 955,222
+     - ``place_4_regions.rst``
+   * - place-P3
+     - ``df3da8e``
+     - placement
+     - -0.143 (``cfg_clk`` +3.295)
+     - -3.409
+     - 
+     - 
+     - 
+     - 953,711
+     - ``place_4_regions.rst``
