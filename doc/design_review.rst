@@ -97,3 +97,38 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - serious
      - The AXI ready signals stay low until the core has left reset and found the cfg phase.
      - ``+test=reset`` (a read and a restart ``CMD`` write held through ``core_rst_n``: ready stays low, the request is accepted at the third or fourth cfg edge after the release, and the command acts)
+
+Review of the region plan of placement P3
+-----------------------------------------
+
+The region plan of placement P3 (``runs/place_4_regions.rst``) changed three things: each SRAM row snaps to the 6.9 um pin offset from its own planned place, the groups of the west strip and the north band stop 20 um short of the field's halo, and the register file's PSS and SSS read words join their sources' groups. One reviewer with no part in the change was given only the specification, the placed picture and the density map of P3, and reported the faults below. Not every fault has changed the plan yet, and the last column says so where the cover is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP1
+     - The ``read_pss`` words are ``cfg_clk`` flops in the north band, over 2,085 um from the south edge, where every other ``cfg_clk`` flop lies. On the stage delays that the specification gives, the ``cfg_clk`` tree may not reach the band's east half within its 3.5 ns insertion limit, and a late leaf makes hold harder on the short core-to-cfg paths into those words.
+     - serious
+     - None needed so far: the tree of run P4 reaches them at placement estimates with ``cfg_clk`` insertion 3.008 to 3.283 ns at ss and 0.358 ns of core-to-cfg skew, against 2.978 to 3.366 ns on ``core_clk``.
+     - Tree stage report of each run (``cts:`` lines), ``scripts/clock_tree.tcl`` on the routed database, and hold in both modes at the global route stage
+   * - FP2
+     - The offset rule snaps each macro's top edge. Rows 1 and 3 are mirrored, so their port 1 read pins lie on the bottom edge, about 5 um off the offset that the facing rows' pins take.
+     - serious if the offset matters for those pins
+     - Open. The rule was taken over from the earlier plan unchanged, and routed runs have not yet shown pin access faults at these pins.
+     - Not yet in place: pin access and DRC at the ``dout1`` pins of rows 1 and 3 after detailed routing
+   * - FP3
+     - The specification said the south band keeps its planned height exactly. With channels of 66.5, 73.4 and 66.5 um and moves of at most 3.45 um a row, it keeps it only to within 3.45 um.
+     - minor
+     - The specification now says within 3.45 um.
+     - The floorplan stage's printed macro origins
+   * - FP4
+     - Row 4's south edge carries port 0 pins like row 1's north edge, but the south band's group reaches its halo, and the bins in front of it read 60 to 65%, the densest of the map.
+     - minor
+     - Open. A 20 um stop there raises the south band's group to about 59% during global placement.
+     - Not yet in place: global route congestion in front of row 4 against row 1

@@ -458,7 +458,7 @@ Floorplan
 
 The outline is a rectangle 1.5 times as tall as it is wide, with its long west edge towards the FFT and the equalizer. Its size follows from the 45% starting utilization, counted as the placed standard-cell area with scan flops over the core area outside the macros and their 10 um halos. Placement adds port, tie and repair buffers to the synthesized cells, so the outline is sized for the synthesized and scan cell area times a growth of 1.14, the ratio that placement gave on earlier outlines. The synthesis of commit ``04381d6`` gives 845,590 um2 of cells with scan flops, and with 2,455,450 um2 of macros and halos this sets a die of 1,768 x 2,652 um with a 10 um margin to the core. The outline joins the limits at RTL freeze.
 
-The eight SRAMs form a field of two columns and four rows against the east edge, flush with the core edge less its halo, because rows narrower than 14 um beside a macro get no tap cell. Antenna 0 takes the two northern rows and antenna 1 the two southern rows, with banks 0 and 1 in the upper row of each antenna and banks 2 and 3 in the lower one. Rows 1 and 3 are mirrored, so that the port 1 data pins of rows 1 and 2 face each other across a read channel, and likewise rows 3 and 4, while the port 0 data pins of rows 2 and 3 share the write channel. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, the offset at which its top pins route, and each row snaps to that offset from its own planned place, so the south band keeps its planned height. The macros block met1 to met4, so every route between the north and south bands runs through the west strip or the centre and east channels, and every route into a row channel through its west mouth or the centre channel.
+The eight SRAMs form a field of two columns and four rows against the east edge, flush with the core edge less its halo, because rows narrower than 14 um beside a macro get no tap cell. Antenna 0 takes the two northern rows and antenna 1 the two southern rows, with banks 0 and 1 in the upper row of each antenna and banks 2 and 3 in the lower one. Rows 1 and 3 are mirrored, so that the port 1 data pins of rows 1 and 2 face each other across a read channel, and likewise rows 3 and 4, while the port 0 data pins of rows 2 and 3 share the write channel. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, the offset at which its top pins route, and each row snaps to that offset from its own planned place, so that no row moves by more than 3.45 um and the south band keeps its planned height to within that. The macros block met1 to met4, so every route between the north and south bands runs through the west strip or the centre and east channels, and every route into a row channel through its west mouth or the centre channel.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@
 
 BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-only LTE and 5G broadcast receiver, built from SystemVerilog RTL for sky130hd at 78.75 MHz. A capture unit decimates two antennas' samples from 30.72 to 1.92 Msps into an asynchronous FIFO. A PSS matched-filter bank and an SSS detector find the cell and its frame timing. In MBSFN subframes an extractor, a delay-spread estimator and an interpolator turn the reference signals into 24,000 two-antenna channel estimates a subframe, one a cycle, held in eight 512x32 SRAMs. AXI4-Lite configures the block and reads its results.
 
-![Placed layout, cell density of run U3b at commit c7bfe57](runs/csce_place.png)
+![Placed layout, cell density of run P3 at commit df3da8e](runs/csce_place.png)
 
 ## Status
 
