@@ -45,6 +45,8 @@ $(BUILD_DIR)/views.stamp: $(SRAM_KIT_LEF) $(SRAM_KIT_LIB) Makefile FORCE
 	$(stamp)
 
 # Give each input pin a gate area so that antenna repair protects it
+# 0.06 um2 is about one minimum-size gate (0.42 x 0.15 um), the smallest
+# that the pin can drive and so the largest antenna ratio
 $(SRAM_LEF): $(BUILD_DIR)/views.stamp
 	@mkdir -p $(@D)
 	echo "# Run-time copy of $(SRAM_KIT_LEF) made by the Makefile, with ANTENNAGATEAREA on inputs" > $@

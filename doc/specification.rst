@@ -491,6 +491,8 @@ Placement keeps each unit in its region with a group for each region (``flow/fen
 
 Ahead of global placement each ``est_store`` register whose data or address reaches an SRAM pin is fixed on the row nearest to the mean position of those pins, in the channel or band edge nearest to them (within 100 um of a macro end), so the capture registers sit at the ``dout1`` pins with half a cycle to capture. The read selection registers are fixed 30 um west of the write channel's mouth. From repair onwards the three row channels are an exclusive region for these registers and the buffers and ties that serve them or an SRAM (``flow/legalize.tcl``), and every other cell is moved out of the field, so that no repair buffer of a long net lands in a channel. Soft blockages keep global placement out of the channel mouths.
 
+The SRAM's LEF gives its input pins no gate area, so antenna checks would pass any net into them. The flow's run-time copy of the LEF gives each input pin 0.06 um2, about one minimum-size transistor gate of the kit (0.42 x 0.15 um). That is the smallest gate that such a pin can drive, so it gives the largest antenna ratio, and antenna repair then protects every net into the macros.
+
 Signals route on met1 to met4 and clocks on met3 and met4. Global routing leaves 25% of the met1 tracks and 15% of the met2 tracks to detailed routing for pin access, and counts every track of met3 and met4 (``runs/route_5_bands.rst``).
 
 Power

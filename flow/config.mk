@@ -56,7 +56,11 @@ export THREADS := 8
 export SEED := 42
 
 # Hold margin of the shift mode's repair (flow/shift_hold.tcl)
-export SHIFT_HOLD_MARGIN ?= 0.1
+# Shift hold is repaired at placement estimates only, since one session
+# cannot time both modes' port budgets. On V2's tree the worst shift hold
+# went from -0.257 ns at ff and -0.138 ns at ss with placement estimates
+# (run V3f) to -0.337 and -0.592 ns routed (V2b).
+export SHIFT_HOLD_MARGIN ?= 0.3
 
 # Detailed routing
 # Threads of the router and the last pass of its route
