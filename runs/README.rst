@@ -608,21 +608,21 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - ``route_8_signoff.rst``
    * - place-W0
      - ``ec02dfc``, placed with ``setRC.tcl``, timed again with the per-corner figures
-     - placement
-     - -1.829 (cfg_clk -1.374), -1.077 with ``setRC.tcl``
+     - placement; tree, shift hold and global route with the flow of ``ec02dfc``, stopped by hand in the first repair
+     - -1.829 at placement (cfg_clk -1.374), -1.077 with ``setRC.tcl``
      - 
      - 
-     - 
+     - 0
      - 
      - 953,028
      - ``rc_1_correlation.rst``
    * - place-W1
      - ``1d1ac57``, repaired with the per-corner figures
-     - placement
-     - -1.065 (cfg_clk -2.458)
+     - placement, tree, shift hold; global route stopped on overflow
+     - -1.065 at placement (cfg_clk -2.458)
      - -19.9
-     - 
-     - 
+     - +0.066 (ff, tree stage)
+     - 171
      - 
      - 975,501
      - ``rc_1_correlation.rst``

@@ -175,12 +175,44 @@ The worst paths of W0 stay the same under both figures (``u_pss.best_root[1]_reg
 
 W1's worst ``cfg_clk`` path runs from ``u_ctrl.est_count[4]_reg`` through an ``a222oi_1`` and a chain of 24 ``clkbuf_1`` and ``clkbuf_2`` repeaters from ``repair_design`` into the readback mux. It is the same kind of path as sign-off's worst in V2b, which now shows at placement. The placement stage took 977 s at 2 threads, and the cell area grew by 2.4%.
 
-The tree stage then ran on W1 with each corner's figures (``make cts`` at 2 threads, 817 s). After its repair it read -0.925 ns on ``core_clk`` (6 endpoints) and -0.849 ns on ``cfg_clk`` (1) at ss, with hold at +0.362 ns at ss and +0.066 ns at ff. The core clock arrived at 3.210 to 3.629 ns at ss. No tree of W0 was built, so these figures have no counterpart from the old figures.
+Both placements then went through the tree, shift hold and global route stages at 2 threads, W1 with the flow of these commits and W0 with the flow of ``ec02dfc`` in a scratch copy under ``build/``. Slack is at ss with propagated clocks, hold at ff.
+
+.. list-table:: Runs W0 and W1 after placement
+   :header-rows: 1
+
+   * - Stage, figure
+     - W0, ``setRC.tcl``
+     - W1, ``flow/layer_rc.tcl``
+   * - Tree stage after repair, ``core_clk`` and ``cfg_clk`` setup (ns)
+     - -0.057, +0.123
+     - -0.925 (6 endpoints), -0.849 (1)
+   * - Tree stage after repair, hold at ff (ns)
+     - +0.063
+     - +0.066
+   * - Shift hold stage, hold at ss before repair (ns)
+     - -0.138 (5 endpoints)
+     - -0.894 (155)
+   * - Shift hold stage, hold at ss, ff, tt after repair (ns)
+     - +0.283, +0.100, +0.174
+     - +0.361, +0.100, +0.147
+   * - Global route overflow
+     - 0
+     - 171 (met3 104, met4 66, met2 1)
+   * - Global route demand on met2 and met3 (tracks)
+     - 238,154, 169,828
+     - 251,343, 176,317
+   * - Global route estimate before repair, ``core_clk`` and ``cfg_clk`` (ns)
+     - -1.019, -2.050
+     - -1.644, -2.293 (-0.634, -1.247 with ``setRC.tcl``)
+
+W1's global route stage stopped on the overflow (``[ERROR GRT-0116] Global routing finished with congestion``), in two cells of the west strip between x = 200 and 300 um and y = 400 and 600 um. Its estimates in the table come from a scratch session that routed the same database with ``-allow_congestion`` and estimated it with both sets of figures. On that route the new figures cost 1.0 ns on both clocks, about what V2b's final report lacked against sign-off on ``cfg_clk`` (0.84 ns). W0's stage was stopped by hand in its first repair, since its estimates before repair were all that the comparison needed.
+
+The overflow is a miss of W1. Its repair at placement added 366 buffers and resized 1,269 cells against W0's 188 and 873, and the readback chains in the west strip carry more repeaters, which raised met2 and met3 demand by 5.5% and 3.8%. Whether the tree and global route stages now need more room or a different repair in the strip has not been tried.
 
 What was not checked
 --------------------
 
-- csce has not been routed with these figures, so neither the final stage nor sign-off has run on it, and the V2b gap has not been measured again.
+- csce has not been routed in detail with these figures, so neither the final stage nor sign-off has run on it, and the V2b gap has not been measured again. The global route stage of W1 stopped on overflow.
 - ``signoff run`` was not run, since there is no routed database. The gcd reference stands for sign-off's extraction only as far as ``signoff help timing`` describes it.
 - Placement estimates still put every signal wire on met1, as ``setRC.tcl`` did. At ss that is now 1.665 ohm/um, while routed signals also use met3 and met4 at 0.232.
 - ``scripts/read_timing.tcl`` still sources ``setRC.tcl`` for its placement mode.

@@ -44,7 +44,7 @@ The design is not signed off. The figures below come from run V2b unless a row n
 Open items, beyond the misses in the table (`runs/route_8_signoff.rst` gives the reasons read from the reports):
 
 - 1,458 of the detailed route's 1,511 violations lie in the west strip between x = 100 and 300 um, at the `u_regs` coefficient registers and the western SRAMs' pins, which placement packed to 55 to 68% of the free area. Detailed routing took 4 h 18 min, its last passes mostly on one thread there.
-- The flow's timing was optimistic against sign-off's: in V2b sign-off's ss extraction gave 5.4% more wire capacitance and 20% more wire resistance than the flow's own, and `cfg_clk` read -1.263 ns in the flow's final report against -2.099 ns in sign-off. The estimates now take each corner's figures from the calibre rules and the kit's vias (`flow/layer_rc.tcl`), and the final stage extracts each corner as sign-off does. On the routed gcd design the final stage then gives the calibre extraction's slack at every corner. On csce's placement (runs W0 and W1) `cfg_clk` reads -2.458 ns after repair with the new figures, on the readback path that sign-off found worst. csce has not been routed with them (runs record Parasitics of the flow against sign-off's extraction).
+- The flow's timing was optimistic against sign-off's: in V2b sign-off's ss extraction gave 5.4% more wire capacitance and 20% more wire resistance than the flow's own, and `cfg_clk` read -1.263 ns in the flow's final report against -2.099 ns in sign-off. The estimates now take each corner's figures from the calibre rules and the kit's vias (`flow/layer_rc.tcl`), and the final stage extracts each corner as sign-off does. On the routed gcd design the final stage then gives the calibre extraction's slack at every corner. On csce's placement (runs W0 and W1) `cfg_clk` reads -2.458 ns after repair with the new figures, on the readback path that sign-off found worst. At global route on W1's tree the new figures read 1.0 ns worse than `setRC.tcl` on both `core_clk` and `cfg_clk`, and the stage stopped on 171 overflow in the west strip, so csce has not been routed in detail with them (runs record Parasitics of the flow against sign-off's extraction).
 - In V2b hold was repaired in the functional mode at ss and ff only, so the shift mode's cfg-to-core paths and the SRAMs' typical-only pins at tt missed. The flow now has a shift-mode hold stage and tt among the global route stage's corners; on V2's tree (run V3f) they left hold at -0.024 ns at ff and +0.072 ns at tt with global route estimates. They have not been routed or signed off yet, and V3f's global route read -1.696 ns on `cfg_clk` on the readback path, which moved by 1.0 ns between runs (`runs/route_8_signoff.rst`).
 - Leaf clock gates drive 16 registers each, which gives the clock slew miss. Copies of 8 within 75 um removed every pin over 150 ps at tt with placement parasitics (run V3d), but have not yet been routed; copies of 8 within 150 um left 471 (run V3g), and copies within 100 um none (worst 144 ps, run V3h), whose global route did not finish in its antenna rounds. The tree stage is unchanged.
 - The antenna diodes go in after the last slew repair, and the long SRAM capture nets to the readback muxes carry up to 585 fF.
