@@ -11,7 +11,7 @@ Two differences account for the gap:
 - The calibre rules give met1 and met2 1.665 ohm/um at max, 1.238 at nom and 0.937 at min. ``setRC.tcl`` gives 0.893 at every corner, which is the technology LEF's 0.125 ohm a square over the 0.14 um width.
 - The kit gives via2 and via3 3.41 ohm a cut (Magic's nominal extraction section), and ``setRC.tcl`` gives via3 0.377 ohm and via4 0.0058 ohm.
 
-Capacitance differs less. ``setRC.tcl`` was fitted to ``rcx_patterns.rules``, which lies close to the nom rules (1.028 of the calibre nom capacitance on gcd, table below), so it is optimistic at ss and pessimistic at ff.
+Capacitance differs less. ``rcx_patterns.rules`` lies close to the nom rules (1.028 of the calibre nom capacitance on gcd, table below), and one set of figures for all corners is optimistic at ss and pessimistic at ff.
 
 Fix
 ---
