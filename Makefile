@@ -151,6 +151,9 @@ FORCE:
 # Clock trees, routing, GDS and sign-off
 include flow/route.mk
 
+# Hand-off views for the receiver top
+include flow/views.mk
+
 # Global route probe of the placement, with its overflow by region
 PROBE_DB ?= $(BUILD_DIR)/4_place.odb
 PROBE_ITERATIONS ?= 10

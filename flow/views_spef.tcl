@@ -1,0 +1,47 @@
+# Parasitics of csce at one corner
+
+source flow/corners.tcl
+set corner $::env(VIEWS_CORNER)
+read_corners [list $corner]
+read_db $::env(VIEWS_DB)
+puts "views: opened $::env(VIEWS_DB) at $corner"
+set views $::env(VIEWS_DIR)
+file mkdir $views/work
+set spef $views/csce_$corner.spef
+
+# Find out whether the database is routed
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# Extract a routed layout with the corner's rules
+# The slow corner takes the maximum RC rules and the fast one the minimum,
+# as sign-off pairs them. A database without routes gets the estimate of
+# the latest stage, which is the same at every corner.
+set rules [dict create ss max tt nom ff min]
+if {$routed} {
+  set rule_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rules $corner].calibre
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rule_file
+  write_spef $spef
+  set source "extracted with [file tail $rule_file]"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[grt::have_routes]} {
+    set stage global_routing
+  } else {
+    set stage placement
+  }
+  estimate_parasitics -$stage -spef_file $spef
+  set source "estimated from [string map {_ { }} $stage] with the platform's layer RC, not extracted"
+}
+
+# Note the source for the models and constraints
+set channel [open $views/work/csce_$corner.parasitics w]
+puts $channel $source
+close $channel
+puts "views: csce_$corner.spef $source"
