@@ -30,6 +30,19 @@ sdc = ["constraints/csce_shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/csce/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# Hand-off views, committed by make handoff and rebuilt by make views
+[[rebuilt]]
+committed = "handoff/csce.lef"
+built = "build/csce/views_out/csce.lef"
+
+[[rebuilt]]
+committed = "handoff/csce_*.lib"
+built = "build/csce/views_out/csce_*.lib"
+
+[[rebuilt]]
+committed = "handoff/csce_*.sdc"
+built = "build/csce/views_out/csce_*.sdc"
+
 # Address and mask pins
 [[timing.macro_pin]]
 name = ["u_est_store.sram_*.sram_macro/addr0*", "u_est_store.sram_*.sram_macro/addr1*", "u_est_store.sram_*.sram_macro/wmask0*"]
