@@ -516,3 +516,88 @@ It was seen to fail on a copy of that netlist in which the enable of the search 
    IDLE_POWER FAIL
 
 The exit status was 1. The full window of the bench does not include the register reads that the event monitor of ``+test=workload`` makes, and glitches are not counted because the cell models have no delay.
+
+Hand-off views
+--------------
+
+``flow/views_check.tcl`` reads the hand-off views back, as the receiver top would read them (``make views-check``). It runs in four steps, each in a session of its own. Each step prints its progress and ends with ``VIEWS_CHECK <STEP> PASS`` or ``FAIL``, and the target ends with ``VIEWS_CHECK PASS`` or ``VIEWS_CHECK FAIL`` and exits non-zero if any step failed. A missing file, a LEF or Liberty that does not parse and a wrapper that does not link fail the step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Session
+     - What it checks
+   * - ``ports``
+     - OpenROAD on ``VIEWS_DB``
+     - lists every port shape and the layers that the layout uses (supply straps, cell and macro shapes, and the routing layers once routed), and writes a wrapper netlist that passes every signal port to ``csce``
+   * - ``lef``
+     - OpenROAD, technology LEF and the abstract alone
+     - the macro is a block of the die's size; every port has a pin and every pin a port, with the port's direction, use and shapes; each signal pin lies on the edge that the interface document gives it; each supply pin holds exactly the layout's met5 strap ends on the west and east edges; every used layer is obstructed. The wrapper is then linked on the abstract, and the macro is placed 10 um inside a die 20 um larger than it, with every connected pin inside the placed macro.
+   * - ``block``
+     - OpenROAD on ``VIEWS_DB`` at one corner
+     - times the layout with that corner's SPEF and the functional constraints without the driving cell, as the models are written, and with the derates removed, since the model writer leaves them out. For each signal input it takes the latest and earliest arrival that its worst setup and hold paths allow, and for each output its latest and earliest arrival, all against the clock at the port. It also takes each input's load inside the block.
+   * - ``model``
+     - OpenSTA on the wrapper at one corner
+     - reads the committed model and ``csce_func.sdc`` and takes the same windows. Every window must agree with the block's within 10 ps and on the same clock, every input capacitance within 1% or 0.5 fF of the block's load, and the model's nominal voltage must be that of its corner.
+
+``make views-check`` runs ``ports`` and ``lef`` once and ``block`` and ``model`` at ss, tt and ff, with the logs in ``build/csce/views_check``. It reads the committed files in ``handoff/``, and these variables point it elsewhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Use
+   * - ``VIEWS_DB``
+     - database of the layout, default ``build/csce/6_final.odb``
+   * - ``VIEWS_DIR``
+     - built views, whose SPEF the ``block`` step reads, default ``build/csce/views_out``
+   * - ``VIEWS_TREE``
+     - 1 when the database has its clock trees, set from the database's name unless given
+   * - ``VIEWS_CHECK_LEF``
+     - abstract to check, default ``handoff/csce.lef``
+   * - ``VIEWS_CHECK_LIB_DIR``
+     - folder of the models and ``csce_func.sdc``, default ``handoff``
+
+No routed database exists yet, so the check has run only on a copy of ``4_place.odb`` to which the final stage's renames were applied (``4_place_named.odb``), with parasitics estimated from placement and ideal clocks. The abstract passed::
+
+   views_check: 285 pins compared with 285 ports
+   views_check: obstructions on li1, met1, met2, met3, met4, met5, nwell, pwell
+   views_check: macro placed at (10, 10) um in a die of 1788.000 x 2672.000 um, 283 connected pins inside it
+   VIEWS_CHECK LEF PASS
+
+The models failed at every corner on the earliest arrival at ``axi_irq``, which is a listed miss. The model keeps one arc for each edge of an output, so where the fastest path to an output is not the slowest one it gives a later earliest arrival than the block::
+
+   views_check: FAIL axi_irq min: block 1.9329 ns on cfg_clk, model 2.3189 ns on cfg_clk
+   views_check: 495 port windows compared at ss, largest difference 0.3860 ns, 0.0005 ns where they agree
+   views_check: 184 input capacitances compared, largest difference 0.00005 pF
+   VIEWS_CHECK MODEL FAIL
+
+At tt the same window read 1.2632 ns in the model against 1.0194 ns in the block, and at ff 0.8271 against 0.6698 ns. The other 494 windows agreed within 0.5 ps at each corner.
+
+``tests/views/run_tests.sh`` makes six bad inputs from the committed files in ``build/views_tests`` and expects each step to fail with its reason. ``--db`` and ``--views`` name the database and the built views. On ``4_place_named.odb`` (with ``VIEWS_TREE=0``) every case failed as expected and the script ended with ``VIEWS_TESTS PASS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bad input
+     - Failure seen
+   * - ``no_pin``
+     - abstract without the pin ``fft_valid``
+     - ``FAIL port fft_valid has no pin``
+   * - ``moved_pin``
+     - ``est_valid`` moved 10 um along the west edge
+     - ``FAIL pin est_valid shapes {met3 0.000 1287.230 0.800 1287.530}, the layout {met3 0.000 1277.230 0.800 1277.530}``
+   * - ``whole_strap``
+     - a whole met5 strap added to ``VDD``
+     - ``FAIL supply pin VDD has 131 shapes, the layout 130 strap ends on the west and east edges``
+   * - ``no_met4``
+     - abstract without its met4 obstruction
+     - ``FAIL no obstruction on met4, which the layout uses``
+   * - ``late_setup``
+     - ss model with both setup values of ``fft_valid`` 0.2 ns larger
+     - ``FAIL fft_valid max: block 10.3993 ns on core_clk, model 10.1993 ns on core_clk``
+   * - ``wrong_corner``
+     - ff model given as the ss one
+     - ``FAIL csce_ss.lib is a model at 1.95 V, not of ss``, and all 495 windows apart

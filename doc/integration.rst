@@ -1,0 +1,230 @@
+BEAMISH-CSCE integration
+========================
+
+BEAMISH-CSCE is delivered to the receiver top as a hard block of 1,768 x 2,652 um in sky130hd. You place it with its long west edge towards the FFT and the equalizer, feed its supplies at the ends of its met5 straps on the west and east edges, and time it either with its Liberty models or with its netlist and parasitics. This guide gives what you need for each of these, and says which figures are still open.
+
+Note that the views of this revision were built from the placed database, with ideal clocks and parasitics estimated from placement. Every insertion delay, IR figure and model value that depends on the final route is therefore marked "not yet measured" below.
+
+Views
+-----
+
+``make views`` builds the views from the final routed database (``build/csce/6_final.odb``) into ``build/csce/views_out``. ``make handoff`` copies the abstract, the timing models and the constraints into ``handoff/``, where they are committed, and sign-off compares the committed copies with freshly built ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``csce.gds``
+     - the layout that sign-off judges, a link to ``6_final.gds``
+   * - ``csce.v``, ``csce_pg.v``
+     - the final netlist without and with supply pins
+   * - ``csce_ss.spef``, ``csce_tt.spef``, ``csce_ff.spef``
+     - parasitics extracted once for each corner, with the maximum, nominal and minimum RC rules of the kit
+   * - ``csce_func.sdc``, ``csce_shift.sdc``
+     - constraints of the functional and scan shift modes, with clocks and budgets at the block's ports
+   * - ``csce.lef``
+     - the abstract: outline, pins, supply strap ends and obstructions
+   * - ``csce_ss.lib``, ``csce_tt.lib``, ``csce_ff.lib``
+     - timing models of the functional mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+
+Each generated file names its generator and the database that it came from in its first lines. The first line of a Liberty model also says whether its parasitics were extracted or estimated.
+
+Pins
+----
+
+Every signal pin lies on the die edge, on met2 on the north and south edges and on met3 on the west edge. No signal pin lies on the east edge, which faces the SRAM field. The exact shapes are in the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - north
+     - met2
+     - 52
+     - ``smp_clk``, ``smp_rst_n``, ``smp_clk_valid``, ``smp_valid``, ``smp_ant0_i``, ``smp_ant0_q``, ``smp_ant1_i``, ``smp_ant1_q``
+   * - west
+     - met3
+     - 86
+     - ``core_clk``, ``fft_valid``, ``fft_ready``, ``fft_data``, ``fft_first``, ``fft_ant``, ``fft_sym``, ``fft_subframe``, ``est_valid``, ``est_ready``, ``est_data``, ``est_first``, ``est_last``, ``est_ant``, ``est_sym``
+   * - south
+     - met2
+     - 145
+     - ``cfg_clk``, ``cfg_rst_n``, ``core_rst_n``, every ``axi_*`` port with ``axi_irq``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - west and east
+     - met5
+     - 262
+     - ``VDD`` and ``VSS`` strap ends
+
+In the placed database of this revision the north pins lie between x = 836 and 884 um, the west pins between y = 1,238 and 1,354 um, and the south pins between x = 10 and 884 um.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Mean insertion, ss (ns)
+     - Mean insertion, ff (ns)
+   * - ``core_clk``
+     - 12.698
+     - 0.381
+     - not yet measured
+     - not yet measured
+   * - ``cfg_clk``
+     - 25.396
+     - 0.762
+     - not yet measured
+     - not yet measured
+   * - ``smp_clk``
+     - 32.552
+     - 0.977
+     - not yet measured
+     - not yet measured
+   * - ``scan_clk``
+     - 40.0
+     - 1.2
+     - not yet measured
+     - not yet measured
+
+Hold uncertainty is 0.05 ns on every clock. The specification's limit on insertion is 3.5 ns for ``core_clk`` and ``cfg_clk`` and 3.0 ns for ``smp_clk`` at ss. On the earlier route of run V2b, which is not the layout of these views, the latest register arrivals at ss were 3.987 ns on ``core_clk``, 3.615 ns on ``cfg_clk`` and 3.654 ns on ``smp_clk``.
+
+Each clock pin of the timing models carries the block's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the constraints list the mean register arrival of each clock at each corner in a comment. You balance the top's tree so that it reaches the block's clock pin earlier than the top's own sinks by the block's mean insertion at that corner. A register of the top that talks to the block then sees the block's registers at the same clock edge as its own.
+
+Note that the models of this revision come from the placed database with ideal clocks, so their clock tree paths are the unbuffered clock nets and must not be used for balancing.
+
+cfg_clk and core_clk
+~~~~~~~~~~~~~~~~~~~~
+
+``cfg_clk`` runs at half the rate of ``core_clk`` from the same source, and each rising edge of ``cfg_clk`` coincides with every other rising edge of ``core_clk``. The block times the paths between the two domains as synchronous paths of one core period, and its constraints define both clocks at phase 0 at the ports. You must therefore deliver the two clocks with their rising edges aligned at the block's pins. Any skew between them at the pins comes off the slack of these crossings, which is not yet measured on the final layout.
+
+``smp_clk`` is asynchronous to both and may stop in standby. ``scan_clk`` is used only in scan shift.
+
+Reset and clock valid
+---------------------
+
+Each of ``core_rst_n``, ``cfg_rst_n`` and ``smp_rst_n`` asserts asynchronously and is released inside the block through a two-flop synchronizer on the clock of each domain that it resets. You must hold a reset low for at least 4 cycles of each clock that runs, and for at least 4 cycles of ``smp_clk`` when ``smp_rst_n`` is used. A gated domain leaves reset only once its clock runs.
+
+After ``core_rst_n`` rises, the AXI ready signals stay low for 4 or 5 core cycles while the core finds the ``cfg_clk`` phase. After ``cfg_rst_n`` rises, they rise after the third ``cfg_clk`` edge. An access offered before then waits and is accepted.
+
+The sample front end drives ``smp_clk_valid`` high while ``smp_clk`` runs and is stable. Around standby it must keep these rules:
+
+* ``smp_valid`` is low from the cycle in which ``smp_clk_valid`` falls.
+* ``smp_clk`` runs for at least 4 more cycles after ``smp_clk_valid`` falls.
+* ``smp_clk`` runs for at least 4 cycles before ``smp_clk_valid`` rises.
+* ``smp_valid`` stays low for at least 8 ``smp_clk`` cycles after ``smp_clk_valid`` rises.
+
+``smp_clk_valid`` is sampled by a synchronizer, so its edges need no timing relation to ``smp_clk``.
+
+Port budgets
+------------
+
+The block was signed off with the budgets below, each counted from the mean clock arrival at the block's registers. A minimum budget of 0 ns applies to every port in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - func
+     - ``smp_valid``, ``smp_ant*``
+     - ``smp_clk``
+     - 14.6
+     -
+   * - func
+     - ``fft_*``, ``est_*``
+     - ``core_clk``
+     - 5.1
+     - 5.7
+   * - func
+     - ``axi_*``
+     - ``cfg_clk``
+     - 12.7
+     - 12.7
+   * - func
+     - ``scan_in``, ``scan_out``
+     - ``smp_clk`` for an input whose chain starts on the sample tree, otherwise ``core_clk``
+     - 6.3
+     - 6.3
+   * - shift
+     - ``scan_in``, ``scan_out``, resets
+     - ``scan_clk``
+     - 10.0
+     - 10.0
+   * - shift
+     - every other signal port
+     - ``scan_clk``
+     - 20.0
+     - 20.0
+
+The hand-off constraints give the same budgets against the clock at the block's port, since your tools cannot see the block's registers. An input's maximum delay adds the smallest mean arrival of its clock over the three corners, and its minimum delay the largest. An output's maximum delay takes off the largest mean arrival, and its minimum delay the smallest. Each delay in those files therefore holds at every corner, at the price of the spread of insertion between ss and ff.
+
+The resets and ``smp_clk_valid`` are asynchronous in the functional mode. They keep a maximum delay of one core period (12.698 ns) and no hold check, and the paths between the sample domain and the core and cfg domains inside the block carry the same exception. Each exception in the constraints has its reason above it. If you time the block flat from its netlist and parasitics, you apply these exceptions to the block's instance.
+
+Scan
+----
+
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. In scan shift ``test_mode`` and ``scan_en`` are both high, a clock mux at each functional clock port selects ``scan_clk``, every clock gate is open and every reset synchronizer passes its port straight through, so the tester drives the resets on ``scan_clk``. In the functional mode both must be low. ``scan_out`` then carries the chains' last registers, which switch with the functional clocks, so you must not use it as a functional signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Functional clock
+     - Registers
+   * - 0, 1
+     - ``smp_clk``
+     - 915, 914
+   * - 2
+     - ``cfg_clk``
+     - 637
+   * - 3 to 14
+     - ``core_clk``
+     - 1,119 each
+   * - 15
+     - ``core_clk``
+     - 1,110
+
+The lengths are those of the scan stitching of this revision's placed database. Only shift is constrained, and the block has no constraints for a capture cycle.
+
+Supply
+------
+
+The block's grid ends in horizontal met5 straps 3.2 um wide at a 40 um pitch, which cross the whole die and end on the west and east edges. ``VDD`` and ``VSS`` alternate 20 um apart, starting with ``VSS`` at y = 29.28 um. The abstract gives the last 1.6 um of each strap at each edge as the supply pin, 65 straps of ``VDD`` and 66 of ``VSS``, and obstructs the rest of met5. You connect the top's met5 supply to these strap ends on both edges.
+
+The specification limits the static drop to 3% (54 mV at 1.8 V) on each rail, with 5 mW for each SRAM. The drop with the supply fed only at the west and east strap ends is not yet measured. The figure of run V2b (0.049% on ``VDD`` and 0.061% on ``VSS``) assumed sources over every top strap and does not apply to this feed.
+
+SRAM timing
+-----------
+
+The eight SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``) have a typical timing view only. The block's sign-off reads that view at every corner with a 10% derate on the macros. The ss and ff models are therefore estimates wherever a path passes an SRAM, and each says so in a comment at its top. In the models of this revision no port's worst path passes an SRAM.
+
+Timing models
+-------------
+
+The models are written by OpenSTA from the block's functional constraints, one corner to a session, without the driving cell, so that each setup and hold value is that of an ideal input edge. Note these limits of the models:
+
+* The writer leaves out the block's derates (5% early and late on cells and nets, 10% on the SRAMs). You apply your own derates to the block's instance.
+* Each output has one arc for each edge. Where the fastest path to an output is not the slowest one, the model gives a later earliest arrival than the block. On the placed database ``axi_irq`` reads 2.319 ns in the model against 1.933 ns in the block at ss, so its hold at the top is optimistic by 0.386 ns in the model.
+* The models cover the functional mode only. Scan shift is given by its constraints alone.
+
+``make views-check`` reads every view back. It places the abstract in a wrapper die and compares its pins and obstructions with the layout, and it times a wrapper of the models with the committed constraints against the block's own timing, without derates, at each corner.
+
+Not yet checked
+---------------
+
+* Every view of the final routed database. The views of this revision come from the placed database, with ideal clocks and parasitics estimated from placement at the same RC for every corner.
+* Extraction of each corner's SPEF with the kit's rules, which runs only on a routed database.
+* The insertion delays at ss and ff, and the skew between ``cfg_clk`` and ``core_clk`` at the block's pins.
+* The IR drop with the supply fed at the west and east strap ends.
+* Antenna figures of the signal pins, which the abstract does not give.
+* Sign-off's comparison of the committed abstract and models with rebuilt ones, which fails until they come from a final routed run.

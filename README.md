@@ -52,6 +52,8 @@ Open items, beyond the misses in the table (`runs/route_8_signoff.rst` gives the
 - The three surviving mutants (15, 19, 23) are explained in `doc/testbench.rst`.
 - `tests/clock_tree/run_tests.sh` on V2b's routed database: 6 of 7 cases fail as expected. The case `placement_spef` gives its SPEF from placement estimates, which on a routed database covers every clock net, so the check runs (and fails on insertion, 3.637 ns) instead of refusing the file; the case needs a bad input that still lacks clock parasitics there. It is a listed miss.
 
+- The hand-off views have been built only from the placed database (`4_place.odb` with the final stage's renames), with ideal clocks and placement parasitics, and `handoff/` holds those. `make views-check` passes the abstract and fails the models at every corner on one window: the model's earliest `axi_irq` arrival is 0.386 ns later than the block's at ss, since the model keeps one arc for each output edge. Sign-off's `rebuilt` check compares `handoff/` with `build/csce/views_out` and fails until both come from a final routed run.
+
 ## Tools
 
 The project needs the installed tools below and nothing else.
@@ -79,6 +81,9 @@ The project needs the installed tools below and nothing else.
 | `make cts`, `make shift`, `make grt` | the clock and reset trees, hold repair in shift mode, and global routing with antenna diodes and repair |
 | `make route`, `make final`, `make gds` | detailed routing, fill and the final views, and the GDS from KLayout |
 | `make signoff` | the whole flow to GDS, `signoff run signoff/csce.toml` and then the own checks (`make checks`) |
+| `make views` | the hand-off views of the final database in `build/csce/views_out`: GDS, netlists, SPEF and Liberty models at ss, tt and ff, constraints of both modes and the abstract |
+| `make handoff` | copies the abstract, the models and the constraints into `handoff/` for committing |
+| `make views-check` | reads the committed abstract into a wrapper die and times the committed models against the block at each corner |
 | `bash tests/unit/<unit>/run.sh` | unit tests of the control, search and estimator paths |
 
 `build/` is a scratch folder, and every result in it is rebuilt from the committed files.
@@ -94,5 +99,6 @@ The project needs the installed tools below and nothing else.
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | one Tcl script a stage, and the flow settings |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
-| `doc/` | the specification, the interface and the design review |
+| `doc/` | the specification, the interface, the integration guide and the design review |
+| `handoff/` | the generated abstract, timing models and constraints for the receiver top |
 | `runs/` | the table of runs and a record of each run that decided something |
