@@ -520,7 +520,7 @@ The exit status was 1. The full window of the bench does not include the registe
 Hand-off views
 --------------
 
-``flow/views_check.tcl`` reads the hand-off views back, as the receiver top would read them (``make views-check``). It runs in four steps, each in a session of its own. Each step prints its progress and ends with ``VIEWS_CHECK <STEP> PASS`` or ``FAIL``, and the target ends with ``VIEWS_CHECK PASS`` or ``VIEWS_CHECK FAIL`` and exits non-zero if any step failed. A missing file, a LEF or Liberty that does not parse and a wrapper that does not link fail the step.
+``flow/views_check.tcl`` reads the hand-off views back, as the receiver top would read them (``make views-check``). It runs in five steps, each in a session of its own. Each step prints its progress and ends with ``VIEWS_CHECK <STEP> PASS`` or ``FAIL``, and the target ends with ``VIEWS_CHECK PASS`` or ``VIEWS_CHECK FAIL`` and exits non-zero if any step failed. A missing file, a LEF or Liberty that does not parse and a wrapper that does not link fail the step.
 
 .. list-table::
    :header-rows: 1
@@ -534,6 +534,9 @@ Hand-off views
    * - ``lef``
      - OpenROAD, technology LEF and the abstract alone
      - the macro is a block of the die's size; every port has a pin and every pin a port, with the port's direction, use and shapes; each signal pin lies on the edge that the interface document gives it; each supply pin holds exactly the layout's met5 strap ends on the west and east edges; every used layer is obstructed. The wrapper is then linked on the abstract, and the macro is placed 10 um inside a die 20 um larger than it, with every connected pin inside the placed macro.
+   * - ``netlist``
+     - OpenSTA at one corner, in one mode
+     - ``csce_pg.v`` has the ports ``VDD`` and ``VSS`` and cells with ``VPWR`` on ``VDD``; ``csce.v`` links with the corner's cells and the SRAM view, and its SPEF reads with parasitics on every driver that has a load; the committed constraints of the mode then read on it and leave no finding of ``check_setup`` beyond inputs without an input delay, which the asynchronous inputs are.
    * - ``block``
      - OpenROAD on ``VIEWS_DB`` at one corner
      - times the layout with that corner's SPEF and the functional constraints without the driving cell, as the models are written, and with the derates removed, since the model writer leaves them out. For each signal input it takes the latest and earliest arrival that its worst setup and hold paths allow, and for each output its latest and earliest arrival, all against the clock at the port. It also takes each input's load inside the block.
@@ -541,7 +544,7 @@ Hand-off views
      - OpenSTA on the wrapper at one corner
      - reads the committed model and ``csce_func.sdc`` and takes the same windows. Every window must agree with the block's within 10 ps and on the same clock, every input capacitance within 1% or 0.5 fF of the block's load, and the model's nominal voltage must be that of its corner.
 
-``make views-check`` runs ``ports`` and ``lef`` once and ``block`` and ``model`` at ss, tt and ff, with the logs in ``build/csce/views_check``. It reads the committed files in ``handoff/``, and these variables point it elsewhere:
+``make views-check`` runs ``ports`` and ``lef`` once, ``netlist`` in the functional mode, ``block`` and ``model`` at ss, tt and ff, and ``netlist`` in scan shift at ss, with the logs in ``build/csce/views_check``. It reads the committed files in ``handoff/``, and these variables point it elsewhere:
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +578,7 @@ The models failed at every corner on the earliest arrival at ``axi_irq``, which 
 
 At tt the same window read 1.2632 ns in the model against 1.0194 ns in the block, and at ff 0.8271 against 0.6698 ns. The other 494 windows agreed within 0.5 ps at each corner.
 
-``tests/views/run_tests.sh`` makes six bad inputs from the committed files in ``build/views_tests`` and expects each step to fail with its reason. ``--db`` and ``--views`` name the database and the built views. On ``4_place_named.odb`` (with ``VIEWS_TREE=0``) every case failed as expected and the script ended with ``VIEWS_TESTS PASS``:
+``tests/views/run_tests.sh`` makes eight bad inputs from the committed files in ``build/views_tests`` and expects each step to fail with its reason. ``--db`` and ``--views`` name the database and the built views. On ``4_place_named.odb`` (with ``VIEWS_TREE=0``) every case failed as expected and the script ended with ``VIEWS_TESTS PASS``:
 
 .. list-table::
    :header-rows: 1
@@ -601,3 +604,9 @@ At tt the same window read 1.2632 ns in the model against 1.0194 ns in the block
    * - ``wrong_corner``
      - ff model given as the ss one
      - ``FAIL csce_ss.lib is a model at 1.95 V, not of ss``, and all 495 windows apart
+   * - ``no_net``
+     - ss SPEF without the net of ``fft_valid``
+     - ``FAIL driver fft_valid has loads but no parasitics``
+   * - ``no_budget``
+     - functional constraints without ``fft_ready``
+     - ``FAIL check_setup with csce_func.sdc: There is 1 output port missing set_output_delay.``, and one unconstrained endpoint

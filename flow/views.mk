@@ -84,24 +84,27 @@ handoff: $(VIEWS_LEF) $(VIEWS_LIB) $(VIEWS_SDC)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $^ $(HANDOFF_DIR)/
 
-# Read every view back: the abstract in a wrapper die, and the committed
-# models and constraints against the block's own timing at each corner
+# Read every view back: the abstract in a wrapper die, the netlist with
+# each SPEF and both modes' constraints, and the committed models against
+# the block's own timing at each corner
 VIEWS_CHECK_DIR ?= $(BUILD_DIR)/views_check
 VIEWS_CHECK_LEF ?= $(HANDOFF_DIR)/csce.lef
 VIEWS_CHECK_LIB_DIR ?= $(HANDOFF_DIR)
 export VIEWS_CHECK_DIR VIEWS_CHECK_LEF VIEWS_CHECK_LIB_DIR
-VIEWS_CHECK_RUN = VIEWS_CHECK_STEP=$(1) VIEWS_CORNER=$(2) $(if $(filter model,$(1)),sta,openroad) -no_init -no_splash -exit -threads 2 \
-  flow/views_check.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/$(1)$(if $(2),_$(2)).log
+VIEWS_CHECK_RUN = VIEWS_CHECK_STEP=$(1) VIEWS_CORNER=$(2) $(if $(filter model netlist,$(1)),sta,openroad) -no_init -no_splash -exit -threads 2 \
+  flow/views_check.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/$(1)$(if $(2),_$(2))$(3).log
 
-views-check: $(VIEWS_SPEF) $(VIEWS_WORK)/csce_func_undriven.sdc
+views-check: $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_WORK)/csce_func_undriven.sdc
 	@rm -rf $(VIEWS_CHECK_DIR)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; \
 	$(call VIEWS_CHECK_RUN,ports,) || status=1; \
 	$(call VIEWS_CHECK_RUN,lef,) || status=1; \
 	for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_MODE=func $(call VIEWS_CHECK_RUN,netlist,$$corner) || status=1; \
 	  $(call VIEWS_CHECK_RUN,block,$$corner) || status=1; \
 	  $(call VIEWS_CHECK_RUN,model,$$corner) || status=1; \
 	done; \
+	VIEWS_MODE=shift $(call VIEWS_CHECK_RUN,netlist,ss,_shift) || status=1; \
 	if [ $$status -eq 0 ]; then echo "VIEWS_CHECK PASS"; else echo "VIEWS_CHECK FAIL"; fi; \
 	exit $$status

@@ -322,6 +322,97 @@ if {$step eq "lef"} {
   exit 0
 }
 
+# Netlists with the SPEF of one corner and the constraints of one mode
+if {$step eq "netlist"} {
+  set corner $::env(VIEWS_CORNER)
+  set mode $::env(VIEWS_MODE)
+  set netlist $views/csce.v
+  set supply_netlist $views/csce_pg.v
+  set spef $views/csce_$corner.spef
+  set sdc $::env(VIEWS_CHECK_LIB_DIR)/csce_$mode.sdc
+  set libraries [dict create ss $::env(SLOW_LIB) tt $::env(TYPICAL_LIB) ff $::env(FAST_LIB)]
+  foreach path [list $netlist $supply_netlist $spef $sdc [dict get $libraries $corner] $::env(SRAM_LIB)] {
+    need_file $path
+  }
+
+  # Look for the supply ports of the netlist with supply pins
+  set channel [open $supply_netlist]
+  set text [read $channel]
+  close $channel
+  if {![regexp {module csce\s*\(([^;]*)\);} $text -> header]} {
+    fail "[file tail $supply_netlist] has no module csce"
+  } else {
+    foreach supply {VDD VSS} {
+      if {![regexp "\\m$supply\\M" $header]} {
+        fail "[file tail $supply_netlist] has no port $supply"
+      }
+    }
+  }
+  set supply_pins [regexp -all {\.VPWR\(VDD\)} $text]
+  puts "views_check: [file tail $supply_netlist] has $supply_pins VPWR pins on VDD"
+  if {$supply_pins == 0} {
+    fail "no cell of [file tail $supply_netlist] has its VPWR on VDD"
+  }
+
+  # Link the netlist and read the corner's parasitics
+  if {[catch {
+    read_liberty [dict get $libraries $corner]
+    read_liberty $::env(SRAM_LIB)
+    read_verilog $netlist
+    link_design csce
+  } message]} {
+    give_up "cannot link [file tail $netlist]: $message"
+  }
+  if {[catch {read_spef $spef} message]} {
+    give_up "cannot read [file tail $spef]: $message"
+  }
+  puts "views_check: [file tail $netlist] at $corner with [file tail $spef]"
+
+  # Every driver with a load must be annotated
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+    give_up "cannot read the parasitic annotation report"
+  }
+  set bare 0
+  foreach line [lrange [split $annotation "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+      incr bare
+      if {$bare <= 5} {
+        fail "driver $name has loads but no parasitics"
+      }
+    }
+  }
+  if {$bare > 5} {
+    fail "[expr {$bare - 5}] more drivers with loads but no parasitics"
+  }
+  puts "views_check: $count drivers without parasitics, $bare of them with loads"
+
+  # The constraints must leave no endpoint unconstrained
+  # Inputs without an input delay are allowed, as in the flow's own check,
+  # since the asynchronous inputs have none. A budget missing on a timed
+  # input shows in the model step instead.
+  if {[catch {read_sdc $sdc} message]} {
+    give_up "cannot read [file tail $sdc]: $message"
+  }
+  sta::redirect_string_begin
+  check_setup -verbose
+  set messages [sta::redirect_string_end]
+  foreach line [split $messages "\n"] {
+    if {[regexp {^Warning: (.*)$} $line -> section] && ![regexp {input ports missing set_input_delay} $section]} {
+      fail "check_setup with [file tail $sdc]: $section"
+    }
+  }
+  puts "views_check: [file tail $sdc] read on the netlist"
+  finish
+  exit 0
+}
+
 # Port timing of a session, as arrival windows at the ports
 # For an input the latest and earliest arrival that its worst setup and
 # hold paths allow, and for an output the latest and earliest arrival, all
@@ -492,4 +583,4 @@ if {$step eq "model"} {
   exit 0
 }
 
-give_up "VIEWS_CHECK_STEP is $step, expected ports, lef, block or model"
+give_up "VIEWS_CHECK_STEP is $step, expected ports, lef, netlist, block or model"

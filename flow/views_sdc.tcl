@@ -105,11 +105,15 @@ foreach statement $statements {
       dict lappend loads [format %.4f $value] $port
     }
     set_input_delay - set_output_delay {
-      if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\](?: -reference_pin \[get_pins \{.+\}\])?(?: -(min|max))? -add_delay \[get_ports \{(.+)\}\]$} \
-        $statement -> direction value clock side port]} {
+      if {![regexp {^set_(input|output)_delay (\S+) } $statement -> direction value]
+        || ![regexp { -clock \[get_clocks \{(\S+)\}\]} $statement -> clock]
+        || ![regexp {\[get_ports \{([^\}]+)\}\]$} $statement -> port]
+        || [regexp { -(rise|fall|clock_fall)\M} $statement]} {
         error "views: cannot read $statement"
       }
-      foreach side [expr {$side eq "" ? {min max} : $side}] {
+      set sides {min max}
+      regexp { -(min|max)\M} $statement -> sides
+      foreach side $sides {
         dict lappend delays [list $direction $clock $side $value] $port
       }
     }

@@ -40,6 +40,11 @@ if {$routed} {
   set source "estimated from [string map {_ { }} $stage] with the platform's layer RC, not extracted"
 }
 
+# The extractor only reports a layout without parasitics, so stop here
+if {![file exists $spef]} {
+  error "views: no SPEF written for $corner"
+}
+
 # Note the source for the models and constraints
 set channel [open $views/work/csce_$corner.parasitics w]
 puts $channel $source

@@ -43,7 +43,7 @@ export FAST_LIB=$lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib SRAM_LIB=build/csce/v
 run_step() {
   local step=$1 log=$2 tool=openroad
   shift 2
-  [ "$step" = model ] && tool=sta
+  case $step in model | netlist) tool=sta ;; esac
   env VIEWS_CHECK_STEP="$step" "$@" $tool -no_init -no_splash -exit -threads 2 flow/views_check.tcl > "$log" 2>&1
 }
 
@@ -71,6 +71,10 @@ echo "views_tests: checking the committed abstract and the ss model"
 run_step lef "$work/good_lef.log" VIEWS_CHECK_LEF=handoff/csce.lef && good_lef=pass || good_lef=fail
 run_step model "$work/good_model.log" VIEWS_CORNER=ss VIEWS_CHECK_LIB_DIR=handoff && good_model=pass || good_model=fail
 echo "views_tests: committed abstract $good_lef, committed ss model $good_model"
+
+# Check the built netlists and SPEF
+run_step netlist "$work/good_netlist.log" VIEWS_CORNER=ss VIEWS_MODE=func VIEWS_CHECK_LIB_DIR=handoff && good_netlist=pass || good_netlist=fail
+echo "views_tests: netlists with the ss SPEF and the committed functional constraints $good_netlist"
 
 # Abstract without the pin fft_valid
 awk '/^  PIN fft_valid$/ { skip = 1 } !skip { print } /^  END fft_valid$/ { skip = 0 }' handoff/csce.lef > "$work/cases/no_pin.lef"
@@ -103,6 +107,20 @@ mkdir -p "$work/cases/wrong_corner"
 cp handoff/csce_func.sdc "$work/cases/wrong_corner/"
 sed 's/csce_ff/csce_ss/' handoff/csce_ff.lib > "$work/cases/wrong_corner/csce_ss.lib"
 expect wrong_corner model "not of ss" VIEWS_CORNER=ss VIEWS_CHECK_LIB_DIR="$work/cases/wrong_corner"
+
+# SPEF at ss without the net of fft_valid
+mkdir -p "$work/cases/no_net"
+for file in csce.v csce_pg.v; do
+  ln -s "$repo/$views/$file" "$work/cases/no_net/$file"
+done
+awk '/^\*D_NET fft_valid / { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' "$views/csce_ss.spef" > "$work/cases/no_net/csce_ss.spef"
+expect no_net netlist "driver fft_valid has loads but no parasitics" VIEWS_CORNER=ss VIEWS_MODE=func VIEWS_DIR="$work/cases/no_net" \
+  VIEWS_CHECK_LIB_DIR=handoff
+
+# Functional constraints without the output budgets of fft_ready
+mkdir -p "$work/cases/no_budget"
+sed 's/ fft_ready//' handoff/csce_func.sdc > "$work/cases/no_budget/csce_func.sdc"
+expect no_budget netlist "1 output port missing set_output_delay" VIEWS_CORNER=ss VIEWS_MODE=func VIEWS_CHECK_LIB_DIR="$work/cases/no_budget"
 
 # Conclude
 if [ "$missed" -gt 0 ]; then
