@@ -578,6 +578,8 @@ The models failed at every corner on the earliest arrival at ``axi_irq``, which 
 
 At tt the same window read 1.2632 ns in the model against 1.0194 ns in the block, and at ff 0.8271 against 0.6698 ns. The other 494 windows agreed within 0.5 ps at each corner.
 
+With ``VIEWS_TREE=1`` on the same database, the clocks are propagated through the unbuffered clock nets (up to 166.6 ns at ss), which exercises the models' clock tree paths and the constraints' reference pins. The ss model then agreed within 1.5 ps on 483 of 495 windows, so the clock tree paths are not counted twice. It missed on ``axi_irq`` as above, on the earliest arrival of 10 ``scan_out`` bits by 0.08 to 0.11 ns (the model earlier), and on ``smp_clk_valid``, whose latest arrival read 13.3077 ns in the model against 11.0146 ns in the block. The block bounds that input with a maximum delay that ignores clock latency, which the model's setup arc cannot hold. Whether these misses stay with a built tree is not yet known.
+
 ``tests/views/run_tests.sh`` makes eight bad inputs from the committed files in ``build/views_tests`` and expects each step to fail with its reason. ``--db`` and ``--views`` name the database and the built views. On ``4_place_named.odb`` (with ``VIEWS_TREE=0``) every case failed as expected and the script ended with ``VIEWS_TESTS PASS``:
 
 .. list-table::

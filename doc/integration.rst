@@ -215,6 +215,7 @@ The models are written by OpenSTA from the block's functional constraints, one c
 
 * The writer leaves out the block's derates (5% early and late on cells and nets, 10% on the SRAMs). You apply your own derates to the block's instance.
 * Each output has one arc for each edge. Where the fastest path to an output is not the slowest one, the model gives a later earliest arrival than the block. On the placed database ``axi_irq`` reads 2.319 ns in the model against 1.933 ns in the block at ss, so its hold at the top is optimistic by 0.386 ns in the model.
+* The resets and ``smp_clk_valid`` are bounded in the block by a maximum delay that ignores clock latency. The model gives them setup arcs that include it, so you keep the maximum delay exception of the constraints on these ports.
 * The models cover the functional mode only. Scan shift is given by its constraints alone.
 
 ``make views-check`` reads every view back. It places the abstract in a wrapper die and compares its pins and obstructions with the layout, reads the netlist with each corner's SPEF and both modes' constraints, and times a wrapper of the models with the committed constraints against the block's own timing, without derates, at each corner.
