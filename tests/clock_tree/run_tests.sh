@@ -19,6 +19,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 command -v openroad > /dev/null || fail "openroad not found"
+command -v python3 > /dev/null || fail "python3 not found"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [ -f "$database" ] || fail "missing $database"
@@ -42,29 +43,54 @@ expect() {
   fi
 }
 
+# Run the check and require that it read the parasitics of every clock net
+expect_read() {
+  local name=$1 got=0 last
+  shift
+  env "$@" openroad -no_init -no_splash -exit -threads 2 "$repo/scripts/clock_tree.tcl" > "$work/$name.log" 2>&1 || got=$?
+  last=$(tail -n 1 "$work/$name.log")
+  if grep -q -E "^clock_tree: [0-9]+ clock nets, 0 without parasitics$" "$work/$name.log" \
+      && { [ "$last" = "CLOCK_TREE PASS" ] || [ "$last" = "CLOCK_TREE FAIL" ]; }; then
+    echo "clock_tree_tests: $name read, $(grep -E '^clock_tree: [0-9]+ clock nets' "$work/$name.log" | cut -d' ' -f2-)"
+  else
+    echo "clock_tree_tests: $name gave status $got before reading every clock net, see $work/$name.log"
+    missed=$((missed + 1))
+  fi
+}
+
 # Check the parasitics inputs
 echo "clock_tree_tests: checking the parasitics inputs on $database"
 expect no_spef "set SPEF" CHECK_DB="$database" SPEF=
 expect missing_spef "cannot read SPEF" CHECK_DB="$database" SPEF="$work/missing.spef"
 expect bad_mode "PARASITICS is global" CHECK_DB="$database" PARASITICS=global
 
-# Write a SPEF from placement and cut it short
-echo "clock_tree_tests: writing a placement SPEF"
+# Write a SPEF from placement and the list of clock nets, then cut it short
+echo "clock_tree_tests: writing a placement SPEF and the clock nets"
 cat > "$work/write_spef.tcl" <<END
 read_liberty $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach lib [glob $repo/build/csce/views/*.lib] { read_liberty \$lib }
 read_db $database
 source $FLOW_HOME/platforms/sky130hd/setRC.tcl
 estimate_parasitics -placement -spef_file $work/placement.spef
+source $repo/tests/clock_tree/clock_nets.tcl
 END
-openroad_run "$work/write_spef.tcl" > "$work/write_spef.log" 2>&1 || fail "cannot write a SPEF, see $work/write_spef.log"
+CLOCK_NETS=$work/clock_nets.txt openroad_run "$work/write_spef.tcl" > "$work/write_spef.log" 2>&1 \
+  || fail "cannot write a SPEF, see $work/write_spef.log"
+grep "^clock_nets:" "$work/write_spef.log"
 head -n 200000 "$work/placement.spef" > "$work/truncated.spef"
 expect truncated_spef "cannot read SPEF" CHECK_DB="$database" SPEF="$work/truncated.spef"
 
-# Read the whole placement SPEF
-# Its node names clash where a net and a cell share a name, as the tree
-# nets and buffers do, so the reader drops those nets.
-expect placement_spef "clock nets without parasitics" CHECK_DB="$database" SPEF="$work/placement.spef"
+# Cut the clock nets out of the placement SPEF
+# Nets whose names hold a backslash go from both copies, because the SPEF
+# reader stops at them, and placement leaves such names in fanout trees.
+# The check must read the copy with every clock net and refuse the other,
+# whichever stage the database is at.
+python3 "$repo/tests/clock_tree/cut_spef.py" "$work/placement.spef" "$work/readable.spef" --escaped \
+  || fail "cannot write $work/readable.spef"
+expect_read readable_spef CHECK_DB="$database" SPEF="$work/readable.spef"
+python3 "$repo/tests/clock_tree/cut_spef.py" "$work/placement.spef" "$work/no_clock_nets.spef" --escaped \
+  --nets "$work/clock_nets.txt" || fail "cannot cut the clock nets out of $work/placement.spef"
+expect clock_nets_cut "clock nets without parasitics" CHECK_DB="$database" SPEF="$work/no_clock_nets.spef"
 
 # Delay one cfg register that reads core state
 echo "clock_tree_tests: delaying the clock of u_regs.axi_rdata[18]_reg"
@@ -76,6 +102,6 @@ expect late_register_crossing "FAIL crossing skew" CHECK_DB="$work/late_register
 
 # Conclude
 if [ "$missed" -gt 0 ]; then
-  fail "$missed cases did not fail as expected, logs in $work"
+  fail "$missed cases did not end as expected, logs in $work"
 fi
 echo "CLOCK_TREE_TESTS PASS"
