@@ -84,37 +84,58 @@ The run also fails if a stop request is not handed over on the edge meant for it
 Checks seen failing
 -------------------
 
-Three checks of the restart and stall runs were each run once on a bad input, with the testbench that sign-off builds (``$B`` is ``bench/obj/bench`` in the log folder of a sign-off run of the bench), from the root of the repository. Each run below exited with status 1.
+Three checks of the restart and stall runs judge the stimulus rather than the design: the length of the restart phase (at most 50,000 core cycles), the restart counts of each domain, and the cycles that an RS 2 row of the next subframe waits on the slot guard while ``est_ready`` is low. A correct design passes them on every seed, so ``tests/bench_checks/run.sh`` gives each a bad input and expects the run to fail on that check first, with its own message. It builds the testbench with Verilator from the files of ``design.json`` into ``build/bench_checks``, runs every case from the root of the repository, and runs the passing counterpart of each bad input as well. You run it with ``PDK_ROOT`` set::
 
-The 50,000-cycle limit on the restarts, with the limit tightened below the 41,533 cycles that seed 1 takes::
+   bash tests/bench_checks/run.sh
+
+It ends with ``BENCH_CHECKS PASS`` and status 0 only when every passing run passes and every bad input fails on the expected line. A bad input that passes, or that fails on another check first, is printed as a ``MISS``, and the script then ends with ``BENCH_CHECKS FAIL`` and status 1. The bounds of the tight cases are read from the passing runs, so they follow the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bad input
+     - First failure
+   * - ``phase_limit_tight``
+     - ``+test=restart +seed=1`` with ``+restart_phase_limit`` one below the phase of the passing run
+     - ``restarts took 41533 core cycles, more than 41532``
+   * - ``restart_counts_99``
+     - ``+test=restart +seed=2 +restarts=99``, one restart short in each domain
+     - the sample, search and estimator counts at 99, then ``3 restart counts short``
+   * - ``restart_counts_1``
+     - ``+test=restart +seed=2 +restarts=1``
+     - all six count checks, then ``6 restart counts short``
+   * - ``stall_count_tight``
+     - ``+test=stall`` with ``+rs2_stall_min`` one above the count of the passing run
+     - ``RS 2 rows of the next subframe waited 6474 cycles with est_ready low, expected at least 6475``
+   * - ``stall_count_zero``
+     - ``+test=stall`` on a copy of the testbench in which each FFT row waits until every estimate of the earlier subframes has been taken, and the schedule stop of the last subframe is left out, because it needs that subframe's rows before the timer reaches its start
+     - ``RS 2 rows of the next subframe waited 0 cycles with est_ready low, expected at least 1``
+
+In the run at commit ``bccabba`` every case ended as expected and the script passed. The passing runs took 41,533 and 38,779 core cycles for the restarts of seeds 1 and 2, and the stall run counted 6,474 cycles. The zero case shows that the counter reads 0 when no RS 2 row meets a stalled output, so the check cannot pass on a stimulus without the stall::
+
+   bench_checks: held_rows +test=stall
+   bench_checks: stall_count_zero failed as expected: BENCH FAIL RS 2 rows of the next subframe waited 0 cycles with est_ready low, expected at least 1
+   BENCH_CHECKS PASS
+
+The script was also seen to fail. On a copy of the repository in a scratch folder whose testbench skipped the comparison with the restart bound, it printed ``MISS phase_limit_tight gave status 0 and no BENCH FAIL``, then ``1 cases missed`` and ``BENCH_CHECKS FAIL``, with status 1.
+
+The sign-off build of the testbench gives the same figures (``$B`` is ``bench/obj/bench`` in the folder of the sign-off run, commit ``ec02dfc``)::
 
    $ $B +verilator+seed+1 +test=restart +seed=1 +period_ns=12.698 +restart_phase_limit=40000
    [42144] restarts done in 41533 core cycles: sample 100, search 100, estimator 100
    BENCH FAIL restarts took 41533 core cycles, more than 40000
-
-The restart counts, with one stop of each domain instead of 100. All six count checks fail in this run::
-
-   $ $B +verilator+seed+1 +test=restart +seed=2 +period_ns=12.698 +restarts=1
-   [1003] restarts done in 392 core cycles: sample 1, search 1, estimator 1
-   BENCH FAIL sample domain stopped and restarted 1 times, fewer than 100
-   BENCH FAIL search domain stopped and restarted 1 times, fewer than 100
-   BENCH FAIL estimator stopped and restarted 1 times, fewer than 100
-   BENCH FAIL only 1 estimator restart latencies measured
-   BENCH FAIL no estimator restart with a stop pending
-   BENCH FAIL no standby period in mid-group
-   BENCH FAIL 6 restart counts short
-
-The DR2 stall counter, with the bound raised one above the 6,476 cycles that the passing run counts::
-
    $ $B +verilator+seed+1 +test=stall +period_ns=12.698 +rs2_stall_min=6477
-   BENCH FAIL RS 2 rows of the next subframe waited 6476 cycles with est_ready low, expected at least 6477
+   BENCH FAIL RS 2 rows of the next subframe waited 6474 cycles with est_ready low, expected at least 6477
 
-These runs show that each comparison is reached and fails the run. They do not show the stall counter reading 0 on a design or a stimulus without such a stall, which was not tried.
+With ``+restarts=1`` it printed the same six count lines as the script's case. An earlier version of this section gave 6,476 stall cycles, which the present RTL and testbench no longer count.
+
+The restart bound is shown failing with the plusarg alone. A copy of ``csce_ctrl`` that held back every estimator stop acknowledge by 60, 100 or 150 cycles did not stretch the phase past 50,000 cycles, because the run shortens its waits between stops when it falls behind: seed 2 with 100 cycles took 40,929. The other runs of those copies failed first on ``search after search_stop``. In the one that was traced (60 cycles, seed 1) the FIFO had reached the wake level of 8 words, so the wake started the search again on the edge after it stopped. Note that the restart run can therefore fail on that check after any change that moves its timing, without a fault in the stop path.
 
 Mutants
 -------
 
-``signoff run signoff/csce.toml --only lock,design,bench,coverage,mutants -j 4`` passed, with 27 of 30 mutants caught (26 needed) and 20 of 20 control mutants. Coverage was 99.5% of lines and 97.7% of branches. Mutant 104 was proved equivalent and replaced. The numbers below are those of that draw, which follows the RTL text and moves when the RTL changes.
+``signoff run signoff/csce.toml --only design,bench,mutants -j 2`` at commit ``ec02dfc`` passed, with 27 of 30 mutants caught (26 needed) and 20 of 20 control mutants. Control mutant 104 was proved equivalent and replaced. The draw follows the RTL text and moves when the RTL changes. Its survivors and mutants 17 and 104 are those of an earlier run with coverage, which reached 99.5% of lines and 97.7% of branches. The numbers below are those of this draw.
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +152,17 @@ Mutants
    * - 19
      - ``record_ring`` of ``sss_detect`` never reset
      - survives, no output can show it
+   * - 21
+     - ``take`` of ``pss_search`` stuck at 0 in the logic of ``step_last``
+     - caught by 7 of the 10 runs, each run that starts the search
    * - 23
      - the 0 taken for an absent slot in ``half_sum_next`` of ``sss_detect`` becomes 32
      - survives, no output can show it
+   * - 24
+     - bit 15 of ``refused_binary_core`` in ``csce_ctrl`` stuck at 1
+     - caught by 9 of the 10 runs (``REFUSED`` reads 0x00008000), all but ``+test=dr1``
+
+The run counts of mutants 21 and 24 come from repeating each run alone on the mutant testbench of that sign-off run.
 
 Mutant 15 selects port 0 of ``sram_a0_b0`` in every cycle. Because ``web0`` is tied to 0, every select is a write of the address and data that the SRAM's own write registers hold. These registers are loaded only when that SRAM is written, so after its first write the SRAM stores the last written value again at the same address, and every read returns what it would without the mutant. Between a core reset and the first write the registers hold 0, and address 0 is cleared. After an estimator reset the extractor waits for a row of symbol 2, antenna 0 (the interface, section Where requests meet), whose word 0 is the first value stored, and the specification (section Estimate store) places that word at address 0 of macro 0. The cleared word is therefore overwritten before any output can read it. What remains is an SRAM write in every cycle, which costs power and collides with reads of the last written address. The SRAM model reports such a collision only as a warning and returns the stored value.
 
@@ -142,6 +171,8 @@ Only a check inside the design can see ``csb0``, and the design check forbids th
 Mutant 19 changes nothing that an output can show, because a decode reads only ring positions that its own recording has written. Recording starts with ``record_count`` at 0, which reset, a new window start and the end of the last recording all leave behind, and ends after exactly 128 record steps, each of which shifts one sample into the ring. While it records, no decode runs, because a recording starts only when no decode is busy. The decode then rotates the ring 128 positions a round, so it reads the 128 recorded samples and nothing older. The sign-off proof for this mutant did not finish within its time limit, so it stays a survivor. As evidence from simulation, a copy of ``sss_detect`` in a scratch folder was given a shadow register of 128 bits, cleared by reset, set at each record step and rotated with the ring, which prints a line for each decoding read of a position not written since reset. In all nine runs it printed none, over 134,400 decoding reads. In the same copy with recordings cut to 121 steps it printed 210 such reads in ``+test=search``, and that run failed.
 
 Mutant 23 changes the value taken for an absent slot, but only in slot 10 of one antenna and part, and slot 10 is present in both searches. ``slot_present`` is loaded from ``slot_present_next`` on every edge, and bit 10 of that is 1 in the even and in the odd search. The mutated 32 is therefore selected only on the first edge after reset, while ``slot_present`` still holds its reset value. No valid flag of the correlation pipeline is set on that edge, so the sum never reaches a score. The sign-off proof did not show the mutant equivalent within its time limit, so it stays a survivor.
+
+As evidence from simulation, a copy of ``sss_detect`` in a scratch folder counted, at each falling edge with the search domain out of reset, the edges on which ``slot_present[10]`` was 0, and among them the edges on which ``sign_valid`` was set. Over the ten runs slot 10 was absent on 13 edges, one after each release of the search reset, and never with ``sign_valid`` set. As a contrast, the same count for slot 15, which is absent in every even search, found it absent with ``sign_valid`` set on 1,271 edges. All ten runs passed on that copy, and the mutant testbench of the sign-off run passed all ten runs with mutant 23 on.
 
 The fault that the mutant points at, a 32 taken for slot 15, which is absent only in the even search, adds 32 to every even-search correlation of both antennas. It can change a result only where the bias reorders the best shifts of the even search, and the near case (``+test=search +case=near``) is made for it. It sends a second cell (N_ID1 140) with the same N_ID2 and power as the cell (N_ID1 88), in antiphase, so the correlations at the two cells' shifts have opposite signs. In every window the two best even scores belong to the two cells and are between 12 and 66 apart. The case generator checks that an offset of 32 on every correlation reverses their order. The windows decode to the two cells in turn. As evidence, a copy of the RTL in a scratch folder took 32 for slot 15 only. ``+test=search`` and ``+test=search +case=edge`` passed on it, and the near case failed on the first SSS result::
 
