@@ -76,7 +76,7 @@ source $repo/tests/clock_tree/clock_nets.tcl
 END
 CLOCK_NETS=$work/clock_nets.txt openroad_run "$work/write_spef.tcl" > "$work/write_spef.log" 2>&1 \
   || fail "cannot write a SPEF, see $work/write_spef.log"
-grep "^clock_nets:" "$work/write_spef.log"
+grep "^clock_nets:" "$work/write_spef.log" || fail "no clock nets listed, see $work/write_spef.log"
 head -n 200000 "$work/placement.spef" > "$work/truncated.spef"
 expect truncated_spef "cannot read SPEF" CHECK_DB="$database" SPEF="$work/truncated.spef"
 
