@@ -112,7 +112,7 @@ It ends with ``BENCH_CHECKS PASS`` and status 0 only when every passing run pass
      - ``+test=stall`` on a copy of the testbench in which each FFT row waits until every estimate of the earlier subframes has been taken, and the schedule stop of the last subframe is left out, because it needs that subframe's rows before the timer reaches its start
      - ``RS 2 rows of the next subframe waited 0 cycles with est_ready low, expected at least 1``
 
-In the run at commit ``bccabba`` every case ended as expected and the script passed. The passing runs took 41,533 and 38,779 core cycles for the restarts of seeds 1 and 2, and the stall run counted 6,474 cycles. The zero case shows that the counter reads 0 when no RS 2 row meets a stalled output, so the check cannot pass on a stimulus without the stall::
+In the runs at commits ``bccabba`` and ``b64dd37`` every case ended as expected and the script passed. The passing runs took 41,533 and 38,779 core cycles for the restarts of seeds 1 and 2, and the stall run counted 6,474 cycles. The zero case shows that the counter reads 0 when no RS 2 row meets a stalled output, so the check cannot pass on a stimulus without the stall::
 
    bench_checks: held_rows +test=stall
    bench_checks: stall_count_zero failed as expected: BENCH FAIL RS 2 rows of the next subframe waited 0 cycles with est_ready low, expected at least 1
@@ -128,9 +128,9 @@ The sign-off build of the testbench gives the same figures (``$B`` is ``bench/ob
    $ $B +verilator+seed+1 +test=stall +period_ns=12.698 +rs2_stall_min=6477
    BENCH FAIL RS 2 rows of the next subframe waited 6474 cycles with est_ready low, expected at least 6477
 
-With ``+restarts=1`` it printed the same six count lines as the script's case. An earlier version of this section gave 6,476 stall cycles, which the present RTL and testbench no longer count.
+With ``+restarts=1`` it printed the same six count lines as the script's case. An earlier version of this section gave 6,476 stall cycles, and both builds now count 6,474.
 
-The restart bound is shown failing with the plusarg alone. A copy of ``csce_ctrl`` that held back every estimator stop acknowledge by 60, 100 or 150 cycles did not stretch the phase past 50,000 cycles, because the run shortens its waits between stops when it falls behind: seed 2 with 100 cycles took 40,929. The other runs of those copies failed first on ``search after search_stop``. In the one that was traced (60 cycles, seed 1) the FIFO had reached the wake level of 8 words, so the wake started the search again on the edge after it stopped. Note that the restart run can therefore fail on that check after any change that moves its timing, without a fault in the stop path.
+The restart bound is shown failing with the plusarg alone. Copies of ``csce_ctrl`` that held back every estimator stop acknowledge by 60, 100 or 150 cycles were run five times (seeds 1 and 2 with 60 and 100 cycles, seed 1 with 150). The one run that passed, seed 2 with 100 cycles, took 40,929 cycles, because the run shortens its waits between stops when it falls behind. The other four failed first on ``search after search_stop``. In the one that was traced (60 cycles, seed 1) the FIFO had reached the wake level of 8 words, so the wake started the search again on the edge after it stopped. Note that the restart run can therefore fail on that check after any change that moves its timing, without a fault in the stop path.
 
 Mutants
 -------
