@@ -2,11 +2,7 @@
 # Cut nets out of a SPEF
 
 import argparse
-import re
 import sys
-
-# A backslash before anything but a bus bracket, which the SPEF reader rejects
-STRAY_ESCAPE = re.compile(r"\\[^\[\]]")
 
 
 def plain(name):
@@ -17,21 +13,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--nets", help="file of net names to cut, one a line")
-    parser.add_argument("--escaped", action="store_true", help="also cut nets that name anything with a stray backslash")
+    parser.add_argument("--nets", required=True, help="file of net names to cut, one a line")
     args = parser.parse_args()
 
-    wanted = set()
-    if args.nets:
-        with open(args.nets) as handle:
-            wanted = {plain(line.strip()) for line in handle if line.strip()}
-        if not wanted:
-            sys.exit(f"cut_spef: no net names in {args.nets}")
+    with open(args.nets) as handle:
+        wanted = {plain(line.strip()) for line in handle if line.strip()}
+    if not wanted:
+        sys.exit(f"cut_spef: no net names in {args.nets}")
 
     # Map the name indices, if the file has a name map
     names = {}
     cut = set()
-    escaped = 0
     kept = 0
     section = []
     section_name = None
@@ -57,15 +49,13 @@ def main():
                 continue
             if section_name in wanted:
                 cut.add(section_name)
-            elif args.escaped and STRAY_ESCAPE.search("".join(section)):
-                escaped += 1
             else:
                 out.writelines(section)
                 kept += 1
             section = []
             section_name = None
 
-    print(f"cut_spef: {args.source}: {len(cut)} listed nets and {escaped} escaped nets cut, {kept} nets kept")
+    print(f"cut_spef: {args.source}: {len(cut)} of {len(wanted)} listed nets cut, {kept} nets kept")
     missing = sorted(wanted - cut)
     if missing:
         print(f"cut_spef: {len(missing)} listed nets have no D_NET, such as {' '.join(missing[:5])}")

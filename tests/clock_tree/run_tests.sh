@@ -64,33 +64,34 @@ expect no_spef "set SPEF" CHECK_DB="$database" SPEF=
 expect missing_spef "cannot read SPEF" CHECK_DB="$database" SPEF="$work/missing.spef"
 expect bad_mode "PARASITICS is global" CHECK_DB="$database" PARASITICS=global
 
-# Write a SPEF from placement and the list of clock nets, then cut it short
-echo "clock_tree_tests: writing a placement SPEF and the clock nets"
+# Write a renamed copy of the database, its placement SPEF and its clock nets
+# The copy takes the final stage's renames, without which the SPEF reader
+# stops at stray backslashes (STA-1670) or drops the tree nets that share
+# a buffer's name, as it does on placed and tree databases.
+echo "clock_tree_tests: writing a renamed database, its placement SPEF and its clock nets"
 cat > "$work/write_spef.tcl" <<END
 read_liberty $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach lib [glob $repo/build/csce/views/*.lib] { read_liberty \$lib }
 read_db $database
+source $repo/tests/clock_tree/rename_apart.tcl
+write_db $work/renamed.odb
 source $FLOW_HOME/platforms/sky130hd/setRC.tcl
 estimate_parasitics -placement -spef_file $work/placement.spef
 source $repo/tests/clock_tree/clock_nets.tcl
 END
 CLOCK_NETS=$work/clock_nets.txt openroad_run "$work/write_spef.tcl" > "$work/write_spef.log" 2>&1 \
   || fail "cannot write a SPEF, see $work/write_spef.log"
-grep "^clock_nets:" "$work/write_spef.log" || fail "no clock nets listed, see $work/write_spef.log"
+grep "^rename_apart:\|^clock_nets:" "$work/write_spef.log" || fail "no clock nets listed, see $work/write_spef.log"
 head -n 200000 "$work/placement.spef" > "$work/truncated.spef"
-expect truncated_spef "cannot read SPEF" CHECK_DB="$database" SPEF="$work/truncated.spef"
+expect truncated_spef "cannot read SPEF" CHECK_DB="$work/renamed.odb" SPEF="$work/truncated.spef"
 
-# Cut the clock nets out of the placement SPEF
-# Nets whose names hold a backslash go from both copies, because the SPEF
-# reader stops at them, and placement leaves such names in fanout trees.
-# The check must read the copy with every clock net and refuse the other,
-# whichever stage the database is at.
-python3 "$repo/tests/clock_tree/cut_spef.py" "$work/placement.spef" "$work/readable.spef" --escaped \
-  || fail "cannot write $work/readable.spef"
-expect_read readable_spef CHECK_DB="$database" SPEF="$work/readable.spef"
-python3 "$repo/tests/clock_tree/cut_spef.py" "$work/placement.spef" "$work/no_clock_nets.spef" --escaped \
+# Read the whole SPEF, then the SPEF without the clock nets
+# The check must read the first and refuse the second, whichever stage the
+# database is at.
+expect_read whole_spef CHECK_DB="$work/renamed.odb" SPEF="$work/placement.spef"
+python3 "$repo/tests/clock_tree/cut_spef.py" "$work/placement.spef" "$work/no_clock_nets.spef" \
   --nets "$work/clock_nets.txt" || fail "cannot cut the clock nets out of $work/placement.spef"
-expect clock_nets_cut "clock nets without parasitics" CHECK_DB="$database" SPEF="$work/no_clock_nets.spef"
+expect clock_nets_cut "clock nets without parasitics" CHECK_DB="$work/renamed.odb" SPEF="$work/no_clock_nets.spef"
 
 # Delay one cfg register that reads core state
 echo "clock_tree_tests: delaying the clock of u_regs.axi_rdata[18]_reg"
