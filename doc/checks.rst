@@ -258,34 +258,37 @@ On the tree database ``5_cts.odb`` of run U3b (``runs/route_6_repair.rst``, comm
 
 The tree of run J2 (``runs/route_5_bands.rst``), built before the trees were fed by lines of their own, read 4.513, 3.989 and 3.426 ns of insertion, a core skew of 0.780 ns and a crossing skew of -0.659 ns, with five findings. An earlier tree of buffers, on placement run E, read 5.827, 5.698 and 3.538 ns of insertion with every skew within its limit.
 
-``tests/clock_tree/run_tests.sh`` gives the check bad inputs and expects each to fail for its own reason. It writes a SPEF of the database with ``estimate_parasitics -placement -spef_file``, lists the clock nets by walking back from every register and SRAM clock pin through the cells that the check passes (``tests/clock_tree/clock_nets.tcl``), and makes a copy of the database with one delay cell (``clkdlybuf4s50_1``) ahead of the clock pin of ``u_regs.axi_rdata[18]_reg``. ``tests/clock_tree/cut_spef.py`` then writes two copies of the SPEF. Both leave out every net that names something with a backslash before anything but a bracket, because the SPEF reader stops at such a name with STA-1670, and placement leaves them in the fanout trees (the final stage renames them, as the record Bounded detailed route and the first whole sign-off explains). The second copy also leaves out the D_NET section of every clock net. The check must read the first copy and refuse the second, whichever stage the database is at. You run it on the placed database as follows::
+``tests/clock_tree/run_tests.sh`` gives the check bad inputs and expects each to fail for its own reason. It reads the database, repeats the final stage's two renames on it (``tests/clock_tree/rename_apart.tcl``) and writes the renamed copy, because the SPEF reader stops at a name with a stray backslash (STA-1670) and drops the parasitics of a net that shares a cell's name. Placed databases hold the first and tree databases both. From the copy it writes a SPEF with ``estimate_parasitics -placement -spef_file`` and lists the clock nets, walking back from every register and SRAM clock pin through the cells that the check passes (``tests/clock_tree/clock_nets.tcl``). ``tests/clock_tree/cut_spef.py`` then writes the same SPEF without the D_NET section of any clock net. The check must read the whole SPEF (``whole_spef``) and refuse the cut one (``clock_nets_cut``), whichever stage the database is at. A last copy of the database has one delay cell (``clkdlybuf4s50_1``) ahead of the clock pin of ``u_regs.axi_rdata[18]_reg``. You run it on a placed database as follows::
 
    $ tests/clock_tree/run_tests.sh --db build/csce/4_place.odb --work build/clock_tree_place
    clock_tree_tests: checking the parasitics inputs on build/csce/4_place.odb
    clock_tree_tests: no_spef failed with 'set SPEF' as expected
    clock_tree_tests: missing_spef failed with 'cannot read SPEF' as expected
    clock_tree_tests: bad_mode failed with 'PARASITICS is global' as expected
-   clock_tree_tests: writing a placement SPEF and the clock nets
+   clock_tree_tests: writing a renamed database, its placement SPEF and its clock nets
+   rename_apart: 64 names without stray backslashes
+   rename_apart: 0 nets renamed apart from cells
    clock_nets: 233 clock nets behind 17020 clock pins, written to build/clock_tree_place/clock_nets.txt
    clock_tree_tests: truncated_spef failed with 'cannot read SPEF' as expected
-   cut_spef: build/clock_tree_place/placement.spef: 0 listed nets and 34 escaped nets cut, 65166 nets kept
-   clock_tree_tests: readable_spef read, 233 clock nets, 0 without parasitics
-   cut_spef: build/clock_tree_place/placement.spef: 233 listed nets and 34 escaped nets cut, 64933 nets kept
+   clock_tree_tests: whole_spef read, 233 clock nets, 0 without parasitics
+   cut_spef: build/clock_tree_place/placement.spef: 233 of 233 listed nets cut, 64967 nets kept
    clock_tree_tests: clock_nets_cut failed with 'clock nets without parasitics' as expected
    clock_tree_tests: delaying the clock of u_regs.axi_rdata[18]_reg
    clock_tree_tests: late_register_skew failed with 'FAIL cfg_clk skew' as expected
    clock_tree_tests: late_register_crossing failed with 'FAIL crossing skew' as expected
    CLOCK_TREE_TESTS PASS
 
-This run used a copy of a placed database (``4_place.odb``) that was not built from this commit, so its figures only show how each case ends. It has no clock tree yet, so the check that read the first copy failed on insertion (176.117 ns on ``core_clk``), as it must before the tree is built. On the second copy it stopped with::
+The databases of these runs were not built from this commit, so their figures only show how each case ends. The placed database has no clock tree yet, so the check failed on insertion after reading the whole SPEF (176.117 ns on ``core_clk``), as it must before the tree is built. On the cut SPEF it stopped with::
 
    clock_tree: 233 clock nets, 230 without parasitics
    clock_tree: clock nets without parasitics, such as core_clk_mux.clk _02857_ _02864_ _02860_ est_clk
    CLOCK_TREE FAIL
 
-The runner itself was seen to fail. In an earlier version that did not leave out the escaped nets, the check refused the second copy with STA-1670 instead of the missing parasitics, and the runner ended with ``clock_tree_tests: 1 cases did not fail as expected`` and ``CLOCK_TREE_TESTS FAIL``, status 1. The cases have not been run on a CTS or a routed database, since neither was available. The final stage takes most such backslashes out of its names, so on a routed database the first copy should be nearly the whole SPEF, which has not been tried.
+On a tree database (``5_cts.odb``) the copy renamed 64 names and 4,907 nets, and all eight cases ended as expected, with 4,371 clock nets read from the whole SPEF and 4,368 of them without parasitics in the cut one. No routed database was available, so the cases have not been run on one.
 
-An earlier case, ``placement_spef``, gave the check the whole placement SPEF. On an earlier ``5_cts.odb`` it failed as expected, because node names clashed where a net and a cell shared a name, which left 3294 of 4177 clock nets without parasitics. On the routed database of run V2b the same file covered every clock net, so the check ran (and failed on insertion, 3.637 ns) instead of refusing it. ``clock_nets_cut`` replaces it. On that earlier ``5_cts.odb`` the delayed register gave, among its findings::
+The runner itself was seen to fail on that tree database. The version of commit ``efd65ce``, which dropped the nets with stray backslashes from the SPEF instead of renaming them gave its control case a file in which 2,975 of the 4,371 clock nets had no parasitics, because their names were shared with tree buffers. The runner printed ``readable_spef gave status 1 before reading every clock net``, then ``1 cases did not end as expected`` and ``CLOCK_TREE_TESTS FAIL``, with status 1.
+
+An earlier version of the runner expected the check to refuse the whole placement SPEF of the unrenamed database. On an earlier ``5_cts.odb`` it did, because node names clashed where a net and a cell shared a name, which left 3294 of 4177 clock nets without parasitics. On the routed database of run V2b the same file covered every clock net, so the check ran (and failed on insertion, 3.637 ns) instead of refusing it. ``clock_nets_cut`` replaces that case. On that earlier ``5_cts.odb`` the delayed register gave, among its findings::
 
    clock_tree: FAIL cfg_clk skew 1.026 ns, above 0.6 ns
    clock_tree: crossing skew +1.090 ns, launch u_sss.n_id2[0]_reg/CLK, capture u_regs.axi_rdata[18]_reg/CLK

@@ -50,7 +50,7 @@ Open items, beyond the misses in the table (`runs/route_8_signoff.rst` gives the
 - The antenna diodes go in after the last slew repair, and the long SRAM capture nets to the readback muxes carry up to 585 fF.
 - The IR figure uses sign-off's default of sources over all top straps, which `signoff help closing` says shows little; no pad or bump plan is given to it yet.
 - The three surviving mutants (15, 19, 23) are explained in `doc/testbench.rst`.
-- `tests/clock_tree/run_tests.sh`: the case `placement_spef`, whose placement SPEF covered every clock net on V2b's routed database, is replaced by `clock_nets_cut`, the same SPEF with every clock net cut out, and a control `readable_spef` that keeps them. On a placed database all 9 cases end as expected (Own checks, section Clock insertion and skew). They have not been run on a CTS or routed database yet.
+- `tests/clock_tree/run_tests.sh`: the case `placement_spef`, whose placement SPEF covered every clock net on V2b's routed database, is replaced by `clock_nets_cut`, the SPEF of a renamed copy of the database with every clock net cut out, and a control `whole_spef` that keeps them. All 8 cases end as expected on a placed and on a tree database (Own checks, section Clock insertion and skew). They have not been run on a routed database yet.
 
 ## Tools
 
