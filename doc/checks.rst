@@ -286,7 +286,7 @@ The databases of these runs were not built from this commit, so their figures on
 
 On a tree database (``5_cts.odb``) the copy renamed 64 names and 4,907 nets, and all eight cases ended as expected, with 4,371 clock nets read from the whole SPEF and 4,368 of them without parasitics in the cut one. No routed database was available, so the cases have not been run on one.
 
-The runner itself was seen to fail on that tree database. The version of commit ``efd65ce``, which dropped the nets with stray backslashes from the SPEF instead of renaming them gave its control case a file in which 2,975 of the 4,371 clock nets had no parasitics, because their names were shared with tree buffers. The runner printed ``readable_spef gave status 1 before reading every clock net``, then ``1 cases did not end as expected`` and ``CLOCK_TREE_TESTS FAIL``, with status 1.
+The runner itself was seen to fail on that tree database. The version of commit ``b64dd37``, which dropped the nets with stray backslashes from the SPEF instead of renaming them gave its control case a file in which 2,975 of the 4,371 clock nets had no parasitics, because their names were shared with tree buffers. The runner printed ``readable_spef gave status 1 before reading every clock net``, then ``1 cases did not end as expected`` and ``CLOCK_TREE_TESTS FAIL``, with status 1.
 
 An earlier version of the runner expected the check to refuse the whole placement SPEF of the unrenamed database. On an earlier ``5_cts.odb`` it did, because node names clashed where a net and a cell shared a name, which left 3294 of 4177 clock nets without parasitics. On the routed database of run V2b the same file covered every clock net, so the check ran (and failed on insertion, 3.637 ns) instead of refusing it. ``clock_nets_cut`` replaces that case. On that earlier ``5_cts.odb`` the delayed register gave, among its findings::
 
