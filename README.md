@@ -80,7 +80,7 @@ The project needs the installed tools below and nothing else.
 | `make route`, `make final`, `make gds` | detailed routing, fill and the final views, and the GDS from KLayout |
 | `make signoff` | the whole flow to GDS, `signoff run signoff/csce.toml` and then the own checks (`make checks`) |
 | `bash tests/unit/<unit>/run.sh` | unit tests of the control, search and estimator paths |
-| `bash tests/bench_checks/run.sh` | bad inputs for the testbench's restart bound, restart counts and RS 2 stall counter (`doc/testbench.rst`) |
+| `bash tests/bench_checks/run.sh` | bad inputs for the testbench's restart bound, restart counts and RS 2 stall counter (Top-level testbench, section Checks seen failing) |
 
 `build/` is a scratch folder, and every result in it is rebuilt from the committed files.
 
