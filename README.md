@@ -50,7 +50,7 @@ Open items, beyond the misses in the table (`runs/route_8_signoff.rst` gives the
 - The antenna diodes go in after the last slew repair, and the long SRAM capture nets to the readback muxes carry up to 585 fF.
 - The IR figure uses sign-off's default of sources over all top straps, which `signoff help closing` says shows little; no pad or bump plan is given to it yet.
 - The three surviving mutants (15, 19, 23) are explained in `doc/testbench.rst`.
-- `tests/clock_tree/run_tests.sh` on V2b's routed database: 6 of 7 cases fail as expected. The case `placement_spef` gives its SPEF from placement estimates, which on a routed database covers every clock net, so the check runs (and fails on insertion, 3.637 ns) instead of refusing the file; the case needs a bad input that still lacks clock parasitics there. It is a listed miss.
+- `tests/clock_tree/run_tests.sh`: the case `placement_spef`, whose placement SPEF covered every clock net on V2b's routed database, is replaced by `clock_nets_cut`, the SPEF of a renamed copy of the database with every clock net cut out, and a control `whole_spef` that keeps them. All 8 cases end as expected on a placed and on a tree database (Own checks, section Clock insertion and skew). They have not been run on a routed database yet.
 
 - The hand-off views have been built only from the placed database (`4_place.odb` with the final stage's renames), with ideal clocks and placement parasitics, and `handoff/` holds those. `make views-check` passes the abstract and fails the models at every corner on one window: the model's earliest `axi_irq` arrival is 0.386 ns later than the block's at ss, since the model keeps one arc for each output edge. Sign-off's `rebuilt` check compares `handoff/` with `build/csce/views_out` and fails until both come from a final routed run.
 
@@ -85,6 +85,7 @@ The project needs the installed tools below and nothing else.
 | `make handoff` | copies the abstract, the models and the constraints into `handoff/` for committing |
 | `make views-check` | reads the committed abstract into a wrapper die and times the committed models against the block at each corner |
 | `bash tests/unit/<unit>/run.sh` | unit tests of the control, search and estimator paths |
+| `bash tests/bench_checks/run.sh` | bad inputs for the testbench's restart bound, restart counts and RS 2 stall counter (Top-level testbench, section Checks seen failing) |
 
 `build/` is a scratch folder, and every result in it is rebuilt from the committed files.
 
