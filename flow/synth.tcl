@@ -33,10 +33,73 @@ setattr -unset init
 hierarchy -check -top $top
 chformal -remove
 
+# Run the passes of opt with opt_merge -keepdc
+# opt would merge registers of equal inputs, and -keepdc keeps any register
+# apart since none has an initial value. Every other cell merges as in opt.
+proc opt_apart {args} {
+  set full [lsearch -all -inline $args -full]
+  set purge [lsearch -all -inline $args -purge]
+  set dff [lsearch -all -inline -regexp $args {^-no(dffe|sdff)$}]
+  if {"-fast" in $args} {
+    while 1 {
+      opt_expr {*}$full
+      opt_merge -keepdc
+      scratchpad -unset opt.did_something
+      opt_dff {*}$dff
+      if {![string match *true* [tee -q -s result.string scratchpad -get opt.did_something]]} {
+        break
+      }
+      opt_clean {*}$purge
+    }
+    opt_clean {*}$purge
+    return
+  }
+  opt_expr {*}$full
+  opt_merge -nomux -keepdc
+  while 1 {
+    scratchpad -unset opt.did_something
+    opt_muxtree
+    opt_reduce {*}$full
+    opt_merge -keepdc
+    if {$full ne ""} {
+      opt_share
+    }
+    opt_dff {*}$dff
+    opt_clean {*}$purge
+    opt_expr {*}$full
+    if {![string match *true* [tee -q -s result.string scratchpad -get opt.did_something]]} {
+      break
+    }
+  }
+}
+
 # Map to generic gates, keeping the units apart
+# These are the steps of synth -booth with the adder map, less fsm, so that
+# state registers keep the RTL's encoding, and with opt_apart for opt. Each
+# register bit keeps a flop and a name of its own, which sign-off's rtl
+# check partners with the RTL.
 puts "synth: generic synthesis"
-synth -top $top -noabc -booth -extra-map $::env(PLATFORM_DIR)/../common/lcu_kogge_stone.v
-opt -purge
+yosys proc
+opt_expr
+opt_clean
+check
+opt_apart -nodffe -nosdff
+opt_apart
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt_apart
+memory -nomap
+opt_clean
+opt_apart -fast -full
+memory_map
+opt_apart -full
+techmap -map +/techmap.v -map $::env(PLATFORM_DIR)/../common/lcu_kogge_stone.v
+opt_apart -fast
+opt_apart -purge
 
 # Name registers after the signals they drive
 splitnets

@@ -114,14 +114,12 @@ from = ["smp_clk_valid"]
 reason = "outside pin with no timing relation to any clock, sampled by sync_2ff in the sample and core domains"
 
 # Sample FIFO and sample domain status, through sync_2ff
-# Synthesis merges the top bit of each binary pointer with the same bit of
-# its Gray count, so read_pointer[4] feeds a synchronizer as the Gray bit.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_pointer_gray[*]_reg", "u_fifo.write_pointer[4]_reg", "u_fifo.read_pointer_gray[*]_reg",
-  "u_fifo.read_pointer[4]_reg", "u_fifo.write_request_reg", "u_fifo.write_acknowledge_reg",
+from = ["u_fifo.write_pointer_gray[*]_reg", "u_fifo.read_pointer_gray[*]_reg",
+  "u_fifo.write_request_reg", "u_fifo.write_acknowledge_reg",
   "u_fifo.read_request_reg", "u_fifo.read_acknowledge_reg", "u_fifo.overflow_toggle_reg",
-  "u_ctrl.fifo_write_allow_reg", "u_ctrl.refused_binary_sample[15]_reg", "u_ctrl.refused_gray_sample[*]_reg",
+  "u_ctrl.fifo_write_allow_reg", "u_ctrl.refused_gray_sample[*]_reg",
   "u_ctrl.smp_enable_reg", "u_ctrl.smp_run_reg", "u_ctrl.smp_reset_done_reg"]
 reason = "Gray pointers, handshake requests and acknowledges, and run and status levels between the sample and core domains, each into a sync_2ff (BEAMISH-CSCE architecture, Clocks, modes and resets)"
 
