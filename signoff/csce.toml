@@ -129,9 +129,12 @@ from = ["u_fifo.storage[*]_reg"]
 reason = "FIFO words, read in the core domain only below the synchronized write pointer"
 
 # Chains that end on a sample-domain flop
+# Stitching picks the last flop of a chain by its place, which moves with
+# each netlist, so the entry names the capture unit's registers. Each name
+# must take a crossing, so a chain that ends in another unit needs it added.
 [[crossing]]
 scheme = "other"
-from = ["u_capture.history3[11]_reg", "u_capture.integrator1[90]_reg"]
+from = ["u_capture.*_reg"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out is read only in scan shift, on scan_clk; the functional mode's budget on it against core_clk is no path that carries data"
