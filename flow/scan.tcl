@@ -96,13 +96,16 @@ foreach root $roots {
       lappend chain [lindex $entry 0]
     }
     # Move the nearest register that is no synchronizer stage to the end
+    # It must also reset to 0, since scan_out reads 0 after reset on the RTL
+    # and the bench checks that on the netlist too.
     for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
-      if {![in_synchronizer [lindex $chain $last]]} {
+      set inst [lindex $chain $last]
+      if {![in_synchronizer $inst] && [string match sky130_fd_sc_hd__sdfr* [[$inst getMaster] getName]]} {
         break
       }
     }
     if {$last < 0} {
-      error "scan: a $root chain holds only synchronizer registers"
+      error "scan: a $root chain holds no register that can end it"
     }
     set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
     lappend chains [list $root $chain]

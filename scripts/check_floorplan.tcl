@@ -320,6 +320,10 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
       fail "chain $index ends on synchronizer register [$last getName]"
     }
   }
+  # scan_out must read 0 after reset, as on the RTL
+  if {![string match sky130_fd_sc_hd__sdfr* [[$last getMaster] getName]]} {
+    fail "chain $index ends on [$last getName] ([[$last getMaster] getName]), which does not reset to 0"
+  }
   incr chains
   incr stitched $length
 }
