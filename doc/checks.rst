@@ -153,7 +153,7 @@ Flow checks in CI
 
 ``flow/ci_check.tcl`` runs on the stitched global placement (``4_2_scan.odb``) once for each mode's constraints (``make ci-check``). It fails on an unconstrained endpoint or any other finding of ``check_setup``, on a constraint that matches nothing, on a macro that is unplaced, overlaps another or leaves the core, and on a cell or macro supply pin that is not connected or not reached by the grid. It was seen to fail on an SDC that names a port that does not exist (STA-0366), on an SDC without the ``scan_out`` output delays (16 unconstrained endpoints), on a copy of the database with one SRAM moved onto another, on a copy with one cell's ``VPWR`` disconnected, and on a copy with the via4 under one SRAM removed. It also found a real fault once: repair buffers without a supply connection, which ``global_connect`` after placement now prevents.
 
-``scripts/check_floorplan.tcl`` holds the placed design and the flow settings to the floorplan and scan targets (``make check-floorplan``): the utilization of each region (at most 55%) and of the whole core, the starting utilization within 2 points of 45%, the macro halos and orientations and the row order of the field, rows clear of the keep-outs, every pin on its edge and below ``met4``, the routing layers, and 16 chains that hold every scan flop. ``CHECK_DB`` names another database. On a copy of placement run E with ``u_est_store.sram_a0_b2.sram_macro`` turned to R180 it gave 164 findings and exited with status 1, among them::
+``scripts/check_floorplan.tcl`` holds the placed design and the flow settings to the floorplan and scan targets (``make check-floorplan``): the utilization of each region (at most 55%) and of the whole core, the starting utilization within 2 points of 45%, the macro halos and orientations and the row order of the field, rows clear of the keep-outs, every pin on its edge and below ``met4``, the routing layers, and 16 chains that hold every scan flop, each ending on a flop that resets to 0 and is no synchronizer stage. ``CHECK_DB`` names another database. On a copy of placement run E with ``u_est_store.sram_a0_b2.sram_macro`` turned to R180 it gave 164 findings and exited with status 1, among them::
 
    check_floorplan: FAIL u_est_store.sram_a0_b2.sram_macro orientation R180, planned R0
    check_floorplan: FAIL row 3 is not south of row 2
@@ -162,6 +162,13 @@ Flow checks in CI
    check_floorplan: FAILED with 164 findings
 
 On placement run E itself it passed.
+
+The rule on the last flop of a chain keeps ``scan_out`` low after reset, as it is on the RTL and as the bench checks on the netlist. On the placement of run equiv-1b, whose chain 2 ended on a set flop, it failed::
+
+   check_floorplan: FAIL chain 2 ends on u_regs.window_length\[13\]_reg (sky130_fd_sc_hd__sdfstp_4), which does not reset to 0
+   check_floorplan: FAILED with 1 findings
+
+After the stitching was changed to end chains on flops that reset to 0 (run equiv-1d), it passed.
 
 Clock and reset checks on the layout
 ------------------------------------
