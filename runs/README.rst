@@ -606,3 +606,33 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_8_signoff.rst``
+   * - equiv-1a
+     - ``ec02dfc``
+     - placement; sign-off rtl on the placed netlist: 1,186 of 16,889 registers not shown equal
+     - -1.077
+     - -11.1
+     - 0.629
+     - 
+     - 
+     - 953,028
+     - ``equiv_1_names.rst``
+   * - equiv-1b, equiv-1c
+     - ``32fada2``
+     - placement; sign-off rtl proves every register; gatesim 19 of 20 (``scan_out`` after reset)
+     - -0.289
+     - -15.0
+     - 0.63
+     - 
+     - 
+     - 954,245
+     - ``equiv_1_names.rst``
+   * - equiv-1d
+     - ``e4b8323``
+     - stitching and placement again; sign-off rtl, equiv, crossings, gatesim (20 of 20), size and structure pass
+     - -0.289
+     - -14.9
+     - 0.63
+     - 
+     - 
+     - 954,234
+     - ``equiv_1_names.rst``

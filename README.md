@@ -6,7 +6,7 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 ## Status
 
-The design is not signed off. The figures below come from run V2b unless a row names another run: run V2's detailed route (a clean checkout of `980d86b` through `make signoff`, bounded at 17 passes, 1,511 violations left; `runs/route_7_release.rst`), with the final stage, GDS, a whole `signoff run` in both modes at three corners and the own checks (`make checks`) run again at commit `1243ad1` (`runs/route_8_signoff.rst`). Sign-off: FAIL, with 20 checks passed and rtl, routing, antenna, drc, lvs, slack, clocks, electrical and record failed, each listed in `signoff/pending` with its figure. RTL freeze is declared at commit `04381d6` (the last RTL change); later RTL changes need a reason from a report, a review or a failing test. The outline at freeze is 1,768 x 2,652 um (45% starting utilization, 1.5:1). The routed layout of V2b:
+The design is not signed off. The figures below come from run V2b unless a row names another run: run V2's detailed route (a clean checkout of `980d86b` through `make signoff`, bounded at 17 passes, 1,511 violations left; `runs/route_7_release.rst`), with the final stage, GDS, a whole `signoff run` in both modes at three corners and the own checks (`make checks`) run again at commit `1243ad1` (`runs/route_8_signoff.rst`). Sign-off: FAIL, with 20 checks passed and rtl, routing, antenna, drc, lvs, slack, clocks, electrical and record failed, each listed in `signoff/pending` with its figure. The rtl row has since been taken off that list, because with the synthesis of commit `32fada2` the check proves every register of the placed netlist (run equiv-1d); the routed design has not been rebuilt from that netlist yet. RTL freeze is declared at commit `04381d6` (the last RTL change); later RTL changes need a reason from a report, a review or a failing test. The outline at freeze is 1,768 x 2,652 um (45% starting utilization, 1.5:1). The routed layout of V2b:
 
 ![Routed layout of run V2b, commit 1243ad1](runs/csce_route.png)
 
@@ -14,7 +14,7 @@ The design is not signed off. The figures below come from run V2b unless a row n
 |---|---|---|---|---|
 | Estimator throughput (`est_subframe_cycles`) | at most 24,000 cycles | 24,000 | sign-off bench, V2b | `1243ad1` |
 | Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 | sign-off bench, V2b | `1243ad1` |
-| Bench on the final netlist (gatesim) | all runs pass | 20 of 20 | V2b | `1243ad1` |
+| Bench on the final netlist (gatesim) | all runs pass | 20 of 20 (V2b, routed); 20 of 20 on the placed netlist of equiv-1d | V2b, equiv-1d | `1243ad1`, `e4b8323` |
 | Setup, routed, func | met at ss, tt, ff | -2.099 ns at ss (449 endpoints, `u_pss.best_metric2` to `u_regs.axi_rdata`); +3.177 tt, +4.243 ff: missed | V2b | `1243ad1` |
 | Hold, routed, func | met | -0.022 ss, -0.162 tt, -0.135 ff ns, at SRAM `addr1` pins: missed | V2b | `1243ad1` |
 | Setup and hold, routed, shift | met | setup +10.801 ns; hold -0.592 ss, -0.485 tt, -0.337 ff ns (cfg to core registers): missed | V2b | `1243ad1` |
@@ -34,8 +34,8 @@ The design is not signed off. The figures below come from run V2b unless a row n
 | Starting utilization | 45% | 44.51% | V2b, `scripts/utilization.tcl` | `1243ad1` |
 | No unknown control output after reset | none | none in 300 cycles of each clock, final netlist | V2b, `scripts/xcheck_reset.sh` | `1243ad1` |
 | Scan flush of the final netlist | all chains | 16 of 16 | V2b, `scripts/scan_flush.sh` | `1243ad1` |
-| Final netlist against the RTL (sign-off rtl) | proved | outputs, clocks, resets and macro inputs proved; 1,186 of 16,889 registers not shown equal (63 differ): missed, not yet analysed | V2b | `1243ad1` |
-| Cells | about 38,000 | 59,380 at synthesis | V2b, sign-off size | `1243ad1` |
+| Final netlist against the RTL (sign-off rtl) | proved | every register proved, 845 of 51,662 compare points on random cycles, on the placed netlist; V2b's routed netlist left 1,186 of 16,889 registers not shown equal, all behind registers that synthesis merged or recoded (`runs/equiv_1_names.rst`) | equiv-1d (placement) | `e4b8323` |
+| Cells | about 38,000 | 59,351 at synthesis (59,380 in V2b) | equiv-1d, sign-off size | `e4b8323` |
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | V2b | `1243ad1` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 90%, 100% | V2b | `1243ad1` |
 
