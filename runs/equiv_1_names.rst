@@ -220,4 +220,4 @@ Run equiv-1d stitched and placed again from the same global placement (chain 2 n
 Not checked
 -----------
 
-The sdc, constrained and exceptions checks did not run in equiv-1a or equiv-1b: they need routed nets (``extraction found no routed net``), so they wait for the next routed run. The new netlist has not been through the clock tree, routing or ``make checks``. Global placement moves with any change of the netlist, so the placement figures of the two runs do not measure the synthesis change.
+The sdc, constrained and exceptions checks did not run in equiv-1a or equiv-1b: they need routed nets (``extraction found no routed net``), so they wait for the next routed run. Their early form (``signoff run --early`` on equiv-1d's ``4_2_scan.odb``, ideal clocks and no parasitics, ``build/signoff-early``) passed, as did placement and ``make ci-check`` in both modes. The new netlist has not been through the clock tree, routing or ``make checks``. Global placement moves with any change of the netlist, so the placement figures of the two runs do not measure the synthesis change.
