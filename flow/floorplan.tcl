@@ -161,7 +161,12 @@ set write_channel 70.0
 set field_height [expr {4 * $sram_height + 2 * $read_channel + $write_channel + 2 * $halo}]
 set core_width [expr {$core_right - $core_left}]
 set band_height [expr {$core_top - $core_bottom - $field_height}]
-set north_height [expr {$band_height * $region_cells(north) / ($region_cells(north) + $region_cells(south))}]
+# Placement grows the south band's cells more than the north band's (1.179
+# against 1.109 times the synthesized area in run P4), since the south band
+# also takes the cells that no unit claims and the buffers of its ports, so
+# its share is weighted by the ratio of the two.
+set south_weight [expr {1.179 / 1.109}]
+set north_height [expr {$band_height * $region_cells(north) / ($region_cells(north) + $south_weight * $region_cells(south))}]
 set north_band [expr {$north_height + $halo}]
 
 # Put each SRAM's top edge 0.8 um above a multiple of 6.9 um, the offset at
