@@ -593,6 +593,8 @@ proc put_synchronizer {net x y} {
 # Plant a reset tree like a clock tree, from its synchronizer at the centre of its pins
 # The estimator's releases spread over 1.681 ns once routed on a tree of
 # buffered signal nets from the west edge of the SRAM field (run V2b).
+# Its nets stay signal nets. Typed as clock nets they gained nothing, since
+# the router took the timer's 4,371 clock nets alone (run W13).
 proc plant_reset {net points prefix} {
   global block dbu
   set x 0.0
@@ -611,8 +613,10 @@ proc plant_reset {net points prefix} {
   $net setDoNotTouch 1
   foreach inst [$block getInsts] {
     if {[string match ${prefix}_rst_* [$inst getName]]} {
+      set output [[output_of $inst] getNet]
+      $output setSigType SIGNAL
+      $output setDoNotTouch 1
       $inst setDoNotTouch 1
-      [[output_of $inst] getNet] setDoNotTouch 1
     }
   }
   puts [format "cts: %s planted from %.0f %.0f" [$net getName] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
@@ -917,7 +921,7 @@ dict for {group drivers} $leaf_arrivals {
     foreach master_name [lrange $best 1 end] {
       set cell [odb::dbInst_create $block [$db findMaster $master_name] [$inst getName]_skew$index]
       set next [odb::dbNet_create $block [$inst getName]_skew$index]
-      $next setSigType CLOCK
+      $next setSigType [$net getSigType]
       [$cell findITerm A] connect $net
       [$cell findITerm X] connect $next
       $cell setLocation {*}[$inst getLocation]
