@@ -525,6 +525,41 @@ foreach inst $leaf_gates {
 }
 puts "cts: [llength $leaf_gates] leaf gates, $copies copies added"
 
+# Buffer the test enable of the leaf gates again
+# The copies join the scan enable tree's leaf nets, whose buf_8 then drove
+# up to 171 gate copies across the die at a 3.27 ns slew (run W13).
+set test_nets {}
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    dict set test_nets [[[$inst findITerm SCE] getNet] getName] 1
+  }
+}
+set rebuffered 0
+foreach name [dict keys $test_nets] {
+  set net [$block findNet $name]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $iterm $x $y]
+    }
+  }
+  if {[llength $points] <= $::env(MAX_FANOUT)} {
+    continue
+  }
+  set points [drive_groups [cluster $points 16 150] sky130_fd_sc_hd__buf_4 ${name}_gates SIGNAL]
+  set level 1
+  while {[llength $points] > 8} {
+    set points [drive_groups [cluster $points 8 [expr {400 * $level}]] sky130_fd_sc_hd__buf_8 ${name}_gates$level SIGNAL]
+    incr level
+  }
+  foreach point $points {
+    [lindex $point 0] connect $net
+  }
+  incr rebuffered
+}
+puts "cts: $rebuffered test enable nets buffered again"
+
 # Collect the loads below a net through its buffers, removing them
 proc unbuffer {net} {
   set loads {}
