@@ -742,19 +742,6 @@ foreach {root pin prefix} {
 }
 global_connect
 
-# Route the trunk lines at double width and spacing
-# With the rule global routing used 39.9% of the tracks against 38.7% and
-# had no overflow (run W14). Placement estimates do not see the rule.
-create_ndr -name trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
-set trunks 0
-foreach net [$block getNets] {
-  if {[string match *_clk_line* [$net getName]]} {
-    assign_ndr -ndr trunk -net [$net getName]
-    incr trunks
-  }
-}
-puts "cts: $trunks trunk lines at double width and spacing"
-
 # Legalize the tree and time it
 fence_buffers
 detailed_placement -max_displacement {600 600}
