@@ -360,9 +360,11 @@ Each root gate sits ahead of nearly its whole tree, so its enable loses most of 
    * - cfg to sample, none
      -
 
-The core tree reaches about 2,300 um from the ``core_clk`` pin to the far corners. Its insertion budget at ss is 0.25 ns for the port buffer, 0.3 ns for the test mux, 0.35 ns for the root gate, 1.5 ns for a trunk of ``clkbuf_16`` stages and 0.4 ns for a leaf gate of at most 16 flip-flops, 2.8 ns in all against the 3.5 ns limit. The ``cfg_clk`` tree is padded to within 0.6 ns of the core tree so that the synchronous crossing keeps its skew limit.
+The core tree reaches about 2,300 um from the ``core_clk`` pin to the far corners. Its insertion budget at ss is 0.25 ns for the port buffer, 0.3 ns for the test mux, 0.35 ns for the root gate, 1.5 ns for a trunk of ``clkbuf_16`` stages and 0.4 ns for a leaf gate of at most 8 flip-flops, 2.8 ns in all against the 3.5 ns limit. The ``cfg_clk`` tree is padded to within 0.6 ns of the core tree so that the synchronous crossing keeps its skew limit.
 
-The trees are built by ``flow/cts.tcl``. Each clock port drives its test mux (``mux2_8``) directly, without the budgeted port buffer. Below each root, registers are grouped by 16 under a ``clkbuf_16`` leaf buffer, and leaf buffers and leaf gates are grouped by up to 12 within 250 um under a ``clkinv_16`` bottom node. Each bottom node is fed from the root by a line of its own, ``clkinv_16`` stages at most 2,000 um apart along whichever L-shaped path crosses less of the SRAM field, since the macros block ``met1`` to ``met4``. No tree cell drives more than one long wire. The shallower domains are then padded at their roots with ``clkbuf_16`` stages to the deepest, and early leaves get up to two delay cells. The measured stages are longer than the budget: at ss the root gate takes about 0.63 ns and a leaf gate 0.44 ns, and the worst arrival right after the tree is 3.47 ns on ``core_clk``, 3.34 ns on ``cfg_clk`` and 2.78 ns on ``smp_clk`` with placement parasitics (``runs/route_6_repair.rst``).
+The trees are built by ``flow/cts.tcl``. Each clock port drives its test mux (``mux2_8``) directly, without the budgeted port buffer, and the mux and root gates sit at the port. Each leaf gate is split into copies of at most 8 flip-flops within 100 um, each a ``sdlclkp_4`` at the centre of its flip-flops, which keeps the clock pin slew at tt under 150 ps, and the test enable nets of the gates are then buffered again for their new loads. Below each root, registers are grouped by 16 under a ``clkbuf_16`` leaf buffer, and leaf buffers and leaf gates are grouped by up to 16 within 300 um under a ``clkinv_16`` bottom node. Each bottom node is fed from the root by a line of its own, ``clkinv_16`` stages at most 2,000 um apart along whichever L-shaped path crosses less of the SRAM field, since the macros block ``met1`` to ``met4``. No tree cell drives more than one long wire. A feed cell beside the root drives the first cells of the lines: a ``clkinv_4`` where the mux also drives root gates, a ``clkinv_8`` where most bottom nodes would otherwise need an extra line cell to see the clock upright, and a ``clkbuf_16`` behind a root gate otherwise. The shallower domains are then padded at their roots with ``clkbuf_16`` stages to the deepest, and early leaves get up to two delay cells. At ss the test mux takes about 0.50 ns, a root gate 0.45 ns and a leaf gate 0.38 ns, and the worst arrival right after the tree is 3.19 ns on ``core_clk``, 3.11 ns on ``cfg_clk`` and 2.62 ns on ``smp_clk`` with placement parasitics (run record "Clock trees and the estimator reset on placement U3b", run W13). Routed insertion has read about 1.15 times these estimates (run V2b).
+
+The reset trees start at their synchronizers. The estimator's reset, whose pins reach from the west strip through the row channels to the south band, is planted like a clock tree from its synchronizer at the free spot nearest the centre of its flip-flops, and its early leaves get delay cells as the clock leaves do. The other five are trees of buffers with every pin the same number of stages from the synchronizer. No repair touches a reset tree.
 
 Hold is repaired in both modes. The tree stage repairs it with the functional constraints at ss and ff, with scan enable freed so that shift paths within a domain are seen. In shift mode ``scan_clk`` drives all three trees, so the paths between cfg and core registers, which are crossings in the functional mode, have a hold check too: ``flow/shift_hold.tcl`` reads the shift constraints alone after the tree and repairs hold at ss, ff and tt with a 0.1 ns margin. The global route stage repairs hold again at ss, ff and tt, tt because the SRAMs have a typical view only.
 

@@ -606,3 +606,193 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_8_signoff.rst``
+   * - cts-9 (W0)
+     - ``ec02dfc``
+     - tree stage to its reset report, no repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - cts-10 (W1)
+     - ``ec02dfc`` with leaf gate copies of 8 within 100 um on ``sdlclkp_4``
+     - tree stage to its reset report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - cts-11 (W2, W2b)
+     - W1 with a branch fanout of 8 and of 6
+     - tree stage to its reset report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - cts-12 (W3)
+     - W1 with bottom nodes of 16 within 300 um
+     - tree stage to its reset report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - cts-13 (W4)
+     - W3 with a ``clkbuf_16`` behind each root gate
+     - tree stage to its reset report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - cts-14 (W5)
+     - W3 with a ``clkinv_8`` feed where the node depths call for it
+     - tree stage to its reset report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - cts-15 (W6)
+     - W5 with the muxes and root gates at the centre of their clock pins
+     - tree stage to its reset report; insertion 4.014 ns, not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - cts-16 (W7)
+     - W5 with a ``clkbuf_16`` behind a root gate otherwise
+     - tree stage to its reset report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - cts-17 (W8, W8b)
+     - W7 with four and with eight lines from the root
+     - tree stage, stopped in its reset report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - cts-18 (W9)
+     - W7 with the estimator's reset planted like a clock tree
+     - tree stage to its reset report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - cts-19 (W10, W10b)
+     - W9 with bottom nodes within 500 and 400 um
+     - tree stage to its reset report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - cts-20 (W11)
+     - W9 with the reset leaves evened
+     - tree stage to its reset report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - cts-21 (W12, W12b)
+     - W11 with bottom nodes of up to 32 and 24
+     - tree stage to its reset report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - grt-25 (W13)
+     - ``aa4fae4``
+     - tree stage, shift hold, global route with repair and 10,167 diodes, 36 antenna nets left
+     - -0.591 (cfg_clk -0.785)
+     - -29.4
+     - -0.039 (ff, smp_clk)
+     - 0
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - grt-26 (W14)
+     - W13's shift database with double width and spacing on the 334 trunk lines
+     - global route alone
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - cts-22 (W15, W16)
+     - W11 with the reset nets as signal nets, then with the trunk rule and the test enable buffered again
+     - tree stage to its reset report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - grt-27 (W0g, W13g)
+     - the trees of W0 and W13, global routed in a scratch session and timed with its estimates
+     - global route alone
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - grt-28 (W17)
+     - ``188ae02``
+     - tree stage and shift hold; global route stopped by hand after 37 minutes, the router dropping the trunk rule from nets
+     - -0.045 after the tree
+     - -0.045
+     - 0.060 (ff)
+     - not converged
+     - 
+     - 
+     - ``route_9_tree.rst``
+   * - grt-29 (W18)
+     - ``ff9ab9a``
+     - tree stage, shift hold, global route; stopped by hand in repair
+     - -1.002 before repair (cfg_clk -1.064)
+     - -310.8
+     - -0.230 (ff, cfg_clk)
+     - 0
+     - 
+     - 
+     - ``route_9_tree.rst``

@@ -46,7 +46,7 @@ Open items, beyond the misses in the table (`runs/route_8_signoff.rst` gives the
 - 1,458 of the detailed route's 1,511 violations lie in the west strip between x = 100 and 300 um, at the `u_regs` coefficient registers and the western SRAMs' pins, which placement packed to 55 to 68% of the free area. Detailed routing took 4 h 18 min, its last passes mostly on one thread there.
 - The flow's timing is optimistic against sign-off's: sign-off's ss extraction gives 5.4% more wire capacitance and 20% more wire resistance than the flow's own, and `cfg_clk` reads -1.263 ns in the flow's final report against -2.099 ns in sign-off.
 - In V2b hold was repaired in the functional mode at ss and ff only, so the shift mode's cfg-to-core paths and the SRAMs' typical-only pins at tt missed. The flow now has a shift-mode hold stage and tt among the global route stage's corners; on V2's tree (run V3f) they left hold at -0.024 ns at ff and +0.072 ns at tt with global route estimates. They have not been routed or signed off yet, and V3f's global route read -1.696 ns on `cfg_clk` on the readback path, which moved by 1.0 ns between runs (`runs/route_8_signoff.rst`).
-- Leaf clock gates drive 16 registers each, which gives the clock slew miss. Copies of 8 within 75 um removed every pin over 150 ps at tt with placement parasitics (run V3d), but have not yet been routed; copies of 8 within 150 um left 471 (run V3g), and copies within 100 um none (worst 144 ps, run V3h), whose global route did not finish in its antenna rounds. The tree stage is unchanged.
+- The tree stage now splits leaf clock gates into copies of at most 8 registers within 100 um, puts a feed cell beside each root, plants the estimator's reset like a clock tree with evened leaves, and buffers the gates' test enable again (runs W1 to W18, `runs/route_9_tree.rst`). With placement estimates the tree of W18 has no clock pin over 150 ps at tt (424 over 120 ps), insertion of 3.297, 3.129 and 2.718 ns and an estimator release spread of 0.623 ns. With global routing estimates the insertion reads 3.460, 3.531 and 3.080 ns and the skew of `smp_clk` 0.709 ns (run W13g). It has not been detail routed, so the table above keeps the routed figures of V2b.
 - The antenna diodes go in after the last slew repair, and the long SRAM capture nets to the readback muxes carry up to 585 fF.
 - The IR figure uses sign-off's default of sources over all top straps, which `signoff help closing` says shows little; no pad or bump plan is given to it yet.
 - The three surviving mutants (15, 19, 23) are explained in `doc/testbench.rst`.
