@@ -387,7 +387,7 @@ On W18's tree database the three checks read, with placement estimates:
    * - ``scripts/clock_slew.tcl``
      - PASS: no pin over 150 ps, 424 over 120 ps, worst 144 ps
 
-``tests/reset_release/run_tests.sh`` passed on it, with its cases failing as expected after the change to ``scripts/read_timing.tcl`` that lets a check name its corner.
+Removal at ff, timed as in W11 on this database after the stage's repair, was met with +1.042 ns at ``u_interp.tap_product[184]_reg``, and recovery at ss with +7.736 ns. ``tests/reset_release/run_tests.sh`` passed on it, with its cases failing as expected after the change to ``scripts/read_timing.tcl`` that lets a check name its corner.
 
 What was not done or not checked
 --------------------------------
@@ -396,5 +396,6 @@ What was not done or not checked
 - The ``cfg_clk`` and ``smp_clk`` skews grow with the routing estimates (0.497 and 0.709 ns in W13g), and the crossing skew was not measured with them.
 - The core and sample aims at placement estimates are missed (3.190 and 2.622 ns in the stage's figure), as is the slew aim (424 pins over 120 ps in W18).
 - The muxes and root gates stay at their ports (W6 was slower).
+- ``tests/clock_tree/run_tests.sh`` missed one case on the tree databases of both W0 and W18: ``placement_spef`` stopped on a SPEF syntax error (STA-1670) at a net that placement's buffer trees name with backslashes (``u_sss_slot_present\_0\__tree0_9``), before the clock nets could be found bare. The other six cases failed as expected. It stays a listed miss.
 - Removal and recovery were timed with a scratch session of the timer on the tree database, not with ``scripts/reset_timing.py``, which needs a sign-off run.
 - The enable register that the stage puts beside ``smp_gate`` is found as the first driver of the gate's enable net. ``u_ctrl.smp_enable_reg`` was found at 472, 196 um in the south band on W1's tree, so a buffer may be taking its place; this was not followed up.
