@@ -525,6 +525,41 @@ foreach inst $leaf_gates {
 }
 puts "cts: [llength $leaf_gates] leaf gates, $copies copies added"
 
+# Buffer the test enable of the leaf gates again
+# The copies join the scan enable tree's leaf nets, whose buf_8 then drove
+# up to 171 gate copies across the die at a 3.27 ns slew (run W13).
+set test_nets {}
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    dict set test_nets [[[$inst findITerm SCE] getNet] getName] 1
+  }
+}
+set rebuffered 0
+foreach name [dict keys $test_nets] {
+  set net [$block findNet $name]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $iterm $x $y]
+    }
+  }
+  if {[llength $points] <= $::env(MAX_FANOUT)} {
+    continue
+  }
+  set points [drive_groups [cluster $points 16 150] sky130_fd_sc_hd__buf_4 ${name}_gates SIGNAL]
+  set level 1
+  while {[llength $points] > 8} {
+    set points [drive_groups [cluster $points 8 [expr {400 * $level}]] sky130_fd_sc_hd__buf_8 ${name}_gates$level SIGNAL]
+    incr level
+  }
+  foreach point $points {
+    [lindex $point 0] connect $net
+  }
+  incr rebuffered
+}
+puts "cts: $rebuffered test enable nets buffered again"
+
 # Collect the loads below a net through its buffers, removing them
 proc unbuffer {net} {
   set loads {}
@@ -593,6 +628,8 @@ proc put_synchronizer {net x y} {
 # Plant a reset tree like a clock tree, from its synchronizer at the centre of its pins
 # The estimator's releases spread over 1.681 ns once routed on a tree of
 # buffered signal nets from the west edge of the SRAM field (run V2b).
+# Its nets stay signal nets. Typed as clock nets they gained nothing, since
+# the router took the timer's 4,371 clock nets alone (run W13).
 proc plant_reset {net points prefix} {
   global block dbu
   set x 0.0
@@ -611,8 +648,10 @@ proc plant_reset {net points prefix} {
   $net setDoNotTouch 1
   foreach inst [$block getInsts] {
     if {[string match ${prefix}_rst_* [$inst getName]]} {
+      set output [[output_of $inst] getNet]
+      $output setSigType SIGNAL
+      $output setDoNotTouch 1
       $inst setDoNotTouch 1
-      [[output_of $inst] getNet] setDoNotTouch 1
     }
   }
   puts [format "cts: %s planted from %.0f %.0f" [$net getName] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
@@ -917,7 +956,7 @@ dict for {group drivers} $leaf_arrivals {
     foreach master_name [lrange $best 1 end] {
       set cell [odb::dbInst_create $block [$db findMaster $master_name] [$inst getName]_skew$index]
       set next [odb::dbNet_create $block [$inst getName]_skew$index]
-      $next setSigType CLOCK
+      $next setSigType [$net getSigType]
       [$cell findITerm A] connect $net
       [$cell findITerm X] connect $next
       $cell setLocation {*}[$inst getLocation]
