@@ -59,7 +59,7 @@ Units
 Size
 ~~~~
 
-The block was first estimated at 38,000 cells. The design's own estimate is the synthesis below, at the smallest allowed ``FREQ_TAPS`` of 9 (commit ``79bee2a``, ``flow/synth.tcl``, cells of the sky130hd library without the SRAM macros). The PSS bank and the interpolator hold 61% of the cells. No function is cut to meet the first estimate. Of the 59,401 cells, 58,194 are logic cells once buffers and ties are left out. Scan flops add 14% to the synthesized area, and placement's port, tie and repair buffers another 13% (run U3b's placement of the frozen RTL).
+The block was first estimated at 38,000 cells. The design's own estimate is the synthesis below, at the smallest allowed ``FREQ_TAPS`` of 9 (commit ``812687b``, ``flow/synth.tcl``, cells of the sky130hd library without the SRAM macros). The PSS bank and the interpolator hold 61% of the cells. No function is cut to meet the first estimate. Of the 59,487 cells, 58,295 are logic cells once buffers and ties are left out. Scan flops add 14% to the synthesized area, and placement's port, tie and repair buffers another 13% (run U3b's placement of the frozen RTL).
 
 .. list-table::
    :header-rows: 1
@@ -73,49 +73,49 @@ The block was first estimated at 38,000 cells. The design's own estimate is the 
      - 987
      - 41,546
    * - Sample FIFO
-     - 1,689
-     - 830
-     - 26,898
+     - 1,699
+     - 832
+     - 26,897
    * - PSS matched-filter bank
-     - 22,642
-     - 8,878
-     - 318,033
+     - 22,607
+     - 8,883
+     - 317,728
    * - SSS detector
-     - 9,959
-     - 2,430
-     - 113,334
+     - 10,000
+     - 2,445
+     - 114,197
    * - RS extractor
-     - 1,488
+     - 1,470
      - 298
-     - 15,744
+     - 15,646
    * - Delay-spread estimator
      - 2,521
      - 171
      - 20,089
    * - Interpolator
-     - 13,327
-     - 1,604
-     - 139,072
+     - 13,416
+     - 1,603
+     - 140,016
    * - Estimate store
-     - 1,369
-     - 797
-     - 26,281
+     - 1,368
+     - 800
+     - 26,150
    * - Link buffers
      - 284
      - 169
      - 5,842
    * - Register file
-     - 1,885
-     - 736
-     - 26,484
+     - 1,879
+     - 743
+     - 26,654
    * - Control
-     - 551
-     - 205
-     - 7,577
+     - 557
+     - 207
+     - 7,596
    * - Total
-     - 59,401
-     - 17,105
-     - 741,013
+     - 59,487
+     - 17,138
+     - 742,475
 
 Sample capture
 ~~~~~~~~~~~~~~

@@ -886,3 +886,53 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_9_tree.rst``
+   * - place-P4
+     - ``9a3ac34`` (P3 with the calibre figures and the tree stage of ``43493fc``)
+     - placement, tree, shift hold
+     - -0.248 (``cfg_clk`` +3.510)
+     - -9.582
+     - +0.238 (shift, ff)
+     - 
+     - 
+     - 976,119
+     - ``route_10_grt.rst``
+   * - grt-30 (P4a)
+     - P4 with both modes read into the global route stage
+     - global route; stopped before repair, port budgets without reference pins
+     - 
+     - 
+     - -2.293 (false)
+     - 0
+     - 
+     - 
+     - ``route_10_grt.rst``
+   * - grt-31 (P4b)
+     - P4 with a second ``repair_design`` after the diodes
+     - global route; stopped on EST-0104 after 8,548 diodes
+     - -2.157 before repair
+     - -585.8
+     - -0.092 (ff) before repair
+     - 0
+     - 
+     - 
+     - ``route_10_grt.rst``
+   * - grt-32 (P4c)
+     - ``27b7362``
+     - global route with repair and diodes, 2,401 s
+     - -1.176 (``cfg_clk`` +1.016)
+     - 
+     - -0.013 (ff)
+     - 0
+     - 
+     - 
+     - ``route_10_grt.rst``
+   * - place-P5
+     - ``812687b``
+     - placement; floorplan check passed (north 53.8%, south 53.7%)
+     - -1.049 (``cfg_clk`` +3.458)
+     - -12.256
+     - 
+     - 
+     - 
+     - 972,557
+     - ``place_4_regions.rst``

@@ -47,6 +47,11 @@ P3 keeps the register file and the FIFO where the plan of run H2 had them (lower
 
 In P3 the field-side column of the west strip reads 24 to 62%, mostly 43 to 54%. Of the bins beside a macro over 50%, 12 lie along the field's south face, where the south band (53.7%) holds the interpolator, the control unit and the write registers of row 4. The others lie in the north band's lowest row and in the west column at the southern read channel's mouth (62%), beside the fixed read selection registers.
 
+Run P5
+------
+
+With the calibre figures (run P4), placement grew the south band's cells 1.179 times their synthesized area against 1.109 times in the north band, and the floorplan check failed on the south band at 55.7% against its 55%. The band split now weights the south band's cells by the ratio of the two. P5 (``812687b``, the synthesis that keeps register bits apart) gave the north band 53.8% and the south band 53.7%, and the floorplan check passed, with 9 bins over 60% (worst 66%) and 21 beside a macro over 50%. Its worst setup path, -1.049 ns on ``core_clk``, lies inside the interpolator, from ``u_interp.coefficient`` to ``u_interp.tap_product``, against -0.248 ns in P4, so the interpolator's coefficient fanout moves with each placement.
+
 What is open
 ------------
 

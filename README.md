@@ -6,7 +6,22 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 ## Status
 
-The design is not signed off. The figures below come from run V2b unless a row names another run: run V2's detailed route (a clean checkout of `980d86b` through `make signoff`, bounded at 17 passes, 1,511 violations left; `runs/route_7_release.rst`), with the final stage, GDS, a whole `signoff run` in both modes at three corners and the own checks (`make checks`) run again at commit `1243ad1` (`runs/route_8_signoff.rst`). Sign-off: FAIL, with 20 checks passed and rtl, routing, antenna, drc, lvs, slack, clocks, electrical and record failed, each listed in `signoff/pending` with its figure. The rtl row has since been taken off that list, because with the synthesis of commit `32fada2` the check proves every register of the placed netlist (run equiv-1d); the routed design has not been rebuilt from that netlist yet. RTL freeze is declared at commit `04381d6` (the last RTL change); later RTL changes need a reason from a report, a review or a failing test. The outline at freeze is 1,768 x 2,652 um (45% starting utilization, 1.5:1). The routed layout of V2b:
+The design is not signed off. The last whole sign-off ran on run V2b: run V2's detailed route (a clean checkout of `980d86b` through `make signoff`, bounded at 17 passes, 1,511 violations left; `runs/route_7_release.rst`), with the final stage, GDS, a whole `signoff run` in both modes at three corners and the own checks (`make checks`) run again at commit `1243ad1` (`runs/route_8_signoff.rst`). Sign-off: FAIL, with 20 checks passed and routing, antenna, drc, lvs, slack, clocks, electrical, rtl and record failed, each listed in `signoff/pending` with its figure. The table of targets below gives V2b's figures unless a row names another run.
+
+Every class of V2b's misses has a change on main since then, listed in the next table with the figures of the stages it has reached. None has been through detailed routing or a whole sign-off yet: the next `make signoff` from a clean checkout takes them through, and until then the misses stay open. RTL freeze is declared at commit `04381d6`. One RTL change has followed, with its reason from V2b's slack report: the pipelined AXI4-Lite read of `b457fb5`. The outline is fixed at 1,768 x 2,652 um (45% starting utilization, 1.5:1), and the flow pins it (`DIE_WIDTH` in `flow/config.mk`).
+
+| V2b miss | Change on main | Figure since, not routed | Run | Commit |
+|---|---|---|---|---|
+| Routing, DRC, LVS shorts: 1,458 of 1,511 violations in the west strip | SRAM rows snapped from their own planned places (channels 66.5 to 73.4 um, against 59.5 um before), groups kept 20 um off the field's west and north faces, read words placed with their sources | bins over 60%: 8 against 10; bins beside a macro over 50%: 22 against 38; global route without overflow (met1 46.9%, met2 44.3% of the derated tracks) and 21 antenna nets left after the diodes, against 38 in V2 | P3, P4c (`runs/place_4_regions.rst`, `runs/route_10_grt.rst`) | `df3da8e`, `812687b` |
+| Setup, readback -2.099 ns at ss | pipelined AXI4-Lite read, one more `cfg_clk` cycle of latency (`doc/interface.rst`) | `cfg_clk` +3.510 ns after placement and +1.016 ns at global route after repair, with the calibre figures | P4, P4c | `b457fb5` |
+| Flow parasitics 5.4% C and 20% R below sign-off's | per-corner layer and via RC from the calibre rules in every stage, and one extraction per corner in the final stage (`flow/layer_rc.tcl`) | on routed gcd the final stage gives the calibre extraction's slack at every corner | RC1 (`runs/rc_1_correlation.rst`) | `897f45c`, `1d1ac57` |
+| Clock pin slew 298 ps, insertion 3.987 / 3.615 / 3.654 ns, skews 0.875 and 1.156 ns | leaf gate copies of at most 8 registers within 100 um on `sdlclkp_4`, feed cells beside the roots, bottom nodes of up to 16 within 300 um, test enables of the copies buffered again | at placement estimates and ss: insertion 3.297 (core), 3.129 (cfg) and 2.718 ns (smp); skews 0.400 (core) and 0.401 ns (smp), core/cfg crossings -0.261 and +0.369 ns; no clock pin over 150 ps at tt (424 over 120 ps) | W18 (`runs/route_9_tree.rst`) | `956061b` to `188ae02` |
+| Reset release spread 1.681 ns | estimator reset planted like a clock tree from its synchronizer at the centre of its pins, early leaves delayed | 0.623 ns at placement estimates; removal at ff +1.042 ns, recovery at ss +7.736 ns (own timer session) | W18 | `aa4fae4`, `54d8058` |
+| Shift hold -0.592 ns, hold at SRAM pins at tt | shift hold stage with a 0.3 ns margin, tt among the global route corners | shift hold +0.928, +0.238 and +0.434 ns at ss, ff and tt at placement estimates | P4 | `27b7362` |
+| rtl: 1,186 registers not shown equal | synthesis keeps every register bit apart and in its RTL encoding; chains end on a flop that resets to 0 | every register of the placed netlist proved | equiv-1d (`runs/equiv_1_names.rst`) | `32fada2`, `e4b8323` |
+| IR at sign-off's default sources (0.06%) | supply pins only at the met5 strap ends on the west and east edges, where the top feeds the block | not yet measured | | `7a801d7` |
+
+The routed layout of V2b:
 
 ![Routed layout of run V2b, commit 1243ad1](runs/csce_route.png)
 
@@ -35,24 +50,24 @@ The design is not signed off. The figures below come from run V2b unless a row n
 | No unknown control output after reset | none | none in 300 cycles of each clock, final netlist | V2b, `scripts/xcheck_reset.sh` | `1243ad1` |
 | Scan flush of the final netlist | all chains | 16 of 16 | V2b, `scripts/scan_flush.sh` | `1243ad1` |
 | Final netlist against the RTL (sign-off rtl) | proved | every register proved, 845 of 51,662 compare points on random cycles, on the placed netlist; V2b's routed netlist left 1,186 of 16,889 registers not shown equal, all behind registers that synthesis merged or recoded (`runs/equiv_1_names.rst`) | equiv-1d (placement) | `e4b8323` |
-| Cells | about 38,000 | 59,351 at synthesis (59,380 in V2b) | equiv-1d, sign-off size | `e4b8323` |
+| Cells | the design's own estimate of 59,487 (first estimated at 38,000; specification, section Size) | 59,487 at synthesis (59,380 in V2b) | synthesis of the CI run | `812687b` |
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | V2b | `1243ad1` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 90%, 100% | V2b | `1243ad1` |
 
 `make ci` passed from a clean checkout with an empty home folder in 967 s at `b731834`. CI runs the flow through placement only; the stages after it run in `make signoff`, and the later commits change records, the README and the stage scripts after placement, which CI does not run.
 
-Open items, beyond the misses in the table (`runs/route_8_signoff.rst` gives the reasons read from the reports):
+Open items, beyond the misses in the table:
 
-- 1,458 of the detailed route's 1,511 violations lie in the west strip between x = 100 and 300 um, at the `u_regs` coefficient registers and the western SRAMs' pins, which placement packed to 55 to 68% of the free area. Detailed routing took 4 h 18 min, its last passes mostly on one thread there.
-- The flow's timing was optimistic against sign-off's: in V2b sign-off's ss extraction gave 5.4% more wire capacitance and 20% more wire resistance than the flow's own, and `cfg_clk` read -1.263 ns in the flow's final report against -2.099 ns in sign-off. The estimates now take each corner's figures from the calibre rules and the kit's vias (`flow/layer_rc.tcl`), and the final stage extracts each corner as sign-off does. On the routed gcd design the final stage then gives the calibre extraction's slack at every corner. On csce's placement (runs W0 and W1) `cfg_clk` reads -2.458 ns after repair with the new figures, on the readback path that sign-off found worst. At global route on W1's tree the new figures read 1.0 ns worse than `setRC.tcl` on both `core_clk` and `cfg_clk`, and the stage stopped on 171 overflow in the west strip, so csce has not been routed in detail with them (runs record Parasitics of the flow against sign-off's extraction).
-- In V2b hold was repaired in the functional mode at ss and ff only, so the shift mode's cfg-to-core paths and the SRAMs' typical-only pins at tt missed. The flow now has a shift-mode hold stage and tt among the global route stage's corners; on V2's tree (run V3f) they left hold at -0.024 ns at ff and +0.072 ns at tt with global route estimates. They have not been routed or signed off yet, and V3f's global route read -1.696 ns on `cfg_clk` on the readback path, which moved by 1.0 ns between runs (`runs/route_8_signoff.rst`).
-- The tree stage now splits leaf clock gates into copies of at most 8 registers within 100 um, puts a feed cell beside each root, plants the estimator's reset like a clock tree with evened leaves, and buffers the gates' test enable again (runs W1 to W18, `runs/route_9_tree.rst`). With placement estimates the tree of W18 has no clock pin over 150 ps at tt (424 over 120 ps), insertion of 3.297, 3.129 and 2.718 ns and an estimator release spread of 0.623 ns. With global routing estimates the insertion reads 3.460, 3.531 and 3.080 ns and the skew of `smp_clk` 0.709 ns (run W13g). It has not been detail routed, so the table above keeps the routed figures of V2b.
-- The antenna diodes go in after the last slew repair, and the long SRAM capture nets to the readback muxes carry up to 585 fF.
-- The IR figure uses sign-off's default of sources over all top straps, which `signoff help closing` says shows little; no pad or bump plan is given to it yet.
-- The three surviving mutants (15, 19, 23) are explained in `doc/testbench.rst`.
-- `tests/clock_tree/run_tests.sh`: the case `placement_spef`, whose placement SPEF covered every clock net on V2b's routed database, is replaced by `clock_nets_cut`, the SPEF of a renamed copy of the database with every clock net cut out, and a control `whole_spef` that keeps them. All 8 cases end as expected on a placed and on a tree database (Own checks, section Clock insertion and skew). They have not been run on a routed database yet.
-
-- The hand-off views have been built only from the placed database (`4_place.odb` with the final stage's renames), with ideal clocks and placement parasitics, and `handoff/` holds those. `make views-check` passes the abstract and fails the models at every corner on one window: the model's earliest `axi_irq` arrival is 0.386 ns later than the block's at ss, since the model keeps one arc for each output edge. Sign-off's `rebuilt` check compares `handoff/` with `build/csce/views_out` and fails until both come from a final routed run.
+- No detailed route has been made since V2's, which took 4 h 18 min and left 1,511 violations. Whether the new region plan routes clean in the 2 hours aimed at is not known.
+- The density aims of the region plan are not met: at most 50% in a 100 um bin beside a macro and 60% anywhere. Placement P3 has 8 bins over 60% (worst 65%) and 22 beside a macro over 50%, most along the field's south face, because the bands hold their units at 52 to 54% and only the west strip and the field's channels have room (`runs/place_4_regions.rst`). Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
+- Slew and capacitance repair after the antenna diodes stopped three times, on EST-0104 twice (V3b, and P4 with the parasitics estimated afresh) and once on a repair that ran for over 25 minutes on one thread (V3c). The stage keeps its one repair ahead of the diodes, and the diode nets' slew (up to 4.653 ns in V2b) stays open (`runs/route_10_grt.rst`).
+- Shift hold is repaired at placement estimates only. Reading both modes into one session lost the port budgets' reference pins, which gave false hold misses of the whole insertion delay (P4), so the shift stage keeps a 0.3 ns margin instead.
+- The trees' insertion at placement estimates is still above the aims of 3.0 ns (core and cfg) and 2.6 ns (smp) that leave room for routing: 3.297, 3.129 and 2.718 ns with `scripts/clock_tree.tcl` on the committed tree stage (run W18, `runs/route_9_tree.rst`), and 3.460, 3.531 and 3.080 ns with global route estimates on W13's tree, where `smp_clk` skew reads 0.709 ns because its free registers lie in the control unit in the south band. Roots at their trees' centroids raised core insertion to 4.014 ns (W6), and a double-width rule on the trunks kept global routing from converging (W17); both were taken out.
+- With the calibre figures, `core_clk` reads -1.176 ns at ss at global route after repair (P4c, 504 endpoints), inside the interpolator from `u_interp.coefficient` to `u_interp.tap_product`, and -0.883 ns inside the SSS detector. Hold at ff reads -0.013 ns on 2 `cfg_clk` endpoints. Detailed routing should start within 0.2 ns, so none was started.
+- The static IR drop with the supply fed at the strap ends alone has not been measured, since sign-off's ir check needs the final database.
+- The hand-off views have been built only from a placed database of commit `ec02dfc` (`4_place.odb` with the final stage's renames), with ideal clocks and placement parasitics, and `handoff/` holds those. `make views-check` passes the abstract and fails the models at every corner on one window: the model's earliest `axi_irq` arrival is 0.386 ns later than the block's at ss, since the model keeps one arc for each output edge. Sign-off's `rebuilt` check compares `handoff/` with `build/csce/views_out` and fails until both come from a final routed run.
+- The three surviving mutants (15, 19, 23) are explained in `doc/testbench.rst`. Mutants 21 and 24 are caught in the current draw.
+- `tests/bench_checks/run.sh` shows the restart bound, the restart counts and the RS 2 stall counter failing on bad inputs; it is not part of `make ci`. `tests/clock_tree/run_tests.sh` ends all 8 cases as expected on a placed and on a tree database, and has not been run on a routed one.
 
 ## Tools
 
