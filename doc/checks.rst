@@ -265,7 +265,7 @@ On the tree database ``5_cts.odb`` of run U3b (``runs/route_6_repair.rst``, comm
 
 The tree of run J2 (``runs/route_5_bands.rst``), built before the trees were fed by lines of their own, read 4.513, 3.989 and 3.426 ns of insertion, a core skew of 0.780 ns and a crossing skew of -0.659 ns, with five findings. An earlier tree of buffers, on placement run E, read 5.827, 5.698 and 3.538 ns of insertion with every skew within its limit.
 
-``tests/clock_tree/run_tests.sh`` gives the check bad inputs and expects each to fail for its own reason. It reads the database, repeats the final stage's two renames on it (``tests/clock_tree/rename_apart.tcl``) and writes the renamed copy, because the SPEF reader stops at a name with a stray backslash (STA-1670) and drops the parasitics of a net that shares a cell's name. Placed databases hold the first and tree databases both. From the copy it writes a SPEF with ``estimate_parasitics -placement -spef_file`` and lists the clock nets, walking back from every register and SRAM clock pin through the cells that the check passes (``tests/clock_tree/clock_nets.tcl``). ``tests/clock_tree/cut_spef.py`` then writes the same SPEF without the D_NET section of any clock net. The check must read the whole SPEF (``whole_spef``) and refuse the cut one (``clock_nets_cut``), whichever stage the database is at. A last copy of the database has one delay cell (``clkdlybuf4s50_1``) ahead of the clock pin of ``u_regs.axi_rdata[18]_reg``. You run it on a placed database as follows::
+``tests/clock_tree/run_tests.sh`` gives the check bad inputs and expects each to fail for its own reason. It reads the database, repeats the final stage's two renames on it (``tests/clock_tree/rename_apart.tcl``) and writes the renamed copy, because the SPEF reader stops at a name with a stray backslash (STA-1670) and drops the parasitics of a net that shares a cell's name. Placed databases hold the first and tree databases both. From the copy it writes a SPEF with ``estimate_parasitics -placement -spef_file`` and lists the clock nets, walking back from every register and SRAM clock pin through the cells that the check passes (``tests/clock_tree/clock_nets.tcl``). ``tests/clock_tree/cut_spef.py`` then writes the same SPEF without the D_NET section of any clock net. The check must read the whole SPEF (``whole_spef``) and refuse the cut one (``clock_nets_cut``), whichever stage the database is at. Two last copies of the database each have one delay cell (``clkdlybuf4s50_1``) ahead of a clock pin: that of ``u_regs.axi_rdata[18]_reg`` for the skew within ``cfg_clk``, and that of ``u_interp.coefficient[13]_reg``, which reads the register file's coefficients, for the crossing skew. Since the pipelined read of ``b457fb5``, ``axi_rdata`` reads no core state, and on run P6's tree its delayed copy gave no crossing finding (1 case missed, ``CLOCK_TREE_TESTS FAIL``). You run it on a placed database as follows::
 
    $ tests/clock_tree/run_tests.sh --db build/csce/4_place.odb --work build/clock_tree_place
    clock_tree_tests: checking the parasitics inputs on build/csce/4_place.odb
@@ -284,6 +284,8 @@ The tree of run J2 (``runs/route_5_bands.rst``), built before the trees were fed
    clock_tree_tests: late_register_skew failed with 'FAIL cfg_clk skew' as expected
    clock_tree_tests: late_register_crossing failed with 'FAIL crossing skew' as expected
    CLOCK_TREE_TESTS PASS
+
+That listing predates the coefficient case. On run P6's tree database (``5_cts.odb`` of commit ``3e61b87``) all eight cases of the current runner ended as expected, with 4,479 clock nets read and all 4,479 cut, and so did the runners of the clock pin slew and reset release checks, which share ``tests/cases.sh`` with it.
 
 The databases of these runs were not built from this commit, so their figures only show how each case ends. The placed database has no clock tree yet, so the check failed on insertion after reading the whole SPEF (176.117 ns on ``core_clk``), as it must before the tree is built. On the cut SPEF it stopped with::
 

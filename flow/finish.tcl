@@ -30,44 +30,9 @@ puts "finish: $freed dont_touch marks taken off"
 global_connect
 check_placement -verbose
 
-# Take the stray backslashes out of the names of the fanout trees
-# flow/fanout.tcl names its branch nets and buffers after the net that
-# they split, with brackets and dots mapped to underscores but the
-# escaping backslashes kept (u_sss_slot_present\_0\__tree0_9). The
-# parasitics reader stops on such a name in a SPEF (STA-1670, run V1),
-# so each backslash that escapes no bracket, dot or slash is removed.
-set renamed 0
-foreach object [concat [$block getNets] [$block getInsts]] {
-  set name [$object getName]
-  if {[regexp {\\[^\]\[./]} $name]} {
-    set plain [regsub -all {\\([^\]\[./])} $name {\1}]
-    if {![$object rename $plain]} {
-      error "finish: cannot rename $name to $plain"
-    }
-    incr renamed
-  }
-}
-puts "finish: $renamed names without stray backslashes"
-
-# Give nets that share a cell's name a name of their own
-# The tree stage names some buffers and their output nets alike
-# (_42999__copy14_skew0), which no Verilog netlist can hold: sign-off's
-# reading of V1's netlist stopped on it. Such a net gets the suffix _net.
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $cells $name]} {
-    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
-      error "finish: cannot rename net $name to ${name}_net"
-    }
-    incr renamed
-  }
-}
-puts "finish: $renamed nets renamed apart from cells"
+# Make every net and cell name one that the SPEF and Verilog readers take
+source flow/names.tcl
+rename_for_readers finish
 
 # Write the database, layout and netlist
 # They are written ahead of extraction, which drops the router's patches.

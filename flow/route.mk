@@ -44,7 +44,7 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/route.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_2_route.log flow/detail_route.tcl)
 
 # Fill, final database, layout and netlist
-$(BUILD_DIR)/final.stamp: flow/finish.tcl flow/corners.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) \
+$(BUILD_DIR)/final.stamp: flow/finish.tcl flow/names.tcl flow/corners.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) \
   $(foreach kind,max nom min,$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(kind).calibre) $(BUILD_DIR)/6_2_route.odb FORCE
 	$(stamp)
 

@@ -2,45 +2,15 @@
 # Cases of the clock insertion and skew check
 set -euo pipefail
 
-fail() {
-  echo "clock_tree_tests: $*"
-  echo "CLOCK_TREE_TESTS FAIL"
-  exit 1
-}
-
 repo=$(cd "$(dirname "$0")/../.." && pwd)
-work=$repo/build/clock_tree_tests
-database=$repo/build/csce/5_cts.odb
-while [ $# -gt 0 ]; do
-  case $1 in
-    --db) database=${2:?}; shift 2 ;;
-    --work) work=${2:?}; shift 2 ;;
-    *) echo "usage: $0 [--db FILE] [--work DIR]"; exit 2 ;;
-  esac
-done
-command -v openroad > /dev/null || fail "openroad not found"
+suite=clock_tree
+check=$repo/scripts/clock_tree.tcl
+threads=2
+source "$repo/tests/cases.sh"
+start_on_database "$@"
 command -v python3 > /dev/null || fail "python3 not found"
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-[ -f "$database" ] || fail "missing $database"
-rm -rf "$work"
-mkdir -p "$work"
 openroad_run() {
   openroad -no_init -no_splash -exit -threads 2 "$@"
-}
-
-# Run the check and compare its last line, then look for the reason
-missed=0
-expect() {
-  local name=$1 reason=$2 got=0
-  shift 2
-  env "$@" openroad -no_init -no_splash -exit -threads 2 "$repo/scripts/clock_tree.tcl" > "$work/$name.log" 2>&1 || got=$?
-  if [ "$got" -ne 0 ] && [ "$(tail -n 1 "$work/$name.log")" = "CLOCK_TREE FAIL" ] && grep -q -- "$reason" "$work/$name.log"; then
-    echo "clock_tree_tests: $name failed with '$reason' as expected"
-  else
-    echo "clock_tree_tests: $name gave status $got without '$reason', see $work/$name.log"
-    missed=$((missed + 1))
-  fi
 }
 
 # Run the check and require that it read the parasitics of every clock net
@@ -99,7 +69,15 @@ IN_DB=$database OUT_DB=$work/late_register.odb INSTANCE='u_regs.axi_rdata\[18\]_
   openroad_run "$repo/tests/clock_tree/add_delay.tcl" > "$work/add_delay.log" 2>&1 \
   || fail "cannot add the delay, see $work/add_delay.log"
 expect late_register_skew "FAIL cfg_clk skew" CHECK_DB="$work/late_register.odb" PARASITICS=placement
-expect late_register_crossing "FAIL crossing skew" CHECK_DB="$work/late_register.odb" PARASITICS=placement
+
+# Delay one core register that reads cfg state
+# With the pipelined read, axi_rdata takes no core state any more, so the
+# crossing case delays a coefficient register of the interpolator instead.
+echo "clock_tree_tests: delaying the clock of u_interp.coefficient[13]_reg"
+IN_DB=$database OUT_DB=$work/late_crossing.odb INSTANCE='u_interp.coefficient\[13\]_reg' PIN=CLK COUNT=1 \
+  openroad_run "$repo/tests/clock_tree/add_delay.tcl" > "$work/add_delay_crossing.log" 2>&1 \
+  || fail "cannot add the delay, see $work/add_delay_crossing.log"
+expect late_register_crossing "FAIL crossing skew" CHECK_DB="$work/late_crossing.odb" PARASITICS=placement
 
 # Conclude
 if [ "$missed" -gt 0 ]; then

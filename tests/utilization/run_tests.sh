@@ -2,13 +2,11 @@
 # Cases of the starting utilization check
 set -euo pipefail
 
-fail() {
-  echo "utilization_tests: $*"
-  echo "UTILIZATION_TESTS FAIL"
-  exit 1
-}
-
 repo=$(cd "$(dirname "$0")/../.." && pwd)
+suite=utilization
+check=$repo/scripts/utilization.tcl
+threads=1
+source "$repo/tests/cases.sh"
 work=$repo/build/utilization_tests
 floorplan=$repo/build/csce/2_floorplan.odb
 placed=$repo/build/csce/4_place.odb
@@ -26,20 +24,6 @@ for file in "$floorplan" "$placed"; do
 done
 rm -rf "$work"
 mkdir -p "$work"
-
-# Run the check and compare its last line, then look for the reason
-missed=0
-expect() {
-  local name=$1 reason=$2 got=0
-  shift 2
-  env "$@" openroad -no_init -no_splash -exit -threads 1 "$repo/scripts/utilization.tcl" > "$work/$name.log" 2>&1 || got=$?
-  if [ "$got" -ne 0 ] && [ "$(tail -n 1 "$work/$name.log")" = "UTILIZATION FAIL" ] && grep -q -- "$reason" "$work/$name.log"; then
-    echo "utilization_tests: $name failed with '$reason' as expected"
-  else
-    echo "utilization_tests: $name gave status $got without '$reason', see $work/$name.log"
-    missed=$((missed + 1))
-  fi
-}
 
 # Check the inputs
 echo "utilization_tests: checking the inputs"
