@@ -69,3 +69,13 @@ P4c is the committed global route stage (one mode, one ``repair_design`` ahead o
 V2 and W13 used the platform's estimates, P4c the calibre rules, which read about 1 ns worse on the same route (``rc_1_correlation.rst``). The worst setup paths are inside the interpolator, from ``u_interp.coefficient`` to ``u_interp.tap_product`` (-1.176 ns), and inside the SSS detector, from ``u_sss.slot_first_negative`` to ``u_sss.half_sum`` (-0.883 ns). The readback path no longer appears among them. Of the 3,993 slew misses in the stage's report, 1,557 are on the test enable pins of the leaf gate copies (up to 4.03 ns), which the tree stage of ``188ae02`` buffers again; P4's tree came from the earlier ``43493fc``.
 
 The stage is still 1.0 ns from the 0.2 ns at which detailed routing should start, so no detailed route was started. The interpolator's coefficient registers drive their multipliers directly, and repair did not close that path.
+
+Run P6
+------
+
+P6 is main at ``3e61b87`` (the synthesis that keeps register bits apart, the south band weighting, the tree stage of W18 with the test enables buffered again) through ``make place cts shift grt`` at 8 threads, in a build folder of its own.
+
+- Placement: ``core_clk`` -0.361 ns and ``cfg_clk`` +3.478 ns after repair; north 53.6%, west 49.0%, south 54.0%, field 8.3%; 14 bins over 60% (worst 65%) and 21 beside a macro over 50%.
+- Tree, at placement estimates and ss: insertion 2.972 to 3.330 ns on ``core_clk``, 3.006 to 3.276 ns on ``cfg_clk`` and 2.414 to 2.687 ns on ``smp_clk``, skews 0.358, 0.271 and 0.273 ns, 0.325 ns between ``core_clk`` and ``cfg_clk``.
+- Shift hold: from -1.952, -0.677 and -1.069 ns at ss, ff and tt to +0.512, +0.125 and +0.185 ns.
+- Global route: no overflow (met1 47.3%, met2 44.0%); ``core_clk`` -2.172 ns at ss before repair (653 endpoints).
