@@ -936,3 +936,13 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 972,557
      - ``place_4_regions.rst``
+   * - grt-33 (P6)
+     - ``3e61b87``
+     - placement, tree, shift hold, global route with repair and diodes (3,027 s)
+     - -1.224 (``cfg_clk`` +2.314)
+     - 
+     - +0.018 (ff)
+     - 0
+     - 
+     - 974,892 at placement
+     - ``route_10_grt.rst``

@@ -78,4 +78,4 @@ P6 is main at ``3e61b87`` (the synthesis that keeps register bits apart, the sou
 - Placement: ``core_clk`` -0.361 ns and ``cfg_clk`` +3.478 ns after repair; north 53.6%, west 49.0%, south 54.0%, field 8.3%; 14 bins over 60% (worst 65%) and 21 beside a macro over 50%.
 - Tree, at placement estimates and ss: insertion 2.972 to 3.330 ns on ``core_clk``, 3.006 to 3.276 ns on ``cfg_clk`` and 2.414 to 2.687 ns on ``smp_clk``, skews 0.358, 0.271 and 0.273 ns, 0.325 ns between ``core_clk`` and ``cfg_clk``.
 - Shift hold: from -1.952, -0.677 and -1.069 ns at ss, ff and tt to +0.512, +0.125 and +0.185 ns.
-- Global route: no overflow (met1 47.3%, met2 44.0%); ``core_clk`` -2.172 ns at ss before repair (653 endpoints).
+- Global route: no overflow (met1 47.3%, met2 44.0%); ``core_clk`` -2.172 ns at ss before repair (653 endpoints). After repair and the antenna rounds, in 3,027 s: ``core_clk`` -1.224 ns (507 endpoints), ``cfg_clk`` +2.314 ns, hold met in every corner (worst +0.018 ns at ff, +0.097 ns at tt), 19 antenna nets, and 2,426 slew and capacitance misses in the stage's report, 151 of them on test enable pins against 1,557 in P4c. The worst setup paths are again inside the interpolator (``u_interp.coefficient[29]`` to ``u_interp.tap_product[144]``) and the SSS detector (-1.144 ns). Like P4c it is outside the 0.2 ns at which detailed routing should start.

@@ -63,7 +63,7 @@ Open items, beyond the misses in the table:
 - Slew and capacitance repair after the antenna diodes stopped three times, on EST-0104 twice (V3b, and P4 with the parasitics estimated afresh) and once on a repair that ran for over 25 minutes on one thread (V3c). The stage keeps its one repair ahead of the diodes, and the diode nets' slew (up to 4.653 ns in V2b) stays open (`runs/route_10_grt.rst`).
 - Shift hold is repaired at placement estimates only. Reading both modes into one session lost the port budgets' reference pins, which gave false hold misses of the whole insertion delay (P4), so the shift stage keeps a 0.3 ns margin instead.
 - The trees' insertion at placement estimates is still above the aims of 3.0 ns (core and cfg) and 2.6 ns (smp) that leave room for routing: 3.297, 3.129 and 2.718 ns with `scripts/clock_tree.tcl` on the committed tree stage (run W18, `runs/route_9_tree.rst`), and 3.460, 3.531 and 3.080 ns with global route estimates on W13's tree, where `smp_clk` skew reads 0.709 ns because its free registers lie in the control unit in the south band. Roots at their trees' centroids raised core insertion to 4.014 ns (W6), and a double-width rule on the trunks kept global routing from converging (W17); both were taken out.
-- With the calibre figures, `core_clk` reads -1.176 ns at ss at global route after repair (P4c, 504 endpoints), inside the interpolator from `u_interp.coefficient` to `u_interp.tap_product`, and -0.883 ns inside the SSS detector. Hold at ff reads -0.013 ns on 2 `cfg_clk` endpoints. Detailed routing should start within 0.2 ns, so none was started.
+- With the calibre figures, `core_clk` reads -1.176 ns at ss at global route after repair (P4c, 504 endpoints), inside the interpolator from `u_interp.coefficient` to `u_interp.tap_product`, and -0.883 ns inside the SSS detector. Hold at ff reads -0.013 ns on 2 `cfg_clk` endpoints. Detailed routing should start within 0.2 ns, so none was started. Main's own flow at `3e61b87` (run P6) gives -1.224 ns on the same paths, hold met at every corner and 19 antenna nets at global route.
 - The static IR drop with the supply fed at the strap ends alone has not been measured, since sign-off's ir check needs the final database.
 - The hand-off views have been built only from a placed database of commit `ec02dfc` (`4_place.odb` with the final stage's renames), with ideal clocks and placement parasitics, and `handoff/` holds those. `make views-check` passes the abstract and fails the models at every corner on one window: the model's earliest `axi_irq` arrival is 0.386 ns later than the block's at ss, since the model keeps one arc for each output edge. Sign-off's `rebuilt` check compares `handoff/` with `build/csce/views_out` and fails until both come from a final routed run.
 - The three surviving mutants (15, 19, 23) are explained in `doc/testbench.rst`. Mutants 21 and 24 are caught in the current draw.
