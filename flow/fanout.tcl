@@ -99,3 +99,42 @@ proc buffer_by_location {net fanout buffer_name} {
   puts "fanout: [$net getName] split over $level levels with $added buffers"
   return $added
 }
+
+# Move each register whose name matches a pattern to the centre of the
+# loads of its outputs, for the detailed placer to legalize
+proc pull_to_loads {pattern} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    set loads 0
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      continue
+    }
+    $inst setLocation [expr {round($x / $loads)}] [expr {round($y / $loads)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  if {$moved == 0} {
+    error "fanout: no placed register matches $pattern"
+  }
+  puts "fanout: $moved registers of $pattern moved to their loads"
+  return $moved
+}

@@ -40,6 +40,14 @@ group_units
 global_placement -density $::env(PLACE_DENSITY)
 ungroup_units
 
+# Move the interpolator's coefficient registers to the multipliers
+# They load once a subframe from the register file's coefficient bank, and
+# the placer left them between the two: in run P6, coefficient[29] drove
+# 830 um of wire through two buffers (0.92 ns) to its Booth encoders, on
+# the worst path at global route. Their inputs have a whole cycle from
+# the bank.
+pull_to_loads {u_interp.coefficient*_reg}
+
 # Connect the supplies of the trees and of the placer's repair buffers
 global_connect
 
