@@ -5,8 +5,8 @@ set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 source flow/corners.tcl
 read_corners {ss tt ff}
-read_db $build/6_2_route.odb
-puts "finish: opened 6_2_route.odb"
+read_db $build/6_3_eco.odb
+puts "finish: opened 6_3_eco.odb"
 set reports $build/reports
 file mkdir $reports
 
@@ -44,47 +44,9 @@ write_verilog $build/6_final.v
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
-# Extract each corner with its own calibre rules, as sign-off does
-# OpenRCX reads each cut's resistance from the database, where
-# set_layer_parasitics writes the kit's. Each extraction replaces the one
-# before, so they pass through scratch SPEF files that are removed once read.
-set_layer_parasitics {ss tt ff}
-
-# Clear the technology vias' own resistance
-# OpenRCX gives a via with none the resistance of its cuts and keeps it, so
-# a value left from any earlier extraction would override the kit's.
-foreach via [[ord::get_db_tech] getVias] {
-  $via setResistance 0
-}
-define_process_corner -ext_model_index 0 X
-set rules [dict create ss max tt nom ff min]
-foreach corner {ss tt ff} {
-  extract_parasitics -ext_model_file \
-    $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.[dict get $rules $corner].calibre
-  write_spef $build/6_final_$corner.spef
-}
-foreach corner {ss tt ff} {
-  read_spef -corner $corner $build/6_final_$corner.spef
-  file delete $build/6_final_$corner.spef
-}
-set summary {}
-foreach corner {ss tt ff} {
-  foreach clock {core_clk cfg_clk smp_clk} {
-    foreach {delay kind} {max setup min hold} {
-      set worst [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 1]
-      set slack [expr {$worst eq "" ? "none" : [format %.3f [get_property [lindex $worst 0] slack]]}]
-      set total 0.0
-      set failing 0
-      foreach path [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner \
-        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
-        set total [expr {$total + [get_property $path slack]}]
-        incr failing
-      }
-      lappend summary "${kind}_wns_${clock}_$corner=$slack" "${kind}_tns_${clock}_$corner=[format %.3f $total]" \
-        "${kind}_failing_${clock}_$corner=$failing"
-    }
-  }
-}
+# Extract each corner with its own calibre rules
+extract_corners $build/6_final
+set summary [timing_summary]
 foreach corner {ss tt ff} {
   report_checks -path_delay min_max -group_path_count 3 -endpoint_path_count 1 -scenes $corner \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/6_final_paths_$corner.txt

@@ -1,0 +1,147 @@
+# Timing and electrical ECO of csce
+
+set build $::env(BUILD_DIR)
+set_thread_count $::env(ROUTE_THREADS)
+source flow/corners.tcl
+read_corners {ss ff tt}
+read_db $build/6_2_route.odb
+source flow/legalize.tcl
+puts "eco: opened 6_2_route.odb"
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+source flow/route_layers.tcl
+
+# Count the failing endpoints of a timing summary
+proc failing_endpoints {summary} {
+  set failing 0
+  foreach entry $summary {
+    if {[regexp {_failing_[^=]*=([0-9]+)} $entry -> count]} {
+      incr failing $count
+    }
+  }
+  return $failing
+}
+
+# Record each cell's master and place
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Legalize the new and resized cells around the others, then unroute their nets
+# The cells that kept their master are locked, so that the legalizer moves
+# only the new and resized ones. Every net of a cell that was added,
+# resized or moved loses its wires, for the global and detailed routers to
+# route it again.
+proc legalize_changes {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+  fence_buffers
+  detailed_placement -max_displacement {600 600}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  set touched [dict create]
+  set places [cell_places]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $places $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+}
+
+# Time the routed design on its own extraction
+extract_corners $build/6_3_eco
+set summary [timing_summary]
+set channel [open $reports/6_3_eco_before_summary.txt w]
+puts $channel [join $summary "\n"]
+close $channel
+set failing [failing_endpoints $summary]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: before [join $summary {, }]"
+puts "eco: $failing failing endpoints and $electrical slew and capacitance misses"
+
+# Repair on the extracted figures and route the changes
+if {$failing > 0 || $electrical > 0} {
+  set before [cell_places]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.02
+  set_case_analysis 0 [get_ports scan_en]
+  legalize_changes $before
+  global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
+  detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+  check_antennas
+
+  # Protect the rerouted nets with diodes
+  # Rerouted long nets can break the antenna rule again, so the repair and
+  # the route repeat, up to three rounds.
+  for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
+    puts "eco: antenna round $round on [ant::antenna_violation_count] nets"
+    set before [cell_places]
+    global_route -start_incremental
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    legalize_changes $before
+    global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
+    detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+    check_antennas
+  }
+  set routing [drt::detailed_route_num_drvs]
+
+  # Time the repaired design on a fresh extraction
+  extract_corners $build/6_3_eco
+  set summary [timing_summary]
+} else {
+  puts "eco: nothing to repair"
+  set channel [open $reports/6_2_route_summary.txt]
+  regexp {drc_violations=([0-9]+)} [read $channel] -> routing
+  close $channel
+}
+
+# Report and save
+check_antennas -report_file $reports/6_3_eco_antenna.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_3_eco_limits.txt
+set channel [open $reports/6_3_eco_summary.txt w]
+puts $channel [join $summary "\n"]
+puts $channel "slew_capacitance_misses=[expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]"
+puts $channel "drc_violations=$routing"
+puts $channel "antenna_violations=[ant::antenna_violation_count]"
+close $channel
+puts "eco: after [join $summary {, }]"
+write_db $build/6_3_eco.odb
+puts "eco: done"
