@@ -66,6 +66,11 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "make: no RTL files, design.json missing or empty"; exit 1; }
 	$(call timed,yosys -c flow/synth.tcl -l $(LOG_DIR)/1_synth.log > /dev/null)
 
+# Slack of the synthesized netlist by unit, ideal clocks and no wires
+.PHONY: synth-slack
+synth-slack: $(BUILD_DIR)/1_synth.v
+	sta -no_init -no_splash -exit scripts/synth_slack.tcl | tee $(BUILD_DIR)/synth_slack.txt
+
 # Floorplan
 $(BUILD_DIR)/floorplan.stamp: flow/floorplan.tcl flow/common.tcl flow/config.mk $(PLATFORM_DIR)/make_tracks.tcl $(BUILD_DIR)/1_synth.v $(SRAM_LEF) FORCE
 	$(stamp)

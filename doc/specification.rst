@@ -59,7 +59,7 @@ Units
 Size
 ~~~~
 
-The block was first estimated at 38,000 cells. The design's own estimate is the synthesis below, at the smallest allowed ``FREQ_TAPS`` of 9 (commit ``812687b``, ``flow/synth.tcl``, cells of the sky130hd library without the SRAM macros). The PSS bank and the interpolator hold 61% of the cells. No function is cut to meet the first estimate. Of the 59,487 cells, 58,295 are logic cells once buffers and ties are left out. Scan flops add 14% to the synthesized area, and placement's port, tie and repair buffers another 13% (run U3b's placement of the frozen RTL).
+The block was first estimated at 38,000 cells. The design's own estimate is the synthesis below, at the smallest allowed ``FREQ_TAPS`` of 9 (commit ``e3f1c61``, ``flow/synth.tcl``, cells of the sky130hd library without the SRAM macros). The PSS bank and the interpolator hold 62% of the cells. No function is cut to meet the first estimate. Of the 81,778 cells, 80,520 are logic cells once buffers and ties are left out. The interpolator, the SSS detector and the spread estimator are mapped for delay, which gives them more and smaller cells. Mapped for area like the other units, the design had 59,487 cells and 742,475 um2 (run S1 in the runs table). Scan flops add 14% to the synthesized area, and placement's port, tie and repair buffers another 13% (run U3b's placement of the frozen RTL).
 
 .. list-table::
    :header-rows: 1
@@ -81,21 +81,21 @@ The block was first estimated at 38,000 cells. The design's own estimate is the 
      - 8,883
      - 317,728
    * - SSS detector
-     - 10,000
+     - 15,793
      - 2,445
-     - 114,197
+     - 126,110
    * - RS extractor
      - 1,470
      - 298
      - 15,646
    * - Delay-spread estimator
-     - 2,521
+     - 3,912
      - 171
-     - 20,089
+     - 22,603
    * - Interpolator
-     - 13,416
+     - 28,523
      - 1,603
-     - 140,016
+     - 171,513
    * - Estimate store
      - 1,368
      - 800
@@ -113,9 +113,9 @@ The block was first estimated at 38,000 cells. The design's own estimate is the 
      - 207
      - 7,596
    * - Total
-     - 59,487
+     - 81,778
      - 17,138
-     - 742,475
+     - 788,399
 
 Sample capture
 ~~~~~~~~~~~~~~
