@@ -59,7 +59,7 @@ Units
 Size
 ~~~~
 
-The block was first estimated at 38,000 cells. The design's own estimate is the synthesis below, at the smallest allowed ``FREQ_TAPS`` of 9 (commit ``e3f1c61``, ``flow/synth.tcl``, cells of the sky130hd library without the SRAM macros). The PSS bank and the interpolator hold 62% of the cells. No function is cut to meet the first estimate. Of the 81,778 cells, 80,520 are logic cells once buffers and ties are left out. The interpolator, the SSS detector and the spread estimator are mapped for delay, which gives them more and smaller cells. Mapped for area like the other units, the design had 59,487 cells and 742,475 um2 (run S1 in the runs table). Scan flops add 14% to the synthesized area, and placement's port, tie and repair buffers another 13% (run U3b's placement of the frozen RTL).
+The block was first estimated at 38,000 cells. The design's own estimate is the synthesis below, at the smallest allowed ``FREQ_TAPS`` of 9 (commit ``e3f1c61``, ``flow/synth.tcl``, cells of the sky130hd library without the SRAM macros). The PSS bank and the interpolator hold 62% of the cells. No function is cut to meet the first estimate. Of the 81,778 cells, 80,520 are logic cells once buffers and ties are left out. The interpolator, the SSS detector and the spread estimator are mapped for delay, which gives them more and smaller cells. Mapped for area like the other units, the design had 59,487 cells and 742,475 um2 (run M1 in the runs table). Scan flops add 14% to the synthesized area, and placement's port, tie and repair buffers another 13% (run U3b's placement of the frozen RTL).
 
 .. list-table::
    :header-rows: 1

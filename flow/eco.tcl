@@ -26,43 +26,11 @@ proc failing_endpoints {summary} {
   return $failing
 }
 
-# Record each cell's master and place
-proc cell_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
-
-# Legalize the new and resized cells around the others, then unroute their nets
-# The cells that kept their master are locked, so that the legalizer moves
-# only the new and resized ones. Every net of a cell that was added,
-# resized or moved loses its wires, for the global and detailed routers to
-# route it again.
-proc legalize_changes {before} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-  fence_buffers
-  detailed_placement -max_displacement {600 600}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-
+# Take the wires off every net of a cell that was added, resized or moved
+proc unroute_changes {before} {
   set touched [dict create]
   set places [cell_places]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [dict get $places $name]} {
       continue
@@ -104,6 +72,8 @@ if {$failing > 0 || $electrical > 0} {
   repair_timing -hold -hold_margin 0.02
   set_case_analysis 0 [get_ports scan_en]
   legalize_changes $before
+  global_connect
+  unroute_changes $before
   global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
   detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
   check_antennas
@@ -117,6 +87,8 @@ if {$failing > 0 || $electrical > 0} {
     global_route -start_incremental
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     legalize_changes $before
+    global_connect
+    unroute_changes $before
     global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
     detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
     check_antennas

@@ -38,28 +38,27 @@ report_stage 6_1_grt_before_repair
 # legalizes on its own, with the placer's default reach and without
 # fence_buffers, and stopped there on buffers over the SRAMs (DPL-0036,
 # runs R1 and R2).
-proc legalize_repair {name} {
+proc legalize_repair {name before} {
   global reports
   global_route -start_incremental
-  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-  fence_buffers
-  detailed_placement -max_displacement {600 600}
-  check_placement -verbose
+  legalize_changes $before
   global_connect
   global_route -end_incremental -congestion_report_file $reports/6_1_congestion_$name.rpt
   estimate_parasitics -global_routing
 }
 
 # Repair slew, capacitance and fanout on the routed estimates
+set before [cell_places]
 repair_design
-legalize_repair repair_design
+legalize_repair repair_design $before
 
 # Repair setup, then hold with scan enable free so that shift paths get it
+set before [cell_places]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
-legalize_repair repair_timing
+legalize_repair repair_timing $before
 
 # Protect long nets into gates and SRAM inputs with diodes
 # Diodes go in after timing repair. Put in ahead of it (run U7) they cost
@@ -75,6 +74,7 @@ foreach net [[ord::get_db_block] getNets] {
     lappend held $net
   }
 }
+set before [cell_places]
 set fence [lift_channel_fence]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 restore_channel_fence $fence
@@ -82,8 +82,7 @@ foreach net $held {
   $net setDoNotTouch 1
 }
 global_route -start_incremental
-detailed_placement -max_displacement {600 600}
-check_placement -verbose
+legalize_changes $before
 global_connect
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_antennas.rpt
 check_antennas -report_file $reports/6_1_grt_antenna.rpt

@@ -216,3 +216,39 @@ proc restore_channel_fence {fence} {
   puts "fence: channel fence restored with [llength $members] cells"
   fence_buffers
 }
+
+# Record each cell's master and place
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Legalize only the cells added or resized since a record of cell places
+# The other placed cells are locked, so that the legalizer moves only the
+# changed ones and few routes go stale. Legalizing every cell after the
+# first repair at global route moved 107,264 cells by 23,487 um in all,
+# and the incremental reroute after it ran on one thread for over an
+# hour (run P7).
+proc legalize_changes {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "fence: [llength $locked] unchanged cells locked"
+  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+  fence_buffers
+  detailed_placement -max_displacement {600 600}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}

@@ -123,7 +123,7 @@ close $channel
 # Map the units of the slowest paths for delay with the classic mapper,
 # and the rest with &nf, which uses the kit's complex gates for less area.
 # Timed at ss with ideal clocks and no wires against the func constraints
-# (flow/synth.tcl with either script on all units, run S1), &nf left the
+# (flow/synth.tcl with either script on all units, run M1), &nf left the
 # worst slack of the interpolator at 1.02 ns (2.60 ns into tap_product),
 # of the SSS detector at 1.54 ns and of the spread estimator at 2.03 ns;
 # global route then lost up to 3.8 ns of that on wires and their buffers

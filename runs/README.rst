@@ -946,13 +946,13 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 974,892 at placement
      - ``route_10_grt.rst``
-   * - synth-3 (S1)
+   * - synth-3 (M1)
      - ``7f9ca6d``
      - synthesis only, five ABC scripts in scratch folders, timed with ideal clocks and no wires
-     - +1.024 with ``&nf`` (main), +4.278 with ``map`` on the interpolator, SSS detector and spread estimator (S1c, taken)
+     - +1.024 with ``&nf`` (main), +4.278 with ``map`` on the interpolator, SSS detector and spread estimator (M1c, taken)
      - 
      - 
      - 
      - 
-     - 742,475 (main), 788,399 (S1c)
+     - 742,475 (main), 788,399 (M1c)
      - ``synth_2_mapping.rst``
