@@ -24,6 +24,7 @@ endif
 .PHONY: views views-netlist views-spef views-sdc views-lef views-lib handoff views-check
 views: $(VIEWS_ALL)
 	@echo "views: $(words $(VIEWS_ALL)) views of $(VIEWS_DB) in $(VIEWS_DIR)"
+	@for corner in $(VIEWS_CORNERS); do echo "views: parasitics of $$corner $$(cat $(VIEWS_WORK)/csce_$$corner.parasitics)"; done
 views-netlist: $(VIEWS_NETLIST)
 views-spef: $(VIEWS_SPEF)
 views-sdc: $(VIEWS_SDC)
@@ -36,21 +37,21 @@ $(VIEWS_DIR)/csce.gds: $(BUILD_DIR)/6_final.gds
 	ln -sfn $(abspath $<) $@
 
 # Netlists with and without supply pins
-$(VIEWS_WORK)/netlist.stamp: flow/views_netlist.tcl $(VIEWS_DB) FORCE
+$(VIEWS_WORK)/netlist.stamp: flow/views_netlist.tcl flow/names.tcl $(VIEWS_DB) FORCE
 	$(stamp)
 
 $(VIEWS_NETLIST) &: $(VIEWS_WORK)/netlist.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/views_netlist.log flow/views_netlist.tcl)
 
 # Parasitics, one session for each corner
-$(VIEWS_WORK)/spef.stamp: flow/views_spef.tcl flow/corners.tcl $(STAGE_VIEWS) $(VIEWS_DB) FORCE
+$(VIEWS_WORK)/spef.stamp: flow/views_spef.tcl flow/names.tcl flow/corners.tcl $(STAGE_VIEWS) $(VIEWS_DB) FORCE
 	$(stamp)
 
 $(VIEWS_DIR)/csce_%.spef: $(VIEWS_WORK)/spef.stamp
 	$(call timed,VIEWS_CORNER=$* $(OPENROAD) -log $(LOG_DIR)/views_spef_$*.log flow/views_spef.tcl)
 
 # Constraints for the top in both modes
-$(VIEWS_WORK)/sdc.stamp: flow/views_sdc.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_SPEF) FORCE
+$(VIEWS_WORK)/sdc.stamp: flow/views_sdc.tcl flow/names.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_SPEF) FORCE
 	$(stamp)
 
 $(VIEWS_DIR)/csce_func.sdc: $(VIEWS_WORK)/sdc.stamp
@@ -73,7 +74,7 @@ $(VIEWS_WORK)/csce_func_undriven.sdc: $(FUNC_SDC)
 	sed '/^set_driving_cell/d' $< >> $@
 
 # Timing models, one session for each corner
-$(VIEWS_WORK)/lib.stamp: flow/views_lib.tcl flow/corners.tcl $(VIEWS_WORK)/csce_func_undriven.sdc $(VIEWS_SPEF) FORCE
+$(VIEWS_WORK)/lib.stamp: flow/views_lib.tcl flow/names.tcl flow/corners.tcl $(VIEWS_WORK)/csce_func_undriven.sdc $(VIEWS_SPEF) FORCE
 	$(stamp)
 
 $(VIEWS_DIR)/csce_%.lib: $(VIEWS_WORK)/lib.stamp

@@ -363,10 +363,24 @@ if {$step eq "netlist"} {
   } message]} {
     give_up "cannot link [file tail $netlist]: $message"
   }
-  if {[catch {read_spef $spef} message]} {
+  sta::redirect_string_begin
+  set status [catch {read_spef $spef} message]
+  set spef_messages [sta::redirect_string_end]
+  if {$status} {
     give_up "cannot read [file tail $spef]: $message"
   }
   puts "views_check: [file tail $netlist] at $corner with [file tail $spef]"
+
+  # The reader must take every node
+  # A node that it cannot place is dropped with a warning, which leaves the
+  # net annotated but with a piece of its network missing.
+  set warnings [lsearch -all -inline -regexp [split $spef_messages "\n"] {^(Warning|\[WARNING)}]
+  foreach line [lrange $warnings 0 4] {
+    fail "reading [file tail $spef]: $line"
+  }
+  if {[llength $warnings] > 5} {
+    fail "[expr {[llength $warnings] - 5}] more warnings reading [file tail $spef]"
+  }
 
   # Every driver with a load must be annotated
   sta::redirect_string_begin
@@ -462,16 +476,23 @@ if {$step eq "block"} {
   set database $::env(VIEWS_DB)
   set spef $views/csce_$corner.spef
   set sdc $views/work/csce_func_undriven.sdc
-  foreach path [list $database $spef $sdc] {
+  set source $views/work/csce_$corner.parasitics
+  foreach path [list $database $spef $sdc $source] {
     need_file $path
   }
   read_corners [list $corner]
   read_db $database
+  source flow/names.tcl
+  rename_for_readers views_check
   set ::clock_tree_built $::env(VIEWS_TREE)
   read_sdc $sdc
   unset_timing_derate
   read_spef $spef
+  set channel [open $source]
+  set parasitics [string trim [read $channel]]
+  close $channel
   puts "views_check: block at $corner from [file tail $database], [file tail $spef] and [file tail $sdc]"
+  puts "views_check: parasitics $parasitics"
   set rows [port_timing]
 
   # Add the load of each input inside the block, pins and wire, in pF

@@ -5,6 +5,14 @@ set corner $::env(VIEWS_CORNER)
 read_corners [list $corner]
 read_db $::env(VIEWS_DB)
 puts "views: opened $::env(VIEWS_DB) at $corner"
+
+# Rename nets and cells as the final stage does
+# Before the final stage some tree nets share their buffers' names, which
+# a Verilog netlist cannot hold and whose SPEF nodes the reader takes for
+# pins and drops.
+source flow/names.tcl
+rename_for_readers views
+
 set views $::env(VIEWS_DIR)
 file mkdir $views/work
 set spef $views/csce_$corner.spef
@@ -21,7 +29,8 @@ foreach net [[ord::get_db_block] getNets] {
 # Extract a routed layout with the corner's rules
 # The slow corner takes the maximum RC rules and the fast one the minimum,
 # as sign-off pairs them. A database without routes gets the estimate of
-# the latest stage, which is the same at every corner.
+# the latest stage with the flow's layer RC of the corner, taken from the
+# same rules.
 set rules [dict create ss max tt nom ff min]
 if {$routed} {
   set rule_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rules $corner].calibre
@@ -30,14 +39,14 @@ if {$routed} {
   write_spef $spef
   set source "extracted with [file tail $rule_file]"
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_parasitics [list $corner]
   if {[grt::have_routes]} {
     set stage global_routing
   } else {
     set stage placement
   }
   estimate_parasitics -$stage -spef_file $spef
-  set source "estimated from [string map {_ { }} $stage] with the platform's layer RC, not extracted"
+  set source "estimated from [string map {_ { }} $stage] with the [dict get $rules $corner] rules' layer RC of flow/layer_rc.tcl, not extracted"
 }
 
 # The extractor only reports a layout without parasitics, so stop here
