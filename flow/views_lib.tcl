@@ -65,6 +65,45 @@ foreach port [get_ports *] {
 }
 puts "views: [llength $sram_ports] ports with a worst path through an SRAM"
 
+# Find the outputs whose earliest arrival the model gives too late
+# The writer keeps only the latest path to each output edge. Where an
+# earlier path exists, the model's earliest arrival is later than the
+# block's, and hold at the top is optimistic by the difference. The
+# derates come off first, since the writer leaves them out too, and the
+# limit is the hand-off check's 0.01 ns. Below it lie the few ps between
+# the early and late clock arrival of a built tree.
+unset_timing_derate
+set late_outputs {}
+foreach port [all_outputs] {
+  set earliest {}
+  set model_earliest {}
+  foreach edge {rise fall} {
+    foreach delay {min max} {
+      set paths [find_timing_paths -${edge}_to $port -path_delay $delay]
+      if {[llength $paths] && [get_property [lindex $paths 0] startpoint_clock] ni {"" NULL}} {
+        set arrival [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+        if {$delay eq "min"} {
+          lappend earliest $arrival
+        } else {
+          lappend model_earliest $arrival
+        }
+      }
+    }
+  }
+  if {[llength $earliest] && [llength $model_earliest]} {
+    set difference [expr {[tcl::mathfunc::min {*}$model_earliest] - [tcl::mathfunc::min {*}$earliest]}]
+    if {$difference > 0.010} {
+      lappend late_outputs [format "%s by %.3f ns" [get_name $port] $difference]
+    }
+  }
+}
+puts "views: [llength $late_outputs] outputs with an earliest arrival over 0.01 ns later in the model than in the block"
+if {[llength $late_outputs]} {
+  set late_note "The writer keeps the latest path to each output edge, so the model gives the earliest arrival too late, and hold at the top is optimistic, at [join $late_outputs {, }]. The block's netlist and parasitics give the true figure."
+} else {
+  set late_note "No output's earliest arrival lies more than 0.01 ns before the latest for its edge, so the model's one arc for each edge also serves hold at the top."
+}
+
 # Say where the model rests on the SRAMs' typical view
 # The writer leaves out the constraints' derates, so the model says so.
 set derate_note "The writer leaves out the derates of the block's constraints (5% on cells and nets, 10% on the SRAMs), which the top applies to this model."
@@ -119,6 +158,7 @@ set channel [open $views/csce_$corner.lib w]
 puts $channel [comment $source]
 puts $channel [comment $derate_note]
 puts $channel [comment $sram_note]
+puts $channel [comment $late_note]
 puts -nonewline $channel $text
 close $channel
 puts "views: wrote csce_$corner.lib"
