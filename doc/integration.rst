@@ -3,7 +3,7 @@ BEAMISH-CSCE integration
 
 BEAMISH-CSCE is delivered to the receiver top as a hard block of 1,768 x 2,652 um in sky130hd. You place it with its long west edge towards the FFT and the equalizer, feed its supplies at the ends of its met5 straps on the west and east edges, and time it either with its Liberty models or with its netlist and parasitics. This guide gives what you need for each of these, and says which figures are still open.
 
-Note that the views of this revision were built from the placed database, with ideal clocks and parasitics estimated from placement. Every insertion delay, IR figure and model value that depends on the final route is therefore marked "not yet measured" below.
+Note that the views in ``handoff/`` were built from the placed database of an earlier revision, with ideal clocks and parasitics estimated from placement. The flow's views have since been built and read back on run P6's global-routed database (``6_1_grt.odb``), which has its clock trees but parasitics estimated from global routing, and the figures below that come from it say so. Every figure that depends on the final route is marked "not yet measured".
 
 Views
 -----
@@ -28,7 +28,7 @@ Views
    * - ``csce_ss.lib``, ``csce_tt.lib``, ``csce_ff.lib``
      - timing models of the functional mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 
-Each generated file names its generator and the database that it came from in its first lines. The first line of a Liberty model also says whether its parasitics were extracted or estimated.
+Each generated file names its generator and the database that it came from in its first lines. The first line of a Liberty model also says whether its parasitics were extracted or estimated, and ``make views`` ends with the same statement for each corner. A database without detailed routes gets parasitics estimated from placement or global routing, with each corner's layer RC taken from the kit's maximum, nominal or minimum rules, and such a SPEF is no substitute for the extracted one. On a database from before the final stage, the views take the final stage's renames first, because the tree stage gives some nets the names of their buffers.
 
 Pins
 ----
@@ -97,7 +97,7 @@ Hold uncertainty is 0.05 ns on every clock. The specification's limit on inserti
 
 Each clock pin of the timing models carries the block's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the constraints list the mean register arrival of each clock at each corner in a comment. You balance the top's tree so that it reaches the block's clock pin earlier than the top's own sinks by the block's mean insertion at that corner. A register of the top that talks to the block then sees the block's registers at the same clock edge as its own.
 
-Note that the models of this revision come from the placed database with ideal clocks, so their clock tree paths are the unbuffered clock nets and must not be used for balancing.
+Note that the models in ``handoff/`` come from the placed database with ideal clocks, so their clock tree paths are the unbuffered clock nets and must not be used for balancing. On run P6's global route the hand-off constraints give mean register arrivals of 3.121 ns (``core_clk``), 3.071 ns (``cfg_clk``) and 2.453 ns (``smp_clk``) at ss, and 1.162, 1.147 and 0.902 ns at ff. These rest on estimated parasitics and are not the figures to balance against.
 
 cfg_clk and core_clk
 ~~~~~~~~~~~~~~~~~~~~
@@ -199,9 +199,9 @@ The lengths are those of the scan stitching of this revision's placed database. 
 Supply
 ------
 
-The block's grid ends in horizontal met5 straps 3.2 um wide at a 40 um pitch, which cross the whole die and end on the west and east edges. ``VDD`` and ``VSS`` alternate 20 um apart, starting with ``VSS`` at y = 29.28 um. The abstract gives the last 1.6 um of each strap at each edge as the supply pin, 65 straps of ``VDD`` and 66 of ``VSS``, and obstructs the rest of met5. You connect the top's met5 supply to these strap ends on both edges.
+The block's grid ends in horizontal met5 straps 3.2 um wide at a 40 um pitch, which cross the whole die and end on the west and east edges. ``VDD`` and ``VSS`` alternate 20 um apart, starting with ``VSS`` at y = 29.28 um. The abstract gives the last 3.2 um of each strap at each edge as the supply pin, 65 straps of ``VDD`` and 66 of ``VSS``, and obstructs the rest of met5. You connect the top's met5 supply to these strap ends on both edges.
 
-The specification limits the static drop to 3% (54 mV at 1.8 V) on each rail, with 5 mW for each SRAM. The drop with the supply fed only at the west and east strap ends is not yet measured. The figure of run V2b (0.049% on ``VDD`` and 0.061% on ``VSS``) assumed sources over every top strap and does not apply to this feed.
+The specification limits the static drop to 3% (54 mV at 1.8 V) on each rail, with 5 mW for each SRAM. The drop with the supply fed only at the west and east strap ends is not yet measured. Sign-off's ir check feeds each rail at its block pins and takes the power of its workload run with parasitics extracted from the detailed routes, so it accepts only a routed database. On run P6's global route it stopped with "extraction found no routed net", and no routed database with the strap-end pins exists yet. The figure of run V2b (0.049% on ``VDD`` and 0.061% on ``VSS``) assumed sources over every top strap and does not apply to this feed.
 
 SRAM timing
 -----------
@@ -214,18 +214,18 @@ Timing models
 The models are written by OpenSTA from the block's functional constraints, one corner to a session, without the driving cell, so that each setup and hold value is that of an ideal input edge. Note these limits of the models:
 
 * The writer leaves out the block's derates (5% early and late on cells and nets, 10% on the SRAMs). You apply your own derates to the block's instance.
-* Each output has one arc for each edge. Where the fastest path to an output is not the slowest one, the model gives a later earliest arrival than the block. On the placed database ``axi_irq`` reads 2.319 ns in the model against 1.933 ns in the block at ss, so its hold at the top is optimistic by 0.386 ns in the model.
-* The resets and ``smp_clk_valid`` are bounded in the block by a maximum delay that ignores clock latency. The model gives them setup arcs that include it, so you keep the maximum delay exception of the constraints on these ports.
+* Each output has one arc for each edge, made from the latest path to that edge. Where an output also has an earlier path, the model gives a later earliest arrival than the block, and hold at the top is optimistic by the difference. This holds for ``axi_irq``, the OR of the five enabled events. In run P6 its earliest path runs from ``irq_enable[0]`` and its latest from ``events[3]`` through a delay cell. At ss the model is 0.601 ns late on run P6's placement and 0.562 ns late on its global route. Each model lists such outputs in a comment at its top. You time hold on ``axi_irq`` with the netlist and parasitics, or add the difference as a hold margin on that port.
+* The resets and ``smp_clk_valid`` are bounded in the block by a maximum delay of one core period that ignores clock latency. Their setup arcs in the model take off the clock insertion of the capturing register, which the block's bound does not, so even with the constraints' exception the model allows them later than the block does by that insertion. For ``smp_clk_valid`` on run P6's global route this is 2.551 ns at ss (latest arrival 10.890 ns in the model against 8.339 ns in the block), and with ideal clocks the two agree. The resets have no input delay in the block's constraints, so ``make views-check`` does not compare them. You time these ports with the netlist and parasitics, or shorten their bound by the clock insertion at their synchronizers. On that route ``scan_in[0]`` and ``scan_in[1]`` differ in the same way, because a hold delay cell now stands between each port and the first register of its chain on the sample tree, and the block's constraints then budget the port on ``core_clk`` under the crossing bound.
 * The models cover the functional mode only. Scan shift is given by its constraints alone.
 
-``make views-check`` reads every view back. It places the abstract in a wrapper die and compares its pins and obstructions with the layout, reads the netlist with each corner's SPEF and both modes' constraints, and times a wrapper of the models with the committed constraints against the block's own timing, without derates, at each corner.
+``make views-check`` reads every view back. It places the abstract in a wrapper die and compares its pins and obstructions with the layout, reads the netlist with each corner's SPEF and both modes' constraints, and times a wrapper of the models with the committed constraints against the block's own timing, without derates, at each corner. A model's window must agree with the block's within 0.01 ns. On run P6's global route every step passes except the model step, which fails at each corner on ``axi_irq``, ``smp_clk_valid``, ``scan_in[0]`` and ``scan_in[1]`` for the reasons above. Outside these the largest difference is 9.5 ps at ss, on the earliest arrivals of ``est_data`` and ``fft_ready``, where the model also takes the late clock arrival.
 
 Not yet checked
 ---------------
 
-* Every view of the final routed database. The views of this revision come from the placed database, with ideal clocks and parasitics estimated from placement at the same RC for every corner.
+* Every view of the final routed database. The views in ``handoff/`` come from the placed database, with ideal clocks and parasitics estimated from placement at the same RC for every corner, and those of run P6 from its global route.
 * Extraction of each corner's SPEF with the kit's rules, which runs only on a routed database.
 * The insertion delays at ss and ff, and the skew between ``cfg_clk`` and ``core_clk`` at the block's pins.
-* The IR drop with the supply fed at the west and east strap ends.
+* The IR drop with the supply fed at the west and east strap ends, which sign-off measures only on a routed database.
 * Antenna figures of the signal pins, which the abstract does not give.
 * Sign-off's comparison of the committed abstract and models with rebuilt ones, which fails until they come from a final routed run.
