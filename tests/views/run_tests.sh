@@ -117,6 +117,17 @@ awk '/^\*D_NET fft_valid / { skip = 1 } !skip { print } skip && /^\*END/ { skip 
 expect no_net netlist "driver fft_valid has loads but no parasitics" VIEWS_CORNER=ss VIEWS_MODE=func VIEWS_DIR="$work/cases/no_net" \
   VIEWS_CHECK_LIB_DIR=handoff
 
+# SPEF at ss whose fft_valid nodes carry the name of the net's buffer
+mkdir -p "$work/cases/cell_nodes"
+for file in csce.v csce_pg.v; do
+  ln -s "$repo/$views/$file" "$work/cases/cell_nodes/$file"
+done
+awk '/^\*D_NET fft_valid / { net = 1 } net && /^\*I / { split($2, pin, ":"); cell = pin[1] }
+  net && /^\*(CAP|RES)/ { nodes = 1 } net && nodes { gsub(/fft_valid:/, cell ":") } { print }
+  net && /^\*END/ { net = 0; nodes = 0 }' "$views/csce_ss.spef" > "$work/cases/cell_nodes/csce_ss.spef"
+expect cell_nodes netlist "reading csce_ss.spef: Warning" VIEWS_CORNER=ss VIEWS_MODE=func VIEWS_DIR="$work/cases/cell_nodes" \
+  VIEWS_CHECK_LIB_DIR=handoff
+
 # Functional constraints without the output budgets of fft_ready
 mkdir -p "$work/cases/no_budget"
 sed 's/ fft_ready//' handoff/csce_func.sdc > "$work/cases/no_budget/csce_func.sdc"
