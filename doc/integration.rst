@@ -214,7 +214,7 @@ Timing models
 The models are written by OpenSTA from the block's functional constraints, one corner to a session, without the driving cell, so that each setup and hold value is that of an ideal input edge. Note these limits of the models:
 
 * The writer leaves out the block's derates (5% early and late on cells and nets, 10% on the SRAMs). You apply your own derates to the block's instance.
-* Each output has one arc for each edge, made from the latest path to that edge. Where an output also has an earlier path, the model gives a later earliest arrival than the block, and hold at the top is optimistic by the difference. This holds for ``axi_irq``, the OR of the five enabled events. In run P6 its earliest path runs from ``irq_enable[0]`` and its latest from ``events[3]`` through a delay cell. At ss the model is 0.601 ns late on run P6's placement and 0.562 ns late on its global route. Each model lists such outputs in a comment at its top. You time hold on ``axi_irq`` with the netlist and parasitics, or add the difference as a hold margin on that port.
+* Each output has one arc for each edge, made from the latest path to that edge. Where an output also has an earlier path, the model gives a later earliest arrival than the block, and hold at the top is optimistic by the difference. This holds for ``axi_irq``, the OR of the five enabled events. In run P6 its earliest path runs from ``irq_enable[0]`` and its latest from ``events[3]`` through a delay cell. At ss the model is 0.628 ns late on run P6's placement and 0.562 ns late on its global route. Each model lists such outputs in a comment at its top. You time hold on ``axi_irq`` with the netlist and parasitics, or add the difference as a hold margin on that port.
 * The resets and ``smp_clk_valid`` are bounded in the block by a maximum delay of one core period that ignores clock latency. Their setup arcs in the model take off the clock insertion of the capturing register, which the block's bound does not, so even with the constraints' exception the model allows them later than the block does by that insertion. For ``smp_clk_valid`` on run P6's global route this is 2.551 ns at ss (latest arrival 10.890 ns in the model against 8.339 ns in the block), and with ideal clocks the two agree. The resets have no input delay in the block's constraints, so ``make views-check`` does not compare them. You time these ports with the netlist and parasitics, or shorten their bound by the clock insertion at their synchronizers. On that route ``scan_in[0]`` and ``scan_in[1]`` differ in the same way, because a hold delay cell now stands between each port and the first register of its chain on the sample tree, and the block's constraints then budget the port on ``core_clk`` under the crossing bound.
 * The models cover the functional mode only. Scan shift is given by its constraints alone.
 
