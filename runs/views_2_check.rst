@@ -43,7 +43,7 @@ On the placement (VC1) the model step failed at each corner on the earliest arri
 
 ``axi_irq`` is the OR of the enabled events. In the block the earliest path runs from ``u_regs.irq_enable[0]_reg`` through an ``a22oi_1`` (rise at 2.110 ns, ss, ideal clock), and the latest from ``u_regs.events[3]_reg`` through an ``a222oi_1`` and a ``clkdlybuf4s18_1`` (2.712 ns). Both end in the same ``nand2_4`` and three buffers. The model has one ``rising_edge`` arc from ``cfg_clk`` with one table for each output edge, and its report gives the same 2.7111 ns to ``axi_irq`` for the earliest and the latest path. The writer therefore takes the latest path to each output edge and drops the earliest. The model is wrong and the check is right, since a top that times hold with this model would be 0.601 ns optimistic.
 
-The fault lies in ``write_timing_model`` itself. ``tests/views/writer.sh`` shows it on a case of six cells (``tests/cases/views_writer``), where output ``y`` is the OR of a register and of a register behind three buffers:
+The fault lies in ``write_timing_model`` itself. ``tests/views/writer.sh`` shows it on a case of eleven cells (``tests/cases/views_writer``), where output ``y`` is the OR of a register and of a register behind three buffers:
 
 .. list-table:: Small case at ss, ns
    :header-rows: 1
@@ -67,7 +67,7 @@ The fault lies in ``write_timing_model`` itself. ``tests/views/writer.sh`` shows
      - 4.6381
      - 4.9270
 
-Two ways of carrying both arrivals in the model were tried by hand on the small case. A second ``timing()`` group with the earliest tables was ignored by OpenSTA's reader, whose ``report_edges`` still gave one arc at 1.31:1.31 ns. A second library with the earliest tables, read with ``read_liberty -min``, gave the block's figures (0.904 against 0.905 ns rising). That would add a model for each corner and a reading rule for the top, so it is not adopted. The check keeps failing on ``axi_irq``, and each model now lists, in a comment at its top, the outputs whose earliest arrival it gives more than 0.01 ns late. In VC4, where the estimated SPEF takes each corner's layer RC (below), ``axi_irq`` is the only output listed and the only window that fails:
+Two ways of carrying both arrivals in the model were tried by hand on the first form of the small case, before ``z``, ``c`` and the clock buffers were added. A second ``timing()`` group with the earliest tables was ignored by OpenSTA's reader, whose ``report_edges`` still gave one arc at 1.31:1.31 ns. A second library with the earliest tables, read with ``read_liberty -min``, gave the block's figures (0.904 against 0.905 ns rising). That would add a model for each corner and a reading rule for the top, so it is not adopted. The check keeps failing on ``axi_irq``, and each model now lists, in a comment at its top, the outputs whose earliest arrival it gives more than 0.01 ns late. In VC4, where the estimated SPEF takes each corner's layer RC (below), ``axi_irq`` is the only output listed and the only window that fails:
 
 .. list-table:: Earliest arrival of ``axi_irq``, block against model, ns
    :header-rows: 1
@@ -96,7 +96,7 @@ VC2 showed that the tree stage names 5,635 nets like their buffers, which only t
    views_check: FAIL 323756 more warnings reading csce_ss.spef
    views_check: 349 drivers without parasitics, 42337 of them with loads
 
-Every views session and the check's block step now apply the final stage's renames (``rename_for_readers``) after reading the database, and the netlist step fails on any warning of the SPEF reader. The output above is that step's on VC2's views. The estimated SPEF also took the platform's ``setRC.tcl``, while the flow's stages use the calibre-derived layer RC of ``flow/layer_rc.tcl``. It now takes the figures of its own corner, and ``make views`` ends with the source of each corner's parasitics:
+Every views session and the check's block step now apply the final stage's renames (``rename_for_readers``) after reading the database, and the netlist step fails on any warning of the SPEF reader. The output above is that step's on VC2's views, and ``tests/views/run_tests.sh`` has a new case of a SPEF whose nodes carry their buffer's name. Its nine cases failed as expected on VC4's views. The estimated SPEF also took the platform's ``setRC.tcl``, while the flow's stages use the calibre-derived layer RC of ``flow/layer_rc.tcl``. It now takes the figures of its own corner, and ``make views`` ends with the source of each corner's parasitics:
 
 .. code-block:: text
 
