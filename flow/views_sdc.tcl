@@ -10,9 +10,6 @@ read_db $::env(VIEWS_DB)
 puts "views: opened $::env(VIEWS_DB) at [join $corners {, }]"
 
 # Rename nets and cells as the final stage does
-# Before the final stage some tree nets share their buffers' names, which
-# a Verilog netlist cannot hold and whose SPEF nodes the reader takes for
-# pins and drops.
 source flow/names.tcl
 rename_for_readers views
 
