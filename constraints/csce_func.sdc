@@ -80,7 +80,8 @@ set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 # limit below, whose one core period the core insertion delay and this
 # budget already fill, although the port is launched on the sample clock's
 # chain. Stitching decides which chains start on the sample tree, so the
-# head register is found through the port's buffers.
+# head register is found through the port's buffers and the delay cells
+# that hold repair puts after them, past any antenna diodes.
 set smp_registers {}
 foreach register [all_registers -clock smp_clk] {
   dict set smp_registers [get_full_name $register] 1
@@ -91,7 +92,11 @@ proc chain_head {net} {
   }
   foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
     set cell [get_cells -of_objects $pin]
-    if {[string match *__*buf_* [get_property $cell ref_name]]} {
+    set master [get_property $cell ref_name]
+    if {[string match *__diode_* $master]} {
+      continue
+    }
+    if {[regexp {__(\w*buf_|clkdlybuf|dlygate|dlymetal)} $master]} {
       return [chain_head [get_nets -of_objects [get_pins [get_full_name $cell]/X]]]
     }
     return [get_full_name $cell]
