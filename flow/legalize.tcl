@@ -231,14 +231,16 @@ proc cell_places {} {
 # changed ones and few routes go stale. Legalizing every cell after the
 # first repair at global route moved 107,264 cells by 23,487 um in all,
 # and the incremental reroute after it ran on one thread for over an
-# hour (run P7).
+# hour (run P7). Tie cells stay free, since the legalizer keeps their
+# padding only when it can move them (DPL-0011 on 26 ties in run P8).
 proc legalize_changes {before} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {$master ne $::env(TIE_CELL) && [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq $master} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
