@@ -59,7 +59,7 @@ Units
 Size
 ~~~~
 
-The block was first estimated at 38,000 cells. The design's own estimate is the synthesis below, at the smallest allowed ``FREQ_TAPS`` of 9 (commit ``e3f1c61``, ``flow/synth.tcl``, cells of the sky130hd library without the SRAM macros). The PSS bank and the interpolator hold 62% of the cells. No function is cut to meet the first estimate. Of the 81,778 cells, 80,520 are logic cells once buffers and ties are left out. The interpolator, the SSS detector and the spread estimator are mapped for delay, which gives them more and smaller cells. Mapped for area like the other units, the design had 59,487 cells and 742,475 um2 (run M1 in the runs table). Scan flops add 14% to the synthesized area, and placement's port, tie and repair buffers another 13% (run U3b's placement of the frozen RTL).
+The block was first estimated at 38,000 cells. The design's own estimate is the synthesis below, at the smallest allowed ``FREQ_TAPS`` of 9 (run P8, ``flow/synth.tcl``, cells of the sky130hd library without the SRAM macros). The PSS bank and the interpolator hold 54% of the cells. No function is cut to meet the first estimate. Of the 66,671 cells, 65,374 are logic cells once buffers and ties are left out. The SSS detector and the spread estimator are mapped for delay, which gives them more and smaller cells: mapped for area like the other units, the design had 59,487 cells and 742,475 um2 (run M1 in the runs table). Scan flops add 14% to the synthesized area, and placement's port, tie and repair buffers another 13% (run U3b's placement of the frozen RTL).
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +93,9 @@ The block was first estimated at 38,000 cells. The design's own estimate is the 
      - 171
      - 22,603
    * - Interpolator
-     - 28,523
+     - 13,416
      - 1,603
-     - 171,513
+     - 140,016
    * - Estimate store
      - 1,368
      - 800
@@ -113,9 +113,9 @@ The block was first estimated at 38,000 cells. The design's own estimate is the 
      - 207
      - 7,596
    * - Total
-     - 81,778
+     - 66,671
      - 17,138
-     - 788,399
+     - 756,901
 
 Sample capture
 ~~~~~~~~~~~~~~

@@ -120,18 +120,16 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell sky130_fd_sc_hd__buf_4"
 puts $channel "set_load 0.01"
 close $channel
-# Map the units of the slowest paths for delay with the classic mapper,
-# and the rest with &nf, which uses the kit's complex gates for less area.
-# Timed at ss with ideal clocks and no wires against the func constraints
-# (flow/synth.tcl with either script on all units, run M1), &nf left the
-# worst slack of the interpolator at 1.02 ns (2.60 ns into tap_product),
-# of the SSS detector at 1.54 ns and of the spread estimator at 2.03 ns;
-# global route then lost up to 3.8 ns of that on wires and their buffers
-# (run P6). The classic map gave 4.28, 4.75 and 4.93 ns (5.09 ns into
-# tap_product) for 46,000 um2 more area (6.2%) and 22,000 more cells, of
-# nand2 and inverters mostly. The other units keep 4.5 ns or more with &nf,
-# and the classic map would cost them 7% more area as well.
-set delay_units {est_interp* sss_detect* est_spread*}
+# Map the SSS detector and the spread estimator for delay with the classic
+# mapper, and the rest with &nf, which uses the kit's complex gates for
+# less area. Timed at ss with ideal clocks and no wires (run M1), &nf left
+# the SSS detector 1.54 ns and the spread estimator 2.03 ns, and the
+# classic map 4.75 and 4.93 ns, for 14,400 um2 more area. The classic map
+# also took the interpolator from 1.02 to 4.28 ns, but it doubled its
+# cells, and the south band's growth pushed the north band to 56.5% with
+# 41 bins over 60% at placement (run P7). The interpolator keeps &nf, and
+# its coefficient registers move to their multipliers in placement.
+set delay_units {sss_detect* est_spread*}
 abc -liberty $slow_lib {*}$dont_use -constr $constraints -D 12698 \
   -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" {*}$delay_units
 abc -liberty $slow_lib {*}$dont_use -constr $constraints -D 12698 \
