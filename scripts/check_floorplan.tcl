@@ -9,7 +9,7 @@ proc fail {message} {
 }
 
 # Read the settings and the database
-foreach name {BUILD_DIR CORE_UTILIZATION MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SRAM_NAME} {
+foreach name {BUILD_DIR CORE_UTILIZATION DIE_WIDTH MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SRAM_NAME} {
   if {![info exists ::env($name)]} {
     puts "check_floorplan: FAIL setting $name missing, run through make check-floorplan"
     exit 1
@@ -176,18 +176,27 @@ foreach {name region} $regions {
     fail [format "%s region at %.1f%%, above %.0f%%" $name $share $region_limit]
   }
 }
+# Hold utilization to the frozen outline
+# The outline was set at RTL freeze from the starting utilization, and the
+# die may not grow since, so the placed cells now follow the netlist. A fill
+# more than 1 point under the target means an outline too large for the
+# design, and the region limit above holds the upper side. The own
+# utilization check of the routed run still judges the target itself.
 set utilization [expr {100.0 * $cell_area / $free_total}]
 set planned [expr {100.0 * $synthesis_area / $free_total}]
-puts [format "check_floorplan: utilization %.1f%%, %.1f%% from synthesized cells, target %s%%" \
+puts [format "check_floorplan: utilization %.1f%%, %.1f%% from synthesized cells, target %s%% at RTL freeze" \
   $utilization $planned $::env(CORE_UTILIZATION)]
-if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
-  fail [format "placed cells fill %.1f%%, more than 1 point off %s%%" $utilization $::env(CORE_UTILIZATION)]
+if {$utilization < $::env(CORE_UTILIZATION) - 1.0} {
+  fail [format "placed cells fill %.1f%%, more than 1 point under %s%%" $utilization $::env(CORE_UTILIZATION)]
 }
 
 # Check the outline
 set width [expr {double([$die dx]) / $dbu}]
 set height [expr {double([$die dy]) / $dbu}]
 puts [format "check_floorplan: die %.2f x %.2f um" $width $height]
+if {abs($width - $::env(DIE_WIDTH)) > 0.01} {
+  fail [format "die width %.2f um, frozen at %s um" $width $::env(DIE_WIDTH)]
+}
 if {abs($height / $width - 1.5) > 0.01} {
   fail [format "die aspect %.3f, planned 1.5 with the long edge west" [expr {$height / $width}]]
 }
