@@ -163,3 +163,6 @@ export PROBE_DB PROBE_ITERATIONS
 probe: $(PROBE_DB)
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/probe_route.log flow/probe_route.tcl)
 	python3 scripts/overflow_map.py $(BUILD_DIR)/reports/probe_congestion.rpt | tee $(BUILD_DIR)/reports/probe_overflow_map.txt
+
+# Restart test on the netlist with SDF timing
+include flow/sdf.mk

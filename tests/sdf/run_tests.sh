@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# Bad inputs of the SDF restart test
+set -euo pipefail
+
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$repo"
+work=build/sdf_tests
+netlist=""
+sdf=""
+corner=ss
+while [ $# -gt 0 ]; do
+  case $1 in
+    --netlist) netlist=${2:?}; shift 2 ;;
+    --sdf) sdf=${2:?}; shift 2 ;;
+    --corner) corner=${2:?}; shift 2 ;;
+    --work) work=${2:?}; shift 2 ;;
+    *) echo "usage: $0 --netlist FILE --sdf FILE [--corner ss|ff] [--work DIR]"; exit 2 ;;
+  esac
+done
+
+fail() {
+  echo "sdf_tests: $*"
+  echo "SDF_TESTS FAIL"
+  exit 1
+}
+
+[ -f "$netlist" ] || fail "missing netlist '$netlist'"
+[ -f "$sdf" ] || fail "missing SDF '$sdf'"
+rm -rf "$work"
+mkdir -p "$work"
+cell=u_ctrl_est_enable_reg
+grep -q "(INSTANCE $cell)" "$sdf" || fail "no cell $cell in $sdf"
+driver=$(sed -n "s/^ *(INTERCONNECT \([A-Za-z0-9_]*\)\.X $cell\.D .*/\1/p" "$sdf")
+[ -n "$driver" ] || fail "no buffer drives $cell/D in $sdf"
+
+# Run one case and require its status, last line and reason
+missed=0
+expect() {
+  local name=$1 reason=$2 got=0
+  shift 2
+  bash scripts/sdf_sim.sh --corner "$corner" --work "$work/$name" --restarts 1 --timeout 1800 "$@" \
+    > "$work/$name.log" 2>&1 || got=$?
+  if [ "$got" -ne 0 ] && [ "$(tail -n 1 "$work/$name.log")" = "SDF_SIM FAIL" ] && grep -q -E -- "$reason" "$work/$name.log"; then
+    echo "sdf_tests: $name failed with '$(grep -m 1 -E -- "$reason" "$work/$name.log")' as expected"
+  else
+    echo "sdf_tests: $name gave status $got without '$reason', see $work/$name.log"
+    missed=$((missed + 1))
+  fi
+}
+
+# Edit a copy of the SDF, and require that the edit took
+edited() {
+  local name=$1 script=$2
+  sed -e "$script" "$sdf" > "$work/$name.sdf"
+  ! cmp -s "$sdf" "$work/$name.sdf" || fail "the edit of $name changed nothing"
+  echo "$work/$name.sdf"
+}
+
+echo "sdf_tests: bad inputs from $sdf, cell $cell, driven by $driver"
+expect missing_sdf "missing SDF" --netlist "$netlist" --sdf "$work/none.sdf"
+
+# A cell named as the flow names it, which Icarus splits at the dot
+expect escaped_name "is not plain" --netlist "$netlist" \
+  --sdf "$(edited escaped_name "s/(INSTANCE $cell)/(INSTANCE u_ctrl\\\\.est_enable_reg)/")"
+
+# A cell that the netlist does not have
+expect unknown_cell "Icarus could not build" --netlist "$netlist" \
+  --sdf "$(edited unknown_cell "s/(INSTANCE $cell)/(INSTANCE ${cell}_x)/")"
+
+# A path that the cell's model does not have, so its delay is not annotated
+expect unmatched_path "MISS an SDF or simulator message" --netlist "$netlist" \
+  --sdf "$(edited unmatched_path "/(INSTANCE $driver)/,/(IOPATH/s/(IOPATH A X/(IOPATH B X/")"
+
+# A setup limit of 12 ns at the estimator enable, which every change breaks
+expect setup_limit "MISS [0-9]+ timing violations" --netlist "$netlist" \
+  --sdf "$(edited setup_limit "/(INSTANCE $cell)/,/(WIDTH (posedge CLK)/s/(SETUP (\(pos\|neg\)edge D) (posedge CLK) ([^)]*))/(SETUP (\1edge D) (posedge CLK) (12.0::12.0))/")"
+
+if [ "$missed" -gt 0 ]; then
+  echo "sdf_tests: $missed cases missed"
+  echo "SDF_TESTS FAIL"
+  exit 1
+fi
+echo "SDF_TESTS PASS"
