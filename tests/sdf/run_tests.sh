@@ -75,6 +75,33 @@ expect unmatched_path "MISS an SDF or simulator message" --netlist "$netlist" \
 expect setup_limit "MISS [0-9]+ timing violations" --netlist "$netlist" \
   --sdf "$(edited setup_limit "/(INSTANCE $cell)/,/(WIDTH (posedge CLK)/s/(SETUP (\(pos\|neg\)edge D) (posedge CLK) ([^)]*))/(SETUP (\1edge D) (posedge CLK) (12.0::12.0))/")"
 
+# A buffer delay that moves the enable's rise into its setup window
+# The setup_limit case reports where the rise reaches the pin before its
+# clock edge, so the added delay follows the design.
+times=$(sed -n "s/.*setup violation sdf_checks\.$cell: data rose at \([0-9.]*\) ns, clock at \([0-9.]*\) ns.*/\1 \2/p" \
+  "$work/setup_limit.log" | head -n 1)
+[ -n "$times" ] || fail "no rise of $cell/D in $work/setup_limit.log"
+python3 - "$sdf" "$work/setup_delay.sdf" "$cell" "$driver" "$corner" $times <<'END' || fail "cannot write setup_delay.sdf"
+import re
+import sys
+
+source, target, cell, driver, corner = sys.argv[1:6]
+data, clock = float(sys.argv[6]), float(sys.argv[7])
+text = open(source).read()
+block = re.search(r"\(INSTANCE " + cell + r"\).*?\(SETUP \(posedge D\) \(posedge CLK\) \(([-0-9.]*)::([-0-9.]*)\)\)", text, re.S)
+setup = float(block.group(2) if corner == "ss" else block.group(1))
+extra = clock - data - setup / 2
+start = text.index(f"(INSTANCE {driver})")
+end = text.index("(CELL", start)
+path = re.compile(r"\(IOPATH A X \(([0-9.]+)::([0-9.]+)\) \(([0-9.]+)::([0-9.]+)\)\)")
+found = path.search(text, start, end)
+values = [f"{float(value) + extra:.4f}" for value in found.groups()]
+changed = f"(IOPATH A X ({values[0]}::{values[1]}) ({values[2]}::{values[3]}))"
+open(target, "w").write(text[:found.start()] + changed + text[found.end():])
+print(f"sdf_tests: {driver} A to X {extra:.4f} ns longer, which puts the rise {setup / 2:.4f} ns inside a setup limit of {setup:.4f} ns")
+END
+expect setup_delay "setup violation sdf_checks\.$cell: data rose" --netlist "$netlist" --sdf "$work/setup_delay.sdf"
+
 if [ "$missed" -gt 0 ]; then
   echo "sdf_tests: $missed cases missed"
   echo "SDF_TESTS FAIL"
