@@ -157,48 +157,25 @@ echo "sdf_sim: vvp ended with status $status after $seconds s"
 
 # Judge the run
 annotated=$(cat "$work/annotated_after" 2>/dev/null || echo 0)
-python3 - "$log" "$sdf" "$restarts" "$seconds" "$status" "$annotated" <<'END'
+python3 - "$log" "$restarts" "$seconds" "$status" "$annotated" <<'END'
 import re
 import sys
 
-log_file, sdf_file = sys.argv[1], sys.argv[2]
-restarts, seconds, status, annotated = (int(value) for value in sys.argv[3:7])
+log_file = sys.argv[1]
+restarts, seconds, status, annotated = (int(value) for value in sys.argv[2:6])
 lines = open(log_file, errors="replace").read().splitlines()
-sdf_lines = open(sdf_file).read().splitlines()
 misses = []
 
-# Every SDF message must be of a kind that leaves the delays of the design whole
+# Every SDF or simulator message fails, since the cell files hold nothing
+# that the models should refuse
 kinds = {}
-for number, line in enumerate(lines):
-    if line.startswith("SDF "):
-        found = re.match(r"SDF (ERROR|WARNING): [^:]*:(\d+): (.*)", line)
-        if found:
-            text = sdf_lines[int(found.group(2)) - 1] if int(found.group(2)) <= len(sdf_lines) else ""
-            if found.group(3).startswith("Could not find intermodpath") and re.search(r"\.DIODE\b", text):
-                kind = "SDF: interconnect to an antenna diode, which has no port path"
-            elif found.group(3).startswith("Could not find intermodpath") and re.search(r"\(INTERCONNECT \S+\.(LO|HI) ", text):
-                kind = "SDF: interconnect from a tie cell"
-            else:
-                kind = "unexplained: " + line
-        else:
-            kind = "unexplained: " + line
-    elif line.startswith("VPI error: Could not insert intermodpath"):
-        detail = " ".join(lines[number + 1:number + 3])
-        if re.search(r"port2 = DIODE,", detail):
-            kind = "VPI: interconnect to an antenna diode, which has no port path"
-        elif re.search(r"port1 = (LO|HI),", detail):
-            kind = "VPI: interconnect from a tie cell"
-        else:
-            kind = "unexplained: " + line + " " + detail
-    elif re.match(r"(VPI|VVP) (error|ERROR)|%load", line) or "Unable to" in line or "Cannot find" in line:
-        kind = "unexplained: " + line
-    else:
-        continue
-    kinds[kind] = kinds.get(kind, 0) + 1
+for line in lines:
+    if line.startswith("SDF ") or re.match(r"(VPI|VVP) (error|ERROR)|%load", line) or "Unable to" in line or "Cannot find" in line:
+        kinds[line] = kinds.get(line, 0) + 1
 for kind, count in sorted(kinds.items()):
     print(f"sdf_sim: {count} x {kind}")
-    if kind.startswith("unexplained"):
-        misses.append("an SDF or simulator message that the script does not explain")
+if kinds:
+    misses.append("an SDF or simulator message")
 
 # The monitors' findings, unknown values by register
 text = "\n".join(lines)
@@ -248,10 +225,10 @@ else:
     misses += failures
     if not lines or "BENCH PASS" not in lines[-10:] and not any(line == "BENCH PASS" for line in lines):
         misses.append("no BENCH PASS")
-cycles = re.findall(r"^\[(\d+)\] ", text, re.M)
+cycles = [int(cycle) for cycle in re.findall(r"^\[(\d+)\] |^sdf_progress: core cycle (\d+)$", text, re.M) for cycle in cycle if cycle]
 if cycles:
-    print(f"sdf_sim: loaded and annotated in {annotated} s, then {cycles[-1]} core cycles in {seconds - annotated} s, "
-          f"{int(cycles[-1]) / max(seconds - annotated, 1):.2f} a second")
+    print(f"sdf_sim: loaded and annotated in {annotated} s, then at least {max(cycles)} core cycles in {seconds - annotated} s, "
+          f"{max(cycles) / max(seconds - annotated, 1):.2f} a second")
 for miss in misses:
     print(f"sdf_sim: MISS {miss}")
 if misses:
