@@ -132,6 +132,90 @@ With ``+restarts=1`` it printed the same six count lines as the script's case. A
 
 The restart bound is shown failing with the plusarg alone. Copies of ``csce_ctrl`` that held back every estimator stop acknowledge by 60, 100 or 150 cycles were run five times (seeds 1 and 2 with 60 and 100 cycles, seed 1 with 150). The one run that passed, seed 2 with 100 cycles, took 40,929 cycles, because the run shortens its waits between stops when it falls behind. The other four failed first on ``search after search_stop``. In the one that was traced (60 cycles, seed 1) the FIFO had reached the wake level of 8 words, so the wake started the search again on the edge after it stopped. Note that the restart run can therefore fail on that check after any change that moves its timing, without a fault in the stop path.
 
+Restart run with SDF timing
+---------------------------
+
+Sign-off runs the testbench on the final netlist without delays. You run the restart test on a netlist with the delays of one corner in Icarus with ``make sdf-ss`` or ``make sdf-ff``. The target reads ``SDF_DB`` (by default ``build/csce/6_final.odb``), ``SDF_RESTARTS`` (100), ``SDF_SEED`` (1), ``SDF_TIMEOUT`` (3,600 s) and ``SDF_WORK`` (``build/sdf``), and ends with ``SDF_SIM PASS`` or ``SDF_SIM FAIL``. A run with fewer than 100 restarts ends with ``SDF_SIM SHORT PASS`` when only the testbench's count checks failed, since those always ask for 100.
+
+``scripts/sdf_corner.tcl`` opens the database in an openroad session of its own for the corner, takes the final stage's renames and gives every cell a plain name. A detail-routed database is extracted with the corner's calibre rules, as the final stage does. Any other database is estimated from placement with the corner's layer RC, because a database read from disk keeps no global route. The session then writes the netlist and the SDF. ``scripts/sdf_icarus.py`` turns the SDF into one file for each cell and writes a monitor for every flop, clock gate and SRAM. ``scripts/sdf_sim.sh`` compiles the testbench with the netlist, the kit's cell models with their specify blocks (``FUNCTIONAL`` and ``USE_POWER_PINS`` left undefined), the SRAM model and the annotation, and runs ``+test=restart``. The slow corner takes the late value of each SDF triple and the fast corner the early one.
+
+What Icarus does with the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - What Icarus 13 does
+     - What the run does about it
+   * - Specify path delays of the cells
+     - annotated from the SDF with ``-gspecify``
+     - used as they are
+   * - Timing checks of the cells and the SDF's ``TIMINGCHECK`` entries
+     - parsed and never run, and the delayed data and clock signals of a negative limit become plain copies, so a flop takes its data exactly at its clock edge
+     - the monitors run every setup, hold, recovery, removal and width limit of the SDF at the pins, and judge a negative limit as 0
+   * - ``COND`` entries
+     - ignored without a message
+     - none are written, since OpenSTA writes the sky130 arcs without conditions. Of two entries for the same pins the later sets every conditional path of the model
+   * - ``INTERCONNECT`` entries
+     - annotated with ``-ginterconnect``, but every name is found by a linear search of the design's cells
+     - each wire delay is added to the paths of the cell that it feeds, the larger of its rise and fall at ss and the smaller at ff
+   * - ``PORT`` entries
+     - refused as a syntax error
+     - not used
+
+The linear search makes an SDF of a flat netlist impractical. On P6's netlist Icarus annotated about 45 interconnect lines a second, which puts the 229,472 lines near 85 minutes. Each cell file therefore names its own cell as the scope, and all 87,401 files annotate in about 5 s.
+
+The wires that end at block outputs and at SRAM inputs are not simulated, and the SRAM model keeps its own fixed read delay (3 ns after the falling clock edge), so the SDF's 512 SRAM output paths are left out. The monitors still time the SRAM inputs with their wire delays.
+
+What fails the run
+~~~~~~~~~~~~~~~~~~
+
+- a setup, hold, recovery, removal or width miss at any flop, clock gate or SRAM input, after the first release of ``core_rst_n``
+- an unknown value taken by a flop out of reset, by a clock gate or by a selected SRAM port, and scan enable high at a flop
+- a flop whose clock-to-output delay in the simulation differs from its SDF entry by 1.5 ps or more, or no such delay measured at all, which is how an SDF that did not annotate shows
+- any SDF or simulator message
+- any ``BENCH FAIL`` other than the count checks of a short run, a restart phase that did not end, or the time limit
+
+Misses at the first stage of a ``sync_2ff`` and at both stages of a ``reset_sync`` are counted and printed, but fail nothing, because those registers take data from another clock by design. The scan data checks are left out, since the cells check scan data only with scan enable high, which fails the run by itself.
+
+The SRAM model is copied as for the other Icarus runs, with one change more. The kit's model drives ``dout`` unknown from 1 ns after every clock edge until the next read, and the estimate store takes ``dout`` on every edge whether it read or not. The copy keeps the last word read (0 before the first). Without that change 454 registers of the estimate store and the interpolator took unknown values as soon as the estimator started (run sdf-1). Note that a design that used ``dout`` in a cycle without a read would not be caught by this run.
+
+Bad inputs
+~~~~~~~~~~
+
+``tests/sdf/run_tests.sh --netlist FILE --sdf FILE`` makes each bad input from a good SDF, runs the script on it with one restart and expects ``SDF_SIM FAIL`` with the reason below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bad input
+     - Reason
+   * - ``missing_sdf``
+     - a path that does not exist
+     - ``missing SDF``
+   * - ``escaped_name``
+     - ``u_ctrl_est_enable_reg`` written as ``u_ctrl\.est_enable_reg``, as the flow names it
+     - ``is not plain``
+   * - ``unknown_cell``
+     - a cell that the netlist lacks
+     - ``Icarus could not build the testbench``
+   * - ``unmatched_path``
+     - the buffer that drives ``u_ctrl_est_enable_reg/D`` given a path from ``B``, which its model lacks
+     - ``MISS an SDF or simulator message``
+   * - ``setup_limit``
+     - a setup limit of 12 ns at ``u_ctrl_est_enable_reg/D``
+     - ``MISS N timing violations``
+   * - ``setup_delay``
+     - the same buffer's delay lengthened so that the enable's rise reaches the pin half its setup limit before the clock, with the rise's place taken from the ``setup_limit`` case
+     - ``setup violation sdf_checks.u_ctrl_est_enable_reg: data rose``
+
+Run time
+~~~~~~~~
+
+A short run of 5 restarts takes about 15 minutes: under a minute in openroad, 2.5 minutes to compile, 1.5 minutes to load and annotate, and 9.5 minutes for its 2,553 core cycles. With the monitors the netlist simulates about 4.5 core cycles a second, and without them about 15 (run sdf-1). The whole restart run of seed 1 takes 114,373 core cycles in the RTL, so 100 restarts take 7 to 10 hours and end on the default limit of 3,600 s. An attempt at ss reached about cycle 11,200 in that time. You raise ``SDF_TIMEOUT`` for a whole run. Icarus runs on one thread, so you can run ss and ff side by side, with about 3 GB of memory each.
+
 Mutants
 -------
 

@@ -946,3 +946,13 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 974,892 at placement
      - ``route_10_grt.rst``
+   * - sdf-1
+     - ``cbb4cb1``
+     - restart test with SDF timing on P6's global route, 5 restarts at ss and ff without a timing miss or unknown value
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``sdf_1_restart.rst``

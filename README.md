@@ -67,6 +67,7 @@ Open items, beyond the misses in the table:
 - The static IR drop with the supply fed at the strap ends alone has not been measured, since sign-off's ir check needs the final database.
 - The hand-off views have been built only from a placed database of commit `ec02dfc` (`4_place.odb` with the final stage's renames), with ideal clocks and placement parasitics, and `handoff/` holds those. `make views-check` passes the abstract and fails the models at every corner on one window: the model's earliest `axi_irq` arrival is 0.386 ns later than the block's at ss, since the model keeps one arc for each output edge. Sign-off's `rebuilt` check compares `handoff/` with `build/csce/views_out` and fails until both come from a final routed run.
 - The three surviving mutants (15, 19, 23) are explained in `doc/testbench.rst`. Mutants 21 and 24 are caught in the current draw.
+- The restart test has run with SDF delays only on P6's global route, 5 restarts at ss and at ff, both without a timing miss or an unknown value (`runs/sdf_1_restart.rst`). The whole run of 100 restarts takes 7 to 10 hours in Icarus, and an attempt at ss stopped at its hour's limit near core cycle 11,200 of 114,373.
 - `tests/bench_checks/run.sh` shows the restart bound, the restart counts and the RS 2 stall counter failing on bad inputs; it is not part of `make ci`. `tests/clock_tree/run_tests.sh` ends all 8 cases as expected on a placed and on a tree database, and has not been run on a routed one.
 
 ## Tools
@@ -101,6 +102,8 @@ The project needs the installed tools below and nothing else.
 | `make views-check` | reads the committed abstract into a wrapper die and times the committed models against the block at each corner |
 | `bash tests/unit/<unit>/run.sh` | unit tests of the control, search and estimator paths |
 | `bash tests/bench_checks/run.sh` | bad inputs for the testbench's restart bound, restart counts and RS 2 stall counter (Top-level testbench, section Checks seen failing) |
+| `make sdf-ss`, `make sdf-ff` | the restart test on the netlist of `SDF_DB` with the SDF delays of one corner, in Icarus (Top-level testbench, section Restart run with SDF timing) |
+| `bash tests/sdf/run_tests.sh --netlist FILE --sdf FILE` | bad inputs for the SDF restart run |
 
 `build/` is a scratch folder, and every result in it is rebuilt from the committed files.
 
