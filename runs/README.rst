@@ -949,7 +949,13 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
    * - synth-3 (M1)
      - ``7f9ca6d``
      - synthesis only, five ABC scripts in scratch folders, timed with ideal clocks and no wires
-     - +1.024 with ``&nf`` (main), +4.278 with ``map`` on the interpolator, SSS detector and spread estimator (M1c, taken)
+     - +1.024 with ``&nf`` (main), +4.278 with ``map`` on the interpolator, SSS detector and spread estimator (M1c)
+     - 
+     - 
+     - 
+     - 
+     - 742,475 (main), 788,399 (M1c)
+     - ``synth_2_mapping.rst``
    * - sdf-1
      - ``cbb4cb1``
      - restart test with SDF timing on P6's global route, 5 restarts at ss and ff without a timing miss or unknown value
@@ -957,8 +963,6 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - 
-     - 742,475 (main), 788,399 (M1c)
-     - ``synth_2_mapping.rst``
      - 
      - 
      - ``sdf_1_restart.rst``
