@@ -1033,24 +1033,7 @@ global_connect
 
 # Report timing by clock and corner
 estimate_parasitics -placement
-set summary {}
-foreach corner {ss ff} {
-  foreach clock {core_clk cfg_clk smp_clk} {
-    foreach {delay kind} {max setup min hold} {
-      set worst [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 1]
-      set slack [expr {$worst eq "" ? "none" : [format %.3f [get_property [lindex $worst 0] slack]]}]
-      set total 0.0
-      set failing 0
-      foreach path [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner \
-        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
-        set total [expr {$total + [get_property $path slack]}]
-        incr failing
-      }
-      lappend summary "${kind}_wns_${clock}_$corner=$slack" "${kind}_tns_${clock}_$corner=[format %.3f $total]" \
-        "${kind}_failing_${clock}_$corner=$failing"
-    }
-  }
-}
+set summary [timing_summary]
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -scenes ss -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $reports/5_cts_setup.txt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -scenes ff -format full_clock_expanded \

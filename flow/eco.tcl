@@ -51,6 +51,17 @@ proc unroute_changes {before} {
   puts "eco: [dict size $touched] nets to route again"
 }
 
+# Legalize and route the changes since a record of cell places
+proc route_changes {before} {
+  global reports
+  legalize_changes $before
+  global_connect
+  unroute_changes $before
+  global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
+  detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+  check_antennas
+}
+
 # Time the routed design on its own extraction
 extract_corners $build/6_3_eco
 set summary [timing_summary]
@@ -71,12 +82,7 @@ if {$failing > 0 || $electrical > 0} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.02
   set_case_analysis 0 [get_ports scan_en]
-  legalize_changes $before
-  global_connect
-  unroute_changes $before
-  global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
-  detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
-  check_antennas
+  route_changes $before
 
   # Protect the rerouted nets with diodes
   # Rerouted long nets can break the antenna rule again, so the repair and
@@ -86,12 +92,7 @@ if {$failing > 0 || $electrical > 0} {
     set before [cell_places]
     global_route -start_incremental
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-    legalize_changes $before
-    global_connect
-    unroute_changes $before
-    global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
-    detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
-    check_antennas
+    route_changes $before
   }
   set routing [drt::detailed_route_num_drvs]
 
