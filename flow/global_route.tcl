@@ -74,10 +74,15 @@ foreach net [[ord::get_db_block] getNets] {
     lappend held $net
   }
 }
+# The cells are locked while repair_antennas runs, since it legalizes on
+# its own: in run P8 its second round moved all 100,529 cells, and the
+# incremental reroute after it stopped on GRT-0232 (congestion too high).
 set before [cell_places]
+set locked [lock_unchanged $before]
 set fence [lift_channel_fence]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 restore_channel_fence $fence
+unlock $locked
 foreach net $held {
   $net setDoNotTouch 1
 }

@@ -234,9 +234,18 @@ proc cell_places {} {
 # hour (run P7). Tie cells stay free, since the legalizer keeps their
 # padding only when it can move them (DPL-0011 on 26 ties in run P8).
 proc legalize_changes {before} {
-  set block [ord::get_db_block]
+  set locked [lock_unchanged $before]
+  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+  fence_buffers
+  detailed_placement -max_displacement {600 600}
+  unlock $locked
+  check_placement -verbose
+}
+
+# Lock the placed cells that kept their master since a record of cell places
+proc lock_unchanged {before} {
   set locked {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {$master ne $::env(TIE_CELL) && [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
@@ -246,11 +255,12 @@ proc legalize_changes {before} {
     }
   }
   puts "fence: [llength $locked] unchanged cells locked"
-  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-  fence_buffers
-  detailed_placement -max_displacement {600 600}
+  return $locked
+}
+
+# Release the cells that lock_unchanged locked
+proc unlock {locked} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  check_placement -verbose
 }
