@@ -966,3 +966,23 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``sdf_1_restart.rst``
+   * - grt-34 (P7)
+     - ``e3f1c61``, stage from ``a14e44b``
+     - placement, tree, shift hold, global route to its setup and hold repair; stopped, its mapping not kept
+     - -0.148 after setup repair (placement -0.134, tree +0.021)
+     - -0.3 after repair
+     - +0.025 after hold repair
+     - 0
+     - 
+     - 788,399 at synthesis
+     - ``route_11_mapping.rst``
+   * - grt-35 (P8)
+     - ``a14e44b`` with the mapping of ``cef1f4f``
+     - placement, tree, shift hold, global route; stopped in antenna repair on GRT-0232
+     - -0.135 after setup repair (placement -0.302, tree -0.115)
+     - -0.6 after repair
+     - +0.033 after hold repair
+     - 0 before the diodes
+     - 
+     - 756,901 at synthesis
+     - ``route_11_mapping.rst``
