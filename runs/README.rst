@@ -978,11 +978,11 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - ``route_11_mapping.rst``
    * - grt-35 (P8)
      - ``a14e44b`` with the mapping of ``cef1f4f``
-     - placement, tree, shift hold, global route; stopped in antenna repair on GRT-0232
-     - -0.135 after setup repair (placement -0.302, tree -0.115)
-     - -0.6 after repair
-     - +0.033 after hold repair
-     - 0 before the diodes
+     - placement, tree, shift hold, global route; P8c stopped in antenna repair on GRT-0232, P8d (``bb5ce34``) ended with 8,271 diodes in 3,016 s
+     - -0.135 after setup repair, -1.564 after the diodes (placement -0.302, tree -0.115)
+     - -130.675 after the diodes
+     - +0.033 (ff)
+     - 0
      - 
      - 756,901 at synthesis
      - ``route_11_mapping.rst``

@@ -82,9 +82,42 @@ P8's stage then stopped in its antenna repair. ``repair_antennas`` legalizes its
 
 Commit ``bb5ce34`` locks the placed cells while ``repair_antennas`` runs, so that its legalization moves only the diodes, and P8's stage ran again from its shift hold database on 8 threads (P8d).
 
-RESULTS_PLACEHOLDER
+P8d's stage ran in 3,016 s. The legalizations after repair moved 1,729 and 1,829 cells, and each antenna round moved only its diodes. Five rounds put in 8,271 diodes and left 38 nets over the ratio, with no overflow (40.1% of the derated tracks, 6.94 m of wire). The stage's figures after the diodes, at ss:
+
+.. code-block:: text
+
+   core_clk u_sss.slot_first_negative[1]_reg -> u_sss.half_sum[35]_reg -1.564
+   core_clk u_sss.slot_first_negative[1]_reg -> u_sss.half_sum[38]_reg -1.221
+   core_clk u_interp.tap_product[82]_reg -> u_interp.buffer[279]_reg   -0.758
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``core_clk`` after setup repair
+     - ``core_clk`` after the diodes (endpoints)
+     - ``cfg_clk``
+     - Hold, worst corner
+     - Antenna nets left
+     - Stage time
+   * - P6
+     - 
+     - -1.224 (507)
+     - +2.314
+     - +0.018 (ff)
+     - 19
+     - 3,027 s
+   * - P8d
+     - -0.135 (9)
+     - -1.564 (403)
+     - +1.889
+     - +0.033 (ff, ``cfg_clk``)
+     - 38
+     - 3,016 s
+
+The diodes cost 1.4 ns. The worst path now runs through the delay-mapped SSS detector, whose chain of six ``xor2_2`` cells reads 0.59 to 1.00 ns each at output slews of 0.46 to 0.99 ns, against 1,850 slew and capacitance violators in the stage's report. The flow repairs slew only ahead of the diodes, since a second repair after them stopped on EST-0104 in three earlier attempts (``route_10_grt.rst``). So the gate for detailed routing (setup within 0.2 ns at ss) is not met, and the cost of the diodes is the next limit.
 
 Not done
 --------
 
-No detailed route was started: P8's stage had not ended in time for a route to finish within the session. The antenna repair of the global route stage runs five rounds, each with an incremental reroute on one thread, and took most of the stage's time in both runs.
+No detailed route was started. P8d misses the gate for it, and its stage ended too late for a route to finish within the session. The ECO stage (``flow/eco.tcl``) has not run, since no routed database exists.

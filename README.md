@@ -14,7 +14,7 @@ Every class of V2b's misses has a change on main since then, listed in the next 
 |---|---|---|---|---|
 | Routing, DRC, LVS shorts: 1,458 of 1,511 violations in the west strip | SRAM rows snapped from their own planned places (channels 66.5 to 73.4 um, against 59.5 um before), groups kept 20 um off the field's west and north faces, read words placed with their sources | bins over 60%: 8 against 10; bins beside a macro over 50%: 22 against 38; global route without overflow (met1 46.9%, met2 44.3% of the derated tracks) and 21 antenna nets left after the diodes, against 38 in V2 | P3, P4c (`runs/place_4_regions.rst`, `runs/route_10_grt.rst`) | `df3da8e`, `812687b` |
 | Setup, readback -2.099 ns at ss | pipelined AXI4-Lite read, one more `cfg_clk` cycle of latency (`doc/interface.rst`) | `cfg_clk` +3.510 ns after placement and +1.016 ns at global route after repair, with the calibre figures | P4, P4c | `b457fb5` |
-| Setup inside the core at global route, -1.224 ns in P6 (interpolator multipliers, SSS sums) | SSS detector and spread estimator mapped for delay (M1: ideal slack 1.54 to 4.75 ns and 2.03 to 4.93 ns), coefficient registers moved to their multipliers, legalization after repair of only the changed cells | `core_clk` -0.135 ns at global route after setup repair, 9 endpoints, all `u_interp.tap_product` | M1, P8 (`runs/synth_2_mapping.rst`, `runs/route_11_mapping.rst`) | `e3f1c61`, `12dfbba`, `cef1f4f` |
+| Setup inside the core at global route, -1.224 ns in P6 (interpolator multipliers, SSS sums) | SSS detector and spread estimator mapped for delay (M1: ideal slack 1.54 to 4.75 ns and 2.03 to 4.93 ns), coefficient registers moved to their multipliers, legalization after repair of only the changed cells | `core_clk` -0.135 ns at global route after setup repair (9 endpoints into `u_interp.tap_product`), -1.564 ns after the antenna diodes (403 endpoints, SSS sums) | M1, P8 (`runs/synth_2_mapping.rst`, `runs/route_11_mapping.rst`) | `e3f1c61`, `12dfbba`, `cef1f4f` |
 | Flow parasitics 5.4% C and 20% R below sign-off's | per-corner layer and via RC from the calibre rules in every stage, and one extraction per corner in the final stage (`flow/layer_rc.tcl`) | on routed gcd the final stage gives the calibre extraction's slack at every corner | RC1 (`runs/rc_1_correlation.rst`) | `897f45c`, `1d1ac57` |
 | Clock pin slew 298 ps, insertion 3.987 / 3.615 / 3.654 ns, skews 0.875 and 1.156 ns | leaf gate copies of at most 8 registers within 100 um on `sdlclkp_4`, feed cells beside the roots, bottom nodes of up to 16 within 300 um, test enables of the copies buffered again | at placement estimates and ss: insertion 3.297 (core), 3.129 (cfg) and 2.718 ns (smp); skews 0.400 (core) and 0.401 ns (smp), core/cfg crossings -0.261 and +0.369 ns; no clock pin over 150 ps at tt (424 over 120 ps) | W18 (`runs/route_9_tree.rst`) | `956061b` to `188ae02` |
 | Reset release spread 1.681 ns | estimator reset planted like a clock tree from its synchronizer at the centre of its pins, early leaves delayed | 0.623 ns at placement estimates; removal at ff +1.042 ns, recovery at ss +7.736 ns (own timer session) | W18 | `aa4fae4`, `54d8058` |
@@ -65,7 +65,7 @@ Open items, beyond the misses in the table:
 - Slew and capacitance repair after the antenna diodes stopped three times, on EST-0104 twice (V3b, and P4 with the parasitics estimated afresh) and once on a repair that ran for over 25 minutes on one thread (V3c). The stage keeps its one repair ahead of the diodes, and the diode nets' slew (up to 4.653 ns in V2b) stays open (`runs/route_10_grt.rst`).
 - Shift hold is repaired at placement estimates only. Reading both modes into one session lost the port budgets' reference pins, which gave false hold misses of the whole insertion delay (P4), so the shift stage keeps a 0.3 ns margin instead.
 - The trees' insertion at placement estimates is still above the aims of 3.0 ns (core and cfg) and 2.6 ns (smp) that leave room for routing: 3.297, 3.129 and 2.718 ns with `scripts/clock_tree.tcl` on the committed tree stage (run W18, `runs/route_9_tree.rst`), and 3.460, 3.531 and 3.080 ns with global route estimates on W13's tree, where `smp_clk` skew reads 0.709 ns because its free registers lie in the control unit in the south band. Roots at their trees' centroids raised core insertion to 4.014 ns (W6), and a double-width rule on the trunks kept global routing from converging (W17); both were taken out.
-- `core_clk` reads -0.135 ns at ss at global route after setup repair in P8 (9 endpoints into `u_interp.tap_product`), against -1.224 ns in P6. The stage's figure after its antenna diodes is in `runs/route_11_mapping.rst`. The antenna rounds of the global route stage each reroute on one thread, and the stage now takes over an hour.
+- `core_clk` reads -0.135 ns at ss at global route after setup repair in P8 (9 endpoints into `u_interp.tap_product`), against -1.224 ns in P6, but -1.564 ns after the stage's 8,271 antenna diodes (403 endpoints, worst in the SSS sums, 1,850 slew and capacitance violators). Slew is repaired only ahead of the diodes, since a second repair after them stopped on EST-0104 three times. The detailed route gate (within 0.2 ns) is not met, so none was started (`runs/route_11_mapping.rst`).
 - The static IR drop with the supply fed at the strap ends alone has not been measured. Sign-off's ir check stopped on P6's global route (extraction found no routed net), so it needs a detailed route (`runs/views_2_check.rst`).
 - The hand-off views have been built from a placed database of commit `ec02dfc` (which `handoff/` holds) and from P6's global route, never from a routed one. `make views-check` fails at every corner on four windows of the timing models, from two faults of OpenROAD's `write_timing_model` shown on an 11-cell case (`tests/views/writer.sh`): it keeps only the latest path to an output edge (`axi_irq`'s earliest arrival 0.562 ns late at ss), and takes the capture clock's insertion off the setup arcs of inputs under a max delay that ignores clock latency (`smp_clk_valid`, and `scan_in[0]` and `scan_in[1]`, whose budget the functional constraints now give to the sample clock since `f30ccbc`). Sign-off's `rebuilt` check compares `handoff/` with `build/csce/views_out` and fails until both come from a final routed run (`runs/views_2_check.rst`).
 - The three surviving mutants (15, 19, 23) are explained in `doc/testbench.rst`. Mutants 21 and 24 are caught in the current draw.
