@@ -79,3 +79,13 @@ proc timing_summary {} {
   }
   return $summary
 }
+
+# Write a timing summary to reports/STAGE_summary.txt and the log
+proc report_stage {label stage} {
+  global reports
+  set summary [timing_summary]
+  set channel [open $reports/${stage}_summary.txt w]
+  puts $channel [join $summary "\n"]
+  close $channel
+  puts "$label: [join $summary {, }]"
+}

@@ -1,4 +1,4 @@
-# Global route of csce
+# Global route, first repair and antenna diodes of csce
 
 # Read the corners
 # The typical corner joins for hold: the SRAMs have a typical view only,
@@ -21,35 +21,12 @@ file mkdir $reports
 source flow/route_layers.tcl
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_congestion.rpt -verbose
 
-# Report timing by clock and corner
-proc report_stage {stage} {
-  global reports
-  set summary [timing_summary]
-  set channel [open $reports/${stage}_summary.txt w]
-  puts $channel [join $summary "\n"]
-  close $channel
-  puts "global_route: [join $summary {, }]"
-}
 estimate_parasitics -global_routing
-report_stage 6_1_grt_before_repair
-
-# Legalize the cells that a repair added or resized and route their nets
-# again. Repair runs outside incremental routing: inside it the resizer
-# legalizes on its own, with the placer's default reach and without
-# fence_buffers, and stopped there on buffers over the SRAMs (DPL-0036,
-# runs R1 and R2).
-proc legalize_repair {name before} {
-  global reports
-  global_route -start_incremental
-  legalize_changes $before
-  global_connect
-  global_route -end_incremental -congestion_report_file $reports/6_1_congestion_$name.rpt
-  estimate_parasitics -global_routing
-}
+report_stage global_route 6_1_grt_before_repair
 
 # Repair slew, capacitance and fanout on the routed estimates
 set before [cell_places]
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 legalize_repair repair_design $before
 
 # Repair setup, then hold with scan enable free so that shift paths get it
@@ -64,40 +41,18 @@ legalize_repair repair_timing $before
 # Diodes go in after timing repair. Put in ahead of it (run U7) they cost
 # more setup (core_clk -1.458 ns against -0.852, cfg_clk -1.889 against
 # -1.581 at ss), and the incremental routing after hold repair took the
-# stage from 15 to 87 minutes.
-# The reset trees are dont_touch against repair, which also refuses a
-# diode on them (ODB-0373), so they are freed for this step alone.
-set held {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend held $net
-  }
-}
-# The cells are locked while repair_antennas runs, since it legalizes on
-# its own: in run P8 its second round moved all 100,529 cells, and the
-# incremental reroute after it stopped on GRT-0232 (congestion too high).
-set before [cell_places]
-set locked [lock_unchanged $before]
-set fence [lift_channel_fence]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-restore_channel_fence $fence
-unlock $locked
-foreach net $held {
-  $net setDoNotTouch 1
-}
-global_route -start_incremental
-legalize_changes $before
-global_connect
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_antennas.rpt
-check_antennas -report_file $reports/6_1_grt_antenna.rpt
+# stage from 15 to 87 minutes. Slew, capacitance and timing are repaired
+# again after them, on a fresh route and estimate, in the next stage
+# (flow/grt_repair.tcl).
+insert_diodes antennas 5
+check_antennas -report_file $reports/6_1_1_grt_antenna.rpt
 
 # Report and save
 estimate_parasitics -global_routing
-report_stage 6_1_grt
+report_stage global_route 6_1_1_grt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -scenes ss -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $reports/6_1_grt_setup.txt
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -scenes ff -digits 3 > $reports/6_1_grt_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_grt_limits.txt
-write_db $build/6_1_grt.odb
+  -fields {slew cap fanout} -digits 3 > $reports/6_1_1_grt_setup.txt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -scenes ff -digits 3 > $reports/6_1_1_grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_1_grt_limits.txt
+write_db $build/6_1_1_grt.odb
 puts "global_route: done"

@@ -264,3 +264,48 @@ proc unlock {locked} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Legalize the cells that a repair added or resized and route their nets
+# again. Repair runs outside incremental routing: inside it the resizer
+# legalizes on its own, with the placer's default reach and without
+# fence_buffers, and stopped there on buffers over the SRAMs (DPL-0036,
+# runs R1 and R2).
+proc legalize_repair {name before} {
+  global reports
+  global_route -start_incremental
+  legalize_changes $before
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports/6_1_congestion_$name.rpt
+  estimate_parasitics -global_routing
+}
+
+# Protect long nets into gates and SRAM inputs with diodes, then legalize
+# the diodes and route their nets again
+# The reset trees are dont_touch against repair, which also refuses a
+# diode on them (ODB-0373), so they are freed for this step alone.
+# The cells are locked while repair_antennas runs, since it legalizes on
+# its own: in run P8 its second round moved all 100,529 cells, and the
+# incremental reroute after it stopped on GRT-0232 (congestion too high).
+proc insert_diodes {name iterations} {
+  global reports
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  set before [cell_places]
+  set locked [lock_unchanged $before]
+  set fence [lift_channel_fence]
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin 30
+  restore_channel_fence $fence
+  unlock $locked
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  global_route -start_incremental
+  legalize_changes $before
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports/6_1_congestion_$name.rpt
+}

@@ -34,8 +34,15 @@ $(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/shift.stamp
 $(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_2_shift.odb FORCE
 	$(stamp)
 
-$(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt.stamp
-	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_1_grt.log flow/global_route.tcl)
+$(BUILD_DIR)/6_1_1_grt.odb: $(BUILD_DIR)/grt.stamp
+	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_1_1_grt.log flow/global_route.tcl)
+
+# Repair after the diodes on a fresh global route
+$(BUILD_DIR)/grt_repair.stamp: flow/grt_repair.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/6_1_1_grt.odb FORCE
+	$(stamp)
+
+$(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt_repair.stamp
+	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_1_grt.log flow/grt_repair.tcl)
 
 # Detailed route
 $(BUILD_DIR)/route.stamp: flow/detail_route.tcl flow/legalize.tcl flow/config.mk $(BUILD_DIR)/6_1_grt.odb FORCE

@@ -1,0 +1,65 @@
+# Repair of csce after the antenna diodes, on a fresh global route
+
+# The diodes cost setup and slew that the stage before them cannot repair:
+# in run P8d core_clk went from -0.135 ns after setup repair to -1.564 ns
+# after 8,271 diodes, with 1,850 slew and capacitance violators. A repair
+# in the same session after repair_antennas stopped on EST-0104
+# (inconsistent parasitics state) in runs V3b, V3c and P4b, so this stage
+# opens the database afresh, routes it again and estimates the parasitics
+# from that route before it repairs.
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+source flow/corners.tcl
+read_corners {ss ff tt}
+read_db $build/6_1_1_grt.odb
+source flow/legalize.tcl
+puts "grt_repair: opened 6_1_1_grt.odb"
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_layer_parasitics {ss ff tt}
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $build/reports
+file mkdir $reports
+
+source flow/route_layers.tcl
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_congestion_fresh.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt_repair 6_1_2_before_repair
+
+# Repair slew, capacitance and fanout
+# scan_en and test_mode are freed as at placement, since repair_design
+# skips a constant net: in run P8d their nets, with diodes on them, read
+# slews up to 5.24 ns at the clock multiplexers' selects.
+set before [cell_places]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+legalize_repair repair_design_2 $before
+
+# Repair setup, then hold with scan enable free so that shift paths get it
+set before [cell_places]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.02
+set_case_analysis 0 [get_ports scan_en]
+legalize_repair repair_timing_2 $before
+
+# One more diode round for the nets that the repair rerouted
+# This follows the last repair, so its diodes are timed in the report
+# below but not repaired for; the ECO stage on the routed database
+# repairs what they cost.
+check_antennas
+if {[ant::antenna_violation_count] > 0} {
+  insert_diodes antennas_2 1
+  estimate_parasitics -global_routing
+}
+check_antennas -report_file $reports/6_1_grt_antenna.rpt
+
+# Report and save
+report_stage grt_repair 6_1_grt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -scenes ss -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/6_1_grt_setup.txt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -scenes ff -digits 3 > $reports/6_1_grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_grt_limits.txt
+write_db $build/6_1_grt.odb
+puts "grt_repair: done"
