@@ -50,17 +50,6 @@ export MIN_ROUTING_LAYER := met1
 export PLACE_DENSITY := 0.52
 export LARGE_NET_LOADS := 500
 export MAX_FANOUT := 20
-# Longest wire that repair_design leaves unbuffered, in um
-# In run P8d, 7,100 of the 8,271 antenna diodes sat on nets that repair's
-# long-wire buffers drove over 300 to 1,000 um of one layer to one gate,
-# up to 55 on a net. The metal layers' limit in the technology LEF is a
-# side-area ratio of 2,609 plus 400 for each um2 of diffusion that the
-# layer joins, at most 11,600, and the repair keeps a 30% margin under it.
-# 1,000 um of met3 or met4 (1,690 um2 of side area) into a 0.126 um2 gate
-# reads 13,400, beyond any number of diodes. At 250 um it reads 3,350
-# there, which about ten diodes mend, and 1,690 into a 0.25 um2 gate
-# which a buf_4's own drain (limit 2,956) covers without one.
-export MAX_WIRE_LENGTH := 250
 export TREE_BUFFER_CELL := sky130_fd_sc_hd__buf_8
 export SCAN_CHAINS := 16
 export THREADS := 8

@@ -1013,7 +1013,7 @@ report_release "Reset release at ss_100C_1v60 from each synchronizer, before rep
 close $channel
 
 # Repair slew and capacitance on the nets that the trees moved
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design
 fence_buffers
 detailed_placement -max_displacement {600 600}
 

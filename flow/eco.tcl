@@ -77,7 +77,7 @@ puts "eco: $failing failing endpoints and $electrical slew and capacitance misse
 if {$failing > 0 || $electrical > 0} {
   set before [cell_places]
   global_route -start_incremental
-  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+  repair_design
   repair_timing -setup -setup_margin 0.0 -repair_tns 100
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.02

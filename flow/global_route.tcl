@@ -26,7 +26,7 @@ report_stage global_route 6_1_grt_before_repair
 
 # Repair slew, capacitance and fanout on the routed estimates
 set before [cell_places]
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design
 legalize_repair repair_design $before
 
 # Repair setup, then hold with scan enable free so that shift paths get it

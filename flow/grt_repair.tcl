@@ -32,7 +32,7 @@ report_stage grt_repair 6_1_2_before_repair
 # slews up to 5.24 ns at the clock multiplexers' selects.
 set before [cell_places]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 legalize_repair repair_design_2 $before
 

@@ -23,7 +23,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports -buffer_cell $::env(BUFFER_CELL)
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design
 
 # Legalize
 # Tie cells get a site of padding on each side, since a conb_1 that abuts

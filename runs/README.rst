@@ -986,3 +986,33 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 756,901 at synthesis
      - ``route_11_mapping.rst``
+   * - grt-36 (Q1)
+     - ``95cd34a``
+     - placement, tree, shift hold, first global route; stopped on GRT-0116 (overflow) with wires limited to 250 um
+     - tree -0.187
+     - 
+     - 
+     - 483
+     - 
+     - 
+     - ``route_12_diodes.rst``
+   * - grt-37 (Q2)
+     - ``95cd34a``
+     - repair after the diodes on a fresh route of P8d; stopped on GRT-0232 after 7,386 buffers for 250 um wires
+     - -1.004 before repair
+     - -90.910 before repair
+     - -0.271 (ff) before repair
+     - 0 (fresh route)
+     - 
+     - 
+     - ``route_12_diodes.rst``
+   * - grt-38 (Q3)
+     - ``95cd34a`` without the length limit
+     - repair after the diodes on a fresh route of P8d, 2,103 s
+     - -1.368 (-1.004 before repair)
+     - 
+     - +0.027 (ff)
+     - 0
+     - 
+     - 
+     - ``route_12_diodes.rst``

@@ -8,13 +8,13 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 The design is not signed off. The last whole sign-off ran on run V2b: run V2's detailed route (a clean checkout of `980d86b` through `make signoff`, bounded at 17 passes, 1,511 violations left; `runs/route_7_release.rst`), with the final stage, GDS, a whole `signoff run` in both modes at three corners and the own checks (`make checks`) run again at commit `1243ad1` (`runs/route_8_signoff.rst`). Sign-off: FAIL, with 20 checks passed and routing, antenna, drc, lvs, slack, clocks, electrical, rtl and record failed, each listed in `signoff/pending` with its figure. The table of targets below gives V2b's figures unless a row names another run.
 
-Every class of V2b's misses has a change on main since then, listed in the next table with the figures of the stages it has reached. None has been through detailed routing or a whole sign-off yet: the next `make signoff` from a clean checkout takes them through, and until then the misses stay open. RTL freeze is declared at commit `04381d6`. One RTL change has followed, with its reason from V2b's slack report: the pipelined AXI4-Lite read of `b457fb5`. The outline is fixed at 1,768 x 2,652 um (45% starting utilization, 1.5:1), and the flow pins it (`DIE_WIDTH` in `flow/config.mk`). Since `cef1f4f` synthesis maps the SSS detector and the spread estimator for delay, which adds 14,400 um2 of cells and takes the placed utilization to 46.0% (run P8). The own utilization check keeps its 45% within 0.5 points, so that item is listed as open in `signoff/pending`. Routed figures wait for the ECO stage (`make eco`, `flow/eco.tcl`), which repairs the routed design on its own extraction and has not yet run on a routed database.
+Every class of V2b's misses has a change on main since then, listed in the next table with the figures of the stages it has reached. None has been through detailed routing or a whole sign-off yet: the next `make signoff` from a clean checkout takes them through, and until then the misses stay open. RTL freeze is declared at commit `04381d6`. One RTL change has followed, with its reason from V2b's slack report: the pipelined AXI4-Lite read of `b457fb5`. The outline is fixed at 1,768 x 2,652 um (45% starting utilization, 1.5:1), and the flow pins it (`DIE_WIDTH` in `flow/config.mk`). Since `cef1f4f` synthesis maps the SSS detector and the spread estimator for delay, which adds 14,400 um2 of cells and takes the placed utilization to 46.0% (run P8). The own utilization check keeps its 45% within 0.5 points, so that item is listed as open in `signoff/pending`. The global route is now two stages: the first routes, repairs and puts in the diodes (`flow/global_route.tcl`), the second routes again in a new session and repairs what the diodes cost (`flow/grt_repair.tcl`); on P8's database the second ended at -1.368 ns on `core_clk` (run Q3), so the gate for detailed routing (0.2 ns) is still missed. Most of the diodes sit on long single-sink nets of repair's buffers into small gates, which no number of diodes mends (`runs/route_12_diodes.rst`). Routed figures wait for the ECO stage (`make eco`, `flow/eco.tcl`), which repairs the routed design on its own extraction and has not yet run on a routed database.
 
 | V2b miss | Change on main | Figure since, not routed | Run | Commit |
 |---|---|---|---|---|
 | Routing, DRC, LVS shorts: 1,458 of 1,511 violations in the west strip | SRAM rows snapped from their own planned places (channels 66.5 to 73.4 um, against 59.5 um before), groups kept 20 um off the field's west and north faces, read words placed with their sources | bins over 60%: 8 against 10; bins beside a macro over 50%: 22 against 38; global route without overflow (met1 46.9%, met2 44.3% of the derated tracks) and 21 antenna nets left after the diodes, against 38 in V2 | P3, P4c (`runs/place_4_regions.rst`, `runs/route_10_grt.rst`) | `df3da8e`, `812687b` |
 | Setup, readback -2.099 ns at ss | pipelined AXI4-Lite read, one more `cfg_clk` cycle of latency (`doc/interface.rst`) | `cfg_clk` +3.510 ns after placement and +1.016 ns at global route after repair, with the calibre figures | P4, P4c | `b457fb5` |
-| Setup inside the core at global route, -1.224 ns in P6 (interpolator multipliers, SSS sums) | SSS detector and spread estimator mapped for delay (M1: ideal slack 1.54 to 4.75 ns and 2.03 to 4.93 ns), coefficient registers moved to their multipliers, legalization after repair of only the changed cells | `core_clk` -0.135 ns at global route after setup repair (9 endpoints into `u_interp.tap_product`), -1.564 ns after the antenna diodes (403 endpoints, SSS sums) | M1, P8 (`runs/synth_2_mapping.rst`, `runs/route_11_mapping.rst`) | `e3f1c61`, `12dfbba`, `cef1f4f` |
+| Setup inside the core at global route, -1.224 ns in P6 (interpolator multipliers, SSS sums) | SSS detector and spread estimator mapped for delay (M1: ideal slack 1.54 to 4.75 ns and 2.03 to 4.93 ns), coefficient registers moved to their multipliers, legalization after repair of only the changed cells | `core_clk` -0.135 ns at global route after setup repair (9 endpoints into `u_interp.tap_product`), -1.564 ns after the antenna diodes (403 endpoints, SSS sums); a second stage that repairs after the diodes on a fresh route read -1.004 ns before its repair and -1.368 ns after it and a second diode round (Q3) | M1, P8, Q3 (`runs/synth_2_mapping.rst`, `runs/route_11_mapping.rst`, `runs/route_12_diodes.rst`) | `e3f1c61`, `12dfbba`, `cef1f4f`, `95cd34a` |
 | Flow parasitics 5.4% C and 20% R below sign-off's | per-corner layer and via RC from the calibre rules in every stage, and one extraction per corner in the final stage (`flow/layer_rc.tcl`) | on routed gcd the final stage gives the calibre extraction's slack at every corner | RC1 (`runs/rc_1_correlation.rst`) | `897f45c`, `1d1ac57` |
 | Clock pin slew 298 ps, insertion 3.987 / 3.615 / 3.654 ns, skews 0.875 and 1.156 ns | leaf gate copies of at most 8 registers within 100 um on `sdlclkp_4`, feed cells beside the roots, bottom nodes of up to 16 within 300 um, test enables of the copies buffered again | at placement estimates and ss: insertion 3.297 (core), 3.129 (cfg) and 2.718 ns (smp); skews 0.400 (core) and 0.401 ns (smp), core/cfg crossings -0.261 and +0.369 ns; no clock pin over 150 ps at tt (424 over 120 ps) | W18 (`runs/route_9_tree.rst`) | `956061b` to `188ae02` |
 | Reset release spread 1.681 ns | estimator reset planted like a clock tree from its synchronizer at the centre of its pins, early leaves delayed | 0.623 ns at placement estimates; removal at ff +1.042 ns, recovery at ss +7.736 ns (own timer session) | W18 | `aa4fae4`, `54d8058` |
