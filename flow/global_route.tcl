@@ -37,13 +37,16 @@ repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
 legalize_repair repair_timing $before
 
-# Protect long nets into gates and SRAM inputs with diodes
+# Protect long nets into gates and SRAM inputs with buffers and diodes
 # Diodes go in after timing repair. Put in ahead of it (run U7) they cost
 # more setup (core_clk -1.458 ns against -0.852, cfg_clk -1.889 against
 # -1.581 at ss), and the incremental routing after hold repair took the
 # stage from 15 to 87 minutes. Slew, capacitance and timing are repaired
 # again after them, on a fresh route and estimate, in the next stage
 # (flow/grt_repair.tcl).
+# Long runs into small gates get a receiving buffer first, since no
+# number of diodes mends them (flow/legalize.tcl, guard_antennas)
+guard_antennas guards 5
 insert_diodes antennas 5
 check_antennas -report_file $reports/6_1_1_grt_antenna.rpt
 

@@ -44,12 +44,14 @@ repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
 legalize_repair repair_timing_2 $before
 
-# One more diode round for the nets that the repair rerouted
+# One more round of guard buffers and diodes for the nets that the repair rerouted
 # This follows the last repair, so its diodes are timed in the report
 # below but not repaired for; the ECO stage on the routed database
 # repairs what they cost.
+report_stage grt_repair 6_1_2_after_repair
 check_antennas
 if {[ant::antenna_violation_count] > 0} {
+  guard_antennas guards_2 5
   insert_diodes antennas_2 1
   estimate_parasitics -global_routing
 }
