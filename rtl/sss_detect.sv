@@ -495,10 +495,15 @@ module sss_detect
   end
 
   // Correlate each antenna and part
-  // The terms are summed in two halves, which are registered before the
-  // last add.
-  logic [1:0][1:0][1:0][12:0] half_sum;
-  logic [1:0][1:0][1:0][12:0] half_sum_next;
+  // The terms are summed in four groups of four or five, which are
+  // registered before the last add. A sum in two halves of nine and eight
+  // terms needed about 11.8 ns from the sign registers at the slow corner
+  // (u_sss.slot_first_negative to u_sss.half_sum, -2.811 ns before repair
+  // at global route in run R1, -1.368 ns after it in run Q3), so two of its
+  // adder levels move to the stage of the last add. The latency is
+  // unchanged, and every sum is taken modulo 2^13 as before.
+  logic [1:0][1:0][3:0][12:0] quarter_sum;
+  logic [1:0][1:0][3:0][12:0] quarter_sum_next;
   logic [1:0][1:0][12:0]      correlation;
 
   always_comb begin
@@ -515,16 +520,18 @@ module sss_detect
         end
         term[16] = single_present ? (9'($signed(single[a][part])) ^ {9{single_negative}}) : 9'd0;
 
-        // Add the terms
-        half_sum_next[a][part][0] = tree_sum(term[8:0], 5'd0);
-        half_sum_next[a][part][1] = tree_sum({9'd0, term[16:9]}, carry_count);
+        // Add the terms in four groups
+        quarter_sum_next[a][part][0] = tree_sum({36'd0, term[4:0]}, 5'd0);
+        quarter_sum_next[a][part][1] = tree_sum({45'd0, term[8:5]}, 5'd0);
+        quarter_sum_next[a][part][2] = tree_sum({45'd0, term[12:9]}, 5'd0);
+        quarter_sum_next[a][part][3] = tree_sum({45'd0, term[16:13]}, carry_count);
       end
     end
   end
 
   // Score each shift as the sum of the antenna magnitudes
-  logic                  half_valid;
-  logic [4:0]            half_shift;
+  logic                  quarter_valid;
+  logic [4:0]            quarter_shift;
   logic                  correlation_valid;
   logic [4:0]            correlation_shift;
   logic                  absolute_valid;
@@ -540,9 +547,9 @@ module sss_detect
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      half_valid        <= 1'b0;
-      half_shift        <= '0;
-      half_sum          <= '0;
+      quarter_valid     <= 1'b0;
+      quarter_shift     <= '0;
+      quarter_sum       <= '0;
       correlation_valid <= 1'b0;
       correlation_shift <= '0;
       correlation       <= '0;
@@ -557,11 +564,11 @@ module sss_detect
       score_shift       <= '0;
       score             <= '0;
     end else begin
-      half_valid        <= sign_valid && !restart;
-      half_shift        <= sign_shift;
-      half_sum          <= half_sum_next;
-      correlation_valid <= half_valid && !restart;
-      correlation_shift <= half_shift;
+      quarter_valid     <= sign_valid && !restart;
+      quarter_shift     <= sign_shift;
+      quarter_sum       <= quarter_sum_next;
+      correlation_valid <= quarter_valid && !restart;
+      correlation_shift <= quarter_shift;
       absolute_valid    <= correlation_valid && !restart;
       absolute_shift    <= correlation_shift;
       ordered_valid     <= absolute_valid && !restart;
@@ -570,7 +577,8 @@ module sss_detect
       score_shift       <= ordered_shift;
       for (int a = 0; a < 2; a++) begin
         for (int part = 0; part < 2; part++) begin
-          correlation[a][part] <= half_sum[a][part][0] + half_sum[a][part][1];
+          correlation[a][part] <= quarter_sum[a][part][0] + quarter_sum[a][part][1]
+                                  + quarter_sum[a][part][2] + quarter_sum[a][part][3];
         end
 
         // Drop the signs
