@@ -1,4 +1,4 @@
-# Global route, first repair and antenna diodes of csce
+# Global route, first repair and antenna guard buffers of csce
 
 # Read the corners
 # The typical corner joins for hold: the SRAMs have a typical view only,
@@ -37,17 +37,20 @@ repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
 legalize_repair repair_timing $before
 
-# Protect long nets into gates and SRAM inputs with buffers and diodes
-# Diodes go in after timing repair. Put in ahead of it (run U7) they cost
-# more setup (core_clk -1.458 ns against -0.852, cfg_clk -1.889 against
-# -1.581 at ss), and the incremental routing after hold repair took the
-# stage from 15 to 87 minutes. Slew, capacitance and timing are repaired
-# again after them, on a fresh route and estimate, in the next stage
-# (flow/grt_repair.tcl).
-# Long runs into small gates get a receiving buffer first, since no
-# number of diodes mends them (flow/legalize.tcl, guard_antennas)
+# Protect long nets into gates with buffers and jumpers, not yet diodes
+# Diodes at global route cost the setup that repair had won: in run P8d
+# core_clk went from -0.135 ns after setup repair to -1.564 ns after 8,271
+# diodes in five rounds, and in run R1, with the guard buffers below ahead
+# of them, from -0.135 ns to -1.551 ns after about 7,500. The worst paths
+# after them carried no diode; their nets had taken detours in the
+# incremental reroutes. The diodes go in on the routed design instead, in
+# the ECO stage (flow/eco.tcl), ahead of its timing repair on the
+# extracted parasitics. Long runs into small gates get a receiving buffer
+# here, since no number of diodes mends them (guard_antennas in
+# flow/legalize.tcl), and the router's jumpers lift the other long runs
+# off the gates' own layers; neither moves a placed cell.
 guard_antennas guards 5
-insert_diodes antennas 5
+insert_jumpers
 check_antennas -report_file $reports/6_1_1_grt_antenna.rpt
 
 # Report and save

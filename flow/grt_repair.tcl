@@ -1,12 +1,14 @@
-# Repair of csce after the antenna diodes, on a fresh global route
+# Repair of csce on a fresh global route
 
-# The diodes cost setup and slew that the stage before them cannot repair:
-# in run P8d core_clk went from -0.135 ns after setup repair to -1.564 ns
-# after 8,271 diodes, with 1,850 slew and capacitance violators. A repair
-# in the same session after repair_antennas stopped on EST-0104
-# (inconsistent parasitics state) in runs V3b, V3c and P4b, so this stage
-# opens the database afresh, routes it again and estimates the parasitics
-# from that route before it repairs.
+# The first stage's repairs and guard buffers are routed incrementally, and
+# incremental routes read worse than a fresh route of the same database:
+# in run Q3 a fresh route of P8d's database read -1.004 ns against the
+# -1.564 ns of its incremental routes. This stage opens the database in a
+# new session, routes it again and repairs on the estimate from that route.
+# A repair after repair_antennas in the same session stopped on EST-0104
+# (inconsistent parasitics state) in runs V3b, V3c and P4b, which a new
+# session also avoids.
+
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 source flow/corners.tcl
@@ -44,15 +46,13 @@ repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
 legalize_repair repair_timing_2 $before
 
-# One more round of guard buffers and diodes for the nets that the repair rerouted
-# This follows the last repair, so its diodes are timed in the report
-# below but not repaired for; the ECO stage on the routed database
-# repairs what they cost.
+# One more round of guard buffers and jumpers for the nets that the repair rerouted
+# Diodes go in on the routed design (flow/eco.tcl).
 report_stage grt_repair 6_1_2_after_repair
 check_antennas
 if {[ant::antenna_violation_count] > 0} {
   guard_antennas guards_2 5
-  insert_diodes antennas_2 1
+  insert_jumpers
   estimate_parasitics -global_routing
 }
 check_antennas -report_file $reports/6_1_grt_antenna.rpt

@@ -469,3 +469,14 @@ proc guard_antennas {name min_factor} {
   puts "antennas: $added guard buffers for [expr {[dict size $pins] - $skipped}] pins over [format %g $min_factor] times their limit; $skipped violating pins left to jumpers and diodes"
   return $added
 }
+
+# Lift long runs off the gates' own layers with the global router's jumpers
+# A jumper moves the last stretch of a run into a gate up one layer, so
+# that the lower layer's piece at the gate is short; it places no cell.
+proc insert_jumpers {} {
+  check_antennas
+  set before [ant::antenna_violation_count]
+  repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 1 -ratio_margin 30
+  check_antennas
+  puts "antennas: jumpers took the nets over the antenna ratio from $before to [ant::antenna_violation_count]"
+}

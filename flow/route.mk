@@ -30,14 +30,14 @@ $(BUILD_DIR)/shift.stamp: flow/shift_hold.tcl flow/corners.tcl flow/legalize.tcl
 $(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/shift.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/5_2_shift.log flow/shift_hold.tcl)
 
-# Global route, repair and antenna diodes
+# Global route, repair, antenna guard buffers and jumpers
 $(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_2_shift.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_1_1_grt.odb: $(BUILD_DIR)/grt.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_1_1_grt.log flow/global_route.tcl)
 
-# Repair after the diodes on a fresh global route
+# Repair on a fresh global route
 $(BUILD_DIR)/grt_repair.stamp: flow/grt_repair.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/6_1_1_grt.odb FORCE
 	$(stamp)
 
