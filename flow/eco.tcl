@@ -6,6 +6,7 @@ source flow/corners.tcl
 read_corners {ss ff tt}
 read_db $build/6_2_route.odb
 source flow/legalize.tcl
+source flow/antennas.tcl
 puts "eco: opened 6_2_route.odb"
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

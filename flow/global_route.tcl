@@ -10,6 +10,7 @@ source flow/corners.tcl
 read_corners {ss ff tt}
 read_db $build/5_2_shift.odb
 source flow/legalize.tcl
+source flow/antennas.tcl
 puts "global_route: opened 5_2_shift.odb"
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -47,7 +48,7 @@ legalize_repair repair_timing $before
 # the ECO stage (flow/eco.tcl), ahead of its timing repair on the
 # extracted parasitics. Long runs into small gates get a receiving buffer
 # here, since no number of diodes mends them (guard_antennas in
-# flow/legalize.tcl), and the router's jumpers lift the other long runs
+# flow/antennas.tcl), and the router's jumpers lift the other long runs
 # off the gates' own layers; neither moves a placed cell.
 guard_antennas guards 5
 insert_jumpers

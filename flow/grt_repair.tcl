@@ -15,6 +15,7 @@ source flow/corners.tcl
 read_corners {ss ff tt}
 read_db $build/6_1_1_grt.odb
 source flow/legalize.tcl
+source flow/antennas.tcl
 puts "grt_repair: opened 6_1_1_grt.odb"
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

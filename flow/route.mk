@@ -31,14 +31,14 @@ $(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/shift.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/5_2_shift.log flow/shift_hold.tcl)
 
 # Global route, repair, antenna guard buffers and jumpers
-$(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_2_shift.odb FORCE
+$(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/antennas.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_2_shift.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_1_1_grt.odb: $(BUILD_DIR)/grt.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_1_1_grt.log flow/global_route.tcl)
 
 # Repair on a fresh global route
-$(BUILD_DIR)/grt_repair.stamp: flow/grt_repair.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/6_1_1_grt.odb FORCE
+$(BUILD_DIR)/grt_repair.stamp: flow/grt_repair.tcl flow/antennas.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/6_1_1_grt.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt_repair.stamp
@@ -53,7 +53,7 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/route.stamp
 
 # Repair of the routed design on its own extraction
 RCX_RULES := $(foreach kind,max nom min,$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(kind).calibre)
-$(BUILD_DIR)/eco.stamp: flow/eco.tcl flow/corners.tcl flow/legalize.tcl flow/route_layers.tcl flow/config.mk $(FUNC_SDC) \
+$(BUILD_DIR)/eco.stamp: flow/eco.tcl flow/antennas.tcl flow/corners.tcl flow/legalize.tcl flow/route_layers.tcl flow/config.mk $(FUNC_SDC) \
   $(STAGE_VIEWS) $(RCX_RULES) $(BUILD_DIR)/6_2_route.odb FORCE
 	$(stamp)
 
