@@ -1,14 +1,13 @@
 # Antenna protection: guard buffers, jumpers and diodes
 
-# Protect long nets into gates and SRAM inputs with diodes, then legalize
-# the diodes and route their nets again
+# Put diodes on the nets over the antenna ratio, with the placed cells held
 # The reset trees are dont_touch against repair, which also refuses a
 # diode on them (ODB-0373), so they are freed for this step alone.
 # The cells are locked while repair_antennas runs, since it legalizes on
 # its own: in run P8 its second round moved all 100,529 cells, and the
 # incremental reroute after it stopped on GRT-0232 (congestion too high).
-proc insert_diodes {name iterations} {
-  global reports
+# The caller legalizes the diodes (legalize_changes) and routes their nets.
+proc place_diodes {iterations margin} {
   set held {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isDoNotTouch]} {
@@ -16,19 +15,14 @@ proc insert_diodes {name iterations} {
       lappend held $net
     }
   }
-  set before [cell_places]
-  set locked [lock_unchanged $before]
+  set locked [lock_unchanged [cell_places]]
   set fence [lift_channel_fence]
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin $margin
   restore_channel_fence $fence
   unlock $locked
   foreach net $held {
     $net setDoNotTouch 1
   }
-  global_route -start_incremental
-  legalize_changes $before
-  global_connect
-  global_route -end_incremental -congestion_report_file $reports/6_1_congestion_$name.rpt
 }
 
 # Read each standard cell input's gate area from the cell LEF, as master/pin

@@ -74,6 +74,31 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "eco: before [join $summary {, }]"
 puts "eco: $failing failing endpoints and $electrical slew and capacitance misses"
 
+# Protect the routed nets with diodes, ahead of the timing repair
+# Diodes at global route cost the setup that repair had won (runs P8d and
+# R1: -0.135 ns after setup repair, about -1.55 ns after the diodes), so
+# they go in here, on the detailed routes, before the repair on the
+# extracted figures, so that the repair sees their load.
+set channel [open $reports/6_2_route_summary.txt]
+if {![regexp {drc_violations=([0-9]+)} [read $channel] -> routing]} {
+  error "eco: no drc_violations line in 6_2_route_summary.txt"
+}
+close $channel
+check_antennas
+if {[ant::antenna_violation_count] > 0} {
+  puts "eco: diodes on [ant::antenna_violation_count] nets over the antenna ratio"
+  set before [cell_places]
+  global_route -start_incremental
+  place_diodes 1 10
+  route_changes $before
+  set routing [drt::detailed_route_num_drvs]
+  extract_corners $build/6_3_eco
+  set summary [timing_summary]
+  set failing [failing_endpoints $summary]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco: after the diodes [join $summary {, }]"
+}
+
 # Repair on the extracted figures and route the changes
 if {$failing > 0 || $electrical > 0} {
   set before [cell_places]
@@ -84,27 +109,25 @@ if {$failing > 0 || $electrical > 0} {
   repair_timing -hold -hold_margin 0.02
   set_case_analysis 0 [get_ports scan_en]
   route_changes $before
+  set routing [drt::detailed_route_num_drvs]
 
-  # Protect the rerouted nets with diodes
-  # Rerouted long nets can break the antenna rule again, so the repair and
-  # the route repeat, up to three rounds.
-  for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
+  # Protect the rerouted nets
+  # Rerouted long nets can break the antenna rule again, so the diodes and
+  # the route repeat, up to two rounds. These diodes follow the repair.
+  for {set round 1} {$round <= 2 && [ant::antenna_violation_count] > 0} {incr round} {
     puts "eco: antenna round $round on [ant::antenna_violation_count] nets"
     set before [cell_places]
     global_route -start_incremental
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    place_diodes 1 10
     route_changes $before
+    set routing [drt::detailed_route_num_drvs]
   }
-  set routing [drt::detailed_route_num_drvs]
 
   # Time the repaired design on a fresh extraction
   extract_corners $build/6_3_eco
   set summary [timing_summary]
 } else {
-  puts "eco: nothing to repair"
-  set channel [open $reports/6_2_route_summary.txt]
-  regexp {drc_violations=([0-9]+)} [read $channel] -> routing
-  close $channel
+  puts "eco: no timing or electrical repair needed"
 }
 
 # Report and save
