@@ -92,8 +92,11 @@ proc antenna_pins {report} {
 # from the antenna checker's own report; a pin over its limit by less than
 # min_factor is left to jumpers and diodes, and so are SRAM pins, clock
 # nets and dont_touch nets. Violating pins of one net within 25 um share a
-# buffer. The buffers are dont_touch, so that repair does not size them
-# down or take them out. Returns the number of buffers.
+# buffer. The buffers are not dont_touch: in run R1 a dont_touch guard
+# stopped the next stage's repair_design, which could not buffer the net
+# into it (RSZ-3006), so a guard that a later repair sizes down or takes
+# out is found by the next guard round or left to the diodes of the ECO.
+# Returns the number of buffers.
 proc guard_antennas {name min_factor} {
   global reports
   check_antennas -report_file $reports/6_1_${name}_check.rpt
@@ -175,7 +178,6 @@ proc guard_antennas {name min_factor} {
       if {[catch {[$inst getMaster] getName} master] || $master ne $cell} {
         error "antennas: insert_buffer gave no $cell for $guard ($result)"
       }
-      $inst setDoNotTouch 1
     }
   }
   legalize_changes $before
