@@ -605,9 +605,13 @@ set root_inverter sky130_fd_sc_hd__clkinv_4
 set feed_inverter sky130_fd_sc_hd__clkinv_8
 set feed_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_inverter sky130_fd_sc_hd__clkinv_16
-# A 2,000 um span keeps a line stage near 0.5 pF and saves a stage on the
-# longest core and estimator lines, where 1,500 um gave 0.1 ns more.
-set repeater_span 2000.0
+# A 1,000 um span keeps a line stage near 0.25 pF. At 2,000 um the
+# longest estimator line stage (est_clk_line55_1, 1,808 um) took 1.94 ns
+# at ss on run R2's global route, against under 0.5 ns planted, since the
+# router put 455 um of it on met2 and 97 um on met1; that branch launched
+# 1.1 ns late into the interpolator's worst path (-1.004 ns). 1,500 um had
+# given 0.1 ns more insertion than 2,000 um at placement estimates.
+set repeater_span 1000.0
 set bottom_fanout 16
 set bottom_span 300
 set top_fanout 2
