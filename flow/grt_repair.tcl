@@ -47,6 +47,16 @@ repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
 legalize_repair repair_timing_2 $before
 
+# Repair setup once more on the routes of the changes
+# In run R3 the setup repair above ended at -0.004 ns on core_clk at ss,
+# and the legalization and incremental reroute of its cells and of the
+# hold buffers took it to -0.335 ns. A second pass changes far fewer
+# cells, so its own reroute costs less.
+report_stage grt_repair 6_1_2_rerouted
+set before [cell_places]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+legalize_repair repair_timing_3 $before
+
 # One more round of guard buffers and jumpers for the nets that the repair rerouted
 # Diodes go in on the routed design (flow/eco.tcl).
 report_stage grt_repair 6_1_2_after_repair
