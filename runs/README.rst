@@ -1016,3 +1016,83 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_12_diodes.rst``
+   * - grt-39 (R0)
+     - ``1fd9758``
+     - scratch session: global route of P8's tree database and one round of guard buffers, no repair
+     - -3.400 before the guards
+     - -370.817
+     - 
+     - 0
+     - 
+     - 
+     - ``route_13_guards.rst``
+   * - grt-40 (R1)
+     - ``1fd9758``
+     - P8's tree database, first global route stage with guard buffers and 7,714 diodes, 2,511 s; second stage stopped on RSZ-3006 at a dont_touch guard
+     - -1.551 (-0.135 after setup repair)
+     - -119.902
+     - +0.107 (ff)
+     - 0
+     - 
+     - 
+     - ``route_13_guards.rst``
+   * - route-5 (R1dr)
+     - ``42f2563`` with R1's first-stage database
+     - detailed route probe on 7 threads, stopped in the second pass
+     - 
+     - 
+     - 
+     - 0
+     - 83,356 after the first pass
+     - 
+     - ``route_13_guards.rst``
+   * - grt-41 (R2)
+     - ``d617532`` (first stage), ``42f2563`` (second)
+     - synthesis of the four-group SSS sums through both global route stages, guard buffers and jumpers, no diodes; 1,912 s and 1,298 s
+     - -0.426
+     - -14.579
+     - +0.155 (ff)
+     - 0
+     - 
+     - 
+     - ``route_13_guards.rst``
+   * - route-6 (R2dr)
+     - ``0972fb1`` with R2's database
+     - detailed route probe on 7 threads, stopped at 70% of the second pass (59,365 violations then)
+     - 
+     - 
+     - 
+     - 0
+     - 74,646 after the first pass
+     - 
+     - ``route_13_guards.rst``
+   * - grt-42 (R3)
+     - ``0972fb1``
+     - R2's placement with tree lines repeated every 1,000 um, through both global route stages; 2,026 s and 1,139 s
+     - -0.335
+     - -5.588
+     - +0.178 (ff)
+     - 0
+     - 
+     - 
+     - ``route_13_guards.rst``
+   * - grt-43 (R4)
+     - ``3d3a12d``
+     - R3's first-stage database through the second stage with a second setup repair after the reroute, 1,429 s
+     - -0.557 (-0.017 at the repair's end)
+     - -3.765
+     - +0.178 (ff)
+     - 0
+     - 
+     - 
+     - ``route_13_guards.rst``
+   * - grt-44 (R4f)
+     - ``3d3a12d``
+     - scratch session: a fresh global route of R4's final database, no change to the cells
+     - -0.315
+     - -7.409
+     - +0.170 (ff)
+     - 0
+     - 
+     - 
+     - ``route_13_guards.rst``

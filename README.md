@@ -8,13 +8,13 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 The design is not signed off. The last whole sign-off ran on run V2b: run V2's detailed route (a clean checkout of `980d86b` through `make signoff`, bounded at 17 passes, 1,511 violations left; `runs/route_7_release.rst`), with the final stage, GDS, a whole `signoff run` in both modes at three corners and the own checks (`make checks`) run again at commit `1243ad1` (`runs/route_8_signoff.rst`). Sign-off: FAIL, with 20 checks passed and routing, antenna, drc, lvs, slack, clocks, electrical, rtl and record failed, each listed in `signoff/pending` with its figure. The table of targets below gives V2b's figures unless a row names another run.
 
-Every class of V2b's misses has a change on main since then, listed in the next table with the figures of the stages it has reached. None has been through detailed routing or a whole sign-off yet: the next `make signoff` from a clean checkout takes them through, and until then the misses stay open. RTL freeze is declared at commit `04381d6`. One RTL change has followed, with its reason from V2b's slack report: the pipelined AXI4-Lite read of `b457fb5`. The outline is fixed at 1,768 x 2,652 um (45% starting utilization, 1.5:1), and the flow pins it (`DIE_WIDTH` in `flow/config.mk`). Since `cef1f4f` synthesis maps the SSS detector and the spread estimator for delay, which adds 14,400 um2 of cells and takes the placed utilization to 46.0% (run P8). The own utilization check keeps its 45% within 0.5 points, so that item is listed as open in `signoff/pending`. The global route is now two stages: the first routes, repairs and puts in the diodes (`flow/global_route.tcl`), the second routes again in a new session and repairs what the diodes cost (`flow/grt_repair.tcl`); on P8's database the second ended at -1.368 ns on `core_clk` (run Q3), so the gate for detailed routing (0.2 ns) is still missed. Most of the diodes sit on long single-sink nets of repair's buffers into small gates, which no number of diodes mends (`runs/route_12_diodes.rst`). Routed figures wait for the ECO stage (`make eco`, `flow/eco.tcl`), which repairs the routed design on its own extraction and has not yet run on a routed database.
+Every class of V2b's misses has a change on main since then, listed in the next table with the figures of the stages it has reached. None has been through detailed routing or a whole sign-off yet: the next `make signoff` from a clean checkout takes them through, and until then the misses stay open. RTL freeze is declared at commit `04381d6`. Two RTL changes have followed, each with its reason from a slack report: the pipelined AXI4-Lite read of `b457fb5` (V2b) and the SSS sums in four groups of `020c3b9` (R1 and Q3). The outline is fixed at 1,768 x 2,652 um (45% starting utilization, 1.5:1), and the flow pins it (`DIE_WIDTH` in `flow/config.mk`). Since `cef1f4f` synthesis maps the SSS detector and the spread estimator for delay, which adds 14,400 um2 of cells and takes the placed utilization to 46.0% (run P8). The own utilization check keeps its 45% within 0.5 points, so that item is listed as open in `signoff/pending`. Since `020c3b9` the SSS detector sums its terms in four registered groups instead of two halves, with the same latency and the same results, since the half sums' path read -1.368 ns at global route in run Q3 and -2.811 ns before repair in R1. The global route is two stages, each with repair: the second routes again in a new session and repairs on that route's estimate (`flow/grt_repair.tcl`). Neither puts in antenna diodes any more (`b16e4ad`): in runs P8d and R1 the diodes took `core_clk` from -0.135 ns after setup repair to about -1.55 ns. Both stages put a receiving buffer beside each gate that a long run takes over five times its antenna limit and add the router's jumpers (`flow/antennas.tcl`); the diodes go in on the routed design, in the ECO stage ahead of its timing repair (`flow/eco.tcl`). Since `0972fb1` the tree lines get a repeater every 1,000 um instead of 2,000 um, since the router put part of a 1,808 um estimator line on met2 and met1, where it took 1.94 ns. Since `3d3a12d` the second stage repairs setup once more after the reroute of its first repair. Run R3 (`0972fb1`) ends global route at -0.335 ns on `core_clk` at ss (54 endpoints) and run R4 (`3d3a12d`) at -0.557 ns (20 endpoints), -0.315 ns on a fresh route of R4's database; hold is met, there is no overflow, and about 600 nets are left for the ECO's diodes. Each repair itself ended within 0.02 ns, and the loss comes from the estimate of the incremental reroutes after it, which moves the worst endpoint by about 0.2 ns from one route to another (`runs/route_13_guards.rst`). The gate for detailed routing (0.2 ns) is missed by 0.1 to 0.35 ns. R4's database is the one to route; the detailed route, which takes hours, and the ECO stage, which has not yet run on a routed database, come next.
 
 | V2b miss | Change on main | Figure since, not routed | Run | Commit |
 |---|---|---|---|---|
 | Routing, DRC, LVS shorts: 1,458 of 1,511 violations in the west strip | SRAM rows snapped from their own planned places (channels 66.5 to 73.4 um, against 59.5 um before), groups kept 20 um off the field's west and north faces, read words placed with their sources | bins over 60%: 8 against 10; bins beside a macro over 50%: 22 against 38; global route without overflow (met1 46.9%, met2 44.3% of the derated tracks) and 21 antenna nets left after the diodes, against 38 in V2 | P3, P4c (`runs/place_4_regions.rst`, `runs/route_10_grt.rst`) | `df3da8e`, `812687b` |
 | Setup, readback -2.099 ns at ss | pipelined AXI4-Lite read, one more `cfg_clk` cycle of latency (`doc/interface.rst`) | `cfg_clk` +3.510 ns after placement and +1.016 ns at global route after repair, with the calibre figures | P4, P4c | `b457fb5` |
-| Setup inside the core at global route, -1.224 ns in P6 (interpolator multipliers, SSS sums) | SSS detector and spread estimator mapped for delay (M1: ideal slack 1.54 to 4.75 ns and 2.03 to 4.93 ns), coefficient registers moved to their multipliers, legalization after repair of only the changed cells | `core_clk` -0.135 ns at global route after setup repair (9 endpoints into `u_interp.tap_product`), -1.564 ns after the antenna diodes (403 endpoints, SSS sums); a second stage that repairs after the diodes on a fresh route read -1.004 ns before its repair and -1.368 ns after it and a second diode round (Q3) | M1, P8, Q3 (`runs/synth_2_mapping.rst`, `runs/route_11_mapping.rst`, `runs/route_12_diodes.rst`) | `e3f1c61`, `12dfbba`, `cef1f4f`, `95cd34a` |
+| Setup inside the core at global route, -1.224 ns in P6 (interpolator multipliers, SSS sums) | SSS detector and spread estimator mapped for delay (M1), coefficient registers moved to their multipliers, legalization after repair of only the changed cells; SSS sums in four registered groups; no diodes at global route, guard buffers and jumpers instead; tree lines repeated every 1,000 um | `core_clk` -0.335 ns at ss at the end of global route in R3 (54 endpoints, interpolator), -0.557 ns in R4 (20) and -0.315 ns on a fresh route of R4's database, hold met at ff and tt, `cfg_clk` +2.215 ns; ideal-clock slack of `u_sss` 5.764 ns (M1c: 4.749) | M1, R2 to R4 (`runs/synth_2_mapping.rst`, `runs/route_13_guards.rst`) | `e3f1c61`, `cef1f4f`, `020c3b9`, `b16e4ad`, `0972fb1`, `3d3a12d` |
 | Flow parasitics 5.4% C and 20% R below sign-off's | per-corner layer and via RC from the calibre rules in every stage, and one extraction per corner in the final stage (`flow/layer_rc.tcl`) | on routed gcd the final stage gives the calibre extraction's slack at every corner | RC1 (`runs/rc_1_correlation.rst`) | `897f45c`, `1d1ac57` |
 | Clock pin slew 298 ps, insertion 3.987 / 3.615 / 3.654 ns, skews 0.875 and 1.156 ns | leaf gate copies of at most 8 registers within 100 um on `sdlclkp_4`, feed cells beside the roots, bottom nodes of up to 16 within 300 um, test enables of the copies buffered again | at placement estimates and ss: insertion 3.297 (core), 3.129 (cfg) and 2.718 ns (smp); skews 0.400 (core) and 0.401 ns (smp), core/cfg crossings -0.261 and +0.369 ns; no clock pin over 150 ps at tt (424 over 120 ps) | W18 (`runs/route_9_tree.rst`) | `956061b` to `188ae02` |
 | Reset release spread 1.681 ns | estimator reset planted like a clock tree from its synchronizer at the centre of its pins, early leaves delayed | 0.623 ns at placement estimates; removal at ff +1.042 ns, recovery at ss +7.736 ns (own timer session) | W18 | `aa4fae4`, `54d8058` |
@@ -54,21 +54,21 @@ The routed layout of V2b:
 | Cells | the design's own estimate of 66,671 (first estimated at 38,000; specification, section Size) | 66,671 at synthesis (59,380 in V2b) | P8 | `cef1f4f` |
 | Starting utilization at the frozen outline | 45% | 46.0% at placement: open (`signoff/pending`) | P8, `scripts/check_floorplan.tcl` | `cef1f4f` |
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | V2b | `1243ad1` |
-| Bench mutants | 85% of 30, 70% of 20 in control | 90%, 100% | V2b | `1243ad1` |
+| Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% | `make ci` | `0972fb1` |
 
 `make ci` passed from a clean checkout with an empty home folder in 1,752 s at `e5f5b2c`, with other runs on the machine. CI runs the flow through placement only; the stages after it run in `make signoff`, and the later commits change only records and the README.
 
 Open items, beyond the misses in the table:
 
-- No detailed route has been made since V2's, which took 4 h 18 min and left 1,511 violations. Whether the new region plan routes clean in the 2 hours aimed at is not known.
+- No detailed route has finished since V2's, which took 4 h 18 min and left 1,511 violations. Two probes on 7 threads ran the first pass on the current region plan: 83,356 violations on R1's database and 74,646 on R2's, after 33 and 38 minutes with pin access, and both were stopped in their second pass (`runs/route_13_guards.rst`). Whether the region plan routes clean in the 2 hours aimed at is not known.
 - The density aims of the region plan are not met: at most 50% in a 100 um bin beside a macro and 60% anywhere. Placement P3 has 8 bins over 60% (worst 65%) and 22 beside a macro over 50%, most along the field's south face, because the bands hold their units at 52 to 54% and only the west strip and the field's channels have room (`runs/place_4_regions.rst`). Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
-- Slew and capacitance repair after the antenna diodes stopped three times, on EST-0104 twice (V3b, and P4 with the parasitics estimated afresh) and once on a repair that ran for over 25 minutes on one thread (V3c). The stage keeps its one repair ahead of the diodes, and the diode nets' slew (up to 4.653 ns in V2b) stays open (`runs/route_10_grt.rst`).
+- The antenna diodes now go in on the routed design, in the ECO stage, ahead of its repair on the extracted parasitics, and up to two more rounds follow for the nets that the repair reroutes. That stage has not yet run. R3 leaves 607 nets over the antenna ratio after its guard buffers and jumpers, and 109 pins over their slew or capacitance limit (R2: 180, 39 of them on tree lines and reset branches).
 - Shift hold is repaired at placement estimates only. Reading both modes into one session lost the port budgets' reference pins, which gave false hold misses of the whole insertion delay (P4), so the shift stage keeps a 0.3 ns margin instead.
-- The trees' insertion at placement estimates is still above the aims of 3.0 ns (core and cfg) and 2.6 ns (smp) that leave room for routing: 3.297, 3.129 and 2.718 ns with `scripts/clock_tree.tcl` on the committed tree stage (run W18, `runs/route_9_tree.rst`), and 3.460, 3.531 and 3.080 ns with global route estimates on W13's tree, where `smp_clk` skew reads 0.709 ns because its free registers lie in the control unit in the south band. Roots at their trees' centroids raised core insertion to 4.014 ns (W6), and a double-width rule on the trunks kept global routing from converging (W17); both were taken out.
-- `core_clk` reads -0.135 ns at ss at global route after setup repair in P8 (9 endpoints into `u_interp.tap_product`), against -1.224 ns in P6, but -1.564 ns after the stage's 8,271 antenna diodes (403 endpoints, worst in the SSS sums, 1,850 slew and capacitance violators). Slew is repaired only ahead of the diodes, since a second repair after them stopped on EST-0104 three times. The detailed route gate (within 0.2 ns) is not met, so none was started (`runs/route_11_mapping.rst`).
+- The trees' insertion at placement estimates is still above the aims of 3.0 ns (core and cfg) and 2.6 ns (smp) that leave room for routing: 3.297, 3.129 and 2.718 ns with `scripts/clock_tree.tcl` on the committed tree stage (run W18, `runs/route_9_tree.rst`), and 3.460, 3.531 and 3.080 ns with global route estimates on W13's tree, where `smp_clk` skew reads 0.709 ns because its free registers lie in the control unit in the south band. Roots at their trees' centroids raised core insertion to 4.014 ns (W6), and a double-width rule on the trunks kept global routing from converging (W17); both were taken out. With a line repeater every 1,000 um (`0972fb1`) the tree stage's own report reads a worst insertion of 3.471 ns (core) and 3.388 ns (cfg) at placement estimates in R3, against 3.311 and 3.246 ns in R2 with 2,000 um.
+- `core_clk` reads -0.335 ns at ss at the end of global route in R3 and -0.557 ns in R4 (20 endpoints), -0.315 ns on a fresh route of R4's database (worst in the interpolator's multipliers). The setup repairs end within 0.02 ns, and the legalization and incremental reroute after each takes some of it back. The gate for detailed routing (0.2 ns) is missed.
 - The static IR drop with the supply fed at the strap ends alone has not been measured. Sign-off's ir check stopped on P6's global route (extraction found no routed net), so it needs a detailed route (`runs/views_2_check.rst`).
 - The hand-off views have been built from a placed database of commit `ec02dfc` (which `handoff/` holds) and from P6's global route, never from a routed one. `make views-check` fails at every corner on four windows of the timing models, from two faults of OpenROAD's `write_timing_model` shown on an 11-cell case (`tests/views/writer.sh`): it keeps only the latest path to an output edge (`axi_irq`'s earliest arrival 0.562 ns late at ss), and takes the capture clock's insertion off the setup arcs of inputs under a max delay that ignores clock latency (`smp_clk_valid`, and `scan_in[0]` and `scan_in[1]`, whose budget the functional constraints now give to the sample clock since `f30ccbc`). Sign-off's `rebuilt` check compares `handoff/` with `build/csce/views_out` and fails until both come from a final routed run (`runs/views_2_check.rst`).
-- The three surviving mutants (15, 19, 23) are explained in `doc/testbench.rst`. Mutants 21 and 24 are caught in the current draw.
+- The two surviving mutants of the current draw (15 and 19, at `0972fb1`) are explained in `doc/testbench.rst`, with the earlier draw's mutant 23, which the SSS change took out of the draw.
 - The restart test has run with SDF delays only on P6's global route, 5 restarts at ss and at ff, both without a timing miss or an unknown value (`runs/sdf_1_restart.rst`). The whole run of 100 restarts takes 7 to 10 hours in Icarus, and an attempt at ss stopped at its hour's limit near core cycle 11,200 of 114,373.
 - `tests/bench_checks/run.sh` shows the restart bound, the restart counts and the RS 2 stall counter failing on bad inputs; it is not part of `make ci`. `tests/clock_tree/run_tests.sh` ends all 8 cases as expected on a placed and on a tree database, and has not been run on a routed one.
 
@@ -96,8 +96,8 @@ The project needs the installed tools below and nothing else.
 | `bash scripts/run_bench.sh` | builds and runs every testbench run outside sign-off |
 | `make place` | synthesis, floorplan, power grid and placement into `build/csce` |
 | `make probe` | ten global routing iterations on the placed database, with the overflow by 100 um tile (`scripts/overflow_map.py`) |
-| `make cts`, `make shift`, `make grt` | the clock and reset trees, hold repair in shift mode, and global routing with antenna diodes and repair |
-| `make route`, `make eco`, `make final`, `make gds` | detailed routing, repair of the routed design on its own extraction with the changed nets routed again, fill and the final views, and the GDS from KLayout |
+| `make cts`, `make shift`, `make grt` | the clock and reset trees, hold repair in shift mode, and global routing in two stages with repair, antenna guard buffers and jumpers |
+| `make route`, `make eco`, `make final`, `make gds` | detailed routing, antenna diodes and repair of the routed design on its own extraction with the changed nets routed again, fill and the final views, and the GDS from KLayout |
 | `make synth-slack` | the synthesized netlist's worst register-to-register slack by unit at ss, with ideal clocks and no wires |
 | `make signoff` | the whole flow to GDS, `signoff run signoff/csce.toml` and then the own checks (`make checks`) |
 | `make views` | the hand-off views of the final database in `build/csce/views_out`: GDS, netlists, SPEF and Liberty models at ss, tt and ff, constraints of both modes and the abstract |
