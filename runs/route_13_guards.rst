@@ -201,4 +201,4 @@ A scratch session (7 threads) then routed R4's final database afresh and estimat
 What this leaves
 ----------------
 
-R3 and R4 are the best global routes so far: -0.335 ns on 54 endpoints in R3 and -0.557 ns on 20 in R4 on their incremental routes, -0.315 ns on a fresh route of R4's database, against -0.426 ns in R2 and -1.368 ns in Q3. They still miss the 0.2 ns gate by 0.1 to 0.35 ns, and the rest comes from the estimate of the reroutes after each repair rather than from a path that repair cannot mend: each repair itself ended within 0.02 ns. The detailed route does not start in this session: the probes put pin access and the first pass at 33 and 38 minutes on 7 threads, V2's route took 4 h 18 min on 14, and a route that cannot finish before the session's hand-off waits for the start of the next. R4's database (``3d3a12d``) is the one to route, with the ECO stage after it, which puts the diodes in and repairs on the extraction and has not yet run.
+R3 and R4 are the best global routes so far: -0.335 ns on 54 endpoints in R3 and -0.557 ns on 20 in R4 on their incremental routes, -0.315 ns on a fresh route of R4's database, against -0.426 ns in R2 and -1.368 ns in Q3. They still miss the 0.2 ns gate by 0.1 to 0.35 ns, and the rest comes from the estimate of the reroutes after each repair rather than from a path that repair cannot mend: the second stage's setup repairs in R3 and R4 ended within 0.02 ns. The detailed route does not start in this session: the probes put pin access and the first pass at 33 and 38 minutes on 7 threads, V2's route took 4 h 18 min on 14, and a route that cannot finish before the session's hand-off waits for the start of the next. R4's database (``3d3a12d``) is the one to route, with the ECO stage after it, which puts the diodes in and repairs on the extraction and has not yet run.

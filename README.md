@@ -8,7 +8,7 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 The design is not signed off. The last whole sign-off ran on run V2b: run V2's detailed route (a clean checkout of `980d86b` through `make signoff`, bounded at 17 passes, 1,511 violations left; `runs/route_7_release.rst`), with the final stage, GDS, a whole `signoff run` in both modes at three corners and the own checks (`make checks`) run again at commit `1243ad1` (`runs/route_8_signoff.rst`). Sign-off: FAIL, with 20 checks passed and routing, antenna, drc, lvs, slack, clocks, electrical, rtl and record failed, each listed in `signoff/pending` with its figure. The table of targets below gives V2b's figures unless a row names another run.
 
-Every class of V2b's misses has a change on main since then, listed in the next table with the figures of the stages it has reached. None has been through detailed routing or a whole sign-off yet: the next `make signoff` from a clean checkout takes them through, and until then the misses stay open. RTL freeze is declared at commit `04381d6`. Two RTL changes have followed, each with its reason from a slack report: the pipelined AXI4-Lite read of `b457fb5` (V2b) and the SSS sums in four groups of `020c3b9` (R1 and Q3). The outline is fixed at 1,768 x 2,652 um (45% starting utilization, 1.5:1), and the flow pins it (`DIE_WIDTH` in `flow/config.mk`). Since `cef1f4f` synthesis maps the SSS detector and the spread estimator for delay, which adds 14,400 um2 of cells and takes the placed utilization to 46.0% (run P8). The own utilization check keeps its 45% within 0.5 points, so that item is listed as open in `signoff/pending`. Since `020c3b9` the SSS detector sums its terms in four registered groups instead of two halves, with the same latency and the same results, since the half sums' path read -1.368 ns at global route in run Q3 and -2.811 ns before repair in R1. The global route is two stages, each with repair: the second routes again in a new session and repairs on that route's estimate (`flow/grt_repair.tcl`). Neither puts in antenna diodes any more (`b16e4ad`): in runs P8d and R1 the diodes took `core_clk` from -0.135 ns after setup repair to about -1.55 ns. Both stages put a receiving buffer beside each gate that a long run takes over five times its antenna limit and add the router's jumpers (`flow/antennas.tcl`); the diodes go in on the routed design, in the ECO stage ahead of its timing repair (`flow/eco.tcl`). Since `0972fb1` the tree lines get a repeater every 1,000 um instead of 2,000 um, since the router put part of a 1,808 um estimator line on met2 and met1, where it took 1.94 ns. Since `3d3a12d` the second stage repairs setup once more after the reroute of its first repair. Run R3 (`0972fb1`) ends global route at -0.335 ns on `core_clk` at ss (54 endpoints) and run R4 (`3d3a12d`) at -0.557 ns (20 endpoints), -0.315 ns on a fresh route of R4's database; hold is met, there is no overflow, and about 600 nets are left for the ECO's diodes. Each repair itself ended within 0.02 ns, and the loss comes from the estimate of the incremental reroutes after it, which moves the worst endpoint by about 0.2 ns from one route to another (`runs/route_13_guards.rst`). The gate for detailed routing (0.2 ns) is missed by 0.1 to 0.35 ns. R4's database is the one to route; the detailed route, which takes hours, and the ECO stage, which has not yet run on a routed database, come next.
+Every class of V2b's misses has a change on main since then, listed in the next table with the figures of the stages it has reached. None has been through detailed routing or a whole sign-off yet: the next `make signoff` from a clean checkout takes them through, and until then the misses stay open. RTL freeze is declared at commit `04381d6`. Two RTL changes have followed, each with its reason from a slack report: the pipelined AXI4-Lite read of `b457fb5` (V2b) and the SSS sums in four groups of `020c3b9` (R1 and Q3). The outline is fixed at 1,768 x 2,652 um (45% starting utilization, 1.5:1), and the flow pins it (`DIE_WIDTH` in `flow/config.mk`). Since `cef1f4f` synthesis maps the SSS detector and the spread estimator for delay, which adds 14,400 um2 of cells and takes the placed utilization to 46.0% (run P8). The own utilization check keeps its 45% within 0.5 points, so that item is listed as open in `signoff/pending`. Since `020c3b9` the SSS detector sums its terms in four registered groups instead of two halves, with the same latency and the same results, since the half sums' path read -1.368 ns at global route in run Q3 and -2.811 ns before repair in R1. The global route is two stages, each with repair: the second routes again in a new session and repairs on that route's estimate (`flow/grt_repair.tcl`). Neither puts in antenna diodes any more (`b16e4ad`): in runs P8d and R1 the diodes took `core_clk` from -0.135 ns after setup repair to about -1.55 ns. Both stages put a receiving buffer beside each gate that a long run takes over five times its antenna limit and add the router's jumpers (`flow/antennas.tcl`); the diodes go in on the routed design, in the ECO stage ahead of its timing repair (`flow/eco.tcl`). Since `0972fb1` the tree lines get a repeater every 1,000 um instead of 2,000 um, since the router put part of a 1,808 um estimator line on met2 and met1, where it took 1.94 ns. Since `3d3a12d` the second stage repairs setup once more after the reroute of its first repair. Run R3 (`0972fb1`) ends global route at -0.335 ns on `core_clk` at ss (54 endpoints) and run R4 (`3d3a12d`) at -0.557 ns (20 endpoints), -0.315 ns on a fresh route of R4's database; hold is met, there is no overflow, and about 600 nets are left for the ECO's diodes. The second stage's setup repairs in R3 and R4 ended within 0.02 ns, and the loss comes from the estimate of the incremental reroutes after it, which moves the worst endpoint by about 0.2 ns from one route to another (`runs/route_13_guards.rst`). The gate for detailed routing (0.2 ns) is missed by 0.1 to 0.35 ns. R4's database is the one to route; the detailed route, which takes hours, and the ECO stage, which has not yet run on a routed database, come next.
 
 | V2b miss | Change on main | Figure since, not routed | Run | Commit |
 |---|---|---|---|---|
@@ -65,7 +65,7 @@ Open items, beyond the misses in the table:
 - The antenna diodes now go in on the routed design, in the ECO stage, ahead of its repair on the extracted parasitics, and up to two more rounds follow for the nets that the repair reroutes. That stage has not yet run. R3 leaves 607 nets over the antenna ratio after its guard buffers and jumpers, and 109 pins over their slew or capacitance limit (R2: 180, 39 of them on tree lines and reset branches).
 - Shift hold is repaired at placement estimates only. Reading both modes into one session lost the port budgets' reference pins, which gave false hold misses of the whole insertion delay (P4), so the shift stage keeps a 0.3 ns margin instead.
 - The trees' insertion at placement estimates is still above the aims of 3.0 ns (core and cfg) and 2.6 ns (smp) that leave room for routing: 3.297, 3.129 and 2.718 ns with `scripts/clock_tree.tcl` on the committed tree stage (run W18, `runs/route_9_tree.rst`), and 3.460, 3.531 and 3.080 ns with global route estimates on W13's tree, where `smp_clk` skew reads 0.709 ns because its free registers lie in the control unit in the south band. Roots at their trees' centroids raised core insertion to 4.014 ns (W6), and a double-width rule on the trunks kept global routing from converging (W17); both were taken out. With a line repeater every 1,000 um (`0972fb1`) the tree stage's own report reads a worst insertion of 3.471 ns (core) and 3.388 ns (cfg) at placement estimates in R3, against 3.311 and 3.246 ns in R2 with 2,000 um.
-- `core_clk` reads -0.335 ns at ss at the end of global route in R3 and -0.557 ns in R4 (20 endpoints), -0.315 ns on a fresh route of R4's database (worst in the interpolator's multipliers). The setup repairs end within 0.02 ns, and the legalization and incremental reroute after each takes some of it back. The gate for detailed routing (0.2 ns) is missed.
+- `core_clk` reads -0.335 ns at ss at the end of global route in R3 and -0.557 ns in R4 (20 endpoints), -0.315 ns on a fresh route of R4's database (worst in the interpolator's multipliers). The second stage's setup repairs in R3 and R4 end within 0.02 ns, and the legalization and incremental reroute after each takes some of it back. The gate for detailed routing (0.2 ns) is missed.
 - The static IR drop with the supply fed at the strap ends alone has not been measured. Sign-off's ir check stopped on P6's global route (extraction found no routed net), so it needs a detailed route (`runs/views_2_check.rst`).
 - The hand-off views have been built from a placed database of commit `ec02dfc` (which `handoff/` holds) and from P6's global route, never from a routed one. `make views-check` fails at every corner on four windows of the timing models, from two faults of OpenROAD's `write_timing_model` shown on an 11-cell case (`tests/views/writer.sh`): it keeps only the latest path to an output edge (`axi_irq`'s earliest arrival 0.562 ns late at ss), and takes the capture clock's insertion off the setup arcs of inputs under a max delay that ignores clock latency (`smp_clk_valid`, and `scan_in[0]` and `scan_in[1]`, whose budget the functional constraints now give to the sample clock since `f30ccbc`). Sign-off's `rebuilt` check compares `handoff/` with `build/csce/views_out` and fails until both come from a final routed run (`runs/views_2_check.rst`).
 - The two surviving mutants of the current draw (15 and 19, at `0972fb1`) are explained in `doc/testbench.rst`, with the earlier draw's mutant 23, which the SSS change took out of the draw.
