@@ -1096,3 +1096,13 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_13_guards.rst``
+   * - route-7 (R4dr)
+     - ``3d3a12d`` with R4's database
+     - detailed route probe on 7 threads beside CI, stopped in its first pass at the session's hand-off
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
