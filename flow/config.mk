@@ -62,6 +62,11 @@ export SEED := 42
 # (run V3f) to -0.337 and -0.592 ns routed (V2b).
 export SHIFT_HOLD_MARGIN ?= 0.3
 
+# Setup margin of the repairs on the fresh global route (flow/grt_repair.tcl)
+# The worst endpoint moved by 0.3 to 0.5 ns between routes of the same
+# cells in runs R3 and R4, so the repair aims above zero by that much.
+export SETUP_REPAIR_MARGIN ?= 0.3
+
 # Detailed routing
 # Threads of the router and the last pass of its route
 # (flow/detail_route.tcl). Antenna diodes go in at global routing alone.

@@ -39,9 +39,15 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 legalize_repair repair_design_2 $before
 
-# Repair setup, then hold with scan enable free so that shift paths get it
+# Repair setup with a margin, then hold with scan enable free so that shift paths get it
+# The legalization and incremental reroute after a repair cost the worst
+# endpoint 0.33 ns in run R3 (-0.004 to -0.335 ns) and 0.54 ns in run R4
+# (-0.017 to -0.557 ns), and a fresh route of R4's cells read -0.315 ns:
+# the estimate moves by that much between routes of the same cells. The
+# repairs here aim SETUP_REPAIR_MARGIN above zero so that the endpoints
+# stay within the gate for detailed routing after the reroute.
 set before [cell_places]
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
@@ -54,7 +60,7 @@ legalize_repair repair_timing_2 $before
 # cells, so its own reroute costs less.
 report_stage grt_repair 6_1_2_rerouted
 set before [cell_places]
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -repair_tns 100
 legalize_repair repair_timing_3 $before
 
 # One more round of guard buffers and jumpers for the nets that the repair rerouted
