@@ -74,48 +74,48 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "eco: before [join $summary {, }]"
 puts "eco: $failing failing endpoints and $electrical slew and capacitance misses"
 
-# Protect the routed nets with diodes, ahead of the timing repair
-# Diodes at global route cost the setup that repair had won (runs P8d and
-# R1: -0.135 ns after setup repair, about -1.55 ns after the diodes), so
-# they go in here, on the detailed routes, before the repair on the
-# extracted figures, so that the repair sees their load.
+# Read the detailed route's own count of violations
 set channel [open $reports/6_2_route_summary.txt]
 if {![regexp {drc_violations=([0-9]+)} [read $channel] -> routing]} {
   error "eco: no drc_violations line in 6_2_route_summary.txt"
 }
 close $channel
-check_antennas
-if {[ant::antenna_violation_count] > 0} {
-  puts "eco: diodes on [ant::antenna_violation_count] nets over the antenna ratio"
-  set before [cell_places]
-  global_route -start_incremental
-  place_diodes 1 10
-  route_changes $before
-  set routing [drt::detailed_route_num_drvs]
-  extract_corners $build/6_3_eco
-  set summary [timing_summary]
-  set failing [failing_endpoints $summary]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "eco: after the diodes [join $summary {, }]"
-}
 
-# Repair on the extracted figures and route the changes
-if {$failing > 0 || $electrical > 0} {
+# Diodes and the repair on the extracted figures, then one route of the changes
+# Diodes at global route cost the setup that repair had won (runs P8d and
+# R1: -0.135 ns after setup repair, about -1.55 ns after the diodes), so
+# they go in here, on the detailed routes, ahead of the repair on the
+# extracted figures. Both are routed together: each detailed_route of
+# the whole die starts with about 10 minutes of pin access on 14 threads
+# (run R5), so a route for the diodes and another for the repair would
+# double that.
+check_antennas
+set antennas [ant::antenna_violation_count]
+if {$antennas > 0 || $failing > 0 || $electrical > 0} {
   set before [cell_places]
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 0.02
-  set_case_analysis 0 [get_ports scan_en]
+  if {$antennas > 0} {
+    puts "eco: diodes on $antennas nets over the antenna ratio"
+    place_diodes 1 10
+  }
+  if {$failing > 0 || $electrical > 0} {
+    # scan_en and test_mode are freed for repair_design as at global route
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 0.02
+    set_case_analysis 0 [get_ports scan_en]
+  }
   route_changes $before
   set routing [drt::detailed_route_num_drvs]
 
   # Protect the rerouted nets
-  # Rerouted long nets can break the antenna rule again, so the diodes and
-  # the route repeat, up to two rounds. These diodes follow the repair.
-  for {set round 1} {$round <= 2 && [ant::antenna_violation_count] > 0} {incr round} {
-    puts "eco: antenna round $round on [ant::antenna_violation_count] nets"
+  # The reroute of the changed nets can break the antenna rule again, so
+  # one more round of diodes and route follows if it did.
+  if {[ant::antenna_violation_count] > 0} {
+    puts "eco: antenna round on [ant::antenna_violation_count] nets"
     set before [cell_places]
     global_route -start_incremental
     place_diodes 1 10
@@ -127,7 +127,7 @@ if {$failing > 0 || $electrical > 0} {
   extract_corners $build/6_3_eco
   set summary [timing_summary]
 } else {
-  puts "eco: no timing or electrical repair needed"
+  puts "eco: no diode, timing or electrical repair needed"
 }
 
 # Report and save

@@ -86,8 +86,9 @@ route-figures: $(BUILD_DIR)/6_final.gds
 
 # Sign-off of the whole design, both modes and every corner, then the
 # own checks of the targets that sign-off does not measure
-# Both always run, and the target fails if either does.
-signoff: $(BUILD_DIR)/6_final.gds
+# Both always run, and the target fails if either does. The hand-off views
+# are rebuilt first, since sign-off compares them with the committed ones.
+signoff: $(BUILD_DIR)/6_final.gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) -k checks || status=1; \
