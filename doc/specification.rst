@@ -449,7 +449,7 @@ Each root gate sits ahead of nearly its whole tree, so its enable loses most of 
 
 The core tree reaches about 2,300 um from the ``core_clk`` pin to the far corners. Its insertion budget at ss is 0.25 ns for the port buffer, 0.3 ns for the test mux, 0.35 ns for the root gate, 1.5 ns for a trunk of ``clkbuf_16`` stages and 0.4 ns for a leaf gate of at most 8 flip-flops, 2.8 ns in all against the 3.5 ns limit. The ``cfg_clk`` tree is padded to within 0.6 ns of the core tree so that the synchronous crossing keeps its skew limit.
 
-The trees are built by ``flow/cts.tcl``. Each clock port drives its test mux (``mux2_8``) directly, without the budgeted port buffer, and the mux and root gates sit at the port. Each leaf gate is split into copies of at most 8 flip-flops within 100 um, each a ``sdlclkp_4`` at the centre of its flip-flops, which keeps the clock pin slew at tt under 150 ps, and the test enable nets of the gates are then buffered again for their new loads. Below each root, registers are grouped by 16 under a ``clkbuf_16`` leaf buffer, and leaf buffers and leaf gates are grouped by up to 16 within 300 um under a ``clkinv_16`` bottom node. Each bottom node is fed from the root by a line of its own, ``clkinv_16`` stages at most 2,000 um apart along whichever L-shaped path crosses less of the SRAM field, since the macros block ``met1`` to ``met4``. No tree cell drives more than one long wire. A feed cell beside the root drives the first cells of the lines: a ``clkinv_4`` where the mux also drives root gates, a ``clkinv_8`` where most bottom nodes would otherwise need an extra line cell to see the clock upright, and a ``clkbuf_16`` behind a root gate otherwise. The shallower domains are then padded at their roots with ``clkbuf_16`` stages to the deepest, and early leaves get up to two delay cells. At ss the test mux takes about 0.50 ns, a root gate 0.45 ns and a leaf gate 0.38 ns, and the worst arrival right after the tree is 3.19 ns on ``core_clk``, 3.11 ns on ``cfg_clk`` and 2.62 ns on ``smp_clk`` with placement parasitics (run record "Clock trees and the estimator reset on placement U3b", run W13). Routed insertion has read about 1.15 times these estimates (run V2b).
+The trees are built by ``flow/cts.tcl``. Each clock port drives its test mux (``mux2_8``) directly, without the budgeted port buffer, and the mux and root gates sit at the port. Each leaf gate is split into copies of at most 8 flip-flops within 100 um, each a ``sdlclkp_4`` at the centre of its flip-flops, which keeps the clock pin slew at tt under 150 ps, and the test enable nets of the gates are then buffered again for their new loads. Below each root, registers are grouped by 16 under a ``clkbuf_16`` leaf buffer, and leaf buffers and leaf gates are grouped by up to 16 within 300 um under a ``clkinv_16`` bottom node. Each bottom node is fed from the root by a line of its own, ``clkinv_16`` stages at most 1,000 um apart (``repeater_span``; 2,000 um before run R3) along whichever L-shaped path crosses less of the SRAM field, since the macros block ``met1`` to ``met4``. No tree cell drives more than one long wire. A feed cell beside the root drives the first cells of the lines: a ``clkinv_4`` where the mux also drives root gates, a ``clkinv_8`` where most bottom nodes would otherwise need an extra line cell to see the clock upright, and a ``clkbuf_16`` behind a root gate otherwise. The shallower domains are then padded at their roots with ``clkbuf_16`` stages to the deepest, and early leaves get up to two delay cells. At ss the test mux takes about 0.50 ns, a root gate 0.45 ns and a leaf gate 0.38 ns, and the worst arrival right after the tree is 3.19 ns on ``core_clk``, 3.11 ns on ``cfg_clk`` and 2.62 ns on ``smp_clk`` with placement parasitics (run record "Clock trees and the estimator reset on placement U3b", run W13). Routed insertion has read about 1.15 times these estimates (run V2b).
 
 The reset trees start at their synchronizers. The estimator's reset, whose pins reach from the west strip through the row channels to the south band, is planted like a clock tree from its synchronizer at the free spot nearest the centre of its flip-flops, and its early leaves get delay cells as the clock leaves do. The other five are trees of buffers with every pin the same number of stages from the synchronizer. No repair touches a reset tree.
 

@@ -1106,3 +1106,43 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - 
+   * - route-8 (R4d)
+     - ``3d3a12d`` with R4's database
+     - detailed route probe on 8 threads beside R5's second stage, stopped in the second pass
+     - 
+     - 
+     - 
+     - 0
+     - 75,822 after the first pass
+     - 
+     - ``route_14_margin.rst``
+   * - grt-45 (R5)
+     - ``09fb516``
+     - R4's first-stage database through the second stage with both setup repairs at a 0.3 ns margin, 2,097 s
+     - -0.153
+     - -0.826
+     - +0.178 (ff)
+     - 0
+     - 
+     - 
+     - ``route_14_margin.rst``
+   * - route-9 (R5dr)
+     - ``09fb516`` with R5's database
+     - detailed route on 14 threads, passes to 16; 1,142 violations after pass 13 at 3 h 19 min, stopped in pass 14 at the session's end
+     - 
+     - 
+     - 
+     - 0
+     - 1,142 after pass 13
+     - 
+     - ``route_14_margin.rst``
+   * - route-10 (R5p)
+     - ``0544806`` with R5's database
+     - detailed route bounded at pass 3 (12 threads, 3,262 s), final stage and GDS on the unfinished route
+     - +0.072 (flow extraction)
+     - 0.000
+     - -0.026 (ff, ``cfg_clk``)
+     - 0
+     - 15,332 (router)
+     - 
+     - ``route_14_margin.rst``
