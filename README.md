@@ -99,7 +99,7 @@ The project needs the installed tools below and nothing else.
 | `make cts`, `make shift`, `make grt` | the clock and reset trees, hold repair in shift mode, and global routing in two stages with repair, antenna guard buffers and jumpers |
 | `make route`, `make eco`, `make final`, `make gds` | detailed routing, antenna diodes and repair of the routed design on its own extraction with the changed nets routed again, fill and the final views, and the GDS from KLayout |
 | `make synth-slack` | the synthesized netlist's worst register-to-register slack by unit at ss, with ideal clocks and no wires |
-| `make signoff` | the whole flow to GDS, `signoff run signoff/csce.toml` and then the own checks (`make checks`) |
+| `make signoff` | the whole flow to GDS, the hand-off views (`make views`), `signoff run signoff/csce.toml` and then the own checks (`make checks`) |
 | `make views` | the hand-off views of the final database in `build/csce/views_out`: GDS, netlists, SPEF and Liberty models at ss, tt and ff, constraints of both modes and the abstract |
 | `make handoff` | copies the abstract, the models and the constraints into `handoff/` for committing |
 | `make views-check` | reads the committed abstract into a wrapper die and times the committed models against the block at each corner |
