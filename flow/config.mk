@@ -55,12 +55,15 @@ export SCAN_CHAINS := 16
 export THREADS := 8
 export SEED := 42
 
-# Hold margin of the shift mode's repair (flow/shift_hold.tcl)
+# Hold margins of the shift mode's repair (flow/shift_hold.tcl)
 # Shift hold is repaired at placement estimates only, since one session
 # cannot time both modes' port budgets. On V2's tree the worst shift hold
 # went from -0.257 ns at ff and -0.138 ns at ss with placement estimates
-# (run V3f) to -0.337 and -0.592 ns routed (V2b).
-export SHIFT_HOLD_MARGIN ?= 0.3
+# (run V3f) to -0.337 and -0.592 ns routed (V2b). Run R5p measured the
+# loss per tree: the cfg_clk tree's registers need the 0.3 ns margin, the
+# others lost under 0.18 ns at the first percentile.
+export SHIFT_HOLD_MARGIN_CFG ?= 0.3
+export SHIFT_HOLD_MARGIN ?= 0.15
 
 # Setup margin of the repairs on the fresh global route (flow/grt_repair.tcl)
 # The worst endpoint moved by 0.3 to 0.5 ns between routes of the same
