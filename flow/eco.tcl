@@ -59,8 +59,48 @@ proc route_changes {before} {
   global_connect
   unroute_changes $before
   global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
-  detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+  route_stale_again
   check_antennas
+}
+
+# Detailed route, taking the wires off untouched nets that the router refuses
+# Next to new and resized cells the router picks new access points for
+# pins of cells that did not change, and then finds their old wires
+# stale: in run R5e it stopped ten minutes in, in its first pass, on 234
+# untouched reset and clock gate nets (DRT-1010, a non-orthogonal wire).
+# Their wires are taken off and the route runs again, at most three times.
+proc route_stale_again {} {
+  global reports
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set failed [catch {
+      tee -variable output [list detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1 \
+        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
+    } message]
+    if {!$failed} {
+      return
+    }
+    set stale [dict create]
+    foreach line [split $output "\n"] {
+      if {[regexp {ERROR DRT-(1010|1231)\].*\mnet ([^ ,]+)} $line -> code name]} {
+        dict set stale $name 1
+      }
+    }
+    if {[dict size $stale] == 0} {
+      error "eco: detailed_route failed without a stale wire to take off: $message"
+    }
+    foreach name [dict keys $stale] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: the router named net $name, which the database does not have"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: route $attempt stopped on [dict size $stale] nets with stale wires, which are routed again"
+  }
+  error "eco: detailed_route still stopped on stale wires after three attempts"
 }
 
 # Time the routed design on its own extraction
