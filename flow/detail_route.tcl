@@ -17,8 +17,13 @@ file mkdir $reports
 # The route of run U3b still had 6,677 violations after ten passes of
 # 5 to 14 minutes each, so the pass count is bounded and the stage
 # always ends with a database. What is left is reported, never hidden.
+# The router also writes its violation report after each pass from the
+# second (6_2_route_drc.rpt-N.rpt), so that a route stopped before its
+# end still leaves the map of its last pass: R6's route, still in pass 13
+# (725 violations after pass 12) when its session ended, left none.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/6_2_route_drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+detailed_route -output_drc $reports/6_2_route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
 puts "detail_route: [drt::detailed_route_num_drvs] routing violations after the route"
 
 # Report the antennas that the router's detours made

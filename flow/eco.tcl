@@ -64,14 +64,19 @@ proc route_changes {before} {
 }
 
 # Detailed route, taking the wires off untouched nets that the router refuses
-# Next to new and resized cells the router picks new access points for
-# pins of cells that did not change, and then finds their old wires
-# stale: in run R5e it stopped ten minutes in, in its first pass, on 234
-# untouched reset and clock gate nets (DRT-1010, a non-orthogonal wire).
-# Their wires are taken off and the route runs again, at most three times.
+# After the changes the router can refuse the old wires of nets that no
+# change touched (why was not found; odb holds no such wire before the
+# route, by a scratch scan of R5e's steps): in run R5e it stopped ten
+# minutes in, in its first pass, on 234
+# untouched nets (DRT-1010, a non-orthogonal wire), most of them reset tree
+# leaves and clock gate copies. Their wires are taken off and the route
+# runs again. Each attempt stops on the next nets that it reaches (230,
+# 175 and 109 in R5e's three), so the route runs again as long as the
+# count falls, at most eight times; each attempt repeats pin access.
 proc route_stale_again {} {
   global reports
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set last 1000000000
+  for {set attempt 1} {$attempt <= 8} {incr attempt} {
     set failed [catch {
       tee -variable output [list detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1 \
         -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
@@ -88,6 +93,10 @@ proc route_stale_again {} {
     if {[dict size $stale] == 0} {
       error "eco: detailed_route failed without a stale wire to take off: $message"
     }
+    if {[dict size $stale] >= $last} {
+      error "eco: detailed_route stopped on [dict size $stale] nets with stale wires, no fewer than the attempt before"
+    }
+    set last [dict size $stale]
     foreach name [dict keys $stale] {
       set net [[ord::get_db_block] findNet $name]
       if {$net eq "NULL"} {
@@ -100,7 +109,7 @@ proc route_stale_again {} {
     }
     puts "eco: route $attempt stopped on [dict size $stale] nets with stale wires, which are routed again"
   }
-  error "eco: detailed_route still stopped on stale wires after three attempts"
+  error "eco: detailed_route still stopped on stale wires after eight attempts"
 }
 
 # Time the routed design on its own extraction
