@@ -65,8 +65,9 @@ proc route_changes {before} {
 
 # Detailed route, taking the wires off untouched nets that the router refuses
 # After the changes the router can refuse the old wires of nets that no
-# change touched (why was not found; odb holds no such wire before the
-# route, by a scratch scan of R5e's steps): in run R5e it stopped ten
+# change touched (the cause was not found: a scratch session that repeated
+# the stage's steps on R5p's route found no such wire in the database
+# before the route): in run R5e it stopped ten
 # minutes in, in its first pass, on 234
 # untouched nets (DRT-1010, a non-orthogonal wire), most of them reset tree
 # leaves and clock gate copies. Their wires are taken off and the route

@@ -18,9 +18,9 @@ Every class of V2b's misses has a change on main since then, listed in the next 
 | Flow parasitics 5.4% C and 20% R below sign-off's | per-corner layer and via RC from the calibre rules in every stage, and one extraction per corner in the final stage (`flow/layer_rc.tcl`) | on routed gcd the final stage gives the calibre extraction's slack at every corner | RC1 (`runs/rc_1_correlation.rst`) | `897f45c`, `1d1ac57` |
 | Clock pin slew 298 ps, insertion 3.987 / 3.615 / 3.654 ns, skews 0.875 and 1.156 ns | leaf gate copies of at most 8 registers within 100 um on `sdlclkp_4`, feed cells beside the roots, bottom nodes of up to 16 within 300 um, test enables of the copies buffered again | at placement estimates and ss: insertion 3.297 (core), 3.129 (cfg) and 2.718 ns (smp); skews 0.400 (core) and 0.401 ns (smp), core/cfg crossings -0.261 and +0.369 ns; no clock pin over 150 ps at tt (424 over 120 ps) | W18 (`runs/route_9_tree.rst`) | `956061b` to `188ae02` |
 | Reset release spread 1.681 ns | estimator reset planted like a clock tree from its synchronizer at the centre of its pins, early leaves delayed | 0.623 ns at placement estimates; removal at ff +1.042 ns, recovery at ss +7.736 ns (own timer session) | W18 | `aa4fae4`, `54d8058` |
-| Shift hold -0.592 ns, hold at SRAM pins at tt | shift hold stage with a 0.3 ns margin, tt among the global route corners | shift hold +0.928, +0.238 and +0.434 ns at ss, ff and tt at placement estimates | P4 | `27b7362` |
+| Shift hold -0.592 ns, hold at SRAM pins at tt | shift hold stage, tt among the global route corners; since `a3bccc4` its margin is set by clock tree, 0.3 ns on `cfg_clk`'s and 0.15 ns on the others, from the loss measured on R5p | shift hold +0.398, +0.126 and +0.206 ns at ss, ff and tt at placement estimates, with 1,273 hold buffers instead of 14,933 | R6 (`runs/route_15_shift_margin.rst`), P4 | `a3bccc4`, `27b7362` |
 | rtl: 1,186 registers not shown equal | synthesis keeps every register bit apart and in its RTL encoding; chains end on a flop that resets to 0 | every register of the placed netlist proved | equiv-1d (`runs/equiv_1_names.rst`) | `32fada2`, `e4b8323` |
-| IR at sign-off's default sources (0.06%) | supply pins only at the met5 strap ends on the west and east edges, where the top feeds the block | not yet measured | | `7a801d7` |
+| IR at sign-off's default sources (0.06%) | supply pins only at the met5 strap ends on the west and east edges, where the top feeds the block | 0.327% VDD, 0.314% VSS with sign-off fed at the 260 and 264 strap-end pin shapes (`signoff run --only ir` on R5p's final database, whose signal route is unfinished) | R5p-ir (`runs/route_15_shift_margin.rst`) | `7a801d7` |
 
 The routed layout of run R5p, R5's detailed route bounded at its fourth pass with 15,332 router violations left, through the final stage and GDS (not a clean route, and not signed off):
 
@@ -44,7 +44,7 @@ The routed layout of run R5p, R5's detailed route bounded at its fourth pass wit
 | LVS | clean | 80 shorts from the unfinished route; all else matched | V2b | `1243ad1` |
 | Antenna | clean | 157 nets: missed | V2b | `1243ad1` |
 | Slew and capacitance | Liberty and SDC limits | 530 slew misses at ss and 5 at tt (`cfg_clk` tree lines), no capacitance miss, on R5p's unfinished route without diodes: missed; V2b: 5,221 and 10 | R5p, V2b | `0544806`, `1243ad1` |
-| Static IR drop per rail | at most 3% | 0.049% VDD, 0.061% VSS (sign-off's default sources over all top straps) | V2b | `1243ad1` |
+| Static IR drop per rail | at most 3% | 0.327% VDD (5.89 mV), 0.314% VSS (5.64 mV), fed at the met5 strap ends only, on R5p's final database (signal route unfinished; the grid is whole); V2b: 0.049% and 0.061% fed over all top straps | R5p-ir | `0544806` |
 | Idle power ratio | at most 15% | 6.00% (7.118 over 118.557 mW, tt, sign-off's SPEF) | V2b, `scripts/idle_power.sh` | `1243ad1` |
 | Flops behind clock gates | at least 90% | 99.0% | V2b, `scripts/gated_flops.tcl` | `1243ad1` |
 | Starting utilization | 45% | 44.51% | V2b, `scripts/utilization.tcl` | `1243ad1` |
@@ -63,10 +63,10 @@ Open items, beyond the misses in the table:
 - No detailed route has finished since V2's, which took 4 h 18 min and left 1,511 violations. R5's route on the current region plan (14 threads) fell to 1,142 violations after its 14th pass in 3 h 19 min, mostly met1 and met2 shorts and spacing, and its last passes ran on one or two threads for 20 to 50 minutes each (`runs/route_14_margin.rst`). The aim of 0 violations within 2 hours is missed on that showing. The probe R5p (`scripts/overflow_map.py --drc` on its router report after pass 3) puts every violation in the west strip (x 0 to 300 um) and the north and south bands, none in the macro field; the 100 x 200 um area by the west clock ports holds 73% cell area and 1,440 of the 14,629 violations.
 - The density aims of the region plan are not met: at most 50% in a 100 um bin beside a macro and 60% anywhere. Placement P3 has 8 bins over 60% (worst 65%) and 22 beside a macro over 50%, most along the field's south face, because the bands hold their units at 52 to 54% and only the west strip and the field's channels have room (`runs/place_4_regions.rst`). Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
 - The antenna diodes go in on the routed design, in the ECO stage, with its repair on the extracted parasitics, and one route takes both (`0544806`); one more diode round follows if that route breaks the antenna rule again. That stage has not yet run. R5 leaves 609 nets over the antenna ratio after its guard buffers and jumpers, and 290 pins over their slew or capacitance limit, most on tree lines and reset branches, which repair leaves alone (`cfg_clk_line18_1/A` 1.15 ns against 0.75 ns at ss).
-- Shift hold is repaired at placement estimates only. Reading both modes into one session lost the port budgets' reference pins, which gave false hold misses of the whole insertion delay (P4), so the shift stage keeps a 0.3 ns margin instead.
+- Shift hold is repaired at placement estimates only. Reading both modes into one session lost the port budgets' reference pins, which gave false hold misses of the whole insertion delay (P4), so the shift stage keeps a margin instead: since `a3bccc4` 0.3 ns on the `cfg_clk` tree and 0.15 ns on the others. On R5p's unfinished route the other trees lost up to 0.27 ns at a few endpoints (0.04 to 0.18 ns at the first percentile), so a shift hold miss after routing is possible there; the ECO stage repairs hold in the functional mode only, and no routed sign-off has yet read shift hold with these margins.
 - The trees' insertion at placement estimates is still above the aims of 3.0 ns (core and cfg) and 2.6 ns (smp) that leave room for routing: 3.297, 3.129 and 2.718 ns with `scripts/clock_tree.tcl` on the committed tree stage (run W18, `runs/route_9_tree.rst`), and 3.460, 3.531 and 3.080 ns with global route estimates on W13's tree, where `smp_clk` skew reads 0.709 ns because its free registers lie in the control unit in the south band. Roots at their trees' centroids raised core insertion to 4.014 ns (W6), and a double-width rule on the trunks kept global routing from converging (W17); both were taken out. With a line repeater every 1,000 um (`0972fb1`) the tree stage's own report reads a worst insertion of 3.471 ns (core) and 3.388 ns (cfg) at placement estimates in R3, against 3.311 and 3.246 ns in R2 with 2,000 um.
 - Tree and reset lines that cross the macro field run in its channels on met1 and met2: in R5's global route 273 of 991 tree and reset nets have over 100 um there (the estimator reset line `est_reset_rst_line46_1` 1,337 um, the clock line `est_clk_line70_1` 970 um), although the flow gives clock nets met3 and met4 (`flow/route_layers.tcl`); a fresh global route of R5's tree database in a scratch session put `est_clk_line70_1` on 1,034 um of met1 and met2 as well. The SRAMs block met1 to met4 and met5 holds the supply straps, so the channels between the SRAMs are the only way across. The cause of the clock nets' lower layers was not found. The channels themselves held no router violation after pass 3 of the probe R5p, but the lines' slew and delay grow on met1 and met2 (`runs/route_14_margin.rst`).
-- The static IR drop with the supply fed at the strap ends alone has not been measured. Sign-off's ir check stopped on P6's global route (extraction found no routed net), so it needs a detailed route (`runs/views_2_check.rst`).
+- The static IR drop with the supply fed at the strap ends alone was measured on R5p's final database only (0.327% VDD, 0.314% VSS), whose signal route is unfinished and which has no ECO; its supply grid is whole, but the figure has not been read on a clean route.
 - The hand-off views have been built from a placed database of commit `ec02dfc` (which `handoff/` holds) and from P6's global route, never from a routed one. `make views-check` fails at every corner on four windows of the timing models, from two faults of OpenROAD's `write_timing_model` shown on an 11-cell case (`tests/views/writer.sh`): it keeps only the latest path to an output edge (`axi_irq`'s earliest arrival 0.562 ns late at ss), and takes the capture clock's insertion off the setup arcs of inputs under a max delay that ignores clock latency (`smp_clk_valid`, and `scan_in[0]` and `scan_in[1]`, whose budget the functional constraints now give to the sample clock since `f30ccbc`). Sign-off's `rebuilt` check compares `handoff/` with `build/csce/views_out` and fails until both come from a final routed run (`runs/views_2_check.rst`).
 - The two surviving mutants of the current draw (15 and 19, at `0972fb1`) are explained in `doc/testbench.rst`, with the earlier draw's mutant 23, which the SSS change took out of the draw.
 - The restart test has run with SDF delays only on P6's global route, 5 restarts at ss and at ff, both without a timing miss or an unknown value (`runs/sdf_1_restart.rst`). The whole run of 100 restarts takes 7 to 10 hours in Icarus, and an attempt at ss stopped at its hour's limit near core cycle 11,200 of 114,373.
