@@ -1146,3 +1146,63 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 15,332 (router)
      - 
      - ``route_14_margin.rst``
+   * - route-11 (R5r)
+     - ``09fb516`` with R5's database
+     - second detailed route of R5's database bounded at pass 11, 11 threads; stopped in pass 1 once R6's shift stage replaced R5's database
+     - 
+     - 
+     - 
+     - 0
+     - 76,543 after pass 0
+     - 
+     - ``route_15_shift_margin.rst``
+   * - shift-2 (R6)
+     - ``a3bccc4`` with R5's tree database
+     - shift hold stage with margins by tree (0.3 ns ``cfg_clk``, 0.15 ns others): 1,273 hold buffers against 14,933, 155 s; bins over 60%: 85 against 154
+     - 
+     - 
+     - +0.126 (ff, shift)
+     - 
+     - 
+     - 
+     - ``route_15_shift_margin.rst``
+   * - grt-46 (R6)
+     - ``a3bccc4``
+     - both global route stages on R6's shift database, 4 threads (1,807 and 2,140 s); 103 bins over 60% against 166
+     - -0.305
+     - -13.920
+     - +0.025 (ff, ``cfg_clk``)
+     - 0
+     - 
+     - 
+     - ``route_15_shift_margin.rst``
+   * - route-12 (R6)
+     - ``a3bccc4`` with R6's database
+     - detailed route on 14 threads, passes to 16; 725 violations after pass 12 at 2 h 46 min (R5: 1,477), stopped in pass 13 before landing, no database
+     - 
+     - 
+     - 
+     - 0
+     - 725 after pass 12
+     - 
+     - ``route_15_shift_margin.rst``
+   * - eco-1 (R5e)
+     - ``0544806`` to ``5a50674`` with R5p's route
+     - ECO stage with one route pass: extraction, 2,453 diodes, repair and legalization ran; the route stopped in its first pass on stale wires of untouched nets (DRT-1010): 234 nets in the first run, 230, 175 and 109 in the second run's three attempts
+     - -0.033 (before, flow extraction)
+     - -0.033
+     - +0.814 (ss)
+     - 
+     - 
+     - 
+     - ``route_15_shift_margin.rst``
+   * - ir-1 (R5p-ir)
+     - ``0544806`` with R5p's final database
+     - ``signoff run --only ir``, supply fed at the met5 strap ends only: 0.327% VDD, 0.314% VSS (limit 3%), 840 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_15_shift_margin.rst``
