@@ -58,7 +58,7 @@ The routed layout of run R5p, R5's detailed route bounded at its fourth pass wit
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | V2b | `1243ad1` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% | `make ci` | `0972fb1` |
 
-`make ci` passed from a clean checkout with an empty home folder in 1,302 s at `0544806`, with a detailed route running beside it. CI runs the flow through placement only; the stages after it run in `make signoff`, and the later commits change only records and the README.
+`make ci` passed from a clean checkout with an empty home folder in 1,172 s at `355db13`, with a detailed route running beside it. CI runs the flow through placement only; the stages after it run in `make signoff`, and the later commits change only records and the README.
 
 Open items, beyond the misses in the table:
 
