@@ -1178,7 +1178,7 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - ``route_15_shift_margin.rst``
    * - route-12 (R6)
      - ``a3bccc4`` with R6's database
-     - detailed route on 14 threads, passes to 16; 725 violations after pass 12 at 2 h 46 min (R5: 1,477), stopped in pass 13 before landing, no database
+     - detailed route on 14 threads, passes to 16; 725 violations after pass 12 at 2 h 46 min (R5: 1,477), stopped in pass 13 at the session's end, no database
      - 
      - 
      - 

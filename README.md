@@ -10,7 +10,7 @@ The design is not signed off. The last whole sign-off ran on run V2b: run V2's d
 
 Every class of V2b's misses has a change on main since then, listed in the next table with the figures of the stages it has reached. None has been through a clean detailed route or a whole sign-off yet: the next `make signoff` from a clean checkout takes them through, and until then the misses stay open. RTL freeze is declared at commit `04381d6`. Two RTL changes have followed, each with its reason from a slack report: the pipelined AXI4-Lite read of `b457fb5` (V2b) and the SSS sums in four groups of `020c3b9` (R1 and Q3). The outline is fixed at 1,768 x 2,652 um (45% starting utilization, 1.5:1), and the flow pins it (`DIE_WIDTH` in `flow/config.mk`). Since `cef1f4f` synthesis maps the SSS detector and the spread estimator for delay, which adds 14,400 um2 of cells and takes the placed utilization to 46.0% (run P8). The own utilization check keeps its 45% within 0.5 points, so that item is listed as open in `signoff/pending`. Since `020c3b9` the SSS detector sums its terms in four registered groups instead of two halves, with the same latency and the same results, since the half sums' path read -1.368 ns at global route in run Q3 and -2.811 ns before repair in R1. The global route is two stages, each with repair: the second routes again in a new session and repairs on that route's estimate (`flow/grt_repair.tcl`). Neither puts in antenna diodes any more (`b16e4ad`): in runs P8d and R1 the diodes took `core_clk` from -0.135 ns after setup repair to about -1.55 ns. Both stages put a receiving buffer beside each gate that a long run takes over five times its antenna limit and add the router's jumpers (`flow/antennas.tcl`); the diodes go in on the routed design, in the ECO stage ahead of its timing repair (`flow/eco.tcl`). Since `0972fb1` the tree lines get a repeater every 1,000 um instead of 2,000 um, since the router put part of a 1,808 um estimator line on met2 and met1, where it took 1.94 ns. Since `3d3a12d` the second stage repairs setup once more after the reroute of its first repair. Run R3 (`0972fb1`) ends global route at -0.335 ns on `core_clk` at ss (54 endpoints) and run R4 (`3d3a12d`) at -0.557 ns (20 endpoints), -0.315 ns on a fresh route of R4's database; hold is met, there is no overflow, and about 600 nets are left for the ECO's diodes. The second stage's setup repairs in R3 and R4 ended within 0.02 ns, and the loss came from the incremental reroutes after them (`runs/route_13_guards.rst`). Since `09fb516` those repairs aim 0.3 ns above zero (`SETUP_REPAIR_MARGIN`): run R5 took R4's first stage through the second at -0.153 ns (21 endpoints, TNS -0.826 ns), within the 0.2 ns gate for detailed routing, with hold met at ff and tt and no overflow (`runs/route_14_margin.rst`). R5's detailed route on 14 threads is the first of the current region plan: it fell from 76,543 violations after the first pass to 1,142 after the 14th, in 3 h 19 min, with passes of 20 to 50 minutes at the end, on one or two threads in a few crowded places; it could not end within the session and was stopped in its 15th pass, with 1,142 violations after the 14th, at 3 h 19 min. A second route of R5's database bounded at its fourth pass (run R5p, 12 threads, the same counts at every pass) put every violation in the west strip and the bands, none in the macro field, in 100 um tiles whose cells fill 57 to 73% against the aims of 50 and 60%; its final stage reads `core_clk` +0.072 ns at ss on the flow's own extraction, setup met at every corner and hold met but for three `core_clk` to `cfg_clk` crossings at ff (-0.026 ns), on a route that still has its shorts and no diodes. The ECO stage (`flow/eco.tcl`, since `0544806` diodes and repair before one route of all changes) has still not run on a routed database.
 
-Since `a3bccc4` the shift hold stage sets its margin by clock tree: R5's shift stage had put 14,933 hold buffers (149,000 um2, 11% of the cells' area) into the bands for about 40 failing endpoints, because its single 0.3 ns margin covered nearly every scan hop, and R5p showed that only the `cfg_clk` tree loses that much from placement estimates to the routed SPEF. Run R6 took R5's tree database through the new stage (1,273 hold buffers) and both global route stages: 103 100 um bins over 60% against 166, no overflow, hold met, `core_clk` -0.305 ns at ss (106 endpoints) at the end, 0.1 ns outside the gate for detailed routing. R6's detailed route on 14 threads had 725 violations after pass 12 at 2 h 46 min (R5: 1,477), but its late passes took as long as R5's, on one thread, and it was stopped in pass 13 before landing, without a database (`runs/route_15_shift_margin.rst`). The detailed route now writes its violation report after every pass, so that a stopped route leaves its map. The ECO stage ran for the first time, on R5p's unfinished route (run R5e): extraction, 2,453 diodes, repair and legalization ran, and its route stopped in its first pass on the old wires of untouched nets (DRT-1010); the stage now takes those wires off and routes again while their number falls (`5a50674`, `da02742`), and no ECO route has yet got through its first pass. The IR drop with the supply fed at the met5 strap ends only reads 0.327% (VDD) and 0.314% (VSS) on R5p's final database (run R5p-ir).
+Since `a3bccc4` the shift hold stage sets its margin by clock tree: R5's shift stage had put 14,933 hold buffers (149,000 um2, 11% of the cells' area) into the bands for about 40 failing endpoints, because its single 0.3 ns margin covered nearly every scan hop, and R5p showed that only the `cfg_clk` tree loses that much from placement estimates to the routed SPEF. Run R6 took R5's tree database through the new stage (1,273 hold buffers) and both global route stages: 103 100 um bins over 60% against 166, no overflow, hold met, `core_clk` -0.305 ns at ss (106 endpoints) at the end, 0.1 ns outside the gate for detailed routing. R6's detailed route on 14 threads had 725 violations after pass 12 at 2 h 46 min (R5: 1,477), but its late passes took as long as R5's, on one thread, and it was stopped in pass 13 at the session's end, without a database (`runs/route_15_shift_margin.rst`). The detailed route now writes its violation report after every pass, so that a stopped route leaves its map. The ECO stage ran for the first time, on R5p's unfinished route (run R5e): extraction, 2,453 diodes, repair and legalization ran, and its route stopped in its first pass on the old wires of untouched nets (DRT-1010); the stage now takes those wires off and routes again while their number falls (`5a50674`, `da02742`), and no ECO route has yet got through its first pass. The IR drop with the supply fed at the met5 strap ends only reads 0.327% (VDD) and 0.314% (VSS) on R5p's final database (run R5p-ir).
 
 | V2b miss | Change on main | Figure since, not routed | Run | Commit |
 |---|---|---|---|---|
