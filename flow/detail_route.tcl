@@ -19,8 +19,8 @@ file mkdir $reports
 # always ends with a database. What is left is reported, never hidden.
 # The router also writes its violation report after each pass from the
 # second (6_2_route_drc.rpt-N.rpt), so that a route stopped before its
-# end still leaves the map of its last pass: R6's route, still in pass 13
-# (725 violations after pass 12) when its session ended, left none.
+# end still leaves the map of its last pass: R6's route, still in pass 14
+# (573 violations after pass 13) when its session ended, left none.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/6_2_route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)

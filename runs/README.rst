@@ -1178,12 +1178,12 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - ``route_15_shift_margin.rst``
    * - route-12 (R6)
      - ``a3bccc4`` with R6's database
-     - detailed route on 14 threads, passes to 16; 725 violations after pass 12 at 2 h 46 min (R5: 1,477), stopped in pass 13 at the session's end, no database
+     - detailed route on 14 threads, passes to 16; 573 violations after pass 13 at 3 h 33 min (R5: 1,142 at 3 h 19 min), stopped in pass 14 at the session's end, no database
      - 
      - 
      - 
      - 0
-     - 725 after pass 12
+     - 573 after pass 13
      - 
      - ``route_15_shift_margin.rst``
    * - eco-1 (R5e)

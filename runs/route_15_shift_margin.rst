@@ -225,8 +225,13 @@ R6's detailed route
      - 34.4
      - 1,477
      - 31.6
+   * - 13
+     - 573
+     - 46.9
+     - 1,142
+     - 50.3
 
-From pass 4 on R6 has 25 to 56% fewer violations than R5 after the same pass, but the late passes take as long: pass 12 used 39 min of CPU in 34 min, about one thread, and removed 24 violations. At 2 h 46 min after the stage's start (R5: 2 h 29 min at pass 12) the route was in pass 13 on one thread, and it could not reach pass 16 within the session. It was stopped at the session's end; no database and no violation report were written, so where the last 725 lie is not known. ``flow/detail_route.tcl`` now has the router write its report after every pass (``-drc_report_iter_step 1``, tried on OpenROAD-flow-scripts' gcd in a scratch folder: ``drc.rpt-1.rpt`` and ``drc.rpt-2.rpt`` held 223 and 174 violations, the counts of passes 1 and 2), so that the next stopped route leaves its map.
+From pass 4 on R6 has 25 to 56% fewer violations than R5 after the same pass, but the late passes take as long: pass 12 used 39 min of CPU in 34 min, about one thread, and removed 24 violations, and pass 13 took 47 min. At 3 h 33 min after the stage's start (R5: 3 h 19 min at pass 13) the route was in pass 14 on one thread, and it could not reach pass 16 within the session. It was stopped at the session's end; no database and no violation report were written, so where the last 573 lie is not known. ``flow/detail_route.tcl`` now has the router write its report after every pass (``-drc_report_iter_step 1``, tried on OpenROAD-flow-scripts' gcd in a scratch folder: ``drc.rpt-1.rpt`` and ``drc.rpt-2.rpt`` held 223 and 174 violations, the counts of passes 1 and 2), so that the next stopped route leaves its map.
 
 The aim of 0 violations within 2 hours is missed again. Fewer cells in the bands halved the violations of the late passes but did not shorten them: they are spent in a few places, one worker at a time.
 

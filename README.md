@@ -10,11 +10,11 @@ The design is not signed off. The last whole sign-off ran on run V2b: run V2's d
 
 Every class of V2b's misses has a change on main since then, listed in the next table with the figures of the stages it has reached. None has been through a clean detailed route or a whole sign-off yet: the next `make signoff` from a clean checkout takes them through, and until then the misses stay open. RTL freeze is declared at commit `04381d6`. Two RTL changes have followed, each with its reason from a slack report: the pipelined AXI4-Lite read of `b457fb5` (V2b) and the SSS sums in four groups of `020c3b9` (R1 and Q3). The outline is fixed at 1,768 x 2,652 um (45% starting utilization, 1.5:1), and the flow pins it (`DIE_WIDTH` in `flow/config.mk`). Since `cef1f4f` synthesis maps the SSS detector and the spread estimator for delay, which adds 14,400 um2 of cells and takes the placed utilization to 46.0% (run P8). The own utilization check keeps its 45% within 0.5 points, so that item is listed as open in `signoff/pending`. Since `020c3b9` the SSS detector sums its terms in four registered groups instead of two halves, with the same latency and the same results, since the half sums' path read -1.368 ns at global route in run Q3 and -2.811 ns before repair in R1. The global route is two stages, each with repair: the second routes again in a new session and repairs on that route's estimate (`flow/grt_repair.tcl`). Neither puts in antenna diodes any more (`b16e4ad`): in runs P8d and R1 the diodes took `core_clk` from -0.135 ns after setup repair to about -1.55 ns. Both stages put a receiving buffer beside each gate that a long run takes over five times its antenna limit and add the router's jumpers (`flow/antennas.tcl`); the diodes go in on the routed design, in the ECO stage ahead of its timing repair (`flow/eco.tcl`). Since `0972fb1` the tree lines get a repeater every 1,000 um instead of 2,000 um, since the router put part of a 1,808 um estimator line on met2 and met1, where it took 1.94 ns. Since `3d3a12d` the second stage repairs setup once more after the reroute of its first repair. Run R3 (`0972fb1`) ends global route at -0.335 ns on `core_clk` at ss (54 endpoints) and run R4 (`3d3a12d`) at -0.557 ns (20 endpoints), -0.315 ns on a fresh route of R4's database; hold is met, there is no overflow, and about 600 nets are left for the ECO's diodes. The second stage's setup repairs in R3 and R4 ended within 0.02 ns, and the loss came from the incremental reroutes after them (`runs/route_13_guards.rst`). Since `09fb516` those repairs aim 0.3 ns above zero (`SETUP_REPAIR_MARGIN`): run R5 took R4's first stage through the second at -0.153 ns (21 endpoints, TNS -0.826 ns), within the 0.2 ns gate for detailed routing, with hold met at ff and tt and no overflow (`runs/route_14_margin.rst`). R5's detailed route on 14 threads is the first of the current region plan: it fell from 76,543 violations after the first pass to 1,142 after the 14th, in 3 h 19 min, with passes of 20 to 50 minutes at the end, on one or two threads in a few crowded places; it could not end within the session and was stopped in its 15th pass, with 1,142 violations after the 14th, at 3 h 19 min. A second route of R5's database bounded at its fourth pass (run R5p, 12 threads, the same counts at every pass) put every violation in the west strip and the bands, none in the macro field, in 100 um tiles whose cells fill 57 to 73% against the aims of 50 and 60%; its final stage reads `core_clk` +0.072 ns at ss on the flow's own extraction, setup met at every corner and hold met but for three `core_clk` to `cfg_clk` crossings at ff (-0.026 ns), on a route that still has its shorts and no diodes. The ECO stage (`flow/eco.tcl`, since `0544806` diodes and repair before one route of all changes) has still not run on a routed database.
 
-Since `a3bccc4` the shift hold stage sets its margin by clock tree: R5's shift stage had put 14,933 hold buffers (149,000 um2, 11% of the cells' area) into the bands for about 40 failing endpoints, because its single 0.3 ns margin covered nearly every scan hop, and R5p showed that only the `cfg_clk` tree loses that much from placement estimates to the routed SPEF. Run R6 took R5's tree database through the new stage (1,273 hold buffers) and both global route stages: 103 100 um bins over 60% against 166, no overflow, hold met, `core_clk` -0.305 ns at ss (106 endpoints) at the end, 0.1 ns outside the gate for detailed routing. R6's detailed route on 14 threads had 725 violations after pass 12 at 2 h 46 min (R5: 1,477), but its late passes took as long as R5's, on one thread, and it was stopped in pass 13 at the session's end, without a database (`runs/route_15_shift_margin.rst`). The detailed route now writes its violation report after every pass, so that a stopped route leaves its map. The ECO stage ran for the first time, on R5p's unfinished route (run R5e): extraction, 2,453 diodes, repair and legalization ran, and its route stopped in its first pass on the old wires of untouched nets (DRT-1010); the stage now takes those wires off and routes again while their number falls (`5a50674`, `da02742`), and no ECO route has yet got through its first pass. The IR drop with the supply fed at the met5 strap ends only reads 0.327% (VDD) and 0.314% (VSS) on R5p's final database (run R5p-ir).
+Since `a3bccc4` the shift hold stage sets its margin by clock tree: R5's shift stage had put 14,933 hold buffers (149,000 um2, 11% of the cells' area) into the bands for about 40 failing endpoints, because its single 0.3 ns margin covered nearly every scan hop, and R5p showed that only the `cfg_clk` tree loses that much from placement estimates to the routed SPEF. Run R6 took R5's tree database through the new stage (1,273 hold buffers) and both global route stages: 103 100 um bins over 60% against 166, no overflow, hold met, `core_clk` -0.305 ns at ss (106 endpoints) at the end, 0.1 ns outside the gate for detailed routing. R6's detailed route on 14 threads had 573 violations after pass 13 at 3 h 33 min (R5: 1,142 at 3 h 19 min), but its late passes took as long as R5's, on one thread, and it was stopped in pass 14 at the session's end, without a database (`runs/route_15_shift_margin.rst`). The detailed route now writes its violation report after every pass, so that a stopped route leaves its map. The ECO stage ran for the first time, on R5p's unfinished route (run R5e): extraction, 2,453 diodes, repair and legalization ran, and its route stopped in its first pass on the old wires of untouched nets (DRT-1010); the stage now takes those wires off and routes again while their number falls (`5a50674`, `da02742`), and no ECO route has yet got through its first pass. The IR drop with the supply fed at the met5 strap ends only reads 0.327% (VDD) and 0.314% (VSS) on R5p's final database (run R5p-ir).
 
 | V2b miss | Change on main | Figure since, not routed | Run | Commit |
 |---|---|---|---|---|
-| Routing, DRC, LVS shorts: 1,458 of 1,511 violations in the west strip | SRAM rows snapped from their own planned places (channels 66.5 to 73.4 um, against 59.5 um before), groups kept 20 um off the field's west and north faces, read words placed with their sources | bins over 60%: 8 against 10; bins beside a macro over 50%: 22 against 38; global route without overflow (met1 46.9%, met2 44.3% of the derated tracks) and 21 antenna nets left after the diodes, against 38 in V2; with the shift hold margin by tree (R6) 103 bins over 60% against R5's 166, and a detailed route with 725 violations after pass 12 against R5's 1,477, not finished | P3, P4c, R6 (`runs/place_4_regions.rst`, `runs/route_10_grt.rst`, `runs/route_15_shift_margin.rst`) | `df3da8e`, `812687b`, `a3bccc4` |
+| Routing, DRC, LVS shorts: 1,458 of 1,511 violations in the west strip | SRAM rows snapped from their own planned places (channels 66.5 to 73.4 um, against 59.5 um before), groups kept 20 um off the field's west and north faces, read words placed with their sources | bins over 60%: 8 against 10; bins beside a macro over 50%: 22 against 38; global route without overflow (met1 46.9%, met2 44.3% of the derated tracks) and 21 antenna nets left after the diodes, against 38 in V2; with the shift hold margin by tree (R6) 103 bins over 60% against R5's 166, and a detailed route with 573 violations after pass 13 against R5's 1,142, not finished | P3, P4c, R6 (`runs/place_4_regions.rst`, `runs/route_10_grt.rst`, `runs/route_15_shift_margin.rst`) | `df3da8e`, `812687b`, `a3bccc4` |
 | Setup, readback -2.099 ns at ss | pipelined AXI4-Lite read, one more `cfg_clk` cycle of latency (`doc/interface.rst`) | `cfg_clk` +3.510 ns after placement and +1.016 ns at global route after repair, with the calibre figures | P4, P4c | `b457fb5` |
 | Setup inside the core at global route, -1.224 ns in P6 (interpolator multipliers, SSS sums) | SSS detector and spread estimator mapped for delay (M1), coefficient registers moved to their multipliers, legalization after repair of only the changed cells; SSS sums in four registered groups; no diodes at global route, guard buffers and jumpers instead; tree lines repeated every 1,000 um | `core_clk` -0.153 ns at ss at the end of global route in R5 (21 endpoints, interpolator multipliers; -0.335 ns in R3, -0.557 ns in R4), hold met at ff and tt, `cfg_clk` +2.238 ns; ideal-clock slack of `u_sss` 5.764 ns (M1c: 4.749) | M1, R2 to R5 (`runs/synth_2_mapping.rst`, `runs/route_13_guards.rst`, `runs/route_14_margin.rst`) | `e3f1c61`, `cef1f4f`, `020c3b9`, `b16e4ad`, `0972fb1`, `3d3a12d`, `09fb516` |
 | Flow parasitics 5.4% C and 20% R below sign-off's | per-corner layer and via RC from the calibre rules in every stage, and one extraction per corner in the final stage (`flow/layer_rc.tcl`) | on routed gcd the final stage gives the calibre extraction's slack at every corner | RC1 (`runs/rc_1_correlation.rst`) | `897f45c`, `1d1ac57` |
@@ -58,11 +58,11 @@ The routed layout of run R5p, R5's detailed route bounded at its fourth pass wit
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | V2b | `1243ad1` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% | `make ci` | `0972fb1` |
 
-`make ci` passed from a clean checkout with an empty home folder in 1,172 s at `355db13`, with a detailed route running beside it. CI runs the flow through placement only; the stages after it run in `make signoff`, and the later commits change only records and the README.
+`make ci` passed from a clean checkout with an empty home folder in 1,172 s at `355db13`, with a detailed route running beside it. CI runs the flow through placement only; the stages after it run in `make signoff`, and the later commits change only records, the README and a comment in `flow/detail_route.tcl`.
 
 Open items, beyond the misses in the table:
 
-- No detailed route has finished since V2's, which took 4 h 18 min and left 1,511 violations. R6's route (fewer hold buffers, `a3bccc4`) reached 725 violations after pass 12 at 2 h 46 min and was stopped in pass 13; its last passes ran on one thread for 18 to 34 minutes each (`runs/route_15_shift_margin.rst`). R5's route on the current region plan (14 threads) fell to 1,142 violations after its 14th pass in 3 h 19 min, mostly met1 and met2 shorts and spacing, and its last passes ran on one or two threads for 20 to 50 minutes each (`runs/route_14_margin.rst`). The aim of 0 violations within 2 hours is missed on that showing. The probe R5p (`scripts/overflow_map.py --drc` on its router report after pass 3) puts every violation in the west strip (x 0 to 300 um) and the north and south bands, none in the macro field; the 100 x 200 um area by the west clock ports holds 73% cell area and 1,440 of the 14,629 violations.
+- No detailed route has finished since V2's, which took 4 h 18 min and left 1,511 violations. R6's route (fewer hold buffers, `a3bccc4`) reached 573 violations after pass 13 at 3 h 33 min and was stopped in pass 14; its last passes ran on one thread for 18 to 47 minutes each (`runs/route_15_shift_margin.rst`). R5's route on the current region plan (14 threads) fell to 1,142 violations after its 14th pass in 3 h 19 min, mostly met1 and met2 shorts and spacing, and its last passes ran on one or two threads for 20 to 50 minutes each (`runs/route_14_margin.rst`). The aim of 0 violations within 2 hours is missed on that showing. The probe R5p (`scripts/overflow_map.py --drc` on its router report after pass 3) puts every violation in the west strip (x 0 to 300 um) and the north and south bands, none in the macro field; the 100 x 200 um area by the west clock ports holds 73% cell area and 1,440 of the 14,629 violations.
 - The density aims of the region plan are not met: at most 50% in a 100 um bin beside a macro and 60% anywhere. Placement P3 has 8 bins over 60% (worst 65%) and 22 beside a macro over 50%, most along the field's south face, because the bands hold their units at 52 to 54% and only the west strip and the field's channels have room (`runs/place_4_regions.rst`). Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
 - The antenna diodes go in on the routed design, in the ECO stage, with its repair on the extracted parasitics, and one route takes both (`0544806`); one more diode round follows if that route breaks the antenna rule again. That stage has not yet run. R5 leaves 609 nets over the antenna ratio after its guard buffers and jumpers, and 290 pins over their slew or capacitance limit, most on tree lines and reset branches, which repair leaves alone (`cfg_clk_line18_1/A` 1.15 ns against 0.75 ns at ss).
 - Shift hold is repaired at placement estimates only. Reading both modes into one session lost the port budgets' reference pins, which gave false hold misses of the whole insertion delay (P4), so the shift stage keeps a margin instead: since `a3bccc4` 0.3 ns on the `cfg_clk` tree and 0.15 ns on the others. On R5p's unfinished route the other trees lost up to 0.27 ns at a few endpoints (0.04 to 0.18 ns at the first percentile), so a shift hold miss after routing is possible there; the ECO stage repairs hold in the functional mode only, and no routed sign-off has yet read shift hold with these margins.
