@@ -36,8 +36,11 @@ proc windows {} {
   return $rows
 }
 
-# Time the block and write its model
+# Time the block and write its models
+# The writer's own model goes to writer_raw_ss.lib. The corrected pair is
+# made as flow/views_lib.tcl makes it, from the same session.
 if {$step eq "block"} {
+  source flow/views_model.tcl
   read_liberty $::env(SLOW_LIB)
   read_verilog $case/writer_case.v
   link_design writer_case
@@ -45,14 +48,36 @@ if {$step eq "block"} {
   set channel [open $work/block.txt w]
   puts $channel [join [windows] "\n"]
   close $channel
-  write_timing_model -library_name writer_case_ss -cell_name writer_case $work/writer_case_ss.lib
+  write_timing_model -library_name writer_case_ss -cell_name writer_case $work/writer_raw_ss.lib
   puts "writer: block timed, model written"
+
+  # Correct the setup arcs and write the early model
+  set channel [open $work/writer_raw_ss.lib]
+  set text [read $channel]
+  close $channel
+  lassign [latency_shifts $text [latency_free_bounds $work/written.sdc]] shifts corrected
+  set text [shift_tables $text $shifts]
+  puts "writer: setup arcs given back their insertion: [join $corrected {, }]"
+  lassign [early_shifts $text 0.010] shifts moved
+  set early [shift_tables $text $shifts]
+  regsub {library \(writer_case_ss\)} $early {library (writer_case_ss_early)} early
+  puts "writer: early arcs moved: [join $moved {, }]"
+  foreach {name body} [list writer_case_ss.lib $text writer_case_ss_early.lib $early] {
+    set channel [open $work/$name w]
+    puts -nonewline $channel $body
+    close $channel
+  }
   exit 0
 }
 
 # Time the model in the wrapper and compare
 if {$step eq "model"} {
-  read_liberty $work/writer_case_ss.lib
+  if {$::env(WRITER_MODEL) eq "raw"} {
+    read_liberty $work/writer_raw_ss.lib
+  } else {
+    read_liberty $work/writer_case_ss.lib
+    read_liberty -min $work/writer_case_ss_early.lib
+  }
   read_verilog $case/wrapper.v
   link_design wrapper
   read_sdc $case/writer_case.sdc
