@@ -13,7 +13,7 @@ VIEWS_NETLIST := $(VIEWS_DIR)/csce.v $(VIEWS_DIR)/csce_pg.v
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/csce_$(corner).spef)
 VIEWS_SDC := $(VIEWS_DIR)/csce_func.sdc $(VIEWS_DIR)/csce_shift.sdc
 VIEWS_LEF := $(VIEWS_DIR)/csce.lef
-VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/csce_$(corner).lib)
+VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/csce_$(corner).lib $(VIEWS_DIR)/csce_$(corner)_early.lib)
 VIEWS_ALL := $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LEF) $(VIEWS_LIB)
 
 # The GDS is the final stage's, so it joins only views of that stage
@@ -74,11 +74,15 @@ $(VIEWS_WORK)/csce_func_undriven.sdc: $(FUNC_SDC)
 	sed '/^set_driving_cell/d' $< >> $@
 
 # Timing models, one session for each corner
-$(VIEWS_WORK)/lib.stamp: flow/views_lib.tcl flow/names.tcl flow/corners.tcl $(VIEWS_WORK)/csce_func_undriven.sdc $(VIEWS_SPEF) FORCE
+$(VIEWS_WORK)/lib.stamp: flow/views_lib.tcl flow/views_model.tcl flow/names.tcl flow/corners.tcl $(VIEWS_WORK)/csce_func_undriven.sdc $(VIEWS_SPEF) FORCE
 	$(stamp)
 
-$(VIEWS_DIR)/csce_%.lib: $(VIEWS_WORK)/lib.stamp
-	$(call timed,VIEWS_CORNER=$* $(OPENROAD) -log $(LOG_DIR)/views_lib_$*.log flow/views_lib.tcl)
+# Each session writes the late model and the early one beside it
+define views_model
+$(VIEWS_DIR)/csce_$(1).lib $(VIEWS_DIR)/csce_$(1)_early.lib &: $(VIEWS_WORK)/lib.stamp
+	$$(call timed,VIEWS_CORNER=$(1) $$(OPENROAD) -log $$(LOG_DIR)/views_lib_$(1).log flow/views_lib.tcl)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
 
 # Copy the generated abstract, models and constraints for committing
 handoff: $(VIEWS_LEF) $(VIEWS_LIB) $(VIEWS_SDC)

@@ -513,39 +513,57 @@ if {$step eq "block"} {
   exit 0
 }
 
-# The model of one corner in the wrapper, against the block's own timing
+# The models of one corner in the wrapper, against the block's own timing
+# The early model is read as the minimum library, as the top reads it.
 if {$step eq "model"} {
   set corner $::env(VIEWS_CORNER)
   set library $::env(VIEWS_CHECK_LIB_DIR)/csce_$corner.lib
+  set early_library $::env(VIEWS_CHECK_LIB_DIR)/csce_${corner}_early.lib
   set sdc $::env(VIEWS_CHECK_LIB_DIR)/csce_func.sdc
-  foreach path [list $library $sdc $work/csce_wrapper.v] {
+  foreach path [list $library $early_library $sdc $work/csce_wrapper.v] {
     need_file $path
   }
   set block_rows [read_table $work/block_$corner.txt]
-  if {[catch {
+  sta::redirect_string_begin
+  set status [catch {
     read_liberty $library
-    read_verilog $work/csce_wrapper.v
-    link_design csce_wrapper
-    read_sdc $sdc
-  } message]} {
-    give_up "cannot time the wrapper with [file tail $library] and [file tail $sdc]: $message"
+    read_liberty -min $early_library
+  } message]
+  set read_messages [sta::redirect_string_end]
+  if {!$status} {
+    set status [catch {
+      read_verilog $work/csce_wrapper.v
+      link_design csce_wrapper
+      read_sdc $sdc
+    } message]
   }
-  puts "views_check: wrapper at $corner with [file tail $library] and [file tail $sdc]"
-  set channel [open $library]
-  set text [read $channel]
-  close $channel
-  if {![regexp {nom_voltage\s*:\s*1\.(60|80|95)} $text -> volts]} {
-    fail "[file tail $library] has no nominal voltage of a kit corner"
+  if {$status} {
+    give_up "cannot time the wrapper with [file tail $library], [file tail $early_library] and [file tail $sdc]: $message"
   }
-  set corner_volts {ss 60 tt 80 ff 95}
-  if {[info exists volts] && $volts ne [dict get $corner_volts $corner]} {
-    fail "[file tail $library] is a model at 1.$volts V, not of $corner"
+  puts "views_check: wrapper at $corner with [file tail $library], [file tail $early_library] as the minimum library and [file tail $sdc]"
+
+  # The early model must pair with the late one
+  # A cell or arc that the reader cannot match leaves the late model's
+  # arc in place for early paths, with only a warning.
+  foreach line [lsearch -all -inline -regexp [split $read_messages "\n"] {^(Warning|\[WARNING)}] {
+    fail "reading the models: $line"
+  }
+  foreach path [list $library $early_library] {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp {nom_voltage\s*:\s*1\.(60|80|95)} $text -> volts]} {
+      fail "[file tail $path] has no nominal voltage of a kit corner"
+    } elseif {$volts ne [dict get {ss 60 tt 80 ff 95} $corner]} {
+      fail "[file tail $path] is a model at 1.$volts V, not of $corner"
+    }
   }
 
   # Compare the windows
-  # The model keeps every arc that the block's worst paths give, so the
-  # windows must agree to the tolerance below. It allows for the model's
-  # tables, which are looked up at the load instead of timed through it.
+  # The late model gives every latest window and the early one every
+  # earliest, so the windows must agree to the tolerance below. It allows
+  # for the models' tables, which are looked up at the load instead of
+  # timed through it.
   set tolerance 0.010
   set model [dict create]
   foreach row [port_timing] {

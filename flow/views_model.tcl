@@ -124,8 +124,14 @@ proc early_shifts {text limit} {
     foreach edge {rise fall} {
       set earliest [output_arrival $port $clock $clock_edge $edge min]
       set latest [output_arrival $port $clock $clock_edge $edge max]
-      if {$earliest eq "" || $latest eq ""} {
+      if {$latest eq ""} {
         error "views: no $edge path from [get_name $clock] to $pin for the early model"
+      }
+
+      # Keep the table of a path without a hold check
+      # The early arc is then never timed, at the top as in the block.
+      if {$earliest eq ""} {
+        continue
       }
       set offset [expr {$earliest - $latest}]
       dict set shifts [list $pin $related $type cell_$edge] $offset
