@@ -3,7 +3,7 @@ BEAMISH-CSCE integration
 
 BEAMISH-CSCE is delivered to the receiver top as a hard block of 1,768 x 2,652 um in sky130hd. You place it with its long west edge towards the FFT and the equalizer, feed its supplies at the ends of its met5 straps on the west and east edges, and time it either with its Liberty models or with its netlist and parasitics. This guide gives what you need for each of these, and says which figures are still open.
 
-Note that the views in ``handoff/`` were built from the placed database of an earlier revision, with ideal clocks and parasitics estimated from placement. The flow's views have since been built and read back on run P6's global-routed database (``6_1_grt.odb``), which has its clock trees but parasitics estimated from global routing, and the figures below that come from it say so. Every figure that depends on the final route is marked "not yet measured".
+Note that the views in ``handoff/`` were built from the placed database of an earlier revision, with ideal clocks and parasitics estimated from placement. The flow's views have since been built and read back on run P6's global-routed database (``6_1_grt.odb``), which has its clock trees but parasitics estimated from global routing, and on run R5p's final database, whose detailed route was stopped after its third pass with shorts left. The figures below that come from either say so. Every figure that depends on the final route is marked "not yet measured".
 
 Views
 -----
@@ -26,7 +26,9 @@ Views
    * - ``csce.lef``
      - the abstract: outline, pins, supply strap ends and obstructions
    * - ``csce_ss.lib``, ``csce_tt.lib``, ``csce_ff.lib``
-     - timing models of the functional mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - timing models of the functional mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with the latest output arrivals
+   * - ``csce_ss_early.lib``, ``csce_tt_early.lib``, ``csce_ff_early.lib``
+     - the earliest output arrivals of each corner, read as the minimum library beside the model of that corner
 
 Each generated file names its generator and the database that it came from in its first lines. The first line of a Liberty model also says whether its parasitics were extracted or estimated, and ``make views`` ends with the same statement for each corner. A database without detailed routes gets parasitics estimated from placement or global routing, with each corner's layer RC taken from the kit's maximum, nominal or minimum rules, and such a SPEF is no substitute for the extracted one. On a database from before the final stage, the views take the final stage's renames first, because the tree stage gives some nets the names of their buffers.
 
@@ -97,7 +99,7 @@ Hold uncertainty is 0.05 ns on every clock. The specification's limit on inserti
 
 Each clock pin of the timing models carries the block's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the constraints list the mean register arrival of each clock at each corner in a comment. You balance the top's tree so that it reaches the block's clock pin earlier than the top's own sinks by the block's mean insertion at that corner. A register of the top that talks to the block then sees the block's registers at the same clock edge as its own.
 
-Note that the models in ``handoff/`` come from the placed database with ideal clocks, so their clock tree paths are the unbuffered clock nets and must not be used for balancing. On run P6's global route the hand-off constraints give mean register arrivals of 3.121 ns (``core_clk``), 3.071 ns (``cfg_clk``) and 2.453 ns (``smp_clk``) at ss, and 1.162, 1.147 and 0.902 ns at ff. These rest on estimated parasitics and are not the figures to balance against.
+Note that the models in ``handoff/`` come from the placed database with ideal clocks, so their clock tree paths are the unbuffered clock nets and must not be used for balancing. On run P6's global route the hand-off constraints give mean register arrivals of 3.121 ns (``core_clk``), 3.071 ns (``cfg_clk``) and 2.453 ns (``smp_clk``) at ss, and 1.162, 1.147 and 0.902 ns at ff. These rest on estimated parasitics and are not the figures to balance against. On run R5p's unfinished route, with extracted parasitics, they are 3.091, 3.285 and 2.348 ns at ss, and 1.175, 1.237 and 0.876 ns at ff.
 
 cfg_clk and core_clk
 ~~~~~~~~~~~~~~~~~~~~
@@ -211,20 +213,35 @@ The eight SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``) have a typical timing vi
 Timing models
 -------------
 
-The models are written by OpenSTA from the block's functional constraints, one corner to a session, without the driving cell, so that each setup and hold value is that of an ideal input edge. Note these limits of the models:
+The models are written by OpenSTA from the block's functional constraints, one corner to a session, without the driving cell, so that each setup and hold value is that of an ideal input edge. Each corner has two files. ``csce_ss.lib`` gives the latest arrival at every output and all setup and hold arcs, and ``csce_ss_early.lib`` gives the earliest arrival at every output. The two differ only in the delay tables of the output arcs, and both hold the cell ``csce``.
+
+You read the early model as the minimum library of its corner, after the late one. In OpenSTA:
+
+.. code-block:: tcl
+
+   define_corners ss ff
+   read_liberty -corner ss handoff/csce_ss.lib
+   read_liberty -corner ss -min handoff/csce_ss_early.lib
+   read_liberty -corner ff handoff/csce_ff.lib
+   read_liberty -corner ff -min handoff/csce_ff_early.lib
+
+A timer that takes a separate minimum library for each operating condition reads the pair the same way. If you read the late model alone, every early path out of the block starts at the latest arrival of its output, and hold at the top is optimistic. On run R5p's routed database this is 2.086 ns at ss on ``axi_irq``, the OR of the enabled events. Each late model lists the outputs whose earliest arrival lies more than 0.01 ns before the latest in a comment at its top. The reader warns when the early model does not match the late one pin for pin and arc for arc, and you must treat such a warning as an error.
+
+Note these limits of the models:
 
 * The writer leaves out the block's derates (5% early and late on cells and nets, 10% on the SRAMs). You apply your own derates to the block's instance.
-* Each output has one arc for each edge, made from the latest path to that edge. Where an output also has an earlier path, the model gives a later earliest arrival than the block, and hold at the top is optimistic by the difference. This holds for ``axi_irq``, the OR of the five enabled events. In run P6 its earliest path runs from ``irq_enable[0]`` and its latest from ``events[3]`` through a delay cell. At ss the model is 0.628 ns late on run P6's placement and 0.562 ns late on its global route. Each model lists such outputs in a comment at its top. You time hold on ``axi_irq`` with the netlist and parasitics, or add the difference as a hold margin on that port.
-* The resets and ``smp_clk_valid`` are bounded in the block by a maximum delay of one core period that ignores clock latency. Their setup arcs in the model take off the clock insertion of the capturing register, which the block's bound does not, so even with the constraints' exception the model allows them later than the block does by that insertion. For ``smp_clk_valid`` on run P6's global route this is 2.551 ns at ss (latest arrival 10.890 ns in the model against 8.339 ns in the block), and with ideal clocks the two agree. The resets have no input delay in the block's constraints, so ``make views-check`` does not compare them. You time these ports with the netlist and parasitics, or shorten their bound by the clock insertion at their synchronizers. On that route ``scan_in[0]`` and ``scan_in[1]`` differ in the same way, because a hold delay cell now stands between each port and the first register of its chain on the sample tree, and the block's constraints then budget the port on ``core_clk`` under the crossing bound.
+* ``smp_clk_valid`` and the resets are bounded in the block by a maximum delay of one core period that ignores clock latency. The setup arcs of these inputs include the clock insertion of the capturing register, because the block's bound does not count it, and they are correct only under the same exception, which the hand-off constraints carry. Without it the top would time these ports pessimistically by that insertion. Each model lists these arcs with the insertion in a comment at its top. The resets have no input delay in the block's constraints, so ``make views-check`` does not compare them.
 * The models cover the functional mode only. Scan shift is given by its constraints alone.
 
-``make views-check`` reads every view back. It places the abstract in a wrapper die and compares its pins and obstructions with the layout, reads the netlist with each corner's SPEF and both modes' constraints, and times a wrapper of the models with the committed constraints against the block's own timing, without derates, at each corner. A model's window must agree with the block's within 0.01 ns. On run P6's global route every step passes except the model step, which fails at each corner on ``axi_irq``, ``smp_clk_valid``, ``scan_in[0]`` and ``scan_in[1]`` for the reasons above. Outside these the largest difference is 9.5 ps at ss, on the earliest arrivals of ``est_data`` and ``fft_ready``, where the model also takes the late clock arrival.
+``make views-check`` reads every view back. It places the abstract in a wrapper die and compares its pins and obstructions with the layout, reads the netlist with each corner's SPEF and both modes' constraints, and times a wrapper of both models of each corner with the committed constraints against the block's own timing, without derates. A model's window must agree with the block's within 0.01 ns. On run R5p's routed database (a detailed route stopped after its third pass) every step passes at ss, tt and ff with the views built from it, and the largest difference of the 495 windows is 1.6 ps at ss.
+
+Note that the models in ``handoff/`` come from the earlier placed database and have no early model yet. Until ``make handoff`` runs on a final routed database, ``make views-check`` fails on them, and you time hold on ``axi_irq`` with the netlist and parasitics.
 
 Not yet checked
 ---------------
 
-* Every view of the final routed database. The views in ``handoff/`` come from the placed database, with ideal clocks and parasitics estimated from placement at the same RC for every corner, and those of run P6 from its global route.
-* Extraction of each corner's SPEF with the kit's rules, which runs only on a routed database.
+* Every view of the final routed database. The views in ``handoff/`` come from the placed database, with ideal clocks and parasitics estimated from placement at the same RC for every corner, those of run P6 from its global route, and those of run R5p from a detailed route with shorts and without antenna diodes.
+* Extraction of each corner's SPEF with the kit's rules on a clean route. On R5p it ran at every corner and the netlist step read each SPEF without a warning.
 * The insertion delays at ss and ff, and the skew between ``cfg_clk`` and ``core_clk`` at the block's pins.
 * The IR drop with the supply fed at the west and east strap ends, which sign-off measures only on a routed database.
 * Antenna figures of the signal pins, which the abstract does not give.
