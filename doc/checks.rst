@@ -608,7 +608,7 @@ Hand-off views
      - times the layout with that corner's SPEF and the functional constraints without the driving cell, as the models are written, and with the derates removed, since the model writer leaves them out. For each signal input it takes the latest and earliest arrival that its worst setup and hold paths allow, and for each output its latest and earliest arrival, all against the clock at the port. It also takes each input's load inside the block.
    * - ``model``
      - OpenSTA on the wrapper at one corner
-     - reads the committed model and ``csce_func.sdc`` and takes the same windows. Every window must agree with the block's within 10 ps and on the same clock, every input capacitance within 1% or 0.5 fF of the block's load, and the model's nominal voltage must be that of its corner.
+     - reads the committed model of the corner, then its early model with ``read_liberty -min``, and ``csce_func.sdc``, and takes the same windows. The reader must match the two models without a warning. Every window must agree with the block's within 10 ps and on the same clock, every input capacitance within 1% or 0.5 fF of the block's load, and each model's nominal voltage must be that of its corner.
 
 ``make views-check`` runs ``ports`` and ``lef`` once, ``netlist`` in the functional mode, ``block`` and ``model`` at ss, tt and ff, and ``netlist`` in scan shift at ss, with the logs in ``build/csce/views_check``. It reads the committed files in ``handoff/``, and these variables point it elsewhere:
 
@@ -626,7 +626,7 @@ Hand-off views
    * - ``VIEWS_CHECK_LEF``
      - abstract to check, default ``handoff/csce.lef``
    * - ``VIEWS_CHECK_LIB_DIR``
-     - folder of the models and ``csce_func.sdc``, default ``handoff``
+     - folder of the late and early models and ``csce_func.sdc``, default ``handoff``
 
 No routed database exists yet, so the check has run only on a copy of ``4_place.odb`` to which the final stage's renames were applied (``4_place_named.odb``), with parasitics estimated from placement and ideal clocks. The abstract passed::
 
@@ -644,9 +644,9 @@ The models failed at every corner on the earliest arrival at ``axi_irq``, which 
 
 At tt the same window read 1.2632 ns in the model against 1.0194 ns in the block, and at ff 0.8271 against 0.6698 ns. The other 494 windows agreed within 0.5 ps at each corner.
 
-With ``VIEWS_TREE=1`` on the same database, the clocks are propagated through the unbuffered clock nets (up to 166.6 ns at ss), which exercises the models' clock tree paths and the constraints' reference pins. The ss model then agreed within 1.5 ps on 483 of 495 windows, so the clock tree paths are not counted twice. It missed on ``axi_irq`` as above, on the earliest arrival of 10 ``scan_out`` bits by 0.08 to 0.11 ns (the model earlier), and on ``smp_clk_valid``, whose latest arrival read 13.3077 ns in the model against 11.0146 ns in the block. The block bounds that input with a maximum delay that ignores clock latency, which the model's setup arc cannot hold. Whether these misses stay with a built tree is not yet known.
+With ``VIEWS_TREE=1`` on the same database, the clocks are propagated through the unbuffered clock nets (up to 166.6 ns at ss), which exercises the models' clock tree paths and the constraints' reference pins. The ss model then agreed within 1.5 ps on 483 of 495 windows, so the clock tree paths are not counted twice. It missed on ``axi_irq`` as above, on the earliest arrival of 10 ``scan_out`` bits by 0.08 to 0.11 ns (the model earlier), and on ``smp_clk_valid``, whose latest arrival read 13.3077 ns in the model against 11.0146 ns in the block. The block bounds that input with a maximum delay that ignores clock latency, which the model's setup arc cannot hold. Since then the views write an early model beside each late one and give the setup arcs under such a bound their capture insertion back, and on run R5p's routed database every window agrees within 1.6 ps (Hand-off views on run R5p's routed database).
 
-``tests/views/run_tests.sh`` makes eight bad inputs from the committed files in ``build/views_tests`` and expects each step to fail with its reason. ``--db`` and ``--views`` name the database and the built views. On ``4_place_named.odb`` (with ``VIEWS_TREE=0``) every case failed as expected and the script ended with ``VIEWS_TESTS PASS``:
+``tests/views/run_tests.sh`` makes bad inputs from the committed files in ``build/views_tests`` and expects each step to fail with its reason. ``--db`` and ``--views`` name the database and the built views, and ``--models`` the folder of the abstract, models and constraints in place of ``handoff``. A case that leaves its file unchanged counts as a miss. The first eight cases failed as expected on ``4_place_named.odb`` (with ``VIEWS_TREE=0``), and all thirteen on run R5p's routed views, where the script ended with ``VIEWS_TESTS PASS``:
 
 .. list-table::
    :header-rows: 1
@@ -678,3 +678,18 @@ With ``VIEWS_TREE=1`` on the same database, the clocks are propagated through th
    * - ``no_budget``
      - functional constraints without ``fft_ready``
      - ``FAIL check_setup with csce_func.sdc: There is 1 output port missing set_output_delay.``, and one unconstrained endpoint
+   * - ``no_early``
+     - ss model without its early model
+     - ``cannot read .../csce_ss_early.lib``
+   * - ``late_as_early``
+     - ss model given as its own early model
+     - ``FAIL axi_irq min: block 6.6912 ns on cfg_clk, model 8.7767 ns on cfg_clk``
+   * - ``unpaired``
+     - early model without the pin ``fft_ready``
+     - ``FAIL reading the models: Warning 1110: cell csce_ss/csce port fft_ready not found in cell csce_ss_early/csce.``
+   * - ``insertion_off``
+     - both ss models with the insertion taken off ``smp_clk_valid``'s setup arcs again
+     - ``FAIL smp_clk_valid max: block 9.6760 ns on core_clk, model 12.7260 ns on core_clk``
+   * - ``cell_nodes``
+     - ss SPEF whose ``fft_valid`` nodes carry the name of the net's buffer
+     - ``FAIL reading csce_ss.spef: Warning 1652: ... pin hold17412:13 not found.``

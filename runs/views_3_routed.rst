@@ -128,7 +128,7 @@ The models list the corrected arcs and the outputs with an earlier early path in
 Checks seen failing
 -------------------
 
-``tests/views/writer.sh`` passes only when the writer's own model differs on ``y``'s earliest rise and on ``c`` and the corrected pair agrees on all 13 windows, and it did so. ``tests/views/run_tests.sh --db build/R5p/6_final.odb --views build/R5p/views_out --models build/R5p/views_out`` passed the abstract, the ss models and the netlist step, and failed all 14 bad cases as expected. Four of them are new:
+``tests/views/writer.sh`` passes only when the writer's own model differs on ``y``'s earliest rise and on ``c`` and the corrected pair agrees on all 13 windows, and it did so. ``tests/views/run_tests.sh --db build/R5p/6_final.odb --views build/R5p/views_out --models build/R5p/views_out`` passed the abstract, the ss models and the netlist step, and failed all 13 bad cases as expected. Four of them are new:
 
 .. list-table::
    :header-rows: 1
