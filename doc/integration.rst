@@ -203,7 +203,7 @@ Supply
 
 The block's grid ends in horizontal met5 straps 3.2 um wide at a 40 um pitch, which cross the whole die and end on the west and east edges. ``VDD`` and ``VSS`` alternate 20 um apart, starting with ``VSS`` at y = 29.28 um. The abstract gives the last 3.2 um of each strap at each edge as the supply pin, 65 straps of ``VDD`` and 66 of ``VSS``, and obstructs the rest of met5. You connect the top's met5 supply to these strap ends on both edges.
 
-The specification limits the static drop to 3% (54 mV at 1.8 V) on each rail, with 5 mW for each SRAM. The drop with the supply fed only at the west and east strap ends is not yet measured. Sign-off's ir check feeds each rail at its block pins and takes the power of its workload run with parasitics extracted from the detailed routes, so it accepts only a routed database. On run P6's global route it stopped with "extraction found no routed net", and no routed database with the strap-end pins exists yet. The figure of run V2b (0.049% on ``VDD`` and 0.061% on ``VSS``) assumed sources over every top strap and does not apply to this feed.
+The specification limits the static drop to 3% (54 mV at 1.8 V) on each rail, with 5 mW for each SRAM. Sign-off's ir check feeds each rail at the block's supply pins, here the strap ends, and takes the power of its workload run with parasitics extracted from the detailed routes. On run R5p's final database it read 0.327% (5.89 mV) on ``VDD`` and 0.314% (5.64 mV) on ``VSS`` (run R5p-ir, ``signoff run --only ir``). That database holds two pin shapes at each strap end, 3.2 um from the grid stage and 1.6 um inside them, 260 of ``VDD`` and 264 of ``VSS``. Its grid is whole, but its signal route is unfinished, so the figure is not yet a sign-off figure.
 
 SRAM timing
 -----------
