@@ -52,28 +52,70 @@ proc unroute_changes {before} {
   puts "eco: [dict size $touched] nets to route again"
 }
 
+# Take the wires off every clock and reset tree net
+# On an unfinished route the tree nets' wires are taken off ahead of the
+# first attempt, since most of the nets that the router refused were
+# theirs and each refusal costs an attempt.
+proc unroute_trees {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" || [regexp {_(leaf|line|node|root|feed|branch|trunk)[0-9_]|_skew[0-9]|_gclk} [$net getName]]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+  }
+  puts "eco: wires of $count tree nets taken off"
+}
+
 # Legalize and route the changes since a record of cell places
 proc route_changes {before} {
   global reports
   legalize_changes $before
   global_connect
   unroute_changes $before
+  if {$::unfinished} {
+    unroute_trees
+  }
   global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
   route_stale_again
   check_antennas
 }
 
 # Detailed route, taking the wires off untouched nets that the router refuses
-# After the changes the router can refuse the old wires of nets that no
-# change touched (the cause was not found: a scratch session that repeated
-# the stage's steps on R5p's route found no such wire in the database
-# before the route): in run R5e it stopped ten
-# minutes in, in its first pass, on 234
-# untouched nets (DRT-1010, a non-orthogonal wire), most of them reset tree
-# leaves and clock gate copies. Their wires are taken off and the route
-# runs again. Each attempt stops on the next nets that it reaches (230,
-# 175 and 109 in R5e's three), so the route runs again as long as the
-# count falls, at most eight times; each attempt repeats pin access.
+# The router can refuse the old wires of nets that no change touched, and
+# the cause was not found. In run R5e it stopped in its first pass on 234
+# untouched nets (DRT-1010, a non-orthogonal wire), and 430 of the 514 that
+# its attempts named were clock and reset tree nets. Routed again with no
+# change at all, R5p's unfinished route stopped on one reset leaf pin
+# without an access point in each attempt (DRT-1231). The named nets'
+# wires are taken off and the route runs again while their count falls, at
+# most eight times; each attempt repeats pin access.
+proc stale_nets {output} {
+  set block [ord::get_db_block]
+  set stale [dict create]
+  foreach line [split $output "\n"] {
+    if {[regexp {ERROR DRT-(1010|1231)\].*\mnet ([^ ,]+)} $line -> code name]} {
+      dict set stale $name 1
+    } elseif {[regexp {ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> name pin]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: the router named pin $name/$pin, which the database does not have"
+      }
+      dict set stale [[[$inst findITerm $pin] getNet] getName] 1
+    }
+  }
+  return $stale
+}
+
 proc route_stale_again {} {
   global reports
   set last 1000000000
@@ -85,12 +127,7 @@ proc route_stale_again {} {
     if {!$failed} {
       return
     }
-    set stale [dict create]
-    foreach line [split $output "\n"] {
-      if {[regexp {ERROR DRT-(1010|1231)\].*\mnet ([^ ,]+)} $line -> code name]} {
-        dict set stale $name 1
-      }
-    }
+    set stale [stale_nets $output]
     if {[dict size $stale] == 0} {
       error "eco: detailed_route failed without a stale wire to take off: $message"
     }
@@ -130,6 +167,7 @@ if {![regexp {drc_violations=([0-9]+)} [read $channel] -> routing]} {
   error "eco: no drc_violations line in 6_2_route_summary.txt"
 }
 close $channel
+set ::unfinished [expr {$routing > 0}]
 
 # Diodes and the repair on the extracted figures, then one route of the changes
 # Diodes at global route cost the setup that repair had won (runs P8d and
