@@ -59,7 +59,7 @@ Units
 Size
 ~~~~
 
-The block was first estimated at 38,000 cells. The design's own estimate is the synthesis below, at the smallest allowed ``FREQ_TAPS`` of 9 (run P8, ``flow/synth.tcl``, cells of the sky130hd library without the SRAM macros). The PSS bank and the interpolator hold 54% of the cells. No function is cut to meet the first estimate. Of the 66,671 cells, 65,374 are logic cells once buffers and ties are left out. The SSS detector and the spread estimator are mapped for delay, which gives them more and smaller cells: mapped for area like the other units, the design had 59,487 cells and 742,475 um2 (run M1 in the runs table). Scan flops add 14% to the synthesized area, and placement's port, tie and repair buffers another 13% (run U3b's placement of the frozen RTL).
+The block was first estimated at 38,000 cells. The design's own estimate is the synthesis below, at the smallest allowed ``FREQ_TAPS`` of 9 (run R7, ``flow/synth.tcl``, cells of the sky130hd library without the SRAM macros). The PSS bank and the interpolator hold 60% of the cells. No function is cut to meet the first estimate. Of the 59,689 cells, 58,488 are logic cells once buffers and ties are left out. Scan flops add 14% to the synthesized area, and placement's port, tie and repair buffers another 13% (run U3b's placement of the frozen RTL).
 
 .. list-table::
    :header-rows: 1
@@ -81,17 +81,17 @@ The block was first estimated at 38,000 cells. The design's own estimate is the 
      - 8,883
      - 317,728
    * - SSS detector
-     - 15,793
-     - 2,445
-     - 126,110
+     - 10,202
+     - 2,533
+     - 115,994
    * - RS extractor
      - 1,470
      - 298
      - 15,646
    * - Delay-spread estimator
-     - 3,912
+     - 2,521
      - 171
-     - 22,603
+     - 20,089
    * - Interpolator
      - 13,416
      - 1,603
@@ -113,9 +113,9 @@ The block was first estimated at 38,000 cells. The design's own estimate is the 
      - 207
      - 7,596
    * - Total
-     - 66,671
-     - 17,138
-     - 756,901
+     - 59,689
+     - 17,226
+     - 744,271
 
 Sample capture
 ~~~~~~~~~~~~~~

@@ -120,21 +120,19 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell sky130_fd_sc_hd__buf_4"
 puts $channel "set_load 0.01"
 close $channel
-# Map the SSS detector and the spread estimator for delay with the classic
-# mapper, and the rest with &nf, which uses the kit's complex gates for
-# less area. Timed at ss with ideal clocks and no wires (run M1), &nf left
-# the SSS detector 1.54 ns and the spread estimator 2.03 ns, and the
-# classic map 4.75 and 4.93 ns, for 14,400 um2 more area. The classic map
-# also took the interpolator from 1.02 to 4.28 ns, but it doubled its
-# cells, and the south band's growth pushed the north band to 56.5% with
-# 41 bins over 60% at placement (run P7). The interpolator keeps &nf, and
-# its coefficient registers move to their multipliers in placement.
-set delay_units {sss_detect* est_spread*}
+# Map every unit with &nf, which uses the kit's complex gates for less area
+# The classic mapper (map -B 0.9) on the SSS detector and the spread
+# estimator cost 6,982 cells and 12,630 um2, and 65% of the violations
+# left after pass 8 of run R6's detailed route lay in their arithmetic.
+# Since the SSS sums were split into four groups, &nf leaves u_sss 3.65 ns
+# and u_spread 2.03 ns at ss with ideal clocks and no wires, against
+# 1.02 ns of u_interp, and run R7 ended global route at -0.069 ns on
+# core_clk at ss against R6's -0.305 ns. The classic map on the
+# interpolator doubled its cells and pushed the north band to 56.5% at
+# placement (run P7), so its coefficient registers move to their
+# multipliers in placement instead.
 abc -liberty $slow_lib {*}$dont_use -constr $constraints -D 12698 \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" {*}$delay_units
-abc -liberty $slow_lib {*}$dont_use -constr $constraints -D 12698 \
-  -script "+strash;&get -n;&st;&dch;&nf;&put;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
-  * {*}[concat {*}[lmap unit $delay_units {list $unit %d}]]
+  -script "+strash;&get -n;&st;&dch;&nf;&put;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 opt_clean -purge
 
 # Flatten, keeping the scope of each instance
