@@ -1206,3 +1206,123 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_15_shift_margin.rst``
+   * - views-VR1 (R5p)
+     - ``c8af7c6`` with R5p's final database
+     - ``make views-check`` on the committed ``handoff/`` (placed views of ``ec02dfc``): abstract and all 495 windows fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``views_3_routed.rst``
+   * - views-VR2 (R5p)
+     - ``c8af7c6``
+     - ``make views`` and ``make views-check`` on R5p's routed views: only the model step fails, on ``axi_irq`` earliest (2.086 ns late at ss) and ``smp_clk_valid`` latest (2.739 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``views_3_routed.rst``
+   * - views-VR3 (R5p)
+     - ``0823c26``
+     - late and early models: ``make views-check`` passes at every corner, largest window difference 1.6 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``views_3_routed.rst``
+   * - tests-ct (R5p)
+     - ``c8af7c6`` with R5p's final database
+     - ``tests/clock_tree/run_tests.sh`` on a routed database: 8 of 8 cases as expected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_16_nf_mapping.rst``
+   * - route-13 (R6d)
+     - ``c8af7c6`` with R6's database
+     - detailed route again on 12 threads, bounded at 14 passes; counts equal the first route's; 749 after pass 11, stopped in pass 12 at 3 h 42 min, no database
+     - 
+     - 
+     - 
+     - 0
+     - 749 after pass 11
+     - 
+     - ``route_16_nf_mapping.rst``
+   * - resume-1 (X1)
+     - ``c8af7c6`` with R5p's route
+     - ``flow/detail_route.tcl`` on the unfinished route with no change, 3 threads: stopped at the start of pass 0 on DRT-1231 (``core_free_reset_leaf_5``) after 37 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_16_nf_mapping.rst``
+   * - resume-2 (X2)
+     - scratch script with R5p's route
+     - that net's wires taken off: stopped on the next reset leaf pin (``smp_domain_reset_leaf_118``) after 35 minutes; stopped by hand
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_16_nf_mapping.rst``
+   * - synth-4 (R7)
+     - ``8bf23bf``
+     - synthesis with ``&nf`` on every unit: 59,689 cells; ideal-clock slack ``u_sss`` 3.652, ``u_spread`` 2.032, ``u_interp`` 1.024 ns
+     - +1.024
+     - 
+     - 
+     - 
+     - 
+     - 744,271
+     - ``route_16_nf_mapping.rst``
+   * - grt-47 (R7)
+     - ``8bf23bf``
+     - placement, trees, shift hold and both global route stages on 6 threads; 96 bins over 60%
+     - -0.069
+     - -0.176
+     - +0.021 (ff, ``cfg_clk``)
+     - 0
+     - 
+     - 1,121,677
+     - ``route_16_nf_mapping.rst``
+   * - route-14 (R7)
+     - ``8bf23bf`` with R7's database
+     - detailed route on 9 threads, passes 0 to 8 (bounded), 4,174 s; late passes 2 to 4 minutes
+     - +0.334 (flow extraction)
+     - 0
+     - +0.048 (ff, ``cfg_clk``)
+     - 0
+     - 676 after pass 8
+     - 
+     - ``route_16_nf_mapping.rst``
+   * - signoff-3 (R7n)
+     - ``8bf23bf`` with R7's route, no ECO
+     - final stage, GDS, views, whole sign-off and own checks: FAIL, 21 passed; open routing, antenna, drc, lvs, electrical, record; clock tree check fails
+     - +0.193
+     - 0
+     - +0.014 (func ff)
+     - 0
+     - 191 shorts, DRC 155
+     - 1,121,700
+     - ``route_16_nf_mapping.rst``
+   * - eco-2 (R7e)
+     - ``8bf23bf`` with R7's route
+     - ECO stage on 7 threads: 587 antenna nets got diodes, 972 nets and 6,865 tree nets routed again; the route stopped on stale wires of 60, 33, 16 and 9 nets and was stopped in its fifth attempt
+     - +0.334 (before)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``route_16_nf_mapping.rst``
