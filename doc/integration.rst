@@ -3,7 +3,7 @@ BEAMISH-CSCE integration
 
 BEAMISH-CSCE is delivered to the receiver top as a hard block of 1,768 x 2,652 um in sky130hd. You place it with its long west edge towards the FFT and the equalizer, feed its supplies at the ends of its met5 straps on the west and east edges, and time it either with its Liberty models or with its netlist and parasitics. This guide gives what you need for each of these, and says which figures are still open.
 
-Note that the views in ``handoff/`` were built from the placed database of an earlier revision, with ideal clocks and parasitics estimated from placement. The flow's views have since been built and read back on run P6's global-routed database (``6_1_grt.odb``), which has its clock trees but parasitics estimated from global routing, and on run R5p's final database, whose detailed route was stopped after its third pass with shorts left. The figures below that come from either say so. Every figure that depends on the final route is marked "not yet measured".
+Note that the views in ``handoff/`` come from run R7n's final database, whose detailed route was stopped after its eighth pass with 676 router violations left and which has no antenna diodes yet. Its parasitics are extracted, but the final route will move them, so the figures below that come from it say so, and every figure that depends on the final route is marked "not yet measured".
 
 Views
 -----
@@ -99,7 +99,7 @@ Hold uncertainty is 0.05 ns on every clock. The specification's limit on inserti
 
 Each clock pin of the timing models carries the block's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the constraints list the mean register arrival of each clock at each corner in a comment. You balance the top's tree so that it reaches the block's clock pin earlier than the top's own sinks by the block's mean insertion at that corner. A register of the top that talks to the block then sees the block's registers at the same clock edge as its own.
 
-Note that the models in ``handoff/`` come from the placed database with ideal clocks, so their clock tree paths are the unbuffered clock nets and must not be used for balancing. On run P6's global route the hand-off constraints give mean register arrivals of 3.121 ns (``core_clk``), 3.071 ns (``cfg_clk``) and 2.453 ns (``smp_clk``) at ss, and 1.162, 1.147 and 0.902 ns at ff. These rest on estimated parasitics and are not the figures to balance against. On run R5p's unfinished route, with extracted parasitics, they are 3.091, 3.285 and 2.348 ns at ss, and 1.175, 1.237 and 0.876 ns at ff.
+On run R7n's unfinished route, from which ``handoff/`` comes, the constraints give mean register arrivals of 3.077 ns (``core_clk``), 3.193 ns (``cfg_clk``) and 2.368 ns (``smp_clk``) at ss, and 1.174, 1.202 and 0.883 ns at ff. On run P6's global route the hand-off constraints give mean register arrivals of 3.121 ns (``core_clk``), 3.071 ns (``cfg_clk``) and 2.453 ns (``smp_clk``) at ss, and 1.162, 1.147 and 0.902 ns at ff. These rest on estimated parasitics and are not the figures to balance against. On run R5p's unfinished route, with extracted parasitics, they are 3.091, 3.285 and 2.348 ns at ss, and 1.175, 1.237 and 0.876 ns at ff.
 
 cfg_clk and core_clk
 ~~~~~~~~~~~~~~~~~~~~
@@ -235,7 +235,7 @@ Note these limits of the models:
 
 ``make views-check`` reads every view back. It places the abstract in a wrapper die and compares its pins and obstructions with the layout, reads the netlist with each corner's SPEF and both modes' constraints, and times a wrapper of both models of each corner with the committed constraints against the block's own timing, without derates. A model's window must agree with the block's within 0.01 ns. On run R5p's routed database (a detailed route stopped after its third pass) every step passes at ss, tt and ff with the views built from it, and the largest difference of the 495 windows is 1.6 ps at ss.
 
-Note that the models in ``handoff/`` come from the earlier placed database and have no early model yet. Until ``make handoff`` runs on a final routed database, ``make views-check`` fails on them, and you time hold on ``axi_irq`` with the netlist and parasitics.
+``make views-check`` has not been run on the models of R7n that ``handoff/`` holds.
 
 Not yet checked
 ---------------
