@@ -1318,9 +1318,19 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - ``route_16_nf_mapping.rst``
    * - eco-2 (R7e)
      - ``8bf23bf`` with R7's route
-     - ECO stage on 7 threads: 587 antenna nets got diodes, 972 nets and 6,865 tree nets routed again; the route stopped on stale wires of 60, 33, 16 and 9 nets and was stopped in its fifth attempt
+     - ECO stage on 7 threads: 587 antenna nets got diodes, 972 nets and 6,865 tree nets routed again; the route stopped on stale wires of 60, 33, 16, 9 and 7 nets and was stopped in its sixth attempt
      - +0.334 (before)
      - 0
+     - 
+     - 
+     - 
+     - 
+     - ``route_16_nf_mapping.rst``
+   * - views-VR4 (R7n)
+     - ``8bf23bf`` with R7n's final database
+     - ``make views-check`` on R7n's views, which ``handoff/`` holds: every step passes at every corner, largest window difference 1.8 ps at ss
+     - 
+     - 
      - 
      - 
      - 

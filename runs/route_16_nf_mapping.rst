@@ -104,7 +104,7 @@ R7n took R7's route without the ECO stage through the final stage, GDS, ``make v
    SIGNOFF FAIL csce (not signed off): 21 passed; failed: rtl, slack, clocks, rebuilt; open: routing, antenna, drc, lvs, electrical, record; not applicable: frozen, levels, faults
    figures: ... setup_slack_ns=0.19311 hold_slack_ns=0.013774 ...
 
-rtl, slack and clocks failed only on their stale rows in ``signoff/pending`` ("nothing fails under the pending row"), which were taken out, and rebuilt on ``handoff/``, which held older views and now holds R7n's. Setup is met at every corner in both modes (+0.193 ns at ss in the functional mode), hold too (+0.014 ns at ff functional, +0.040 ns at ff shift). IR reads 0.303% on ``VDD`` and 0.291% on ``VSS`` at the strap-end feed. The open items are the unfinished route (191 shorts, DRC 155 rule hits, 62 LVS shorts), the 587 antenna nets without diodes and 354 slew misses on reset tree branches, all of them work of the ECO stage or of a finished route. Of the own checks, the clock tree check fails (insertion 3.638, 3.950 and 3.168 ns; skews 0.609, 0.785 and 0.831 ns; crossing +0.820 ns), and the clock slew (149 ps), reset release, reset timing, utilization (45.42%) and gated flop (99.0%) checks pass.
+rtl, slack and clocks failed only on their stale rows in ``signoff/pending`` ("nothing fails under the pending row"), which were taken out, and rebuilt on ``handoff/``, which held older views and now holds R7n's. Setup is met at every corner in both modes (+0.193 ns at ss in the functional mode), hold too (+0.014 ns at ff functional, +0.040 ns at ff shift). IR reads 0.303% on ``VDD`` and 0.291% on ``VSS`` at the strap-end feed. The open items are the unfinished route (191 shorts, DRC 155 rule hits, 62 LVS shorts), the 587 antenna nets without diodes and 354 slew misses on reset tree branches, all of them work of the ECO stage or of a finished route. Of the own checks, the clock tree check fails (insertion 3.638, 3.950 and 3.168 ns; skews 0.609, 0.785 and 0.831 ns; crossing +0.820 ns), and the clock slew (149 ps), reset release, reset timing, utilization (45.42%), gated flop (99.0%), idle power (6.08%), four-state reset and scan flush (16 of 16 chains) checks pass. ``make views-check`` passes at every corner on R7n's views (495 windows, largest difference 1.8 ps at ss), which ``handoff/`` now holds.
 
 Resuming an unfinished route
 ----------------------------
@@ -125,8 +125,9 @@ Run R7e ran the ECO stage on R7's route on 7 threads. On the flow's extraction t
    eco: route 2 stopped on 33 nets with stale wires, which are routed again
    eco: route 3 stopped on 16 nets with stale wires, which are routed again
    eco: route 4 stopped on 9 nets with stale wires, which are routed again
+   eco: route 5 stopped on 7 nets with stale wires, which are routed again
 
-It was stopped in its fifth attempt at the session's end, with no database.
+It was stopped in its sixth attempt at the session's end, with no database.
 
 Other runs
 ----------
@@ -138,5 +139,4 @@ Not checked
 
 - No route of R7 has run to its end, so it is not known whether R7 reaches 0 violations, or in how long.
 - The ECO stage has not got through a route on any database, and its repair of the reset tree branches' slew has not been seen.
-- The idle power, four-state reset and scan flush checks of R7n had not ended when the session closed; the README keeps V2b's figures for them.
-- ``make views-check`` was not run on R7n's views.
+- The ECO stage's fifth attempt stopped on 7 nets (one of them ``est_data[18]``, an output port's net at the die's west edge), and the sixth was stopped at the session's end.

@@ -6,11 +6,11 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 ## Status
 
-The design is not signed off. The last whole sign-off ran on run R7n at commit `8bf23bf`: run R7's detailed route, bounded after pass 8 so that it ended within the session with 676 router violations left, through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 21 checks passed. Setup (+0.193 ns), hold (+0.014 ns), clocks, rtl, ir and every other timing and logic check passed, and their earlier rows were taken out of `signoff/pending`. What fails is the unfinished route and what the ECO stage has still to do: routing (191 shorts), drc, lvs (62 shorts), antenna (587 nets, no diodes yet), electrical (354 slew misses at ss on reset tree branches) and record. `rebuilt` failed only because `handoff/` still held older views, and it now holds R7n's. Of the own checks, the clock tree check fails (insertion and skew) and every other passes, utilization included (45.42%). The table of targets below gives R7n's figures unless a row names another run (`runs/route_16_nf_mapping.rst`).
+The design is not signed off. The last whole sign-off ran on run R7n at commit `8bf23bf`: run R7's detailed route, bounded after pass 8 so that it ended within the session with 676 router violations left, through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 21 checks passed. Setup (+0.193 ns), hold (+0.014 ns), clocks, rtl, ir and every other timing and logic check passed, and their earlier rows were taken out of `signoff/pending`. What fails is the unfinished route and what the ECO stage has still to do: routing (191 shorts), drc, lvs (62 shorts), antenna (587 nets, no diodes yet), electrical (354 slew misses at ss on reset tree branches) and record. `rebuilt` failed only because `handoff/` still held older views, and it now holds R7n's. Of the own checks, the clock tree check fails (insertion and skew) and every other passes, utilization included (45.42%). `make views-check` passes at every corner on R7n's views, which `handoff/` now holds (largest window difference 1.8 ps). The table of targets below gives R7n's figures unless a row names another run (`runs/route_16_nf_mapping.rst`).
 
 Run R7 maps every unit with `&nf` since `8bf23bf`. The classic map on the SSS detector and the spread estimator had added 6,982 cells, and their arithmetic held 92% of the violations left after pass 11 of R6's detailed route, whose late passes each took 17 to 34 minutes on one thread. R7 ended global route at -0.069 ns on `core_clk` at ss (3 endpoints, against R6's -0.305 ns on 106), with no overflow and hold met. Its detailed route on 9 threads fell to 676 violations after pass 8 in 70 minutes, with late passes of 2 to 4 minutes, where R6 had 2,139 after the same pass. The next session starts with an unbounded detailed route of R7's database, then the ECO stage and `make signoff`.
 
-The ECO stage ran on R7's route (run R7e): 0 failing endpoints and 342 slew and capacitance misses on the flow's extraction, diodes on 587 nets and 972 nets to route again. On an unfinished route it now takes off the wires of the 6,865 clock and reset tree nets first (`f7a2cea`), and its route then stopped on the stale wires of 60, 33, 16 and 9 other nets in four attempts; it was stopped in its fifth at the session's end. A detailed route cannot be resumed from an unfinished route's database as it is: routed again without any change, R5p's route stopped on one reset leaf pin without access point in each of two attempts of about 36 minutes (scratch runs X1 and X2).
+The ECO stage ran on R7's route (run R7e): 0 failing endpoints and 342 slew and capacitance misses on the flow's extraction, diodes on 587 nets and 972 nets to route again. On an unfinished route it now takes off the wires of the 6,865 clock and reset tree nets first (`f7a2cea`), and its route then stopped on the stale wires of 60, 33, 16, 9 and 7 other nets in five attempts; it was stopped in its sixth at the session's end. A detailed route cannot be resumed from an unfinished route's database as it is: routed again without any change, R5p's route stopped on one reset leaf pin without access point in each of two attempts of about 36 minutes (scratch runs X1 and X2).
 
 | V2b miss | Change on main | Figure since | Run | Commit |
 |---|---|---|---|---|
@@ -47,11 +47,11 @@ The routed layout of run R7n, R7's detailed route bounded after pass 8 with 676 
 | Antenna | clean | 587 nets, no diodes yet (the ECO stage did not finish): missed | R7n | `8bf23bf` |
 | Slew and capacitance | Liberty and SDC limits | 354 slew misses at ss and 3 at tt on reset tree branches (worst 1.27 ns against 0.75), no capacitance miss, before the ECO stage's repair: missed | R7n | `8bf23bf` |
 | Static IR drop per rail | at most 3% | 0.303% VDD (5.46 mV), 0.291% VSS (5.25 mV), fed at the 260 and 264 met5 strap-end pin shapes | R7n | `8bf23bf` |
-| Idle power ratio | at most 15% | 6.00% (7.118 over 118.557 mW, tt, sign-off's SPEF) | V2b, `scripts/idle_power.sh` | `1243ad1` |
+| Idle power ratio | at most 15% | 6.08% (7.598 over 124.890 mW, tt, sign-off's SPEF) | R7n, `scripts/idle_power.sh` | `8bf23bf` |
 | Flops behind clock gates | at least 90% | 99.0% (17,226 flops, 1,374 gates) | R7n, `scripts/gated_flops.tcl` | `8bf23bf` |
 | Starting utilization | 45% within 0.5 points | 45.42% | R7n, `scripts/utilization.tcl` | `8bf23bf` |
-| No unknown control output after reset | none | none in 300 cycles of each clock, final netlist | V2b, `scripts/xcheck_reset.sh` | `1243ad1` |
-| Scan flush of the final netlist | all chains | 16 of 16 | V2b, `scripts/scan_flush.sh` | `1243ad1` |
+| No unknown control output after reset | none | none, final netlist | R7n, `scripts/xcheck_reset.sh` | `8bf23bf` |
+| Scan flush of the final netlist | all chains | 16 of 16 | R7n, `scripts/scan_flush.sh` | `8bf23bf` |
 | Final netlist against the RTL (sign-off rtl) | proved | passed on R7n's routed netlist, 877 of 52,340 compare points on random cycles | R7n | `8bf23bf` |
 | Cells | the design's own estimate of 59,689 (first estimated at 38,000; specification, section Size) | 59,689 at synthesis (66,671 with the classic map in P8 to R6) | R7 | `8bf23bf` |
 | Starting utilization at the frozen outline | 45% | 45.42% at placement, passed | R7n, `scripts/check_floorplan.tcl` | `8bf23bf` |
@@ -63,10 +63,10 @@ The routed layout of run R7n, R7's detailed route bounded after pass 8 with 676 
 Open items, beyond the misses in the table:
 
 - No detailed route has finished since V2's. R7's route fell to 676 violations after pass 8 in 70 minutes on 9 threads, with its late passes at 2 to 4 minutes, and was bounded there so that a whole sign-off could run within the session. Of those 676, 61% lie in the lower west strip (the register file's coefficient bank and read multiplexer at x 200 um, y 200 to 500 um, and the spread estimator at the southern channel's mouth), and the rest in the north and south bands (`runs/route_16_nf_mapping.rst`). Whether an unbounded route of R7 reaches 0 within 2 hours is not yet known.
-- The ECO stage has not finished on any route. On R7's route its route attempts stopped on stale wires of 60, 33, 16 and 9 nets after the tree nets' wires were taken off, each attempt repeating about 10 minutes of pin access; it was stopped in its fifth attempt. Until it runs, the diodes (587 antenna nets) and the repair of the 354 slew misses on reset tree branches are not in.
+- The ECO stage has not finished on any route. On R7's route its route attempts stopped on stale wires of 60, 33, 16, 9 and 7 nets after the tree nets' wires were taken off, each attempt repeating about 10 minutes of pin access; it was stopped in its sixth attempt. Until it runs, the diodes (587 antenna nets) and the repair of the 354 slew misses on reset tree branches are not in.
 - The trees miss their insertion and skew aims on R7n's route (3.638, 3.950 and 3.168 ns, skews up to 0.831 ns, crossing +0.820 ns), although they improved on R5p's. Tree and reset lines that cross the macro field still run in its channels on met1 and met2 (`runs/route_14_margin.rst`); the cause of the clock nets' lower layers was not found. Their lines are chains of `clkinv_16` that drive only the next inverter, so the global router's rule for leaf clock nets does not explain it.
 - The density aims of the region plan are not met: R7's global route has 96 100 um bins over 60% (R6: 103), and the lower west strip holds 72 to 75% beside the register file. Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
-- `handoff/` holds R7n's views, whose route is unfinished; `make views-check` passed at every corner on R5p's routed views with the late and early models (`runs/views_3_routed.rst`) and was not run on R7n's. The models are a late and an early Liberty file per corner, since OpenROAD's `write_timing_model` keeps only the latest path to each output and takes the capture insertion off setup arcs under a latency-free max delay (`tests/views/writer.sh`).
+- `handoff/` holds R7n's views, whose route is unfinished and has no diodes; `make views-check` passes on them at every corner (largest window difference 1.8 ps at ss), as it did on R5p's routed views (`runs/views_3_routed.rst`). The models are a late and an early Liberty file per corner, since OpenROAD's `write_timing_model` keeps only the latest path to each output and takes the capture insertion off setup arcs under a latency-free max delay (`tests/views/writer.sh`).
 - The two surviving mutants (15 and 19) are explained in `doc/testbench.rst`.
 - The restart test has run with SDF delays only on P6's global route, 5 restarts at ss and at ff, both without a timing miss or an unknown value (`runs/sdf_1_restart.rst`). The whole run of 100 restarts takes 7 to 10 hours in Icarus, and an attempt at ss stopped at its hour's limit near core cycle 11,200 of 114,373.
 - `tests/bench_checks/run.sh` shows the restart bound, the restart counts and the RS 2 stall counter failing on bad inputs; it is not part of `make ci`. `tests/clock_tree/run_tests.sh` ended all 8 cases as expected on R5p's final routed database.
