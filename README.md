@@ -58,7 +58,7 @@ The routed layout of run R7n, R7's detailed route bounded after pass 8 with 676 
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | R7n | `8bf23bf` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100%; survivors 15 and 19 (`doc/testbench.rst`) | R7n | `8bf23bf` |
 
-`make ci` passed from a clean checkout with an empty home folder in 1,301 s at `8bf23bf`, with a detailed route running beside it. CI runs the flow through placement only; the stages after it run in `make signoff`. The later commits change records, the README, `signoff/pending` and the committed hand-off views.
+`make ci` passed from a clean checkout with an empty home folder in 1,301 s at `8bf23bf` and in 1,418 s at `0df2291`, with other runs beside it. CI runs the flow through placement only; the stages after it run in `make signoff`. The later commits change only records, the README, the integration guide and `signoff/pending`.
 
 Open items, beyond the misses in the table:
 
