@@ -150,6 +150,68 @@ proc route_stale_again {} {
   error "eco: detailed_route still stopped on stale wires after eight attempts"
 }
 
+# Free the reset tree nets that break the slew limit, with their drivers, for repair
+# The reset trees are dont_touch so that repair keeps their releases even,
+# but a top net that spans the die breaks the slew limit at ss once routed:
+# on run R7n's route the buf_16 at the root of core_free_reset drove six
+# branch buffers far apart, at 1.27 ns on core_free_reset_branch1_5/A
+# against 0.75 ns, and the root of cfg_domain_reset put 4 more branch
+# inputs over. Repair may buffer those nets alone; the reset release check
+# (scripts/reset_release.tcl) then holds the spread to its limit. The pins
+# come from the timer's own list of violators, and a line of it that is
+# not read stops the stage.
+proc free_slow_reset_nets {} {
+  set block [ord::get_db_block]
+  tee -quiet -variable listing {report_check_types -max_slew -violators}
+  set freed {}
+  foreach line [split $listing "\n"] {
+    if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$|^Corner:|^Scene:} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      error "eco: unread line in the slew violators: $line"
+    }
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: the timer named pin $pin, which the database does not have"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch] || ![regexp {_reset_|_rst_} [$net getName]]} {
+      continue
+    }
+    if {[lsearch -exact $freed $net] < 0} {
+      lappend freed $net
+    }
+  }
+  foreach net $freed {
+    $net setDoNotTouch 0
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      [$driver getInst] setDoNotTouch 0
+    }
+  }
+  puts "eco: [llength $freed] reset tree nets over the slew limit freed for repair: [join [lmap net $freed {$net getName}] {, }]"
+  return $freed
+}
+
+# Hold the freed reset tree nets and their drivers again
+proc hold_reset_nets {freed} {
+  foreach net $freed {
+    $net setDoNotTouch 1
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      [$driver getInst] setDoNotTouch 1
+    }
+  }
+}
+
 # Time the routed design on its own extraction
 extract_corners $build/6_3_eco
 set summary [timing_summary]
@@ -189,7 +251,9 @@ if {$antennas > 0 || $failing > 0 || $electrical > 0} {
   if {$failing > 0 || $electrical > 0} {
     # scan_en and test_mode are freed for repair_design as at global route
     unset_case_analysis [get_ports {scan_en test_mode}]
+    set freed [free_slow_reset_nets]
     repair_design
+    hold_reset_nets $freed
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin 0.0 -repair_tns 100
     unset_case_analysis [get_ports scan_en]
