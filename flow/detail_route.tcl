@@ -17,6 +17,8 @@ file mkdir $reports
 # The route of run U3b still had 6,677 violations after ten passes of
 # 5 to 14 minutes each, so the pass count is bounded and the stage
 # always ends with a database. What is left is reported, never hidden.
+# Run R7f's route ended at 0 violations after pass 19, in 5,560 s on 11
+# threads.
 # The router also writes its violation report after each pass from the
 # second (6_2_route_drc.rpt-N.rpt), so that a route stopped before its
 # end still leaves the map of its last pass: R6's route, still in pass 14
@@ -27,11 +29,11 @@ detailed_route -output_drc $reports/6_2_route_drc.rpt -drc_report_iter_step 1 -v
 puts "detail_route: [drt::detailed_route_num_drvs] routing violations after the route"
 
 # Report the antennas that the router's detours made
-# Diodes go in at global routing alone. A round of antenna repair after
-# the route sent the next detailed_route back over the whole design: in
-# run V1 its first pass climbed from 37,165 to over 61,000 violations
-# with 436 um of cell displacement in all, so the passes spent before it
-# were lost. What is left here is for sign-off's antenna check.
+# Diodes go in at the ECO stage (flow/eco.tcl), with every placed cell
+# held. A round of antenna repair after the route that let cells move
+# sent the next detailed_route back over the whole design: in run V1 its
+# first pass climbed from 37,165 to over 61,000 violations with 436 um of
+# cell displacement in all, so the passes spent before it were lost.
 check_antennas -report_file $reports/6_2_route_antenna.rpt
 
 # Report and save

@@ -559,7 +559,7 @@ def main():
                     data = wire_of(wires, instance, pin)
                     label = re.sub(r"\W", "_", f"{name}_{pin}")
                     monitors.append(f"  sdf_setup_hold #({setup:.4f}, {setup:.4f}, {hold:.4f}, {hold:.4f}, {clock:.4f}, "
-                                    f"{data[0]:.4f}, {data[1]:.4f}) {label} ({pins}.{reference}, {pins}.{pin}, 1'b1);")
+                                    f"{data[0]:.4f}, {data[1]:.4f}) {label} ({pins}.{reference}, {pins}.{pin}, sdf_checks.armed);")
                 for port in ("0", "1"):
                     clock = wire_of(wires, instance, "clk" + port)
                     monitors.append(f"  sdf_width #({checks[('WIDTH', 'posedge', 'clk' + port, '')]:.4f}, "
