@@ -103,9 +103,11 @@ END
 expect setup_delay "setup violation sdf_checks\.$cell: data rose" --netlist "$netlist" --sdf "$work/setup_delay.sdf"
 
 # A setup limit of 12 ns at an SRAM select, which every access after the release breaks
+# In a run of one restart the estimator first writes sram_a0_b1 (select
+# changes from 12.3 us at ff on R7n's netlist), and never sram_a0_b0.
 # The SRAM monitors are armed at the first release of core_rst_n, as the
 # flops' are, so this case shows that they still judge after it.
-sram=u_est_store_sram_a0_b0_sram_macro
+sram=u_est_store_sram_a0_b1_sram_macro
 expect sram_setup_limit "setup violation sdf_checks\.${sram}_csb0" --netlist "$netlist" \
   --sdf "$(edited sram_setup_limit "/(INSTANCE $sram)/,/(SETUP csb0/s/(SETUP csb0 (posedge clk0) ([^)]*))/(SETUP csb0 (posedge clk0) (12.0::12.0))/")"
 
