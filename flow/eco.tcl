@@ -27,15 +27,57 @@ proc failing_endpoints {summary} {
   return $failing
 }
 
-# Take the wires off every net of a cell that was added, resized or moved
+# Take the wires off every net of a cell that was added, resized or moved, and of its row neighbours
+# The router works out pin access again for a cell whose row neighbours
+# changed, and an old wire can then end off the new access point. In run
+# R7f's ECO the route stopped in its first pass on 229 nets whose wires
+# had a non-orthogonal piece (DRT-1010), 80% of them reset leaf nets into
+# flop RESET_B pins, each piece one to sixteen sites across and one met1
+# track up or down. No wire had such a piece before the route (a scan of
+# every wire after legalization, unrouting and incremental global route
+# found none), so the router made them at access points that moved. Every
+# cell within two sites of a changed cell in its row therefore has its
+# nets routed again as well.
 proc unroute_changes {before} {
-  set touched [dict create]
+  set block [ord::get_db_block]
   set places [cell_places]
-  foreach inst [[ord::get_db_block] getInsts] {
+  set changed {}
+  foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $places $name]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $places $name]} {
+      lappend changed $inst
+    }
+  }
+
+  # Index the placed cells by row, then find the changed cells' neighbours
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
+  set cells [dict create]
+  foreach inst $changed {
+    dict set cells [$inst getName] $inst
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
       continue
     }
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x1 x2 other
+      if {$x2 >= [$box xMin] - $reach && $x1 <= [$box xMax] + $reach} {
+        dict set cells [$other getName] $other
+      }
+    }
+  }
+
+  set touched [dict create]
+  foreach inst [dict values $cells] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -49,7 +91,7 @@ proc unroute_changes {before} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [dict size $touched] nets to route again"
+  puts "eco: [llength $changed] cells changed, [expr {[dict size $cells] - [llength $changed]}] row neighbours, [dict size $touched] nets to route again"
 }
 
 # Take the wires off every clock and reset tree net
