@@ -27,57 +27,15 @@ proc failing_endpoints {summary} {
   return $failing
 }
 
-# Take the wires off every net of a cell that was added, resized or moved, and of its row neighbours
-# The router works out pin access again for a cell whose row neighbours
-# changed, and an old wire can then end off the new access point. In run
-# R7f's ECO the route stopped in its first pass on 229 nets whose wires
-# had a non-orthogonal piece (DRT-1010), 80% of them reset leaf nets into
-# flop RESET_B pins, each piece one to sixteen sites across and one met1
-# track up or down. No wire had such a piece before the route (a scan of
-# every wire after legalization, unrouting and incremental global route
-# found none), so the router made them at access points that moved. Every
-# cell within two sites of a changed cell in its row therefore has its
-# nets routed again as well.
+# Take the wires off every net of a cell that was added, resized or moved
 proc unroute_changes {before} {
-  set block [ord::get_db_block]
-  set places [cell_places]
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $places $name]} {
-      lappend changed $inst
-    }
-  }
-
-  # Index the placed cells by row, then find the changed cells' neighbours
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-  }
-  set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
-  set cells [dict create]
-  foreach inst $changed {
-    dict set cells [$inst getName] $inst
-    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} {
-      continue
-    }
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry x1 x2 other
-      if {$x2 >= [$box xMin] - $reach && $x1 <= [$box xMax] + $reach} {
-        dict set cells [$other getName] $other
-      }
-    }
-  }
-
   set touched [dict create]
-  foreach inst [dict values $cells] {
+  set places [cell_places]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $places $name]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -91,7 +49,39 @@ proc unroute_changes {before} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [llength $changed] cells changed, [expr {[dict size $cells] - [llength $changed]}] row neighbours, [dict size $touched] nets to route again"
+  puts "eco: [dict size $touched] nets to route again"
+}
+
+# Take the wires off every net whose stored wire has a point with an extension
+# The router writes such points at pin access, and reads them back from
+# the database as a non-orthogonal piece (DRT-1010). On run R7f's route,
+# 3,349 nets have one, and every one of the 611 nets that the ECO's route
+# attempts of runs R7f and R7g stopped on is among them (229, 179, 105,
+# 51, 30 and 16 nets in R7f's six attempts). Their wires are taken off
+# ahead of the route, so that one route takes them all.
+proc unroute_extended_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        odb::dbWire_destroy $wire
+        incr count
+        break
+      }
+    }
+    $decoder -delete
+  }
+  puts "eco: wires of $count nets with extended points taken off"
 }
 
 # Take the wires off every clock and reset tree net
@@ -121,6 +111,7 @@ proc route_changes {before} {
   legalize_changes $before
   global_connect
   unroute_changes $before
+  unroute_extended_wires
   if {$::unfinished} {
     unroute_trees
   }
