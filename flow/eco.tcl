@@ -8,6 +8,17 @@ read_db $build/6_2_route.odb
 source flow/legalize.tcl
 source flow/antennas.tcl
 puts "eco: opened 6_2_route.odb"
+
+# Name nets apart from cells before the first extraction, as the final stage does
+# The tree stage names each tree net after the cell that drives it, and the
+# timer then takes a SPEF node such as search_clk_leaf_224:139 for a pin
+# of that cell. In runs R7f and R7h the ECO stage's extraction left such
+# nodes unread (STA-1652, over 1,000 times: reset leaves and branches,
+# scan enable branches, clock nodes and leaves), so the stage timed the
+# tree nets without their wires and saw none of the reset branches that
+# sign-off reads at up to 1.27 ns of slew.
+source flow/names.tcl
+rename_for_readers eco
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
