@@ -35,7 +35,7 @@ set_load 0.0200 [get_ports {axi_araddr[*] axi_arready axi_arvalid axi_awaddr[*] 
   test_mode}]
 
 # Mean register arrival of each clock, ns
-# cfg_clk ss 3.193, tt 1.784, ff 1.202
+# cfg_clk ss 3.192, tt 1.783, ff 1.201
 # core_clk ss 3.077, tt 1.730, ff 1.174
 # smp_clk ss 2.368, tt 1.306, ff 0.883
 
@@ -44,9 +44,9 @@ set_load 0.0200 [get_ports {axi_araddr[*] axi_arready axi_arvalid axi_awaddr[*] 
 # input's -max adds the smallest mean over the corners and its -min the
 # largest, and an output's -max takes off the largest and its -min the
 # smallest, so that each delay holds at every corner.
-set_input_delay 13.902 -clock cfg_clk -max [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready
+set_input_delay 13.901 -clock cfg_clk -max [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready
   axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_input_delay 3.193 -clock cfg_clk -min [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready
+set_input_delay 3.192 -clock cfg_clk -min [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready
   axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
 set_input_delay 6.274 -clock core_clk -max [get_ports {est_ready fft_ant fft_data[*] fft_first fft_subframe[*]
   fft_sym[*] fft_valid}]
@@ -64,9 +64,9 @@ set_input_delay 7.183 -clock smp_clk -max [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay 0.000 -clock smp_clk -min [get_ports {smp_clk_valid}]
 set_input_delay 2.368 -clock smp_clk -min [get_ports {scan_in[0] scan_in[1] smp_ant0_i[*] smp_ant0_q[*] smp_ant1_i[*]
   smp_ant1_q[*] smp_valid}]
-set_output_delay 9.507 -clock cfg_clk -max [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_irq
+set_output_delay 9.508 -clock cfg_clk -max [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_irq
   axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
-set_output_delay -1.202 -clock cfg_clk -min [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_irq
+set_output_delay -1.201 -clock cfg_clk -min [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_irq
   axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
 set_output_delay 2.623 -clock core_clk -max [get_ports {est_ant est_data[*] est_first est_last est_sym[*] est_valid
   fft_ready}]

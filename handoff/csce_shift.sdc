@@ -30,7 +30,7 @@ set_load 0.0200 [get_ports {axi_araddr[*] axi_arready axi_arvalid axi_awaddr[*] 
   test_mode}]
 
 # Mean register arrival of each clock, ns
-# scan_clk ss 4.659, tt 2.636, ff 1.753
+# scan_clk ss 4.659, tt 2.635, ff 1.753
 
 # Port budgets against the clock at the port
 # The block's budgets count from the mean register arrival. Here an

@@ -1336,3 +1336,73 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_16_nf_mapping.rst``
+   * - route-15 (R7f)
+     - ``f3bed5c`` with R7's database
+     - detailed route on 11 threads with no practical bound: 0 violations after pass 19, 5,560 s; 586 antenna nets
+     - +0.335 (flow extraction)
+     - 0
+     - +0.048 (ff, ``cfg_clk``)
+     - 0
+     - 0
+     - 
+     - ``route_17_converged.rst``
+   * - eco-3 (R7f)
+     - ``b89fa96`` with R7f's route
+     - ECO stage on 12 threads: diodes on 586 nets, 74 cells resized, 23 buffers, 975 nets to route again; route attempts stopped on non-orthogonal stored wires of 229, 179, 105, 51, 30 and 16 nets; stopped in the seventh
+     - +0.335 (before)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``route_17_converged.rst``
+   * - eco-4 (R7g)
+     - ``d80d6b6`` with R7f's route
+     - ECO stage with the row neighbours of changed cells routed again (4,894 nets): first attempt stopped on 223 nets, the same; stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_17_converged.rst``
+   * - eco-5 (R7h)
+     - ``0c20706`` with R7f's route
+     - ECO stage with the 3,274 nets with extended points unrouted first: no stale wire, but 809,913 violations after pass 0 and 787,048 after pass 1 on wires read back from the database; stopped in pass 2
+     - 
+     - 
+     - 
+     - 
+     - 809,913 after pass 0
+     - 
+     - ``route_17_converged.rst``
+   * - sdf-2 (R7n)
+     - ``b89fa96`` and ``8fabf90``
+     - restart test with SDF timing on R7n's routed netlist, 5 restarts: ss short pass; ff 62 SRAM setup misses at 3.1 ns before the first release, then short pass with the SRAM monitors armed at the release; ``tests/sdf`` 7 of 7 bad inputs fail as expected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_17_converged.rst``
+   * - signoff-4 (R7s)
+     - ``0c20706`` with R7f's route, no ECO
+     - final stage, GDS, views, whole sign-off on 8 threads and own checks: FAIL, 25 passed; routing, drc and lvs pass (failed only on their stale pending rows); open antenna (586 nets), electrical (357 slew at ss), record; clock tree check fails
+     - +0.128
+     - 0
+     - +0.014 (func ff)
+     - 0
+     - 0
+     - 
+     - ``route_17_converged.rst``
+   * - views-VR5 (R7s)
+     - ``0c20706`` with R7s's final database
+     - ``make views-check`` on R7s's views, which ``handoff/`` now holds: every step passes at every corner, largest port window difference 1.8 ps at ss, 1.1 at tt, 1.0 at ff
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_17_converged.rst``

@@ -6,15 +6,15 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 ## Status
 
-The design is not signed off. The last whole sign-off ran on run R7n at commit `8bf23bf`: run R7's detailed route, bounded after pass 8 so that it ended within the session with 676 router violations left, through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 21 checks passed. Setup (+0.193 ns), hold (+0.014 ns), clocks, rtl, ir and every other timing and logic check passed, and their earlier rows were taken out of `signoff/pending`. What fails is the unfinished route and what the ECO stage has still to do: routing (191 shorts), drc, lvs (62 shorts), antenna (587 nets, no diodes yet), electrical (354 slew misses at ss on reset tree branches) and record. `rebuilt` failed only because `handoff/` still held older views, and it now holds R7n's. Of the own checks, the clock tree check fails (insertion and skew) and every other passes, utilization included (45.42%). `make views-check` passes at every corner on R7n's views, which `handoff/` now holds (largest window difference 1.8 ps). The table of targets below gives R7n's figures unless a row names another run (`runs/route_16_nf_mapping.rst`).
+The design is not signed off. The last whole sign-off ran on run R7s at commit `0c20706` (its final, GDS and view stages unchanged since `8bf23bf`): run R7's global route (`8bf23bf`), routed again with no practical bound to 0 router violations after pass 19 in 5,560 s on 11 threads (run R7f), through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 25 checks passed. Routing (0 open nets, 0 shorts, 0 rule violations), DRC and LVS now pass, and their rows are out of `signoff/pending`. Setup (+0.128 ns at ss), hold (+0.014 ns at ff), shift hold, recovery and removal, clocks, rtl, ir, gatesim, mutants, coverage and rebuilt (with `handoff/` holding R7s's views) pass. Open: antenna (586 nets without diodes), electrical (357 slew misses at ss, worst 1.269 ns against 0.75 on the branches of `core_free_reset`) and record. Of the own checks, the clock tree check fails (insertion and skew) and every other passes. The table of targets below gives R7s's figures unless a row names another run (`runs/route_17_converged.rst`).
 
-Run R7 maps every unit with `&nf` since `8bf23bf`. The classic map on the SSS detector and the spread estimator had added 6,982 cells, and their arithmetic held 92% of the violations left after pass 11 of R6's detailed route, whose late passes each took 17 to 34 minutes on one thread. R7 ended global route at -0.069 ns on `core_clk` at ss (3 endpoints, against R6's -0.305 ns on 106), with no overflow and hold met. Its detailed route on 9 threads fell to 676 violations after pass 8 in 70 minutes, with late passes of 2 to 4 minutes, where R6 had 2,139 after the same pass. The next session starts with an unbounded detailed route of R7's database, then the ECO stage and `make signoff`.
+The ECO stage cannot route in this OpenROAD version, which is why R7s has no diodes and no slew repair. On R7f's route it put diodes on 586 nets and repaired slew, but its route stopped on stored wires that the router read back as non-orthogonal (DRT-1010) in six attempts (run R7f's ECO). With every net that has a point with an extension unrouted first, the route ran, but found 809,913 violations after pass 0 and 787,048 after pass 1, on wires that it had left clean and read back from the database without their minimum-area pieces (run R7h). On the OpenROAD flow scripts' small design the same read-back gives 7 violations where the routing session's own second route gives 0. The diodes and the slew repair therefore have to go into the detailed route's own session, as the OpenROAD flow scripts do; that is the next change, and it was not tried in this session (`runs/route_17_converged.rst`). The ECO stage also timed the tree nets without their wires, since the tree stage names nets after their cells and the stage's extraction read over 1,000 of their SPEF nodes as missing pins; it now renames them as the final stage does (`49cb04b`).
 
-The ECO stage ran on R7's route (run R7e): 0 failing endpoints and 342 slew and capacitance misses on the flow's extraction, diodes on 587 nets and 972 nets to route again. On an unfinished route it now takes off the wires of the 6,865 clock and reset tree nets first (`f7a2cea`), and its route then stopped on the stale wires of 60, 33, 16, 9 and 7 other nets in five attempts; it was stopped in its sixth at the session's end. A detailed route cannot be resumed from an unfinished route's database as it is: routed again without any change, R5p's route stopped on one reset leaf pin without access point in each of two attempts of about 36 minutes (scratch runs X1 and X2).
+The clock trees still miss their insertion and skew aims. Read on R7n: `cfg_clk` carries five `clkbuf_16` pads at its root (1.05 ns) to meet the core domains' mean at placement estimates, and the tree nets' routes run up to 2.2 times their planted lines, with 10% of their wire on met1 and met2, where the tree stage's placement estimate sees neither (`runs/route_17_converged.rst`).
 
 | V2b miss | Change on main | Figure since | Run | Commit |
 |---|---|---|---|---|
-| Routing, DRC, LVS shorts: 1,458 of 1,511 violations in the west strip | SRAM rows snapped from their own planned places (channels 66.5 to 73.4 um, against 59.5 um before), groups kept 20 um off the field's west and north faces, read words placed with their sources | bins over 60%: 8 against 10; bins beside a macro over 50%: 22 against 38; global route without overflow (met1 46.9%, met2 44.3% of the derated tracks) and 21 antenna nets left after the diodes, against 38 in V2; with the shift hold margin by tree (R6) 103 bins over 60% against R5's 166, and a detailed route with 573 violations after pass 13 against R5's 1,142, not finished; with synthesis for area in the SSS detector and the spread estimator (R7) 96 bins over 60% and 676 violations after pass 8 in 70 minutes, against R6's 2,139 after the same pass | P3, P4c, R6 (`runs/place_4_regions.rst`, `runs/route_10_grt.rst`, `runs/route_15_shift_margin.rst`), R7 (`runs/route_16_nf_mapping.rst`) | `df3da8e`, `812687b`, `a3bccc4`, `8bf23bf` |
+| Routing, DRC, LVS shorts: 1,458 of 1,511 violations in the west strip | SRAM rows snapped from their own planned places (channels 66.5 to 73.4 um, against 59.5 um before), groups kept 20 um off the field's west and north faces, read words placed with their sources | bins over 60%: 8 against 10; bins beside a macro over 50%: 22 against 38; global route without overflow (met1 46.9%, met2 44.3% of the derated tracks) and 21 antenna nets left after the diodes, against 38 in V2; with the shift hold margin by tree (R6) 103 bins over 60% against R5's 166, and a detailed route with 573 violations after pass 13 against R5's 1,142, not finished; with synthesis for area in the SSS detector and the spread estimator (R7) 96 bins over 60% and 676 violations after pass 8 in 70 minutes, against R6's 2,139 after the same pass; R7's route run to its end reaches 0 violations after pass 19 in 5,560 s on 11 threads, and sign-off's routing, DRC and LVS checks pass on it | P3, P4c, R6 (`runs/place_4_regions.rst`, `runs/route_10_grt.rst`, `runs/route_15_shift_margin.rst`), R7 (`runs/route_16_nf_mapping.rst`), R7f, R7s (`runs/route_17_converged.rst`) | `df3da8e`, `812687b`, `a3bccc4`, `8bf23bf`, `f3bed5c` |
 | Setup, readback -2.099 ns at ss | pipelined AXI4-Lite read, one more `cfg_clk` cycle of latency (`doc/interface.rst`) | `cfg_clk` +3.510 ns after placement and +1.016 ns at global route after repair, with the calibre figures | P4, P4c | `b457fb5` |
 | Setup inside the core at global route, -1.224 ns in P6 (interpolator multipliers, SSS sums) | SSS detector and spread estimator mapped for delay (M1), coefficient registers moved to their multipliers, legalization after repair of only the changed cells; SSS sums in four registered groups; no diodes at global route, guard buffers and jumpers instead; tree lines repeated every 1,000 um | `core_clk` -0.153 ns at ss at the end of global route in R5 (21 endpoints, interpolator multipliers; -0.335 ns in R3, -0.557 ns in R4), hold met at ff and tt, `cfg_clk` +2.238 ns; ideal-clock slack of `u_sss` 5.764 ns (M1c: 4.749); with `&nf` on every unit, -0.069 ns at the end of global route in R7 (3 endpoints), and +0.193 ns at ss in sign-off on R7's bounded route (R7n) | M1, R2 to R5 (`runs/synth_2_mapping.rst`, `runs/route_13_guards.rst`, `runs/route_14_margin.rst`), R7, R7n | `e3f1c61`, `cef1f4f`, `020c3b9`, `b16e4ad`, `0972fb1`, `3d3a12d`, `09fb516`, `8bf23bf` |
 | Flow parasitics 5.4% C and 20% R below sign-off's | per-corner layer and via RC from the calibre rules in every stage, and one extraction per corner in the final stage (`flow/layer_rc.tcl`) | on routed gcd the final stage gives the calibre extraction's slack at every corner | RC1 (`runs/rc_1_correlation.rst`) | `897f45c`, `1d1ac57` |
@@ -24,52 +24,53 @@ The ECO stage ran on R7's route (run R7e): 0 failing endpoints and 342 slew and 
 | rtl: 1,186 registers not shown equal | synthesis keeps every register bit apart and in its RTL encoding; chains end on a flop that resets to 0 | every register of the placed netlist proved; sign-off's rtl check passes on R7n's routed netlist | equiv-1d (`runs/equiv_1_names.rst`), R7n | `32fada2`, `e4b8323`, `8bf23bf` |
 | IR at sign-off's default sources (0.06%) | supply pins only at the met5 strap ends on the west and east edges, where the top feeds the block | 0.327% VDD, 0.314% VSS with sign-off fed at the 260 and 264 strap-end pin shapes (`signoff run --only ir` on R5p's final database, whose signal route is unfinished); 0.303% VDD and 0.291% VSS on R7n's final database | R5p-ir (`runs/route_15_shift_margin.rst`), R7n | `7a801d7`, `8bf23bf` |
 
-The routed layout of run R7n, R7's detailed route bounded after pass 8 with 676 router violations left, through the final stage and GDS (not a clean route, and not signed off):
+The routed layout of run R7s, R7's global route routed to 0 violations (run R7f), through the final stage and GDS, without diodes (not signed off):
 
-![Routed layout of run R7n, commit 8bf23bf, route bounded after pass 8](runs/csce_route.png)
+![Routed layout of run R7s, commit 0c20706, route of run R7f](runs/csce_route.png)
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Estimator throughput (`est_subframe_cycles`) | at most 24,000 cycles | 24,000 | sign-off bench, R7n | `8bf23bf` |
-| Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 | sign-off bench, R7n | `8bf23bf` |
-| Bench on the final netlist (gatesim) | all runs pass | 20 of 20 on R7n's final netlist (route unfinished) | R7n | `8bf23bf` |
-| Setup, routed, func | met at ss, tt, ff | +0.193 ns at ss, +3.563 at tt, +4.479 at ff (sign-off's slack check on R7's route bounded after pass 8) | R7n | `8bf23bf` |
-| Hold, routed, func | met | +0.390 ns at ss, +0.109 at tt, +0.014 at ff | R7n | `8bf23bf` |
-| Setup and hold, routed, shift | met | setup +8.991 ns at ss; hold +0.226 at ss, +0.077 at tt, +0.040 at ff, with the shift margins by clock tree | R7n | `8bf23bf` |
-| Recovery and removal, both modes | met | met at every corner in both modes, 17,226 asynchronous pins | R7n, `scripts/reset_timing.py` | `8bf23bf` |
-| Insertion delay (core, cfg / smp), routed, ss | 3.5 / 3.0 ns | 3.638, 3.950 / 3.168 ns: missed (R5p: 3.898, 4.367 / 3.222; V2b: 3.987, 3.615 / 3.654) | R7n, `scripts/clock_tree.tcl` | `8bf23bf` |
-| Skew within a domain and across core/cfg | 0.6 ns | core 0.609, cfg 0.785, smp 0.831; crossings -0.459 and +0.820 ns: missed (R5p: 0.904, 1.171, 0.878; -1.016 and +1.241) | R7n, `scripts/clock_tree.tcl` | `8bf23bf` |
-| Clock pin slew at tt | 150 ps | 149 ps, none of 17,242 pins over (503 over 120 ps); sign-off's clocks check passes | R7n, `scripts/clock_slew.tcl` | `8bf23bf` |
-| Reset release spread per domain, ss | 1.5 ns | every release within 1.5 ns, 17,214 pins behind 6 synchronizers (R5p: 1.551 ns on the estimator) | R7n, `scripts/reset_release.tcl` | `8bf23bf` |
+| Estimator throughput (`est_subframe_cycles`) | at most 24,000 cycles | 24,000 | sign-off bench, R7s | `0c20706` |
+| Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 | sign-off bench, R7s | `0c20706` |
+| Bench on the final netlist (gatesim) | all runs pass | 20 of 20 on R7s's final netlist | R7s | `0c20706` |
+| Setup, routed, func | met at ss, tt, ff | +0.128 ns at ss, +4.416 at tt, +4.968 at ff | R7s | `0c20706` |
+| Hold, routed, func | met | +0.389 ns at ss, +0.109 at tt, +0.014 at ff | R7s | `0c20706` |
+| Setup and hold, routed, shift | met | setup +8.991 ns at ss; hold +0.389 at ss, +0.076 at tt, +0.040 at ff, with the shift margins by clock tree | R7s | `0c20706` |
+| Recovery and removal, both modes | met | met at every corner in both modes, 17,226 asynchronous pins | R7s, `scripts/reset_timing.py` | `0c20706` |
+| Insertion delay (core, cfg / smp), routed, ss | 3.5 / 3.0 ns | 3.638, 3.949 / 3.168 ns: missed (R5p: 3.898, 4.367 / 3.222; V2b: 3.987, 3.615 / 3.654) | R7s, `scripts/clock_tree.tcl` | `0c20706` |
+| Skew within a domain and across core/cfg | 0.6 ns | core 0.609, cfg 0.783, smp 0.831; crossings -0.458 and +0.819 ns: missed (R5p: 0.904, 1.171, 0.878; -1.016 and +1.241) | R7s, `scripts/clock_tree.tcl` | `0c20706` |
+| Clock pin slew at tt | 150 ps | 148.96 ps, none of 17,226 pins over; sign-off's clocks check passes | R7s, `scripts/clock_slew.tcl` | `0c20706` |
+| Reset release spread per domain, ss | 1.5 ns | every release within 1.5 ns, largest 1.249 ns (estimator) | R7s, `scripts/reset_release.tcl` | `0c20706` |
 | Global route overflow | none | none | R7 | `8bf23bf` |
-| Detailed route and DRC | clean | 676 router violations after pass 8 (route bounded to end within the session); sign-off 191 shorts, DRC m1.2 87, m2.2 51 and 17 others: missed | R7, R7n | `8bf23bf` |
-| LVS | clean | 62 shorts from the unfinished route; all else matched | R7n | `8bf23bf` |
-| Antenna | clean | 587 nets, no diodes yet (the ECO stage did not finish): missed | R7n | `8bf23bf` |
-| Slew and capacitance | Liberty and SDC limits | 354 slew misses at ss and 3 at tt on reset tree branches (worst 1.27 ns against 0.75), no capacitance miss, before the ECO stage's repair: missed | R7n | `8bf23bf` |
-| Static IR drop per rail | at most 3% | 0.303% VDD (5.46 mV), 0.291% VSS (5.25 mV), fed at the 260 and 264 met5 strap-end pin shapes | R7n | `8bf23bf` |
-| Idle power ratio | at most 15% | 6.08% (7.598 over 124.890 mW, tt, sign-off's SPEF) | R7n, `scripts/idle_power.sh` | `8bf23bf` |
-| Flops behind clock gates | at least 90% | 99.0% (17,226 flops, 1,374 gates) | R7n, `scripts/gated_flops.tcl` | `8bf23bf` |
-| Starting utilization | 45% within 0.5 points | 45.42% | R7n, `scripts/utilization.tcl` | `8bf23bf` |
-| No unknown control output after reset | none | none, final netlist | R7n, `scripts/xcheck_reset.sh` | `8bf23bf` |
-| Scan flush of the final netlist | all chains | 16 of 16 | R7n, `scripts/scan_flush.sh` | `8bf23bf` |
-| Final netlist against the RTL (sign-off rtl) | proved | passed on R7n's routed netlist, 877 of 52,340 compare points on random cycles | R7n | `8bf23bf` |
+| Detailed route | 0 violations within 2 h, no bound on passes | 0 after pass 19, 5,560 s on 11 threads | R7f | `f3bed5c` |
+| Routing, DRC | clean | sign-off: 0 of 74,858 nets open, 0 shorts, 0 rule violations; DRC passes | R7s | `0c20706` |
+| LVS | clean | passes (the SRAMs as black boxes) | R7s | `0c20706` |
+| Antenna | clean | 586 nets over the ratio, no diodes (the ECO stage cannot route): missed | R7s | `0c20706` |
+| Slew and capacitance | Liberty and SDC limits | 357 slew misses at ss and 3 at tt, worst 1.269 ns against 0.75 at `core_free_reset_branch1_5/A`; no capacitance miss; no ECO repair: missed | R7s | `0c20706` |
+| Static IR drop per rail | at most 3% | 0.303% VDD (5.46 mV), 0.291% VSS (5.25 mV), fed at the 260 and 264 met5 strap-end pin shapes | R7s | `0c20706` |
+| Idle power ratio | at most 15% | 6.08% (7.597 over 124.889 mW, tt, sign-off's SPEF) | R7s, `scripts/idle_power.sh` | `0c20706` |
+| Flops behind clock gates | at least 90% | 99.0% (17,226 flops) | R7s, `scripts/gated_flops.tcl` | `0c20706` |
+| Starting utilization | 45% within 0.5 points | 45.42% | R7s, `scripts/utilization.tcl` | `0c20706` |
+| No unknown control output after reset | none | none, final netlist | R7s, `scripts/xcheck_reset.sh` | `0c20706` |
+| Scan flush of the final netlist | all chains | 16 of 16 | R7s, `scripts/scan_flush.sh` | `0c20706` |
+| Final netlist against the RTL (sign-off rtl) | proved | passed on R7s's routed netlist | R7s | `0c20706` |
 | Cells | the design's own estimate of 59,689 (first estimated at 38,000; specification, section Size) | 59,689 at synthesis (66,671 with the classic map in P8 to R6) | R7 | `8bf23bf` |
 | Starting utilization at the frozen outline | 45% | 45.42% at placement, passed | R7n, `scripts/check_floorplan.tcl` | `8bf23bf` |
-| RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | R7n | `8bf23bf` |
-| Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100%; survivors 15 and 19 (`doc/testbench.rst`) | R7n | `8bf23bf` |
+| RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | R7s | `0c20706` |
+| Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100%; survivors 15 and 19 (`doc/testbench.rst`) | R7s | `0c20706` |
 
-`make ci` passed from a clean checkout with an empty home folder in 1,301 s at `8bf23bf` and in 1,418 s at `0df2291`, with other runs beside it. CI runs the flow through placement only; the stages after it run in `make signoff`. The later commits change only records, the README, the integration guide and `signoff/pending`.
+`make ci` passed from a clean checkout with an empty home folder in 1,132 s at `49cb04b`, with a sign-off run beside it. CI runs the flow through placement only; the stages after it run in `make signoff`. The later commits change only records, the README, `handoff/` and `signoff/pending`.
 
 Open items, beyond the misses in the table:
 
-- No detailed route has finished since V2's. R7's route fell to 676 violations after pass 8 in 70 minutes on 9 threads, with its late passes at 2 to 4 minutes, and was bounded there so that a whole sign-off could run within the session. Of those 676, 61% lie in the lower west strip (the register file's coefficient bank and read multiplexer at x 200 um, y 200 to 500 um, and the spread estimator at the southern channel's mouth), and the rest in the north and south bands (`runs/route_16_nf_mapping.rst`). Whether an unbounded route of R7 reaches 0 within 2 hours is not yet known.
-- The ECO stage has not finished on any route. On R7's route its route attempts stopped on stale wires of 60, 33, 16, 9 and 7 nets after the tree nets' wires were taken off, each attempt repeating about 10 minutes of pin access; it was stopped in its sixth attempt. Until it runs, the diodes (587 antenna nets) and the repair of the 354 slew misses on reset tree branches are not in.
-- The trees miss their insertion and skew aims on R7n's route (3.638, 3.950 and 3.168 ns, skews up to 0.831 ns, crossing +0.820 ns), although they improved on R5p's. Tree and reset lines that cross the macro field still run in its channels on met1 and met2 (`runs/route_14_margin.rst`); the cause of the clock nets' lower layers was not found. Their lines are chains of `clkinv_16` that drive only the next inverter, so the global router's rule for leaf clock nets does not explain it.
-- The density aims of the region plan are not met: R7's global route has 96 100 um bins over 60% (R6: 103), and the lower west strip holds 72 to 75% beside the register file. Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
-- `handoff/` holds R7n's views, whose route is unfinished and has no diodes; `make views-check` passes on them at every corner (largest window difference 1.8 ps at ss), as it did on R5p's routed views (`runs/views_3_routed.rst`). The models are a late and an early Liberty file per corner, since OpenROAD's `write_timing_model` keeps only the latest path to each output and takes the capture insertion off setup arcs under a latency-free max delay (`tests/views/writer.sh`).
+- The ECO stage cannot route a database read from disk in this OpenROAD version: the router reads its own stored wires back bent at points with an extension (DRT-1010) and without their minimum-area pieces (809,913 violations after pass 0 on R7f's clean route in run R7h). Diodes (586 antenna nets) and the slew repair of the reset tree roots therefore have to move into the detailed route's own session, after its route and before its database is written, as the OpenROAD flow scripts place their diodes. Not done yet; it needs a new detailed route of R7's global route (about 1.5 hours) (`runs/route_17_converged.rst`).
+- The trees miss their insertion and skew aims (3.638, 3.949 and 3.168 ns, skews up to 0.831 ns, crossing +0.819 ns on R7s). `cfg_clk`'s five root pads (1.05 ns) come from padding to the core domains' mean at placement estimates, and tree nets route up to 2.2 times their planted lines, partly on met1 and met2. A tree padded and evened on a global route of its own nets has not been tried.
+- The density aims of the region plan are not met: R7's global route has 96 100 um bins over 60% (R6: 103), and the lower west strip holds 72 to 75% beside the register file; R7's route still converged. Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
+- `handoff/` holds R7s's views (clean route, no diodes). `make views-check` passes on them at every corner (largest port window difference 1.8 ps at ss, 1.1 ps at tt, 1.0 ps at ff). The models are a late and an early Liberty file per corner, since OpenROAD's `write_timing_model` keeps only the latest path to each output and takes the capture insertion off setup arcs under a latency-free max delay (`tests/views/writer.sh`).
 - The two surviving mutants (15 and 19) are explained in `doc/testbench.rst`.
-- The restart test has run with SDF delays only on P6's global route, 5 restarts at ss and at ff, both without a timing miss or an unknown value (`runs/sdf_1_restart.rst`). The whole run of 100 restarts takes 7 to 10 hours in Icarus, and an attempt at ss stopped at its hour's limit near core cycle 11,200 of 114,373.
-- `tests/bench_checks/run.sh` shows the restart bound, the restart counts and the RS 2 stall counter failing on bad inputs; it is not part of `make ci`. `tests/clock_tree/run_tests.sh` ended all 8 cases as expected on R5p's final routed database.
+- The restart test with SDF delays ran with 5 restarts at ss and ff on R7n's routed netlist (route bounded after pass 8): no timing miss and no unknown value at either corner, once the SRAM monitors were armed at the first reset release as the flops' are (`runs/route_17_converged.rst`). The whole run of 100 restarts takes 7 to 10 hours in Icarus, so it has not been run with delays.
+- `tests/bench_checks/run.sh` shows the restart bound, the restart counts and the RS 2 stall counter failing on bad inputs; it is not part of `make ci`. `tests/clock_tree/run_tests.sh` ended all 8 cases as expected on R5p's final routed database. `tests/sdf/run_tests.sh` ended all 7 cases as expected on R7n's ff netlist.
+- No release 1.0: no run is signed off.
 
 ## Tools
 
