@@ -88,7 +88,14 @@ Run R7h ran the stage with that change at ``0c20706`` on 14 threads. It took the
 
 spread over every tile outside the macro field. The Min Area hits fall on 8,126 nets, and none of them is among the changed or unrouted nets: they are on wires that the route had left clean and that were read back from the database. So the router, given a routed database read from disk, does not rebuild its own wires as it wrote them: points with an extension come back bent, and pieces that it had added for minimum area come back missing. This stops any ECO route on a database read from disk in this OpenROAD version, whatever the ECO changes. The OpenROAD flow scripts put their diodes in after the route within the route's own session, where the router still holds its wires (``detailed_route``, then ``repair_antennas``, then ``detailed_route`` again). The flow's ECO stage has to move into the detailed route's session in the same way. That was not done or tried in this session, since a new route takes over 1.5 hours before it.
 
-A check of the same on the OpenROAD flow scripts' own small design (``gcd`` on sky130hd, routed with their ``make route`` into a scratch folder) agrees: its route, clean when written, read back from ``5_2_route.odb`` and routed again for pass 0 with no change gave 7 violations, while in the session that routed it a second ``detailed_route`` with no change gave 0.
+A check of the same on the OpenROAD flow scripts' own small design (``gcd`` on sky130hd, routed with their ``make route`` into a scratch folder, scratch scripts on 4 threads) agrees:
+
+- its route, clean when written, read back from ``5_2_route.odb`` and routed again for pass 0 with no change: 7 violations;
+- in the session that routed it from ``5_1_grt.odb`` (passes: 154, 112, 116, 20, 0), a second ``detailed_route`` with no change: 0 after pass 0;
+- in that session, 20 diodes added on signal nets, legalized with every other cell locked, and ``detailed_route`` again: 0 after pass 0;
+- the same 20 diodes on the route read back from disk: 7, 7, 7 and 0 violations in four passes.
+
+On ``gcd`` the router clears what the read-back breaks in a few passes; on csce the read-back breaks wires of some 8,000 nets at once.
 
 The restart test with SDF timing on a routed netlist (run sdf-2)
 ----------------------------------------------------------------
