@@ -8,7 +8,7 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 The design is not signed off. The last whole sign-off ran on run R7s at commit `0c20706` (its final, GDS and view stages unchanged since `8bf23bf`): run R7's global route (`8bf23bf`), routed again with no practical bound to 0 router violations after pass 19 in 5,560 s on 11 threads (run R7f), through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 25 checks passed. Routing (0 open nets, 0 shorts, 0 rule violations), DRC and LVS now pass, and their rows are out of `signoff/pending`. Setup (+0.128 ns at ss), hold (+0.014 ns at ff), shift hold, recovery and removal, clocks, rtl, ir, gatesim, mutants, coverage and rebuilt (with `handoff/` holding R7s's views) pass. Open: antenna (586 nets without diodes), electrical (357 slew misses at ss, worst 1.269 ns against 0.75 on the branches of `core_free_reset`) and record. Of the own checks, the clock tree check fails (insertion and skew) and every other passes. The table of targets below gives R7s's figures unless a row names another run (`runs/route_17_converged.rst`).
 
-The ECO stage cannot route in this OpenROAD version, which is why R7s has no diodes and no slew repair. On R7f's route it put diodes on 586 nets and repaired slew, but its route stopped on stored wires that the router read back as non-orthogonal (DRT-1010) in six attempts (run R7f's ECO). With every net that has a point with an extension unrouted first, the route ran, but found 809,913 violations after pass 0 and 787,048 after pass 1, on wires that it had left clean and read back from the database without their minimum-area pieces (run R7h). On the OpenROAD flow scripts' small design the same read-back gives 7 violations where the routing session's own second route gives 0. The diodes and the slew repair therefore have to go into the detailed route's own session, as the OpenROAD flow scripts do; that is the next change, and it was not tried in this session (`runs/route_17_converged.rst`). The ECO stage also timed the tree nets without their wires, since the tree stage names nets after their cells and the stage's extraction read over 1,000 of their SPEF nodes as missing pins; it now renames them as the final stage does (`49cb04b`).
+The ECO stage, which reads the routed database from disk, cannot route it again in this OpenROAD version, which is why R7s has no diodes and no slew repair. On R7f's route it put diodes on 586 nets and repaired slew, but its route stopped on stored wires that the router read back as non-orthogonal (DRT-1010) in six attempts (run R7f's ECO). With every net that has a point with an extension unrouted first, the route ran, but found 809,913 violations after pass 0 and 787,048 after pass 1, on wires that it had left clean and read back from the database without their minimum-area pieces (run R7h). On the OpenROAD flow scripts' small design the same read-back gives 7 violations where the routing session's own second route gives 0. The diodes and the slew repair therefore have to go into the detailed route's own session, as the OpenROAD flow scripts do; that is the next change, and it was not tried in this session (`runs/route_17_converged.rst`). The ECO stage also timed the tree nets without their wires, since the tree stage names nets after their cells and the stage's extraction read over 1,000 of their SPEF nodes as missing pins; it now renames them as the final stage does (`49cb04b`).
 
 The clock trees still miss their insertion and skew aims. Read on R7n: `cfg_clk` carries five `clkbuf_16` pads at its root (1.05 ns) to meet the core domains' mean at placement estimates, and the tree nets' routes run up to 2.2 times their planted lines, with 10% of their wire on met1 and met2, where the tree stage's placement estimate sees neither (`runs/route_17_converged.rst`).
 
