@@ -25,25 +25,29 @@ proc place_diodes {iterations margin} {
   }
 }
 
-# Read each standard cell input's gate area from the cell LEF, as master/pin
+# Read each input's gate area from the cell LEF and the SRAM's run-time LEF, as master/pin
 proc gate_areas {} {
   set areas [dict create]
-  set channel [open $::env(CELL_LEF)]
-  set macro ""
-  set pin ""
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
-      set pin ""
-    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
-    } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
-      if {![dict exists $areas $macro/$pin]} {
-        dict set areas $macro/$pin $area
+  foreach lef [list $::env(CELL_LEF) $::env(SRAM_LEF)] {
+    set channel [open $lef]
+    set macro ""
+    set pin ""
+    set read 0
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+        if {![dict exists $areas $macro/$pin]} {
+          dict set areas $macro/$pin $area
+          incr read
+        }
       }
     }
-  }
-  close $channel
-  if {[dict size $areas] == 0} {
-    error "antennas: no gate area read from $::env(CELL_LEF)"
+    close $channel
+    if {$read == 0} {
+      error "antennas: no gate area read from $lef"
+    }
   }
   return $areas
 }
@@ -90,14 +94,14 @@ proc antenna_pins {report} {
 # 1.485 um2 1,138, which one to a few diodes mend (each diode_2 adds about
 # 174 to the side-area limit of 400, 2,609 from the first). The pins come
 # from the antenna checker's own report; a pin over its limit by less than
-# min_factor is left to jumpers and diodes, and so are SRAM pins, clock
-# nets and dont_touch nets. Violating pins of one net within 25 um share a
+# min_factor is left to jumpers and diodes, and so are clock nets,
+# dont_touch nets and, unless macros is given, SRAM pins. Violating pins of one net within 25 um share a
 # buffer. The buffers are not dont_touch: in run R1 a dont_touch guard
 # stopped the next stage's repair_design, which could not buffer the net
 # into it (RSZ-3006), so a guard that a later repair sizes down or takes
 # out is found by the next guard round or left to the diodes of the ECO.
 # Returns the number of buffers.
-proc guard_antennas {name min_factor} {
+proc guard_antennas {name min_factor {macros ""}} {
   global reports
   check_antennas -report_file $reports/6_1_${name}_check.rpt
   set pins [antenna_pins $reports/6_1_${name}_check.rpt]
@@ -119,7 +123,7 @@ proc guard_antennas {name min_factor} {
     set master [$inst getMaster]
     set key [$master getName]/[[$iterm getMTerm] getName]
     set net [$iterm getNet]
-    if {$factor < $min_factor || [$master isBlock] || ![dict exists $areas $key]
+    if {$factor < $min_factor || ([$master isBlock] && $macros eq "") || ![dict exists $areas $key]
         || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
       incr skipped
       continue

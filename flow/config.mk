@@ -72,7 +72,8 @@ export SETUP_REPAIR_MARGIN ?= 0.3
 
 # Detailed routing
 # Threads of the router and the last pass of its route
-# (flow/detail_route.tcl). Diodes go in at the ECO stage (flow/eco.tcl).
+# (flow/detail_route.tcl). Diodes, guard buffers and the repair of the
+# routed design follow in the routing session (flow/route_repair.tcl).
 # The route of run R7f reached 0 violations after pass 19 (45 violations
 # held through passes 13 to 15), so the bound of 64 passes is there only
 # to end a route that does not converge.

@@ -1,4 +1,4 @@
-# Detailed route of csce
+# Detailed route of csce, and its repair in the same session
 
 set build $::env(BUILD_DIR)
 
@@ -7,11 +7,25 @@ set build $::env(BUILD_DIR)
 # scales beyond the flow's 8 threads. The count is fixed so that the
 # routes repeat.
 set_thread_count $::env(ROUTE_THREADS)
+source flow/corners.tcl
+read_corners {ss ff tt}
 read_db $build/6_1_grt.odb
 source flow/legalize.tcl
+source flow/antennas.tcl
 puts "detail_route: opened 6_1_grt.odb"
 set reports $build/reports
 file mkdir $reports
+
+# Name nets apart from cells before the route, for the extraction after it
+# The tree stage names each tree net after the cell that drives it, and the
+# timer then takes a SPEF node such as search_clk_leaf_224:139 for a pin
+# of that cell. Extracted with those names, the repair of runs R7f and R7h
+# left such nodes unread (STA-1652, over 1,000 times), timed the tree nets
+# without their wires, and saw none of the reset branches that sign-off
+# reads at up to 1.27 ns of slew. The names change ahead of the route,
+# since the router keeps its own copy of the design for the second route.
+source flow/names.tcl
+rename_for_readers route
 
 # Route on the global routes, up to pass DETAIL_ROUTE_ITERATIONS (from 0)
 # The route of run U3b still had 6,677 violations after ten passes of
@@ -27,20 +41,24 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 detailed_route -output_drc $reports/6_2_route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
 puts "detail_route: [drt::detailed_route_num_drvs] routing violations after the route"
-
-# Report the antennas that the router's detours made
-# Diodes go in at the ECO stage (flow/eco.tcl), with every placed cell
-# held. A round of antenna repair after the route that let cells move
-# sent the next detailed_route back over the whole design: in run V1 its
-# first pass climbed from 37,165 to over 61,000 violations with 436 um of
-# cell displacement in all, so the passes spent before it were lost.
-check_antennas -report_file $reports/6_2_route_antenna.rpt
-
-# Report and save
-set channel [open $reports/6_2_route_summary.txt w]
+check_antennas -report_file $reports/6_2_1_route_antenna.rpt
+set channel [open $reports/6_2_1_route_summary.txt w]
 puts $channel "drc_violations=[drt::detailed_route_num_drvs]"
 puts $channel "antenna_violations=[ant::antenna_violation_count]"
 close $channel
-puts "detail_route: [drt::detailed_route_num_drvs] routing violations, [ant::antenna_violation_count] antenna violations"
+
+# Keep the route before its repair, for the record only
+# A database read back from disk does not route again in this OpenROAD:
+# the router reads the extended points that it wrote at pin access as
+# non-orthogonal wires (DRT-1010), and in run R7h, with those nets'
+# wires taken off, it still began with 809,913 violations, on nets that
+# no change had touched. So the diodes and the repair follow here, in the
+# routing session, where the router keeps its own copy of the routes.
+write_db $build/6_2_1_route.odb
+
+# Diodes, slew and timing repair, and the route of their changes
+# The log names the version of the repair that ran by its checksum.
+puts "detail_route: repair from flow/route_repair.tcl, md5 [lindex [exec md5sum flow/route_repair.tcl] 0]"
+source flow/route_repair.tcl
 write_db $build/6_2_route.odb
 puts "detail_route: done"

@@ -5,8 +5,8 @@ set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 source flow/corners.tcl
 read_corners {ss tt ff}
-read_db $build/6_3_eco.odb
-puts "finish: opened 6_3_eco.odb"
+read_db $build/6_2_route.odb
+puts "finish: opened 6_2_route.odb"
 set reports $build/reports
 file mkdir $reports
 

@@ -45,7 +45,7 @@ legalize_repair repair_timing $before
 # of them, from -0.135 ns to -1.551 ns after about 7,500. The worst paths
 # after them carried no diode; their nets had taken detours in the
 # incremental reroutes. The diodes go in on the routed design instead, in
-# the ECO stage (flow/eco.tcl), ahead of its timing repair on the
+# the routing session (flow/route_repair.tcl), after its timing repair on the
 # extracted parasitics. Long runs into small gates get a receiving buffer
 # here, since no number of diodes mends them (guard_antennas in
 # flow/antennas.tcl), and the router's jumpers lift the other long runs

@@ -64,7 +64,7 @@ repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -repair_tns 100
 legalize_repair repair_timing_3 $before
 
 # One more round of guard buffers and jumpers for the nets that the repair rerouted
-# Diodes go in on the routed design (flow/eco.tcl).
+# Diodes go in on the routed design (flow/route_repair.tcl).
 report_stage grt_repair 6_1_2_after_repair
 check_antennas
 if {[ant::antenna_violation_count] > 0} {

@@ -7,12 +7,11 @@ STAGE_VIEWS := $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(SRAM_LIB) flow/layer_rc.
 SIGNOFF_CONFIG ?= signoff/csce.toml
 SIGNOFF_FLAGS ?= -j $(THREADS)
 
-.PHONY: cts shift grt route eco final gds signoff route-figures
+.PHONY: cts shift grt route final gds signoff route-figures
 cts: $(BUILD_DIR)/5_cts.odb
 shift: $(BUILD_DIR)/5_2_shift.odb
 grt: $(BUILD_DIR)/6_1_grt.odb
 route: $(BUILD_DIR)/6_2_route.odb
-eco: $(BUILD_DIR)/6_3_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -44,25 +43,18 @@ $(BUILD_DIR)/grt_repair.stamp: flow/grt_repair.tcl flow/antennas.tcl flow/corner
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt_repair.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_1_grt.log flow/grt_repair.tcl)
 
-# Detailed route
-$(BUILD_DIR)/route.stamp: flow/detail_route.tcl flow/legalize.tcl flow/config.mk $(BUILD_DIR)/6_1_grt.odb FORCE
+# Detailed route, with diodes and repair of the routed design on its own extraction
+RCX_RULES := $(foreach kind,max nom min,$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(kind).calibre)
+$(BUILD_DIR)/route.stamp: flow/detail_route.tcl flow/route_repair.tcl flow/legalize.tcl flow/antennas.tcl flow/corners.tcl \
+  flow/names.tcl flow/route_layers.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(RCX_RULES) $(BUILD_DIR)/6_1_grt.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/route.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_2_route.log flow/detail_route.tcl)
 
-# Repair of the routed design on its own extraction
-RCX_RULES := $(foreach kind,max nom min,$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(kind).calibre)
-$(BUILD_DIR)/eco.stamp: flow/eco.tcl flow/antennas.tcl flow/corners.tcl flow/legalize.tcl flow/route_layers.tcl flow/config.mk $(FUNC_SDC) \
-  $(STAGE_VIEWS) $(RCX_RULES) $(BUILD_DIR)/6_2_route.odb FORCE
-	$(stamp)
-
-$(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/eco.stamp
-	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_3_eco.log flow/eco.tcl)
-
 # Fill, final database, layout and netlist
 $(BUILD_DIR)/final.stamp: flow/finish.tcl flow/names.tcl flow/corners.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) \
-  $(RCX_RULES) $(BUILD_DIR)/6_3_eco.odb FORCE
+  $(RCX_RULES) $(BUILD_DIR)/6_2_route.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
