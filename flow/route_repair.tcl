@@ -124,70 +124,59 @@ proc route_stale_again {name} {
   error "route_repair: detailed_route still stopped on stale wires after eight attempts"
 }
 
-# Free the reset tree nets that break the slew limit, with their drivers, for repair
+# Free every dont_touch net and cell for repair_design, and hold them again after it
 # The reset trees are dont_touch so that repair keeps their releases even,
 # but a top net that spans the die breaks the slew limit at ss once routed:
 # on run R7n's route the buf_16 at the root of core_free_reset drove six
 # branch buffers far apart, at 1.27 ns on core_free_reset_branch1_5/A
 # against 0.75 ns, and the root of cfg_domain_reset put 4 more branch
-# inputs over. Repair may buffer those nets alone; the reset release check
-# (scripts/reset_release.tcl) then holds the spread to its limit. The pins
-# come from the timer's own list of violators, and a line of it that is
-# not read stops the stage.
-proc free_slow_reset_nets {} {
-  set block [ord::get_db_block]
-  tee -quiet -variable listing {report_check_types -max_slew -violators}
-  set freed {}
-  foreach line [split $listing "\n"] {
-    if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$|^Corner:|^Scene:} $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      error "route_repair: unread line in the slew violators: $line"
-    }
-    set slash [string last / $pin]
-    if {$slash < 0} {
-      continue
-    }
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
-    }
-    if {$inst eq "NULL"} {
-      error "route_repair: the timer named pin $pin, which the database does not have"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net eq "NULL" || ![$net isDoNotTouch] || ![regexp {_reset_|_rst_} [$net getName]]} {
-      continue
-    }
-    if {[lsearch -exact $freed $net] < 0} {
-      lappend freed $net
-    }
-  }
-  # The nets' cells are freed too, driver and loads: repair_design inserts
-  # no buffer ahead of a dont_touch load (RSZ-3006 on core_free_reset's
-  # root net in a dry run of this stage on R7f's route).
+# inputs over. repair_design stops the session on a net that it would
+# repair with a dont_touch cell on it (RSZ-3006), and the nets that it
+# made on a freed root in one round meet the held branch buffers in the
+# next (net9293 into cfg_domain_reset_branch2_2 in a dry run of these
+# rounds on R7f's route), so all marks come off for repair_design alone.
+# repair_timing runs with them held, and the reset release check
+# (scripts/reset_release.tcl) holds the trees' spread to its limit.
+proc free_held {} {
+  set nets {}
   set cells {}
-  foreach net $freed {
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$inst isDoNotTouch] && [lsearch -exact $cells $inst] < 0} {
-        $inst setDoNotTouch 0
-        lappend cells $inst
-      }
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend nets [$net getName]
     }
   }
-  puts "route_repair: [llength $freed] reset tree nets over the slew limit freed for repair, with [llength $cells] cells: [join [lmap net $freed {$net getName}] {, }]"
-  return [list $freed $cells]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend cells [$inst getName]
+    }
+  }
+  puts "route_repair: [llength $nets] dont_touch nets and [llength $cells] cells freed for repair_design"
+  return [list $nets $cells]
 }
 
-# Hold the freed reset tree nets and their cells again
-proc hold_reset_nets {freed} {
+# The objects are found again by name, in case repair took one out
+proc hold_again {freed} {
+  set block [ord::get_db_block]
   lassign $freed nets cells
-  foreach object [concat $nets $cells] {
-    $object setDoNotTouch 1
+  set held 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr held
+    }
   }
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "route_repair: $held of [expr {[llength $nets] + [llength $cells]}] freed nets and cells held again"
 }
 
 # Repair in rounds, each timed on a fresh extraction and routed in the session
@@ -232,9 +221,9 @@ for {set round 1} {1} {incr round} {
   if {$failing > 0 || $electrical > 0} {
     # scan_en and test_mode are freed for repair_design as at global route
     unset_case_analysis [get_ports {scan_en test_mode}]
-    set freed [free_slow_reset_nets]
+    set freed [free_held]
     repair_design -slew_margin 10 -cap_margin 10
-    hold_reset_nets $freed
+    hold_again $freed
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin 0.0 -repair_tns 100
     unset_case_analysis [get_ports scan_en]
