@@ -8,7 +8,7 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 The design is not signed off. The last whole sign-off ran on run R7s at commit `0c20706` (its final, GDS and view stages unchanged since `8bf23bf`): run R7's global route (`8bf23bf`), routed again with no practical bound to 0 router violations after pass 19 in 5,560 s on 11 threads (run R7f), through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 25 checks passed. Routing (0 open nets, 0 shorts, 0 rule violations), DRC and LVS now pass, and their rows are out of `signoff/pending`. Setup (+0.128 ns at ss), hold (+0.014 ns at ff), shift hold, recovery and removal, clocks, rtl, ir, gatesim, mutants, coverage and rebuilt (with `handoff/` holding R7s's views) pass. Open: antenna (586 nets without diodes), electrical (357 slew misses at ss, worst 1.269 ns against 0.75 on the branches of `core_free_reset`) and record. Of the own checks, the clock tree check fails (insertion and skew) and every other passes. The table of targets below gives R7s's figures unless a row names another run (`runs/route_17_converged.rst`).
 
-The ECO stage, which reads the routed database from disk, cannot route it again in this OpenROAD version, which is why R7s has no diodes and no slew repair. On R7f's route it put diodes on 586 nets and repaired slew, but its route stopped on stored wires that the router read back as non-orthogonal (DRT-1010) in six attempts (run R7f's ECO). With every net that has a point with an extension unrouted first, the route ran, but found 809,913 violations after pass 0 and 787,048 after pass 1, on wires that it had left clean and read back from the database without their minimum-area pieces (run R7h). On the OpenROAD flow scripts' small design the same read-back gives 7 violations where the routing session's own second route gives 0. The diodes and the slew repair therefore have to go into the detailed route's own session, as the OpenROAD flow scripts do; that is the next change, and it was not tried in this session (`runs/route_17_converged.rst`). The ECO stage also timed the tree nets without their wires, since the tree stage names nets after their cells and the stage's extraction read over 1,000 of their SPEF nodes as missing pins; it now renames them as the final stage does (`49cb04b`).
+Diodes and the repair of the routed design now run in the routing session (`3962579`, `bf983fb`), since the ECO stage, which read the routed database from disk, could not route it again in this OpenROAD version: on R7f's route the router read its own stored wires back bent at points with an extension (DRT-1010) and without their minimum-area pieces (809,913 violations after pass 0, run R7h; `runs/route_17_converged.rst`). `flow/detail_route.tcl` routes, keeps that route as `6_2_1_route.odb`, and sources `flow/route_repair.tcl`, which repairs in rounds on a fresh extraction and routes each round's changes with `detailed_route` in the same session: guard buffers on pins over 5 times the antenna ratio (SRAM inputs included) in round 1, diodes in later rounds, and slew (10% margin), setup and hold repair in each. Run R8, R7's global route with this stage at `bf983fb` on 14 threads, repeated R7f's route (0 violations after pass 19, 5,146 s). Its first round read R7s's sign-off figures on its own extraction (setup +0.128 ns, 357 slew misses, 586 antenna nets), put 25 guard buffers, resized 467 cells, added 66 slew and 2 hold buffers, and routed 1,789 nets again in the session: 23,744 violations after pass 0, falling to 1,024 after pass 9, with passes of 7 to 11 minutes on under two busy threads. That round had not converged when this status was written, so R8 has no final database and no sign-off yet (`runs/route_18_in_session.rst`).
 
 The clock trees still miss their insertion and skew aims. Read on R7n: `cfg_clk` carries five `clkbuf_16` pads at its root (1.05 ns) to meet the core domains' mean at placement estimates, and the tree nets' routes run up to 2.2 times their planted lines, with 10% of their wire on met1 and met2, where the tree stage's placement estimate sees neither (`runs/route_17_converged.rst`).
 
@@ -59,11 +59,11 @@ The routed layout of run R7s, R7's global route routed to 0 violations (run R7f)
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | R7s | `0c20706` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100%; survivors 15 and 19 (`doc/testbench.rst`) | R7s | `0c20706` |
 
-`make ci` passed from a clean checkout with an empty home folder in 1,132 s at `49cb04b`, with a sign-off run beside it. CI runs the flow through placement only; the stages after it run in `make signoff`. The later commits change only records, the README, `handoff/` and `signoff/pending`.
+`make ci` passed from a clean checkout with an empty home folder at `bf983fb`, in 3,682 s at the lowest priority beside a 14-thread detailed route (1,132 s at `49cb04b` beside a sign-off run). CI runs the flow through placement only; the stages after it run in `make signoff`. The later commits change only records and the README.
 
 Open items, beyond the misses in the table:
 
-- The ECO stage cannot route a database read from disk in this OpenROAD version: the router reads its own stored wires back bent at points with an extension (DRT-1010) and without their minimum-area pieces (809,913 violations after pass 0 on R7f's clean route in run R7h). Diodes (586 antenna nets) and the slew repair of the reset tree roots therefore have to move into the detailed route's own session, after its route and before its database is written, as the OpenROAD flow scripts place their diodes. Not done yet; it needs a new detailed route of R7's global route (about 1.5 hours) (`runs/route_17_converged.rst`).
+- The repair of the routed design runs in the routing session now, but its first round on run R8 routes its changes slowly: 1,789 nets routed again (guard buffers, 467 resized cells, 68 buffers) gave 23,744 violations after pass 0 and still 1,024 after pass 9, at 7 to 11 minutes a pass on under two busy threads, so the violations sit in a few places. Where they sit was not read (the round writes its violation report only at its end). Fewer changed nets a round (resized cells' nets keep their wires, diodes in the same round as the repair) and more slew margin at global route are the next changes to weigh (`runs/route_18_in_session.rst`).
 - The trees miss their insertion and skew aims (3.638, 3.949 and 3.168 ns, skews up to 0.831 ns, crossing +0.819 ns on R7s). `cfg_clk`'s five root pads (1.05 ns) come from padding to the core domains' mean at placement estimates, and tree nets route up to 2.2 times their planted lines, partly on met1 and met2. A tree padded and evened on a global route of its own nets has not been tried.
 - The density aims of the region plan are not met: R7's global route has 96 100 um bins over 60% (R6: 103), and the lower west strip holds 72 to 75% beside the register file; R7's route still converged. Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
 - `handoff/` holds R7s's views (clean route, no diodes). `make views-check` passes on them at every corner (largest port window difference 1.8 ps at ss, 1.1 ps at tt, 1.0 ps at ff). The models are a late and an early Liberty file per corner, since OpenROAD's `write_timing_model` keeps only the latest path to each output and takes the capture insertion off setup arcs under a latency-free max delay (`tests/views/writer.sh`).
@@ -97,7 +97,7 @@ The project needs the installed tools below and nothing else.
 | `make place` | synthesis, floorplan, power grid and placement into `build/csce` |
 | `make probe` | ten global routing iterations on the placed database, with the overflow by 100 um tile (`scripts/overflow_map.py`) |
 | `make cts`, `make shift`, `make grt` | the clock and reset trees, hold repair in shift mode, and global routing in two stages with repair, antenna guard buffers and jumpers |
-| `make route`, `make eco`, `make final`, `make gds` | detailed routing, antenna diodes and repair of the routed design on its own extraction with the changed nets routed again, fill and the final views, and the GDS from KLayout |
+| `make route`, `make final`, `make gds` | detailed routing and, in the same session, rounds of antenna guard buffers, diodes and slew, setup and hold repair on the routed design's own extraction with the changed nets routed again (`flow/route_repair.tcl`); fill and the final views; the GDS from KLayout |
 | `make synth-slack` | the synthesized netlist's worst register-to-register slack by unit at ss, with ideal clocks and no wires |
 | `make signoff` | the whole flow to GDS, the hand-off views (`make views`), `signoff run signoff/csce.toml` and then the own checks (`make checks`) |
 | `make views` | the hand-off views of the final database in `build/csce/views_out`: GDS, netlists, SPEF and Liberty models at ss, tt and ff, constraints of both modes and the abstract |
