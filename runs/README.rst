@@ -1408,7 +1408,7 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - ``route_17_converged.rst``
    * - route-18 (R8)
      - ``bf983fb`` with R7's database
-     - detailed route on 14 threads: 0 violations after pass 19, 5,146 s; repair round 1 in the session (25 guard buffers, 467 resized, 68 buffers, 1,789 nets routed again) at 209 violations after pass 12, not converged when recorded
+     - detailed route on 14 threads: 0 violations after pass 19, 5,146 s; repair round 1 in the session (25 guard buffers, 467 resized, 68 buffers, 1,789 nets routed again) at 209 violations after passes 12 and 13, not converged when recorded
      - +0.128 (ss, route before repair, flow extraction)
      - 0
      - +0.014 (ff, ``cfg_clk``)

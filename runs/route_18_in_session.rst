@@ -43,10 +43,11 @@ Then 1,789 nets were routed again in the session: pin access 6:33, then the pass
    10           522      7:32   10:27
    11           347     12:34   14:12
    12           209     12:35   13:02
+   13           209
 
 After pass 0 the violations were met1 and met2 shorts in the main (8,810 and 6,756). After pass 9 they were 531 met1 and 261 met2 shorts, with 99 met1 and 108 met2 spacing misses. From pass 8 on, a pass used under two threads' worth of cpu for its elapsed time, and passes 11 and 12 about one: a few workers hold the violations. The round writes its violation report only at its end, so where they sit was not read.
 
-Pass 13 was running when this record was written, so run R8 has no final database, no antenna or slew figure after the repair and no sign-off. The run was left going.
+Pass 13 also ended at 209. Pass 14 was running when this record was written, so run R8 has no final database, no antenna or slew figure after the repair and no sign-off. The run was left going.
 
 What the next run should weigh
 ------------------------------

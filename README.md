@@ -8,7 +8,7 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 The design is not signed off. The last whole sign-off ran on run R7s at commit `0c20706` (its final, GDS and view stages unchanged since `8bf23bf`): run R7's global route (`8bf23bf`), routed again with no practical bound to 0 router violations after pass 19 in 5,560 s on 11 threads (run R7f), through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 25 checks passed. Routing (0 open nets, 0 shorts, 0 rule violations), DRC and LVS now pass, and their rows are out of `signoff/pending`. Setup (+0.128 ns at ss), hold (+0.014 ns at ff), shift hold, recovery and removal, clocks, rtl, ir, gatesim, mutants, coverage and rebuilt (with `handoff/` holding R7s's views) pass. Open: antenna (586 nets without diodes), electrical (357 slew misses at ss, worst 1.269 ns against 0.75 on the branches of `core_free_reset`) and record. Of the own checks, the clock tree check fails (insertion and skew) and every other passes. The table of targets below gives R7s's figures unless a row names another run (`runs/route_17_converged.rst`).
 
-Diodes and the repair of the routed design now run in the routing session (`3962579`, `bf983fb`), since the ECO stage, which read the routed database from disk, could not route it again in this OpenROAD version: on R7f's route the router read its own stored wires back bent at points with an extension (DRT-1010) and without their minimum-area pieces (809,913 violations after pass 0, run R7h; `runs/route_17_converged.rst`). `flow/detail_route.tcl` routes, keeps that route as `6_2_1_route.odb`, and sources `flow/route_repair.tcl`, which repairs in rounds on a fresh extraction and routes each round's changes with `detailed_route` in the same session: guard buffers on pins over 5 times the antenna ratio (SRAM inputs included) in round 1, diodes in later rounds, and slew (10% margin), setup and hold repair in each. Run R8, R7's global route with this stage at `bf983fb` on 14 threads, repeated R7f's route (0 violations after pass 19, 5,146 s). Its first round read R7s's sign-off figures on its own extraction (setup +0.128 ns, 357 slew misses, 586 antenna nets), put 25 guard buffers, resized 467 cells, added 66 slew and 2 hold buffers, and routed 1,789 nets again in the session: 23,744 violations after pass 0, falling to 1,024 after pass 9, with passes of 7 to 11 minutes on under two busy threads. That round had not converged when this status was written, so R8 has no final database and no sign-off yet (`runs/route_18_in_session.rst`).
+Diodes and the repair of the routed design now run in the routing session (`3962579`, `bf983fb`), since the ECO stage, which read the routed database from disk, could not route it again in this OpenROAD version: on R7f's route the router read its own stored wires back bent at points with an extension (DRT-1010) and without their minimum-area pieces (809,913 violations after pass 0, run R7h; `runs/route_17_converged.rst`). `flow/detail_route.tcl` routes, keeps that route as `6_2_1_route.odb`, and sources `flow/route_repair.tcl`, which repairs in rounds on a fresh extraction and routes each round's changes with `detailed_route` in the same session: guard buffers on pins over 5 times the antenna ratio (SRAM inputs included) in round 1, diodes in later rounds, and slew (10% margin), setup and hold repair in each. Run R8, R7's global route with this stage at `bf983fb` on 14 threads, repeated R7f's route (0 violations after pass 19, 5,146 s). Its first round read R7s's sign-off figures on its own extraction (setup +0.128 ns, 357 slew misses, 586 antenna nets), put 25 guard buffers, resized 467 cells, added 66 slew and 2 hold buffers, and routed 1,789 nets again in the session: 23,744 violations after pass 0, falling to 1,024 after pass 9 and 209 after passes 12 and 13, with passes of 7 to 11 minutes on under two busy threads. That round had not converged when this status was written, so R8 has no final database and no sign-off yet (`runs/route_18_in_session.rst`).
 
 The clock trees still miss their insertion and skew aims. Read on R7n: `cfg_clk` carries five `clkbuf_16` pads at its root (1.05 ns) to meet the core domains' mean at placement estimates, and the tree nets' routes run up to 2.2 times their planted lines, with 10% of their wire on met1 and met2, where the tree stage's placement estimate sees neither (`runs/route_17_converged.rst`).
 
