@@ -9,6 +9,7 @@ read_sdc $::env(FUNC_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 source flow/route_layers.tcl
+source flow/held.tcl
 
 # Count the failing endpoints of a timing summary
 proc failing_endpoints {summary} {
@@ -95,8 +96,8 @@ proc route_stale_again {name} {
   set last 1000000000
   for {set attempt 1} {$attempt <= 8} {incr attempt} {
     set failed [catch {
-      tee -variable output [list detailed_route -output_drc $reports/6_2_${name}_drc.rpt -verbose 1 \
-        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
+      tee -variable output [list detailed_route -output_drc $reports/6_2_${name}_drc.rpt \
+        -drc_report_iter_step 1 -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
     } message]
     if {!$failed} {
       return
@@ -124,68 +125,17 @@ proc route_stale_again {name} {
   error "route_repair: detailed_route still stopped on stale wires after eight attempts"
 }
 
-# Free every dont_touch net and cell for repair_design, and hold them again after it
-# The reset trees are dont_touch so that repair keeps their releases even,
-# but a top net that spans the die breaks the slew limit at ss once routed:
-# on run R7n's route the buf_16 at the root of core_free_reset drove six
-# branch buffers far apart, at 1.27 ns on core_free_reset_branch1_5/A
-# against 0.75 ns, and the root of cfg_domain_reset put 4 more branch
-# inputs over. repair_design stops the session on a net that it would
-# repair with a dont_touch cell on it (RSZ-3006), and the nets that it
-# made on a freed root in one round meet the held branch buffers in the
-# next (net9293 into cfg_domain_reset_branch2_2 in a dry run of these
-# rounds on R7f's route), so all marks come off for repair_design alone.
-# repair_timing runs with them held, and the reset release check
-# (scripts/reset_release.tcl) holds the trees' spread to its limit.
-proc free_held {} {
-  set nets {}
-  set cells {}
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-      $net setDoNotTouch 0
-      lappend nets [$net getName]
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend cells [$inst getName]
-    }
-  }
-  puts "route_repair: [llength $nets] dont_touch nets and [llength $cells] cells freed for repair_design"
-  return [list $nets $cells]
-}
-
-# The objects are found again by name, in case repair took one out
-proc hold_again {freed} {
-  set block [ord::get_db_block]
-  lassign $freed nets cells
-  set held 0
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      $net setDoNotTouch 1
-      incr held
-    }
-  }
-  foreach name $cells {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      $inst setDoNotTouch 1
-      incr held
-    }
-  }
-  puts "route_repair: $held of [expr {[llength $nets] + [llength $cells]}] freed nets and cells held again"
-}
-
 # Repair in rounds, each timed on a fresh extraction and routed in the session
 # Round 1 puts a receiving buffer beside each gate that a long run breaks
 # the antenna rule on by over 5 times (guard_antennas in
 # flow/antennas.tcl), SRAM inputs too: run R7s's route ran met3 into SRAM
 # inputs up to 59.6 times over the limit of 400 on the 0.06 um2 gate area
-# that the flow gives them, beyond what any number of diodes mends. Later
-# rounds put diodes on the nets still over the ratio. Diodes at global
+# that the flow gives them, beyond what any number of diodes mends. The
+# guarded nets' wires come off at once, so that the diodes, which every
+# round puts on the nets still over the ratio, go only where a detailed
+# route reads over it. Run R8 put them in a second round, after a first
+# round's route of 1,789 nets that had not converged after 14 passes
+# (about 1 h 50 min), and in this order one route serves both. Diodes at global
 # route cost the setup that repair had won (runs P8d and R1: -0.135 ns
 # after setup repair, about -1.55 ns after the diodes), so they go in
 # here, on the detailed routes. Every round repairs slew, capacitance and
@@ -213,9 +163,10 @@ for {set round 1} {1} {incr round} {
   set before [cell_places]
   if {$round == 1 && $antennas > 0} {
     guard_antennas route_guards 5 macros
+    unroute_changes $before
   }
   global_route -start_incremental
-  if {$round > 1 && $antennas > 0} {
+  if {$antennas > 0} {
     place_diodes 1 10
   }
   if {$failing > 0 || $electrical > 0} {
