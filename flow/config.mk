@@ -70,9 +70,9 @@ export SHIFT_HOLD_MARGIN ?= 0.15
 # cells in runs R3 and R4, so the repair aims above zero by that much.
 export SETUP_REPAIR_MARGIN ?= 0.3
 
-# Slew and capacitance margin, in percent, of the last repair on the global route
-# Sign-off read 357 slew misses at ss on run R7s's route where this stage
-# left 143 on its estimate, so the last repair aims 20% inside the limits.
+# Slew and capacitance margin, in percent, of the last repair on the global route (flow/grt_finish.tcl)
+# Sign-off read 357 slew misses at ss on run R7s's route where the global
+# route stage left 143 on its estimate, so the last repair aims 20% inside.
 export GRT_SLEW_MARGIN ?= 20
 
 # Detailed routing

@@ -16,7 +16,6 @@ read_corners {ss ff tt}
 read_db $build/6_1_1_grt.odb
 source flow/legalize.tcl
 source flow/antennas.tcl
-source flow/held.tcl
 puts "grt_repair: opened 6_1_1_grt.odb"
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -73,54 +72,8 @@ if {[ant::antenna_violation_count] > 0} {
   estimate_parasitics -global_routing
 }
 
-# Diodes on the nets still over the antenna ratio on the global routes
-# Run R7 left them all to the routed design: 564 nets read over the ratio
-# here and 586 after its detailed route, and the repair of run R8's route
-# put 25 guard buffers, resized 467 cells and added 68 buffers in one round,
-# whose route of 1,789 nets had 209 violations left after 14 passes. The
-# diodes go in here so that the routed design's repair changes few cells.
-# The global route's estimate is made afresh before the next repair (the
-# EST-0104 stop of runs V3b, V3c and P4b came from a stale estimate).
-check_antennas
-if {[ant::antenna_violation_count] > 0} {
-  set before [cell_places]
-  global_route -start_incremental
-  place_diodes 1 10
-  legalize_changes $before
-  global_connect
-  global_route -end_incremental -congestion_report_file $reports/6_1_congestion_diodes.rpt
-  estimate_parasitics -global_routing
-}
-
-# Last repair of slew and capacitance, on every net, with a margin
-# In run R7 the repair of slew and capacitance came before the timing
-# repairs, the guard buffers and the jumpers, and this stage ended with
-# 143 slew misses at ss (core_free_reset_branch1_5/A worst, 1.24 ns against
-# 0.75 ns), the reset tree roots among them since they are dont_touch;
-# sign-off read 357 on its route. This repair comes last, with the reset
-# and scan trees freed for it alone, and with a margin for the detailed
-# routes' longer wires.
-report_stage grt_repair 6_1_2_after_diodes
-set before [cell_places]
-unset_case_analysis [get_ports {scan_en test_mode}]
-set freed [free_held]
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
-hold_again $freed
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-legalize_repair repair_design_3 $before
-
-# Repair setup once more, on the routes of the diodes and the last buffers
-report_stage grt_repair 6_1_2_after_slew
-set before [cell_places]
-repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -repair_tns 100
-legalize_repair repair_timing_4 $before
-check_antennas -report_file $reports/6_1_grt_antenna.rpt
-
 # Report and save
-report_stage grt_repair 6_1_grt
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -scenes ss -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $reports/6_1_grt_setup.txt
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -scenes ff -digits 3 > $reports/6_1_grt_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_grt_limits.txt
-write_db $build/6_1_grt.odb
+check_antennas -report_file $reports/6_1_2_grt_antenna.rpt
+report_stage grt_repair 6_1_2_grt
+write_db $build/6_1_2_grt.odb
 puts "grt_repair: done"

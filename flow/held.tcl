@@ -1,5 +1,5 @@
 # Freeing and holding again of the dont_touch nets and cells around repair_design
-# Sourced by flow/grt_repair.tcl and flow/route_repair.tcl.
+# Sourced by flow/grt_finish.tcl and flow/route_repair.tcl.
 
 # Free every dont_touch net and cell for repair_design, and hold them again after it
 # The reset trees are dont_touch so that repair keeps their releases even,

@@ -37,11 +37,18 @@ $(BUILD_DIR)/6_1_1_grt.odb: $(BUILD_DIR)/grt.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_1_1_grt.log flow/global_route.tcl)
 
 # Repair on a fresh global route
-$(BUILD_DIR)/grt_repair.stamp: flow/grt_repair.tcl flow/held.tcl flow/antennas.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/6_1_1_grt.odb FORCE
+$(BUILD_DIR)/grt_repair.stamp: flow/grt_repair.tcl flow/antennas.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/6_1_1_grt.odb FORCE
 	$(stamp)
 
-$(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt_repair.stamp
-	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_1_grt.log flow/grt_repair.tcl)
+$(BUILD_DIR)/6_1_2_grt.odb: $(BUILD_DIR)/grt_repair.stamp
+	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_1_2_grt.log flow/grt_repair.tcl)
+
+# Last slew repair with margin, timing repair and diodes, on a fresh global route
+$(BUILD_DIR)/grt_finish.stamp: flow/grt_finish.tcl flow/held.tcl flow/antennas.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/6_1_2_grt.odb FORCE
+	$(stamp)
+
+$(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt_finish.stamp
+	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_1_grt.log flow/grt_finish.tcl)
 
 # Detailed route, with diodes and repair of the routed design on its own extraction
 RCX_RULES := $(foreach kind,max nom min,$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(kind).calibre)

@@ -1,0 +1,77 @@
+# Last repair and diodes of csce on a fresh global route
+
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+source flow/corners.tcl
+read_corners {ss ff tt}
+read_db $build/6_1_2_grt.odb
+source flow/legalize.tcl
+source flow/antennas.tcl
+source flow/held.tcl
+puts "grt_finish: opened 6_1_2_grt.odb"
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_layer_parasitics {ss ff tt}
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $build/reports
+file mkdir $reports
+
+# Route afresh
+source flow/route_layers.tcl
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_3_congestion_fresh.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt_finish 6_1_3_before_repair
+
+# Repair slew and capacitance on every net, with a margin
+# The repair of the stage before comes ahead of its timing repairs, guard
+# buffers and jumpers, and run R7 left it with 143 slew misses at ss
+# (core_free_reset_branch1_5/A worst, 1.24 ns against 0.75 ns), the reset
+# tree roots among them since they are dont_touch. Sign-off read 357 on
+# R7's detailed route. This repair frees the reset and scan trees for
+# itself alone, and aims GRT_SLEW_MARGIN inside the limits for the
+# detailed routes' longer wires.
+set before [cell_places]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set freed [free_held]
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
+hold_again $freed
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+legalize_repair repair_design_3 $before
+
+# Repair setup and hold on the routes of the new buffers
+report_stage grt_finish 6_1_3_after_slew
+set before [cell_places]
+repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.02
+set_case_analysis 0 [get_ports scan_en]
+legalize_repair repair_timing_4 $before
+
+# Put diodes on the nets still over the antenna ratio
+# Run R7 left all of them to the routed design (564 nets here, 586 after
+# its detailed route), and the repair of run R8's route then changed
+# about 560 cells and routed 1,789 nets again in one round, 209 violations
+# left after 14 passes. The diodes go last, since a repair after
+# repair_antennas in one session stops on EST-0104 (runs V3b, V3c, P4b and
+# R10's first try, with the estimate made afresh between them). In that
+# try the 2,316 diodes moved no setup or hold figure.
+check_antennas
+if {[ant::antenna_violation_count] > 0} {
+  set before [cell_places]
+  global_route -start_incremental
+  place_diodes 1 10
+  legalize_changes $before
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports/6_1_3_congestion_diodes.rpt
+  estimate_parasitics -global_routing
+}
+
+# Report and save
+check_antennas -report_file $reports/6_1_grt_antenna.rpt
+report_stage grt_finish 6_1_grt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -scenes ss -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/6_1_grt_setup.txt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -scenes ff -digits 3 > $reports/6_1_grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_grt_limits.txt
+write_db $build/6_1_grt.odb
+puts "grt_finish: done"
