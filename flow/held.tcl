@@ -30,7 +30,7 @@ proc free_held {} {
       lappend cells [$inst getName]
     }
   }
-  puts "route_repair: [llength $nets] dont_touch nets and [llength $cells] cells freed for repair_design"
+  puts "held: [llength $nets] dont_touch nets and [llength $cells] cells freed for repair_design"
   return [list $nets $cells]
 }
 
@@ -53,5 +53,5 @@ proc hold_again {freed} {
       incr held
     }
   }
-  puts "route_repair: $held of [expr {[llength $nets] + [llength $cells]}] freed nets and cells held again"
+  puts "held: $held of [expr {[llength $nets] + [llength $cells]}] freed nets and cells held again"
 }
