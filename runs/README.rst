@@ -1416,3 +1416,23 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 209 (repair round, pass 12)
      - 
      - ``route_18_in_session.rst``
+   * - route-19 (R9)
+     - ``3e1bfc6`` with R7's database
+     - R8's route repeated (0 violations after pass 19); first repair round with diodes: 25 guard buffers, 2,038 diodes, 465 resized, 76 buffers, 2,423 nets routed again, 12,875 violations after pass 4 (R8's round without diodes: 2,140), nearly all in the west strip; not converged when recorded
+     - +0.128 (ss, route before repair, flow extraction)
+     - 0
+     - +0.014 (ff, ``cfg_clk``)
+     - 0
+     - 12,875 (repair round, pass 4)
+     - 
+     - ``route_19_grt_diodes.rst``
+   * - grt-20 (R10)
+     - ``7eca348`` with R7's ``6_1_grt.odb`` as ``6_1_2_grt.odb``
+     - ``grt_finish``: fresh global route, slew repair at a 20% margin (3,980 resized, 303 buffers), setup and hold repair, 2,273 diodes; 104 nets over the antenna ratio and 103 slew misses left on the estimate (R7: 564 and 143); a first try with all of it in ``grt_repair`` stopped on EST-0104
+     - -0.281
+     - -1.627
+     - +0.025 (ff, ``cfg_clk``)
+     - 0
+     - 
+     - 
+     - ``route_19_grt_diodes.rst``

@@ -8,7 +8,9 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 The design is not signed off. The last whole sign-off ran on run R7s at commit `0c20706` (its final, GDS and view stages unchanged since `8bf23bf`): run R7's global route (`8bf23bf`), routed again with no practical bound to 0 router violations after pass 19 in 5,560 s on 11 threads (run R7f), through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 25 checks passed. Routing (0 open nets, 0 shorts, 0 rule violations), DRC and LVS now pass, and their rows are out of `signoff/pending`. Setup (+0.128 ns at ss), hold (+0.014 ns at ff), shift hold, recovery and removal, clocks, rtl, ir, gatesim, mutants, coverage and rebuilt (with `handoff/` holding R7s's views) pass. Open: antenna (586 nets without diodes), electrical (357 slew misses at ss, worst 1.269 ns against 0.75 on the branches of `core_free_reset`) and record. Of the own checks, the clock tree check fails (insertion and skew) and every other passes. The table of targets below gives R7s's figures unless a row names another run (`runs/route_17_converged.rst`).
 
-Diodes and the repair of the routed design now run in the routing session (`3962579`, `bf983fb`), since the ECO stage, which read the routed database from disk, could not route it again in this OpenROAD version: on R7f's route the router read its own stored wires back bent at points with an extension (DRT-1010) and without their minimum-area pieces (809,913 violations after pass 0, run R7h; `runs/route_17_converged.rst`). `flow/detail_route.tcl` routes, keeps that route as `6_2_1_route.odb`, and sources `flow/route_repair.tcl`, which repairs in rounds on a fresh extraction and routes each round's changes with `detailed_route` in the same session: guard buffers on pins over 5 times the antenna ratio (SRAM inputs included) in round 1, diodes in later rounds, and slew (10% margin), setup and hold repair in each. Run R8, R7's global route with this stage at `bf983fb` on 14 threads, repeated R7f's route (0 violations after pass 19, 5,146 s). Its first round read R7s's sign-off figures on its own extraction (setup +0.128 ns, 357 slew misses, 586 antenna nets), put 25 guard buffers, resized 467 cells, added 66 slew and 2 hold buffers, and routed 1,789 nets again in the session: 23,744 violations after pass 0, falling to 1,024 after pass 9 and 209 after passes 12 and 13, with passes of 7 to 11 minutes on under two busy threads. That round had not converged when this status was written, so R8 has no final database and no sign-off yet (`runs/route_18_in_session.rst`).
+Diodes and the repair of the routed design run in the routing session (`3962579`, `bf983fb`), since the ECO stage, which read the routed database from disk, could not route it again in this OpenROAD version (809,913 violations after pass 0 on R7f's route read back, run R7h; `runs/route_17_converged.rst`). `flow/detail_route.tcl` routes, keeps that route as `6_2_1_route.odb`, and sources `flow/route_repair.tcl`, which repairs in rounds on a fresh extraction and routes each round's changes with `detailed_route` in the same session. Run R8's first round, without diodes, still had 209 violations after 14 passes (`runs/route_18_in_session.rst`).
+
+Since `3e1bfc6` and `7eca348` most of that repair moves ahead of the detailed route. A new stage, `flow/grt_finish.tcl`, repairs slew and capacitance at a 20% margin with the reset trees freed, repairs setup and hold, and puts in the diodes on a fresh global route, and the first routed round puts its diodes in with its guard buffers. On run R10 the new stage took the nets over the antenna ratio from 564 to 104 and the slew misses from 143 to 103 on the global route's estimate, at -0.281 ns of setup at ss. R10's detailed route still held 5 met1 shorts after pass 29, and run R9's first repair round with diodes on R7's route had 12,875 violations after pass 4 (R8's round without diodes: 2,140). Both were stopped by the end of the session, so neither has a final database or a sign-off. Both runs' stubborn violations lie in the west strip, whose rows are placed at 72 to 75% beside the register file and the SRAM pins, and every cell added there lands in the few free sites between locked cells (`runs/route_19_grt_diodes.rst`).
 
 The clock trees still miss their insertion and skew aims. Read on R7n: `cfg_clk` carries five `clkbuf_16` pads at its root (1.05 ns) to meet the core domains' mean at placement estimates, and the tree nets' routes run up to 2.2 times their planted lines, with 10% of their wire on met1 and met2, where the tree stage's placement estimate sees neither (`runs/route_17_converged.rst`).
 
@@ -63,7 +65,7 @@ The routed layout of run R7s, R7's global route routed to 0 violations (run R7f)
 
 Open items, beyond the misses in the table:
 
-- The repair of the routed design runs in the routing session now, but its first round on run R8 routes its changes slowly: 1,789 nets routed again (guard buffers, 467 resized cells, 68 buffers) gave 23,744 violations after pass 0 and still 1,024 after pass 9, at 7 to 11 minutes a pass on under two busy threads, so the violations sit in a few places. Where they sit was not read (the round writes its violation report only at its end). Fewer changed nets a round (resized cells' nets keep their wires, diodes in the same round as the repair) and more slew margin at global route are the next changes to weigh (`runs/route_18_in_session.rst`).
+- Neither the route nor its repair converges quickly where cells are added in the west strip. Runs R9 and R10 both ended the session with their stubborn violations there (`runs/route_19_grt_diodes.rst`). The strip's density, not the router's settings, is the cause to fix, with a new run from placement. The 20% slew margin of `flow/grt_finish.tcl` (3,980 resized cells, 303 buffers on R10) adds to the full rows and should be weighed with that fix. A route and its repair rounds must fit in one session, since the routed database read from disk does not route again.
 - The trees miss their insertion and skew aims (3.638, 3.949 and 3.168 ns, skews up to 0.831 ns, crossing +0.819 ns on R7s). `cfg_clk`'s five root pads (1.05 ns) come from padding to the core domains' mean at placement estimates, and tree nets route up to 2.2 times their planted lines, partly on met1 and met2. A tree padded and evened on a global route of its own nets has not been tried.
 - The density aims of the region plan are not met: R7's global route has 96 100 um bins over 60% (R6: 103), and the lower west strip holds 72 to 75% beside the register file; R7's route still converged. Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
 - `handoff/` holds R7s's views (clean route, no diodes). `make views-check` passes on them at every corner (largest port window difference 1.8 ps at ss, 1.1 ps at tt, 1.0 ps at ff). The models are a late and an early Liberty file per corner, since OpenROAD's `write_timing_model` keeps only the latest path to each output and takes the capture insertion off setup arcs under a latency-free max delay (`tests/views/writer.sh`).
@@ -96,7 +98,7 @@ The project needs the installed tools below and nothing else.
 | `bash scripts/run_bench.sh` | builds and runs every testbench run outside sign-off |
 | `make place` | synthesis, floorplan, power grid and placement into `build/csce` |
 | `make probe` | ten global routing iterations on the placed database, with the overflow by 100 um tile (`scripts/overflow_map.py`) |
-| `make cts`, `make shift`, `make grt` | the clock and reset trees, hold repair in shift mode, and global routing in two stages with repair, antenna guard buffers and jumpers |
+| `make cts`, `make shift`, `make grt` | the clock and reset trees, hold repair in shift mode, and global routing in three stages: repair, antenna guard buffers and jumpers, then a last slew repair with margin, timing repair and diodes on a fresh route (`flow/grt_finish.tcl`) |
 | `make route`, `make final`, `make gds` | detailed routing and, in the same session, rounds of antenna guard buffers, diodes and slew, setup and hold repair on the routed design's own extraction with the changed nets routed again (`flow/route_repair.tcl`); fill and the final views; the GDS from KLayout |
 | `make synth-slack` | the synthesized netlist's worst register-to-register slack by unit at ss, with ideal clocks and no wires |
 | `make signoff` | the whole flow to GDS, the hand-off views (`make views`), `signoff run signoff/csce.toml` and then the own checks (`make checks`) |
