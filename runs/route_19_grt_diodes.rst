@@ -78,16 +78,35 @@ R9 repeated R8's route exactly (0 violations after pass 19). Its first round rea
    3      21,872                      3,084
    4      12,875                      2,140
 
-After pass 4, 12,741 of the 12,875 violations lay at x 100 to 300 um, 2,795 of them in the one 100 um bin at (200, 200). They are met1 and met2 shorts and spacing misses (779 with VDD and 811 with VSS). The diodes and buffers that the round adds in the west strip find only the few free sites between locked cells there, and the router cannot reach their pins. The diodes make the round three times harder to route than R8's round without them.
+R9 was stopped in pass 5 to free the cores for R10. After pass 4, 12,741 of the 12,875 violations lay at x 100 to 300 um, 2,795 of them in the one 100 um bin at (200, 200). They are met1 and met2 shorts and spacing misses (779 with VDD and 811 with VSS). The diodes and buffers that the round adds in the west strip find only the few free sites between locked cells there, and the router cannot reach their pins. The diodes make the round three times harder to route than R8's round without them.
 
 Placement probe D1
 ------------------
 
 With the register file moved from the lower west strip to the south band, as the plan has it (branch only, placement from R7's netlist on 4 threads), the west strip's bins fell to 30 to 50% at placement, but the south band rose to 60 to 78%: 30 bins over 60% against R7's 5 at the same stage. R7's west strip reads 42 to 61% at placement and 72 to 75% at global route, so most of its excess comes from the cells added after placement (tree leaves and delay cells, shift hold buffers and repair buffers), not from the region plan alone.
 
+Density by stage
+----------------
+
+The 100 um bins of R7's databases, stage by stage (scratch script, the same bins as the region review), show where the rows fill:
+
+.. code-block:: text
+
+   stage                        bins over 60%   west strip (x 0-200)   field's west edge (x 200-300)
+   placement (4_place)                10          42 to 57%              32 to 61%
+   clock trees (5_cts)                74          47 to 71%              36 to 71%
+   shift hold (5_2_shift)             81          47 to 72%              36 to 73%
+   global route (6_1_1_grt)           91          47 to 72%              37 to 73%
+   repair (6_1_grt)                   96          47 to 72%              37 to 74%
+   R10's grt_finish (6_1_grt)        111          49 to 73%              37 to 74%
+
+The north band goes from 61% at most at placement to 78% after the tree stage and 85% at global route, and the south band from 62% to 71% and 77%.
+
+The tree stage adds most of it: 1,144 leaf gate copies, 2,555 delay cells that even out the leaves, and the trees' inverter lines and leaf buffers (66,514 to 70,667 cells in its log). Placement comes near the region plan's aims (10 bins over 60%, 12 beside a macro over 50%, against 0 for both), the tree stage moves far from them, and every later stage's cells land in rows that the tree has already filled.
+
 What the runs show
 ------------------
 
-- Every change to the routed design that lands in the west strip is hard to route, and both stubborn spots of these runs lie there. Its density at global route is the cause to fix, with a new run from placement.
+- Every change to the routed design that lands in the west strip is hard to route, and both stubborn spots of these runs lie there. Its density after the tree stage is the cause to fix: room for the tree's cells where the registers are dense, or fewer and smaller evening cells, with a new run from placement.
 - Diodes and the slew margin at global route take most of the repair off the routed design: 203 antenna nets and 91 slew misses on R10's route against 586 and 357 on R7's, at a similar setup figure.
 - The 20% slew margin resizes 3,980 cells and adds 303 buffers, which fills the full rows further. A smaller margin, or one kept to nets over their limit on the estimate, should be weighed with the density fix.
