@@ -1446,3 +1446,23 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 7,983 (repair round, pass 2)
      - 
      - ``route_19_grt_diodes.rst``
+   * - place-D1
+     - ``0f1a52e`` with the register file in the south band (not on main), R7's netlist
+     - placement: west strip 30 to 50%, south band 60 to 78%; 36 bins over 60% against R7's 10 at the same stage (scratch bins)
+     - -0.253
+     - -20.948
+     - 
+     - 
+     - 
+     - 
+     - ``route_19_grt_diodes.rst``
+   * - place-D2
+     - ``0f1a52e`` with a site of padding on each side of every register (not on main), R7's floorplan
+     - placement and tree stage: 12 and 76 bins over 60% against R7's 10 and 74 (scratch bins)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_19_grt_diodes.rst``

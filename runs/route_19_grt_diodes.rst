@@ -83,7 +83,7 @@ R9 was stopped in pass 5 to free the cores for R10. After pass 4, 12,741 of the 
 Placement probe D1
 ------------------
 
-With the register file moved from the lower west strip to the south band, as the plan has it (branch only, placement from R7's netlist on 4 threads), the west strip's bins fell to 30 to 50% at placement, but the south band rose to 60 to 78%: 30 bins over 60% against R7's 5 at the same stage. R7's west strip reads 42 to 61% at placement and 72 to 75% at global route, so most of its excess comes from the cells added after placement (tree leaves and delay cells, shift hold buffers and repair buffers), not from the region plan alone.
+With the register file moved from the lower west strip to the south band, as the plan has it (branch only, placement from R7's netlist on 4 threads), the west strip's bins fell to 30 to 50% at placement, but the south band rose to 60 to 78%: 36 bins over 60% against R7's 10 at the same stage. R7's west strip reads 42 to 61% at placement and 72 to 75% at global route, so most of its excess comes from the cells added after placement (tree leaves and delay cells, shift hold buffers and repair buffers), not from the region plan alone.
 
 Density by stage
 ----------------
@@ -103,6 +103,11 @@ The 100 um bins of R7's databases, stage by stage (scratch script, the same bins
 The north band goes from 61% at most at placement to 78% after the tree stage and 85% at global route, and the south band from 62% to 71% and 77%.
 
 The tree stage adds most of it: 1,144 leaf gate copies, 2,555 delay cells that even out the leaves, and the trees' inverter lines and leaf buffers (66,514 to 70,667 cells in its log). Placement comes near the region plan's aims (10 bins over 60%, 12 beside a macro over 50%, against 0 for both), the tree stage moves far from them, and every later stage's cells land in rows that the tree has already filled.
+
+Placement probe D2
+------------------
+
+With a site of padding on each side of every register at global and detailed placement (branch only, R7's floorplan, 4 threads), to leave room beside the registers for their tree cells, the bins over 60% read 12 at placement and 76 after the tree stage, against R7's 10 and 74. The regions' areas bound the density, and the padding only rearranges the cells inside each region, so the tree's cells still fill the same bands. The fix needs more area for the bands that the tree fills, such as the field's channels (7 to 24%), or fewer tree cells.
 
 What the runs show
 ------------------

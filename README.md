@@ -67,7 +67,7 @@ Open items, beyond the misses in the table:
 
 - Neither the route nor its repair converges quickly where cells are added in the west strip. Runs R9 and R10 both ended the session with their stubborn violations there (`runs/route_19_grt_diodes.rst`). The strip's density, not the router's settings, is the cause to fix, with a new run from placement. The 20% slew margin of `flow/grt_finish.tcl` (3,980 resized cells, 303 buffers on R10) adds to the full rows and should be weighed with that fix. A route and its repair rounds must fit in one session, since the routed database read from disk does not route again.
 - The trees miss their insertion and skew aims (3.638, 3.949 and 3.168 ns, skews up to 0.831 ns, crossing +0.819 ns on R7s). `cfg_clk`'s five root pads (1.05 ns) come from padding to the core domains' mean at placement estimates, and tree nets route up to 2.2 times their planted lines, partly on met1 and met2. A tree padded and evened on a global route of its own nets has not been tried.
-- The density aims of the region plan are not met: R7's global route has 96 100 um bins over 60% (R6: 103), and the lower west strip holds 72 to 75% beside the register file; R7's route still converged. Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
+- The density aims of the region plan are not met. R7's placement comes near them (10 bins over 60%), but the tree stage's gate copies, leaf delay cells and lines take it to 74 bins over 60% and the west strip to 71%, and global route ends at 96. Padding the registers at placement does not help (76 after the tree stage, probe D2), and the register file in the south band, as the plan has it, overfills that band (36 bins over 60% at placement against 10, probe D1) (`runs/route_19_grt_diodes.rst`). Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
 - `handoff/` holds R7s's views (clean route, no diodes). `make views-check` passes on them at every corner (largest port window difference 1.8 ps at ss, 1.1 ps at tt, 1.0 ps at ff). The models are a late and an early Liberty file per corner, since OpenROAD's `write_timing_model` keeps only the latest path to each output and takes the capture insertion off setup arcs under a latency-free max delay (`tests/views/writer.sh`).
 - The two surviving mutants (15 and 19) are explained in `doc/testbench.rst`.
 - The restart test with SDF delays ran with 5 restarts at ss and ff on R7n's routed netlist (route bounded after pass 8): no timing miss and no unknown value at either corner, once the SRAM monitors were armed at the first reset release as the flops' are (`runs/route_17_converged.rst`). The whole run of 100 restarts takes 7 to 10 hours in Icarus, so it has not been run with delays.
