@@ -1438,12 +1438,12 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - ``route_19_grt_diodes.rst``
    * - route-20 (R10)
      - ``0f1a52e`` with grt-20's database
-     - detailed route on 14 threads: 0 violations after pass 32 (2 h 06 min), 5 met1 shorts in the west strip from pass 20 to 31; on its own extraction 203 antenna nets and 91 slew misses (R7: 586 and 357); first repair round (13 guard buffers, 953 diodes, 36 resized, 51 buffers, 469 nets) at 7,983 violations after pass 2, not converged when recorded
+     - detailed route on 14 threads: 0 violations after pass 32 (2 h 06 min), 5 met1 shorts in the west strip from pass 20 to 31; on its own extraction 203 antenna nets and 91 slew misses (R7: 586 and 357); first repair round (13 guard buffers, 953 diodes, 36 resized, 51 buffers, 469 nets) at 2,140 violations after pass 8, 2,041 of them at x 200 to 300 um, not converged when recorded
      - +0.105 (ss, route before repair, flow extraction)
      - 0
      - -0.007 (ff, ``cfg_clk``)
      - 0
-     - 7,983 (repair round, pass 2)
+     - 2,140 (repair round, pass 8)
      - 
      - ``route_19_grt_diodes.rst``
    * - place-D1

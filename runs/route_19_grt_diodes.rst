@@ -62,7 +62,21 @@ The route, on the flow's own extraction at the start of the first repair round, 
    slew and capacitance misses        91        357
    nets over the antenna ratio       203        586
 
-The first round then put 13 guard buffers, 953 diodes on 258 violating pins, resized 36 cells, added 46 slew buffers and 5 hold buffers, and left 469 nets to route again (R9's first round: 2,423).
+The first round then put 13 guard buffers, 953 diodes on 258 violating pins, resized 36 cells, added 46 slew buffers and 5 hold buffers, and left 469 nets to route again (R9's first round: 2,423). Its route, from the per-pass reports:
+
+.. code-block:: text
+
+   pass   R10 round 1   R8 round 1
+   1          9,033        8,809
+   2          7,983        7,315
+   3          4,466        3,084
+   4          3,093        2,140
+   5          2,503        1,775
+   6          2,294        1,559
+   7          2,252        1,412
+   8          2,140        1,309
+
+After pass 8, 2,041 of the 2,140 violations lay at x 200 to 300 um, beside the field's west face, 1,507 of them at y 600 to 800 um, where the route's own stubborn shorts also were. They are 1,766 shorts and 372 spacing misses. The round had not converged when this record was written, and the run ends with the session.
 
 First repair round of R9
 ------------------------

@@ -10,7 +10,7 @@ The design is not signed off. The last whole sign-off ran on run R7s at commit `
 
 Diodes and the repair of the routed design run in the routing session (`3962579`, `bf983fb`), since the ECO stage, which read the routed database from disk, could not route it again in this OpenROAD version (809,913 violations after pass 0 on R7f's route read back, run R7h; `runs/route_17_converged.rst`). `flow/detail_route.tcl` routes, keeps that route as `6_2_1_route.odb`, and sources `flow/route_repair.tcl`, which repairs in rounds on a fresh extraction and routes each round's changes with `detailed_route` in the same session. Run R8's first round, without diodes, still had 209 violations after 14 passes (`runs/route_18_in_session.rst`).
 
-Since `3e1bfc6` and `7eca348` most of that repair moves ahead of the detailed route. A new stage, `flow/grt_finish.tcl`, repairs slew and capacitance at a 20% margin with the reset trees freed, repairs setup and hold, and puts in the diodes on a fresh global route, and the first routed round puts its diodes in with its guard buffers. On run R10 the new stage took the nets over the antenna ratio from 564 to 104 and the slew misses from 143 to 103 on the global route's estimate, at -0.281 ns of setup at ss. R10's detailed route reached 0 violations after pass 32 (2 h 06 min), and its own extraction read 203 antenna nets and 91 slew misses (R7's route: 586 and 357), setup +0.105 ns at ss and hold -0.007 ns at ff on one `cfg_clk` endpoint. Its first repair round (13 guard buffers, 953 diodes, 36 resized cells, 51 buffers, 469 nets routed again) was routing when the session ended, at 7,983 violations after pass 2, so R10 has no final database or sign-off. Run R9's first repair round with diodes on R7's route had 12,875 violations after pass 4 (R8's round without diodes: 2,140) when it was stopped to free the cores for R10. The stubborn violations of both runs lie in the west strip and the south band, whose rows the tree stage fills: R7's bins over 60% go from 10 at placement to 74 after the tree stage and 96 at global route, and every cell added later lands in the few free sites between locked cells (`runs/route_19_grt_diodes.rst`).
+Since `3e1bfc6` and `7eca348` most of that repair moves ahead of the detailed route. A new stage, `flow/grt_finish.tcl`, repairs slew and capacitance at a 20% margin with the reset trees freed, repairs setup and hold, and puts in the diodes on a fresh global route, and the first routed round puts its diodes in with its guard buffers. On run R10 the new stage took the nets over the antenna ratio from 564 to 104 and the slew misses from 143 to 103 on the global route's estimate, at -0.281 ns of setup at ss. R10's detailed route reached 0 violations after pass 32 (2 h 06 min), and its own extraction read 203 antenna nets and 91 slew misses (R7's route: 586 and 357), setup +0.105 ns at ss and hold -0.007 ns at ff on one `cfg_clk` endpoint. Its first repair round (13 guard buffers, 953 diodes, 36 resized cells, 51 buffers, 469 nets routed again) had 2,140 violations after pass 8 (R8's round: 1,309), 2,041 of them at x 200 to 300 um beside the field's west face, and had not converged when this status was written, so R10 has no final database or sign-off. Run R9's first repair round with diodes on R7's route had 12,875 violations after pass 4 (R8's round without diodes: 2,140) when it was stopped to free the cores for R10. The stubborn violations of both runs lie in the west strip and the south band, whose rows the tree stage fills: R7's bins over 60% go from 10 at placement to 74 after the tree stage and 96 at global route, and every cell added later lands in the few free sites between locked cells (`runs/route_19_grt_diodes.rst`).
 
 The clock trees still miss their insertion and skew aims. Read on R7n: `cfg_clk` carries five `clkbuf_16` pads at its root (1.05 ns) to meet the core domains' mean at placement estimates, and the tree nets' routes run up to 2.2 times their planted lines, with 10% of their wire on met1 and met2, where the tree stage's placement estimate sees neither (`runs/route_17_converged.rst`).
 
