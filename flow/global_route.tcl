@@ -1,29 +1,11 @@
 # Global route, first repair and antenna guard buffers of csce
 
-# Read the corners
-# The typical corner joins for hold: the SRAMs have a typical view only,
-# and V2's sign-off run read its worst hold at their address pins at
-# tt_025C_1v80 (-0.162 ns, 26 endpoints), not at ff.
-set build $::env(BUILD_DIR)
-set_thread_count $::env(THREADS)
-source flow/corners.tcl
-read_corners {ss ff tt}
-read_db $build/5_2_shift.odb
-source flow/legalize.tcl
-source flow/antennas.tcl
-puts "global_route: opened 5_2_shift.odb"
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_layer_parasitics {ss ff tt}
-set_dont_use $::env(DONT_USE_CELLS)
-set reports $build/reports
-file mkdir $reports
-
-source flow/route_layers.tcl
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-report_stage global_route 6_1_grt_before_repair
+# Open the shift hold stage's database and route it
+set grt_stage global_route
+set grt_input 5_2_shift.odb
+set grt_congestion 6_1_congestion.rpt
+set grt_report 6_1_grt_before_repair
+source flow/grt_open.tcl
 
 # Repair slew, capacitance and fanout on the routed estimates
 set before [cell_places]

@@ -1,26 +1,11 @@
 # Last repair and diodes of csce on a fresh global route
 
-set build $::env(BUILD_DIR)
-set_thread_count $::env(THREADS)
-source flow/corners.tcl
-read_corners {ss ff tt}
-read_db $build/6_1_2_grt.odb
-source flow/legalize.tcl
-source flow/antennas.tcl
+set grt_stage grt_finish
+set grt_input 6_1_2_grt.odb
+set grt_congestion 6_1_3_congestion_fresh.rpt
+set grt_report 6_1_3_before_repair
+source flow/grt_open.tcl
 source flow/held.tcl
-puts "grt_finish: opened 6_1_2_grt.odb"
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_layer_parasitics {ss ff tt}
-set_dont_use $::env(DONT_USE_CELLS)
-set reports $build/reports
-file mkdir $reports
-
-# Route afresh
-source flow/route_layers.tcl
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_3_congestion_fresh.rpt -verbose
-estimate_parasitics -global_routing
-report_stage grt_finish 6_1_3_before_repair
 
 # Repair slew and capacitance on every net, with a margin
 # The repair of the stage before comes ahead of its timing repairs, guard
@@ -55,11 +40,16 @@ legalize_repair repair_timing_4 $before
 # repair_antennas in one session stops on EST-0104 (runs V3b, V3c, P4b and
 # R10's first try, with the estimate made afresh between them). In that
 # try the 2,316 diodes moved no setup or hold figure.
+# One iteration at a 10% ratio margin left run R10 with 104 nets over the
+# ratio here and 203 on its detailed route, and the routed design's first
+# round then put 953 diodes into full rows, whose route did not converge.
+# Five iterations at a 30% margin leave room for the detailed route's
+# longer runs.
 check_antennas
 if {[ant::antenna_violation_count] > 0} {
   set before [cell_places]
   global_route -start_incremental
-  place_diodes 1 10
+  place_diodes 5 30
   legalize_changes $before
   global_connect
   global_route -end_incremental -congestion_report_file $reports/6_1_3_congestion_diodes.rpt

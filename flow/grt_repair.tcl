@@ -9,25 +9,11 @@
 # (inconsistent parasitics state) in runs V3b, V3c and P4b, which a new
 # session also avoids.
 
-set build $::env(BUILD_DIR)
-set_thread_count $::env(THREADS)
-source flow/corners.tcl
-read_corners {ss ff tt}
-read_db $build/6_1_1_grt.odb
-source flow/legalize.tcl
-source flow/antennas.tcl
-puts "grt_repair: opened 6_1_1_grt.odb"
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_layer_parasitics {ss ff tt}
-set_dont_use $::env(DONT_USE_CELLS)
-set reports $build/reports
-file mkdir $reports
-
-source flow/route_layers.tcl
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_congestion_fresh.rpt -verbose
-estimate_parasitics -global_routing
-report_stage grt_repair 6_1_2_before_repair
+set grt_stage grt_repair
+set grt_input 6_1_1_grt.odb
+set grt_congestion 6_1_congestion_fresh.rpt
+set grt_report 6_1_2_before_repair
+source flow/grt_open.tcl
 
 # Repair slew, capacitance and fanout
 # scan_en and test_mode are freed as at placement, since repair_design

@@ -30,21 +30,21 @@ $(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/shift.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/5_2_shift.log flow/shift_hold.tcl)
 
 # Global route, repair, antenna guard buffers and jumpers
-$(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/antennas.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_2_shift.odb FORCE
+$(BUILD_DIR)/grt.stamp: flow/global_route.tcl flow/grt_open.tcl flow/antennas.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_2_shift.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_1_1_grt.odb: $(BUILD_DIR)/grt.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_1_1_grt.log flow/global_route.tcl)
 
 # Repair on a fresh global route
-$(BUILD_DIR)/grt_repair.stamp: flow/grt_repair.tcl flow/antennas.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/6_1_1_grt.odb FORCE
+$(BUILD_DIR)/grt_repair.stamp: flow/grt_repair.tcl flow/grt_open.tcl flow/antennas.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/6_1_1_grt.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_1_2_grt.odb: $(BUILD_DIR)/grt_repair.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_1_2_grt.log flow/grt_repair.tcl)
 
 # Last slew repair with margin, timing repair and diodes, on a fresh global route
-$(BUILD_DIR)/grt_finish.stamp: flow/grt_finish.tcl flow/held.tcl flow/antennas.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/6_1_2_grt.odb FORCE
+$(BUILD_DIR)/grt_finish.stamp: flow/grt_finish.tcl flow/grt_open.tcl flow/held.tcl flow/antennas.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/6_1_2_grt.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt_finish.stamp
