@@ -79,6 +79,7 @@
       "+test=search",
       "+test=search +case=edge",
       "+test=search +case=near",
+      "+test=search +case=overlap",
       "+test=restart +seed=1",
       "+test=restart +seed=2",
       "+test=reset",

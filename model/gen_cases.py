@@ -51,6 +51,15 @@ NEAR_N_ID2 = 0
 NEAR_OTHER_N_ID1 = 140
 NEAR_CORRELATION_OFFSET = 32
 
+OVERLAP_WINDOW = 600
+OVERLAP_N_ID2 = 1
+OVERLAP_CAPTURE_DELAY = 9
+OVERLAP_DECODE_SAMPLES = 100
+# PSS index of each window and N_ID1 of the SSS that its job records.
+# Windows 1 and 4 hold their peak below D, so their recordings move on by a
+# window and end 6 and 1 samples before those of windows 2 and 5 start.
+OVERLAP_PLAN = ((500, 5), (133, 30), (266, 46), (500, 61), (136, 88), (264, 140), (500, 167))
+
 
 def write_hex(directory, name, words, digits):
     sentinel = (1 << (4 * digits)) - 1
@@ -280,8 +289,7 @@ def cell_case():
     return received_samples(baseband, random)
 
 
-def received_samples(baseband, random):
-    decimated_count = CELL_WINDOWS * CELL_WINDOW + 480
+def received_samples(baseband, random, decimated_count=CELL_WINDOWS * CELL_WINDOW + 480):
     input_count = 16 * decimated_count + 32
 
     # Upsample the cell signal
@@ -336,9 +344,9 @@ def write_cell_case(directory):
     return samples, records
 
 
-def write_search_files(directory, name, samples, records):
+def write_search_files(directory, name, samples, records, window=CELL_WINDOW):
     write_hex(directory, f"srch_{name}_smp.hex", [csce_model.pack_sample(row) for row in samples], 12)
-    write_hex(directory, f"srch_{name}_cfg.hex", [CELL_WINDOW, 0, len(samples)], 8)
+    write_hex(directory, f"srch_{name}_cfg.hex", [window, 0, len(samples)], 8)
     write_hex(directory, f"srch_{name}_exp.hex", [csce_model.pack_search_record(record) for record in records], 40)
 
 
@@ -645,6 +653,69 @@ def write_near_case(directory):
     return samples, records
 
 
+# Search overlap case
+
+def overlap_recordings():
+    # Return the first recorded sample of each window's job, as the model places it
+    starts = []
+    for window, (index, _) in enumerate(OVERLAP_PLAN):
+        start = window * OVERLAP_WINDOW
+        first = start + index - 127 - 137 + OVERLAP_WINDOW
+        if first < start + OVERLAP_WINDOW:
+            first += OVERLAP_WINDOW
+        starts.append(first)
+    return starts
+
+
+def overlap_baseband(random):
+    # Place each window's PSS and the SSS that its job records, with noise between them
+    pss = tables.zadoff_chu(tables.PSS_ROOTS[OVERLAP_N_ID2])
+    count = (len(OVERLAP_PLAN) + 1) * OVERLAP_WINDOW
+    baseband = np.zeros(count, dtype=complex)
+    for window, ((index, n_id1), first) in enumerate(zip(OVERLAP_PLAN, overlap_recordings())):
+        sss = tables.sss_symbol(n_id1, OVERLAP_N_ID2, 0 if window % 2 == 0 else 5)
+        for values, last in ((pss, window * OVERLAP_WINDOW + index), (sss, first + 127)):
+            symbol = ofdm_symbol(np.concatenate((values, random_qpsk(random, 10, 0.5))), 9)
+            end = last + 1 - OVERLAP_CAPTURE_DELAY
+            baseband[end - len(symbol):end] += symbol
+    return baseband
+
+
+def write_overlap_case(directory):
+    print("gen_cases: building search case overlap")
+    random = np.random.default_rng(7007)
+    count = len(OVERLAP_PLAN) * OVERLAP_WINDOW + 480
+    samples = received_samples(overlap_baseband(random), random, count)
+    decimated = csce_model.capture(samples)
+    records = csce_model.search(decimated, OVERLAP_WINDOW, 0)
+    if len(records) != len(OVERLAP_PLAN):
+        raise RuntimeError("overlap case: wrong number of completed windows")
+
+    # Check that every window finds its PSS, has its own SSS job and decodes to its cell
+    m0_table, m1_table = tables.sss_m_table()
+    close = 0
+    for record, (index, n_id1), first in zip(records, OVERLAP_PLAN, overlap_recordings()):
+        found = record["index"][record["best_root"]]
+        sss = record["sss"]
+        window = record["window"]
+        gap = first - records[window - 1]["capture_start"] - 127 if window else None
+        print(f"gen_cases: window {window} root {record['best_root']} index {found} recording from {first}"
+              f" gap {gap} n_id1 {sss['n_id1']} half {sss['half_frame']} valid {sss['valid']}")
+        if record["best_root"] != OVERLAP_N_ID2 or found != index:
+            raise RuntimeError(f"overlap case: window {window} finds its PSS at {found}, not {index}")
+        if not (record["sss_job"] and record["sss_complete"]) or record["capture_start"] != first:
+            raise RuntimeError(f"overlap case: window {window} lacks its own SSS decode")
+        if (sss["valid"], sss["n_id1"], sss["half_frame"]) != (1, n_id1, window % 2):
+            raise RuntimeError(f"overlap case: window {window} does not decode to N_ID1 {n_id1}")
+        if gap is not None and gap < OVERLAP_DECODE_SAMPLES:
+            close += 1
+    if close != 2 or records[-1]["capture_start"] + 127 + OVERLAP_DECODE_SAMPLES >= len(decimated):
+        raise RuntimeError("overlap case: recordings not placed as planned")
+
+    write_search_files(directory, "overlap", samples, records, OVERLAP_WINDOW)
+    return samples, records
+
+
 def main(directory=CASE_DIRECTORY):
     started = time.time()
     os.makedirs(directory, exist_ok=True)
@@ -663,6 +734,7 @@ def main(directory=CASE_DIRECTORY):
     write_cell_case(directory)
     write_edge_case(directory)
     write_near_case(directory)
+    write_overlap_case(directory)
     print(f"gen_cases: done in {time.time() - started:.1f} s")
 
 

@@ -125,7 +125,9 @@ module csce #(
 
   // PSS to SSS
   logic        sample_strobe;
-  logic [3:0]  sample_signs;
+  logic [15:0] history_signs;
+  logic        history_step;
+  logic        history_first;
   logic        window_end;
   logic [13:0] window_index;
   logic [13:0] window_size;
@@ -411,7 +413,9 @@ module csce #(
     .result_valid  (pss_result_valid),
     .window_toggle (pss_window_toggle),
     .sample_strobe (sample_strobe),
-    .sample_signs  (sample_signs),
+    .history_signs (history_signs),
+    .history_step  (history_step),
+    .history_first (history_first),
     .window_end    (window_end),
     .window_index  (window_index),
     .window_size   (window_size),
@@ -424,7 +428,9 @@ module csce #(
     .rst_n         (search_rst_n),
     .cp_extended   (cp_extended),
     .sample_strobe (sample_strobe),
-    .sample_signs  (sample_signs),
+    .history_signs (history_signs),
+    .history_step  (history_step),
+    .history_first (history_first),
     .window_end    (window_end),
     .window_root   (pss_best_root),
     .window_index  (window_index),

@@ -23,7 +23,9 @@ module pss_search
   output logic        result_valid,
   output logic        window_toggle,
   output logic        sample_strobe,
-  output logic [3:0]  sample_signs,
+  output logic [15:0] history_signs,
+  output logic        history_step,
+  output logic        history_first,
   output logic        window_end,
   output logic [13:0] window_index,
   output logic [13:0] window_size,
@@ -113,29 +115,23 @@ module pss_search
   // Sample details, kept until the metric is done
   logic [13:0] step_index;
   logic        step_last;
-  logic [3:0]  step_signs;
   logic [13:0] metric_index;
   logic        metric_last;
-  logic [3:0]  metric_signs;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_index   <= '0;
       step_last    <= 1'b0;
-      step_signs   <= '0;
       metric_index <= '0;
       metric_last  <= 1'b0;
-      metric_signs <= '0;
     end else begin
       if (take) begin
         step_index <= sample_count;
         step_last  <= sample_last;
-        step_signs <= {fifo_data[47], fifo_data[35], fifo_data[23], fifo_data[11]};
       end
       if (stepping && (phase == 5'd31)) begin
         metric_index <= step_index;
         metric_last  <= step_last;
-        metric_signs <= step_signs;
       end
     end
   end
@@ -168,6 +164,18 @@ module pss_search
       history <= history_next;
     end
   end
+
+  // Show the signs at position 0 of each segment to the SSS detector
+  // In step p of sample n, segment s of either antenna holds sample
+  // n - 127 + 32 s + p there.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      history_signs[4 * s +: 4] = {history[4 + s][0][23], history[4 + s][0][11], history[s][0][23], history[s][0][11]};
+    end
+  end
+
+  assign history_step  = stepping;
+  assign history_first = stepping && (phase == 5'd0);
 
   // Form sum and difference of I and Q, and look up the taps
   logic [SEGMENTS-1:0][12:0] pair_sum;
@@ -426,10 +434,8 @@ module pss_search
       window_toggle <= 1'b0;
       window_end    <= 1'b0;
       sample_strobe <= 1'b0;
-      sample_signs  <= '0;
     end else begin
       sample_strobe <= compared && !new_window;
-      sample_signs  <= metric_signs;
       window_end    <= compared && closing && !new_window;
       if (compared && closing && !new_window) begin
         best_metric0  <= candidate_metric[0];

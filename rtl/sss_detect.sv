@@ -7,7 +7,9 @@ module sss_detect
   input  logic        rst_n,
   input  logic        cp_extended,
   input  logic        sample_strobe,
-  input  logic [3:0]  sample_signs,
+  input  logic [15:0] history_signs,
+  input  logic        history_step,
+  input  logic        history_first,
   input  logic        window_end,
   input  logic [1:0]  window_root,
   input  logic [13:0] window_index,
@@ -76,89 +78,105 @@ module sss_detect
   endfunction
 
   // Recorder states
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     RECORD_IDLE,
+    RECORD_LOAD,
     RECORD_WAIT,
-    RECORD_RUN
+    RECORD_ARM,
+    RECORD_COPY
   } record_state_t;
 
   record_state_t record_state;
   logic [14:0]   countdown;
-  logic [6:0]    record_count;
+  logic          record_skip;
   logic [1:0]    record_root;
   logic [13:0]   record_index;
-  logic          decode_busy;
-  logic          record_free;
-  logic          record_step;
+  logic          record_copy;
   logic          record_done;
   logic          countdown_past;
   logic [14:0]   countdown_start;
 
-  assign countdown_past = countdown[14] || (countdown == 15'd0);
-  assign record_done    = sample_strobe && (record_state == RECORD_RUN) && (record_count == 7'd127);
-  assign record_free    = (record_state == RECORD_IDLE) || record_done;
-  assign record_step    = sample_strobe && (((record_state == RECORD_WAIT) && (countdown == 15'd1) && !decode_busy)
-                                          || (record_state == RECORD_RUN));
+  assign countdown_past = countdown[14] || (countdown[13:0] < 14'd126);
+  assign record_copy    = ((record_state == RECORD_ARM) && history_first && !record_skip)
+                       || ((record_state == RECORD_COPY) && history_step);
+  assign record_done    = (record_state == RECORD_COPY) && !history_step;
 
-  // Count from the window end to g = n* - 127 - D + W
-  // The count i* - 126 - D is the distance from the last sample of the window
-  // to g. While it is not positive, g is past and a window length is added.
-  assign countdown_start = 15'(add_carry(16'(window_index), cp_extended ? 16'(-(126 + 160)) : 16'(-(126 + 137)), 1'b0));
+  // Count from the window end to sample g + 125, with g = n* - 127 - D + W
+  // The count i* - 1 - D is the distance from the last sample of the window
+  // to g + 125. While it is below 126, g is past and a window length is added.
+  assign countdown_start = 15'(add_carry(16'(window_index), cp_extended ? 16'(-(1 + 160)) : 16'(-(1 + 137)), 1'b0));
 
+  // Copy the record from the PSS history during the steps of sample g + 127
+  // The strobe of a sample comes 48 cycles after the bank takes it, so the
+  // next sample may already be stepping. At the strobe of g + 125 a stepping
+  // bank therefore holds g + 126, and the copy waits for the first step of
+  // the sample after it. This needs a strobe latency of 33 to 65 cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_state <= RECORD_IDLE;
       countdown    <= '0;
-      record_count <= '0;
+      record_skip  <= 1'b0;
       record_root  <= '0;
       record_index <= '0;
     end else if (restart) begin
       record_state <= RECORD_IDLE;
-      record_count <= '0;
+    end else if (window_end && (record_state == RECORD_IDLE)) begin
+      record_state <= RECORD_LOAD;
+      countdown    <= countdown_start;
+      record_root  <= window_root;
+      record_index <= window_index;
     end else begin
-      if (record_step) begin
-        record_count <= record_count + 7'd1;
-      end
-      if (window_end && record_free) begin
-        record_state <= RECORD_WAIT;
-        countdown    <= countdown_start;
-        record_root  <= window_root;
-        record_index <= window_index;
-      end else begin
-        case (record_state)
-          RECORD_WAIT: begin
-            if (countdown_past) begin
-              countdown <= 15'(add_carry(16'(countdown), 16'(window_size), 1'b0));
-            end else if (sample_strobe) begin
-              countdown <= countdown - 15'd1;
-              if (countdown == 15'd1) begin
-                record_state <= decode_busy ? RECORD_IDLE : RECORD_RUN;
-              end
+      case (record_state)
+        RECORD_LOAD: begin
+          if (countdown_past) begin
+            countdown <= 15'(add_carry(16'(countdown), 16'(window_size), 1'b0));
+          end else begin
+            record_state <= RECORD_WAIT;
+          end
+        end
+        RECORD_WAIT: begin
+          if (sample_strobe) begin
+            countdown <= countdown - 15'd1;
+            if (countdown == 15'd1) begin
+              record_state <= RECORD_ARM;
+              record_skip  <= !history_step;
             end
           end
-          RECORD_RUN: begin
-            if (record_done) begin
-              record_state <= RECORD_IDLE;
+        end
+        RECORD_ARM: begin
+          if (history_first) begin
+            record_skip <= 1'b0;
+            if (!record_skip) begin
+              record_state <= RECORD_COPY;
             end
           end
-          default: begin
+        end
+        RECORD_COPY: begin
+          if (record_done) begin
+            record_state <= RECORD_IDLE;
           end
-        endcase
-      end
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
   // Sign bits of the 128 recorded samples
-  // The record rotates once per DFT round, so position 0 holds sample t at
-  // step t of every round.
+  // Quarter s is filled from segment s of the PSS history, which shows sample
+  // g + 32 s + p in step p, so the four quarters load in parallel. The record
+  // then rotates once per DFT round, so position 0 holds sample g + t at step
+  // t of every round.
   logic [127:0][3:0] record_ring;
   logic              decode_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_ring <= '0;
-    end else if (record_step) begin
-      record_ring <= {sample_signs, record_ring[127:1]};
+    end else if (record_copy) begin
+      for (int s = 0; s < 4; s++) begin
+        record_ring[32 * s +: 32] <= {history_signs[4 * s +: 4], record_ring[32 * s + 1 +: 31]};
+      end
     end else if (decode_issue) begin
       record_ring <= {record_ring[0], record_ring[127:1]};
     end
@@ -169,54 +187,36 @@ module sss_detect
   logic [13:0] decode_index;
   logic [4:0]  decode_round;
   logic [6:0]  decode_step;
-  logic        decode_finish;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decode_busy  <= 1'b0;
       decode_issue <= 1'b0;
       decode_root  <= '0;
       decode_index <= '0;
       decode_round <= '0;
       decode_step  <= '0;
     end else if (restart) begin
-      decode_busy  <= 1'b0;
       decode_issue <= 1'b0;
     end else if (record_done) begin
-      decode_busy  <= 1'b1;
       decode_issue <= 1'b1;
       decode_root  <= record_root;
       decode_index <= record_index;
-      decode_round <= 5'd1;
+      decode_round <= '0;
       decode_step  <= '0;
-    end else begin
-      if (decode_issue) begin
-        decode_step <= decode_step + 7'd1;
-        if (decode_step == 7'd127) begin
-          decode_round <= decode_round + 5'd1;
-          if (decode_round == 5'd30) begin
-            decode_issue <= 1'b0;
-          end
+    end else if (decode_issue) begin
+      decode_step <= decode_step + 7'd1;
+      if (decode_step == 7'd127) begin
+        decode_round <= decode_round + 5'd1;
+        if (decode_round == 5'd30) begin
+          decode_issue <= 1'b0;
         end
-      end
-      if (decode_finish) begin
-        decode_busy <= 1'b0;
       end
     end
   end
 
-  // DFT step: round 0 runs on the samples as they are recorded
-  logic       issue_valid;
-  logic [6:0] issue_step;
-  logic [4:0] issue_round;
-  logic [3:0] issue_signs;
+  // DFT step
   logic [6:0] angle0;
   logic [6:0] angle1;
-
-  assign issue_valid = record_step || decode_issue;
-  assign issue_step  = decode_issue ? decode_step : ((record_state == RECORD_RUN) ? record_count : 7'd0);
-  assign issue_round = decode_issue ? decode_round : 5'd0;
-  assign issue_signs = decode_issue ? record_ring[0] : sample_signs;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,13 +225,13 @@ module sss_detect
     end else if (restart) begin
       angle0 <= '0;
       angle1 <= '0;
-    end else if (issue_valid) begin
-      if (issue_step == 7'd127) begin
+    end else if (decode_issue) begin
+      if (decode_step == 7'd127) begin
         angle0 <= '0;
         angle1 <= '0;
       end else begin
-        angle0 <= angle0 + subcarrier_step({issue_round, 1'b0});
-        angle1 <= angle1 + subcarrier_step({issue_round, 1'b1});
+        angle0 <= angle0 + subcarrier_step({decode_round, 1'b0});
+        angle1 <= angle1 + subcarrier_step({decode_round, 1'b1});
       end
     end
   end
@@ -255,12 +255,12 @@ module sss_detect
       lookup_sum        <= '0;
       lookup_difference <= '0;
     end else begin
-      lookup_valid <= issue_valid && !restart;
-      if (issue_valid) begin
-        lookup_first         <= issue_step == 7'd0;
-        lookup_last          <= issue_step == 7'd127;
-        lookup_round         <= issue_round;
-        lookup_signs         <= issue_signs;
+      lookup_valid <= decode_issue && !restart;
+      if (decode_issue) begin
+        lookup_first         <= decode_step == 7'd0;
+        lookup_last          <= decode_step == 7'd127;
+        lookup_round         <= decode_round;
+        lookup_signs         <= record_ring[0];
         lookup_sum[0]        <= SUM_TABLE[9 * angle0 +: 9];
         lookup_sum[1]        <= SUM_TABLE[9 * angle1 +: 9];
         lookup_difference[0] <= DIFFERENCE_TABLE[9 * angle0 +: 9];
@@ -675,8 +675,6 @@ module sss_detect
   assign group_first   = GROUP_FIRST[8 * distance[2:0] +: 8];
   assign group_length  = GROUP_LENGTH[8 * distance[2:0] +: 8];
   assign pair_known    = (distance < 5'd8) && ({3'd0, m0} < group_length);
-
-  assign decode_finish = second_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

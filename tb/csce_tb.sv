@@ -1601,11 +1601,48 @@ module csce_tb;
   endtask
 
   //------------------------------------------------------------------
+  // overlap: recordings that start while the decode before them runs
+
+  localparam int SSS_DECODE_SAMPLES = 100;
+
+  // list the SSS jobs whose recording starts within a decode of the last one's end
+  task automatic check_overlap_recordings();
+    longint window_start;
+    longint first;
+    longint last_end;
+    int root;
+    int delay;
+    int close;
+    delay = search_cp_extended ? 160 : 137;
+    last_end = -1;
+    close = 0;
+    for (int k = 0; k < search_line_count; k++) begin
+      window_start = longint'(k) * search_window;
+      if (last_end >= window_start + search_window)
+        continue;
+      root = int'(search_expected[k][112:111]);
+      first = window_start + search_window + longint'(line_index(search_expected[k], root)) - 127 - delay;
+      while (first < window_start + search_window)
+        first += search_window;
+      if (last_end >= 0 && first - last_end <= SSS_DECODE_SAMPLES) begin
+        close++;
+        note($sformatf("window %0d: recording starts at sample %0d, the last one ends at %0d", k, first, last_end));
+      end
+      last_end = first + 127;
+    end
+    if (close == 0)
+      fail($sformatf("case %s: no recording starts within %0d samples of the last one's end", search_case,
+                     SSS_DECODE_SAMPLES));
+  endtask
+
+  //------------------------------------------------------------------
   // search: every window and SSS result against the model
 
   task automatic run_search();
     watchdog_cycles = 300000;
     load_search_case();
+    if (search_case == "overlap")
+      check_overlap_recordings();
     reset_and_identify();
     configure_search(32'h0);
     write_register(ADDR_IRQ_ENABLE, EVENT_WINDOW_DONE | EVENT_SSS_DONE);

@@ -21,7 +21,9 @@ module tb_detect;
   logic        rst_n;
   logic        cp_extended;
   logic        sample_strobe;
-  logic [3:0]  sample_signs;
+  logic [15:0] history_signs;
+  logic        history_step;
+  logic        history_first;
   logic        window_end;
   logic [1:0]  window_root;
   logic [13:0] window_index;
@@ -39,7 +41,9 @@ module tb_detect;
     .rst_n         (rst_n),
     .cp_extended   (cp_extended),
     .sample_strobe (sample_strobe),
-    .sample_signs  (sample_signs),
+    .history_signs (history_signs),
+    .history_step  (history_step),
+    .history_first (history_first),
     .window_end    (window_end),
     .window_root   (window_root),
     .window_index  (window_index),
@@ -124,10 +128,28 @@ module tb_detect;
 
   string name;
 
+  // Bank model
+  // Sample n is taken at take_at[n], one every 33 to 41 cycles. In the 32
+  // cycles after its take, step p shows samples n - 127 + 32 s + p of the
+  // history, and the sample is strobed 48 cycles after its take.
+  int take_at [SIGN_DEPTH];
+
+  task automatic show_history(input int tick, input int sample);
+    int position;
+    history_step  = (sample < sign_count) && (tick > take_at[sample]);
+    history_first = history_step && (tick == take_at[sample] + 1);
+    for (int s = 0; s < 4; s++) begin
+      position = sample - 127 + 32 * s + (tick - take_at[sample] - 1);
+      history_signs[4 * s +: 4] = (history_step && position >= 0) ? sign_words[position][3:0] : 4'd0;
+    end
+  endtask
+
   initial begin
     int window;
     int restart_window;
-    int gap;
+    int restart_at;
+    int stepping;
+    int strobed;
 
     passed            = 0;
     failed            = 0;
@@ -140,7 +162,9 @@ module tb_detect;
     lfsr              = 32'h5eed1234;
     rst_n             = 1'b0;
     sample_strobe     = 1'b0;
-    sample_signs      = '0;
+    history_signs     = '0;
+    history_step      = 1'b0;
+    history_first     = 1'b0;
     window_end        = 1'b0;
     window_root       = '0;
     window_index      = '0;
@@ -182,31 +206,44 @@ module tb_detect;
     #1 rst_n = 1'b1;
     repeat (3) @(posedge clk);
 
-    // Send one strobe every 33 to 41 cycles, with the window end on the last one
-    for (int n = 0; n < sign_count; n++) begin
+    // Run the bank model, with the window end on the strobe of a window's last sample
+    take_at[0] = 1;
+    for (int n = 1; n < sign_count; n++) begin
+      lfsr       = next_random(lfsr);
+      take_at[n] = take_at[n - 1] + 33 + int'(lfsr % 9);
+    end
+    restart_at = -1;
+    stepping   = 0;
+    strobed    = 0;
+    for (int tick = 0; strobed < sign_count; tick++) begin
       #1;
-      sample_strobe = 1'b1;
-      sample_signs  = sign_words[n][3:0];
-      window_end    = ((n + 1) % window == 0) && ((n + 1) / window <= window_count);
-      if (window_end) begin
-        window_root  = window_words[(n + 1) / window - 1][15:14];
-        window_index = window_words[(n + 1) / window - 1][13:0];
+      while ((stepping < sign_count) && (tick > take_at[stepping] + 32)) begin
+        stepping++;
       end
-      @(posedge clk);
-      #1;
-      sample_strobe = 1'b0;
-      window_end    = 1'b0;
-      if (((n + 1) % window == 0) && ((n + 1) / window == restart_window)) begin
-        repeat (3) @(posedge clk);
-        #1 restart = 1'b1;
-        @(posedge clk);
-        #1 restart = 1'b0;
+      show_history(tick, stepping);
+      sample_strobe = tick == take_at[strobed] + 48;
+      window_end    = sample_strobe && ((strobed + 1) % window == 0) && ((strobed + 1) / window <= window_count);
+      if (window_end) begin
+        window_root  = window_words[(strobed + 1) / window - 1][15:14];
+        window_index = window_words[(strobed + 1) / window - 1][13:0];
+      end
+      restart = tick == restart_at;
+      if (restart) begin
         $display("tb_detect: restart after window %0d", restart_window - 1);
       end
-      lfsr = next_random(lfsr);
-      gap  = 32 + (lfsr % 9);
-      repeat (gap) @(posedge clk);
+      @(posedge clk);
+      if (sample_strobe) begin
+        if (((strobed + 1) % window == 0) && ((strobed + 1) / window == restart_window)) begin
+          restart_at = tick + 4;
+        end
+        strobed++;
+      end
     end
+    #1;
+    sample_strobe = 1'b0;
+    window_end    = 1'b0;
+    restart       = 1'b0;
+    show_history(0, sign_count);
     repeat (5000) @(posedge clk);
     $display("tb_detect: %0d strobes, longest decode %0d cycles", strobes, decode_cycles_max);
 

@@ -42,7 +42,9 @@ module tb_search;
   logic        result_valid;
   logic        window_toggle;
   logic        sample_strobe;
-  logic [3:0]  sample_signs;
+  logic [15:0] history_signs;
+  logic        history_step;
+  logic        history_first;
   logic        window_end;
   logic [13:0] window_index;
   logic [13:0] window_size;
@@ -75,7 +77,9 @@ module tb_search;
     .result_valid  (result_valid),
     .window_toggle (window_toggle),
     .sample_strobe (sample_strobe),
-    .sample_signs  (sample_signs),
+    .history_signs (history_signs),
+    .history_step  (history_step),
+    .history_first (history_first),
     .window_end    (window_end),
     .window_index  (window_index),
     .window_size   (window_size),
@@ -87,7 +91,9 @@ module tb_search;
     .rst_n         (rst_n),
     .cp_extended   (cp_extended),
     .sample_strobe (sample_strobe),
-    .sample_signs  (sample_signs),
+    .history_signs (history_signs),
+    .history_step  (history_step),
+    .history_first (history_first),
     .window_end    (window_end),
     .window_root   (best_root),
     .window_index  (window_index),
