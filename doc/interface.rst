@@ -384,6 +384,8 @@ Addresses are byte addresses. Every register is 32 bits wide, and bits not liste
      - j = 0: 1024, else 0
      - [11:0] two's complement coefficient j of class c (c = 0 to 7, j = 0 to 7). Only j up to (``FREQ_TAPS`` - 1)/2 is stored, and the others read as 0.
 
+Every completed search window raises the window done event. Each window whose SSS job starts (Specification, section SSS detector) later writes ``SSS_RESULT`` and ``SSS_INDEX`` and raises the SSS done event once, a decode time after the last sample of its recording, so the SSS results come in the order of their windows.
+
 The AXI4-Lite slave handles one transaction at a time for each direction. A write is accepted when ``axi_awvalid`` and ``axi_wvalid`` are both high, and ``axi_awready`` and ``axi_wready`` then rise together for one cycle. ``axi_bvalid`` follows in the next cycle and stays high until ``axi_bready``. A read is accepted with ``axi_arready`` high for one cycle, and ``axi_rvalid`` rises two cycles later and stays high until ``axi_rready``. A new write is not accepted while ``axi_bvalid`` is high, nor a new read before the response of the last one has been taken.
 
 A read takes these ``cfg_clk`` cycles, counted from the first cycle in which ``axi_arvalid`` is high and the slave is free:

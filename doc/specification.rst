@@ -180,7 +180,11 @@ The SSS elements n = 0 to 61 sit on the same subcarriers as the PSS elements. Wi
 
 If no N_ID1 matches, which includes â = b̂, the result is not valid (N_ID1 reads 0), and the half-frame bit and ``SSS_INDEX`` are still written.
 
-The detector takes one job at a time. A job for window w starts at the end of window w, unless the last sample of the earlier job's recording (g + 127) comes after window w's last sample, in which case window w gets no SSS decode and the SSS registers keep their values. Decoding runs four DFT accumulations in each cycle (two bins on each antenna) and one shift of both antennas in each cycle of the search, so it takes under 4,000 core cycles. That is shorter than the gap between the end of one recording and the start of the next, which is at least D + 1 samples (5,600 cycles), so a decode never delays a recording. A new window start (after a stop with FIFO writes disabled) abandons the job in progress at any stage, from the wait for the recording to the last decoding step, so no result is written for it and the SSS registers keep their values.
+The detector takes one job at a time. A job for window w starts at the end of window w, unless the last sample of the earlier job's recording (g + 127) comes after window w's last sample, in which case window w gets no SSS decode and the SSS registers keep their values. Every job that starts is decoded, even when its recording starts one sample after the earlier one ends.
+
+The recording is copied from the history of the PSS bank once it is complete. In step p of sample n, position 0 of history segment s holds sample n - 127 + 32 s + p, so during the 32 steps of sample g + 127 the detector copies the sign bits of the four segments into the four quarters of its record. The bank strobes each sample to the detector 48 cycles after taking it, when the next sample may already be stepping. The detector therefore arms at the strobe of sample g + 125 and notes whether g + 126 is stepping at that moment, which is exact for any strobe latency from 33 to 65 cycles.
+
+Decoding starts when the copy ends. It runs 31 DFT rounds of 128 cycles, with four accumulations in each cycle (two bins on each antenna), and one shift of both antennas in each cycle of the two searches. The SSS registers are written 4,042 core cycles after the first copy step. Recordings end at least 128 samples apart, because a job starts only after the earlier recording has ended, and the bank takes at most one sample in 33 cycles. Copies therefore start at least 4,224 cycles apart, and every decode is complete before the next copy. A new window start (after a stop with FIFO writes disabled) abandons the job in progress at any stage, from the wait for the recording to the last decoding step, so no result is written for it and the SSS registers keep their values.
 
 ``SSS_RESULT`` then holds N_ID1, N_ID2 = u*, the half-frame bit and the cell identity, and the SSS done event is raised. ``SSS_INDEX`` holds i*. Software derives the frame timing from i* and the half-frame bit.
 

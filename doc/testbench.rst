@@ -6,7 +6,7 @@ The testbench ``tb/csce_tb.sv`` drives ``csce`` through its ports only. It gener
 Runs
 ----
 
-The sign-off command runs the testbench once for each entry of ``bench.plusargs`` in ``design.json`` and adds ``+period_ns`` last. You can run them all outside sign-off with ``bash scripts/run_bench.sh``. The times below are the Verilator wall-clock times of one sign-off run, 13.0 s in all. The near case's time comes from a later run than the others.
+The sign-off command runs the testbench once for each entry of ``bench.plusargs`` in ``design.json`` and adds ``+period_ns`` last. You can run them all outside sign-off with ``bash scripts/run_bench.sh``. The times below are the Verilator wall-clock times of sign-off runs, 15.6 s in all. The near and overlap cases' times come from later runs than the others.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +26,9 @@ The sign-off command runs the testbench once for each entry of ``bench.plusargs`
    * - ``+test=search +case=near``
      - the same for the near case (two cells in antiphase whose best even-search shifts lie close)
      - 1.97 s
+   * - ``+test=search +case=overlap``
+     - the same for the overlap case (SSS recordings that start 6 and 1 samples after the one before ends)
+     - 2.59 s
    * - ``+test=restart +seed=1``, ``+seed=2``
      - 100 stops and restarts of each domain against the others, the estimator restart latency, the search restarted with stale FIFO words
      - 1.36 s, 1.26 s
@@ -70,14 +73,14 @@ The specification (section SSS detector) requires that a new window start abando
 
 The testbench finds that moment by replay. At the end of ``+test=search`` with the cell case, it resets the whole block, stops ``smp_clk`` and starts it again on a fixed core edge, so that each replay of a stream takes exactly the same course in core cycles. It sets a 128-sample window with the FIFO wake off and enables only the SSS done interrupt. A first replay of a stream runs to the SSS done interrupt and notes its edge. A second replay hands a search stop to the core 47 edges before that edge, starts the search again, and then expects no interrupt for 400 cycles, no SSS done event, and ``SSS_RESULT`` and ``SSS_INDEX`` still at 0.
 
-The lead of 47 edges comes from the RTL latencies. The interrupt rises on the first cfg edge after the result, which is 43 or 44 core edges after the last decoding step, and a stop request 4 edges before the last step freezes the job on step 126. Requests are handed over only on the edge after a cfg edge, so a lead of 47 hits only when the last step came 43 edges before the interrupt. For this reason two streams are replayed, starting one decimated sample apart (groups 277 and 278 of the cell case, which put the PSS peak at index 127 and 126). Their recordings end one sample apart, and the search takes its samples 33 or 65 cycles apart, so the two decodes end on edges of opposite parity. In the current RTL the stream from group 278 freezes the job on step 126, and the one from group 277 on step 127. If a later RTL change moves these latencies, the run still passes but may no longer freeze the job on step 126, so repeat the mutant check after any change to the SSS detector, the search stop or the event path.
+The lead of 47 edges comes from the RTL latencies. The interrupt rises on the first cfg edge after the result, which is 43 or 44 core edges after the last decoding step, and a stop request 4 edges before the last step freezes the job on step 126. Requests are handed over only on the edge after a cfg edge, so a lead of 47 hits only when the last step came 43 edges before the interrupt. For this reason two streams are replayed, starting one decimated sample apart (groups 277 and 278 of the cell case, which put the PSS peak at index 127 and 126). Their recordings end one sample apart, and the search takes its samples 33 or 65 cycles apart, so the two decodes end on edges of opposite parity. In the current RTL the stream from group 277 freezes the job on step 126, and the one from group 278 on step 127. If a later RTL change moves these latencies, the run still passes but may no longer freeze the job on step 126, so repeat the mutant check after any change to the SSS detector, the search stop or the event path.
 
 ::
 
-   [19565] stream from group 277: SSS done at replay edge 19450, SSS_RESULT 0x00010100, SSS_INDEX 127
-   [39437] stream from group 277: stop at replay edge 19403, new window start, no SSS result
-   [58859] stream from group 278: SSS done at replay edge 19384, SSS_RESULT 0x00010100, SSS_INDEX 126
-   [78665] stream from group 278: stop at replay edge 19337, new window start, no SSS result
+   [161149] stream from group 277: SSS done at replay edge 19564, SSS_RESULT 0x00010100, SSS_INDEX 127
+   [181145] stream from group 277: stop at replay edge 19517, new window start, no SSS result
+   [200777] stream from group 278: SSS done at replay edge 19532, SSS_RESULT 0x00010100, SSS_INDEX 126
+   [220741] stream from group 278: stop at replay edge 19485, new window start, no SSS result
 
 The run also fails if a stop request is not handed over on the edge meant for it, or if the SSS done interrupt comes before the new window start.
 
@@ -254,7 +257,7 @@ Mutant 15 selects port 0 of ``sram_a0_b0`` in every cycle. Because ``web0`` is t
 
 Only a check inside the design can see ``csb0``, and the design check forbids that for the testbench (item ``bench/inside``). The mutant and gate-level netlists also name the macros differently from the RTL. For these reasons the testbench has no such check, and mutant 15 stays a survivor. As evidence, a copy of the RTL in a scratch folder had ``csb0`` tied low in all eight SRAMs, and the testbench passed all nine runs on it. A copy of the testbench that counted the cycles with ``csb0`` low and compared the count with half the RS row words taken failed all nine runs on that RTL. On the clean RTL its count matched in every run that has estimator traffic without abandoned rows (workload, stall and dr1, and 0 in the search and regs runs). It did not match in the reset and restart runs, which abandon rows. The design check failed that copy of the testbench with 8 places where it reaches inside the design.
 
-Mutant 19 changes nothing that an output can show, because a decode reads only ring positions that its own recording has written. Recording starts with ``record_count`` at 0, which reset, a new window start and the end of the last recording all leave behind, and ends after exactly 128 record steps, each of which shifts one sample into the ring. While it records, no decode runs, because a recording starts only when no decode is busy. The decode then rotates the ring 128 positions a round, so it reads the 128 recorded samples and nothing older. The sign-off proof for this mutant did not finish within its time limit, so it stays a survivor. As evidence from simulation, a copy of ``sss_detect`` in a scratch folder was given a shadow register of 128 bits, cleared by reset, set at each record step and rotated with the ring, which prints a line for each decoding read of a position not written since reset. In all nine runs it printed none, over 134,400 decoding reads. In the same copy with recordings cut to 121 steps it printed 210 such reads in ``+test=search``, and that run failed.
+Mutant 19 changes nothing that an output can show, because a decode reads only ring positions that its own copy has written. A copy shifts one sample into each quarter of the ring in each of its 32 steps, so it writes all 128 positions, and the decode starts only when the copy has ended. The decode then rotates the ring 128 positions a round, so it reads the copied samples and nothing older. The sign-off proof for this mutant did not finish within its time limit, so it stays a survivor. As evidence from simulation on the RTL of that draw, which recorded one sample at each strobe, a copy of ``sss_detect`` in a scratch folder was given a shadow register of 128 bits, cleared by reset, set at each record step and rotated with the ring, which prints a line for each decoding read of a position not written since reset. In all nine runs it printed none, over 134,400 decoding reads. In the same copy with recordings cut to 121 steps it printed 210 such reads in ``+test=search``, and that run failed.
 
 Mutant 23 changes the value taken for an absent slot, but only in slot 10 of one antenna and part, and slot 10 is present in both searches. ``slot_present`` is loaded from ``slot_present_next`` on every edge, and bit 10 of that is 1 in the even and in the odd search. The mutated 32 is therefore selected only on the first edge after reset, while ``slot_present`` still holds its reset value. No valid flag of the correlation pipeline is set on that edge, so the sum never reaches a score. The sign-off proof did not show the mutant equivalent within its time limit, so it stays a survivor.
 
