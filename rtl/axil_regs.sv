@@ -5,6 +5,7 @@ module axil_regs #(
 ) (
   input  logic         cfg_clk,
   input  logic         cfg_domain_rst_n,
+  input  logic         core_free_rst_n,
 
   // AXI4-Lite slave
   input  logic [11:0]  axi_awaddr,
@@ -115,16 +116,33 @@ module axil_regs #(
     end
   end
 
+  // Sample core ready on cfg_clk
+  // The core's reset clears this copy at once, whereas the ready registers
+  // below clear only at the next cfg edge. Both handshakes and the write
+  // strobes are gated with it, so that none completes while the core is in
+  // reset.
+  logic core_ready_cfg;
+
+  always_ff @(posedge cfg_clk or negedge core_free_rst_n) begin
+    if (!core_free_rst_n) begin
+      core_ready_cfg <= 1'b0;
+    end else begin
+      core_ready_cfg <= core_ready;
+    end
+  end
+
   // Accept a write and capture it
   // The capture does not wait for core ready, which keeps the core to cfg
-  // path from core_ready down to the ready register alone.
+  // path from core_ready down to the ready registers alone.
   logic        write_offered;
   logic        write_ready;
+  logic        write_accept;
   logic [9:0]  write_word;
   logic [31:0] write_data;
   logic [3:0]  write_strobes;
 
   assign write_offered = !write_ready && !axi_bvalid && axi_awvalid && axi_wvalid;
+  assign write_accept  = write_ready && core_ready_cfg;
 
   always_ff @(posedge cfg_clk or negedge cfg_domain_rst_n) begin
     if (!cfg_domain_rst_n) begin
@@ -140,7 +158,7 @@ module axil_regs #(
         write_data    <= axi_wdata;
         write_strobes <= axi_wstrb;
       end
-      if (write_ready) begin
+      if (write_accept) begin
         axi_bvalid <= 1'b1;
       end else if (axi_bready) begin
         axi_bvalid <= 1'b0;
@@ -148,8 +166,8 @@ module axil_regs #(
     end
   end
 
-  assign axi_awready = write_ready;
-  assign axi_wready  = write_ready;
+  assign axi_awready = write_accept;
+  assign axi_wready  = write_accept;
   assign axi_bresp   = 2'b00;
 
   // Decode the write at the end of the handshake
@@ -164,16 +182,16 @@ module axil_regs #(
   logic write_fifo_max;
   logic write_coefficient;
 
-  assign write_ctrl        = write_ready && write_word == WORD_CTRL;
-  assign write_cmd         = write_ready && write_word == WORD_CMD;
-  assign write_events      = write_ready && write_word == WORD_EVENTS;
-  assign write_irq_enable  = write_ready && write_word == WORD_IRQ_ENABLE;
-  assign write_window      = write_ready && write_word == WORD_WINDOW;
-  assign write_mbsfn_id    = write_ready && write_word == WORD_MBSFN_ID;
-  assign write_schedule    = write_ready && write_word == WORD_SCHEDULE;
-  assign write_subframe    = write_ready && write_word == WORD_SUBFRAME && write_strobes[3];
-  assign write_fifo_max    = write_ready && write_word == WORD_FIFO_MAX && write_strobes[0];
-  assign write_coefficient = write_ready && write_word[9:6] == 4'b0001;
+  assign write_ctrl        = write_accept && write_word == WORD_CTRL;
+  assign write_cmd         = write_accept && write_word == WORD_CMD;
+  assign write_events      = write_accept && write_word == WORD_EVENTS;
+  assign write_irq_enable  = write_accept && write_word == WORD_IRQ_ENABLE;
+  assign write_window      = write_accept && write_word == WORD_WINDOW;
+  assign write_mbsfn_id    = write_accept && write_word == WORD_MBSFN_ID;
+  assign write_schedule    = write_accept && write_word == WORD_SCHEDULE;
+  assign write_subframe    = write_accept && write_word == WORD_SUBFRAME && write_strobes[3];
+  assign write_fifo_max    = write_accept && write_word == WORD_FIFO_MAX && write_strobes[0];
+  assign write_coefficient = write_accept && write_word[9:6] == 4'b0001;
 
   // Write the configuration registers byte by byte
   logic [13:0] window_value;
@@ -314,12 +332,16 @@ module axil_regs #(
   // Accept a read
   // A new read is not taken while the last one is between the group words
   // and axi_rdata, because its arready would overwrite the group words.
+  // A read refused by core_ready_cfg still loads the group words, which the
+  // next read loads again.
   logic       read_offered;
   logic       read_ready;
+  logic       read_accept;
   logic       read_pending;
   logic [9:0] read_word;
 
   assign read_offered = !read_ready && !read_pending && !axi_rvalid && axi_arvalid;
+  assign read_accept  = read_ready && core_ready_cfg;
 
   always_ff @(posedge cfg_clk or negedge cfg_domain_rst_n) begin
     if (!cfg_domain_rst_n) begin
@@ -328,14 +350,14 @@ module axil_regs #(
       read_word    <= '0;
     end else begin
       read_ready   <= read_offered && core_ready;
-      read_pending <= read_ready;
+      read_pending <= read_accept;
       if (read_offered) begin
         read_word <= axi_araddr[11:2];
       end
     end
   end
 
-  assign axi_arready = read_ready;
+  assign axi_arready = read_accept;
   assign axi_rresp   = 2'b00;
 
   // Select one word per source group

@@ -296,6 +296,7 @@ module csce #(
   ) u_regs (
     .cfg_clk              (cfg_clk_root),
     .cfg_domain_rst_n     (cfg_domain_rst_n),
+    .core_free_rst_n      (core_free_rst_n),
     .axi_awaddr           (axi_awaddr),
     .axi_awvalid          (axi_awvalid),
     .axi_awready          (axi_awready),

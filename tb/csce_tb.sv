@@ -2333,6 +2333,93 @@ module csce_tb;
                    subframe, accepted_end / GROUP_SAMPLES));
   endtask
 
+  // core_rst_n falling 1.5 ns after the cfg edge that raises the AXI ready signals
+  //
+  // A write of SCHEDULE and then a read of it are each held from that edge
+  // through the reset. Neither may be taken or answered before the core is
+  // ready again, and each must then be taken once.
+  task automatic core_reset_after_ready();
+    localparam logic [31:0] SCHEDULE_VALUE = 32'h0000_02A5;
+    logic [31:0] data;
+    string access;
+    int edges;
+
+    lock_write();
+    lock_read();
+    for (int write = 1; write >= 0; write--) begin
+      access = write ? string'("write") : string'("read");
+
+      // offer the access, which the slave takes up at the next cfg edge
+      cfg_drive_point();
+      if (write) begin
+        axi_awaddr = ADDR_SCHEDULE;
+        axi_awvalid = 1'b1;
+        axi_wdata = SCHEDULE_VALUE;
+        axi_wstrb = 4'hF;
+        axi_wvalid = 1'b1;
+        axi_bready = 1'b1;
+      end else begin
+        axi_araddr = ADDR_SCHEDULE;
+        axi_arvalid = 1'b1;
+        axi_rready = 1'b1;
+      end
+      @(posedge cfg_clk);
+      #1.5;
+      if (write ? !(axi_awready && axi_wready) : !axi_arready)
+        fail($sformatf("%s of SCHEDULE: no AXI ready at the cfg edge after the offer", access));
+
+      // assert core_rst_n with the ready signals high
+      core_rst_n = 1'b0;
+      #0.5;
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+        fail($sformatf("%s of SCHEDULE: awready %b wready %b arready %b 0.5 ns after core_rst_n fell",
+                       access, axi_awready, axi_wready, axi_arready));
+
+      // hold the access through the reset
+      repeat (8) begin
+        cfg_check_point();
+        if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0
+            || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+          fail($sformatf("%s of SCHEDULE: awready %b wready %b arready %b bvalid %b rvalid %b while core_rst_n is low",
+                         access, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+        cfg_drive_point();
+      end
+
+      // release and expect one handshake once the core is ready
+      core_rst_n = 1'b1;
+      core_release_ns = $realtime;
+      edges = 0;
+      forever begin
+        cfg_check_point();
+        edges++;
+        if (write ? (axi_awready && axi_wready) : axi_arready)
+          break;
+        if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
+          fail($sformatf("%s of SCHEDULE: ready or response at cfg edge %0d after the core_rst_n release without the handshake",
+                         access, edges));
+        if (edges >= 8)
+          fail($sformatf("%s of SCHEDULE not accepted within 8 cfg edges of the core_rst_n release", access));
+        cfg_drive_point();
+      end
+      cfg_drive_point();
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      if (write) begin
+        write_response(ADDR_SCHEDULE);
+      end else begin
+        read_response(ADDR_SCHEDULE, data);
+        if (data != SCHEDULE_VALUE)
+          fail($sformatf("SCHEDULE reads 0x%08h after a write held through core_rst_n, expected 0x%08h",
+                         data, SCHEDULE_VALUE));
+      end
+      note($sformatf("%s of SCHEDULE caught by core_rst_n taken at cfg edge %0d after the release", access, edges));
+    end
+    unlock_read();
+    unlock_write();
+    write_register(ADDR_SCHEDULE, 32'h0);
+  endtask
+
   task automatic run_reset();
     int rewind;
     int held;
@@ -2343,6 +2430,7 @@ module csce_tb;
     load_estimator_case("workload");
     load_search_case();
     reset_and_identify();
+    core_reset_after_ready();
     configure_estimator();
     configure_search(32'h0);
     write_register(ADDR_IRQ_ENABLE, EVENT_WINDOW_DONE | EVENT_SSS_DONE);
