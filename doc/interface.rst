@@ -6,7 +6,7 @@ This document describes what you see at the ports and registers of ``csce``. It 
 Ports
 -----
 
-Every port is a scalar or a packed vector. Inputs are sampled on the rising edge of the clock named in the table. Outputs change only after the rising edge of that clock.
+Every port is a scalar or a packed vector. Inputs are sampled on the rising edge of the clock named in the table. Outputs change only after the rising edge of that clock, or when a reset asserts.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ What each reset does when it is used alone:
    * - ``core_rst_n``
      - control, the search and estimator domains, the sample FIFO (both sides), result registers of search and estimator, ``OVERFLOW``, ``EST_COUNT``
      - configuration registers, capture's decimator state
-     - ``fft_ready``, ``est_valid`` and the AXI ready signals are low while it is low. All three domains end stopped, so capture stops at its next decimation boundary.
+     - ``fft_ready``, ``est_valid`` and the AXI ready signals fall asynchronously with it and stay low while it is low. All three domains end stopped, so capture stops at its next decimation boundary.
    * - ``cfg_rst_n``
      - every register of the register map, the AXI slave, ``axi_irq``
      - the running state of the three domains, search and estimator state
@@ -436,6 +436,6 @@ Where requests meet
    * - Reset during a link transfer
      - The transfer is abandoned. ``fft_ready`` and ``est_valid`` fall asynchronously with the reset. After an estimator reset the extractor waits for a row of symbol 2, antenna 0, and output restarts with the next complete subframe.
    * - Reset during an AXI transaction
-     - ``core_rst_n``: the transaction completes, because the slave runs on ``cfg_clk``, but a ``CMD`` write is lost if the core is in reset. Later accesses wait for core ready. ``cfg_rst_n``: the transaction is dropped.
+     - ``core_rst_n``: the AXI ready signals fall asynchronously with the reset, so no address or data handshake completes at a ``cfg_clk`` edge while it is low. An access that is still offered is accepted once the core is ready again. The response to an access accepted before the reset is still given, because the slave runs on ``cfg_clk``. ``cfg_rst_n``: the transaction is dropped.
    * - ``smp_clk_valid`` falls while capture is in the middle of a decimation group
      - Capture stops at once, keeps the partial group and completes it after standby.

@@ -337,6 +337,8 @@ A read passes two register stages. At the ``cfg_clk`` edge that ends the ``axi_a
 
 Every bit of the returned word is sampled at that one edge, so the word is a value that the register held. A write accepted in the ``axi_arready`` cycle takes effect at the same edge, after the sample, so the read returns the value from before the write.
 
+The write and read ready registers load core ready at a ``cfg_clk`` edge and keep it until the next one. The AXI ready signals, the write strobes and the read's pending stage are therefore also gated with ``core_ready_cfg``, a ``cfg_clk`` copy of core ready that the core free reset clears asynchronously, so that no handshake completes while ``core_rst_n`` is low. A read refused by this gate still loads the group words, which the next accepted read loads again.
+
 Control
 ~~~~~~~
 
@@ -348,7 +350,7 @@ Stop and restart. Each gated domain has an enable register on its free clock, pl
 
 Commands and events. Commands and ``SUBFRAME`` loads are taken only at the first core edge of their cfg cycle. Held events are cleared at core edges that coincide with cfg edges. A schedule stop waits while the estimator has output pending, from the first stored RS row of a subframe until its last estimate is accepted, and any start cancels it. The FIFO wake acts only when the search is stopped and no flush is pending. The new-window pulse is given on the first search start after a stop during which FIFO writes were disabled.
 
-Reset synchronizers. Each reset port drives a ``reset_sync`` for every domain that it resets: ``core_rst_n`` for core free, search and estimator; ``smp_rst_n`` for sample free and sample; ``cfg_rst_n`` for cfg. Each is clocked by its own domain's clock, behind the root gate for a gated domain, so a gated domain leaves reset only once its clock runs. In test mode ``reset_sync`` passes the port straight through.
+Reset synchronizers. Each reset port drives a ``reset_sync`` for every domain that it resets: ``core_rst_n`` for core free, search and estimator; ``smp_rst_n`` for sample free and sample; ``cfg_rst_n`` for cfg. Each is clocked by its own domain's clock, behind the root gate for a gated domain, so a gated domain leaves reset only once its clock runs. In test mode ``reset_sync`` passes the port straight through. The core free reset also clears ``core_ready_cfg`` in the register file, a ``cfg_clk`` register whose release is timed as a core-to-cfg path.
 
 Clocks and modes
 ----------------
