@@ -560,6 +560,7 @@ module csce #(
     .est_sym          (est_sym),
     .stop_req         (est_stop_req),
     .fft_ready        (fft_ready),
+    .output_pending   (est_pending),
     .stop_ack         (est_stop_ack)
   );
 

@@ -26,6 +26,7 @@ module link_tx (
   // stop handshake with control
   input  logic        stop_req,
   input  logic        fft_ready,
+  input  logic        output_pending,
   output logic        stop_ack
 );
 
@@ -85,7 +86,10 @@ module link_tx (
   assign est_sym   = head[38:35];
 
   // Report subframe end and stop
+  // With output pending, the stop waits until an estimate is held in the
+  // head, because a fill frozen by the stop would delay the restart by the
+  // rest of the fill.
   assign last_sent = transfer && est_last;
-  assign stop_ack  = stop_req && !fft_ready && !est_valid;
+  assign stop_ack  = stop_req && !fft_ready && !est_valid && (head_valid || !output_pending);
 
 endmodule

@@ -2470,6 +2470,54 @@ module csce_tb;
                    parity == 0 ? string'("on a cfg edge") : string'("between cfg edges")));
   endtask
 
+  // CMD write handed to the core on a given edge
+  task automatic command_on_edge(input logic [31:0] bits, input longint target, input bit measure);
+    lock_write();
+    do
+      cfg_drive_point();
+    while (core_cycle + 5 < target);
+    measure_next_write = measure;
+    axi_write_raw(ADDR_CMD, bits, 4'hF, 1'b1);
+    unlock_write();
+    if (write_edge + 1 != target)
+      fail($sformatf("CMD write 0x%02h meant for edge %0d handed over at edge %0d", bits, target, write_edge + 1));
+  endtask
+
+  // Stop the estimator while the interpolator fills for the first estimate
+  // of a stored subframe, with the next subframe's RS 2 row held off by the
+  // slot guard, and restart it once the stop has taken effect.
+  task automatic stop_before_first_estimate();
+    longint last_word;
+    longint stored_edge;
+    longint start_edge;
+
+    // hold the last pilot of the first subframe's row of symbol 10, antenna 1
+    last_word = longint'(subframe_first_row[1]) * ROW_WORDS - 1;
+    start_fft_back_to_back(last_word - 1);
+    wait (fft_word == last_word - 1);
+    wait_cycles(20);
+
+    // release it after an odd edge, so that the row ends on an edge of the handover parity
+    @(negedge core_clk iff core_cycle % 2 == 1);
+    #1 fft_word_limit = fft_word_count;
+    wait (fft_word > last_word);
+    stored_edge = core_cycle;
+    start_edge = stored_edge + 60;
+
+    // stop during the fill, start well after the stop has acted
+    command_on_edge(CMD_EST_STOP, stored_edge + 10, 1'b0);
+    wait_status(STATUS_EST_RUNNING, 32'h0, 40, "estimator after est_stop in the fill");
+    if (fft_ready !== 1'b0)
+      fail("fft_ready high with the next subframe's RS 2 row behind the slot guard");
+    est_expect_stopped = 1'b1;
+    wait_cycles(start_edge - 8 - core_cycle);
+    est_expect_stopped = 1'b0;
+    command_on_edge(CMD_EST_START, start_edge, 1'b1);
+    wait (restart_request_edge < 0);
+    note($sformatf("est_stop 10 edges after the stored subframe's last RS word, restart ready after %0d cycles",
+                   restart_last));
+  endtask
+
   task automatic stall_sequence();
     longint position;
 
@@ -2607,6 +2655,7 @@ module csce_tb;
     // three subframes back to back
     limit = fft_word_count;
     est_ready_want = 1'b1;
+    stop_before_first_estimate();
     start_fft_back_to_back(limit);
     stall_running = 1'b1;
     wait (stall_finished == 2);
