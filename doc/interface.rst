@@ -258,13 +258,13 @@ The sample, search and estimator domains each run behind their own clock gate at
      - ``CMD.search_start``, or the FIFO wake
      - ``CMD.search_stop``
    * - estimator
-     - no transfer is in progress on either link
+     - no transfer is in progress on either link, and no stored subframe waits for its first estimate
      - ``CMD.est_start``, or the schedule
      - ``CMD.est_stop``, or the schedule
 
-A register stop of the estimator takes effect after the link transfer in progress. A schedule stop takes effect only once the last estimate of the subframe being sent has been accepted. A start request that arrives before a stop has taken effect cancels the stop, and a start and a stop of one domain in one cycle leave the domain running. A register start and a schedule stop in one cycle also leave the estimator running.
+A register stop of the estimator takes effect after the link transfer in progress. If it arrives after a subframe has been stored and before that subframe's first estimate has been computed, it takes effect once the estimate is computed, and the estimator offers that estimate as soon as it restarts. A schedule stop takes effect only once the last estimate of the subframe being sent has been accepted. A start request that arrives before a stop has taken effect cancels the stop, and a start and a stop of one domain in one cycle leave the domain running. A register start and a schedule stop in one cycle also leave the estimator running.
 
-From a start request to the estimator being ready takes at most 7 ``core_clk`` cycles. The request is the ``core_clk`` edge at which the write of ``CMD.est_start`` is handed to the core, which is the first ``core_clk`` edge after the ``cfg_clk`` edge that completes the AXI write data handshake, or the first cycle of a scheduled subframe. Ready is ``fft_ready`` high, or ``est_valid`` high where the stored values still wait to be read.
+From a start request to the estimator being ready takes at most 7 ``core_clk`` cycles. The request is the ``core_clk`` edge at which the write of ``CMD.est_start`` is handed to the core, which is the first ``core_clk`` edge after the ``cfg_clk`` edge that completes the AXI write data handshake, or the first cycle of a scheduled subframe. Ready is ``fft_ready`` high, or ``est_valid`` high where the stored values still wait to be read. The bound holds at whatever point the stop took effect. A start request can also arrive while a stored subframe waits for its first estimate, with or without a stop waiting for that estimate. If the FFT link then offers words that would overwrite stored values, ``fft_ready`` stays low, and the estimator is ready only when the estimate is offered.
 
 The FIFO wake (``CTRL.fifo_wake_en``) starts a stopped search domain when the sample FIFO holds ``CTRL.wake_level`` words or more. With the wake disabled and the search stopped, decimated samples are not written into the FIFO and are counted in ``OVERFLOW``. The next search start then empties the FIFO and begins a new search window with the first fresh sample, so that no stale sample is joined to new ones.
 
@@ -426,7 +426,7 @@ Where requests meet
    * - Register start of the estimator and schedule stop in one cycle
      - The estimator runs.
    * - Restart request while a stop waits for its clean point
-     - The stop is cancelled, and the estimator is ready within 7 cycles of that request.
+     - The stop is cancelled. The estimator is ready within 7 cycles of that request, or, if the stop waits for a subframe's first estimate, at the latest when that estimate is offered.
    * - FIFO write when the write side sees it full
      - The sample is dropped and counted in ``OVERFLOW``, even if a read takes place in the same cycle, because the write side sees reads only after synchronization.
    * - FIFO read when empty

@@ -306,6 +306,8 @@ Link buffers
 
 ``link_rx`` is a two-entry registered skid buffer between the FFT port and the extractor, so ``fft_ready`` comes from a register. ``link_tx`` is a two-entry registered skid buffer between the interpolator and the estimate port, so ``est_valid``, ``est_data`` and the sideband come from registers. The interpolator's read pipeline issues reads only when its output buffer has room for every read in flight, so back-pressure from ``est_ready`` never loses an estimate.
 
+``link_tx`` also answers the estimator's stop request, and offers no new estimate while the request stands. It acknowledges once ``fft_ready`` and ``est_valid`` are both low and, while output is pending, only once an estimate is held in its first entry. A stop that arrives while the interpolator fills its pipeline for a subframe's first estimate therefore lets the fill finish, and a restart offers that estimate on the first edge of the estimator clock.
+
 Register file
 ~~~~~~~~~~~~~
 
