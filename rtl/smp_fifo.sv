@@ -116,10 +116,11 @@ module smp_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      storage <= '0;
-    end else if (write_taken) begin
+  // Store without a reset
+  // The read side may be reading a word when the write side resets, so a
+  // reset must never change the words.
+  always_ff @(posedge wr_clk) begin
+    if (write_taken) begin
       storage[write_pointer[3:0]] <= wr_data;
     end
   end

@@ -139,7 +139,7 @@ reason = "Gray pointers, handshake requests and acknowledges, and run and status
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.storage[*]_reg"]
-reason = "FIFO words, read in the core domain only below the synchronized write pointer"
+reason = "FIFO words, read in the core domain only below the synchronized write pointer and only with no flush outstanding. The words have no reset, so no reset used alone changes a word that the core domain may be reading (BEAMISH-CSCE specification, Sample FIFO)"
 
 # Chains that end on a sample-domain flop
 # Stitching picks the last flop of a chain by its place, which moves with

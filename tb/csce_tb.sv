@@ -2333,6 +2333,117 @@ module csce_tb;
                    subframe, accepted_end / GROUP_SAMPLES));
   endtask
 
+  // smp_rst_n while the search reads the FIFO
+  //
+  // Each replay resets the core and sample domains with smp_clk stopped and
+  // starts smp_clk again on a fixed core edge, so that the search takes each
+  // word on the same edge in every replay. The replay streams a 136-sample
+  // window that ends on the PSS peak of expected line 1, which puts the 7
+  // start-up values of the decimator before the peak's 128-sample history,
+  // and then resets the sample domain a set number of core periods after the
+  // last sample of the peak's group.
+  localparam int SMP_RESET_WINDOW = 136;
+  localparam int SMP_RESET_STEPS = 64;
+
+  task automatic smp_reset_replay(input int steps, output bit taken);
+    logic [31:0] events;
+    logic [31:0] metric;
+    logic [31:0] index;
+    logic [22:0] expected_metric;
+    longint peak;
+    real delay_ns;
+
+    // hold both resets with smp_clk stopped
+    cfg_drive_point();
+    #1;
+    core_rst_n = 1'b0;
+    smp_rst_n = 1'b0;
+    smp_stream = 1'b0;
+    smp_clock_on = 1'b0;
+    wait_cycles(16);
+
+    // restart smp_clk at a drive point and release the resets 24 cycles later
+    cfg_drive_point();
+    smp_clock_on = 1'b1;
+    wait_cycles(24);
+    cfg_drive_point();
+    core_rst_n = 1'b1;
+    smp_rst_n = 1'b1;
+
+    // search and capture, then stream up to the peak
+    wait_status(STATUS_CORE_READY, STATUS_CORE_READY, 100, "core after the replay reset");
+    write_register(ADDR_EVENTS, EVENT_ALL);
+    command_only(CMD_SEARCH_START | CMD_SMP_START);
+    wait_status(STATUS_SAMPLE_RUNNING | STATUS_SEARCH_RUNNING, STATUS_SAMPLE_RUNNING | STATUS_SEARCH_RUNNING,
+                200, "search and sample domains after the replay start");
+    peak = longint'(search_window) + longint'(line_index(search_expected[1], expected_root));
+    expected_metric = line_metric(search_expected[1], expected_root);
+    smp_next = (peak - (SMP_RESET_WINDOW - 1)) * GROUP_SAMPLES;
+    smp_stop_index = (peak + 1) * GROUP_SAMPLES;
+    smp_stream = 1'b1;
+    wait (smp_next == smp_stop_index);
+
+    // reset the sample domain after the last sample of the peak's group
+    @(posedge smp_clk);
+    delay_ns = real'(steps) * period_ns;
+    #(delay_ns);
+    smp_rst_n = 1'b0;
+    repeat (6) @(posedge smp_clk);
+    @(negedge smp_clk);
+    smp_rst_n = 1'b1;
+    wait_status(STATUS_SAMPLE_RUNNING, STATUS_SAMPLE_RUNNING, 100, "sample domain after smp_rst_n");
+    wait_cycles(200);
+
+    // A word lost with the flush leaves the window open. A word taken must be
+    // the one that capture wrote.
+    read_register(ADDR_EVENTS, events);
+    taken = (events & EVENT_WINDOW_DONE) != 0;
+    if (taken) begin
+      read_register(ADDR_PSS_METRIC + 12'(8 * expected_root), metric);
+      read_register(ADDR_PSS_INDEX + 12'(8 * expected_root), index);
+      if (metric != {9'b0, expected_metric} || index != 32'(SMP_RESET_WINDOW - 1))
+        fail($sformatf("smp_rst_n %0d core periods after the peak's group: PSS_METRIC %0d PSS_INDEX %0d, expected %0d and %0d from the word that capture wrote",
+                       steps, metric, index, expected_metric, SMP_RESET_WINDOW - 1));
+      note($sformatf("smp_rst_n %0d core periods after the peak's group: peak taken, PSS_METRIC %0d at index %0d",
+                     steps, metric, index));
+    end else begin
+      note($sformatf("smp_rst_n %0d core periods after the peak's group: peak lost with the flush", steps));
+    end
+  endtask
+
+  // Find the first reset time at which the peak is still taken. That reset
+  // comes within two core edges before the search takes the word, while the
+  // read side still reads.
+  task automatic smp_reset_while_searching();
+    int lost_steps;
+    int taken_steps;
+    int steps;
+    bit taken;
+
+    watchdog_cycles = core_cycle + 80000;
+    monitor_paused = 1'b1;
+    wait (!monitor_busy);
+    search_mode = SEARCH_OFF;
+    write_register(ADDR_WINDOW, 32'(SMP_RESET_WINDOW));
+    write_register(ADDR_CTRL, search_ctrl(32'h0));
+
+    lost_steps = 0;
+    taken_steps = SMP_RESET_STEPS;
+    smp_reset_replay(taken_steps, taken);
+    if (!taken)
+      fail($sformatf("peak lost with smp_rst_n %0d core periods after its group", taken_steps));
+    while (taken_steps - lost_steps > 1) begin
+      steps = (lost_steps + taken_steps) / 2;
+      smp_reset_replay(steps, taken);
+      if (taken)
+        taken_steps = steps;
+      else
+        lost_steps = steps;
+    end
+    note($sformatf("smp_rst_n against the read of the peak: lost at %0d core periods after its group, taken from %0d",
+                   lost_steps, taken_steps));
+  endtask
+
   task automatic run_reset();
     int rewind;
     int held;
@@ -2392,6 +2503,9 @@ module csce_tb;
     read_register(ADDR_EST_COUNT, data);
     if (data != 32'(est_last_count))
       fail($sformatf("EST_COUNT %0d after core_rst_n, %0d subframes sent", data, est_last_count));
+
+    // resets against the FIFO
+    smp_reset_while_searching();
     pass();
   endtask
 
