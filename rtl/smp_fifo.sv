@@ -7,10 +7,9 @@ module smp_fifo (
   input  logic [47:0] wr_data,
   input  logic        wr_enable,
   output logic        overflow_toggle,
-  input  logic        rd_clk,
-  input  logic        rd_rst_n,
   input  logic        free_clk,
   input  logic        free_rst_n,
+  input  logic        rd_enable,
   input  logic        rd_flush,
   input  logic        rd_ready,
   output logic        rd_valid,
@@ -28,7 +27,7 @@ module smp_fifo (
   logic [4:0] write_pointer;
   logic [4:0] write_pointer_gray;
 
-  // Read side state, handshake part on the free clock
+  // Read side state, on the free clock
   logic       read_request;
   logic       read_again;
   logic       read_acknowledge;
@@ -180,16 +179,19 @@ module smp_fifo (
   end
 
   // Read pointer, held at zero during a flush
+  // The pointer runs on the free clock, so that it answers a write side flush
+  // while the search is stopped. It advances only in cycles in which
+  // rd_enable lets the search clock through.
   logic read_taken;
   logic [4:0] read_pointer_next;
 
   assign rd_valid          = !read_blocked && (write_pointer_at_read != read_pointer);
-  assign read_taken        = rd_valid && rd_ready;
+  assign read_taken        = rd_enable && rd_valid && rd_ready;
   assign read_pointer_next = read_pointer + 5'd1;
   assign rd_data           = storage[read_pointer[3:0]];
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
+  always_ff @(posedge free_clk or negedge free_rst_n) begin
+    if (!free_rst_n) begin
       read_pointer      <= '0;
       read_pointer_gray <= '0;
     end else if (rd_flush || read_blocked) begin

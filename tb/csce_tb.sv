@@ -2113,7 +2113,7 @@ module csce_tb;
       fail($sformatf("FIFO level %0d after smp_rst_n", data[20:16]));
     wait_status(STATUS_SAMPLE_RUNNING, STATUS_SAMPLE_RUNNING, 100, "sample domain after smp_rst_n");
 
-    // restart the search, which completes the flush
+    // restart the search
     command_only(CMD_SEARCH_START);
     wait_status(STATUS_SEARCH_RUNNING, STATUS_SEARCH_RUNNING, 200, "search after search_start");
     configure_search(32'h0);
@@ -2444,6 +2444,70 @@ module csce_tb;
                    lost_steps, taken_steps));
   endtask
 
+  // six words stay below the wake level, the seventh wakes the search
+  task automatic wake_at_seven(input string after, input logic [31:0] overflow);
+    longint group;
+    group = smp_next / GROUP_SAMPLES;
+    pause_stream_at((group + 6) * GROUP_SAMPLES);
+    wait_status(STATUS_SEARCH_RUNNING | STATUS_FIFO_LEVEL, 32'd6 << 16, 100,
+                $sformatf("search with 6 words after %s and the wake at 7", after));
+    pause_stream_at((group + 7) * GROUP_SAMPLES);
+    wait_status(STATUS_SEARCH_RUNNING, STATUS_SEARCH_RUNNING, 100, $sformatf("FIFO wake at 7 words after %s", after));
+    check_register(ADDR_OVERFLOW, overflow, $sformatf("OVERFLOW after the FIFO wake after %s", after));
+    wait_status(STATUS_FIFO_LEVEL, 32'h0, 400, "FIFO after the FIFO wake");
+    note($sformatf("FIFO wake at 7 words after %s, no word dropped", after));
+  endtask
+
+  // FIFO wake after each reset with the search stopped
+  task automatic fifo_wake_after_reset();
+    logic [31:0] overflow;
+    longint group;
+    int reads;
+    int held;
+
+    // let the search read a few words, so that its read pointer is not 0
+    watchdog_cycles = core_cycle + 20000;
+    write_register(ADDR_CTRL, search_ctrl(CTRL_FIFO_WAKE_EN | (32'd7 << 4)));
+    group = smp_next / GROUP_SAMPLES;
+    reads = random_range(3, 20);
+    pause_stream_at((group + reads) * GROUP_SAMPLES);
+    wait_status(STATUS_FIFO_LEVEL, 32'h0, 400, "FIFO before the search stop");
+
+    // stop the search and let two words collect
+    command_only(CMD_SEARCH_STOP);
+    wait_status(STATUS_SEARCH_RUNNING, 32'h0, 400, "search after search_stop");
+    pause_stream_at((group + reads + 2) * GROUP_SAMPLES);
+    wait_status(STATUS_FIFO_LEVEL, 32'd2 << 16, 100, "FIFO level with the search stopped");
+    read_register(ADDR_OVERFLOW, overflow);
+
+    // reset the sample domain, which throws the two words away
+    held = random_range(4, 30);
+    @(negedge smp_clk);
+    smp_rst_n = 1'b0;
+    repeat (held) @(posedge smp_clk);
+    @(negedge smp_clk);
+    smp_rst_n = 1'b1;
+    wait_status(STATUS_SAMPLE_RUNNING, STATUS_SAMPLE_RUNNING, 100, "sample domain after smp_rst_n");
+    note($sformatf("smp_rst_n held %0d smp_clk cycles with the search stopped after %0d reads and 2 words in the FIFO",
+                   held, reads));
+    wake_at_seven("smp_rst_n", overflow);
+
+    // stop the sample domain, so that the flush of core_rst_n waits for smp_clk
+    command_only(CMD_SMP_STOP);
+    wait_status(STATUS_SAMPLE_RUNNING, 32'h0, 400, "sample domain after smp_stop");
+    cfg_drive_point();
+    #1;
+    core_rst_n = 1'b0;
+    wait_cycles(16);
+    cfg_drive_point();
+    core_rst_n = 1'b1;
+    wait_status(STATUS_CORE_READY | STATUS_ALL_RUNNING, STATUS_CORE_READY, 100, "domains after core_rst_n");
+    command_only(CMD_SMP_START);
+    wait_status(STATUS_SAMPLE_RUNNING, STATUS_SAMPLE_RUNNING, 100, "sample domain after smp_start");
+    note("core_rst_n with the sample domain stopped, then smp_start");
+    wake_at_seven("core_rst_n", 32'h0);
+  endtask
+
   task automatic run_reset();
     int rewind;
     int held;
@@ -2506,6 +2570,7 @@ module csce_tb;
 
     // resets against the FIFO
     smp_reset_while_searching();
+    fifo_wake_after_reset();
     pass();
   endtask
 
@@ -3534,14 +3599,13 @@ module csce_tb;
     wait_status(STATUS_SAMPLE_RUNNING, STATUS_SAMPLE_RUNNING, 200, "sample domain after smp_rst_n");
     repeat (8) @(posedge smp_clk);
 
-    // The flush completes only once the stopped search clock runs again, so
-    // words written until then are dropped and counted.
+    // the flush completes with the search stopped, so no word is dropped
     offer_dummy_samples(2 * GROUP_SAMPLES);
-    total_overflow += 2;
-    wait_register(ADDR_OVERFLOW, 32'hFFFF, 32'(total_overflow), 200, "OVERFLOW with the flush waiting for the search clock");
-    wait_status(STATUS_FIFO_LEVEL, 32'h0, 10, "FIFO with the flush waiting for the search clock");
+    wait_status(STATUS_FIFO_LEVEL, 32'd2 << 16, 200, "FIFO level after smp_rst_n with the search stopped");
+    check_register(ADDR_OVERFLOW, 32'(total_overflow), "OVERFLOW after smp_rst_n with the search stopped");
     command_only(CMD_SEARCH_START);
     wait_status(STATUS_SEARCH_RUNNING, STATUS_SEARCH_RUNNING, 200, "search after search_start");
+    wait_status(STATUS_FIFO_LEVEL, 32'h0, 400, "FIFO drained by the search");
     command_only(CMD_SEARCH_STOP);
     wait_status(STATUS_SEARCH_RUNNING, 32'h0, 200, "search after search_stop");
 

@@ -18,7 +18,6 @@ module tb_fifo;
   logic        rd_clk;
   logic        read_clock_on;
   logic        read_gate;
-  logic        rd_rst_n;
   logic        free_rst_n;
   logic        rd_flush;
   logic        rd_ready;
@@ -34,10 +33,9 @@ module tb_fifo;
     .wr_data         (wr_data),
     .wr_enable       (wr_enable),
     .overflow_toggle (overflow_toggle),
-    .rd_clk          (rd_clk),
-    .rd_rst_n        (rd_rst_n),
     .free_clk        (free_clk),
     .free_rst_n      (free_rst_n),
+    .rd_enable       (read_gate),
     .rd_flush        (rd_flush),
     .rd_ready        (rd_ready),
     .rd_valid        (rd_valid),
@@ -55,7 +53,7 @@ module tb_fifo;
     end
   end
 
-  // Free core clock, and the read clock behind a gate
+  // Free core clock, and the reader's clock behind a gate
   initial begin
     free_clk = 1'b0;
     forever begin
@@ -166,7 +164,7 @@ module tb_fifo;
   end
 
   always @(posedge rd_clk) begin
-    if (rd_rst_n && rd_valid && rd_ready) begin
+    if (free_rst_n && rd_valid && rd_ready) begin
       int number;
       number = int'(rd_data[47:24]);
       if (rd_data[47:24] !== ~rd_data[23:0]) begin
@@ -221,7 +219,6 @@ module tb_fifo;
     int  level_errors;
     int  latency;
     int  latency_errors;
-    bit  pending_held;
     int  read_before;
     int  dropped_before;
 
@@ -249,7 +246,6 @@ module tb_fifo;
     wr_enable      = 1'b1;
     rd_flush       = 1'b0;
     wr_rst_n       = 1'b0;
-    rd_rst_n       = 1'b0;
     free_rst_n     = 1'b0;
     for (int s = 0; s < WORDS; s++) begin
       stored[s]      = 1'b0;
@@ -259,7 +255,6 @@ module tb_fifo;
     // Release both resets and let the flushes finish
     core_cycles(10);
     free_rst_n = 1'b1;
-    rd_rst_n   = 1'b1;
     @(posedge wr_clk);
     #1 wr_rst_n = 1'b1;
     core_cycles(40);
@@ -332,14 +327,16 @@ module tb_fifo;
     repeat (4) @(posedge wr_clk);
     #1 wr_rst_n = 1'b1;
     core_cycles(30);
-    pending_held = flush_pending && level == 5'd0 && !rd_valid;
-    core_cycles(200);
-    pending_held &= flush_pending;
-    check(pending_held, "a write reset waits with flush pending while the read clock is stopped");
+    check(!flush_pending && level == 5'd0 && !rd_valid, "a write reset completes while the read clock is stopped");
+    dropped_before = dropped_count;
+    writing        = 1'b1;
+    core_cycles(300);
+    writing = 1'b0;
+    core_cycles(20);
+    check(level == 5'(unread_words()) && level > 5'd4 && dropped_count == dropped_before,
+          "words written after the write reset wait while the read clock is stopped");
     read_clock_on = 1'b1;
-    core_cycles(40);
-    check(!flush_pending, "the flush completes once the read clock runs");
-    writing = 1'b1;
+    writing       = 1'b1;
     core_cycles(2000);
     writing = 1'b0;
     core_cycles(200);
@@ -378,11 +375,9 @@ module tb_fifo;
     writing       = 1'b1;
     ready_percent = 5;
     core_cycles(400);
-    rd_rst_n   = 1'b0;
     free_rst_n = 1'b0;
     mark_flush($realtime);
     core_cycles(6);
-    rd_rst_n   = 1'b1;
     free_rst_n = 1'b1;
     ready_percent = 60;
     core_cycles(1500);
