@@ -225,7 +225,7 @@ What each reset does when it is used alone:
    * - ``smp_rst_n``
      - capture and decimator, the sample FIFO (both sides), ``REFUSED``
      - all core and configuration state, the search window and candidates
-     - samples are refused until the sample domain runs again. Sample domain restarts by itself if ``smp_start`` was the last sample command.
+     - samples are refused until the sample domain runs again. Sample domain restarts by itself if ``smp_start`` was the last sample command. Words that the search has not yet taken are lost, and the search window goes on with the words of the restarted capture.
    * - ``core_rst_n``
      - control, the search and estimator domains, the sample FIFO (both sides), result registers of search and estimator, ``OVERFLOW``, ``EST_COUNT``
      - configuration registers, capture's decimator state
@@ -266,7 +266,7 @@ A register stop of the estimator takes effect after the link transfer in progres
 
 From a start request to the estimator being ready takes at most 7 ``core_clk`` cycles. The request is the ``core_clk`` edge at which the write of ``CMD.est_start`` is handed to the core, which is the first ``core_clk`` edge after the ``cfg_clk`` edge that completes the AXI write data handshake, or the first cycle of a scheduled subframe. Ready is ``fft_ready`` high, or ``est_valid`` high where the stored values still wait to be read.
 
-The FIFO wake (``CTRL.fifo_wake_en``) starts a stopped search domain when the sample FIFO holds ``CTRL.wake_level`` words or more. With the wake disabled and the search stopped, decimated samples are not written into the FIFO and are counted in ``OVERFLOW``. The next search start then empties the FIFO and begins a new search window with the first fresh sample, so that no stale sample is joined to new ones.
+The FIFO wake (``CTRL.fifo_wake_en``) starts a stopped search domain when the sample FIFO holds ``CTRL.wake_level`` words or more. After a reset the wake counts the words written since that reset, so with the search stopped it comes once ``CTRL.wake_level`` words of the restarted capture have arrived, and none of them is dropped. With the wake disabled and the search stopped, decimated samples are not written into the FIFO and are counted in ``OVERFLOW``. The next search start then empties the FIFO and begins a new search window with the first fresh sample, so that no stale sample is joined to new ones.
 
 The schedule (``CTRL.sched_en``) uses the subframe timer, which counts 78,750 ``core_clk`` cycles for each subframe and 10 subframes for each frame. At the first cycle of a subframe whose bit is set in ``SCHEDULE`` the estimator is started, and at the first cycle of a subframe whose bit is clear it is given a schedule stop.
 
@@ -431,6 +431,8 @@ Where requests meet
      - The sample is dropped and counted in ``OVERFLOW``, even if a read takes place in the same cycle, because the write side sees reads only after synchronization.
    * - FIFO read when empty
      - No read takes place. A word written into an empty FIFO is seen by the reader after 3 or 4 ``core_clk`` cycles.
+   * - ``smp_rst_n`` while the search reads from the FIFO
+     - The search takes each word as capture wrote it, or not at all. A word not yet taken when the reset reaches the read side is lost.
    * - Estimate write and read of one stored value in one cycle
      - Never happens. The write waits, with ``fft_ready`` low, until the read has passed that value.
    * - Reset during a link transfer

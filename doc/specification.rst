@@ -24,7 +24,7 @@ Units
      - sample (``smp_clk`` behind ``smp_gate``)
    * - Sample FIFO
      - ``smp_fifo``
-     - sample write, search read
+     - sample write, core free read
    * - PSS matched-filter bank
      - ``pss_search``
      - search (``core_clk`` behind ``search_gate``)
@@ -136,9 +136,11 @@ The compensation filter raises the response at the edge of the synchronization s
 Sample FIFO
 ~~~~~~~~~~~
 
-The FIFO has 16 words of 48 bits in flip-flops, with Gray-coded 5-bit pointers. The write pointer is synchronized into ``core_clk`` by three flip-flops on the free core clock, so that the FIFO level seen by control keeps counting while the search domain is stopped. The read pointer is synchronized into the sample domain by three flip-flops.
+The FIFO has 16 words of 48 bits in flip-flops, with Gray-coded 5-bit pointers. The words have no reset, so a reset of one side never changes a word that the other side may be reading. The read side runs on the free core clock, so that the FIFO level seen by control keeps counting while the search domain is stopped, and its read pointer advances only in cycles in which the search clock runs. The write pointer is synchronized into ``core_clk`` by three flip-flops, and the read pointer into the sample domain by three flip-flops.
 
-Either reset empties the FIFO without disturbing the other side asynchronously. Each side keeps a flush request that is set by its own reset (and on the read side also by a flush command from the search engine) and is passed to the other side through ``sync_2ff``. The other side clears its own pointer synchronously and answers with an acknowledge through ``sync_2ff``. A side with a request or an acknowledge outstanding neither reads nor writes, and the read side reports the FIFO as empty. The pointer synchronizers have one stage more than the request synchronizers, so a pointer that was cleared before the acknowledge was sent is seen as cleared by the time the acknowledge arrives. A flush whose other side has a stopped clock completes when that clock runs again.
+Either reset empties the FIFO without disturbing the other side asynchronously. Each side keeps a flush request that is set by its own reset (and on the read side also by a flush command from the search engine) and is passed to the other side through ``sync_2ff``. The other side clears its own pointer synchronously and answers with an acknowledge through ``sync_2ff``. A side with a request or an acknowledge outstanding neither reads nor writes, and the read side reports the FIFO as empty. The pointer synchronizers have one stage more than the request synchronizers, so a pointer that was cleared before the acknowledge was sent is seen as cleared by the time the acknowledge arrives.
+
+The read side answers on the free core clock whether the search runs or not, so the flush of ``smp_rst_n`` completes a few cycles after the sample domain leaves reset. Words that the search has not taken by the time the request reaches the read side are lost, and the words of the restarted capture are written as usual. The write side answers on the gated sample clock, so a read side flush that finds the sample domain stopped completes once that domain runs again. No word can arrive in the meantime.
 
 A write is dropped when the write side sees the FIFO full, when a flush is outstanding, or when control has disabled FIFO writes (search stopped with the wake disabled). Each dropped word toggles an event signal that control counts in ``OVERFLOW``.
 
@@ -346,7 +348,7 @@ cfg phase. ``cfg_clk`` rising edges coincide with every other ``core_clk`` risin
 
 Stop and restart. Each gated domain has an enable register on its free clock, placed next to its root gate, with no logic between the register and the gate. A stop request is passed to the domain, which answers with a stop acknowledge once it is at its clean point. The enable register then clears. A start request sets the enable register in the next cycle and withdraws any pending stop request. The enable of the sample domain is also cleared, synchronously on the free ``smp_clk``, at the third edge after ``smp_clk_valid`` falls (two synchronizer stages and the enable register), and the clear is held off in test mode. On the way back the enable sets at the third edge after ``smp_clk_valid`` rises and the first gated edge comes at the fourth, within the 8 guard cycles. Capture's stop acknowledge resets to 1, so the sample domain stays stopped after reset until the first start.
 
-Commands and events. Commands and ``SUBFRAME`` loads are taken only at the first core edge of their cfg cycle. Held events are cleared at core edges that coincide with cfg edges. A schedule stop waits while the estimator has output pending, from the first stored RS row of a subframe until its last estimate is accepted, and any start cancels it. The FIFO wake acts only when the search is stopped and no flush is pending. The new-window pulse is given on the first search start after a stop during which FIFO writes were disabled.
+Commands and events. Commands and ``SUBFRAME`` loads are taken only at the first core edge of their cfg cycle. Held events are cleared at core edges that coincide with cfg edges. A schedule stop waits while the estimator has output pending, from the first stored RS row of a subframe until its last estimate is accepted, and any start cancels it. The FIFO wake acts only when the search is stopped and no flush is pending, and it counts only words written since the last flush. The new-window pulse is given on the first search start after a stop during which FIFO writes were disabled.
 
 Reset synchronizers. Each reset port drives a ``reset_sync`` for every domain that it resets: ``core_rst_n`` for core free, search and estimator; ``smp_rst_n`` for sample free and sample; ``cfg_rst_n`` for cfg. Each is clocked by its own domain's clock, behind the root gate for a gated domain, so a gated domain leaves reset only once its clock runs. In test mode ``reset_sync`` passes the port straight through.
 
@@ -408,12 +410,12 @@ There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shif
      - ``core_clk``
      - none
      - ``core_rst_n``
-     - control, schedule, root-gate enables, FIFO level
+     - control, schedule, root-gate enables, FIFO read side
    * - search
      - ``core_clk`` gated
      - ``search_gate``
      - ``core_rst_n``
-     - FIFO read side, PSS bank, SSS detector
+     - PSS bank, SSS detector
    * - estimator
      - ``core_clk`` gated
      - ``est_gate``
@@ -434,7 +436,7 @@ Each root gate sits ahead of nearly its whole tree, so its enable loses most of 
 
    * - Crossing
      - Scheme
-   * - sample to search, sample words
+   * - sample to core free, sample words
      - asynchronous FIFO, Gray pointers through three flops
    * - FIFO flush requests and acknowledges, both ways
      - ``sync_2ff``
