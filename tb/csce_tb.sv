@@ -2150,7 +2150,7 @@ module csce_tb;
       fail($sformatf("FIFO level %0d after smp_rst_n", data[20:16]));
     wait_status(STATUS_SAMPLE_RUNNING, STATUS_SAMPLE_RUNNING, 100, "sample domain after smp_rst_n");
 
-    // restart the search, which completes the flush
+    // restart the search
     command_only(CMD_SEARCH_START);
     wait_status(STATUS_SEARCH_RUNNING, STATUS_SEARCH_RUNNING, 200, "search after search_start");
     configure_search(32'h0);
@@ -2457,6 +2457,181 @@ module csce_tb;
     write_register(ADDR_SCHEDULE, 32'h0);
   endtask
 
+  // smp_rst_n while the search reads the FIFO
+  //
+  // Each replay resets the core and sample domains with smp_clk stopped and
+  // starts smp_clk again on a fixed core edge, so that the search takes each
+  // word on the same edge in every replay. The replay streams a 136-sample
+  // window that ends on the PSS peak of expected line 1, which puts the 7
+  // start-up values of the decimator before the peak's 128-sample history,
+  // and then resets the sample domain a set number of core periods after the
+  // last sample of the peak's group.
+  localparam int SMP_RESET_WINDOW = 136;
+  localparam int SMP_RESET_STEPS = 64;
+
+  task automatic smp_reset_replay(input int steps, output bit taken);
+    logic [31:0] events;
+    logic [31:0] metric;
+    logic [31:0] index;
+    logic [22:0] expected_metric;
+    longint peak;
+    real delay_ns;
+
+    // hold both resets with smp_clk stopped
+    cfg_drive_point();
+    #1;
+    core_rst_n = 1'b0;
+    smp_rst_n = 1'b0;
+    smp_stream = 1'b0;
+    smp_clock_on = 1'b0;
+    wait_cycles(16);
+
+    // restart smp_clk at a drive point and release the resets 24 cycles later
+    cfg_drive_point();
+    smp_clock_on = 1'b1;
+    wait_cycles(24);
+    cfg_drive_point();
+    core_rst_n = 1'b1;
+    smp_rst_n = 1'b1;
+
+    // search and capture, then stream up to the peak
+    wait_status(STATUS_CORE_READY, STATUS_CORE_READY, 100, "core after the replay reset");
+    write_register(ADDR_EVENTS, EVENT_ALL);
+    command_only(CMD_SEARCH_START | CMD_SMP_START);
+    wait_status(STATUS_SAMPLE_RUNNING | STATUS_SEARCH_RUNNING, STATUS_SAMPLE_RUNNING | STATUS_SEARCH_RUNNING,
+                200, "search and sample domains after the replay start");
+    peak = longint'(search_window) + longint'(line_index(search_expected[1], expected_root));
+    expected_metric = line_metric(search_expected[1], expected_root);
+    smp_next = (peak - (SMP_RESET_WINDOW - 1)) * GROUP_SAMPLES;
+    smp_stop_index = (peak + 1) * GROUP_SAMPLES;
+    smp_stream = 1'b1;
+    wait (smp_next == smp_stop_index);
+
+    // reset the sample domain after the last sample of the peak's group
+    @(posedge smp_clk);
+    delay_ns = real'(steps) * period_ns;
+    #(delay_ns);
+    smp_rst_n = 1'b0;
+    repeat (6) @(posedge smp_clk);
+    @(negedge smp_clk);
+    smp_rst_n = 1'b1;
+    wait_status(STATUS_SAMPLE_RUNNING, STATUS_SAMPLE_RUNNING, 100, "sample domain after smp_rst_n");
+    wait_cycles(200);
+
+    // A word lost with the flush leaves the window open. A word taken must be
+    // the one that capture wrote.
+    read_register(ADDR_EVENTS, events);
+    taken = (events & EVENT_WINDOW_DONE) != 0;
+    if (taken) begin
+      read_register(ADDR_PSS_METRIC + 12'(8 * expected_root), metric);
+      read_register(ADDR_PSS_INDEX + 12'(8 * expected_root), index);
+      if (metric != {9'b0, expected_metric} || index != 32'(SMP_RESET_WINDOW - 1))
+        fail($sformatf("smp_rst_n %0d core periods after the peak's group: PSS_METRIC %0d PSS_INDEX %0d, expected %0d and %0d from the word that capture wrote",
+                       steps, metric, index, expected_metric, SMP_RESET_WINDOW - 1));
+      note($sformatf("smp_rst_n %0d core periods after the peak's group: peak taken, PSS_METRIC %0d at index %0d",
+                     steps, metric, index));
+    end else begin
+      note($sformatf("smp_rst_n %0d core periods after the peak's group: peak lost with the flush", steps));
+    end
+  endtask
+
+  // Find the first reset time at which the peak is still taken. That reset
+  // comes within two core edges before the search takes the word, while the
+  // read side still reads.
+  task automatic smp_reset_while_searching();
+    int lost_steps;
+    int taken_steps;
+    int steps;
+    bit taken;
+
+    watchdog_cycles = core_cycle + 80000;
+    monitor_paused = 1'b1;
+    wait (!monitor_busy);
+    search_mode = SEARCH_OFF;
+    write_register(ADDR_WINDOW, 32'(SMP_RESET_WINDOW));
+    write_register(ADDR_CTRL, search_ctrl(32'h0));
+
+    lost_steps = 0;
+    taken_steps = SMP_RESET_STEPS;
+    smp_reset_replay(taken_steps, taken);
+    if (!taken)
+      fail($sformatf("peak lost with smp_rst_n %0d core periods after its group", taken_steps));
+    while (taken_steps - lost_steps > 1) begin
+      steps = (lost_steps + taken_steps) / 2;
+      smp_reset_replay(steps, taken);
+      if (taken)
+        taken_steps = steps;
+      else
+        lost_steps = steps;
+    end
+    note($sformatf("smp_rst_n against the read of the peak: lost at %0d core periods after its group, taken from %0d",
+                   lost_steps, taken_steps));
+  endtask
+
+  // six words stay below the wake level, the seventh wakes the search
+  task automatic wake_at_seven(input string after, input logic [31:0] overflow);
+    longint group;
+    group = smp_next / GROUP_SAMPLES;
+    pause_stream_at((group + 6) * GROUP_SAMPLES);
+    wait_status(STATUS_SEARCH_RUNNING | STATUS_FIFO_LEVEL, 32'd6 << 16, 100,
+                $sformatf("search with 6 words after %s and the wake at 7", after));
+    pause_stream_at((group + 7) * GROUP_SAMPLES);
+    wait_status(STATUS_SEARCH_RUNNING, STATUS_SEARCH_RUNNING, 100, $sformatf("FIFO wake at 7 words after %s", after));
+    check_register(ADDR_OVERFLOW, overflow, $sformatf("OVERFLOW after the FIFO wake after %s", after));
+    wait_status(STATUS_FIFO_LEVEL, 32'h0, 400, "FIFO after the FIFO wake");
+    note($sformatf("FIFO wake at 7 words after %s, no word dropped", after));
+  endtask
+
+  // FIFO wake after each reset with the search stopped
+  task automatic fifo_wake_after_reset();
+    logic [31:0] overflow;
+    longint group;
+    int reads;
+    int held;
+
+    // let the search read a few words, so that its read pointer is not 0
+    watchdog_cycles = core_cycle + 20000;
+    write_register(ADDR_CTRL, search_ctrl(CTRL_FIFO_WAKE_EN | (32'd7 << 4)));
+    group = smp_next / GROUP_SAMPLES;
+    reads = random_range(3, 20);
+    pause_stream_at((group + reads) * GROUP_SAMPLES);
+    wait_status(STATUS_FIFO_LEVEL, 32'h0, 400, "FIFO before the search stop");
+
+    // stop the search and let two words collect
+    command_only(CMD_SEARCH_STOP);
+    wait_status(STATUS_SEARCH_RUNNING, 32'h0, 400, "search after search_stop");
+    pause_stream_at((group + reads + 2) * GROUP_SAMPLES);
+    wait_status(STATUS_FIFO_LEVEL, 32'd2 << 16, 100, "FIFO level with the search stopped");
+    read_register(ADDR_OVERFLOW, overflow);
+
+    // reset the sample domain, which throws the two words away
+    held = random_range(4, 30);
+    @(negedge smp_clk);
+    smp_rst_n = 1'b0;
+    repeat (held) @(posedge smp_clk);
+    @(negedge smp_clk);
+    smp_rst_n = 1'b1;
+    wait_status(STATUS_SAMPLE_RUNNING, STATUS_SAMPLE_RUNNING, 100, "sample domain after smp_rst_n");
+    note($sformatf("smp_rst_n held %0d smp_clk cycles with the search stopped after %0d reads and 2 words in the FIFO",
+                   held, reads));
+    wake_at_seven("smp_rst_n", overflow);
+
+    // stop the sample domain, so that the flush of core_rst_n waits for smp_clk
+    command_only(CMD_SMP_STOP);
+    wait_status(STATUS_SAMPLE_RUNNING, 32'h0, 400, "sample domain after smp_stop");
+    cfg_drive_point();
+    #1;
+    core_rst_n = 1'b0;
+    wait_cycles(16);
+    cfg_drive_point();
+    core_rst_n = 1'b1;
+    wait_status(STATUS_CORE_READY | STATUS_ALL_RUNNING, STATUS_CORE_READY, 100, "domains after core_rst_n");
+    command_only(CMD_SMP_START);
+    wait_status(STATUS_SAMPLE_RUNNING, STATUS_SAMPLE_RUNNING, 100, "sample domain after smp_start");
+    note("core_rst_n with the sample domain stopped, then smp_start");
+    wake_at_seven("core_rst_n", 32'h0);
+  endtask
+
   task automatic run_reset();
     int rewind;
     int held;
@@ -2517,6 +2692,10 @@ module csce_tb;
     read_register(ADDR_EST_COUNT, data);
     if (data != 32'(est_last_count))
       fail($sformatf("EST_COUNT %0d after core_rst_n, %0d subframes sent", data, est_last_count));
+
+    // resets against the FIFO
+    smp_reset_while_searching();
+    fifo_wake_after_reset();
     pass();
   endtask
 
@@ -3594,14 +3773,13 @@ module csce_tb;
     wait_status(STATUS_SAMPLE_RUNNING, STATUS_SAMPLE_RUNNING, 200, "sample domain after smp_rst_n");
     repeat (8) @(posedge smp_clk);
 
-    // The flush completes only once the stopped search clock runs again, so
-    // words written until then are dropped and counted.
+    // the flush completes with the search stopped, so no word is dropped
     offer_dummy_samples(2 * GROUP_SAMPLES);
-    total_overflow += 2;
-    wait_register(ADDR_OVERFLOW, 32'hFFFF, 32'(total_overflow), 200, "OVERFLOW with the flush waiting for the search clock");
-    wait_status(STATUS_FIFO_LEVEL, 32'h0, 10, "FIFO with the flush waiting for the search clock");
+    wait_status(STATUS_FIFO_LEVEL, 32'd2 << 16, 200, "FIFO level after smp_rst_n with the search stopped");
+    check_register(ADDR_OVERFLOW, 32'(total_overflow), "OVERFLOW after smp_rst_n with the search stopped");
     command_only(CMD_SEARCH_START);
     wait_status(STATUS_SEARCH_RUNNING, STATUS_SEARCH_RUNNING, 200, "search after search_start");
+    wait_status(STATUS_FIFO_LEVEL, 32'h0, 400, "FIFO drained by the search");
     command_only(CMD_SEARCH_STOP);
     wait_status(STATUS_SEARCH_RUNNING, 32'h0, 200, "search after search_stop");
 
