@@ -185,7 +185,7 @@ Both core links use valid and ready. A transfer takes place on a rising edge of 
 
 The FFT delivers rows of 1,200 subcarriers in order 0 to 1199, and ``fft_first`` is high with subcarrier 0 only. Within an MBSFN subframe the rows arrive in order of symbol, then antenna. The estimator uses the rows of symbols 2, 6 and 10 and accepts and discards rows of every other symbol. Within one subframe the six rows of symbols 2, 6 and 10 must all arrive, and their ``fft_subframe`` must be equal. A row whose first word lacks ``fft_first`` is not defined.
 
-The estimator sends 24,000 estimates for each subframe, in order of symbol (2 to 11), antenna (0, 1) and subcarrier (0 to 1199). Output of a subframe starts once its row of symbol 10, antenna 1, is stored, and never waits on the FFT link after that. With ``est_ready`` held high, one estimate leaves in every cycle, so the first and last estimates of a subframe are exactly 23,999 cycles apart.
+The estimator sends 24,000 estimates for each subframe, in order of symbol (2 to 11), antenna (0, 1) and subcarrier (0 to 1199). Output of a subframe starts once its row of symbol 10, antenna 1, is stored, and never waits on the FFT link after that. With no earlier output in progress, its first estimate is offered 22, 23 or 24 ``core_clk`` cycles after the last word of that row is accepted, for ``FREQ_TAPS`` of 9, 11 or 13. With ``est_ready`` held high, one estimate leaves in every cycle, so the first and last estimates of a subframe are exactly 23,999 cycles apart.
 
 ``fft_ready`` also falls while a write would overwrite a stored value that the output of the previous subframe still has to read. It rises again as soon as that value has been read.
 
@@ -225,14 +225,14 @@ What each reset does when it is used alone:
    * - ``smp_rst_n``
      - capture and decimator, the sample FIFO (both sides), ``REFUSED``
      - all core and configuration state, the search window and candidates
-     - samples are refused until the sample domain runs again. Sample domain restarts by itself if ``smp_start`` was the last sample command. Words that the search has not yet taken are lost, and the search window goes on with the words of the restarted capture.
+     - samples are refused until the sample domain runs again, which it does by itself from the ninth or tenth ``smp_clk`` edge after the release if ``smp_start`` was the last sample command. Words that the search has not yet taken are lost, and the search window goes on with the words of the restarted capture.
    * - ``core_rst_n``
      - control, the search and estimator domains, the sample FIFO (both sides), result registers of search and estimator, ``OVERFLOW``, ``EST_COUNT``
      - configuration registers, capture's decimator state
-     - ``fft_ready``, ``est_valid`` and the AXI ready signals fall asynchronously with it and stay low while it is low. All three domains end stopped, so capture stops at its next decimation boundary.
+     - ``fft_ready``, ``est_valid`` and the AXI ready signals fall asynchronously with it and stay low while it is low. All three domains end stopped, so capture stops at its next decimation boundary. The word of the decimation group in progress may be dropped and counted in ``OVERFLOW`` after the release.
    * - ``cfg_rst_n``
-     - every register of the register map, the AXI slave, ``axi_irq``
-     - the running state of the three domains, search and estimator state
+     - ``CTRL``, ``EVENTS``, ``IRQ_ENABLE``, ``WINDOW``, ``MBSFN_ID``, ``SCHEDULE``, ``FIFO_MAX`` and ``COEF``, the AXI slave, ``axi_irq``
+     - ``SUBFRAME``, ``REFUSED``, ``OVERFLOW``, ``EST_COUNT`` and the search and estimator results, the running state of the three domains
      - the AXI ready signals are low while it is low. An outstanding AXI transaction is dropped. Coefficient classes return to their reset values, which the estimator uses from then on.
 
 After ``core_rst_n`` rises, the AXI ready signals stay low until the core has left reset and found the ``cfg_clk`` phase, which takes 4 or 5 core cycles depending on the phase. An AXI access that arrives in the first cycle after that is accepted and acts normally. After ``cfg_rst_n`` rises, the AXI ready signals rise after the third ``cfg_clk`` edge (two synchronizer edges and the ready register), and an access offered from the release on is accepted then.
@@ -254,7 +254,7 @@ The sample, search and estimator domains each run behind their own clock gate at
      - ``CMD.smp_start``
      - ``CMD.smp_stop``, or ``smp_clk_valid`` low
    * - search
-     - the search engine waits for the next sample and no event is pending
+     - the search engine waits for the next sample, between two samples even with words left in the FIFO, and no event is pending
      - ``CMD.search_start``, or the FIFO wake
      - ``CMD.search_stop``
    * - estimator
@@ -262,18 +262,18 @@ The sample, search and estimator domains each run behind their own clock gate at
      - ``CMD.est_start``, or the schedule
      - ``CMD.est_stop``, or the schedule
 
-A register stop of the estimator takes effect after the link transfer in progress. If it arrives after a subframe has been stored and before that subframe's first estimate has been computed, it takes effect once the estimate is computed, and the estimator offers that estimate as soon as it restarts. A schedule stop takes effect only once the last estimate of the subframe being sent has been accepted. A start request that arrives before a stop has taken effect cancels the stop, and a start and a stop of one domain in one cycle leave the domain running. A register start and a schedule stop in one cycle also leave the estimator running.
+A register stop of the estimator takes effect after the link transfer in progress and, while ``est_ready`` is high, within 20 ``core_clk`` cycles of the request. If it arrives after a subframe has been stored and before that subframe's first estimate has been computed, it takes effect once the estimate is computed, and the estimator offers that estimate as soon as it restarts. A schedule stop takes effect only once the last estimate of the subframe being sent has been accepted. A start request that arrives before a stop has taken effect cancels the stop, and a start and a stop of one domain in one cycle leave the domain running. A register start and a schedule stop in one cycle also leave the estimator running.
 
-From a start request to the estimator being ready takes at most 7 ``core_clk`` cycles. The request is the ``core_clk`` edge at which the write of ``CMD.est_start`` is handed to the core, which is the first ``core_clk`` edge after the ``cfg_clk`` edge that completes the AXI write data handshake, or the first cycle of a scheduled subframe. Ready is ``fft_ready`` high, or ``est_valid`` high where the stored values still wait to be read. The bound holds at whatever point the stop took effect. A start request can also arrive while a stored subframe waits for its first estimate, with or without a stop waiting for that estimate. If the FFT link then offers words that would overwrite stored values, ``fft_ready`` stays low, and the estimator is ready only when the estimate is offered.
+From a start request to the estimator being ready takes at most 7 ``core_clk`` cycles. The request is the ``core_clk`` edge at which the write of ``CMD.est_start`` is handed to the core, which is the first ``core_clk`` edge after the ``cfg_clk`` edge that completes the AXI write data handshake, or the first cycle of a scheduled subframe. Ready is ``fft_ready`` high, or ``est_valid`` high where the stored values still wait to be read, at the latest from the seventh ``core_clk`` edge after the request. The bound holds at whatever point the stop took effect. A start request can also arrive while a stored subframe waits for its first estimate, with or without a stop waiting for that estimate. If the FFT link then offers words that would overwrite stored values, ``fft_ready`` stays low, and the estimator is ready only when the estimate is offered.
 
-The FIFO wake (``CTRL.fifo_wake_en``) starts a stopped search domain when the sample FIFO holds ``CTRL.wake_level`` words or more. After a reset the wake counts the words written since that reset, so with the search stopped it comes once ``CTRL.wake_level`` words of the restarted capture have arrived, and none of them is dropped. With the wake disabled and the search stopped, decimated samples are not written into the FIFO and are counted in ``OVERFLOW``. The next search start then empties the FIFO and begins a new search window with the first fresh sample, so that no stale sample is joined to new ones.
+The FIFO wake (``CTRL.fifo_wake_en``) starts a stopped search domain when the sample FIFO holds ``CTRL.wake_level`` words or more. After a reset the wake counts the words written since that reset, so with the search stopped it comes once ``CTRL.wake_level`` words of the restarted capture have arrived, and none of them is dropped. With the wake disabled and the search stopped, decimated samples are not written into the FIFO and are counted in ``OVERFLOW`` from the third ``smp_clk`` edge after the search stops (the fourth if the stop falls just before an edge). Words written before then are emptied, uncounted, by the next start. That start, by command or by the FIFO wake, empties the FIFO and begins a new search window, so that no stale sample is joined to new ones. The window begins with the first word written after the flush. Words that arrive within 36 ``core_clk`` cycles of the start may be dropped and counted in ``OVERFLOW``, or emptied uncounted.
 
 The schedule (``CTRL.sched_en``) uses the subframe timer, which counts 78,750 ``core_clk`` cycles for each subframe and 10 subframes for each frame. At the first cycle of a subframe whose bit is set in ``SCHEDULE`` the estimator is started, and at the first cycle of a subframe whose bit is clear it is given a schedule stop.
 
 Register map
 ------------
 
-Addresses are byte addresses. Every register is 32 bits wide, and bits not listed read as 0. A write honours ``axi_wstrb`` byte by byte. An address that is not listed reads as 0, ignores writes and responds OKAY. No access responds with an error.
+Addresses are byte addresses, and address bits [1:0] are ignored. Every register is 32 bits wide, and bits not listed read as 0. A write honours ``axi_wstrb`` byte by byte. An address that is not listed reads as 0, ignores writes and responds OKAY. No access responds with an error.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +317,7 @@ Addresses are byte addresses. Every register is 32 bits wide, and bits not liste
      - ``WINDOW``
      - RW
      - 9600
-     - [13:0] search window in decimated samples, 128 to 9600. Smaller values act as 128, larger ones as 9600.
+     - [13:0] search window in decimated samples, 128 to 9600. Smaller values act as 128, larger ones as 9600. A change, by a write or by ``cfg_rst_n``, applies at once. A window whose index has reached the new size ends with the next sample, a change within two samples of a window's end may end it at either size, and the SSS job of that window is not defined.
    * - 0x01C
      - ``MBSFN_ID``
      - RW

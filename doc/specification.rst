@@ -129,7 +129,7 @@ Each channel is a third-order CIC decimator by 16 with a differential delay of o
 #. ``v = c3 >>> 12``, with c3 read as a signed 24-bit value, which brings it back to the input scale (12 bits).
 #. Compensation filter on the decimated sequence v[n]: ``y[n] = sat_12((18 v[n-2] - v[n] - v[n-4]) >>> 4)``. Before the first outputs, the missing v values are 0.
 
-All CIC registers, the group counter and the filter history reset to 0. The decimated sample word is ``{ant1_q, ant1_i, ant0_q, ant0_i}``, 12 bits each (48 bits, ``ant0_i`` in bits [11:0]), and is offered to the FIFO once for each group.
+All CIC registers, the group counter and the filter history reset to 0. The decimated sample word is ``{ant1_q, ant1_i, ant0_q, ant0_i}``, 12 bits each (48 bits, ``ant0_i`` in bits [11:0]), and is offered to the FIFO once for each group. The word is written into the FIFO 8 ``smp_clk`` cycles after the group's 16th sample.
 
 The compensation filter raises the response at the edge of the synchronization signals (0.465 MHz) by about 1.9 dB against a CIC droop of about 2.5 dB.
 
@@ -161,12 +161,12 @@ Multiplying by (sI - j sQ) correlates against the conjugate tap. The segment mag
 
 After a reset or a new window start the 128-sample history holds zeros. Candidates start each window at metric 0 and index 0. The search window has W samples (register ``WINDOW``, clamped to 128 to 9600). Samples are numbered i = 0 to W - 1 within the window, and i of the sample that completes the correlation (n) is its index. For each root, the window keeps the largest ``M_u`` and its index. A later sample replaces the kept one only if its metric is strictly larger. When sample W - 1 has been processed, the three best metrics and indices are copied to ``PSS_METRIC`` and ``PSS_INDEX``, the best root is the u with the largest metric (the smallest u on a tie), the window done event is raised, and the next window starts at the next sample with cleared candidates. The history is not cleared between windows.
 
-Each sample takes at most 34 core cycles: 32 cycles for the 32 taps of every segment, in which all 24 accumulators (2 antennas, 3 roots, 4 segments) work in parallel, then one cycle to copy the accumulators into a snapshot, and one cycle to start the next sample. Magnitudes, sums and the candidate compare run on the snapshot while the next sample's taps run. At 41.02 core cycles for each decimated sample, this leaves 7 cycles for each sample to drain the FIFO after a search stop.
+Each sample takes at most 34 core cycles: 32 cycles for the 32 taps of every segment, in which all 24 accumulators (2 antennas, 3 roots, 4 segments) work in parallel, then one cycle to copy the accumulators into a snapshot, and one cycle to start the next sample. Magnitudes, sums and the candidate compare run on the snapshot while the next sample's taps run. At 41.02 core cycles for each decimated sample, this leaves 7 cycles for each sample to drain the FIFO after a search stop. A word that the reader sees is taken within 31 core cycles, once the previous sample's taps have run.
 
 SSS detector
 ~~~~~~~~~~~~
 
-At the end of each window the detector takes the best root u* and its index i*. The SSS symbol of that cell lies D samples before the PSS symbol, with D = 137 for the normal cyclic prefix and D = 160 for the extended one (``CTRL.cp_extended``). The detector waits for the next occurrence, one window later, and records the 128 samples starting at global sample g = n* - 127 - D + W, where n* is the global number of the sample with index i*. If g is already past when the window ends, it takes g + W instead. Only the sign bits of I and Q of each antenna are recorded (128 x 4 bits).
+At the end of each window the detector takes the best root u* and its index i*. The SSS symbol of that cell lies D samples before the PSS symbol, with D = 137 for the normal cyclic prefix and D = 160 for the extended one (``CTRL.cp_extended``). The detector waits for the next occurrence, one window later, and records the 128 samples starting at global sample g = n* - 127 - D + W, where n* is the global number of the sample with index i*. If g is already past when the window ends, the detector adds W until the sample is still to come. Only the sign bits of I and Q of each antenna are recorded (128 x 4 bits).
 
 Then, for each antenna, it computes the 62 DFT bins of the recorded symbol at subcarriers k = -31 to -1 and 1 to 31:
 
@@ -180,7 +180,7 @@ The SSS elements n = 0 to 61 sit on the same subcarriers as the PSS elements. Wi
 #. If â < b̂, the symbol came from subframe 0 with m0 = â and m1 = b̂. Otherwise it came from subframe 5 with m0 = b̂ and m1 = â.
 #. N_ID1 is the value 0 to 167 whose (m0, m1) of that section's table equals the result. If no value matches, the result is marked not valid.
 
-If no N_ID1 matches, which includes â = b̂, the result is not valid (N_ID1 reads 0), and the half-frame bit and ``SSS_INDEX`` are still written.
+If no N_ID1 matches, which includes â = b̂, the result is not valid. N_ID1 reads 0, and N_ID2, the half-frame bit and ``SSS_INDEX`` are still written, so the cell identity reads N_ID2, and the SSS done event is raised.
 
 The detector takes one job at a time. A job for window w starts at the end of window w, unless the last sample of the earlier job's recording (g + 127) comes after window w's last sample, in which case window w gets no SSS decode and the SSS registers keep their values. Every job that starts is decoded, even when its recording starts one sample after the earlier one ends.
 
@@ -204,7 +204,7 @@ For each RS row:
 
 This is Y times the conjugate of (a + jb), divided by 2, so it is the channel seen by a reference symbol with components of plus or minus 1 (the standard's symbol scaled by the square root of 2).
 
-Rows of other symbols are accepted and discarded. The RTL evaluates the 1,660-step advance of the second Gold register by a fixed 31-by-31 binary matrix applied to c_init, and the first register's state after 1,660 steps is a constant. Both come from ``model/tables.py``.
+Rows of other symbols are accepted and discarded. The extractor takes ``MBSFN_ID`` with the first word of each RS row, and a change within a few cycles of that word may or may not apply to that row. The RTL evaluates the 1,660-step advance of the second Gold register by a fixed 31-by-31 binary matrix applied to c_init, and the first register's state after 1,660 steps is a constant. Both come from ``model/tables.py``.
 
 Estimate store
 ~~~~~~~~~~~~~~
@@ -231,7 +231,7 @@ R and P start at 0 for each subframe, and the sums are exact. Adjacent pilots ar
 Interpolator
 ~~~~~~~~~~~~
 
-Output starts once the six RS rows of a subframe are stored. The class is taken at that time. For each output row (symbol l = 2 to 11, antenna a) and subcarrier k = 0 to 1199:
+Output starts once the six RS rows of a subframe are stored. The class and that class's ``COEF`` values are taken at that time. For each output row (symbol l = 2 to 11, antenna a) and subcarrier k = 0 to 1199:
 
 * time interpolation uses only pilots on the same subcarrier. For even k = 2m: ``T(k) = sat_16((H2(m) (10 - l) + H10(m) (l - 2)) >>> 3)``, which is linear between symbols 2 and 10 and extrapolates to symbol 11. For odd k = 2m + 1: ``T(k) = H6(m)``. H2, H6 and H10 are the stored LS values of antenna a, and I and Q are treated alike;
 * the frequency filter is symmetric with an odd number of taps ``FREQ_TAPS`` = 2J + 1 (9, 11 or 13), centred on k: ``y(k) = sat_16((sum over j = -J to J of C(|j|) T(clamp(k + j, 0, 1199))) >>> 10)``, where C(j) = ``COEF[class][j]`` and clamp repeats the edge value. A class whose coefficients sum to 1024 has unit gain.
