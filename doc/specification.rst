@@ -226,7 +226,7 @@ The estimator measures the frequency correlation of the LS estimates of RS symbo
 * ``R += sum over m = 0 to 598 of h(m) conj(h(m + 1))``, that is ``RI += hI(m) hI(m+1) + hQ(m) hQ(m+1)`` and ``RQ += hQ(m) hI(m+1) - hI(m) hQ(m+1)``;
 * ``P += sum over m = 0 to 599 of hI(m)^2 + hQ(m)^2``.
 
-R and P start at 0 for each subframe, and the sums are exact. Adjacent pilots are two subcarriers (30 kHz) apart, so |R| / P falls as the delay spread grows. After the last of the four rows the class is the number of i in 1 to 7 for which ``8 mag(RI, RQ) < (8 - i) P``, a value of 0 (flat channel) to 7 (long delay spread). The class is kept for the output of that subframe and shown in ``STATUS``.
+R and P start at 0 for each subframe, and the sums are exact. Adjacent pilots are two subcarriers (30 kHz) apart, so ``|R| / P`` falls as the delay spread grows. After the last of the four rows the class is the number of i in 1 to 7 for which ``8 mag(RI, RQ) < (8 - i) P``, a value of 0 (flat channel) to 7 (long delay spread). The class is kept for the output of that subframe and shown in ``STATUS``.
 
 Interpolator
 ~~~~~~~~~~~~
