@@ -33,10 +33,10 @@ The sign-off command runs the testbench once for each entry of ``bench.plusargs`
      - 100 stops and restarts of each domain against the others, the estimator restart latency, the search restarted with stale FIFO words
      - 1.36 s, 1.26 s
    * - ``+test=reset``
-     - each reset alone in mid-traffic
+     - each reset alone in mid-traffic, ``core_rst_n`` just after the AXI ready signals rise, ``smp_rst_n`` swept across the search's read of a PSS peak's word, the FIFO wake after ``smp_rst_n`` and after ``core_rst_n``
      - 1.39 s
    * - ``+test=stall``
-     - long ``est_ready`` stalls across the next subframe's symbol 2, the schedule stop during a stalled output, refused samples
+     - long ``est_ready`` stalls across the next subframe's symbol 2, the schedule stop during a stalled output, an estimator stop and restart before a stored subframe's first estimate, refused samples
      - 1.10 s
    * - ``+test=dr1``
      - the static two-path channel case
