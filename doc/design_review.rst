@@ -46,7 +46,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - A stop was requested while ``est_valid`` was high and the equalizer stalled for 500 cycles. A restart requested at cycle 50 found the enable still set, and ``fft_ready`` returned about 450 cycles after the request.
      - serious
      - A restart request before the stop acknowledge cancels the stop, and the 7-cycle latency counts from that request.
-     - ``+test=restart`` (stalls and restarts during pending stops, ``restart_cycles_max`` printed)
+     - ``+test=restart`` (stalls and restarts during pending stops, ``restart_cycles_max`` printed) and ``+test=stall`` (a stop and restart before a stored subframe's first estimate). Not met for a start that arrives while a stored subframe waits for its first estimate: the estimator is ready only when that estimate is offered, up to 18 cycles after the request at 9 taps
    * - DR8
      - The north band was about 300 um tall and had to hold the PSS bank, capture, SSS detector and FIFO, about 0.38 mm2 of cells, which is about 80% at the first placement of a design that starts at 45%.
      - serious
