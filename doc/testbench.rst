@@ -6,7 +6,7 @@ The testbench ``tb/csce_tb.sv`` drives ``csce`` through its ports only. It gener
 Runs
 ----
 
-The sign-off command runs the testbench once for each entry of ``bench.plusargs`` in ``design.json`` and adds ``+period_ns`` last. You can run them all outside sign-off with ``bash scripts/run_bench.sh``. The times below are the Verilator wall-clock times of sign-off runs, 15.6 s in all. The near and overlap cases' times come from later runs than the others.
+The sign-off command runs the testbench once for each entry of ``bench.plusargs`` in ``design.json`` and adds ``+period_ns`` last. You can run them all outside sign-off with ``bash scripts/run_bench.sh``. The times below are the Verilator wall-clock times of one run of that script beside layout runs, 21.9 s in all, and sign-off's own runs of the same commit took 23.5 s together.
 
 .. list-table::
    :header-rows: 1
@@ -16,34 +16,34 @@ The sign-off command runs the testbench once for each entry of ``bench.plusargs`
      - Time
    * - ``+test=workload``
      - three subframes at symbol timing with the search at full load, ``est_subframe_cycles``, the schedule stop
-     - 2.68 s
+     - 5.36 s
    * - ``+test=search``
      - every window and SSS result of the cell case, then a new window start on the last decoding step of an SSS job
-     - 1.59 s
+     - 3.26 s
    * - ``+test=search +case=edge``
      - the same for the edge case (a second cell, an SSS that matches no N_ID1)
-     - 1.15 s
+     - 2.09 s
    * - ``+test=search +case=near``
      - the same for the near case (two cells in antiphase whose best even-search shifts lie close)
-     - 1.97 s
+     - 2.00 s
    * - ``+test=search +case=overlap``
      - the same for the overlap case (SSS recordings that start 6 and 1 samples after the one before ends)
-     - 2.59 s
+     - 2.10 s
    * - ``+test=restart +seed=1``, ``+seed=2``
      - 100 stops and restarts of each domain against the others, the estimator restart latency, the search restarted with stale FIFO words
-     - 1.36 s, 1.26 s
+     - 1.90 s, 1.42 s
    * - ``+test=reset``
      - each reset alone in mid-traffic, ``core_rst_n`` just after the AXI ready signals rise, ``smp_rst_n`` swept across the search's read of a PSS peak's word, the FIFO wake after ``smp_rst_n`` and after ``core_rst_n``
-     - 1.39 s
+     - 2.08 s
    * - ``+test=stall``
      - long ``est_ready`` stalls across the next subframe's symbol 2, the schedule stop during a stalled output, an estimator stop and restart before a stored subframe's first estimate, refused samples
-     - 1.10 s
+     - 1.17 s
    * - ``+test=dr1``
      - the static two-path channel case
      - 0.43 s
    * - ``+test=regs``
      - reset values, strobes, unmapped addresses, accesses at both cfg phases, FIFO wake and resets
-     - 0.08 s
+     - 0.11 s
 
 Plusargs
 --------
