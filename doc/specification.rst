@@ -59,7 +59,7 @@ Units
 Size
 ~~~~
 
-The block was first estimated at 38,000 cells. The design's own estimate is the synthesis below, at the smallest allowed ``FREQ_TAPS`` of 9 (run R7, ``flow/synth.tcl``, cells of the sky130hd library without the SRAM macros). The PSS bank and the interpolator hold 60% of the cells. No function is cut to meet the first estimate. Of the 59,689 cells, 58,488 are logic cells once buffers and ties are left out. Scan flops add 14% to the synthesized area, and placement's port, tie and repair buffers another 13% (run U3b's placement of the frozen RTL).
+The block was first estimated at 38,000 cells. The design's own estimate is the synthesis below, at the smallest allowed ``FREQ_TAPS`` of 9 (run R12, ``flow/synth.tcl``, cells of the sky130hd library without the SRAM macros). The PSS bank and the interpolator hold 60% of the cells. No function is cut to meet the first estimate. Of the 59,621 cells, 58,429 are logic cells once buffers and ties are left out. Scan flops add 14% to the synthesized area, and placement's port, tie and repair buffers another 13% (run U3b's placement of the frozen RTL).
 
 .. list-table::
    :header-rows: 1
@@ -73,17 +73,17 @@ The block was first estimated at 38,000 cells. The design's own estimate is the 
      - 987
      - 41,546
    * - Sample FIFO
-     - 1,699
+     - 1,661
      - 832
-     - 26,897
+     - 23,141
    * - PSS matched-filter bank
      - 22,607
-     - 8,883
-     - 317,728
+     - 8,871
+     - 317,764
    * - SSS detector
-     - 10,202
-     - 2,533
-     - 115,994
+     - 10,174
+     - 2,523
+     - 116,206
    * - RS extractor
      - 1,470
      - 298
@@ -93,29 +93,29 @@ The block was first estimated at 38,000 cells. The design's own estimate is the 
      - 171
      - 20,089
    * - Interpolator
-     - 13,416
+     - 13,390
      - 1,603
-     - 140,016
+     - 140,410
    * - Estimate store
      - 1,368
      - 800
      - 26,150
    * - Link buffers
-     - 284
+     - 285
      - 169
-     - 5,842
+     - 5,850
    * - Register file
-     - 1,879
-     - 743
-     - 26,654
+     - 1,902
+     - 744
+     - 26,666
    * - Control
      - 557
      - 207
      - 7,596
    * - Total
-     - 59,689
-     - 17,226
-     - 744,271
+     - 59,621
+     - 17,205
+     - 741,176
 
 Sample capture
 ~~~~~~~~~~~~~~
