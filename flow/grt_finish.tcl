@@ -7,6 +7,18 @@ set grt_report 6_1_3_before_repair
 source flow/grt_open.tcl
 source flow/held.tcl
 
+# Guard the worst antenna runs with receiving buffers
+# Five iterations of diodes at a 30% ratio margin put 6,570 diodes on 903
+# nets in run R11, up to 55 on one SRAM input net and 16 or more on 154
+# nets, and took setup at ss from the repairs' figure to -1.118 ns. A pin
+# over twice its limit, SRAM inputs included, gets a guard buffer here
+# instead, ahead of the repairs that then time it.
+check_antennas
+if {[ant::antenna_violation_count] > 0} {
+  guard_antennas guards_3 2 macros
+  estimate_parasitics -global_routing
+}
+
 # Repair slew and capacitance on every net, with a margin
 # The repair of the stage before comes ahead of its timing repairs, guard
 # buffers and jumpers, and run R7 left it with 143 slew misses at ss
@@ -43,13 +55,13 @@ legalize_repair repair_timing_4 $before
 # One iteration at a 10% ratio margin left run R10 with 104 nets over the
 # ratio here and 203 on its detailed route, and the routed design's first
 # round then put 953 diodes into full rows, whose route did not converge.
-# Five iterations at a 30% margin leave room for the detailed route's
-# longer runs.
+# A 30% margin leaves room for the detailed route's longer runs, and one
+# iteration keeps the diodes off the nets that the guards above serve.
 check_antennas
 if {[ant::antenna_violation_count] > 0} {
   set before [cell_places]
   global_route -start_incremental
-  place_diodes 5 30
+  place_diodes 1 30
   legalize_changes $before
   global_connect
   global_route -end_incremental -congestion_report_file $reports/6_1_3_congestion_diodes.rpt
