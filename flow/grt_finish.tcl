@@ -7,18 +7,6 @@ set grt_report 6_1_3_before_repair
 source flow/grt_open.tcl
 source flow/held.tcl
 
-# Guard the worst antenna runs with receiving buffers
-# Five iterations of diodes at a 30% ratio margin put 6,570 diodes on 903
-# nets in run R11, up to 55 on one SRAM input net and 16 or more on 154
-# nets, and took setup at ss from the repairs' figure to -1.118 ns. A pin
-# over twice its limit, SRAM inputs included, gets a guard buffer here
-# instead, ahead of the repairs that then time it.
-check_antennas
-if {[ant::antenna_violation_count] > 0} {
-  guard_antennas guards_3 2 macros
-  estimate_parasitics -global_routing
-}
-
 # Repair slew and capacitance on every net, with a margin
 # The repair of the stage before comes ahead of its timing repairs, guard
 # buffers and jumpers, and run R7 left it with 143 slew misses at ss
@@ -34,6 +22,21 @@ repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_M
 hold_again $freed
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 legalize_repair repair_design_3 $before
+
+# Guard the worst antenna runs with receiving buffers
+# Five iterations of diodes at a 30% ratio margin put 6,570 diodes on 903
+# nets in run R11, up to 55 on one SRAM input net and 16 or more on 154
+# nets, and took setup at ss from the repairs' figure to -1.118 ns. A pin
+# over twice its limit, SRAM inputs included, gets a guard buffer here
+# instead, ahead of the timing repair that then times it. The guards follow
+# the slew repair, whose legalization readies the detailed placer: a guard
+# on a net of one load, placed before any legalization in the session,
+# stopped OpenROAD with a floating point exception in pointOffMacro.
+check_antennas
+if {[ant::antenna_violation_count] > 0} {
+  guard_antennas guards_3 2 macros
+  estimate_parasitics -global_routing
+}
 
 # Repair setup and hold on the routes of the new buffers
 report_stage grt_finish 6_1_3_after_slew
