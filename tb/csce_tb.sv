@@ -2194,10 +2194,8 @@ module csce_tb;
     core_release_ns = $realtime;
   endtask
 
-  // AXI request held through core_rst_n, accepted only once the core is ready
-  task automatic hold_through_core_reset(input bit write, input logic [11:0] address, input logic [31:0] value,
-                                         input bit clear_of_groups, output int edges);
-    cfg_drive_point();
+  // Offer a full-word write or a read and stay ready for its response
+  task automatic offer_access(input bit write, input logic [11:0] address, input logic [31:0] value);
     if (write) begin
       axi_awaddr = address;
       axi_awvalid = 1'b1;
@@ -2210,6 +2208,13 @@ module csce_tb;
       axi_arvalid = 1'b1;
       axi_rready = 1'b1;
     end
+  endtask
+
+  // AXI request held through core_rst_n, accepted only once the core is ready
+  task automatic hold_through_core_reset(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                         input bit clear_of_groups, output int edges);
+    cfg_drive_point();
+    offer_access(write, address, value);
     repeat (8) begin
       cfg_check_point();
       if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
@@ -2388,18 +2393,7 @@ module csce_tb;
 
       // offer the access, which the slave takes up at the next cfg edge
       cfg_drive_point();
-      if (write) begin
-        axi_awaddr = ADDR_SCHEDULE;
-        axi_awvalid = 1'b1;
-        axi_wdata = SCHEDULE_VALUE;
-        axi_wstrb = 4'hF;
-        axi_wvalid = 1'b1;
-        axi_bready = 1'b1;
-      end else begin
-        axi_araddr = ADDR_SCHEDULE;
-        axi_arvalid = 1'b1;
-        axi_rready = 1'b1;
-      end
+      offer_access(write, ADDR_SCHEDULE, SCHEDULE_VALUE);
       @(posedge cfg_clk);
       #1.5;
       if (write ? !(axi_awready && axi_wready) : !axi_arready)
