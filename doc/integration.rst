@@ -3,7 +3,7 @@ BEAMISH-CSCE integration
 
 BEAMISH-CSCE is delivered to the receiver top as a hard block of 1,768 x 2,652 um in sky130hd. You place it with its long west edge towards the FFT and the equalizer, feed its supplies at the ends of its met5 straps on the west and east edges, and time it either with its Liberty models or with its netlist and parasitics. This guide gives what you need for each of these, and says which figures are still open.
 
-Note that the views in ``handoff/`` come from run R7s's final database: run R7's global route routed to 0 violations (run R7f), through the final stage, but without antenna diodes and without the slew repair of the reset tree roots, which are still to come. Its parasitics are extracted, but the final route will move them, so the figures below that come from it say so, and every figure that depends on the final route is marked "not yet measured".
+Note that the views in ``handoff/`` come from run R7s's final database: run R7's global route routed to 0 violations (run R7f), through the final stage, but without antenna diodes and without the slew repair of the reset tree roots, which are still to come. They also predate the repairs at the ports (the sample FIFO, the SSS detector, the estimator stop and the AXI ready signals at ``core_rst_n``), which change no port or pin but move the timing of the paths behind them. Its parasitics are extracted, but the final route will move them, so the figures below that come from it say so, and every figure that depends on the final route is marked "not yet measured".
 
 Views
 -----

@@ -1466,3 +1466,53 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_19_grt_diodes.rst``
+   * - grt-21 (R11)
+     - ``1964c53`` (RTL of ``f92d236``), from synthesis on a new machine
+     - ``grt_finish`` with five diode iterations at a 30% margin: 6,570 diodes on 903 nets (1,011 on 40 SRAM input nets), 14 nets over the antenna ratio (R10: 104), 350 slew pins over the limit; worst path on the interpolator multipliers
+     - -1.118
+     - -13.484
+     - +0.053 (ff, ``core_clk``)
+     - 0
+     - 
+     - 
+     - ``route_20_port_repairs.rst``
+   * - grt-21b (R11)
+     - ``03cf4e0``'s ``grt_finish`` on R11's ``6_1_2_grt.odb`` (scratch rerun)
+     - 240 guard buffers on pins over twice their limit, one diode iteration at 30%: 2,462 diodes, 51 nets over the ratio, 80 slew pins; a fresh global route read -1.060, a setup repair -0.373 before and -0.932 after its legalization and incremental route (scratch); the first try stopped OpenROAD (SIGFPE in ``pointOffMacro``) with the guards ahead of any legalization
+     - -1.185
+     - -13.880
+     - +0.029 (ff, ``cfg_clk``)
+     - 0
+     - 
+     - 
+     - ``route_20_port_repairs.rst``
+   * - grt-22 (R12)
+     - ``3dbea1a`` (the port repairs) with the flow of ``03cf4e0``
+     - synthesis 59,621 cells; 30, 91 and 124 bins over 60% at placement, after the tree stage and at the end of global route (scratch bins, taps counted); ``grt_finish``: 3,897 resized and 266 buffers at the slew margin, 234 guards, 151 setup buffers, 2,788 diodes, 68 nets over the antenna ratio, 149 slew pins
+     - -2.319
+     - -31.474
+     - +0.031 (ff, ``cfg_clk``)
+     - 0
+     - 
+     - 
+     - ``route_20_port_repairs.rst``
+   * - route-22 (R12)
+     - ``03cf4e0`` with grt-22's database
+     - detailed route on 14 threads: 0 violations after pass 40 (2 h 16 min), the last ones met1 shorts in the south band's densest bin; 171 nets over the antenna ratio; routing session stopped before its first repair round, and the route before repair taken through ``make final gds``; final stage's extraction -2.702 ns at ss (16 failing), hold +0.003 (ff, ``cfg_clk``)
+     - -2.702 (ss, final stage)
+     - -33.253
+     - +0.003 (ff, ``cfg_clk``)
+     - 0
+     - 0
+     - 
+     - ``route_20_port_repairs.rst``
+   * - signoff-R12
+     - ``03cf4e0``, R12's final database
+     - whole ``signoff run`` on 14 threads: FAIL, 23 passed (routing, LVS, rtl, gatesim 22 of 22, crossings, ir, power among them); failed: drc (one npc.2 spacing between an ``o21ai_0`` and an ``and2_0``), slack (setup -2.702 ns at ss), clocks (``scan_clk`` shift port skew 1.2019 against 1.2 ns), rebuilt (no views); open: antenna (171), electrical (145 slew pins at ss), record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_20_port_repairs.rst``

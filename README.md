@@ -6,11 +6,21 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 ## Status
 
-The design is not signed off. The last whole sign-off ran on run R7s at commit `0c20706` (its final, GDS and view stages unchanged since `8bf23bf`): run R7's global route (`8bf23bf`), routed again with no practical bound to 0 router violations after pass 19 in 5,560 s on 11 threads (run R7f), through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 25 checks passed. Routing (0 open nets, 0 shorts, 0 rule violations), DRC and LVS now pass, and their rows are out of `signoff/pending`. Setup (+0.128 ns at ss), hold (+0.014 ns at ff), shift hold, recovery and removal, clocks, rtl, ir, gatesim, mutants, coverage and rebuilt (with `handoff/` holding R7s's views) pass. Open: antenna (586 nets without diodes), electrical (357 slew misses at ss, worst 1.269 ns against 0.75 on the branches of `core_free_reset`) and record. Of the own checks, the clock tree check fails (insertion and skew) and every other passes. The table of targets below gives R7s's figures unless a row names another run (`runs/route_17_converged.rst`).
+The design is not signed off. The RTL now carries five repairs at the ports, merged at `3dbea1a`:
+
+- The sample FIFO's words have no reset, so `smp_rst_n` never hands the search a cleared word.
+- The FIFO's read pointer runs on the free core clock, so a flush completes with the search stopped and the FIFO wake comes after `smp_rst_n`.
+- The SSS detector copies its record from the PSS bank's history, so no window's decode is lost when its recording falls due during the previous decode.
+- The estimator's stop waits for a stored subframe's first estimate, so every restart after a stop is ready within 2 cycles.
+- The AXI handshakes are gated by a `cfg_clk` copy of core ready, so none completes while `core_rst_n` is low.
+
+Each has a testbench case that fails on the RTL of `f92d236` and passes now, sign-off's lock, design, bench, coverage and mutants checks pass on the merged RTL, and its synthesized netlist passes every bench run at gate level. One new layout carries them. Run R12 at `03cf4e0` routed them to 0 violations after pass 40 (2 h 16 min on 14 threads), and its route before repair went through the final stage, GDS and a whole `signoff run`, without the routed design's repair rounds, which were left out so that sign-off could run within the session. Sign-off on R12: FAIL. Routing, LVS, rtl (the routed netlist against the repaired RTL, with 900 of 52,292 compare points resting on 20,000 random cycles), gatesim (22 of 22 on the synthesized and the final netlist), crossings, equiv, hold at every corner in both modes, ir, power, mutants and coverage pass. DRC fails on one npc.2 spacing at (106.80, 781.80) um, where an `o21ai_0` (`_74049_`) abuts an `and2_0` (`_74032_`) in the west strip. Setup misses by 2.702 ns at ss on 16 interpolator endpoints (`u_interp.coefficient[27]` to `tap_product[138]`), and `scan_clk`'s port skew in shift reads 1.2019 ns against 1.2 on 8 registers. Antenna (171 nets) and electrical (145 slew pins at ss, worst 1.31 ns on the same multiplier's `_49478_`) stay open, rebuilt fails since no views of R12 were written, and record has no reference. The own checks did not run on R12. The table below keeps R7s's figures, on the RTL before the repairs, where no row names R12 (`runs/route_20_port_repairs.rst`).
+
+The last whole sign-off ran on run R7s at commit `0c20706` (its final, GDS and view stages unchanged since `8bf23bf`): run R7's global route (`8bf23bf`), routed again with no practical bound to 0 router violations after pass 19 in 5,560 s on 11 threads (run R7f), through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 25 checks passed. Routing (0 open nets, 0 shorts, 0 rule violations), DRC and LVS now pass, and their rows are out of `signoff/pending`. Setup (+0.128 ns at ss), hold (+0.014 ns at ff), shift hold, recovery and removal, clocks, rtl, ir, gatesim, mutants, coverage and rebuilt (with `handoff/` holding R7s's views) pass. Open: antenna (586 nets without diodes), electrical (357 slew misses at ss, worst 1.269 ns against 0.75 on the branches of `core_free_reset`) and record. Of the own checks, the clock tree check fails (insertion and skew) and every other passes. The table of targets below gives R7s's figures unless a row names another run (`runs/route_17_converged.rst`).
 
 Diodes and the repair of the routed design run in the routing session (`3962579`, `bf983fb`), since the ECO stage, which read the routed database from disk, could not route it again in this OpenROAD version (809,913 violations after pass 0 on R7f's route read back, run R7h; `runs/route_17_converged.rst`). `flow/detail_route.tcl` routes, keeps that route as `6_2_1_route.odb`, and sources `flow/route_repair.tcl`, which repairs in rounds on a fresh extraction and routes each round's changes with `detailed_route` in the same session. Run R8's first round, without diodes, still had 209 violations after 14 passes (`runs/route_18_in_session.rst`).
 
-Since `3e1bfc6` and `7eca348` most of that repair moves ahead of the detailed route. A new stage, `flow/grt_finish.tcl`, repairs slew and capacitance at a 20% margin with the reset trees freed, repairs setup and hold, and puts in the diodes on a fresh global route, and the first routed round puts its diodes in with its guard buffers. On run R10 the new stage took the nets over the antenna ratio from 564 to 104 and the slew misses from 143 to 103 on the global route's estimate, at -0.281 ns of setup at ss. R10's detailed route reached 0 violations after pass 32 (2 h 06 min), and its own extraction read 203 antenna nets and 91 slew misses (R7's route: 586 and 357), setup +0.105 ns at ss and hold -0.007 ns at ff on one `cfg_clk` endpoint. Its first repair round (13 guard buffers, 953 diodes, 36 resized cells, 51 buffers, 469 nets routed again) had 2,140 violations after pass 8 (R8's round: 1,309), 2,041 of them at x 200 to 300 um beside the field's west face, and had not converged when this status was written, so R10 has no final database or sign-off. Run R9's first repair round with diodes on R7's route had 12,875 violations after pass 4 (R8's round without diodes: 2,140) when it was stopped to free the cores for R10. The stubborn violations of both runs lie in the west strip and the south band, whose rows the tree stage fills: R7's bins over 60% go from 10 at placement to 74 after the tree stage and 96 at global route, and every cell added later lands in the few free sites between locked cells (`runs/route_19_grt_diodes.rst`).
+Since `3e1bfc6` and `7eca348` most of that repair moves ahead of the detailed route. A new stage, `flow/grt_finish.tcl`, repairs slew and capacitance at a 20% margin with the reset trees freed, repairs setup and hold, and puts in the diodes on a fresh global route, and the first routed round puts its diodes in with its guard buffers. On run R10 the new stage took the nets over the antenna ratio from 564 to 104 and the slew misses from 143 to 103 on the global route's estimate, at -0.281 ns of setup at ss. R10's detailed route reached 0 violations after pass 32 (2 h 06 min), and its own extraction read 203 antenna nets and 91 slew misses (R7's route: 586 and 357), setup +0.105 ns at ss and hold -0.007 ns at ff on one `cfg_clk` endpoint. Its first repair round (13 guard buffers, 953 diodes, 36 resized cells, 51 buffers, 469 nets routed again) had 2,140 violations after pass 8 (R8's round: 1,309), 2,041 of them at x 200 to 300 um beside the field's west face, and had not converged when this status was written, so R10 has no final database or sign-off. Run R9's first repair round with diodes on R7's route had 12,875 violations after pass 4 (R8's round without diodes: 2,140) when it was stopped to free the cores for R10. The stubborn violations of both runs lie in the west strip and the south band, whose rows the tree stage fills: R7's bins over 60% go from 10 at placement to 74 after the tree stage and 96 at global route, and every cell added later lands in the few free sites between locked cells (`runs/route_19_grt_diodes.rst`). Run R11 (the RTL before the repairs) put the diodes in with five iterations at a 30% margin: 14 nets stayed over the ratio, but 6,570 diodes went in, 154 nets took 16 or more, and 350 slew misses were left. Since `03cf4e0` the stage puts a guard buffer on every pin over twice its limit, SRAM inputs included, and one diode iteration at a 30% margin on the rest, which left 51 nets and 80 slew misses with 2,462 diodes on the same database. Setup at the end of global route read -1.1 ns on R11 and -2.3 ns on R12, both on the interpolator's multipliers in the south band, whose nets the global route's estimate detours after each repair's incremental route: on R11 a repair that read -0.373 ns read -0.932 ns once its changes were legalized and routed (`runs/route_20_port_repairs.rst`).
 
 The clock trees still miss their insertion and skew aims. Read on R7n: `cfg_clk` carries five `clkbuf_16` pads at its root (1.05 ns) to meet the core domains' mean at placement estimates, and the tree nets' routes run up to 2.2 times their planted lines, with 10% of their wire on met1 and met2, where the tree stage's placement estimate sees neither (`runs/route_17_converged.rst`).
 
@@ -26,17 +36,17 @@ The clock trees still miss their insertion and skew aims. Read on R7n: `cfg_clk`
 | rtl: 1,186 registers not shown equal | synthesis keeps every register bit apart and in its RTL encoding; chains end on a flop that resets to 0 | every register of the placed netlist proved; sign-off's rtl check passes on R7n's routed netlist | equiv-1d (`runs/equiv_1_names.rst`), R7n | `32fada2`, `e4b8323`, `8bf23bf` |
 | IR at sign-off's default sources (0.06%) | supply pins only at the met5 strap ends on the west and east edges, where the top feeds the block | 0.327% VDD, 0.314% VSS with sign-off fed at the 260 and 264 strap-end pin shapes (`signoff run --only ir` on R5p's final database, whose signal route is unfinished); 0.303% VDD and 0.291% VSS on R7n's final database | R5p-ir (`runs/route_15_shift_margin.rst`), R7n | `7a801d7`, `8bf23bf` |
 
-The routed layout of run R7s, R7's global route routed to 0 violations (run R7f), through the final stage and GDS, without diodes (not signed off):
+The routed layout of run R12, the port repairs routed to 0 violations with the global route stage's guards and diodes, through the final stage and GDS, before any repair of the routed design (not signed off):
 
-![Routed layout of run R7s, commit 0c20706, route of run R7f](runs/csce_route.png)
+![Routed layout of run R12, commit 03cf4e0](runs/csce_route.png)
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Estimator throughput (`est_subframe_cycles`) | at most 24,000 cycles | 24,000 | sign-off bench, R7s | `0c20706` |
-| Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 | sign-off bench, R7s | `0c20706` |
-| Bench on the final netlist (gatesim) | all runs pass | 20 of 20 on R7s's final netlist | R7s | `0c20706` |
-| Setup, routed, func | met at ss, tt, ff | +0.128 ns at ss, +4.416 at tt, +4.968 at ff | R7s | `0c20706` |
-| Hold, routed, func | met | +0.389 ns at ss, +0.109 at tt, +0.014 at ff | R7s | `0c20706` |
+| Estimator throughput (`est_subframe_cycles`) | at most 24,000 cycles | 24,000 | sign-off bench on the repaired RTL | `3dbea1a` |
+| Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 in the bench, and 2 from every state in which a stop took effect at 9, 11 and 13 taps (a sweep of stop edges on the RTL); a start during a stored subframe's first-estimate fill is ready only when that estimate is offered (open items) | sign-off bench on the repaired RTL | `3dbea1a` |
+| Bench on the final netlist (gatesim) | all runs pass | 22 of 22 on R12's synthesized and final netlists (11 runs, the repaired RTL); 20 of 20 on R7s's | R12, R7s | `03cf4e0`, `0c20706` |
+| Setup, routed, func | met at ss, tt, ff | R12 (port repairs, route before repair): -2.702 ns at ss on 16 interpolator endpoints, met at tt and ff: missed. R7s: +0.128 ns at ss, +4.416 at tt, +4.968 at ff | R12, R7s | `03cf4e0`, `0c20706` |
+| Hold, routed, func | met | R12: met at every corner in both modes. R7s: +0.389 ns at ss, +0.109 at tt, +0.014 at ff | R12, R7s | `03cf4e0`, `0c20706` |
 | Setup and hold, routed, shift | met | setup +8.991 ns at ss; hold +0.389 at ss, +0.076 at tt, +0.040 at ff, with the shift margins by clock tree | R7s | `0c20706` |
 | Recovery and removal, both modes | met | met at every corner in both modes, 17,226 asynchronous pins | R7s, `scripts/reset_timing.py` | `0c20706` |
 | Insertion delay (core, cfg / smp), routed, ss | 3.5 / 3.0 ns | 3.638, 3.949 / 3.168 ns: missed (R5p: 3.898, 4.367 / 3.222; V2b: 3.987, 3.615 / 3.654) | R7s, `scripts/clock_tree.tcl` | `0c20706` |
@@ -44,31 +54,32 @@ The routed layout of run R7s, R7's global route routed to 0 violations (run R7f)
 | Clock pin slew at tt | 150 ps | 148.96 ps, none of 17,226 pins over; sign-off's clocks check passes | R7s, `scripts/clock_slew.tcl` | `0c20706` |
 | Reset release spread per domain, ss | 1.5 ns | every release within 1.5 ns, largest 1.249 ns (estimator) | R7s, `scripts/reset_release.tcl` | `0c20706` |
 | Global route overflow | none | none | R7 | `8bf23bf` |
-| Detailed route | 0 violations within 2 h, no bound on passes | 0 after pass 19, 5,560 s on 11 threads | R7f | `f3bed5c` |
-| Routing, DRC | clean | sign-off: 0 of 74,858 nets open, 0 shorts, 0 rule violations; DRC passes | R7s | `0c20706` |
-| LVS | clean | passes (the SRAMs as black boxes) | R7s | `0c20706` |
-| Antenna | clean | 586 nets over the ratio, no diodes (the ECO stage cannot route): missed | R7s | `0c20706` |
-| Slew and capacitance | Liberty and SDC limits | 357 slew misses at ss and 3 at tt, worst 1.269 ns against 0.75 at `core_free_reset_branch1_5/A`; no capacitance miss; no ECO repair: missed | R7s | `0c20706` |
+| Detailed route | 0 violations within 2 h, no bound on passes | R12: 0 after pass 40, 2 h 16 min on 14 threads (over the 2 h aim). R7f: 0 after pass 19, 5,560 s on 11 threads | R12, R7f | `03cf4e0`, `f3bed5c` |
+| Routing, DRC | clean | R12: routing passes, DRC fails on one npc.2 spacing between abutting `o21ai_0` and `and2_0` cells: missed. R7s: 0 of 74,858 nets open, 0 shorts, 0 rule violations, DRC passes | R12, R7s | `03cf4e0`, `0c20706` |
+| LVS | clean | passes on R12 and R7s (the SRAMs as black boxes) | R12, R7s | `03cf4e0`, `0c20706` |
+| Antenna | clean | R12: 171 nets over the ratio, with the global route stage's guards and diodes and no repair of the routed design: missed. R7s: 586 nets, no diodes | R12, R7s | `03cf4e0`, `0c20706` |
+| Slew and capacitance | Liberty and SDC limits | R12: 145 slew pins over at ss in both modes, worst 1.31 ns against 0.75 at `_49480_/A1` on the interpolator's multiplier: missed. R7s: 357 at ss and 3 at tt, worst 1.269 ns at `core_free_reset_branch1_5/A` | R12, R7s | `03cf4e0`, `0c20706` |
 | Static IR drop per rail | at most 3% | 0.303% VDD (5.46 mV), 0.291% VSS (5.25 mV), fed at the 260 and 264 met5 strap-end pin shapes | R7s | `0c20706` |
 | Idle power ratio | at most 15% | 6.08% (7.597 over 124.889 mW, tt, sign-off's SPEF) | R7s, `scripts/idle_power.sh` | `0c20706` |
 | Flops behind clock gates | at least 90% | 99.0% (17,226 flops) | R7s, `scripts/gated_flops.tcl` | `0c20706` |
 | Starting utilization | 45% within 0.5 points | 45.42% | R7s, `scripts/utilization.tcl` | `0c20706` |
 | No unknown control output after reset | none | none, final netlist | R7s, `scripts/xcheck_reset.sh` | `0c20706` |
 | Scan flush of the final netlist | all chains | 16 of 16 | R7s, `scripts/scan_flush.sh` | `0c20706` |
-| Final netlist against the RTL (sign-off rtl) | proved | passed on R7s's routed netlist | R7s | `0c20706` |
-| Cells | the design's own estimate of 59,689 (first estimated at 38,000; specification, section Size) | 59,689 at synthesis (66,671 with the classic map in P8 to R6) | R7 | `8bf23bf` |
+| Final netlist against the RTL (sign-off rtl) | proved | passed on R12's routed netlist against the repaired RTL, with 900 of 52,292 compare points resting on 20,000 random cycles, and on R7s's | R12, R7s | `03cf4e0`, `0c20706` |
+| Cells | the design's own estimate of 59,621 (first estimated at 38,000; specification, section Size) | 59,621 at synthesis (59,689 before the port repairs, 66,671 with the classic map in P8 to R6) | R12 | `3dbea1a` |
 | Starting utilization at the frozen outline | 45% | 45.42% at placement, passed | R7n, `scripts/check_floorplan.tcl` | `8bf23bf` |
-| RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.8% of branches | R7s | `0c20706` |
-| Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100%; survivors 15 and 19 (`doc/testbench.rst`) | R7s | `0c20706` |
+| RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.9% of branches | sign-off on the repaired RTL | `3dbea1a` |
+| Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100%; survivors 15 and 19 (`doc/testbench.rst`) | sign-off on the repaired RTL | `3dbea1a` |
 
-`make ci` passed from a clean checkout with an empty home folder at `bf983fb`, in 3,682 s at the lowest priority beside a 14-thread detailed route (1,132 s at `49cb04b` beside a sign-off run). CI runs the flow through placement only; the stages after it run in `make signoff`. The later commits change only records and the README.
+`make ci` passed from a clean checkout with an empty home folder at `03cf4e0`, in 1,450 s at the lowest priority beside a 14-thread detailed route, and before that at `c55a9a8` (the port repairs and the documents, 1,157 s) and `1964c53` (1,115 s). CI runs the flow through placement only, and the stages after it run in `make signoff`. The later commits change only documents, records and the README.
 
 Open items, beyond the misses in the table:
 
-- Neither the route nor its repair converges quickly where cells are added in the west strip. Runs R9 and R10 both ended the session with their stubborn violations there (`runs/route_19_grt_diodes.rst`). The strip's density, not the router's settings, is the cause to fix, with a new run from placement. The 20% slew margin of `flow/grt_finish.tcl` (3,980 resized cells, 303 buffers on R10) adds to the full rows and should be weighed with that fix. A route and its repair rounds must fit in one session, since the routed database read from disk does not route again.
+- Neither the route nor its repair converges quickly where cells are added in the west strip. Runs R9 and R10 both ended the session with their stubborn violations there (`runs/route_19_grt_diodes.rst`). The strip's density, not the router's settings, is the cause to fix, with a new run from placement. The 20% slew margin of `flow/grt_finish.tcl` (3,980 resized cells, 303 buffers on R10) adds to the full rows and should be weighed with that fix. A route and its repair rounds must fit in one session, since the routed database read from disk does not route again. R12's route reached 0 violations only after pass 40 (2 h 16 min), its last shorts in the south band's fullest bin, and its repair round was not run.
 - The trees miss their insertion and skew aims (3.638, 3.949 and 3.168 ns, skews up to 0.831 ns, crossing +0.819 ns on R7s). `cfg_clk`'s five root pads (1.05 ns) come from padding to the core domains' mean at placement estimates, and tree nets route up to 2.2 times their planted lines, partly on met1 and met2. A tree padded and evened on a global route of its own nets has not been tried.
-- The density aims of the region plan are not met. R7's placement comes near them (10 bins over 60%), but the tree stage's gate copies, leaf delay cells and lines take it to 74 bins over 60% and the west strip to 71%, and global route ends at 96. Padding the registers at placement does not help (76 after the tree stage, probe D2), and the register file in the south band, as the plan has it, overfills that band (36 bins over 60% at placement against 10, probe D1) (`runs/route_19_grt_diodes.rst`). Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
+- The density aims of the region plan are not met. R7's placement comes near them (10 bins over 60%), but the tree stage's gate copies, leaf delay cells and lines take it to 74 bins over 60% and the west strip to 71%, and global route ends at 96. Padding the registers at placement does not help (76 after the tree stage, probe D2), and the register file in the south band, as the plan has it, overfills that band (36 bins over 60% at placement against 10, probe D1) (`runs/route_19_grt_diodes.rst`). The south band's fill also shows in timing: on R11 and R12 the global route's estimate detours the interpolator multipliers' nets there after each repair, and setup at the end of global route reads -1.1 and -2.3 ns (`runs/route_20_port_repairs.rst`). Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
 - `handoff/` holds R7s's views (clean route, no diodes). `make views-check` passes on them at every corner (largest port window difference 1.8 ps at ss, 1.1 ps at tt, 1.0 ps at ff). The models are a late and an early Liberty file per corner, since OpenROAD's `write_timing_model` keeps only the latest path to each output and takes the capture insertion off setup arcs under a latency-free max delay (`tests/views/writer.sh`).
+- A start request that arrives while a stored subframe waits for its first estimate, with or without a stop waiting for that estimate, makes the estimator ready only when that estimate is offered, up to 18 core cycles after the request at 9 taps in a sweep on the RTL. The design review's DR7 counts the 7-cycle latency from a start that cancels a waiting stop, so that case stays open (`doc/design_review.rst`). `fft_ready` must stay low while stored values wait to be read, and the estimate does not exist before the fill ends, so no change to the link or the control alone makes it ready sooner.
 - The two surviving mutants (15 and 19) are explained in `doc/testbench.rst`.
 - The restart test with SDF delays ran with 5 restarts at ss and ff on R7n's routed netlist (route bounded after pass 8): no timing miss and no unknown value at either corner, once the SRAM monitors were armed at the first reset release as the flops' are (`runs/route_17_converged.rst`). The whole run of 100 restarts takes 7 to 10 hours in Icarus, so it has not been run with delays.
 - `tests/bench_checks/run.sh` shows the restart bound, the restart counts and the RS 2 stall counter failing on bad inputs; it is not part of `make ci`. `tests/clock_tree/run_tests.sh` ended all 8 cases as expected on R5p's final routed database. `tests/sdf/run_tests.sh` ended all 7 cases as expected on R7n's ff netlist.
@@ -98,7 +109,7 @@ The project needs the installed tools below and nothing else.
 | `bash scripts/run_bench.sh` | builds and runs every testbench run outside sign-off |
 | `make place` | synthesis, floorplan, power grid and placement into `build/csce` |
 | `make probe` | ten global routing iterations on the placed database, with the overflow by 100 um tile (`scripts/overflow_map.py`) |
-| `make cts`, `make shift`, `make grt` | the clock and reset trees, hold repair in shift mode, and global routing in three stages: repair, antenna guard buffers and jumpers, then a last slew repair with margin, timing repair and diodes on a fresh route (`flow/grt_finish.tcl`) |
+| `make cts`, `make shift`, `make grt` | the clock and reset trees, hold repair in shift mode, and global routing in three stages: repair, antenna guard buffers and jumpers, then a last slew repair with margin, guard buffers on every antenna run over twice its limit, timing repair and one diode pass on a fresh route (`flow/grt_finish.tcl`) |
 | `make route`, `make final`, `make gds` | detailed routing and, in the same session, rounds of antenna guard buffers, diodes and slew, setup and hold repair on the routed design's own extraction with the changed nets routed again (`flow/route_repair.tcl`); fill and the final views; the GDS from KLayout |
 | `make synth-slack` | the synthesized netlist's worst register-to-register slack by unit at ss, with ideal clocks and no wires |
 | `make signoff` | the whole flow to GDS, the hand-off views (`make views`), `signoff run signoff/csce.toml` and then the own checks (`make checks`) |
