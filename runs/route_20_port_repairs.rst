@@ -96,7 +96,7 @@ R12's worst path runs from ``u_interp.coefficient[27]`` through about 25 cells i
 Detailed route of R12
 ---------------------
 
-The route stage started at -2.319 ns on the estimate, beyond the flow's aim of 0.2 ns before routing, so that the routed design's own extraction could be read. Violations after each pass, against R10's:
+The route stage started at -2.319 ns on the estimate, beyond the flow's aim of 0.2 ns before routing, since another global route stage and a route would not both have fitted in the session. Violations after each pass, against R10's:
 
 .. code-block:: text
 
@@ -114,7 +114,7 @@ The route stage started at -2.319 ns on the estimate, beyond the flow's aim of 0
    36          2         -
    40          0         -
 
-After pass 15, 65 of the 139 violations lay in one 100 um bin of the south band (x 1,249 to 1,285 um, y 136 to 172 um), the bin at 94% where the worst setup path runs, and 63 in the west strip at x 100 to 300 um, y 600 to 800 um, where R10's stubborn shorts also were. They are met1 shorts (76) and met1 and met2 spacing misses (48). From pass 32 to 39 the last 3 to 1 violations were met1 shorts in that south band bin (nets ``_12474_`` and ``net4908`` at x 1,282 um, ``net4904`` and ``net9020`` at x 1,254 um). The route reached 0 violations after pass 40, 2 h 16 min after the stage started (pin access about 5 minutes), and the antenna checker read 171 nets over the ratio on it (R10's route: 203).
+After pass 15, 65 of the 139 violations lay in one 100 um bin of the south band (x 1,249 to 1,285 um, y 136 to 172 um), the bin at 94% where the worst setup path runs, and 67 in the west strip at x 100 to 300 um, y 600 to 800 um, where R10's stubborn shorts also were. They are met1 shorts (76) and met1 and met2 spacing misses (48). From pass 32 to 39 the last 3 to 1 violations were met1 shorts in that south band bin (nets ``_12474_`` and ``net4908`` at x 1,282 um, ``net4904`` and ``net9020`` at x 1,254 um). The route reached 0 violations after pass 40, 2 h 16 min after the stage started (pin access about 5 minutes), and the antenna checker read 171 nets over the ratio on it (R10's route: 203).
 
 The routing session was then stopped before its first repair round, so that the final stage and a whole sign-off run could read the route within the session, and the route before repair (``6_2_1_route.odb``) went through ``make final gds`` as the route stage's output.
 
@@ -137,7 +137,7 @@ Sign-off of R12
    FAIL  drc      rule/npc.2: 1 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at (106.80, 781.80)
    SIGNOFF FAIL csce (not signed off): 23 passed; failed: drc, slack, clocks, rebuilt; open: antenna, electrical, record
 
-The npc.2 spacing lies where ``_74049_`` (``o21ai_0``, x 104.88 to 106.72 um) abuts ``_74032_`` (``and2_0``, from x 106.72 um) in the west strip, a pair that R7s did not have. Hold is met at every corner in both modes. The rtl check notes that 900 of its 52,292 compare points rest on 20,000 random cycles (``u_extract.c_init`` among them) rather than a proof. The own checks (``make checks``) did not run on R12.
+The npc.2 spacing lies where ``_74049_`` (``o21ai_0``, x 104.88 to 106.72 um) abuts ``_74032_`` (``and2_0``, from x 106.72 um) in the west strip. R7s's DRC had no such spacing. Hold is met at every corner in both modes. The rtl check notes that 900 of its 52,292 compare points rest on 20,000 random cycles (``u_extract.c_init`` among them) rather than a proof. The own checks (``make checks``) did not run on R12.
 
 What the runs show
 ------------------
