@@ -16,7 +16,7 @@ The design is not signed off. The RTL now carries five repairs at the ports, mer
 
 Each has a testbench case that fails on the RTL of `f92d236` and passes now, sign-off's lock, design, bench, coverage and mutants checks pass on the merged RTL, and its synthesized netlist passes every bench run at gate level. One new layout carries them. Run R12 at `03cf4e0` routed them to 0 violations after pass 40 (2 h 16 min on 14 threads), and its route before repair went through the final stage, GDS and a whole `signoff run`, without the routed design's repair rounds, which were left out so that sign-off could run within the session. Sign-off on R12: FAIL. Routing, LVS, rtl (the routed netlist against the repaired RTL, with 900 of 52,292 compare points resting on 20,000 random cycles), gatesim (22 of 22 on the synthesized and the final netlist), crossings, equiv, hold at every corner in both modes, ir, power, mutants and coverage pass. DRC fails on one npc.2 spacing at (106.80, 781.80) um, where an `o21ai_0` (`_74049_`) abuts an `and2_0` (`_74032_`) in the west strip. Setup misses by 2.702 ns at ss on 16 interpolator endpoints (`u_interp.coefficient[27]` to `tap_product[138]`), and `scan_clk`'s port skew in shift reads 1.2019 ns against 1.2 on 8 registers. Antenna (171 nets) and electrical (145 slew pins at ss, worst 1.31 ns on the same multiplier's `_49478_`) stay open, rebuilt fails since no views of R12 were written, and record has no reference. The own checks did not run on R12. The table below keeps R7s's figures, on the RTL before the repairs, where no row names R12 (`runs/route_20_port_repairs.rst`).
 
-The last whole sign-off ran on run R7s at commit `0c20706` (its final, GDS and view stages unchanged since `8bf23bf`): run R7's global route (`8bf23bf`), routed again with no practical bound to 0 router violations after pass 19 in 5,560 s on 11 threads (run R7f), through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 25 checks passed. Routing (0 open nets, 0 shorts, 0 rule violations), DRC and LVS now pass, and their rows are out of `signoff/pending`. Setup (+0.128 ns at ss), hold (+0.014 ns at ff), shift hold, recovery and removal, clocks, rtl, ir, gatesim, mutants, coverage and rebuilt (with `handoff/` holding R7s's views) pass. Open: antenna (586 nets without diodes), electrical (357 slew misses at ss, worst 1.269 ns against 0.75 on the branches of `core_free_reset`) and record. Of the own checks, the clock tree check fails (insertion and skew) and every other passes. The table of targets below gives R7s's figures unless a row names another run (`runs/route_17_converged.rst`).
+Before R12, the last whole sign-off ran on run R7s at commit `0c20706` (its final, GDS and view stages unchanged since `8bf23bf`): run R7's global route (`8bf23bf`), routed again with no practical bound to 0 router violations after pass 19 in 5,560 s on 11 threads (run R7f), through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 25 checks passed. Routing (0 open nets, 0 shorts, 0 rule violations), DRC and LVS passed on it. Setup (+0.128 ns at ss), hold (+0.014 ns at ff), shift hold, recovery and removal, clocks, rtl, ir, gatesim, mutants, coverage and rebuilt (with `handoff/` holding R7s's views) pass. Open: antenna (586 nets without diodes), electrical (357 slew misses at ss, worst 1.269 ns against 0.75 on the branches of `core_free_reset`) and record. Of the own checks, the clock tree check fails (insertion and skew) and every other passes. The table of targets below gives R7s's figures unless a row names another run (`runs/route_17_converged.rst`).
 
 Diodes and the repair of the routed design run in the routing session (`3962579`, `bf983fb`), since the ECO stage, which read the routed database from disk, could not route it again in this OpenROAD version (809,913 violations after pass 0 on R7f's route read back, run R7h; `runs/route_17_converged.rst`). `flow/detail_route.tcl` routes, keeps that route as `6_2_1_route.odb`, and sources `flow/route_repair.tcl`, which repairs in rounds on a fresh extraction and routes each round's changes with `detailed_route` in the same session. Run R8's first round, without diodes, still had 209 violations after 14 passes (`runs/route_18_in_session.rst`).
 
