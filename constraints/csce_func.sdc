@@ -130,3 +130,18 @@ set_max_delay 12.698 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_c
 set_max_delay 12.698 -ignore_clock_latency -from [get_clocks {core_clk cfg_clk}] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks {core_clk cfg_clk}]
 set_false_path -hold -from [get_clocks {core_clk cfg_clk}] -to [get_clocks smp_clk]
+
+# Interpolator coefficients to the tap products: two core periods
+# The coefficient registers load only as the interpolator leaves IDLE for a
+# subframe, and it reaches IDLE from DRAIN only once its pipeline is empty,
+# so no folded tap is valid at the edge that loads them and the products
+# captured one edge later are never summed into an estimate (the sum is
+# taken only with product_valid, which follows folded_valid). The products
+# captured two edges after the load are the first that count. Hold stays
+# on the launching edge. The estimator unit bench (tests/unit/est) checks
+# at every edge of every run that the coefficients never change while a
+# folded tap is valid.
+set interp_coefficients [get_pins u_interp.coefficient*_reg/CLK]
+set interp_products [get_pins u_interp.tap_product*_reg/D]
+set_multicycle_path -setup 2 -from $interp_coefficients -to $interp_products
+set_multicycle_path -hold 1 -from $interp_coefficients -to $interp_products

@@ -462,6 +462,31 @@ module tb_est #(
     end
   end
 
+  // Check the interpolator's coefficient loads against the functional constraints.
+  // The paths from the coefficient registers to the tap products have two core periods, which
+  // holds only if no folded tap is valid after an edge that loads or changes the coefficients,
+  // since the products captured at the next edge are summed only with product_valid.
+  localparam int SIDE_TAPS = (FREQ_TAPS - 1) / 2;
+  logic [11:0] coefficient_before [SIDE_TAPS + 1];
+  logic        load_edge = 1'b0;
+  int          coefficient_loads = 0;
+
+  always @(posedge clk) begin
+    for (int j = 0; j <= SIDE_TAPS; j++) begin
+      if (interp.coefficient[j] !== coefficient_before[j] && interp.folded_valid) begin
+        fail($sformatf("at cycle %0d: coefficient %0d changed with a folded tap valid", cycle, j));
+      end
+      coefficient_before[j] <= interp.coefficient[j];
+    end
+    if (load_edge && interp.folded_valid) begin
+      fail($sformatf("at cycle %0d: folded tap valid after a coefficient load", cycle));
+    end
+    load_edge <= interp.start;
+    if (interp.start) begin
+      coefficient_loads++;
+    end
+  end
+
   // Check the stop acknowledge and that no transfer happens while stopped or in reset.
   // An edge that sees stop_req must leave fft_ready low and must not raise est_valid.
   logic stop_seen = 1'b0;
@@ -640,8 +665,12 @@ module tb_est #(
                      stops_taken, stops_cancelled, restarts_checked));
     end
 
-    $display("tb_est: %0d estimates checked, FFT held %0d cycles, guard blocked %0d cycles",
-             checked, guard_cycles, blocked_cycles);
+    if (class_index > 0 && coefficient_loads == 0) begin
+      fail($sformatf("no coefficient load seen for %0d output starts", class_index));
+    end
+
+    $display("tb_est: %0d estimates checked, FFT held %0d cycles, guard blocked %0d cycles, %0d coefficient loads",
+             checked, guard_cycles, blocked_cycles, coefficient_loads);
     if (stop_mode != 0) begin
       $display("tb_est: %0d stops taken, %0d cancelled, %0d restarts checked, longest wait for the clean point %0d cycles",
                stops_taken, stops_cancelled, restarts_checked, longest_stop_wait);
