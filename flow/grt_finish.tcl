@@ -71,6 +71,17 @@ if {[ant::antenna_violation_count] > 0} {
   estimate_parasitics -global_routing
 }
 
+# Part abutted cells whose npc shapes break npc.1 or npc.2 (flow/npc.tcl)
+# This follows the stage's last legalization, and the routing session parts
+# the pairs that its own legalizations make.
+source flow/npc.tcl
+global_route -start_incremental
+separate_npc_pairs $build/npc_pairs.txt
+global_connect
+global_route -end_incremental -congestion_report_file $reports/6_1_3_congestion_npc.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+
 # Report and save
 check_antennas -report_file $reports/6_1_grt_antenna.rpt
 report_stage grt_finish 6_1_grt

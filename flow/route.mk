@@ -43,8 +43,17 @@ $(BUILD_DIR)/grt_repair.stamp: flow/grt_repair.tcl flow/grt_open.tcl flow/antenn
 $(BUILD_DIR)/6_1_2_grt.odb: $(BUILD_DIR)/grt_repair.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/6_1_2_grt.log flow/grt_repair.tcl)
 
+# Failing npc side profiles of abutted cells, from the kit's cell GDS (flow/npc.tcl)
+# The script needs the KLayout Python module, which PYTHON_EXE has.
+PYTHON_EXE ?= python3
+$(BUILD_DIR)/npc.stamp: flow/npc_pairs.py $(CELL_GDS) $(CELL_LEF) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/npc_pairs.txt: $(BUILD_DIR)/npc.stamp
+	$(PYTHON_EXE) flow/npc_pairs.py $(CELL_GDS) $(CELL_LEF) $@
+
 # Last slew repair with margin, timing repair and diodes, on a fresh global route
-$(BUILD_DIR)/grt_finish.stamp: flow/grt_finish.tcl flow/grt_open.tcl flow/held.tcl flow/antennas.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/6_1_2_grt.odb FORCE
+$(BUILD_DIR)/grt_finish.stamp: flow/grt_finish.tcl flow/grt_open.tcl flow/held.tcl flow/antennas.tcl flow/corners.tcl flow/route_layers.tcl flow/legalize.tcl flow/npc.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/npc_pairs.txt $(BUILD_DIR)/6_1_2_grt.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt_finish.stamp
@@ -53,7 +62,8 @@ $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt_finish.stamp
 # Detailed route, with diodes and repair of the routed design on its own extraction
 RCX_RULES := $(foreach kind,max nom min,$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(kind).calibre)
 $(BUILD_DIR)/route.stamp: flow/detail_route.tcl flow/route_repair.tcl flow/held.tcl flow/legalize.tcl flow/antennas.tcl flow/corners.tcl \
-  flow/names.tcl flow/route_layers.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(RCX_RULES) $(BUILD_DIR)/6_1_grt.odb FORCE
+  flow/names.tcl flow/route_layers.tcl flow/npc.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(RCX_RULES) $(BUILD_DIR)/npc_pairs.txt \
+  $(BUILD_DIR)/6_1_grt.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/route.stamp

@@ -10,6 +10,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 source flow/route_layers.tcl
 source flow/held.tcl
+source flow/npc.tcl
 
 # Count the failing endpoints of a timing summary
 proc failing_endpoints {summary} {
@@ -52,8 +53,10 @@ proc unroute_changes {before} {
 # changed nets their guides, and detailed_route in the routing session
 # routes them on the router's own copy of the other routes.
 proc route_changes {before name} {
-  global reports
+  global reports build
   legalize_changes $before
+  separate_npc_pairs $build/npc_pairs.txt
+  check_placement -verbose
   global_connect
   unroute_changes $before
   global_route -end_incremental -congestion_report_file $reports/6_2_congestion_$name.rpt
