@@ -170,7 +170,7 @@ The block was signed off with the budgets below, each counted from the mean cloc
 
 The hand-off constraints give the same budgets against the clock at the block's port, since your tools cannot see the block's registers. An input's maximum delay adds the smallest mean arrival of its clock over the three corners, and its minimum delay the largest. An output's maximum delay takes off the largest mean arrival, and its minimum delay the smallest. Each delay in those files therefore holds at every corner, at the price of the spread of insertion between ss and ff.
 
-The resets and ``smp_clk_valid`` are asynchronous in the functional mode. They keep a maximum delay of one core period (12.698 ns) and no hold check, and the paths between the sample domain and the core and cfg domains inside the block carry the same exception. Each exception in the constraints has its reason above it. If you time the block flat from its netlist and parasitics, you apply these exceptions to the block's instance.
+The resets and ``smp_clk_valid`` are asynchronous in the functional mode. They keep a maximum delay of one core period (12.698 ns) and no hold check, and the paths between the sample domain and the core and cfg domains inside the block carry the same exception. Inside the core domain, the paths from the interpolator's coefficient registers to its tap products have two core periods (a multicycle exception, with hold on the launching edge), since the coefficients load only while the filter pipeline is empty. Each exception in the constraints has its reason above it. If you time the block flat from its netlist and parasitics, you apply these exceptions to the block's instance.
 
 Scan
 ----

@@ -240,6 +240,8 @@ An even number of taps cannot be centred on k, and would shift every estimate by
 
 Rows follow each other without a gap, so with ``est_ready`` high the 24,000 estimates of a subframe leave in 24,000 consecutive cycles. The filter takes its window across row edges and replaces the values beyond an edge by the edge value. At the end of a subframe the pipeline runs J more cycles without reading.
 
+The coefficients of a subframe load as the interpolator starts it, which it does only once the previous subframe's pipeline has drained, so no filter product is summed at the edge after a load. The functional constraints therefore give the paths from the coefficient registers to the tap products two core periods, and the estimator unit bench checks at every edge that the coefficients never change while a filter input is valid.
+
 A slot's writer stores word m of a new subframe only after the reader of the previous subframe has passed every use of m in that antenna's last row (symbol 11), that is once it reads subcarrier 2m + 2 or later of that row, or once the previous subframe's output has ended. While it waits, ``fft_ready`` is low.
 
 Coefficient classes

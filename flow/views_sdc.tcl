@@ -122,7 +122,13 @@ foreach statement $statements {
       }
     }
     set_max_delay - set_false_path - set_min_delay - set_multicycle_path - set_clock_groups - set_disable_timing {
-      lappend exceptions $statement
+      # An exception between the block's own pins (the interpolator's
+      # multicycle paths) times no port path, and the top cannot name its pins
+      if {[regexp {get_(ports|clocks)} $statement]} {
+        lappend exceptions $statement
+      } else {
+        dict incr skipped "$command inside the block"
+      }
     }
     current_design - set_propagated_clock - set_driving_cell - set_timing_derate - set_max_transition - set_max_fanout {
       dict incr skipped $command
