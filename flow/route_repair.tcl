@@ -186,6 +186,9 @@ for {set round 1} {1} {incr round} {
   }
   route_changes $before round_$round
   set routing [drt::detailed_route_num_drvs]
+  # Each round's route is kept, so that a session stopped in a later round
+  # leaves the last one that ended for the final stage
+  write_db $build/6_2_route_round_$round.odb
 }
 
 # Report
