@@ -693,3 +693,20 @@ With ``VIEWS_TREE=1`` on the same database, the clocks are propagated through th
    * - ``cell_nodes``
      - ss SPEF whose ``fft_valid`` nodes carry the name of the net's buffer
      - ``FAIL reading csce_ss.spef: Warning 1652: ... pin hold17412:13 not found.``
+
+Interpolator coefficient loads
+------------------------------
+
+The functional constraints give the paths from the interpolator's coefficient registers to its tap products two core periods (specification, section Interpolator). The estimator unit bench (``tests/unit/est/tb_est.sv``, run by ``bash tests/unit/est/run.sh``) checks the condition in every one of its simulations: at each edge of the interpolator's clock, no coefficient may differ from its value at the edge before while ``folded_valid`` is high, ``folded_valid`` may not be high after an edge that loaded the coefficients, and a run with output starts must have seen a load. It was seen to fail on a copy of ``rtl/est_interp.sv`` in a scratch folder that clears the coefficients as the interpolator enters DRAIN, with its pipeline still full::
+
+   tb_est: FAIL at cycle 33616: coefficient 0 changed with a folded tap valid
+
+The load-edge half of the check has not been seen failing: no run of the unit bench queues a subframe before the pipeline has drained, even on a copy whose DRAIN state does not wait for it, so that copy passed every run that was tried.
+
+npc pairs
+---------
+
+``flow/npc_pairs.py`` writes, from the kit's cell GDS and LEF, the npc side profiles of each cell and orientation and the pairs of profiles that break npc.1 or npc.2 (0.27 um) when the two cells abut. ``flow/npc.tcl`` reads that table, finds the failing abutted pairs in the rows of a database and moves one cell of each a site into a free site; the global route and routing stages call it after their legalizations. It stops with an error on a missing table, a table without profiles or a line it cannot read. On run R12's final database, whose DRC had one npc.2 marker, it found exactly that pair::
+
+   npc: 1 abutted pairs fail npc, 0 parted, 1 left
+   npc: left: _74049_ (sky130_fd_sc_hd__o21ai_0) | _74032_ (sky130_fd_sc_hd__and2_0) at 106.72 780.64

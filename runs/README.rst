@@ -1516,3 +1516,33 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 
      - 
      - ``route_20_port_repairs.rst``
+   * - grt-23 (R13)
+     - ``6ea8557`` (the port repairs' RTL, the interpolator's coefficient paths at two core periods, npc pairs parted)
+     - synthesis to the end of global route on 8 threads; placement and tree stage repeat R12's to the digit; end of ``grt_repair`` -0.006 ns (1 failing, R12: -0.977, 94); ``grt_finish``: 240 guards, 2,632 diodes, 330 jumpers, one npc pair parted, 67 nets over the antenna ratio, 52 slew misses, worst path ``u_pss.best_root[1]`` to ``u_sss.countdown[14]``; 120 bins over 60% (scratch bins), the south band's fullest bins 82, 78 and 67% against R12's 88, 94 and 85%
+     - -0.186
+     - -0.610
+     - +0.053 (ff, ``core_clk``)
+     - 0
+     - 
+     - 
+     - ``route_21_multicycle.rst``
+   * - route-23 (R13)
+     - ``6ea8557`` with grt-23's database
+     - detailed route on 14 threads: 0 violations after pass 21 (about 1 h 26 min), the last one a met1 short in the west strip beside the southern read channel's mouth; routing session's extraction: 150 nets over the antenna ratio, 67 slew misses; its first repair round still routing when sign-off started (1,038 violations after pass 6); the route before repair taken through ``make final gds`` and ``make views``
+     - +0.095 (ss, final stage)
+     - 0
+     - +0.002 (ff, ``core_clk``)
+     - 0
+     - 0
+     - 
+     - ``route_21_multicycle.rst``
+   * - signoff-R13
+     - ``d9bdfec``, R13's final database (route before repair)
+     - whole ``signoff run --record`` on 14 threads: OPEN, 27 passed (slack at every corner in both modes, clocks, routing, DRC, LVS, rtl, gatesim 22 of 22, rebuilt with R13's views, ir, power, mutants, coverage among them); open: antenna (150 nets), electrical (67 slew pins at ss); own checks: clock tree fails, every other passes
+     - +0.095
+     - 0
+     - +0.002 (ff)
+     - 0
+     - 0
+     - 
+     - ``route_21_multicycle.rst``

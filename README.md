@@ -14,9 +14,15 @@ The design is not signed off. The RTL now carries five repairs at the ports, mer
 - The estimator's stop waits for a stored subframe's first estimate, so every restart after a stop is ready within 2 cycles.
 - The AXI handshakes are gated by a `cfg_clk` copy of core ready, so none completes while `core_rst_n` is low.
 
-Each has a testbench case that fails on the RTL of `f92d236` and passes now, sign-off's lock, design, bench, coverage and mutants checks pass on the merged RTL, and its synthesized netlist passes every bench run at gate level. One new layout carries them. Run R12 at `03cf4e0` routed them to 0 violations after pass 40 (2 h 16 min on 14 threads), and its route before repair went through the final stage, GDS and a whole `signoff run`, without the routed design's repair rounds, which were left out so that sign-off could run within the session. Sign-off on R12: FAIL. Routing, LVS, rtl (the routed netlist against the repaired RTL, with 900 of 52,292 compare points resting on 20,000 random cycles), gatesim (22 of 22 on the synthesized and the final netlist), crossings, equiv, hold at every corner in both modes, ir, power, mutants and coverage pass. DRC fails on one npc.2 spacing at (106.80, 781.80) um, where an `o21ai_0` (`_74049_`) abuts an `and2_0` (`_74032_`) in the west strip. Setup misses by 2.702 ns at ss on 16 interpolator endpoints (`u_interp.coefficient[27]` to `tap_product[138]`), and `scan_clk`'s port skew in shift reads 1.2019 ns against 1.2 on 8 registers. Antenna (171 nets) and electrical (145 slew pins at ss, worst 1.31 ns on the same multiplier's `_49478_`) stay open, rebuilt fails since no views of R12 were written, and record has no reference. The own checks did not run on R12. The table below keeps R7s's figures, on the RTL before the repairs, where no row names R12 (`runs/route_20_port_repairs.rst`).
+Each has a testbench case that fails on the RTL of `f92d236` and passes now, sign-off's lock, design, bench, coverage and mutants checks pass on the merged RTL, and its synthesized netlist passes every bench run at gate level.
 
-Before R12, the last whole sign-off ran on run R7s at commit `0c20706` (its final, GDS and view stages unchanged since `8bf23bf`): run R7's global route (`8bf23bf`), routed again with no practical bound to 0 router violations after pass 19 in 5,560 s on 11 threads (run R7f), through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 25 checks passed. Routing (0 open nets, 0 shorts, 0 rule violations), DRC and LVS passed on it. Setup (+0.128 ns at ss), hold (+0.014 ns at ff), shift hold, recovery and removal, clocks, rtl, ir, gatesim, mutants, coverage and rebuilt (with `handoff/` holding R7s's views) pass. Open: antenna (586 nets without diodes), electrical (357 slew misses at ss, worst 1.269 ns against 0.75 on the branches of `core_free_reset`) and record. Of the own checks, the clock tree check fails (insertion and skew) and every other passes. The table of targets below gives R7s's figures unless a row names another run (`runs/route_17_converged.rst`).
+One new layout carries them, run R13 at `6ea8557` (`runs/route_21_multicycle.rst`). Against R12, the first layout of the repairs, it changes two things. The functional constraints give the paths from the interpolator's coefficient registers to its tap products two core periods, since the coefficients load only while the filter pipeline is empty; the estimator unit bench checks at every edge that they never change while a filter input is valid (`29add82`). And the flow parts abutted cells whose npc shapes break npc.1 or npc.2, from a table that `flow/npc_pairs.py` writes from the kit's cell GDS (`a35c8b8`). R13 ended global route at -0.186 ns at ss (R12: -2.319 ns) and routed to 0 violations after pass 21 (about 1 h 26 min on 14 threads; R12: pass 40, 2 h 16 min). Its route before repair went through the final stage, GDS, the hand-off views (`handoff/` now holds R13's), a whole `signoff run` and the own checks. The routing session's first repair round was still routing when sign-off had to start, so no repair of the routed design is in R13.
+
+Sign-off on R13: SIGNOFF OPEN, with 27 checks passed and nothing failed outside the pending list. Setup (+0.095 ns at ss) and hold (+0.002 ns at ff) are met at every corner in both modes, and clocks (`scan_clk`'s shift port skew 1.0608 against 1.2 ns), routing, DRC, LVS, rtl, gatesim (22 of 22), crossings, equiv, ir, power, rebuilt, mutants and coverage pass. Open: antenna (150 nets over the ratio) and electrical (67 slew pins at ss, worst 0.955 ns against 0.75 at `smp_free_clk_line5_1/A`), both on the route before repair. The run is recorded as the reference for the record check (`runs/signoff.csv`). Of the own checks, the clock tree check fails (insertion and skew, as on R7s) and every other passes. The table below gives R13's figures unless a row names another run.
+
+R12 (`03cf4e0`) failed sign-off on setup (-2.702 ns at ss on the coefficient paths), one npc.2 spacing between an abutting `o21ai_0` and `and2_0`, and `scan_clk`'s shift port skew (1.2019 against 1.2 ns), with antenna (171 nets) and electrical (145 slew pins) open (`runs/route_20_port_repairs.rst`).
+
+Before the port repairs, the last whole sign-off ran on run R7s at commit `0c20706` (its final, GDS and view stages unchanged since `8bf23bf`): run R7's global route (`8bf23bf`), routed again with no practical bound to 0 router violations after pass 19 in 5,560 s on 11 threads (run R7f), through the final stage, GDS, the hand-off views, a whole `signoff run` in both modes at three corners and the own checks (`make checks`), without the ECO stage. Sign-off: FAIL, with 25 checks passed. Routing (0 open nets, 0 shorts, 0 rule violations), DRC and LVS passed on it. Setup (+0.128 ns at ss), hold (+0.014 ns at ff), shift hold, recovery and removal, clocks, rtl, ir, gatesim, mutants, coverage and rebuilt (with `handoff/` holding R7s's views) pass. Open: antenna (586 nets without diodes), electrical (357 slew misses at ss, worst 1.269 ns against 0.75 on the branches of `core_free_reset`) and record. Of the own checks, the clock tree check fails (insertion and skew) and every other passes (`runs/route_17_converged.rst`).
 
 Diodes and the repair of the routed design run in the routing session (`3962579`, `bf983fb`), since the ECO stage, which read the routed database from disk, could not route it again in this OpenROAD version (809,913 violations after pass 0 on R7f's route read back, run R7h; `runs/route_17_converged.rst`). `flow/detail_route.tcl` routes, keeps that route as `6_2_1_route.odb`, and sources `flow/route_repair.tcl`, which repairs in rounds on a fresh extraction and routes each round's changes with `detailed_route` in the same session. Run R8's first round, without diodes, still had 209 violations after 14 passes (`runs/route_18_in_session.rst`).
 
@@ -36,54 +42,55 @@ The clock trees still miss their insertion and skew aims. Read on R7n: `cfg_clk`
 | rtl: 1,186 registers not shown equal | synthesis keeps every register bit apart and in its RTL encoding; chains end on a flop that resets to 0 | every register of the placed netlist proved; sign-off's rtl check passes on R7n's routed netlist | equiv-1d (`runs/equiv_1_names.rst`), R7n | `32fada2`, `e4b8323`, `8bf23bf` |
 | IR at sign-off's default sources (0.06%) | supply pins only at the met5 strap ends on the west and east edges, where the top feeds the block | 0.327% VDD, 0.314% VSS with sign-off fed at the 260 and 264 strap-end pin shapes (`signoff run --only ir` on R5p's final database, whose signal route is unfinished); 0.303% VDD and 0.291% VSS on R7n's final database | R5p-ir (`runs/route_15_shift_margin.rst`), R7n | `7a801d7`, `8bf23bf` |
 
-The routed layout of run R12, the port repairs routed to 0 violations with the global route stage's guards and diodes, through the final stage and GDS, before any repair of the routed design (not signed off):
+The routed layout of run R13, the port repairs routed to 0 violations with the global route stage's guards and diodes, through the final stage and GDS, before any repair of the routed design (sign-off OPEN on antenna and electrical):
 
-![Routed layout of run R12, commit 03cf4e0](runs/csce_route.png)
+![Routed layout of run R13, commit 6ea8557](runs/csce_route.png)
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Estimator throughput (`est_subframe_cycles`) | at most 24,000 cycles | 24,000 | sign-off bench on the repaired RTL | `3dbea1a` |
 | Estimator restart latency (`restart_cycles_max`) | at most 7 core cycles | 2 in the bench, and 2 from every state in which a stop took effect at 9, 11 and 13 taps (a sweep of stop edges on the RTL); a start during a stored subframe's first-estimate fill is ready only when that estimate is offered (open items) | sign-off bench on the repaired RTL | `3dbea1a` |
-| Bench on the final netlist (gatesim) | all runs pass | 22 of 22 on R12's synthesized and final netlists (11 runs, the repaired RTL); 20 of 20 on R7s's | R12, R7s | `03cf4e0`, `0c20706` |
-| Setup, routed, func | met at ss, tt, ff | R12 (port repairs, route before repair): -2.702 ns at ss on 16 interpolator endpoints, met at tt and ff: missed. R7s: +0.128 ns at ss, +4.416 at tt, +4.968 at ff | R12, R7s | `03cf4e0`, `0c20706` |
-| Hold, routed, func | met | R12: met at every corner in both modes. R7s: +0.389 ns at ss, +0.109 at tt, +0.014 at ff | R12, R7s | `03cf4e0`, `0c20706` |
-| Setup and hold, routed, shift | met | setup +8.991 ns at ss; hold +0.389 at ss, +0.076 at tt, +0.040 at ff, with the shift margins by clock tree | R7s | `0c20706` |
-| Recovery and removal, both modes | met | met at every corner in both modes, 17,226 asynchronous pins | R7s, `scripts/reset_timing.py` | `0c20706` |
-| Insertion delay (core, cfg / smp), routed, ss | 3.5 / 3.0 ns | 3.638, 3.949 / 3.168 ns: missed (R5p: 3.898, 4.367 / 3.222; V2b: 3.987, 3.615 / 3.654) | R7s, `scripts/clock_tree.tcl` | `0c20706` |
-| Skew within a domain and across core/cfg | 0.6 ns | core 0.609, cfg 0.783, smp 0.831; crossings -0.458 and +0.819 ns: missed (R5p: 0.904, 1.171, 0.878; -1.016 and +1.241) | R7s, `scripts/clock_tree.tcl` | `0c20706` |
-| Clock pin slew at tt | 150 ps | 148.96 ps, none of 17,226 pins over; sign-off's clocks check passes | R7s, `scripts/clock_slew.tcl` | `0c20706` |
-| Reset release spread per domain, ss | 1.5 ns | every release within 1.5 ns, largest 1.249 ns (estimator) | R7s, `scripts/reset_release.tcl` | `0c20706` |
-| Global route overflow | none | none | R7 | `8bf23bf` |
-| Detailed route | 0 violations within 2 h, no bound on passes | R12: 0 after pass 40, 2 h 16 min on 14 threads (over the 2 h aim). R7f: 0 after pass 19, 5,560 s on 11 threads | R12, R7f | `03cf4e0`, `f3bed5c` |
-| Routing, DRC | clean | R12: routing passes, DRC fails on one npc.2 spacing between abutting `o21ai_0` and `and2_0` cells: missed. R7s: 0 of 74,858 nets open, 0 shorts, 0 rule violations, DRC passes | R12, R7s | `03cf4e0`, `0c20706` |
-| LVS | clean | passes on R12 and R7s (the SRAMs as black boxes) | R12, R7s | `03cf4e0`, `0c20706` |
-| Antenna | clean | R12: 171 nets over the ratio, with the global route stage's guards and diodes and no repair of the routed design: missed. R7s: 586 nets, no diodes | R12, R7s | `03cf4e0`, `0c20706` |
-| Slew and capacitance | Liberty and SDC limits | R12: 145 slew pins over at ss in both modes, worst 1.31 ns against 0.75 at `_49480_/A1` on the interpolator's multiplier: missed. R7s: 357 at ss and 3 at tt, worst 1.269 ns at `core_free_reset_branch1_5/A` | R12, R7s | `03cf4e0`, `0c20706` |
-| Static IR drop per rail | at most 3% | 0.303% VDD (5.46 mV), 0.291% VSS (5.25 mV), fed at the 260 and 264 met5 strap-end pin shapes | R7s | `0c20706` |
-| Idle power ratio | at most 15% | 6.08% (7.597 over 124.889 mW, tt, sign-off's SPEF) | R7s, `scripts/idle_power.sh` | `0c20706` |
-| Flops behind clock gates | at least 90% | 99.0% (17,226 flops) | R7s, `scripts/gated_flops.tcl` | `0c20706` |
-| Starting utilization | 45% within 0.5 points | 45.42% | R7s, `scripts/utilization.tcl` | `0c20706` |
-| No unknown control output after reset | none | none, final netlist | R7s, `scripts/xcheck_reset.sh` | `0c20706` |
-| Scan flush of the final netlist | all chains | 16 of 16 | R7s, `scripts/scan_flush.sh` | `0c20706` |
-| Final netlist against the RTL (sign-off rtl) | proved | passed on R12's routed netlist against the repaired RTL, with 900 of 52,292 compare points resting on 20,000 random cycles, and on R7s's | R12, R7s | `03cf4e0`, `0c20706` |
-| Cells | the design's own estimate of 59,621 (first estimated at 38,000; specification, section Size) | 59,621 at synthesis (59,689 before the port repairs, 66,671 with the classic map in P8 to R6) | R12 | `3dbea1a` |
+| Bench on the final netlist (gatesim) | all runs pass | 22 of 22 on R13's synthesized and final netlists (11 runs, the repaired RTL) | R13 | `6ea8557` |
+| Setup, routed, func | met at ss, tt, ff | +0.095 ns at ss (`u_pss.best_root[0]` to `u_sss.countdown[14]`), +4.353 at tt, +4.933 at ff; R12: -2.702 ns at ss on the interpolator's coefficient paths, before they had two core periods | R13, R12 | `6ea8557`, `03cf4e0` |
+| Hold, routed, func | met | +0.172 ns at ss, +0.010 at tt, +0.002 at ff | R13 | `6ea8557` |
+| Setup and hold, routed, shift | met | setup +9.835 ns at ss; hold +0.172 at ss, +0.010 at tt, +0.002 at ff | R13 | `6ea8557` |
+| Recovery and removal, both modes | met | met at every corner in both modes, 16,437 asynchronous pins (removal +0.026 ns at tt, func, worst) | R13, `scripts/reset_timing.py` | `6ea8557` |
+| Insertion delay (core, cfg / smp), routed, ss | 3.5 / 3.0 ns | 3.786, 4.022 / 3.354 ns: missed (R7s: 3.638, 3.949 / 3.168) | R13, `scripts/clock_tree.tcl` | `6ea8557` |
+| Skew within a domain and across core/cfg | 0.6 ns | core 0.729, cfg 0.805, smp 0.876; crossings -0.362 and +0.902 ns: missed (R7s: 0.609, 0.783, 0.831; -0.458 and +0.819) | R13, `scripts/clock_tree.tcl` | `6ea8557` |
+| Clock pin slew at tt | 150 ps | 149.51 ps, none of 17,205 register clock pins over; sign-off's clocks check passes | R13, `scripts/clock_slew.tcl` | `6ea8557` |
+| Reset release spread per domain, ss | 1.5 ns | every release within 1.5 ns, largest 0.938 ns (estimator) | R13, `scripts/reset_release.tcl` | `6ea8557` |
+| Global route overflow | none | none | R13 | `6ea8557` |
+| Detailed route | 0 violations within 2 h, no bound on passes | 0 after pass 21, about 1 h 26 min on 14 threads (R12: pass 40, 2 h 16 min) | R13 | `6ea8557` |
+| Routing, DRC | clean | 0 of 74,576 nets open, 0 shorts, 0 rule violations; DRC passes (236 KLayout rules), with the one npc pair of the global route parted by `flow/npc.tcl` | R13 | `6ea8557` |
+| LVS | clean | passes (the SRAMs as black boxes) | R13 | `6ea8557` |
+| Antenna | clean | 150 nets over the ratio on the route before repair, worst 682 against 400 on `_02928_` into `u_est_store.read_late_data[3]`: missed (R12: 171) | R13 | `6ea8557` |
+| Slew and capacitance | Liberty and SDC limits | 67 slew pins over at ss in both modes, worst 0.955 ns against 0.75 at `smp_free_clk_line5_1/A`, none at tt or ff, no capacitance miss: missed (R12: 145) | R13 | `6ea8557` |
+| Static IR drop per rail | at most 3% | 0.310% VDD (5.59 mV), 0.296% VSS (5.34 mV), fed at the met5 strap-end pin shapes | R13 | `6ea8557` |
+| Idle power ratio | at most 15% | 6.65% (8.400 over 126.337 mW, tt, sign-off's SPEF) | R13, `scripts/idle_power.sh` | `6ea8557` |
+| Flops behind clock gates | at least 90% | 99.0% (17,205 flops) | R13, `scripts/gated_flops.tcl` | `6ea8557` |
+| Starting utilization | 45% within 0.5 points | 45.25% | R13, `scripts/utilization.tcl` | `6ea8557` |
+| No unknown control output after reset | none | none, final netlist | R13, `scripts/xcheck_reset.sh` | `6ea8557` |
+| Scan flush of the final netlist | all chains | 16 of 16 | R13, `scripts/scan_flush.sh` | `6ea8557` |
+| Final netlist against the RTL (sign-off rtl) | proved | passed on R13's routed netlist against the repaired RTL: 16,371 of 17,270 registers' next states proved, the rest resting on 64 random runs of 20,000 cycles | R13 | `6ea8557` |
+| Cells | the design's own estimate of 59,621 (first estimated at 38,000; specification, section Size) | 59,621 at synthesis (59,689 before the port repairs, 66,671 with the classic map in P8 to R6) | R12, R13 (same synthesis) | `3dbea1a`, `6ea8557` |
 | Starting utilization at the frozen outline | 45% | 45.42% at placement, passed | R7n, `scripts/check_floorplan.tcl` | `8bf23bf` |
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.9% of branches | sign-off on the repaired RTL | `3dbea1a` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100%; survivors 15 and 19 (`doc/testbench.rst`) | sign-off on the repaired RTL | `3dbea1a` |
 
-`make ci` passed from a clean checkout with an empty home folder at `03cf4e0`, in 1,450 s at the lowest priority beside a 14-thread detailed route, and before that at `c55a9a8` (the port repairs and the documents, 1,157 s) and `1964c53` (1,115 s). CI runs the flow through placement only, and the stages after it run in `make signoff`. The later commits change only documents, records and the README.
+`make ci` passed from a clean checkout with an empty home folder at `6ea8557` (the flow of R13), in 1,294 s at a lower priority beside a 14-thread detailed route, and before that at `03cf4e0` (1,450 s) and `c55a9a8` (1,157 s). CI runs the flow through placement only, and the stages after it run in `make signoff`. The later commits change the pending list, the hand-off views, the sign-off record, documents, run records and the README.
 
 Open items, beyond the misses in the table:
 
-- Neither the route nor its repair converges quickly where cells are added in the west strip. Runs R9 and R10 both ended the session with their stubborn violations there (`runs/route_19_grt_diodes.rst`). The strip's density, not the router's settings, is the cause to fix, with a new run from placement. The 20% slew margin of `flow/grt_finish.tcl` (3,980 resized cells, 303 buffers on R10) adds to the full rows and should be weighed with that fix. A route and its repair rounds must fit in one session, since the routed database read from disk does not route again. R12's route reached 0 violations only after pass 40 (2 h 16 min), its last shorts in the south band's fullest bin, and its repair round was not run.
-- The trees miss their insertion and skew aims (3.638, 3.949 and 3.168 ns, skews up to 0.831 ns, crossing +0.819 ns on R7s). `cfg_clk`'s five root pads (1.05 ns) come from padding to the core domains' mean at placement estimates, and tree nets route up to 2.2 times their planted lines, partly on met1 and met2. A tree padded and evened on a global route of its own nets has not been tried.
-- The density aims of the region plan are not met. R7's placement comes near them (10 bins over 60%), but the tree stage's gate copies, leaf delay cells and lines take it to 74 bins over 60% and the west strip to 71%, and global route ends at 96. Padding the registers at placement does not help (76 after the tree stage, probe D2), and the register file in the south band, as the plan has it, overfills that band (36 bins over 60% at placement against 10, probe D1) (`runs/route_19_grt_diodes.rst`). The south band's fill also shows in timing: on R11 and R12 the global route's estimate detours the interpolator multipliers' nets there after each repair, and setup at the end of global route reads -1.1 and -2.3 ns (`runs/route_20_port_repairs.rst`). Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
-- `handoff/` holds R7s's views (clean route, no diodes). `make views-check` passes on them at every corner (largest port window difference 1.8 ps at ss, 1.1 ps at tt, 1.0 ps at ff). The models are a late and an early Liberty file per corner, since OpenROAD's `write_timing_model` keeps only the latest path to each output and takes the capture insertion off setup arcs under a latency-free max delay (`tests/views/writer.sh`).
+- The routed design's repair does not converge quickly where cells are added in the west strip and the south band. R13's first repair round (guards on 14 nets, diodes and repairs on 340 more) still had 1,038 violations after pass 6, 343 of them in the west strip beside the southern read channel's west mouth, where `flow/fence.tcl` fixes the store's read selection registers, and 312 in the south band's bin at x 500 um; runs R9 and R10 ended alike (`runs/route_19_grt_diodes.rst`). So R13's antenna (150 nets) and slew (67 pins) misses are those of its route before repair. A route and its repair rounds must fit in one session, since the routed database read from disk does not route again; since `6ea8557` each round's route is kept as it ends. The density of those bins, not the router's settings, is the cause to fix.
+- The trees miss their insertion and skew aims (3.786, 4.022 and 3.354 ns, skews up to 0.876 ns, crossing +0.902 ns on R13). `cfg_clk`'s five root pads (1.05 ns) come from padding to the core domains' mean at placement estimates, and tree nets route up to 2.2 times their planted lines, partly on met1 and met2. A tree padded and evened on a global route of its own nets has not been tried.
+- The density aims of the region plan are not met. R7's placement comes near them (10 bins over 60%), but the tree stage's gate copies, leaf delay cells and lines take it to 74 bins over 60% and the west strip to 71%, and global route ends at 96. Padding the registers at placement does not help (76 after the tree stage, probe D2), and the register file in the south band, as the plan has it, overfills that band (36 bins over 60% at placement against 10, probe D1) (`runs/route_19_grt_diodes.rst`). The south band's fill also showed in timing: on R11 and R12 the global route's estimate detoured the interpolator multipliers' nets there after each repair, and setup at the end of global route read -1.1 and -2.3 ns (`runs/route_20_port_repairs.rst`). With the coefficient paths at two core periods R13's repairs there added less, and its fullest south band bins read 82, 78 and 67% at the end of global route against R12's 88, 94 and 85%; R13 still ends global route with 120 bins over 60% (`runs/route_21_multicycle.rst`). Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
+- `handoff/` holds R13's views (its route before repair), and sign-off's rebuilt check passes on them. `make views-check` has not run on them; it passed on R7s's at every corner (largest port window difference 1.8 ps at ss, 1.1 ps at tt, 1.0 ps at ff). The models are a late and an early Liberty file per corner, since OpenROAD's `write_timing_model` keeps only the latest path to each output and takes the capture insertion off setup arcs under a latency-free max delay (`tests/views/writer.sh`).
 - A start request that arrives while a stored subframe waits for its first estimate, with or without a stop waiting for that estimate, makes the estimator ready only when that estimate is offered, up to 18 core cycles after the request at 9 taps in a sweep on the RTL. The design review's DR7 counts the 7-cycle latency from a start that cancels a waiting stop, so that case stays open (`doc/design_review.rst`). `fft_ready` must stay low while stored values wait to be read, and the estimate does not exist before the fill ends, so no change to the link or the control alone makes it ready sooner.
 - The two surviving mutants (15 and 19) are explained in `doc/testbench.rst`.
 - The restart test with SDF delays ran with 5 restarts at ss and ff on R7n's routed netlist (route bounded after pass 8): no timing miss and no unknown value at either corner, once the SRAM monitors were armed at the first reset release as the flops' are (`runs/route_17_converged.rst`). The whole run of 100 restarts takes 7 to 10 hours in Icarus, so it has not been run with delays.
 - `tests/bench_checks/run.sh` shows the restart bound, the restart counts and the RS 2 stall counter failing on bad inputs; it is not part of `make ci`. `tests/clock_tree/run_tests.sh` ended all 8 cases as expected on R5p's final routed database. `tests/sdf/run_tests.sh` ended all 7 cases as expected on R7n's ff netlist.
-- No release 1.0: no run is signed off.
+- `scan_clk` reaches the `cfg_clk` mux's test input about 1.2 ns before the core and sample muxes' (0.552 against 1.724 and 1.882 ns at ss on R12, scratch timing run), so the register file's registers lead the shift mode's mean arrival. R13's shift port skew passes at 1.0608 ns against 1.2, but the flow does not balance the three mux inputs, and R12 missed by 2 ps.
+- No release 1.0: no run is signed off (R13 is OPEN on antenna and electrical).
 
 ## Tools
 
