@@ -1528,7 +1528,7 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - ``route_21_multicycle.rst``
    * - route-23 (R13)
      - ``6ea8557`` with grt-23's database
-     - detailed route on 14 threads: 0 violations after pass 21 (about 1 h 26 min), the last one a met1 short in the west strip beside the southern read channel's mouth; routing session's extraction: 150 nets over the antenna ratio, 67 slew misses; its first repair round still routing when sign-off started (1,038 violations after pass 6); the route before repair taken through ``make final gds`` and ``make views``
+     - detailed route on 14 threads: 0 violations after pass 21 (about 1 h 26 min), the last one a met1 short in the west strip beside the southern read channel's mouth; routing session's extraction: 150 nets over the antenna ratio, 67 slew misses; its first repair round still routing when sign-off started (1,038 violations after pass 6), and once routed it read -0.386 ns at ss (50 failing), 178 slew misses and 33 antenna nets, so it went no further; the route before repair taken through ``make final gds`` and ``make views``
      - +0.095 (ss, final stage)
      - 0
      - +0.002 (ff, ``core_clk``)

@@ -80,7 +80,7 @@ The route stage started at -0.186 ns on the estimate, within the flow's aim of 0
 
 R13's route reached 0 violations after pass 21, about 1 h 26 min after the stage started (R12: pass 40, 2 h 16 min). After pass 9, 522 of the 914 violations lay in two 100 um bins of the west strip at y 600 to 700 um (x 100 to 300 um), beside the southern read channel's west mouth, where ``flow/fence.tcl`` fixes the store's read selection registers, and 111 in the south band's bin at x 500 um. The last one, from pass 18 to 20, was a met1 short between VDD and ``net5389`` at (232.0, 644.4) um in that west strip bin.
 
-On the routing session's own extraction the route read setup +0.095 ns at ss with no failing endpoint, hold met at every corner (+0.002 ns at ff on ``core_clk``), 67 slew and capacitance misses and 150 nets over the antenna ratio. Its first repair round put guard buffers on 14 nets and diodes and repairs on 340 more, and its route of them began at 17,300 violations after pass 0 and stood at 1,038 after pass 6, 343 of them in the same west strip bin and 312 in the south band's bin at x 500 um. Sign-off could not wait for it: the route before repair (``6_2_1_route.odb``) went through ``make final gds`` as R13's route stage output (``build/S3f``), as R12's did.
+On the routing session's own extraction the route read setup +0.095 ns at ss with no failing endpoint, hold met at every corner (+0.002 ns at ff on ``core_clk``), 67 slew and capacitance misses and 150 nets over the antenna ratio. Its first repair round put guard buffers on 14 nets and diodes and repairs on 340 more, and its route of them began at 17,300 violations after pass 0 and stood at 1,038 after pass 6, 343 of them in the same west strip bin and 312 in the south band's bin at x 500 um. Sign-off could not wait for it: the route before repair (``6_2_1_route.odb``) went through ``make final gds`` as R13's route stage output (``build/S3f``), as R12's did. The round's route reached 0 violations at 04:25, about 1 h 35 min after it began, at the lowest priority from 03:17 beside the views and sign-off. The session's extraction for round 2 then read setup -0.386 ns at ss with 50 failing endpoints, hold met (+0.034 ns at ff), 178 slew and capacitance misses and 33 nets over the antenna ratio: the round took the antenna nets from 150 to 33 but lost setup and added slew misses on the routes of its changes. The session was stopped in round 2, and the round's database (``6_2_route_round_1.odb``) went no further.
 
 The views of R13's final database (``make views``, then ``make handoff``) replace R7s's in ``handoff/``. The abstract is unchanged; the models and the hand-off constraints change with the route. The hand-off constraints leave out the two multicycle statements, which name only the block's own pins (``flow/views_sdc.tcl``). ``make views-check`` was not run on them.
 

@@ -81,7 +81,7 @@ The routed layout of run R13, the port repairs routed to 0 violations with the g
 
 Open items, beyond the misses in the table:
 
-- The routed design's repair does not converge quickly where cells are added in the west strip and the south band. R13's first repair round (guards on 14 nets, diodes and repairs on 340 more) still had 1,038 violations after pass 6, 343 of them in the west strip beside the southern read channel's west mouth, where `flow/fence.tcl` fixes the store's read selection registers, and 312 in the south band's bin at x 500 um; runs R9 and R10 ended alike (`runs/route_19_grt_diodes.rst`). So R13's antenna (150 nets) and slew (67 pins) misses are those of its route before repair. A route and its repair rounds must fit in one session, since the routed database read from disk does not route again; since `6ea8557` each round's route is kept as it ends. The density of those bins, not the router's settings, is the cause to fix.
+- The routed design's repair does not converge quickly where cells are added in the west strip and the south band. R13's first repair round (guards on 14 nets, diodes and repairs on 340 more) still had 1,038 violations after pass 6, 343 of them in the west strip beside the southern read channel's west mouth, where `flow/fence.tcl` fixes the store's read selection registers, and 312 in the south band's bin at x 500 um; runs R9 and R10 ended alike (`runs/route_19_grt_diodes.rst`). That round's route reached 0 violations after about 1 h 35 min, and then read setup -0.386 ns at ss (50 failing endpoints), 178 slew and capacitance misses and 33 antenna nets: fewer antenna nets, but setup and slew lost on the routes of its changes. So R13's sign-off ran on its route before repair, and its antenna (150 nets) and slew (67 pins) misses are those of that route. A route and its repair rounds must fit in one session, since the routed database read from disk does not route again; since `6ea8557` each round's route is kept as it ends. The density of those bins, not the router's settings, is the cause to fix.
 - The trees miss their insertion and skew aims (3.786, 4.022 and 3.354 ns, skews up to 0.876 ns, crossing +0.902 ns on R13). `cfg_clk`'s five root pads (1.05 ns) come from padding to the core domains' mean at placement estimates, and tree nets route up to 2.2 times their planted lines, partly on met1 and met2. A tree padded and evened on a global route of its own nets has not been tried.
 - The density aims of the region plan are not met. R7's placement comes near them (10 bins over 60%), but the tree stage's gate copies, leaf delay cells and lines take it to 74 bins over 60% and the west strip to 71%, and global route ends at 96. Padding the registers at placement does not help (76 after the tree stage, probe D2), and the register file in the south band, as the plan has it, overfills that band (36 bins over 60% at placement against 10, probe D1) (`runs/route_19_grt_diodes.rst`). The south band's fill also showed in timing: on R11 and R12 the global route's estimate detoured the interpolator multipliers' nets there after each repair, and setup at the end of global route read -1.1 and -2.3 ns (`runs/route_20_port_repairs.rst`). With the coefficient paths at two core periods R13's repairs there added less, and its fullest south band bins read 82, 78 and 67% at the end of global route against R12's 88, 94 and 85%; R13 still ends global route with 120 bins over 60% (`runs/route_21_multicycle.rst`). Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
 - `handoff/` holds R13's views (its route before repair), and sign-off's rebuilt check passes on them. `make views-check` has not run on them; it passed on R7s's at every corner (largest port window difference 1.8 ps at ss, 1.1 ps at tt, 1.0 ps at ff). The models are a late and an early Liberty file per corner, since OpenROAD's `write_timing_model` keeps only the latest path to each output and takes the capture insertion off setup arcs under a latency-free max delay (`tests/views/writer.sh`).
