@@ -77,7 +77,7 @@ The routed layout of run R13, the port repairs routed to 0 violations with the g
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.9% of branches | sign-off on the repaired RTL | `3dbea1a` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100%; survivors 15 and 19 (`doc/testbench.rst`) | sign-off on the repaired RTL | `3dbea1a` |
 
-`make ci` passed from a clean checkout with an empty home folder at `6ea8557` (the flow of R13), in 1,294 s at a lower priority beside a 14-thread detailed route, and before that at `03cf4e0` (1,450 s) and `c55a9a8` (1,157 s). CI runs the flow through placement only, and the stages after it run in `make signoff`. The later commits change the pending list, the hand-off views, the sign-off record, documents, run records and the README.
+`make ci` passed from a clean checkout with an empty home folder at `8d961b6` (R13's sign-off, views and records), in 1,214 s, and before that at `6ea8557` (the flow of R13, 1,294 s at a lower priority beside a 14-thread detailed route) and `03cf4e0` (1,450 s). CI runs the flow through placement only, and the stages after it run in `make signoff`. The later commits change only the README and run records.
 
 Open items, beyond the misses in the table:
 
