@@ -185,7 +185,7 @@ Both core links use valid and ready. A transfer takes place on a rising edge of 
 
 The FFT delivers rows of 1,200 subcarriers in order 0 to 1199, and ``fft_first`` is high with subcarrier 0 only. Within an MBSFN subframe the rows arrive in order of symbol, then antenna. The estimator uses the rows of symbols 2, 6 and 10 and accepts and discards rows of every other symbol. Within one subframe the six rows of symbols 2, 6 and 10 must all arrive, and their ``fft_subframe`` must be equal. A row whose first word lacks ``fft_first`` is not defined.
 
-The estimator sends 24,000 estimates for each subframe, in order of symbol (2 to 11), antenna (0, 1) and subcarrier (0 to 1199). Output of a subframe starts once its row of symbol 10, antenna 1, is stored, and never waits on the FFT link after that. With no earlier output in progress, its first estimate is offered 22, 23 or 24 ``core_clk`` cycles after the last word of that row is accepted, for ``FREQ_TAPS`` of 9, 11 or 13. With ``est_ready`` held high, one estimate leaves in every cycle, so the first and last estimates of a subframe are exactly 23,999 cycles apart.
+The estimator sends 24,000 estimates for each subframe, in order of symbol (2 to 11), antenna (0, 1) and subcarrier (0 to 1199). Output of a subframe starts once its row of symbol 10, antenna 1, is stored, and never waits on the FFT link after that. With no earlier output in progress, its first estimate is offered at most 22, 23 or 24 ``core_clk`` cycles after the last word of that row is accepted, for ``FREQ_TAPS`` of 9, 11 or 13. With ``est_ready`` held high, one estimate leaves in every cycle, so the first and last estimates of a subframe are exactly 23,999 cycles apart.
 
 ``fft_ready`` also falls while a write would overwrite a stored value that the output of the previous subframe still has to read. It rises again as soon as that value has been read.
 
