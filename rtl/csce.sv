@@ -167,6 +167,7 @@ module csce #(
   logic [3:0]   estimate_symbol;
   logic         last_sent;
   logic         est_pending;
+  logic         est_output_pending;
   logic         est_subframe_toggle;
   logic         est_stop_req;
   logic         est_stop_ack;
@@ -525,6 +526,7 @@ module csce #(
     .coefficients     (coefficients),
     .spread_class     (spread_class),
     .subframe_stored  (subframe_stored),
+    .row_written      (write_valid),
     .writable_words_0 (writable_words_0),
     .writable_words_1 (writable_words_1),
     .read_valid       (read_valid),
@@ -541,7 +543,8 @@ module csce #(
     .estimate_antenna (estimate_antenna),
     .estimate_symbol  (estimate_symbol),
     .last_sent        (last_sent),
-    .pending          (est_pending),
+    .pending          (est_output_pending),
+    .subframe_pending (est_pending),
     .subframe_toggle  (est_subframe_toggle)
   );
 
@@ -566,7 +569,7 @@ module csce #(
     .est_sym          (est_sym),
     .stop_req         (est_stop_req),
     .fft_ready        (fft_ready),
-    .output_pending   (est_pending),
+    .output_pending   (est_output_pending),
     .stop_ack         (est_stop_ack)
   );
 

@@ -8,6 +8,7 @@ module est_interp #(
   input  logic [767:0] coefficients,
   input  logic [2:0]   spread_class,
   input  logic         subframe_stored,
+  input  logic         row_written,
 
   // free words per antenna
   output logic [9:0]   writable_words_0,
@@ -32,6 +33,7 @@ module est_interp #(
   input  logic         last_sent,
 
   output logic         pending,
+  output logic         subframe_pending,
   output logic         subframe_toggle
 );
 
@@ -496,18 +498,26 @@ module est_interp #(
   assign estimate_symbol  = 4'd2 + 4'(output_row[4:1]);
 
   // Track open subframes
+  // pending is high from the storing of a subframe's last RS row until its
+  // last estimate is accepted; link_tx's stop waits on it. subframe_pending
+  // is also high from the first stored RS row of a subframe until its last
+  // row is stored; the schedule stop and STATUS[5] use it.
   logic [1:0] open_subframes;
+  logic       rows_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_subframes  <= '0;
+      rows_open       <= 1'b0;
       subframe_toggle <= 1'b0;
     end else begin
       open_subframes  <= open_subframes + 2'(subframe_stored) - 2'(last_sent);
+      rows_open       <= (rows_open || row_written) && !subframe_stored;
       subframe_toggle <= subframe_toggle ^ last_sent;
     end
   end
 
-  assign pending = open_subframes != 2'd0;
+  assign pending          = open_subframes != 2'd0;
+  assign subframe_pending = pending || rows_open;
 
 endmodule

@@ -75,8 +75,24 @@ module pss_search
   logic [13:0] sample_count;
   logic        sample_last;
 
+  // The FIFO's read side runs on the free core clock and takes a word in
+  // every search clock cycle in which fifo_ready is high. The search clock
+  // runs for two edges while the domain's reset synchronizer still holds
+  // this unit in reset, so fifo_ready stays low until the first edge after
+  // the reset is released, and no word is taken that the search does not see.
+  logic        out_of_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_of_reset <= 1'b0;
+    end else begin
+      out_of_reset <= 1'b1;
+    end
+  end
+
   assign clearing    = clear_count != 6'd0;
-  assign fifo_ready  = (phase == 5'd0) && !stepping && !clearing && !fifo_flush && !new_window && !stop_req;
+  assign fifo_ready  = out_of_reset && (phase == 5'd0) && !stepping && !clearing && !fifo_flush && !new_window
+                    && !stop_req;
   assign take        = fifo_ready && fifo_valid;
   assign sample_last = sample_count >= window_last;
 
