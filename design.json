@@ -85,7 +85,8 @@
       "+test=reset",
       "+test=stall",
       "+test=dr1",
-      "+test=regs"
+      "+test=regs",
+      "+test=boundary"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2579,7 +2579,11 @@ module csce_tb;
   // FIFO wake after each reset with the search stopped
   task automatic fifo_wake_after_reset();
     logic [31:0] overflow;
+    logic [31:0] events;
+    logic [31:0] metric;
+    logic [31:0] index;
     longint group;
+    longint peak;
     int reads;
     int held;
 
@@ -2613,17 +2617,40 @@ module csce_tb;
     // stop the sample domain, so that the flush of core_rst_n waits for smp_clk
     command_only(CMD_SMP_STOP);
     wait_status(STATUS_SAMPLE_RUNNING, 32'h0, 400, "sample domain after smp_stop");
+    held = random_range(4, 30);
     cfg_drive_point();
     #1;
     core_rst_n = 1'b0;
-    wait_cycles(16);
+    wait_cycles(held);
     cfg_drive_point();
     core_rst_n = 1'b1;
     wait_status(STATUS_CORE_READY | STATUS_ALL_RUNNING, STATUS_CORE_READY, 100, "domains after core_rst_n");
+
+    // Restart the stream so that the peak of expected window 1 is the last
+    // word of the first window of the restarted capture. The FIFO wake
+    // starts the search, whose first window must begin with word 0.
+    write_register(ADDR_WINDOW, 32'(SMP_RESET_WINDOW));
+    write_register(ADDR_EVENTS, EVENT_ALL);
+    peak = longint'(search_window) + longint'(line_index(search_expected[1], expected_root));
+    smp_next = (peak - (SMP_RESET_WINDOW - 1)) * GROUP_SAMPLES;
+    smp_stop_index = smp_next;
     command_only(CMD_SMP_START);
     wait_status(STATUS_SAMPLE_RUNNING, STATUS_SAMPLE_RUNNING, 100, "sample domain after smp_start");
-    note("core_rst_n with the sample domain stopped, then smp_start");
+    note($sformatf("core_rst_n held %0d core_clk cycles with the sample domain stopped, then smp_start", held));
     wake_at_seven("core_rst_n", 32'h0);
+    pause_stream_at((peak + 1) * GROUP_SAMPLES);
+    wait_cycles(200);
+    read_register(ADDR_EVENTS, events);
+    if ((events & EVENT_WINDOW_DONE) == 0)
+      fail($sformatf("no window done after %0d words written since core_rst_n and a window of %0d: words were lost at the FIFO wake",
+                     SMP_RESET_WINDOW, SMP_RESET_WINDOW));
+    read_register(ADDR_PSS_METRIC + 12'(8 * expected_root), metric);
+    read_register(ADDR_PSS_INDEX + 12'(8 * expected_root), index);
+    if (metric != {9'b0, line_metric(search_expected[1], expected_root)} || index != 32'(SMP_RESET_WINDOW - 1))
+      fail($sformatf("first window after core_rst_n and the FIFO wake: PSS_METRIC %0d PSS_INDEX %0d, expected %0d and %0d with the window starting at word 0",
+                     metric, index, line_metric(search_expected[1], expected_root), SMP_RESET_WINDOW - 1));
+    check_register(ADDR_OVERFLOW, 32'h0, "OVERFLOW after the first window after core_rst_n");
+    note($sformatf("first window after core_rst_n starts with word 0: PSS_METRIC %0d at index %0d", metric, index));
   endtask
 
   task automatic run_reset();
@@ -2966,6 +2993,85 @@ module csce_tb;
     note($sformatf("RS 2 rows waited %0d cycles for the previous output, %0d of them with est_ready low",
                    rs2_wait_cycles, rs2_stall_cycles));
     note($sformatf("%0d estimate restarts, worst latency %0d cycles", restart_count, restart_worst));
+    pass();
+  endtask
+
+  //------------------------------------------------------------------
+  // boundary: a schedule stop at a subframe boundary with the subframe's RS
+  // rows partly stored waits for the rest of the rows and the last estimate
+
+  // Estimates of the cut subframe must all have left by this many cycles
+  // after the boundary: the rows left to store and 24,000 estimates at one
+  // a cycle, with room for the slot guard. A stop that acted at the boundary
+  // would hold the rows until the next scheduled start, nine subframes on.
+  localparam longint BOUNDARY_LAST_LIMIT = 40000;
+
+  task automatic run_boundary();
+    logic [31:0] status;
+    longint subframe_edge;
+    longint boundary;
+    longint limit;
+    longint taken_at_boundary;
+    int lead;
+    int s;
+
+    watchdog_cycles = 2 * SUBFRAME_CYCLES + BOUNDARY_LAST_LIMIT + 20000;
+    load_estimator_case("workload");
+    reset_and_identify();
+    configure_estimator();
+
+    // schedule only the case's first subframe and restart the timer there
+    s = subframe_number[0];
+    write_register(ADDR_SCHEDULE, 32'h1 << s);
+    write_register(ADDR_CTRL, CTRL_RESET | CTRL_SCHED_EN);
+    write_register(ADDR_SUBFRAME, 32'(s) << 28);
+    subframe_edge = write_edge + 1;
+    boundary = subframe_edge + longint'(SUBFRAME_CYCLES);
+    wait_status(STATUS_EST_RUNNING, STATUS_EST_RUNNING, 100, "estimator at the scheduled subframe");
+    note($sformatf("SCHEDULE 0x%03h, subframe %0d restarted at edge %0d, next subframe at edge %0d", 32'h1 << s, s,
+                   subframe_edge, boundary));
+
+    // offer the six RS rows of that subframe back to back, shortly before its end
+    lead = random_range(3000, 5000);
+    est_ready_want = 1'b1;
+    while (core_cycle < boundary - longint'(lead))
+      wait_cycles(1);
+    limit = longint'(subframe_first_row[1]) * ROW_WORDS;
+    start_fft_back_to_back(limit);
+    note($sformatf("RS rows offered from edge %0d, %0d cycles before the unscheduled subframe", core_cycle, lead));
+
+    // at the boundary the rows must be partly stored, else the case is not met
+    while (core_cycle < boundary)
+      wait_cycles(1);
+    taken_at_boundary = fft_taken;
+    if (taken_at_boundary < ROW_WORDS || taken_at_boundary >= limit)
+      fail($sformatf("%0d of %0d FFT words taken at the boundary, expected the rows partly stored",
+                     taken_at_boundary, limit));
+    note($sformatf("%0d of %0d FFT words taken at the boundary", taken_at_boundary, limit));
+
+    // the schedule stop waits with output pending
+    wait_cycles(random_range(20, 200));
+    read_register(ADDR_STATUS, status);
+    if ((status & (STATUS_EST_RUNNING | STATUS_OUTPUT_PENDING)) != (STATUS_EST_RUNNING | STATUS_OUTPUT_PENDING))
+      fail($sformatf("STATUS 0x%08h after the boundary with the rows partly stored, expected the estimator running with output pending",
+                     status));
+
+    // every row taken and every estimate sent, then the stop acts
+    wait_estimates(SUBFRAME_ESTIMATES, boundary + BOUNDARY_LAST_LIMIT - core_cycle,
+                   "estimates of the subframe cut by the boundary");
+    if (fft_taken != limit)
+      fail($sformatf("%0d FFT words taken, expected %0d", fft_taken, limit));
+    note($sformatf("last estimate of the cut subframe at edge %0d, %0d cycles after the boundary", last_transfer_edge,
+                   last_transfer_edge - boundary));
+    wait_status(STATUS_EST_RUNNING, 32'h0, 100, "estimator after the last estimate under a schedule stop");
+    est_expect_stopped = 1'b1;
+    read_register(ADDR_STATUS, status);
+    if ((status & STATUS_OUTPUT_PENDING) != 0)
+      fail($sformatf("STATUS 0x%08h after the stop, expected no output pending", status));
+    wait_cycles(1000);
+    check_register(ADDR_EST_COUNT, 32'h1, "EST_COUNT after the cut subframe");
+    if (estimate_index != SUBFRAME_ESTIMATES)
+      fail($sformatf("%0d estimates, expected %0d", estimate_index, SUBFRAME_ESTIMATES));
     pass();
   endtask
 
@@ -3889,6 +3995,7 @@ module csce_tb;
       "stall": selected_test = 5;
       "dr1": selected_test = 6;
       "regs": selected_test = 7;
+      "boundary": selected_test = 8;
       default: begin
         clocks_on = 1'b1;
         fail($sformatf("unknown test '%s'", test_name));
@@ -3930,6 +4037,11 @@ module csce_tb;
   initial begin : regs_test
     wait (selected_test == 7);
     run_regs();
+  end
+
+  initial begin : boundary_test
+    wait (selected_test == 8);
+    run_boundary();
   end
 
 endmodule

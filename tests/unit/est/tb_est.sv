@@ -72,6 +72,7 @@ module tb_est #(
   logic [767:0] coefficients = '0;
   logic [2:0]   spread_class;
   logic         pending;
+  logic         subframe_pending;
   logic         subframe_toggle;
 
   logic         word_valid;
@@ -180,6 +181,7 @@ module tb_est #(
     .coefficients     (coefficients),
     .spread_class     (spread_class),
     .subframe_stored  (subframe_stored),
+    .row_written      (write_valid),
     .writable_words_0 (writable_words_0),
     .writable_words_1 (writable_words_1),
     .read_valid       (read_valid),
@@ -197,6 +199,7 @@ module tb_est #(
     .estimate_symbol  (estimate_symbol),
     .last_sent        (last_sent),
     .pending          (pending),
+    .subframe_pending (subframe_pending),
     .subframe_toggle  (subframe_toggle)
   );
 
@@ -656,6 +659,9 @@ module tb_est #(
     end
     if (pending) begin
       fail("pending still high after the last estimate");
+    end
+    if (subframe_pending) begin
+      fail("subframe_pending still high after the last estimate");
     end
     if (ready_mode == 2 && blocked_cycles < stall_cycles / 2) begin
       fail($sformatf("slot guard held the FFT link for only %0d cycles", blocked_cycles));
