@@ -136,7 +136,7 @@ The compensation filter raises the response at the edge of the synchronization s
 Sample FIFO
 ~~~~~~~~~~~
 
-The FIFO has 16 words of 48 bits in flip-flops, with Gray-coded 5-bit pointers. The words have no reset, so a reset of one side never changes a word that the other side may be reading. The read side runs on the free core clock, so that the FIFO level seen by control keeps counting while the search domain is stopped, and its read pointer advances only in cycles in which the search clock runs. The write pointer is synchronized into ``core_clk`` by three flip-flops, and the read pointer into the sample domain by three flip-flops.
+The FIFO has 16 words of 48 bits in flip-flops, with Gray-coded 5-bit pointers. The words have no reset, so a reset of one side never changes a word that the other side may be reading. The read side runs on the free core clock, so that the FIFO level seen by control keeps counting while the search domain is stopped, and its read pointer advances only in cycles in which the search clock runs and the search engine is ready. The search engine holds its ready low until the first search clock edge after its domain's reset synchronizer releases it, so the words read are exactly those that the engine takes, also when a start or the FIFO wake first opens the search clock after a reset. The write pointer is synchronized into ``core_clk`` by three flip-flops, and the read pointer into the sample domain by three flip-flops.
 
 Either reset empties the FIFO without disturbing the other side asynchronously. Each side keeps a flush request that is set by its own reset (and on the read side also by a flush command from the search engine) and is passed to the other side through ``sync_2ff``. The other side clears its own pointer synchronously and answers with an acknowledge through ``sync_2ff``. A side with a request or an acknowledge outstanding neither reads nor writes, and the read side reports the FIFO as empty. The pointer synchronizers have one stage more than the request synchronizers, so a pointer that was cleared before the acknowledge was sent is seen as cleared by the time the acknowledge arrives.
 
@@ -314,7 +314,7 @@ Link buffers
 
 ``link_rx`` is a two-entry registered skid buffer between the FFT port and the extractor, so ``fft_ready`` comes from a register. ``link_tx`` is a two-entry registered skid buffer between the interpolator and the estimate port, so ``est_valid``, ``est_data`` and the sideband come from registers. The interpolator's read pipeline issues reads only when its output buffer has room for every read in flight, so back-pressure from ``est_ready`` never loses an estimate.
 
-``link_tx`` also answers the estimator's stop request, and offers no new estimate while the request stands. It acknowledges once ``fft_ready`` and ``est_valid`` are both low and, while output is pending, only once an estimate is held in its first entry. A stop that arrives while the interpolator fills its pipeline for a subframe's first estimate therefore lets the fill finish, and a restart offers that estimate on the first edge of the estimator clock.
+``link_tx`` also answers the estimator's stop request, and offers no new estimate while the request stands. It acknowledges once ``fft_ready`` and ``est_valid`` are both low and, while a subframe whose six RS rows are all stored has estimates left to send, only once an estimate is held in its first entry. A subframe whose rows are only partly stored does not hold the acknowledge, so a register stop never waits for rows on the link that it has stopped. A stop that arrives while the interpolator fills its pipeline for a subframe's first estimate therefore lets the fill finish, and a restart offers that estimate on the first edge of the estimator clock.
 
 Register file
 ~~~~~~~~~~~~~
@@ -358,7 +358,7 @@ cfg phase. ``cfg_clk`` rising edges coincide with every other ``core_clk`` risin
 
 Stop and restart. Each gated domain has an enable register on its free clock, placed next to its root gate, with no logic between the register and the gate. A stop request is passed to the domain, which answers with a stop acknowledge once it is at its clean point. The enable register then clears. A start request sets the enable register in the next cycle and withdraws any pending stop request. The enable of the sample domain is also cleared, synchronously on the free ``smp_clk``, at the third edge after ``smp_clk_valid`` falls (two synchronizer stages and the enable register), and the clear is held off in test mode. On the way back the enable sets at the third edge after ``smp_clk_valid`` rises and the first gated edge comes at the fourth, within the 8 guard cycles. Capture's stop acknowledge resets to 1, so the sample domain stays stopped after reset until the first start.
 
-Commands and events. Commands and ``SUBFRAME`` loads are taken only at the first core edge of their cfg cycle. Held events are cleared at core edges that coincide with cfg edges. A schedule stop waits while the estimator has output pending, from the storing of a subframe's last RS row until its last estimate is accepted, and any start cancels it. The FIFO wake acts only when the search is stopped and no flush is pending, and it counts only words written since the last flush. The new-window pulse is given on the first search start after a stop during which FIFO writes were disabled.
+Commands and events. Commands and ``SUBFRAME`` loads are taken only at the first core edge of their cfg cycle. Held events are cleared at core edges that coincide with cfg edges. A schedule stop waits while the estimator has output pending, from the first stored RS row of a subframe until its last estimate is accepted, and any start cancels it. The FIFO wake acts only when the search is stopped and no flush is pending, and it counts only words written since the last flush. The new-window pulse is given on the first search start after a stop during which FIFO writes were disabled.
 
 Reset synchronizers. Each reset port drives a ``reset_sync`` for every domain that it resets: ``core_rst_n`` for core free, search and estimator; ``smp_rst_n`` for sample free and sample; ``cfg_rst_n`` for cfg. Each is clocked by its own domain's clock, behind the root gate for a gated domain, so a gated domain leaves reset only once its clock runs. In test mode ``reset_sync`` passes the port straight through. The core free reset also clears ``core_ready_cfg`` in the register file, a ``cfg_clk`` register whose release is timed as a core-to-cfg path.
 

@@ -6,7 +6,7 @@ The testbench ``tb/csce_tb.sv`` drives ``csce`` through its ports only. It gener
 Runs
 ----
 
-The sign-off command runs the testbench once for each entry of ``bench.plusargs`` in ``design.json`` and adds ``+period_ns`` last. You can run them all outside sign-off with ``bash scripts/run_bench.sh``. The times below are the Verilator wall-clock times of one run of that script beside layout runs, 21.9 s in all, and sign-off's own runs of the same commit took 23.5 s together.
+The sign-off command runs the testbench once for each entry of ``bench.plusargs`` in ``design.json`` and adds ``+period_ns`` last. You can run them all outside sign-off with ``bash scripts/run_bench.sh``. The times below are the Verilator wall-clock times of one run of that script at commit ``2eb5ca3``, beside a layout run, 13.4 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -16,34 +16,37 @@ The sign-off command runs the testbench once for each entry of ``bench.plusargs`
      - Time
    * - ``+test=workload``
      - three subframes at symbol timing with the search at full load, ``est_subframe_cycles``, the schedule stop
-     - 5.36 s
+     - 2.68 s
    * - ``+test=search``
      - every window and SSS result of the cell case, then a new window start on the last decoding step of an SSS job
-     - 3.26 s
+     - 2.00 s
    * - ``+test=search +case=edge``
      - the same for the edge case (a second cell, an SSS that matches no N_ID1)
-     - 2.09 s
+     - 1.08 s
    * - ``+test=search +case=near``
      - the same for the near case (two cells in antiphase whose best even-search shifts lie close)
-     - 2.00 s
+     - 0.90 s
    * - ``+test=search +case=overlap``
      - the same for the overlap case (SSS recordings that start 6 and 1 samples after the one before ends)
-     - 2.10 s
+     - 1.14 s
    * - ``+test=restart +seed=1``, ``+seed=2``
      - 100 stops and restarts of each domain against the others, the estimator restart latency, the search restarted with stale FIFO words
-     - 1.90 s, 1.42 s
+     - 1.21 s, 1.28 s
    * - ``+test=reset``
-     - each reset alone in mid-traffic, ``core_rst_n`` just after the AXI ready signals rise, ``smp_rst_n`` swept across the search's read of a PSS peak's word, the FIFO wake after ``smp_rst_n`` and after ``core_rst_n``
-     - 2.08 s
+     - each reset alone in mid-traffic, ``core_rst_n`` just after the AXI ready signals rise, ``smp_rst_n`` swept across the search's read of a PSS peak's word, the FIFO wake after ``smp_rst_n`` and after ``core_rst_n``, and the first window after that wake, which must begin with the first word of the restarted capture
+     - 1.18 s
    * - ``+test=stall``
      - long ``est_ready`` stalls across the next subframe's symbol 2, the schedule stop during a stalled output, an estimator stop and restart before a stored subframe's first estimate, refused samples
-     - 1.17 s
+     - 0.83 s
    * - ``+test=dr1``
      - the static two-path channel case
-     - 0.43 s
+     - 0.28 s
    * - ``+test=regs``
      - reset values, strobes, unmapped addresses, accesses at both cfg phases, FIFO wake and resets
-     - 0.11 s
+     - 0.04 s
+   * - ``+test=boundary``
+     - a schedule stop at a subframe boundary with the subframe's RS rows partly taken: the estimator keeps running with ``STATUS[5]`` high, takes the rest of the rows, sends all 24,000 estimates within 40,000 cycles of the boundary, then stops
+     - 0.75 s
 
 Plusargs
 --------
@@ -86,6 +89,8 @@ The run also fails if a stop request is not handed over on the edge meant for it
 
 Checks seen failing
 -------------------
+
+One check of the boundary run judges the stimulus: at the boundary the rows must be partly taken. A scratch copy of the testbench of commit ``2eb5ca3`` that offers the rows 100 to 200 cycles before the boundary failed on it with ``BENCH FAIL 122 of 9600 FFT words taken at the boundary, expected the rows partly stored``; ``tests/bench_checks/run.sh`` does not run that case.
 
 Three checks of the restart and stall runs judge the stimulus rather than the design: the length of the restart phase (at most 50,000 core cycles), the restart counts of each domain, and the cycles that an RS 2 row of the next subframe waits on the slot guard while ``est_ready`` is low. A correct design passes them on every seed, so ``tests/bench_checks/run.sh`` gives each a bad input and expects the run to fail on that check first, with its own message. It builds the testbench with Verilator from the files of ``design.json`` into ``build/bench_checks``, runs every case from the root of the repository, and runs the passing counterpart of each bad input as well. You run it with ``PDK_ROOT`` set::
 
