@@ -166,7 +166,7 @@ Each sample takes at most 34 core cycles: 32 cycles for the 32 taps of every seg
 SSS detector
 ~~~~~~~~~~~~
 
-At the end of each window the detector takes the best root u* and its index i*. The SSS symbol of that cell lies D samples before the PSS symbol, with D = 137 for the normal cyclic prefix and D = 160 for the extended one (``CTRL.cp_extended``). The detector waits for the next occurrence, one window later, and records the 128 samples starting at global sample g = n* - 127 - D + W, where n* is the global number of the sample with index i*. If g is already past when the window ends, the detector adds W until the sample is still to come. Only the sign bits of I and Q of each antenna are recorded (128 x 4 bits).
+At the end of each window the detector takes the best root u* and its index i*, and in the next cycle starts its count to the recording from that stored index. The SSS symbol of that cell lies D samples before the PSS symbol, with D = 137 for the normal cyclic prefix and D = 160 for the extended one (``CTRL.cp_extended``). The detector waits for the next occurrence, one window later, and records the 128 samples starting at global sample g = n* - 127 - D + W, where n* is the global number of the sample with index i*. If g is already past when the window ends, the detector adds W until the sample is still to come. Only the sign bits of I and Q of each antenna are recorded (128 x 4 bits).
 
 Then, for each antenna, it computes the 62 DFT bins of the recorded symbol at subcarriers k = -31 to -1 and 1 to 31:
 

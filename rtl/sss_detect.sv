@@ -80,6 +80,7 @@ module sss_detect
   // Recorder states
   typedef enum logic [2:0] {
     RECORD_IDLE,
+    RECORD_START,
     RECORD_LOAD,
     RECORD_WAIT,
     RECORD_ARM,
@@ -104,7 +105,11 @@ module sss_detect
   // Count from the window end to sample g + 125, with g = n* - 127 - D + W
   // The count i* - 1 - D is the distance from the last sample of the window
   // to g + 125. While it is below 126, g is past and a window length is added.
-  assign countdown_start = 15'(add_carry(16'(window_index), cp_extended ? 16'(-(1 + 160)) : 16'(-(1 + 137)), 1'b0));
+  // The count starts from the recorded index, a cycle after the window end,
+  // so that no path runs from the PSS bank's result registers through the
+  // adder: the next sample strobe comes at least 32 cycles after the window
+  // end, and the start and load cycles take at most four.
+  assign countdown_start = 15'(add_carry(16'(record_index), cp_extended ? 16'(-(1 + 160)) : 16'(-(1 + 137)), 1'b0));
 
   // Copy the record from the PSS history during the steps of sample g + 127
   // The strobe of a sample comes 48 cycles after the bank takes it, so the
@@ -121,12 +126,15 @@ module sss_detect
     end else if (restart) begin
       record_state <= RECORD_IDLE;
     end else if (window_end && (record_state == RECORD_IDLE)) begin
-      record_state <= RECORD_LOAD;
-      countdown    <= countdown_start;
+      record_state <= RECORD_START;
       record_root  <= window_root;
       record_index <= window_index;
     end else begin
       case (record_state)
+        RECORD_START: begin
+          countdown    <= countdown_start;
+          record_state <= RECORD_LOAD;
+        end
         RECORD_LOAD: begin
           if (countdown_past) begin
             countdown <= 15'(add_carry(16'(countdown), 16'(window_size), 1'b0));
