@@ -36,6 +36,19 @@ check_antennas
 if {[ant::antenna_violation_count] > 0} {
   guard_antennas guards_3 2 macros
   estimate_parasitics -global_routing
+
+  # Repair slew again on the guards' input nets
+  # Each guard's input takes the long run that the guard is there for, and
+  # the slew repair above came before the guards, so nothing repaired
+  # those nets: R13's sign-off read its second worst slew at ss on a
+  # guard's input (antenna_guard_guards_3_129101/A, 0.879 ns against 0.75).
+  set before [cell_places]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set freed [free_held]
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
+  hold_again $freed
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  legalize_repair repair_design_guards $before
 }
 
 # Repair setup and hold on the routes of the new buffers
