@@ -94,10 +94,28 @@ proc npc_free {spans cells x1 x2 self} {
   return 1
 }
 
+# Tell whether a cell's new neighbours on each side, if abutting, make no failing pair
+# Each neighbour is an empty string or a list {x1 x2 inst}, and the cell
+# would span [x1, x2).
+proc npc_clear {before x1 x2 inst after} {
+  if {$before ne "" && [lindex $before 1] == $x1 && [npc_fails [lindex $before 2] $inst]} {
+    return 0
+  }
+  if {$after ne "" && [lindex $after 0] == $x2 && [npc_fails $inst [lindex $after 2]]} {
+    return 0
+  }
+  return 1
+}
+
 # Find the failing pairs, and with "move" part each one by a site
 # A pair is parted by moving its right cell one site right or its left cell
 # one site left, into a free site, where the move makes no new failing pair
-# and the cell is not fixed. Pairs that cannot be parted are listed.
+# and the cell is not fixed. In a packed row, where neither has a free site
+# beside it, one cell of the pair changes places with its other neighbour
+# (the right cell with the cell on its right, or the left cell with the
+# cell on its left), where neither is fixed and no new abutment fails. Run
+# R14's grt_finish left one pair in a packed row of the north band, which
+# neither one-site move could part. Pairs that cannot be parted are listed.
 proc separate_npc_pairs {table {mode move}} {
   read_npc_table $table
   set found 0
@@ -134,6 +152,36 @@ proc separate_npc_pairs {table {mode move}} {
         if {$before eq "" || [lindex $cells [expr {$i - 1}] 1] != $a1 - $site || ![npc_fails $before $left]} {
           $left setLocation [expr {$a1 - $site}] $y
           lset cells $i [list [expr {$a1 - $site}] [expr {$a2 - $site}] $left]
+          set done 1
+        }
+      }
+      # Right cell and the cell on its right change places
+      if {!$done && $i + 2 < $count} {
+        lassign [lindex $cells [expr {$i + 2}]] c1 c2 other
+        set after [expr {$i + 3 < $count ? [lindex $cells [expr {$i + 3}]] : ""}]
+        set right_at [expr {$b1 + $c2 - $c1}]
+        if {$c1 == $b2 && ![$right isFixed] && ![$other isFixed]
+            && [npc_clear [lindex $cells $i] $b1 $right_at $other ""]
+            && [npc_clear [list $b1 $right_at $other] $right_at $c2 $right $after]} {
+          $other setLocation $b1 $y
+          $right setLocation $right_at $y
+          lset cells [expr {$i + 1}] [list $b1 $right_at $other]
+          lset cells [expr {$i + 2}] [list $right_at $c2 $right]
+          set done 1
+        }
+      }
+      # Left cell and the cell on its left change places
+      if {!$done && $i > 0} {
+        lassign [lindex $cells [expr {$i - 1}]] p1 p2 other
+        set before [expr {$i > 1 ? [lindex $cells [expr {$i - 2}]] : ""}]
+        set other_at [expr {$p1 + $a2 - $a1}]
+        if {$p2 == $a1 && ![$left isFixed] && ![$other isFixed]
+            && [npc_clear $before $p1 $other_at $left ""]
+            && [npc_clear [list $p1 $other_at $left] $other_at $a2 $other [lindex $cells [expr {$i + 1}]]]} {
+          $left setLocation $p1 $y
+          $other setLocation $other_at $y
+          lset cells [expr {$i - 1}] [list $p1 $other_at $left]
+          lset cells $i [list $other_at $a2 $other]
           set done 1
         }
       }
