@@ -1546,3 +1546,43 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 0
      - 
      - ``route_21_multicycle.rst``
+   * - cts-24a (R14a)
+     - ``4a089f5`` (the two port repairs)
+     - synthesis to the tree stage on 8 threads, stopped there: -3.314 ns after placement and -3.568 ns after the trees (11 failing), all on ``u_pss.best_root`` to ``u_sss.countdown``, whose adder's carry chain placement strung between y 910 and 2,130 um; led to ``a8e9bb4``
+     - -3.568
+     - -28.573
+     - +0.051 (ff, ``core_clk``)
+     - 
+     - 
+     - 
+     - ``route_22_port_faults.rst``
+   * - grt-24 (R14)
+     - ``a8e9bb4``'s RTL; ``grt_finish`` at ``b377b4e``
+     - synthesis to the end of global route on 8 threads; after the trees +0.041 ns (0 failing); end of ``global_route`` -0.369 (270), of ``grt_repair`` -0.124 (78); ``grt_finish`` (its second run; the first, at ``3dc6f9c``, left one npc pair in a packed row): 239 guards, a second slew repair after them (301 resized, 39 buffers), 2,802 diodes, 316 jumpers, one npc pair parted by a swap, 67 nets over the antenna ratio, 32 slew misses
+     - -0.001
+     - -0.001
+     - +0.077 (ff, ``core_clk``)
+     - 0
+     - 
+     - 
+     - ``route_22_port_faults.rst``
+   * - route-24 (R14)
+     - ``b377b4e`` with grt-24's database
+     - detailed route on 14 threads: 0 violations after pass 32 (about 73 min); routing session's extraction: -0.167 ns at ss (52 failing), 47 slew misses, 149 nets over the antenna ratio; its first repair round (guards on 8 nets, 308 nets routed again) still routing when sign-off started; the route before repair taken through ``make final gds``, ``make views`` and ``make handoff``
+     - -0.167 (ss, routing session)
+     - -2.365
+     - +0.005 (ff, ``cfg_clk``)
+     - 0
+     - 0
+     - 
+     - ``route_22_port_faults.rst``
+   * - signoff-R14
+     - ``b377b4e``'s tree with the views and pending list of ``1bec85f``, R14's final database (route before repair)
+     - whole ``signoff run`` on 14 threads: FAIL, 26 passed (routing, DRC, LVS, rtl, gatesim 24 of 24, rebuilt with R14's views, ir, power, mutants, coverage, lock among them); failed: record (setup slack and excepted endpoints against R13's recorded figures); open: slack (setup -0.167 ns at ss, shift hold -0.030 ns at ff), clocks (shift port skew 1.457 ns, clock pin slew 150.98 ps at tt), antenna (149 nets), electrical (47 slew pins); own checks: clock tree and clock slew fail, every other passes
+     - -0.167
+     - -2.365
+     - -0.030 (ff, shift)
+     - 0
+     - 0
+     - 1,138,371
+     - ``route_22_port_faults.rst``
