@@ -71,6 +71,8 @@ Violations after each pass of the route (``6_2_1_route.odb``):
 
 R14's route reached 0 violations after pass 32, about 73 minutes after the stage started (R13: pass 21, 1 h 26 min, on a slower machine). The routing session's own extraction then read setup -0.167 ns at ss (52 failing endpoints), hold met at every corner (+0.005 ns at ff on ``cfg_clk``), 47 slew misses and 149 nets over the antenna ratio, and its first repair round put guard buffers on 8 nets and routed 308 nets again.
 
+That round's route, niced beside the views and sign-off, began at 17,380 violations after pass 0 (R13's round: 17,300), stood at 1,168 after pass 6 and 757 after pass 9, and reached 0 after pass 32, at about 10:30, some 65 minutes after it began. Its database is ``6_2_route_round_1.odb``. The session's extraction for round 2 then read setup -0.75 ns at ss (195 failing endpoints), hold met (+0.023 ns at ff on ``cfg_clk``), 171 slew and capacitance misses and 26 nets over the antenna ratio. As on R13, the round cut the antenna nets (149 to 26) and lost setup and slew on the routes of its changes, so its database went no further. Round 2 (97 nets routed again) was still routing when this record was written.
+
 The hand-off views of R14's final database (``make views``, then ``make handoff``) replace R13's in ``handoff/``. ``make views-check`` passed on them: every step at ss, tt and ff, 495 port windows within 1.6 ps at ss, 1.0 ps at tt and 0.9 ps at ff of the block's own timing, 184 input capacitances within 0.05 fF.
 
 Sign-off of R14
@@ -124,4 +126,5 @@ What the runs show
 - The two port repairs change two flops' worth of logic, yet the first placement of their netlist strung the SSS detector's count adder between the PSS bank and the detector and missed by 3.3 ns. With the adder between the detector's own registers (``a8e9bb4``) setup was met after placement and after the trees, and global route ended at -0.001 ns.
 - Setup was lost in the detailed route: -0.001 ns on the global route's estimate, -0.167 ns on the route's extraction, on the interpolator's tap products in the south band. R13 gained 0.28 ns at the same step.
 - The second slew repair in ``grt_finish`` left 32 slew misses on the global route's estimate against R13's 52, and the route 47 against R13's 67. Most of those left lie on nets that the stage's diodes loaded after its last slew repair.
+- The routed repair round again traded antenna nets for setup and slew: 149 to 26 antenna nets, -0.167 to -0.75 ns and 47 to 171 slew and capacitance misses (R13's round: 150 to 33, +0.095 to -0.386 ns, 67 to 178).
 - The shift port skew (1.457 ns) and the clock pin slew at tt (150.98 ps) are set by the trees and their routes, which the flow does not balance for ``scan_clk``; R13 passed both on its route, by 0.14 ns and 0.49 ps.

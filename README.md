@@ -75,11 +75,11 @@ The routed layout of run R14, routed to 0 violations with the global route stage
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 97.9% of branches | sign-off of R14 | `a8e9bb4` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100%; survivors 15 and 19 (`doc/testbench.rst`) | sign-off of R14 | `a8e9bb4` |
 
-`make ci` passed from a clean checkout with an empty home folder at `8d961b6` (R13's sign-off, views and records), in 1,214 s, and before that at `6ea8557` (the flow of R13, 1,294 s at a lower priority beside a 14-thread detailed route) and `03cf4e0` (1,450 s). CI runs the flow through placement only, and the stages after it run in `make signoff`. The later commits change only the README and run records.
+`make ci` passed from a clean checkout with an empty home folder at `5b4ce3c` (R14's records and views), in 688 s, and before that at `b377b4e` (R14's flow, 660 s) and `0da4a8c` (724 s on this machine). CI runs the flow through placement only, and the stages after it run in `make signoff`. The later commits change only the README and run records.
 
 Open items, beyond the misses in the table:
 
-- R14's route before repair misses setup at ss by 0.167 ns on 52 of the interpolator's endpoints, where the end of global route read -0.001 ns, and shift hold at ff by 0.030 ns on 9 paths from the sample FIFO's words into the PSS bank's history, which the flow repairs only at placement estimates (`flow/shift_hold.tcl`). The routing session's first repair round repairs setup and functional hold on its own extraction, but its route had not ended when sign-off had to start.
+- R14's route before repair misses setup at ss by 0.167 ns on 52 of the interpolator's endpoints, where the end of global route read -0.001 ns, and shift hold at ff by 0.030 ns on 9 paths from the sample FIFO's words into the PSS bank's history, which the flow repairs only at placement estimates (`flow/shift_hold.tcl`). The routing session's first repair round repairs setup and functional hold on its own extraction, but its route had not ended when sign-off had to start. Once routed (about 65 minutes, 0 violations after pass 32) it read -0.75 ns at ss (195 failing endpoints), 171 slew and capacitance misses and 26 antenna nets, so, as on R13, it went no further.
 - The routed design's repair does not converge quickly where cells are added in the west strip and the south band, and a route and its repair rounds must fit in one session, since the routed database read from disk does not route again; each round's route is kept as it ends (`6ea8557`). R13's first round cut the antenna nets from 150 to 33 but read setup -0.386 ns and 178 slew and capacitance misses after its route (`runs/route_21_multicycle.rst`). The density of those bins, not the router's settings, is the cause to fix.
 - The trees miss their insertion and skew aims (3.645, 4.038 and 3.650 ns, skews up to 1.122 ns, crossing +1.011 ns on R14). `cfg_clk`'s five root pads (1.05 ns) come from padding to the core domains' mean at placement estimates, and tree nets route up to 2.2 times their planted lines, partly on met1 and met2. A tree padded and evened on a global route of its own nets has not been tried. One leaf gate of `u_regs.coefficients` drives its 8 registers' clock pins at 150.98 ps at tt on R14's route, 0.98 ps over.
 - `scan_clk` reaches the `cfg_clk` mux's test input about 1.2 ns before the core and sample muxes' (0.552 against 1.724 and 1.882 ns at ss on R12, scratch timing run), so the register file's registers lead the shift mode's mean arrival. The flow does not balance the three mux inputs: R14's shift port skew reads 1.457 ns against 1.2 (`u_regs.coefficients[104]` at 3.509 ns, mean 4.966 ns), R13 passed at 1.0608 ns and R12 missed by 2 ps.
