@@ -30,7 +30,7 @@ The clock trees still miss their insertion and skew aims. Read on R7n: `cfg_clk`
 
 | V2b miss | Change on main | Figure since | Run | Commit |
 |---|---|---|---|---|
-| Routing, DRC | clean | 0 of 73,836 nets open, 0 shorts, 0 rule violations; DRC passes (236 KLayout rules), with the one npc pair of the global route parted by `flow/npc.tcl` | R14 | `b377b4e` |
+| Routing, DRC, LVS shorts: 1,458 of 1,511 violations in the west strip | SRAM rows snapped from their own planned places (channels 66.5 to 73.4 um, against 59.5 um before), groups kept 20 um off the field's west and north faces, read words placed with their sources | bins over 60%: 8 against 10; bins beside a macro over 50%: 22 against 38; global route without overflow (met1 46.9%, met2 44.3% of the derated tracks) and 21 antenna nets left after the diodes, against 38 in V2; with the shift hold margin by tree (R6) 103 bins over 60% against R5's 166, and a detailed route with 573 violations after pass 13 against R5's 1,142, not finished; with synthesis for area in the SSS detector and the spread estimator (R7) 96 bins over 60% and 676 violations after pass 8 in 70 minutes, against R6's 2,139 after the same pass; R7's route run to its end reaches 0 violations after pass 19 in 5,560 s on 11 threads, and sign-off's routing, DRC and LVS checks pass on it | P3, P4c, R6 (`runs/place_4_regions.rst`, `runs/route_10_grt.rst`, `runs/route_15_shift_margin.rst`), R7 (`runs/route_16_nf_mapping.rst`), R7f, R7s (`runs/route_17_converged.rst`) | `df3da8e`, `812687b`, `a3bccc4`, `8bf23bf`, `f3bed5c` |
 | Setup, readback -2.099 ns at ss | pipelined AXI4-Lite read, one more `cfg_clk` cycle of latency (`doc/interface.rst`) | `cfg_clk` +3.510 ns after placement and +1.016 ns at global route after repair, with the calibre figures | P4, P4c | `b457fb5` |
 | Setup inside the core at global route, -1.224 ns in P6 (interpolator multipliers, SSS sums) | SSS detector and spread estimator mapped for delay (M1), coefficient registers moved to their multipliers, legalization after repair of only the changed cells; SSS sums in four registered groups; no diodes at global route, guard buffers and jumpers instead; tree lines repeated every 1,000 um | `core_clk` -0.153 ns at ss at the end of global route in R5 (21 endpoints, interpolator multipliers; -0.335 ns in R3, -0.557 ns in R4), hold met at ff and tt, `cfg_clk` +2.238 ns; ideal-clock slack of `u_sss` 5.764 ns (M1c: 4.749); with `&nf` on every unit, -0.069 ns at the end of global route in R7 (3 endpoints), and +0.193 ns at ss in sign-off on R7's bounded route (R7n) | M1, R2 to R5 (`runs/synth_2_mapping.rst`, `runs/route_13_guards.rst`, `runs/route_14_margin.rst`), R7, R7n | `e3f1c61`, `cef1f4f`, `020c3b9`, `b16e4ad`, `0972fb1`, `3d3a12d`, `09fb516`, `8bf23bf` |
 | Flow parasitics 5.4% C and 20% R below sign-off's | per-corner layer and via RC from the calibre rules in every stage, and one extraction per corner in the final stage (`flow/layer_rc.tcl`) | on routed gcd the final stage gives the calibre extraction's slack at every corner | RC1 (`runs/rc_1_correlation.rst`) | `897f45c`, `1d1ac57` |
@@ -59,7 +59,7 @@ The routed layout of run R14, routed to 0 violations with the global route stage
 | Reset release spread per domain, ss | 1.5 ns | every release within 1.5 ns, largest 1.363 ns (core free domain) | R14, `scripts/reset_release.tcl` | `b377b4e` |
 | Global route overflow | none | none | R14 | `b377b4e` |
 | Detailed route | 0 violations within 2 h, no bound on passes | 0 after pass 32, about 73 min on 14 threads (R13: pass 21, 1 h 26 min) | R14 | `b377b4e` |
-| Routing, DRC | clean | 0 of 74,576 nets open, 0 shorts, 0 rule violations; DRC passes (236 KLayout rules), with the one npc pair of the global route parted by `flow/npc.tcl` | R13 | `6ea8557` |
+| Routing, DRC | clean | 0 of 73,836 nets open, 0 shorts, 0 rule violations; DRC passes (236 KLayout rules), with the one npc pair of the global route parted by `flow/npc.tcl` | R14 | `b377b4e` |
 | LVS | clean | passes (the SRAMs as black boxes) | R14 | `b377b4e` |
 | Antenna | clean | 149 nets over the ratio on the route before repair, worst 516 against 400 on `_02895_` into `u_est_store.read_early_data[31]`: missed (R13: 150) | R14 | `b377b4e` |
 | Slew and capacitance | Liberty and SDC limits | 47 slew pins over at ss in both modes, worst 0.984 ns against 0.75 at `hold6602/A`, no capacitance miss: missed (R13: 67) | R14 | `b377b4e` |
