@@ -86,7 +86,8 @@
       "+test=stall",
       "+test=dr1",
       "+test=regs",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=rowstart"
     ]
   },
   "spec": "doc/specification.rst",

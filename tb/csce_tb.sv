@@ -279,6 +279,8 @@ module csce_tb;
   longint rs2_wait_cycles = 0;
   longint rs2_stall_cycles = 0;
   longint fft_taken = 0;
+  longint fft_first_taken_edge = -1;
+  longint fft_last_taken_edge = -1;
 
   // estimate sink state
   bit est_ready_want = 1'b0;
@@ -990,6 +992,9 @@ module csce_tb;
     if (took) begin
       fft_word = fft_word + 1;
       fft_taken = fft_taken + 1;
+      if (fft_first_taken_edge < 0)
+        fft_first_taken_edge = core_cycle;
+      fft_last_taken_edge = core_cycle;
     end
 
     // offer the next word
@@ -3076,6 +3081,150 @@ module csce_tb;
   endtask
 
   //------------------------------------------------------------------
+  // rowstart: a subframe's first RS word accepted at the FFT port at each
+  // edge from 6 before a schedule stop's boundary to 3 after it. Either the
+  // stop waits for the whole subframe and its last estimate, or no word of
+  // the subframe is accepted before the stop acts. A stop that acts over
+  // accepted words cuts the row and holds the FFT link until the next
+  // scheduled start.
+
+  localparam int ROWSTART_FIRST_LEAD = 6;
+
+  function automatic string offset_text(input longint offset);
+    return offset < 0 ? $sformatf("%0d", offset) : $sformatf("+%0d", offset);
+  endfunction
+
+  localparam int ROWSTART_LAST_LEAD = -3;
+
+  task automatic run_rowstart();
+    logic [31:0] status;
+    longint subframe_edge;
+    longint start_edge;
+    longint boundary;
+    longint limit;
+    longint first_word;
+    longint base;
+    longint taken;
+    longint span;
+    int lead;
+    int misses;
+    int waited;
+    int refused;
+    string outcome;
+
+    watchdog_cycles = 44 * longint'(SUBFRAME_CYCLES);
+    load_estimator_case("workload");
+    reset_and_identify();
+    configure_estimator();
+
+    // the case's second subframe, which has only the six RS rows, offered
+    // back to back
+    first_word = longint'(subframe_first_row[1]) * ROW_WORDS;
+    limit = longint'(subframe_first_row[2] - subframe_first_row[1]) * ROW_WORDS;
+    if (subframe_count < 2 || limit != 6 * ROW_WORDS)
+      fail($sformatf("the case's second subframe has %0d words, expected the six RS rows", limit));
+    for (int r = subframe_first_row[1]; r < subframe_first_row[2]; r++)
+      row_times[r] = row_times[0];
+    est_ready_want = 1'b1;
+
+    // subframes 0, 2, 4, 6 and 8 scheduled, the timer restarted at subframe 0
+    write_register(ADDR_SCHEDULE, 32'h155);
+    write_register(ADDR_CTRL, CTRL_RESET | CTRL_SCHED_EN);
+    write_register(ADDR_SUBFRAME, 32'h0);
+    subframe_edge = write_edge + 1;
+    start_edge = subframe_edge;
+    note($sformatf("SCHEDULE 0x155, subframe 0 restarted at edge %0d", subframe_edge));
+
+    misses = 0;
+    waited = 0;
+    refused = 0;
+    for (lead = ROWSTART_FIRST_LEAD; lead >= ROWSTART_LAST_LEAD; lead--) begin
+      // the estimator runs from the scheduled start, and the unscheduled
+      // subframe after it begins at the boundary
+      boundary = start_edge + longint'(SUBFRAME_CYCLES);
+      while (core_cycle < start_edge + 20)
+        wait_cycles(1);
+      wait_status(STATUS_EST_RUNNING, STATUS_EST_RUNNING, 200, "estimator at the scheduled subframe");
+
+      // offer the rows so that the first word is accepted at boundary - lead
+      base = fft_taken;
+      estimate_index = SUBFRAME_ESTIMATES;
+      estimate_check_from = SUBFRAME_ESTIMATES;
+      fft_word = first_word;
+      fft_word_limit = first_word + limit;
+      fft_first_taken_edge = -1;
+      fft_last_taken_edge = -1;
+      fft_timed = 1'b1;
+      fft_time_base = boundary - longint'(lead);
+      fft_enabled = 1'b1;
+
+      // STATUS while the stop waits or after it acted
+      while (core_cycle < boundary + 60)
+        wait_cycles(1);
+      read_register(ADDR_STATUS, status);
+      while (estimate_index < 2 * SUBFRAME_ESTIMATES && core_cycle < boundary + BOUNDARY_LAST_LIMIT)
+        wait_cycles(1);
+      taken = fft_taken - base;
+
+      if (taken == limit && estimate_index == 2 * SUBFRAME_ESTIMATES) begin
+        // the stop waited: rows at one word a cycle, then the stop acts
+        outcome = "waited";
+        waited++;
+        span = fft_last_taken_edge - fft_first_taken_edge + 1;
+        if (fft_first_taken_edge != boundary - longint'(lead))
+          fail($sformatf("lead %0d: first FFT word accepted at edge %0d, expected %0d", lead, fft_first_taken_edge,
+                         boundary - longint'(lead)));
+        if (span > limit + 2)
+          fail($sformatf("lead %0d: %0d FFT words accepted over %0d edges, expected one word a cycle", lead, limit, span));
+        if ((status & (STATUS_EST_RUNNING | STATUS_OUTPUT_PENDING)) != (STATUS_EST_RUNNING | STATUS_OUTPUT_PENDING))
+          fail($sformatf("lead %0d: STATUS 0x%08h 60 cycles after the boundary, expected the estimator running with output pending",
+                         lead, status));
+        wait_status(STATUS_EST_RUNNING, 32'h0, 100, "estimator after the last estimate under a schedule stop");
+        read_register(ADDR_STATUS, status);
+        if ((status & STATUS_OUTPUT_PENDING) != 0)
+          fail($sformatf("lead %0d: STATUS 0x%08h after the stop, expected no output pending", lead, status));
+        note($sformatf("lead %0d: %s, words accepted from edge B%s over %0d edges, last estimate at B+%0d",
+                       lead, outcome, offset_text(fft_first_taken_edge - boundary), span, last_transfer_edge - boundary));
+        start_edge = boundary + longint'(SUBFRAME_CYCLES);
+      end else begin
+        if (taken == 0) begin
+          // no word accepted: the stop acted at the boundary and the rows wait
+          outcome = "refused";
+          refused++;
+          if ((status & (STATUS_EST_RUNNING | STATUS_OUTPUT_PENDING)) != 0)
+            fail($sformatf("lead %0d: STATUS 0x%08h with no word accepted, expected the estimator stopped with nothing pending",
+                           lead, status));
+          note($sformatf("lead %0d: %s, no word accepted before the stop, the rows wait for the next scheduled start",
+                         lead, outcome));
+        end else begin
+          // words accepted and the row cut by the stop
+          outcome = "cut";
+          misses++;
+          note($sformatf("lead %0d: MISS, %0d of %0d words accepted from edge B%s to B%s, then the stop acted with the row cut (STATUS 0x%08h, %0d estimates by B+%0d)",
+                         lead, taken, limit, offset_text(fft_first_taken_edge - boundary), offset_text(fft_last_taken_edge - boundary), status,
+                         estimate_index - SUBFRAME_ESTIMATES, BOUNDARY_LAST_LIMIT));
+        end
+        // the rows go on at the next scheduled start
+        start_edge = boundary + longint'(SUBFRAME_CYCLES);
+        while (core_cycle < start_edge + BOUNDARY_LAST_LIMIT && estimate_index < 2 * SUBFRAME_ESTIMATES)
+          wait_cycles(1);
+        if (estimate_index != 2 * SUBFRAME_ESTIMATES || fft_taken - base != limit)
+          fail($sformatf("lead %0d: %0d words and %0d estimates by %0d cycles after the next scheduled start", lead,
+                         fft_taken - base, estimate_index - SUBFRAME_ESTIMATES, BOUNDARY_LAST_LIMIT));
+        wait_status(STATUS_EST_RUNNING, 32'h0, SUBFRAME_CYCLES, "estimator at the next unscheduled subframe");
+        start_edge = start_edge + 2 * longint'(SUBFRAME_CYCLES);
+      end
+      fft_enabled = 1'b0;
+      fft_timed = 1'b0;
+    end
+    note($sformatf("%0d leads waited, %0d refused, %0d cut", waited, refused, misses));
+    if (misses != 0)
+      fail($sformatf("%0d of %0d leads cut a row: the schedule stop acted over accepted words", misses,
+                     ROWSTART_FIRST_LEAD - ROWSTART_LAST_LEAD + 1));
+    pass();
+  endtask
+
+  //------------------------------------------------------------------
   // search: a new window start at the last decoding step of an SSS job
 
   localparam int ABANDON_WINDOW = 128;
@@ -3996,6 +4145,7 @@ module csce_tb;
       "dr1": selected_test = 6;
       "regs": selected_test = 7;
       "boundary": selected_test = 8;
+      "rowstart": selected_test = 9;
       default: begin
         clocks_on = 1'b1;
         fail($sformatf("unknown test '%s'", test_name));
@@ -4042,6 +4192,11 @@ module csce_tb;
   initial begin : boundary_test
     wait (selected_test == 8);
     run_boundary();
+  end
+
+  initial begin : rowstart_test
+    wait (selected_test == 9);
+    run_rowstart();
   end
 
 endmodule
