@@ -167,6 +167,9 @@ module csce #(
   logic [3:0]   estimate_symbol;
   logic         last_sent;
   logic         est_pending;
+  logic         est_rows_pending;
+  logic         rs_word_held;
+  logic         kept_word_held;
   logic         est_output_pending;
   logic         est_subframe_toggle;
   logic         est_stop_req;
@@ -457,6 +460,7 @@ module csce #(
     .fft_sym       (fft_sym),
     .fft_subframe  (fft_subframe),
     .stop_req      (est_stop_req),
+    .rs_word_held  (rs_word_held),
     .word_valid    (word_valid),
     .word_ready    (word_ready),
     .word_data     (word_data),
@@ -485,7 +489,8 @@ module csce #(
     .write_slot       (write_slot),
     .write_word       (write_word),
     .write_data       (write_data),
-    .subframe_stored  (subframe_stored)
+    .subframe_stored  (subframe_stored),
+    .kept_word_held   (kept_word_held)
   );
 
   // delay-spread estimator
@@ -544,7 +549,7 @@ module csce #(
     .estimate_symbol  (estimate_symbol),
     .last_sent        (last_sent),
     .pending          (est_output_pending),
-    .subframe_pending (est_pending),
+    .subframe_pending (est_rows_pending),
     .subframe_toggle  (est_subframe_toggle)
   );
 
@@ -572,6 +577,10 @@ module csce #(
     .output_pending   (est_output_pending),
     .stop_ack         (est_stop_ack)
   );
+
+  // A subframe is pending from the acceptance of its first RS word at the
+  // FFT port until its last estimate is accepted.
+  assign est_pending = est_rows_pending || rs_word_held || kept_word_held;
 
   // scan chains are stitched after placement
   assign scan_out = '0;

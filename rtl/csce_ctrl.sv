@@ -269,35 +269,50 @@ module csce_ctrl (
   end
 
   // Start and stop the estimator
+  // A schedule stop request is withdrawn, and waits again, when a subframe
+  // turns out pending while it is up: the FFT link stays ready for two edges
+  // after the request, and the words that it accepts then are the start of
+  // a subframe. It takes effect only with no subframe pending.
   logic est_start;
   logic est_schedule_stop;
   logic est_schedule_stop_pending;
+  logic est_stop_command;
   logic est_stop_done;
   logic est_stop_wanted;
+  logic est_stop_withdraw;
 
   assign est_start         = command_taken[CMD_EST_START] || (sched_en && subframe_begin && subframe_scheduled);
   assign est_schedule_stop = sched_en && subframe_begin && !subframe_scheduled;
-  assign est_stop_done     = est_stop_req && est_stop_ack;
+  assign est_stop_done     = est_stop_req && est_stop_ack && (est_stop_command || !est_pending);
   assign est_stop_wanted   = command_taken[CMD_EST_STOP] || (est_schedule_stop_pending && !est_pending);
+  assign est_stop_withdraw = est_stop_req && !est_stop_command && est_pending;
 
   always_ff @(posedge core_clk or negedge core_free_rst_n) begin
     if (!core_free_rst_n) begin
       est_enable                <= 1'b0;
       est_stop_req              <= 1'b0;
+      est_stop_command          <= 1'b0;
       est_schedule_stop_pending <= 1'b0;
     end else if (est_start) begin
       est_enable                <= 1'b1;
       est_stop_req              <= 1'b0;
+      est_stop_command          <= 1'b0;
       est_schedule_stop_pending <= 1'b0;
     end else if (est_stop_done) begin
       est_enable                <= 1'b0;
       est_stop_req              <= 1'b0;
+      est_stop_command          <= 1'b0;
       est_schedule_stop_pending <= 1'b0;
     end else if (est_enable) begin
-      if (est_stop_wanted) begin
+      if (command_taken[CMD_EST_STOP]) begin
+        est_stop_req     <= 1'b1;
+        est_stop_command <= 1'b1;
+      end else if (est_stop_withdraw) begin
+        est_stop_req <= 1'b0;
+      end else if (est_stop_wanted) begin
         est_stop_req <= 1'b1;
       end
-      if (est_schedule_stop) begin
+      if (est_schedule_stop || (est_stop_withdraw && !command_taken[CMD_EST_STOP])) begin
         est_schedule_stop_pending <= 1'b1;
       end else if (!est_pending) begin
         est_schedule_stop_pending <= 1'b0;

@@ -26,7 +26,10 @@ module est_extract (
   output logic [31:0] write_data,
 
   // six RS rows written
-  output logic        subframe_stored
+  output logic        subframe_stored,
+
+  // a word of a kept RS row is in the pipeline
+  output logic        kept_word_held
 );
 
   localparam logic [2:0] NO_ROW = 3'd6;
@@ -124,6 +127,7 @@ module est_extract (
   logic        stage1_valid;
   logic [31:0] stage1_data;
   logic        stage1_start;
+  logic        stage1_keep;
   logic        stage1_pilot;
   logic        stage1_complete;
   logic [1:0]  stage1_slot;
@@ -136,6 +140,7 @@ module est_extract (
       stage1_valid    <= 1'b0;
       stage1_data     <= '0;
       stage1_start    <= 1'b0;
+      stage1_keep     <= 1'b0;
       stage1_pilot    <= 1'b0;
       stage1_complete <= 1'b0;
       stage1_slot     <= '0;
@@ -146,6 +151,7 @@ module est_extract (
       stage1_valid    <= word_valid;
       stage1_data     <= word_data;
       stage1_start    <= word_first && entry_keep;
+      stage1_keep     <= word_valid && entry_keep;
       stage1_pilot    <= entry_pilot;
       stage1_complete <= entry_complete;
       stage1_slot     <= entry_slot;
@@ -159,6 +165,7 @@ module est_extract (
   logic        stage2_valid;
   logic [31:0] stage2_data;
   logic        stage2_start;
+  logic        stage2_keep;
   logic        stage2_pilot;
   logic        stage2_complete;
   logic [1:0]  stage2_slot;
@@ -171,6 +178,7 @@ module est_extract (
       stage2_valid    <= 1'b0;
       stage2_data     <= '0;
       stage2_start    <= 1'b0;
+      stage2_keep     <= 1'b0;
       stage2_pilot    <= 1'b0;
       stage2_complete <= 1'b0;
       stage2_slot     <= '0;
@@ -181,6 +189,7 @@ module est_extract (
       stage2_valid    <= stage1_valid;
       stage2_data     <= stage1_data;
       stage2_start    <= stage1_valid && stage1_start;
+      stage2_keep     <= stage1_keep;
       stage2_pilot    <= stage1_valid && stage1_pilot;
       stage2_complete <= stage1_complete;
       stage2_slot     <= stage1_slot;
@@ -209,6 +218,7 @@ module est_extract (
   // Align word with Gold bits
   logic        stage3_valid;
   logic [31:0] stage3_data;
+  logic        stage3_keep;
   logic        stage3_pilot;
   logic        stage3_complete;
   logic [1:0]  stage3_slot;
@@ -221,6 +231,7 @@ module est_extract (
     if (!rst_n) begin
       stage3_valid    <= 1'b0;
       stage3_data     <= '0;
+      stage3_keep     <= 1'b0;
       stage3_pilot    <= 1'b0;
       stage3_complete <= 1'b0;
       stage3_slot     <= '0;
@@ -229,6 +240,7 @@ module est_extract (
     end else if (advance) begin
       stage3_valid    <= stage2_valid;
       stage3_data     <= stage2_data;
+      stage3_keep     <= stage2_keep;
       stage3_pilot    <= stage2_pilot;
       stage3_complete <= stage2_complete;
       stage3_slot     <= stage2_slot;
@@ -252,6 +264,9 @@ module est_extract (
       end
     end
   end
+
+  // Report kept words on their way to the store
+  assign kept_word_held = stage1_keep || stage2_keep || stage3_keep;
 
   // Apply the slot guard
   logic [9:0] writable_words;

@@ -500,8 +500,9 @@ module est_interp #(
   // Track open subframes
   // pending is high from the storing of a subframe's last RS row until its
   // last estimate is accepted; link_tx's stop waits on it. subframe_pending
-  // is also high from the first stored RS row of a subframe until its last
-  // row is stored; the schedule stop and STATUS[5] use it.
+  // is also high from the write of a subframe's first RS value until its
+  // last row is stored. The top joins it with the RS words held in the link
+  // buffer and the extractor for the schedule stop and STATUS[5].
   logic [1:0] open_subframes;
   logic       rows_open;
 
@@ -518,6 +519,6 @@ module est_interp #(
   end
 
   assign pending          = open_subframes != 2'd0;
-  assign subframe_pending = pending || rows_open;
+  assign subframe_pending = pending || rows_open || row_written;
 
 endmodule

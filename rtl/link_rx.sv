@@ -16,6 +16,9 @@ module link_rx (
   // stop request from control
   input  logic        stop_req,
 
+  // a word of an RS symbol is held
+  output logic        rs_word_held,
+
   // words towards the extractor
   output logic        word_valid,
   input  logic        word_ready,
@@ -68,6 +71,14 @@ module link_rx (
       fft_ready  <= !stop_req && !skid_valid_next;
     end
   end
+
+  // Report RS words held, so that the schedule stop waits for a subframe from
+  // the acceptance of its first RS word at the FFT port.
+  function automatic logic rs_symbol(input logic [3:0] symbol);
+    return symbol == 4'd2 || symbol == 4'd6 || symbol == 4'd10;
+  endfunction
+
+  assign rs_word_held = (word_valid && rs_symbol(head[37:34])) || (skid_valid && rs_symbol(skid[37:34]));
 
   assign word_data     = head[31:0];
   assign word_first    = head[32];

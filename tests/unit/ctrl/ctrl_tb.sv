@@ -1299,9 +1299,36 @@ module ctrl_tb;
     est_pending = 1'b0;
     core_cycles(50);
     check(est_enable == 1'b1 && est_stop_req == 1'b0, "register start cancels the pending schedule stop");
+    // Withdraw a schedule stop request when a subframe turns out pending
+    // while it is up, as when the FFT link accepts words after the request
+    est_busy = 1'b1;
     wait (subframe_number == 4'd7);
+    core_cycles(3);
+    check(est_enable == 1'b1 && est_stop_req == 1'b1, "schedule stop requested at subframe 7");
+    est_pending = 1'b1;
+    core_cycles(2);
+    check(est_enable == 1'b1 && est_stop_req == 1'b0 && control.est_schedule_stop_pending == 1'b1,
+          "schedule stop request withdrawn when a subframe turns out pending");
+    est_busy = 1'b0;
+    core_cycles(20);
+    check(est_enable == 1'b1 && est_stop_req == 1'b0, "withdrawn schedule stop waits for the pending subframe");
+    est_pending = 1'b0;
     core_cycles(6);
     check(est_enable == 1'b0, "schedule stop at subframe 7");
+
+    // A register stop is not withdrawn by a pending subframe
+    est_busy = 1'b1;
+    axi_write(ADDR_CMD, EST_START, 4'b0001);
+    core_cycles(4);
+    check(est_enable == 1'b1, "register start after the schedule stop");
+    axi_write(ADDR_CMD, EST_STOP, 4'b0001);
+    est_pending = 1'b1;
+    core_cycles(10);
+    check(est_enable == 1'b1 && est_stop_req == 1'b1, "register stop held up with a subframe pending");
+    est_busy = 1'b0;
+    core_cycles(6);
+    check(est_enable == 1'b0, "register stop acts with a subframe pending");
+    est_pending = 1'b0;
     axi_write(ADDR_CTRL, 32'h80, 4'b0001);
     axi_write(ADDR_SCHEDULE, 32'h0, 4'b0011);
     end_section();
