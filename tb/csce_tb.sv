@@ -3089,17 +3089,14 @@ module csce_tb;
   // scheduled start.
 
   localparam int ROWSTART_FIRST_LEAD = 6;
+  localparam int ROWSTART_LAST_LEAD = -3;
 
   function automatic string offset_text(input longint offset);
     return offset < 0 ? $sformatf("%0d", offset) : $sformatf("+%0d", offset);
   endfunction
 
-  localparam int ROWSTART_LAST_LEAD = -3;
-
   task automatic run_rowstart();
     logic [31:0] status;
-    longint subframe_edge;
-    longint start_edge;
     longint boundary;
     longint limit;
     longint first_word;
@@ -3110,9 +3107,8 @@ module csce_tb;
     int misses;
     int waited;
     int refused;
-    string outcome;
 
-    watchdog_cycles = 44 * longint'(SUBFRAME_CYCLES);
+    watchdog_cycles = 14 * longint'(SUBFRAME_CYCLES);
     load_estimator_case("workload");
     reset_and_identify();
     configure_estimator();
@@ -3127,24 +3123,25 @@ module csce_tb;
       row_times[r] = row_times[0];
     est_ready_want = 1'b1;
 
-    // subframes 0, 2, 4, 6 and 8 scheduled, the timer restarted at subframe 0
-    write_register(ADDR_SCHEDULE, 32'h155);
+    // No subframe is scheduled, so that each subframe begins with a
+    // schedule stop. The estimator is started by register after the timer
+    // restart and after each lead, and runs until the next boundary.
+    write_register(ADDR_SCHEDULE, 32'h000);
     write_register(ADDR_CTRL, CTRL_RESET | CTRL_SCHED_EN);
     write_register(ADDR_SUBFRAME, 32'h0);
-    subframe_edge = write_edge + 1;
-    start_edge = subframe_edge;
-    note($sformatf("SCHEDULE 0x155, subframe 0 restarted at edge %0d", subframe_edge));
+    boundary = write_edge + 1;
+    note($sformatf("SCHEDULE 0x000, subframe 0 restarted at edge %0d", boundary));
+    command_only(CMD_EST_START);
+    wait_status(STATUS_EST_RUNNING, STATUS_EST_RUNNING, 200, "estimator after the register start");
 
     misses = 0;
     waited = 0;
     refused = 0;
     for (lead = ROWSTART_FIRST_LEAD; lead >= ROWSTART_LAST_LEAD; lead--) begin
-      // the estimator runs from the scheduled start, and the unscheduled
-      // subframe after it begins at the boundary
-      boundary = start_edge + longint'(SUBFRAME_CYCLES);
-      while (core_cycle < start_edge + 20)
-        wait_cycles(1);
-      wait_status(STATUS_EST_RUNNING, STATUS_EST_RUNNING, 200, "estimator at the scheduled subframe");
+      boundary = boundary + longint'(SUBFRAME_CYCLES);
+      if (boundary - longint'(lead) - core_cycle < 100)
+        fail($sformatf("lead %0d: the earlier lead's subframe left %0d cycles before this boundary", lead,
+                       boundary - core_cycle));
 
       // offer the rows so that the first word is accepted at boundary - lead
       base = fft_taken;
@@ -3158,62 +3155,57 @@ module csce_tb;
       fft_time_base = boundary - longint'(lead);
       fft_enabled = 1'b1;
 
-      // STATUS while the stop waits or after it acted
+      // STATUS once the stop has acted, or while it waits
       while (core_cycle < boundary + 60)
         wait_cycles(1);
       read_register(ADDR_STATUS, status);
-      while (estimate_index < 2 * SUBFRAME_ESTIMATES && core_cycle < boundary + BOUNDARY_LAST_LIMIT)
-        wait_cycles(1);
       taken = fft_taken - base;
 
-      if (taken == limit && estimate_index == 2 * SUBFRAME_ESTIMATES) begin
-        // the stop waited: rows at one word a cycle, then the stop acts
-        outcome = "waited";
+      if ((status & STATUS_EST_RUNNING) != 0) begin
+        // the stop waits: rows at one word a cycle, all estimates, then the stop acts
         waited++;
+        if ((status & STATUS_OUTPUT_PENDING) == 0)
+          fail($sformatf("lead %0d: STATUS 0x%08h 60 cycles after the boundary, expected output pending while the stop waits",
+                         lead, status));
+        while (estimate_index < 2 * SUBFRAME_ESTIMATES && core_cycle < boundary + BOUNDARY_LAST_LIMIT)
+          wait_cycles(1);
+        taken = fft_taken - base;
         span = fft_last_taken_edge - fft_first_taken_edge + 1;
+        if (taken != limit || estimate_index != 2 * SUBFRAME_ESTIMATES)
+          fail($sformatf("lead %0d: %0d of %0d words and %0d estimates by %0d cycles after the boundary", lead, taken,
+                         limit, estimate_index - SUBFRAME_ESTIMATES, BOUNDARY_LAST_LIMIT));
         if (fft_first_taken_edge != boundary - longint'(lead))
           fail($sformatf("lead %0d: first FFT word accepted at edge %0d, expected %0d", lead, fft_first_taken_edge,
                          boundary - longint'(lead)));
         if (span > limit + 2)
           fail($sformatf("lead %0d: %0d FFT words accepted over %0d edges, expected one word a cycle", lead, limit, span));
-        if ((status & (STATUS_EST_RUNNING | STATUS_OUTPUT_PENDING)) != (STATUS_EST_RUNNING | STATUS_OUTPUT_PENDING))
-          fail($sformatf("lead %0d: STATUS 0x%08h 60 cycles after the boundary, expected the estimator running with output pending",
-                         lead, status));
         wait_status(STATUS_EST_RUNNING, 32'h0, 100, "estimator after the last estimate under a schedule stop");
         read_register(ADDR_STATUS, status);
         if ((status & STATUS_OUTPUT_PENDING) != 0)
           fail($sformatf("lead %0d: STATUS 0x%08h after the stop, expected no output pending", lead, status));
-        note($sformatf("lead %0d: %s, words accepted from edge B%s over %0d edges, last estimate at B+%0d",
-                       lead, outcome, offset_text(fft_first_taken_edge - boundary), span, last_transfer_edge - boundary));
-        start_edge = boundary + longint'(SUBFRAME_CYCLES);
+        note($sformatf("lead %0d: waited, words accepted from edge B%s over %0d edges, last estimate at B+%0d",
+                       lead, offset_text(fft_first_taken_edge - boundary), span, last_transfer_edge - boundary));
+      end else if (taken == 0) begin
+        // no word accepted: the stop acted and the rows wait
+        refused++;
+        if ((status & STATUS_OUTPUT_PENDING) != 0)
+          fail($sformatf("lead %0d: STATUS 0x%08h with no word accepted, expected nothing pending", lead, status));
+        note($sformatf("lead %0d: refused, no word accepted before the stop acted", lead));
       end else begin
-        if (taken == 0) begin
-          // no word accepted: the stop acted at the boundary and the rows wait
-          outcome = "refused";
-          refused++;
-          if ((status & (STATUS_EST_RUNNING | STATUS_OUTPUT_PENDING)) != 0)
-            fail($sformatf("lead %0d: STATUS 0x%08h with no word accepted, expected the estimator stopped with nothing pending",
-                           lead, status));
-          note($sformatf("lead %0d: %s, no word accepted before the stop, the rows wait for the next scheduled start",
-                         lead, outcome));
-        end else begin
-          // words accepted and the row cut by the stop
-          outcome = "cut";
-          misses++;
-          note($sformatf("lead %0d: MISS, %0d of %0d words accepted from edge B%s to B%s, then the stop acted with the row cut (STATUS 0x%08h, %0d estimates by B+%0d)",
-                         lead, taken, limit, offset_text(fft_first_taken_edge - boundary), offset_text(fft_last_taken_edge - boundary), status,
-                         estimate_index - SUBFRAME_ESTIMATES, BOUNDARY_LAST_LIMIT));
-        end
-        // the rows go on at the next scheduled start
-        start_edge = boundary + longint'(SUBFRAME_CYCLES);
-        while (core_cycle < start_edge + BOUNDARY_LAST_LIMIT && estimate_index < 2 * SUBFRAME_ESTIMATES)
-          wait_cycles(1);
-        if (estimate_index != 2 * SUBFRAME_ESTIMATES || fft_taken - base != limit)
-          fail($sformatf("lead %0d: %0d words and %0d estimates by %0d cycles after the next scheduled start", lead,
-                         fft_taken - base, estimate_index - SUBFRAME_ESTIMATES, BOUNDARY_LAST_LIMIT));
-        wait_status(STATUS_EST_RUNNING, 32'h0, SUBFRAME_CYCLES, "estimator at the next unscheduled subframe");
-        start_edge = start_edge + 2 * longint'(SUBFRAME_CYCLES);
+        // words accepted and the row cut by the stop
+        misses++;
+        note($sformatf("lead %0d: MISS, %0d of %0d words accepted from edge B%s to B%s, then the stop acted with the row cut (STATUS 0x%08h)",
+                       lead, taken, limit, offset_text(fft_first_taken_edge - boundary),
+                       offset_text(fft_last_taken_edge - boundary), status));
       end
+
+      // start by register: the rows left go on, and the estimator runs to the next boundary
+      command_only(CMD_EST_START);
+      while (estimate_index < 2 * SUBFRAME_ESTIMATES && core_cycle < boundary + BOUNDARY_LAST_LIMIT)
+        wait_cycles(1);
+      if (estimate_index != 2 * SUBFRAME_ESTIMATES || fft_taken - base != limit)
+        fail($sformatf("lead %0d: %0d words and %0d estimates by %0d cycles after the boundary", lead,
+                       fft_taken - base, estimate_index - SUBFRAME_ESTIMATES, BOUNDARY_LAST_LIMIT));
       fft_enabled = 1'b0;
       fft_timed = 1'b0;
     end
