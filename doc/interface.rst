@@ -262,7 +262,7 @@ The sample, search and estimator domains each run behind their own clock gate at
      - ``CMD.est_start``, or the schedule
      - ``CMD.est_stop``, or the schedule
 
-A register stop of the estimator takes effect after the link transfer in progress and, while ``est_ready`` is high, within 20 ``core_clk`` cycles of the request. If it arrives after a subframe has been stored and before that subframe's first estimate has been computed, it takes effect once the estimate is computed, and the estimator offers that estimate as soon as it restarts. A schedule stop takes effect only once the last estimate of the subframe being stored or sent has been accepted. A start request that arrives before a stop has taken effect cancels the stop, and a start and a stop of one domain in one cycle leave the domain running. A register start and a schedule stop in one cycle also leave the estimator running.
+A register stop of the estimator takes effect after the link transfer in progress and, while ``est_ready`` is high, within 20 ``core_clk`` cycles of the request. If it arrives after a subframe has been stored and before that subframe's first estimate has been computed, it takes effect once the estimate is computed, and the estimator offers that estimate as soon as it restarts. A schedule stop takes effect only once the last estimate of the subframe being stored or sent has been accepted. A subframe is being stored from the acceptance of its first RS word at the FFT port. With nothing pending when a schedule stop falls due, the FFT link can still accept words up to the second ``core_clk`` edge after the edge that begins the unscheduled subframe, and a subframe whose first RS word is accepted at one of those edges holds the stop too. Otherwise ``fft_ready`` is low from the third edge until the next start. A start request that arrives before a stop has taken effect cancels the stop, and a start and a stop of one domain in one cycle leave the domain running. A register start and a schedule stop in one cycle also leave the estimator running.
 
 From a start request to the estimator being ready takes at most 7 ``core_clk`` cycles. The request is the ``core_clk`` edge at which the write of ``CMD.est_start`` is handed to the core, which is the first ``core_clk`` edge after the ``cfg_clk`` edge that completes the AXI write data handshake, or the first cycle of a scheduled subframe. Ready is ``fft_ready`` high, or ``est_valid`` high where the stored values still wait to be read, at the latest from the seventh ``core_clk`` edge after the request. The bound holds at whatever point the stop took effect. A start request can also arrive while a stored subframe waits for its first estimate, with or without a stop waiting for that estimate. If the FFT link then offers words that would overwrite stored values, ``fft_ready`` stays low, and the estimator is ready only when the estimate is offered.
 
@@ -302,7 +302,7 @@ Addresses are byte addresses, and address bits [1:0] are ignored. Every register
      - ``STATUS``
      - RO
      -
-     - [0] sample running, [1] search running, [2] estimator running, [3] core ready, [4] ``smp_clk_valid`` (synchronized), [5] estimator output pending, high from the first stored RS row of a subframe until its last estimate is accepted, [10:8] last delay-spread class, [20:16] FIFO level
+     - [0] sample running, [1] search running, [2] estimator running, [3] core ready, [4] ``smp_clk_valid`` (synchronized), [5] estimator output pending, high from the acceptance at the FFT port of a subframe's first RS word (a word of symbol 2, 6 or 10) until its last estimate is accepted, [10:8] last delay-spread class, [20:16] FIFO level
    * - 0x010
      - ``EVENTS``
      - W1C

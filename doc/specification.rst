@@ -358,7 +358,7 @@ cfg phase. ``cfg_clk`` rising edges coincide with every other ``core_clk`` risin
 
 Stop and restart. Each gated domain has an enable register on its free clock, placed next to its root gate, with no logic between the register and the gate. A stop request is passed to the domain, which answers with a stop acknowledge once it is at its clean point. The enable register then clears. A start request sets the enable register in the next cycle and withdraws any pending stop request. The enable of the sample domain is also cleared, synchronously on the free ``smp_clk``, at the third edge after ``smp_clk_valid`` falls (two synchronizer stages and the enable register), and the clear is held off in test mode. On the way back the enable sets at the third edge after ``smp_clk_valid`` rises and the first gated edge comes at the fourth, within the 8 guard cycles. Capture's stop acknowledge resets to 1, so the sample domain stays stopped after reset until the first start.
 
-Commands and events. Commands and ``SUBFRAME`` loads are taken only at the first core edge of their cfg cycle. Held events are cleared at core edges that coincide with cfg edges. A schedule stop waits while the estimator has output pending, from the first stored RS row of a subframe until its last estimate is accepted, and any start cancels it. The FIFO wake acts only when the search is stopped and no flush is pending, and it counts only words written since the last flush. The new-window pulse is given on the first search start after a stop during which FIFO writes were disabled.
+Commands and events. Commands and ``SUBFRAME`` loads are taken only at the first core edge of their cfg cycle. Held events are cleared at core edges that coincide with cfg edges. A schedule stop waits while the estimator has output pending, from the acceptance at the FFT port of a subframe's first RS word until its last estimate is accepted, and any start cancels it. The FIFO wake acts only when the search is stopped and no flush is pending, and it counts only words written since the last flush. The new-window pulse is given on the first search start after a stop during which FIFO writes were disabled.
 
 Reset synchronizers. Each reset port drives a ``reset_sync`` for every domain that it resets: ``core_rst_n`` for core free, search and estimator; ``smp_rst_n`` for sample free and sample; ``cfg_rst_n`` for cfg. Each is clocked by its own domain's clock, behind the root gate for a gated domain, so a gated domain leaves reset only once its clock runs. In test mode ``reset_sync`` passes the port straight through. The core free reset also clears ``core_ready_cfg`` in the register file, a ``cfg_clk`` register whose release is timed as a core-to-cfg path.
 

@@ -13,10 +13,10 @@ The RTL carries these repairs at the ports:
 - The sample FIFO's words have no reset, so `smp_rst_n` never hands the search a cleared word.
 - The FIFO's read pointer runs on the free core clock, so a flush completes with the search stopped and the FIFO wake comes after `smp_rst_n`. The PSS bank holds its ready low until the first search clock edge after its reset is released, so the read side takes no word that the bank does not see, also when the FIFO wake first starts the search after `core_rst_n` (`4a089f5`).
 - The SSS detector copies its record from the PSS bank's history, so no window's decode is lost when its recording falls due during the previous decode. It starts its count to the recording from the stored best index a cycle after the window end (`a8e9bb4`).
-- The estimator's register stop waits for a stored subframe's first estimate, so every restart after a stop is ready within 2 cycles. A schedule stop waits from the first stored RS row of a subframe until its last estimate is accepted, so a subframe boundary that cuts a partly stored subframe no longer holds the FFT link until the next scheduled start; `STATUS[5]` shows that wait (`4a089f5`).
+- The estimator's register stop waits for a stored subframe's first estimate, so every restart after a stop is ready within 2 cycles. A schedule stop waits from the acceptance of a subframe's first RS word at the FFT port until the subframe's last estimate is accepted, so a subframe boundary that cuts a partly stored subframe, or falls just after its first words, no longer holds the FFT link until the next scheduled start; `STATUS[5]` shows that wait (`4a089f5`, `8a83c7d`).
 - The AXI handshakes are gated by a `cfg_clk` copy of core ready, so none completes while `core_rst_n` is low.
 
-Each has a testbench case that fails on the RTL before its repair and passes now (`+test=reset` and `+test=boundary` for the two of `4a089f5`, which fail on `0da4a8c`). All 12 bench runs pass on the RTL and at gate level.
+Each has a testbench case that fails on the RTL before its repair and passes now (`+test=reset` and `+test=boundary` for the two of `4a089f5`, which fail on `0da4a8c`, and `+test=rowstart` for `8a83c7d`, which fails on `23dbccb` with 7 of its 10 leads cutting a row). All 13 bench runs pass on the RTL at `63e5211`.
 
 R14 ran on 8 threads through global route, which ended at -0.001 ns at ss (one endpoint), with no overflow, 67 nets over the antenna ratio and 32 slew misses on its estimate, and routed on 14 threads to 0 violations after pass 32 (about 73 minutes). Its route before repair went through the final stage, GDS, the hand-off views (`handoff/` holds R14's, and `make views-check` passes on them), a whole `signoff run` and the own checks. The routing session's first repair round was still routing when sign-off started, so no repair of the routed design is in R14.
 
@@ -86,7 +86,6 @@ Open items, beyond the misses in the table:
 - The density aims of the region plan are not met. R7's placement comes near them (10 bins over 60%), but the tree stage's gate copies, leaf delay cells and lines take it to 74 bins over 60% and the west strip to 71%, and global route ends at 96. Padding the registers at placement does not help (76 after the tree stage, probe D2), and the register file in the south band, as the plan has it, overfills that band (36 bins over 60% at placement against 10, probe D1) (`runs/route_19_grt_diodes.rst`). R13 ended global route with 120 bins over 60% (`runs/route_21_multicycle.rst`). Two faults of the region review stay open: the pin offset rule of the mirrored rows, and no keep-out at row 4's south edge (`doc/design_review.rst`, FP2 and FP4).
 - `handoff/` holds R14's views (its route before repair), sign-off's rebuilt check passes on them, and `make views-check` passes on them at every corner (largest port window difference 1.6 ps at ss, 1.0 ps at tt, 0.9 ps at ff). The models are a late and an early Liberty file per corner, since OpenROAD's `write_timing_model` keeps only the latest path to each output and takes the capture insertion off setup arcs under a latency-free max delay (`tests/views/writer.sh`).
 - A start request that arrives while a stored subframe waits for its first estimate, with or without a stop waiting for that estimate, makes the estimator ready only when that estimate is offered, up to 18 core cycles after the request at 9 taps in a sweep on the RTL of `3dbea1a`. The design review's DR7 counts the 7-cycle latency from a start that cancels a waiting stop, so that case stays open (`doc/design_review.rst`). `fft_ready` must stay low while stored values wait to be read, and the estimate does not exist before the fill ends, so no change to the link or the control alone makes it ready sooner.
-- A schedule stop counts a subframe from its first stored RS row. A stop that falls due while the first words of a subframe's first RS row are accepted but not yet stored (a few cycles in the link buffer and the extractor's pipeline) acts without waiting for them; found by reading the RTL, no testbench case places a row start there.
 - The two surviving mutants (15 and 19) are explained in `doc/testbench.rst`.
 - The restart test with SDF delays ran with 5 restarts at ss and ff on R7n's routed netlist (route bounded after pass 8): no timing miss and no unknown value at either corner, once the SRAM monitors were armed at the first reset release as the flops' are (`runs/route_17_converged.rst`). The whole run of 100 restarts takes 7 to 10 hours in Icarus, so it has not been run with delays.
 - `tests/bench_checks/run.sh` shows the restart bound, the restart counts and the RS 2 stall counter failing on bad inputs; it is not part of `make ci`, and it has no case for `+test=boundary`'s check of its stimulus. `tests/clock_tree/run_tests.sh` ended all 8 cases as expected on R5p's final routed database. `tests/sdf/run_tests.sh` ended all 7 cases as expected on R7n's ff netlist.
