@@ -86,8 +86,7 @@
       "+test=stall",
       "+test=dr1",
       "+test=regs",
-      "+test=boundary",
-      "+test=rowstart"
+      "+test=boundary"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3077,7 +3077,6 @@ module csce_tb;
     check_register(ADDR_EST_COUNT, 32'h1, "EST_COUNT after the cut subframe");
     if (estimate_index != SUBFRAME_ESTIMATES)
       fail($sformatf("%0d estimates, expected %0d", estimate_index, SUBFRAME_ESTIMATES));
-    pass();
   endtask
 
   //------------------------------------------------------------------
@@ -3086,7 +3085,8 @@ module csce_tb;
   // stop waits for the whole subframe and its last estimate, or no word of
   // the subframe is accepted before the stop acts. A stop that acts over
   // accepted words cuts the row and holds the FFT link until the next
-  // scheduled start.
+  // scheduled start. +test=boundary runs the leads after its own case, and
+  // +test=rowstart runs them alone.
 
   localparam int ROWSTART_FIRST_LEAD = 6;
   localparam int ROWSTART_LAST_LEAD = -3;
@@ -3095,7 +3095,9 @@ module csce_tb;
     return offset < 0 ? $sformatf("%0d", offset) : $sformatf("+%0d", offset);
   endfunction
 
-  task automatic run_rowstart();
+  // With fresh low, the leads follow another test on the same case, with
+  // the estimator stopped and nothing pending.
+  task automatic run_rowstart(input bit fresh);
     logic [31:0] status;
     longint boundary;
     longint limit;
@@ -3108,10 +3110,13 @@ module csce_tb;
     int waited;
     int refused;
 
-    watchdog_cycles = 14 * longint'(SUBFRAME_CYCLES);
-    load_estimator_case("workload");
-    reset_and_identify();
-    configure_estimator();
+    watchdog_cycles = core_cycle + 12 * longint'(SUBFRAME_CYCLES);
+    est_expect_stopped = 1'b0;
+    if (fresh) begin
+      load_estimator_case("workload");
+      reset_and_identify();
+      configure_estimator();
+    end
 
     // the case's second subframe, which has only the six RS rows, offered
     // back to back
@@ -4184,11 +4189,12 @@ module csce_tb;
   initial begin : boundary_test
     wait (selected_test == 8);
     run_boundary();
+    run_rowstart(1'b0);
   end
 
   initial begin : rowstart_test
     wait (selected_test == 9);
-    run_rowstart();
+    run_rowstart(1'b1);
   end
 
 endmodule
