@@ -91,7 +91,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - A schedule stop at the end of a broadcast subframe froze the estimator while about 13,000 of the subframe's estimates were still unsent, possibly for many milliseconds.
      - serious
      - A register stop acts after the link transfer in progress. A schedule stop acts only once the last estimate of the subframe being sent has been accepted, and waits from the acceptance of a subframe's first RS word at the FFT port.
-     - ``+test=stall`` (a schedule stop during a stalled output leaves the estimator running until the subframe's last estimate is accepted, then stops it) ``+test=boundary`` (a schedule stop at a boundary that cuts a subframe whose RS rows are partly stored waits for the rest of the rows and the subframe's last estimate) and ``+test=rowstart`` (a subframe's first RS word accepted at each edge from 6 before the boundary to 3 after it: the stop waits for the whole subframe, or no word is accepted before it acts)
+     - ``+test=stall`` (a schedule stop during a stalled output leaves the estimator running until the subframe's last estimate is accepted, then stops it) and ``+test=boundary`` (a schedule stop at a boundary that cuts a subframe whose RS rows are partly stored waits for the rest of the rows and the subframe's last estimate, and then, in the same run, a subframe's first RS word accepted at each edge from 6 before the boundary to 3 after it: the stop waits for the whole subframe, or no word is accepted before it acts)
    * - R2-6
      - The AXI slave accepted a restart command while ``core_rst_n`` held control in reset, and the command was lost.
      - serious

@@ -6,7 +6,7 @@ The testbench ``tb/csce_tb.sv`` drives ``csce`` through its ports only. It gener
 Runs
 ----
 
-The sign-off command runs the testbench once for each entry of ``bench.plusargs`` in ``design.json`` and adds ``+period_ns`` last. You can run them all outside sign-off with ``bash scripts/run_bench.sh``. The times below are the Verilator wall-clock times of one run of that script at commit ``63e5211``, beside a layout run, 18.9 s in all.
+The sign-off command runs the testbench once for each entry of ``bench.plusargs`` in ``design.json`` and adds ``+period_ns`` last. You can run them all outside sign-off with ``bash scripts/run_bench.sh``. The times below are the Verilator wall-clock times of one run of that script at commit ``b6e5807``, beside a routing session and a sign-off preview, 28.2 s in all. Sign-off's design check allows at most 12 runs.
 
 .. list-table::
    :header-rows: 1
@@ -16,40 +16,37 @@ The sign-off command runs the testbench once for each entry of ``bench.plusargs`
      - Time
    * - ``+test=workload``
      - three subframes at symbol timing with the search at full load, ``est_subframe_cycles``, the schedule stop
-     - 2.37 s
+     - 3.36 s
    * - ``+test=search``
      - every window and SSS result of the cell case, then a new window start on the last decoding step of an SSS job
-     - 1.57 s
+     - 2.09 s
    * - ``+test=search +case=edge``
      - the same for the edge case (a second cell, an SSS that matches no N_ID1)
-     - 0.96 s
+     - 1.17 s
    * - ``+test=search +case=near``
      - the same for the near case (two cells in antiphase whose best even-search shifts lie close)
-     - 1.23 s
+     - 1.18 s
    * - ``+test=search +case=overlap``
      - the same for the overlap case (SSS recordings that start 6 and 1 samples after the one before ends)
-     - 1.42 s
+     - 1.75 s
    * - ``+test=restart +seed=1``, ``+seed=2``
      - 100 stops and restarts of each domain against the others, the estimator restart latency, the search restarted with stale FIFO words
-     - 1.04 s, 0.96 s
+     - 1.52 s, 1.30 s
    * - ``+test=reset``
      - each reset alone in mid-traffic, ``core_rst_n`` just after the AXI ready signals rise, ``smp_rst_n`` swept across the search's read of a PSS peak's word, the FIFO wake after ``smp_rst_n`` and after ``core_rst_n``, and the first window after that wake, which must begin with the first word of the restarted capture
-     - 1.29 s
+     - 2.27 s
    * - ``+test=stall``
      - long ``est_ready`` stalls across the next subframe's symbol 2, the schedule stop during a stalled output, an estimator stop and restart before a stored subframe's first estimate, refused samples
-     - 0.83 s
+     - 1.32 s
    * - ``+test=dr1``
      - the static two-path channel case
-     - 0.29 s
+     - 0.35 s
    * - ``+test=regs``
      - reset values, strobes, unmapped addresses, accesses at both cfg phases, FIFO wake and resets
-     - 0.04 s
+     - 0.08 s
    * - ``+test=boundary``
-     - a schedule stop at a subframe boundary with the subframe's RS rows partly taken: the estimator keeps running with ``STATUS[5]`` high, takes the rest of the rows, sends all 24,000 estimates within 40,000 cycles of the boundary, then stops
-     - 0.79 s
-   * - ``+test=rowstart``
-     - a subframe's six RS rows offered back to back so that the first word is accepted at each edge from 6 before a schedule stop's boundary to 3 after it, one subframe for each edge: either the stop waits, with ``STATUS[5]`` high, the first word accepted at that edge, the rows at one word a cycle and all 24,000 estimates sent within 40,000 cycles of the boundary, or no word is accepted before the stop acts; a stop that acts over accepted words is a miss
-     - 6.09 s
+     - a schedule stop at a subframe boundary with the subframe's RS rows partly taken: the estimator keeps running with ``STATUS[5]`` high, takes the rest of the rows, sends all 24,000 estimates within 40,000 cycles of the boundary, then stops. Then, on the same reset, a subframe's six RS rows offered back to back so that the first word is accepted at each edge from 6 before a schedule stop's boundary to 3 after it, one subframe for each edge: either the stop waits, with ``STATUS[5]`` high, the first word accepted at that edge, the rows at one word a cycle and all 24,000 estimates sent within 40,000 cycles of the boundary, or no word is accepted before the stop acts; a stop that acts over accepted words is a miss (``+test=rowstart`` runs these leads alone, outside ``design.json``)
+     - 11.79 s
 
 Plusargs
 --------

@@ -16,7 +16,7 @@ The RTL carries these repairs at the ports:
 - The estimator's register stop waits for a stored subframe's first estimate, so every restart after a stop is ready within 2 cycles. A schedule stop waits from the acceptance of a subframe's first RS word at the FFT port until the subframe's last estimate is accepted, so a subframe boundary that cuts a partly stored subframe, or falls just after its first words, no longer holds the FFT link until the next scheduled start; `STATUS[5]` shows that wait (`4a089f5`, `8a83c7d`).
 - The AXI handshakes are gated by a `cfg_clk` copy of core ready, so none completes while `core_rst_n` is low.
 
-Each has a testbench case that fails on the RTL before its repair and passes now (`+test=reset` and `+test=boundary` for the two of `4a089f5`, which fail on `0da4a8c`, and `+test=rowstart` for `8a83c7d`, which fails on `23dbccb` with 7 of its 10 leads cutting a row). All 13 bench runs pass on the RTL at `63e5211`.
+Each has a testbench case that fails on the RTL before its repair and passes now (`+test=reset` and `+test=boundary` for the two of `4a089f5`, which fail on `0da4a8c`, and the leads that `+test=boundary` runs after its own case for `8a83c7d`, which fail on `23dbccb` with 7 of 10 leads cutting a row). All 12 bench runs pass on the RTL at `b6e5807`.
 
 R14 ran on 8 threads through global route, which ended at -0.001 ns at ss (one endpoint), with no overflow, 67 nets over the antenna ratio and 32 slew misses on its estimate, and routed on 14 threads to 0 violations after pass 32 (about 73 minutes). Its route before repair went through the final stage, GDS, the hand-off views (`handoff/` holds R14's, and `make views-check` passes on them), a whole `signoff run` and the own checks. The routing session's first repair round was still routing when sign-off started, so no repair of the routed design is in R14.
 
