@@ -258,6 +258,8 @@ The run counts of mutants 21 and 24 come from repeating each run alone on the mu
 
 The SSS sums in four groups (commit ``020c3b9``) moved the draw. ``make ci`` at commit ``0972fb1`` ran ``signoff run --only lock,design,bench,mutants,coverage`` in a clean clone and passed, with 28 of 30 mutants caught and 20 of 20 control mutants. Mutant 27 and control mutants 93 and 105 were proved equivalent and replaced. The two survivors are the changes of mutants 15 and 19 above, under the same numbers; the absent-slot change of the old mutant 23 is not in this draw, whose mutants 21, 23 and 24 are caught (``u_pss.take`` stuck at 0 in ``step_last``, bit 15 of ``refused_binary_core`` stuck at 1, and a bit of ``u_pss.pair_difference`` stuck at 1). The per-run counts in the table above were not repeated on this draw.
 
+The schedule stop's repair (commit ``8a83c7d``) moved the draw again. The whole sign-off run of R15 (``runs/route_23_row_start.rst``) passed mutants with 28 of 30 caught and 20 of 20 control mutants. Its survivors are the changes of mutants 15 and 19 above, now numbered 15 and 20 (``u_sss.record_ring`` never reset). The draw's mutant 16 inverts ``est_rows_pending || rs_word_held`` in the new ``est_pending`` of ``csce``, and ``+test=regs`` catches it.
+
 Mutant 15 selects port 0 of ``sram_a0_b0`` in every cycle. Because ``web0`` is tied to 0, every select is a write of the address and data that the SRAM's own write registers hold. These registers are loaded only when that SRAM is written, so after its first write the SRAM stores the last written value again at the same address, and every read returns what it would without the mutant. Between a core reset and the first write the registers hold 0, and address 0 is cleared. After an estimator reset the extractor waits for a row of symbol 2, antenna 0 (the interface, section Where requests meet), whose word 0 is the first value stored, and the specification (section Estimate store) places that word at address 0 of macro 0. The cleared word is therefore overwritten before any output can read it. What remains is an SRAM write in every cycle, which costs power and collides with reads of the last written address. The SRAM model reports such a collision only as a warning and returns the stored value.
 
 Only a check inside the design can see ``csb0``, and the design check forbids that for the testbench (item ``bench/inside``). The mutant and gate-level netlists also name the macros differently from the RTL. For these reasons the testbench has no such check, and mutant 15 stays a survivor. As evidence, a copy of the RTL in a scratch folder had ``csb0`` tied low in all eight SRAMs, and the testbench passed all nine runs on it. A copy of the testbench that counted the cycles with ``csb0`` low and compared the count with half the RS row words taken failed all nine runs on that RTL. On the clean RTL its count matched in every run that has estimator traffic without abandoned rows (workload, stall and dr1, and 0 in the search and regs runs). It did not match in the reset and restart runs, which abandon rows. The design check failed that copy of the testbench with 8 places where it reaches inside the design.

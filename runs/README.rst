@@ -1586,3 +1586,33 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 0
      - 1,138,371
      - ``route_22_port_faults.rst``
+   * - grt-25 (R15)
+     - ``8a83c7d``'s RTL (the schedule stop from a subframe's first accepted RS word); flow of ``b377b4e``
+     - synthesis to the end of global route on 8 threads; after the trees +0.050 ns (0 failing); end of ``global_route`` -0.627 (39), of ``grt_repair`` -0.016 (2); ``grt_finish``: 234 guards, 2,624 diodes, 314 jumpers, two npc pairs parted, 70 nets over the antenna ratio, 54 slew misses
+     - -0.141
+     - -5.019
+     - +0.040 (ff, ``cfg_clk``)
+     - 0
+     - 
+     - 
+     - ``route_23_row_start.rst``
+   * - route-25 (R15)
+     - ``8a83c7d`` with grt-25's database
+     - detailed route on 14 threads: 0 violations after pass 22 (about 60 min); routing session's extraction: -0.004 ns at ss (2 failing), hold -0.017 ns at ff on ``cfg_clk``, 51 slew misses, 142 nets over the antenna ratio; its first repair round (guards on 4 pins, 294 nets routed again, 0 violations after pass 21, about 65 min) read -0.214 ns (31 failing), 236 slew and capacitance misses and 20 antenna nets, and went no further; the route before repair taken through ``make final gds``, ``make views`` and ``make handoff``
+     - -0.004 (ss, routing session)
+     - -0.007
+     - -0.017 (ff, ``cfg_clk``)
+     - 0
+     - 0
+     - 
+     - ``route_23_row_start.rst``
+   * - signoff-R15
+     - ``7437361``'s tree with R15's views and the pending rows of its checks as committed in ``3be88f2`` (whose own clock tree row was rewritten after the own checks), R15's final database (route before repair)
+     - whole ``signoff run`` on 14 threads: OPEN, 27 passed (routing, DRC, LVS, rtl, gatesim 24 of 24, rebuilt with R15's views, ir, power, mutants, coverage, lock and record among them); open: slack (setup -0.004 ns at ss, func hold -0.017 ns and shift hold -0.023 ns at ff), clocks (shift port skew 1.339 ns), antenna (142 nets), electrical (51 slew pins); own checks: clock tree fails, every other passes
+     - -0.004
+     - -0.007
+     - -0.023 (ff, shift)
+     - 0
+     - 0
+     - 1,141,327
+     - ``route_23_row_start.rst``
