@@ -14,7 +14,7 @@ Sign-off on R15: SIGNOFF OPEN, with 27 checks passed. Routing, DRC, LVS, rtl, ga
 
 The layout before, R14 (`b377b4e`, the RTL of `a8e9bb4`), was SIGNOFF FAIL, with setup -0.167 ns on 52 endpoints, the clock pin slew and the record check failing as well (`runs/route_22_port_faults.rst`). R15's route gained 0.137 ns of setup from the global route's estimate where R14's lost 0.166 ns, with the same flow.
 
-Diodes and the repair of the routed design run in the routing session (`flow/route_repair.tcl`), since a routed database read back from disk could not be routed again in this OpenROAD version (run R7h, `runs/route_17_converged.rst`).
+Diodes and the repair of the routed design run in the routing session (`flow/route_repair.tcl`), since a routed database read back from disk could not be routed again in this OpenROAD version (run R7h, `runs/route_17_converged.rst`; again in a small ECO probe on R14's route, `runs/route_23_row_start.rst`).
 
 The clock trees still miss their insertion and skew aims. Read on R7n: `cfg_clk` carries five `clkbuf_16` pads at its root (1.05 ns) to meet the core domains' mean at placement estimates, and the tree nets' routes run up to 2.2 times their planted lines, with 10% of their wire on met1 and met2, where the tree stage's placement estimate sees neither (`runs/route_17_converged.rst`).
 
@@ -65,7 +65,7 @@ The routed layout of run R15, routed to 0 violations with the global route stage
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 98.1% of branches | sign-off of R15 | `b6e5807` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100%; survivors 15 and 20 (`doc/testbench.rst`) | sign-off of R15 | `b6e5807` |
 
-`make ci` passed from a clean checkout with an empty home folder at `5b4ce3c` (R14's records and views), in 688 s, and before that at `b377b4e` (R14's flow, 660 s) and `0da4a8c` (724 s on this machine). CI runs the flow through placement only, and the stages after it run in `make signoff`. The later commits change only the README and run records.
+`make ci` passed from a clean checkout with an empty home folder at `ea99d06` (R15's records and views), in 986 s, and before that at `7437361` (the repair and its bench case, 1,116 s beside a sign-off run). At `5fb47a9` it failed: sign-off's design check allows at most 12 bench runs, and the leads then had a 13th run of their own (`b6e5807` moved them into `+test=boundary`). CI runs the flow through placement only, and the stages after it run in `make signoff`. The later commits change only the README.
 
 Open items, beyond the misses in the table:
 
