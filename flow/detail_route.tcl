@@ -56,9 +56,22 @@ close $channel
 # routing session, where the router keeps its own copy of the routes.
 write_db $build/6_2_1_route.odb
 
-# Diodes, slew and timing repair, and the route of their changes
+# Without repair rounds (ROUTE_REPAIR_ROUNDS = 0, flow/config.mk) the
+# stage's database is this route, written before the extraction below
+set rounds $::env(ROUTE_REPAIR_ROUNDS)
+if {![string is integer -strict $rounds] || $rounds < 0 || $rounds > 4} {
+  error "detail_route: ROUTE_REPAIR_ROUNDS is '$rounds', not 0 to 4"
+}
+if {$rounds == 0} {
+  write_db $build/6_2_route.odb
+}
+
+# Extraction and report of the route, then up to ROUTE_REPAIR_ROUNDS rounds
+# of diodes, slew and timing repair and the route of their changes
 # The log names the version of the repair that ran by its checksum.
-puts "detail_route: repair from flow/route_repair.tcl, md5 [lindex [exec md5sum flow/route_repair.tcl] 0]"
+puts "detail_route: $rounds repair rounds from flow/route_repair.tcl, md5 [lindex [exec md5sum flow/route_repair.tcl] 0]"
 source flow/route_repair.tcl
-write_db $build/6_2_route.odb
+if {$rounds > 0} {
+  write_db $build/6_2_route.odb
+}
 puts "detail_route: done"

@@ -145,7 +145,8 @@ proc route_stale_again {name} {
 # timing on the extracted figures (new nets estimated until the next
 # extraction), and each round's route can break the antenna rule on the
 # nets that it routes again, so the rounds go on until the design is
-# clean or four have run.
+# clean or ROUTE_REPAIR_ROUNDS have run (flow/config.mk). With none, the
+# loop only extracts and reports the route.
 set routing [drt::detailed_route_num_drvs]
 for {set round 1} {1} {incr round} {
   extract_corners $build/6_2_route
@@ -160,7 +161,7 @@ for {set round 1} {1} {incr round} {
   puts "route_repair: round $round: [join $summary {, }]"
   puts "route_repair: round $round: $failing failing endpoints, $electrical slew and capacitance misses,\
     $antennas nets over the antenna ratio, $routing routing violations"
-  if {($failing == 0 && $electrical == 0 && $antennas == 0) || $round > 4} {
+  if {($failing == 0 && $electrical == 0 && $antennas == 0) || $round > $::env(ROUTE_REPAIR_ROUNDS)} {
     break
   }
   set before [cell_places]
