@@ -1616,3 +1616,33 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 0
      - 1,141,327
      - ``route_23_row_start.rst``
+   * - grt-26 (R16)
+     - ``b845f3f`` (RTL of ``8a83c7d``, flow of ``b377b4e`` with no repair round of the routed design), clean clone, ``make signoff``
+     - synthesis to the end of global route on 8 threads; after the trees +0.050 ns (0 failing); end of ``global_route`` -0.231 (169), repeated in a second run of the stage on the same database, of ``grt_repair`` +0.193 (0); ``grt_finish``: 229 guards, 2,651 diodes, 312 jumpers, two npc pairs parted, 74 nets over the antenna ratio, 57 pins over a slew or capacitance limit
+     - +0.206
+     - 0
+     - +0.046 (ff, ``cfg_clk``)
+     - 0
+     - 
+     - 
+     - ``route_24_clean_build.rst``
+   * - route-26 (R16)
+     - ``b845f3f`` with grt-26's database
+     - detailed route on 14 threads: 0 violations after pass 18 (54 min); routing session's extraction: +0.280 ns at ss (0 failing), hold -0.010 ns at ff on ``cfg_clk``, 68 slew and capacitance misses, 147 nets over the antenna ratio; the route is the stage's database (``ROUTE_REPAIR_ROUNDS`` = 0), through final, GDS and views in the same ``make signoff``
+     - +0.280 (ss, routing session)
+     - 0
+     - -0.010 (ff, ``cfg_clk``)
+     - 0
+     - 0
+     - 
+     - ``route_24_clean_build.rst``
+   * - signoff-R16
+     - ``b845f3f``, clean clone, ``make signoff`` (sign-off on 8 threads, R15's views in ``handoff/``)
+     - whole ``signoff run``: FAIL, 25 passed (routing, DRC, LVS, rtl, gatesim 24 of 24, ir, power, mutants, coverage and record among them); failed: rebuilt (R15's views against R16's); open: slack (func hold -0.010 ns at ff, shift hold -0.005 ns at tt and -0.075 ns at ff on 24 endpoints), clocks (shift port skew 1.294 ns), antenna (147 nets), electrical (68 slew pins); own checks: clock tree fails, every other passes
+     - +0.280
+     - 0
+     - -0.075 (ff, shift)
+     - 0
+     - 0
+     - 1,139,970
+     - ``route_24_clean_build.rst``
