@@ -1646,3 +1646,13 @@ Each row is one run of the flow or of sign-off. Slack figures are at ss_100C_1v6
      - 0
      - 1,139,970
      - ``route_24_clean_build.rst``
+   * - signoff-R16b
+     - ``559eca8`` (R16's views and pending rows), ``make signoff`` on R16's build
+     - whole ``signoff run`` on 8 threads: OPEN, 26 passed (rebuilt, routing, DRC, LVS, rtl, gatesim 24 of 24, record among them); open: slack, clocks, antenna, electrical, as signoff-R16; own checks: clock tree fails, every other passes
+     - +0.280
+     - 0
+     - -0.075 (ff, shift)
+     - 0
+     - 0
+     - 1,139,970
+     - ``route_24_clean_build.rst``

@@ -109,6 +109,15 @@ Own checks (``make checks``):
 
 Against R15, the route gained setup (+0.280 against -0.004 ns), and lost on the trees (cfg_clk insertion 4.109 against 3.848 ns, smp_clk skew 0.823 against 0.657), on shift hold at ff (-0.075 ns on 24 endpoints against -0.023 on 8), on slew (68 pins against 51) and on antenna nets (147 against 142).
 
+``make signoff`` was then run again in a clone of ``559eca8`` (R16's views and pending rows) with its ``build`` linked to R16's build, so that no stage ran again and only the views, sign-off (8 threads) and the own checks did:
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed
+   SIGNOFF OPEN csce (not signed off): 26 passed; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, levels, faults
+
+with the same figures as the first run, and the own checks as above (the clock tree check fails, every other passes).
+
 What it decided
 ---------------
 

@@ -12,7 +12,7 @@ The route stage's database is the detailed route itself: the routing session run
 
 R16 ran on 8 threads through global route, which ended at +0.206 ns at ss with no failing endpoint, no overflow, 74 nets over the antenna ratio and 57 pins over a slew or capacitance limit on its estimate, and routed on 14 threads to 0 violations after pass 18 (54 minutes). The whole `make signoff` took 3 h 15 min.
 
-Sign-off on R16, as built: SIGNOFF FAIL, with 25 checks passed. Routing, DRC, LVS, rtl, gatesim (24 of 24), crossings, equiv, ir, power, mutants, coverage and record pass. The rebuilt check failed, since `handoff/` then held R15's views; R16's views are now committed (`make views-check` passes on them) and sign-off's rebuilt check passes with them on R16's build (`runs/route_24_clean_build.rst`). Open, on the pending list: slack (hold -0.010 ns at ff in func on 1 core to cfg endpoint; in shift -0.005 ns at tt on 1 endpoint and -0.075 ns at ff on 24), clocks (`scan_clk`'s shift port skew 1.294 ns against 1.2), antenna (147 nets) and electrical (68 slew pins at ss). Setup is met (+0.280 ns at ss). Of the own checks, the clock tree check fails and every other passes.
+Sign-off on R16, as built: SIGNOFF FAIL, with 25 checks passed. Routing, DRC, LVS, rtl, gatesim (24 of 24), crossings, equiv, ir, power, mutants, coverage and record pass. The rebuilt check failed, since `handoff/` then held R15's views; R16's views are now committed (`make views-check` passes on them), and `make signoff` in a clone of `559eca8` on R16's build then read SIGNOFF OPEN, with 26 checks passed, rebuilt among them (`runs/route_24_clean_build.rst`). Open, on the pending list: slack (hold -0.010 ns at ff in func on 1 core to cfg endpoint; in shift -0.005 ns at tt on 1 endpoint and -0.075 ns at ff on 24), clocks (`scan_clk`'s shift port skew 1.294 ns against 1.2), antenna (147 nets) and electrical (68 slew pins at ss). Setup is met (+0.280 ns at ss). Of the own checks, the clock tree check fails and every other passes.
 
 The flow repeats on one machine: the global route stage run a second time on R16's database gave the same figures. It did not repeat across machines: R15, with the same RTL and flow on another machine, parted from R16 at the global route stage (-0.627 ns on 39 endpoints against -0.231 on 169), after the same cell count at synthesis and the same slack after the trees. A build that does not repeat R16's layout fails the rebuilt check against the committed views.
 
@@ -67,7 +67,7 @@ The routed layout of run R16, routed to 0 violations with the global route stage
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 98.1% of branches | sign-off of R16 | `b845f3f` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100%; survivors 15 and 20 (`doc/testbench.rst`) | sign-off of R16 | `b845f3f` |
 
-`make ci` passed from a clean checkout with an empty home folder at `ea99d06` (R15's records and views), in 986 s, and before that at `7437361` (the repair and its bench case, 1,116 s beside a sign-off run). At `5fb47a9` it failed: sign-off's design check allows at most 12 bench runs, and the leads then had a 13th run of their own (`b6e5807` moved them into `+test=boundary`). CI runs the flow through placement only, and the stages after it run in `make signoff`. The later commits change only the README.
+`make ci` passed from a clean checkout with an empty home folder at `559eca8` (R16's records and views), in 1,413 s beside a sign-off run, and at `b845f3f` (the route stage without repair rounds), in 1,151 s. CI runs the flow through placement only, and the stages after it run in `make signoff`. The later commits change only the README and the run record.
 
 Open items, beyond the misses in the table:
 
