@@ -171,3 +171,6 @@ probe: $(PROBE_DB)
 
 # Restart test on the netlist with SDF timing
 include flow/sdf.mk
+
+# Repeat check of every stage
+include flow/repeat.mk
