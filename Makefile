@@ -100,7 +100,7 @@ $(BUILD_DIR)/4_2_scan.odb: $(BUILD_DIR)/scan.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/4_2_scan.log flow/stitch.tcl)
 
 # Repair and detailed placement
-$(BUILD_DIR)/place.stamp: flow/place.tcl flow/fence.tcl flow/legalize.tcl flow/common.tcl flow/config.mk flow/layer_rc.tcl $(FUNC_SDC) $(BUILD_DIR)/4_2_scan.odb FORCE
+$(BUILD_DIR)/place.stamp: flow/place.tcl flow/fence.tcl flow/legalize.tcl flow/mirror.tcl flow/common.tcl flow/config.mk flow/layer_rc.tcl $(FUNC_SDC) $(BUILD_DIR)/4_2_scan.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
@@ -126,16 +126,19 @@ ci-check-func: $(BUILD_DIR)/4_2_scan.odb
 ci-check-shift: $(BUILD_DIR)/4_2_scan.odb
 	$(call timed,CHECK_SDC=$(SHIFT_SDC) $(OPENROAD) -log $(LOG_DIR)/ci_check_shift.log flow/ci_check.tcl)
 
-# Test command: model checks, bench and mutants, the flow through
-# global placement with its checks, and the placed floorplan check
+# Test command: model checks, the repeat check's cases, bench and
+# mutants, the flow through global placement with its checks, the placed
+# floorplan check, and the placement stage run again and compared
 CI_CHECKS := lock,design,bench,mutants,coverage
 
 ci:
 	python3 model/test_model.py
 	python3 model/check_dr1.py
+	bash tests/repeat/run_tests.sh
 	$(call timed,signoff run signoff/csce.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_DIR)/ci)
 	$(MAKE) ci-place
 	$(MAKE) check-floorplan
+	$(MAKE) repeat-place
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/4_place.odb

@@ -85,14 +85,8 @@ export GRT_SLEW_MARGIN ?= 20
 export ROUTE_THREADS ?= 14
 export DETAIL_ROUTE_ITERATIONS ?= 64
 # Repair rounds of the routed design in the routing session
-# (flow/route_repair.tcl), 0 to 4. With 0 the route stage's database is
-# the route itself, the layout that runs R12 to R15 took to sign-off.
-# The rounds trade setup and slew for antenna nets: on runs R13, R14 and
-# R15 the first round took the nets over the antenna ratio from 150 to 33,
-# 149 to 26 and 142 to 20, setup at ss to -0.386, -0.75 and -0.214 ns,
-# and slew and capacitance misses to 178, 171 and 236. A build of the RTL
-# of 8a83c7d with up to four rounds failed sign-off's routing check and
-# DRC (1,914 met3 shapes under the minimum area, 6 met1 NS_Metal markers,
-# 28 met1 width and spacing markers), both of which R15's route before
-# repair passes; the cause has not been found.
+# (flow/route_repair.tcl), 0 to 4. The flow runs none: each round trades
+# setup and slew for antenna nets, and a build with rounds has broken
+# the met3 minimum area and met1 width and spacing rules, for a cause
+# not found, so the route stage's database is the route itself.
 export ROUTE_REPAIR_ROUNDS ?= 0

@@ -1031,7 +1031,7 @@ repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
 fence_buffers
 detailed_placement -max_displacement {600 600}
-optimize_mirroring
+mirror_cells 5_cts
 check_placement -verbose
 global_connect
 

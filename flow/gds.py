@@ -70,7 +70,10 @@ vias = sum(1 for cell in final.each_cell() if cell.name.startswith("VIA_"))
 if vias == 0:
     fail("the layout has no via cells, so the LEF vias were not read")
 print(f"gds: {final.cells()} cells, {vias} via cells")
-final.write(out_file)
+# Write without the time of writing, so that the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(out_file, save_options)
 print(f"gds: wrote {out_file}")
 
 # Draw a picture of the routed layout, about 800 pixels tall

@@ -278,3 +278,37 @@ proc legalize_repair {name before} {
   global_route -end_incremental -congestion_report_file $reports/6_1_congestion_$name.rpt
   estimate_parasitics -global_routing
 }
+
+# Mirror cells to shorten wires, with a result that repeats
+# After a session's earlier work (threaded timing repair among it),
+# optimize_mirroring mirrors the same placement differently from run to
+# run, also with address randomization off; in a process that has only
+# read the database it gives one result. So the placement is written
+# out, mirrored in such a process (flow/mirror.tcl), and the new
+# orientations and origins are applied here.
+proc mirror_cells {name} {
+  set build $::env(BUILD_DIR)
+  set database $build/${name}_unmirrored.odb
+  set changes $build/${name}_mirrored.txt
+  file mkdir $build/logs
+  write_db $database
+  exec env MIRROR_DB=$database MIRROR_LIST=$changes \
+    openroad -no_init -no_splash -exit -threads 1 -log $build/logs/${name}_mirror.log flow/mirror.tcl \
+    > /dev/null 2>@ stderr
+  set block [ord::get_db_block]
+  set channel [open $changes]
+  set count 0
+  while {[gets $channel line] >= 0} {
+    lassign $line inst_name orient x y
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "mirror: $inst_name is not in the design"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr count
+  }
+  close $channel
+  file delete $database
+  puts "mirror: $count instances mirrored or moved in $name"
+}

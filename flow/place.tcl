@@ -31,7 +31,7 @@ repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 fence_buffers
 detailed_placement -max_displacement {600 600}
-optimize_mirroring
+mirror_cells 4_place
 check_placement -verbose
 
 # Repair setup at the slow corner in the functional mode

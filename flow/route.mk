@@ -16,14 +16,14 @@ final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
 # Clock trees, reset trees and timing repair
-$(BUILD_DIR)/cts.stamp: flow/cts.tcl flow/corners.tcl flow/legalize.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/4_place.odb FORCE
+$(BUILD_DIR)/cts.stamp: flow/cts.tcl flow/corners.tcl flow/legalize.tcl flow/mirror.tcl flow/config.mk $(FUNC_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/4_place.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
 	$(call timed,$(OPENROAD) -log $(LOG_DIR)/5_cts.log flow/cts.tcl)
 
 # Hold repair in scan shift mode
-$(BUILD_DIR)/shift.stamp: flow/shift_hold.tcl flow/corners.tcl flow/legalize.tcl flow/config.mk $(SHIFT_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_cts.odb FORCE
+$(BUILD_DIR)/shift.stamp: flow/shift_hold.tcl flow/corners.tcl flow/legalize.tcl flow/mirror.tcl flow/config.mk $(SHIFT_SDC) $(STAGE_VIEWS) $(BUILD_DIR)/5_cts.odb FORCE
 	$(stamp)
 
 $(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/shift.stamp

@@ -135,7 +135,7 @@ foreach group {cfg other} {
 }
 fence_buffers
 detailed_placement -max_displacement {600 600}
-optimize_mirroring
+mirror_cells 5_2_shift
 check_placement -verbose
 global_connect
 
