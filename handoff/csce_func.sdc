@@ -35,43 +35,43 @@ set_load 0.0200 [get_ports {axi_araddr[*] axi_arready axi_arvalid axi_awaddr[*] 
   test_mode}]
 
 # Mean register arrival of each clock, ns
-# cfg_clk ss 3.399, tt 1.916, ff 1.296
-# core_clk ss 3.200, tt 1.800, ff 1.222
-# smp_clk ss 2.558, tt 1.413, ff 0.954
+# cfg_clk ss 3.270, tt 1.823, ff 1.229
+# core_clk ss 3.213, tt 1.808, ff 1.227
+# smp_clk ss 2.562, tt 1.416, ff 0.955
 
 # Port budgets against the clock at the port
 # The block's budgets count from the mean register arrival. Here an
 # input's -max adds the smallest mean over the corners and its -min the
 # largest, and an output's -max takes off the largest and its -min the
 # smallest, so that each delay holds at every corner.
-set_input_delay 13.996 -clock cfg_clk -max [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready
+set_input_delay 13.929 -clock cfg_clk -max [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready
   axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_input_delay 3.399 -clock cfg_clk -min [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready
+set_input_delay 3.270 -clock cfg_clk -min [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready
   axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_input_delay 6.322 -clock core_clk -max [get_ports {est_ready fft_ant fft_data[*] fft_first fft_subframe[*]
+set_input_delay 6.327 -clock core_clk -max [get_ports {est_ready fft_ant fft_data[*] fft_first fft_subframe[*]
   fft_sym[*] fft_valid}]
-set_input_delay 7.522 -clock core_clk -max [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+set_input_delay 7.527 -clock core_clk -max [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
   scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay 3.200 -clock core_clk -min [get_ports {est_ready fft_ant fft_data[*] fft_first fft_subframe[*]
+set_input_delay 3.213 -clock core_clk -min [get_ports {est_ready fft_ant fft_data[*] fft_first fft_subframe[*]
   fft_sym[*] fft_valid scan_in[2] scan_in[3] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
   scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay 0.000 -clock smp_clk -max [get_ports {smp_clk_valid}]
-set_input_delay 15.554 -clock smp_clk -max [get_ports {smp_ant0_i[*] smp_ant0_q[*] smp_ant1_i[*] smp_ant1_q[*]
+set_input_delay 15.555 -clock smp_clk -max [get_ports {smp_ant0_i[*] smp_ant0_q[*] smp_ant1_i[*] smp_ant1_q[*]
   smp_valid}]
-set_input_delay 7.254 -clock smp_clk -max [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay 7.255 -clock smp_clk -max [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay 0.000 -clock smp_clk -min [get_ports {smp_clk_valid}]
-set_input_delay 2.558 -clock smp_clk -min [get_ports {scan_in[0] scan_in[1] smp_ant0_i[*] smp_ant0_q[*] smp_ant1_i[*]
+set_input_delay 2.562 -clock smp_clk -min [get_ports {scan_in[0] scan_in[1] smp_ant0_i[*] smp_ant0_q[*] smp_ant1_i[*]
   smp_ant1_q[*] smp_valid}]
-set_output_delay 9.301 -clock cfg_clk -max [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_irq
+set_output_delay 9.430 -clock cfg_clk -max [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_irq
   axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
-set_output_delay -1.296 -clock cfg_clk -min [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_irq
+set_output_delay -1.229 -clock cfg_clk -min [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_irq
   axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
-set_output_delay 2.500 -clock core_clk -max [get_ports {est_ant est_data[*] est_first est_last est_sym[*] est_valid
+set_output_delay 2.487 -clock core_clk -max [get_ports {est_ant est_data[*] est_first est_last est_sym[*] est_valid
   fft_ready}]
-set_output_delay 3.100 -clock core_clk -max [get_ports {scan_out[*]}]
-set_output_delay -1.222 -clock core_clk -min [get_ports {est_ant est_data[*] est_first est_last est_sym[*] est_valid
+set_output_delay 3.087 -clock core_clk -max [get_ports {scan_out[*]}]
+set_output_delay -1.227 -clock core_clk -min [get_ports {est_ant est_data[*] est_first est_last est_sym[*] est_valid
   fft_ready scan_out[*]}]
 
 # Exceptions

@@ -30,30 +30,30 @@ set_load 0.0200 [get_ports {axi_araddr[*] axi_arready axi_arvalid axi_awaddr[*] 
   test_mode}]
 
 # Mean register arrival of each clock, ns
-# scan_clk ss 5.139, tt 2.899, ff 1.922
+# scan_clk ss 5.143, tt 2.888, ff 1.917
 
 # Port budgets against the clock at the port
 # The block's budgets count from the mean register arrival. Here an
 # input's -max adds the smallest mean over the corners and its -min the
 # largest, and an output's -max takes off the largest and its -min the
 # smallest, so that each delay holds at every corner.
-set_input_delay 11.922 -clock scan_clk -max [get_ports {cfg_rst_n core_rst_n scan_in[*] smp_rst_n}]
-set_input_delay 21.922 -clock scan_clk -max [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready
+set_input_delay 11.917 -clock scan_clk -max [get_ports {cfg_rst_n core_rst_n scan_in[*] smp_rst_n}]
+set_input_delay 21.917 -clock scan_clk -max [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready
   axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid est_ready
   fft_ant fft_data[*] fft_first fft_subframe[*] fft_sym[*]
   fft_valid smp_ant0_i[*] smp_ant0_q[*] smp_ant1_i[*]
   smp_ant1_q[*] smp_clk_valid smp_valid}]
-set_input_delay 5.139 -clock scan_clk -min [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready
+set_input_delay 5.143 -clock scan_clk -min [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready
   axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid cfg_rst_n
   core_rst_n est_ready fft_ant fft_data[*] fft_first
   fft_subframe[*] fft_sym[*] fft_valid scan_in[*] smp_ant0_i[*]
   smp_ant0_q[*] smp_ant1_i[*] smp_ant1_q[*] smp_clk_valid
   smp_rst_n smp_valid}]
-set_output_delay 14.861 -clock scan_clk -max [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_irq
+set_output_delay 14.857 -clock scan_clk -max [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_irq
   axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready est_ant
   est_data[*] est_first est_last est_sym[*] est_valid fft_ready}]
-set_output_delay 4.861 -clock scan_clk -max [get_ports {scan_out[*]}]
-set_output_delay -1.922 -clock scan_clk -min [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_irq
+set_output_delay 4.857 -clock scan_clk -max [get_ports {scan_out[*]}]
+set_output_delay -1.917 -clock scan_clk -min [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_irq
   axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready est_ant
   est_data[*] est_first est_last est_sym[*] est_valid fft_ready
   scan_out[*]}]
