@@ -3,7 +3,7 @@ BEAMISH-CSCE integration
 
 BEAMISH-CSCE is delivered to the receiver top as a hard block of 1,768 x 2,652 um in sky130hd. You place it with its long west edge towards the FFT and the equalizer, feed its supplies at the ends of its met5 straps on the west and east edges, and time it either with its Liberty models or with its netlist and parasitics. This guide gives what you need for each of these, and says which figures are still open.
 
-Note that the views in ``handoff/`` come from run R16's final database: ``make signoff`` in a clean clone of ``b845f3f`` (the RTL of ``8a83c7d``), routed to 0 violations with the global route stage's guard buffers and diodes and with no repair of the routed design, so 147 nets stay over the antenna ratio, 68 pins over the slew limit at ss, and hold misses by 0.010 ns at ff on one core to cfg crossing, and in shift by 0.005 ns at tt on 1 path and by 0.075 ns at ff on 24. Setup is met at every corner. Its parasitics are extracted from that route, and a repaired route will move them, so the figures below that come from it say so.
+Note that the views in ``handoff/`` come from run R17's final database: ``make signoff`` in a clean clone of ``12cf545`` (the RTL of ``8a83c7d``), routed to 0 violations with the global route stage's guard buffers and diodes and with no repair of the routed design, so 135 nets stay over the antenna ratio, 41 pins over the slew limit at ss, and hold in shift misses by 0.078 ns at tt on 9 paths and by 0.105 ns at ff on 47. Setup and functional hold are met at every corner. A second clean clone of that commit built the same views, byte for byte. Its parasitics are extracted from that route, and a repaired route will move them, so the figures below that come from it say so.
 
 Views
 -----
@@ -95,11 +95,11 @@ Clocks
      - not yet measured
      - not yet measured
 
-Hold uncertainty is 0.05 ns on every clock. The specification's limit on insertion is 3.5 ns for ``core_clk`` and ``cfg_clk`` and 3.0 ns for ``smp_clk`` at ss. On run R16's route, the layout of these views, the latest register arrivals at ss are 3.833 ns on ``core_clk``, 4.109 ns on ``cfg_clk`` and 3.372 ns on ``smp_clk``, over those limits (``scripts/clock_tree.tcl`` on sign-off's ss SPEF); on run R15's route they were 3.933, 3.848 and 3.204 ns.
+Hold uncertainty is 0.05 ns on every clock. The specification's limit on insertion is 3.5 ns for ``core_clk`` and ``cfg_clk`` and 3.0 ns for ``smp_clk`` at ss. On run R17's route, the layout of these views, the latest register arrivals at ss are 3.925 ns on ``core_clk``, 3.994 ns on ``cfg_clk`` and 3.354 ns on ``smp_clk``, over those limits (``scripts/clock_tree.tcl`` on sign-off's ss SPEF); on run R16's route they were 3.833, 4.109 and 3.372 ns, and on run R15's 3.933, 3.848 and 3.204 ns.
 
 Each clock pin of the timing models carries the block's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the constraints list the mean register arrival of each clock at each corner in a comment. You balance the top's tree so that it reaches the block's clock pin earlier than the top's own sinks by the block's mean insertion at that corner. A register of the top that talks to the block then sees the block's registers at the same clock edge as its own.
 
-On run R16's route, from which ``handoff/`` comes, the constraints give mean register arrivals of 3.200 ns (``core_clk``), 3.399 ns (``cfg_clk``) and 2.558 ns (``smp_clk``) at ss, and 1.222, 1.296 and 0.954 ns at ff. On run R15's route they were 3.199, 3.344 and 2.558 ns at ss, and 1.223, 1.266 and 0.954 ns at ff. On run R14's route they were 3.042, 3.081 and 2.529 ns at ss, and 1.173, 1.162 and 0.946 ns at ff. On run R13's route they were 3.109, 3.205 and 2.498 ns at ss, and 1.190, 1.206 and 0.928 ns at ff. On run R7s's clean route they were 3.077, 3.192 and 2.368 ns at ss, and 1.174, 1.201 and 0.883 ns at ff. On run P6's global route the hand-off constraints give mean register arrivals of 3.121 ns (``core_clk``), 3.071 ns (``cfg_clk``) and 2.453 ns (``smp_clk``) at ss, and 1.162, 1.147 and 0.902 ns at ff. These rest on estimated parasitics and are not the figures to balance against. On run R5p's unfinished route, with extracted parasitics, they are 3.091, 3.285 and 2.348 ns at ss, and 1.175, 1.237 and 0.876 ns at ff.
+On run R17's route, from which ``handoff/`` comes, the constraints give mean register arrivals of 3.213 ns (``core_clk``), 3.270 ns (``cfg_clk``) and 2.562 ns (``smp_clk``) at ss, and 1.227, 1.229 and 0.955 ns at ff. On run R16's route they were 3.200, 3.399 and 2.558 ns at ss, and 1.222, 1.296 and 0.954 ns at ff. On run R15's route they were 3.199, 3.344 and 2.558 ns at ss, and 1.223, 1.266 and 0.954 ns at ff. On run R14's route they were 3.042, 3.081 and 2.529 ns at ss, and 1.173, 1.162 and 0.946 ns at ff. On run R13's route they were 3.109, 3.205 and 2.498 ns at ss, and 1.190, 1.206 and 0.928 ns at ff. On run R7s's clean route they were 3.077, 3.192 and 2.368 ns at ss, and 1.174, 1.201 and 0.883 ns at ff. On run P6's global route the hand-off constraints give mean register arrivals of 3.121 ns (``core_clk``), 3.071 ns (``cfg_clk``) and 2.453 ns (``smp_clk``) at ss, and 1.162, 1.147 and 0.902 ns at ff. These rest on estimated parasitics and are not the figures to balance against. On run R5p's unfinished route, with extracted parasitics, they are 3.091, 3.285 and 2.348 ns at ss, and 1.175, 1.237 and 0.876 ns at ff.
 
 cfg_clk and core_clk
 ~~~~~~~~~~~~~~~~~~~~
@@ -203,7 +203,7 @@ Supply
 
 The block's grid ends in horizontal met5 straps 3.2 um wide at a 40 um pitch, which cross the whole die and end on the west and east edges. ``VDD`` and ``VSS`` alternate 20 um apart, starting with ``VSS`` at y = 29.28 um. The abstract gives the last 3.2 um of each strap at each edge as the supply pin, 65 straps of ``VDD`` and 66 of ``VSS``, and obstructs the rest of met5. You connect the top's met5 supply to these strap ends on both edges.
 
-The specification limits the static drop to 3% (54 mV at 1.8 V) on each rail, with 5 mW for each SRAM. Sign-off's ir check feeds each rail at the block's supply pins, here the strap ends, and takes the power of its workload run with parasitics extracted from the detailed routes. On run R5p's final database it read 0.327% (5.89 mV) on ``VDD`` and 0.314% (5.64 mV) on ``VSS`` (run R5p-ir, ``signoff run --only ir``). That database holds two pin shapes at each strap end, 3.2 um from the grid stage and 1.6 um inside them, 260 of ``VDD`` and 264 of ``VSS``. Its grid is whole, but its signal route is unfinished. On run R7s's final database, whose route is clean, sign-off's ir check reads 0.303% (5.46 mV) on ``VDD`` and 0.291% (5.25 mV) on ``VSS``; that run is not signed off, since it has no antenna diodes yet. On run R14's final database it read 0.320% (5.77 mV) on ``VDD`` and 0.304% (5.47 mV) on ``VSS``, on run R15's 0.317% (5.71 mV) on ``VDD`` and 0.304% (5.47 mV) on ``VSS``, and on run R16's, the layout of ``handoff/``, the same.
+The specification limits the static drop to 3% (54 mV at 1.8 V) on each rail, with 5 mW for each SRAM. Sign-off's ir check feeds each rail at the block's supply pins, here the strap ends, and takes the power of its workload run with parasitics extracted from the detailed routes. On run R5p's final database it read 0.327% (5.89 mV) on ``VDD`` and 0.314% (5.64 mV) on ``VSS`` (run R5p-ir, ``signoff run --only ir``). That database holds two pin shapes at each strap end, 3.2 um from the grid stage and 1.6 um inside them, 260 of ``VDD`` and 264 of ``VSS``. Its grid is whole, but its signal route is unfinished. On run R7s's final database, whose route is clean, sign-off's ir check reads 0.303% (5.46 mV) on ``VDD`` and 0.291% (5.25 mV) on ``VSS``; that run is not signed off, since it has no antenna diodes yet. On run R14's final database it read 0.320% (5.77 mV) on ``VDD`` and 0.304% (5.47 mV) on ``VSS``, on run R15's 0.317% (5.71 mV) on ``VDD`` and 0.304% (5.47 mV) on ``VSS``, and on run R16's and on run R17's, the layout of ``handoff/``, the same.
 
 SRAM timing
 -----------
@@ -235,7 +235,7 @@ Note these limits of the models:
 
 ``make views-check`` reads every view back. It places the abstract in a wrapper die and compares its pins and obstructions with the layout, reads the netlist with each corner's SPEF and both modes' constraints, and times a wrapper of both models of each corner with the committed constraints against the block's own timing, without derates. A model's window must agree with the block's within 0.01 ns. On run R5p's routed database (a detailed route stopped after its third pass) every step passes at ss, tt and ff with the views built from it, and the largest difference of the 495 windows is 1.6 ps at ss.
 
-On run R7n's views every step passed at every corner too, with the largest window difference 1.8 ps at ss, and so it did on run R7s's views (1.8 ps at ss, 1.1 ps at tt, 1.0 ps at ff). On run R14's views every step passed at every corner, with the largest window difference 1.6 ps at ss, 1.0 ps at tt and 0.9 ps at ff. On run R15's views every step passed at every corner, with the largest of 495 window differences 1.7 ps at ss, 1.8 ps at tt and 1.0 ps at ff. On run R16's views, which ``handoff/`` holds, every step passed at every corner, with the largest of 495 window differences 1.4 ps at ss, 1.0 ps at tt and 0.9 ps at ff, and 184 input capacitances within 0.05 fF. ``make views-check`` did not run on run R13's views.
+On run R7n's views every step passed at every corner too, with the largest window difference 1.8 ps at ss, and so it did on run R7s's views (1.8 ps at ss, 1.1 ps at tt, 1.0 ps at ff). On run R14's views every step passed at every corner, with the largest window difference 1.6 ps at ss, 1.0 ps at tt and 0.9 ps at ff. On run R15's views every step passed at every corner, with the largest of 495 window differences 1.7 ps at ss, 1.8 ps at tt and 1.0 ps at ff. On run R16's views every step passed at every corner, with the largest of 495 window differences 1.4 ps at ss, 1.0 ps at tt and 0.9 ps at ff, and 184 input capacitances within 0.05 fF. On run R17's views, which ``handoff/`` holds, every step passed at every corner, with the largest of 495 window differences 1.4 ps at ss, 1.9 ps at tt and 0.9 ps at ff, and 184 input capacitances within 0.05 fF. ``make views-check`` did not run on run R13's views.
 
 Not yet checked
 ---------------

@@ -225,7 +225,7 @@ What each reset does when it is used alone:
    * - ``smp_rst_n``
      - capture and decimator, the sample FIFO (both sides), ``REFUSED``
      - all core and configuration state, the search window and candidates
-     - samples are refused until the sample domain runs again, which it does by itself from the ninth or tenth ``smp_clk`` edge after the release if ``smp_start`` was the last sample command. Words that the search has not yet taken are lost, and the search window goes on with the words of the restarted capture.
+     - samples are refused until the sample domain runs again, which it does by itself from the ninth or tenth ``smp_clk`` edge after the release if ``smp_start`` was the last sample command. Words that the search has not yet taken are lost, and the search window goes on with the words of the restarted capture. A word dropped within 4 ``core_clk`` cycles before the reset asserts may go uncounted.
    * - ``core_rst_n``
      - control, the search and estimator domains, the sample FIFO (both sides), result registers of search and estimator, ``OVERFLOW``, ``EST_COUNT``
      - configuration registers, capture's decimator state
@@ -262,7 +262,7 @@ The sample, search and estimator domains each run behind their own clock gate at
      - ``CMD.est_start``, or the schedule
      - ``CMD.est_stop``, or the schedule
 
-A register stop of the estimator takes effect after the link transfer in progress and, while ``est_ready`` is high, within 20 ``core_clk`` cycles of the request. If it arrives after a subframe has been stored and before that subframe's first estimate has been computed, it takes effect once the estimate is computed, and the estimator offers that estimate as soon as it restarts. A schedule stop takes effect only once the last estimate of the subframe being stored or sent has been accepted. A subframe is being stored from the acceptance of its first RS word at the FFT port. With nothing pending when a schedule stop falls due, the FFT link can still accept words up to the second ``core_clk`` edge after the edge that begins the unscheduled subframe, and a subframe whose first RS word is accepted at one of those edges holds the stop too. Otherwise ``fft_ready`` is low from the third edge until the next start. A start request that arrives before a stop has taken effect cancels the stop, and a start and a stop of one domain in one cycle leave the domain running. A register start and a schedule stop in one cycle also leave the estimator running.
+A search stop takes effect within 49 ``core_clk`` cycles of the request. A register stop of the estimator takes effect after the link transfer in progress and, while ``est_ready`` is high, within 20 ``core_clk`` cycles of the request. If it arrives after a subframe has been stored and before that subframe's first estimate has been computed, it takes effect once the estimate is computed, and the estimator offers that estimate as soon as it restarts. A schedule stop takes effect only once the last estimate of the subframe being stored or sent has been accepted. A subframe is being stored from the acceptance of its first RS word at the FFT port. With nothing pending when a schedule stop falls due, the FFT link can still accept words up to the second ``core_clk`` edge after the edge that begins the unscheduled subframe, and a subframe whose first RS word is accepted at one of those edges holds the stop too. Otherwise ``fft_ready`` is low from the third edge until the next start. A start request that arrives before a stop has taken effect cancels the stop, and a start and a stop of one domain in one cycle leave the domain running. A register start and a schedule stop in one cycle also leave the estimator running.
 
 From a start request to the estimator being ready takes at most 7 ``core_clk`` cycles. The request is the ``core_clk`` edge at which the write of ``CMD.est_start`` is handed to the core, which is the first ``core_clk`` edge after the ``cfg_clk`` edge that completes the AXI write data handshake, or the first cycle of a scheduled subframe. Ready is ``fft_ready`` high, or ``est_valid`` high where the stored values still wait to be read, at the latest from the seventh ``core_clk`` edge after the request. The bound holds at whatever point the stop took effect. A start request can also arrive while a stored subframe waits for its first estimate, with or without a stop waiting for that estimate. If the FFT link then offers words that would overwrite stored values, ``fft_ready`` stays low, and the estimator is ready only when the estimate is offered.
 

@@ -161,7 +161,7 @@ Multiplying by (sI - j sQ) correlates against the conjugate tap. The segment mag
 
 After a reset or a new window start the 128-sample history holds zeros. Candidates start each window at metric 0 and index 0. The search window has W samples (register ``WINDOW``, clamped to 128 to 9600). Samples are numbered i = 0 to W - 1 within the window, and i of the sample that completes the correlation (n) is its index. For each root, the window keeps the largest ``M_u`` and its index. A later sample replaces the kept one only if its metric is strictly larger. When sample W - 1 has been processed, the three best metrics and indices are copied to ``PSS_METRIC`` and ``PSS_INDEX``, the best root is the u with the largest metric (the smallest u on a tie), the window done event is raised, and the next window starts at the next sample with cleared candidates. The history is not cleared between windows.
 
-Each sample takes at most 34 core cycles: 32 cycles for the 32 taps of every segment, in which all 24 accumulators (2 antennas, 3 roots, 4 segments) work in parallel, then one cycle to copy the accumulators into a snapshot, and one cycle to start the next sample. Magnitudes, sums and the candidate compare run on the snapshot while the next sample's taps run. At 41.02 core cycles for each decimated sample, this leaves 7 cycles for each sample to drain the FIFO after a search stop. A word that the reader sees is taken within 31 core cycles, once the previous sample's taps have run.
+Each sample takes at most 34 core cycles: 32 cycles for the 32 taps of every segment, in which all 24 accumulators (2 antennas, 3 roots, 4 segments) work in parallel, then one cycle to copy the accumulators into a snapshot, and one cycle to start the next sample. Magnitudes, sums and the candidate compare run on the snapshot while the next sample's taps run. At 41.02 core cycles for each decimated sample, this leaves 7 cycles for each sample to drain the FIFO after a search stop. A word that the reader sees is taken within 31 core cycles, once the previous sample's taps have run, or, for a word that waited while the search was stopped, within 31 cycles of the first search clock edge after the start.
 
 SSS detector
 ~~~~~~~~~~~~

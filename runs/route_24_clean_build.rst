@@ -49,9 +49,9 @@ End of global route: +0.206 ns at ss with no failing endpoint, hold +0.046 ns at
 Repeatability
 -------------
 
-R15 and R16 have the same RTL and flow, and sign-off counts 59,327 cells at synthesis for both; both read +0.050 ns after the trees. They part at the global route stage (-0.231 ns on 169 endpoints here, -0.627 on 39 on R15) and lead to different layouts. R15 ran on another machine, and its build is gone, so where the two first differ was not found.
+R15 and R16 have the same RTL and flow, and sign-off counts 59,327 cells at synthesis for both; both read +0.050 ns after the trees. They part at the global route stage (-0.231 ns on 169 endpoints here, -0.627 on 39 on R15) and lead to different layouts. R15 ran on another machine, and its build is gone, so where the two first differ was not found. Their tree stages may already have differed, since that stage did not repeat (``route_25_repeat.rst``).
 
-On this machine the flow repeats: ``global_route.tcl`` run a second time on R16's ``5_2_shift.odb``, in another clone on 8 threads, gave the same figures after opening (-0.938 ns, 488 failing) and at its end (-0.231 ns, 169 failing), in a log of the same 1,327 lines. The hand-off views in ``handoff/`` are R16's, so a build that does not repeat R16's layout fails sign-off's rebuilt check.
+The global route stage repeated on this machine: ``global_route.tcl`` run a second time on R16's ``5_2_shift.odb``, in another clone on 8 threads, gave the same figures after opening (-0.938 ns, 488 failing) and at its end (-0.231 ns, 169 failing), in a log of the same 1,327 lines. That did not show that the flow repeats: the clock tree stage, ahead of it, gives a different database on each run (``route_25_repeat.rst``).
 
 Detailed route
 --------------
