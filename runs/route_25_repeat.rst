@@ -137,6 +137,48 @@ Every stage passed:
 
 The route's second run took 54 minutes (3,241 s) on 14 threads beside R17b's sign-off and gave the same ``6_2_1_route.odb`` and ``6_2_route.odb``. ``make repeat`` has not been run in one piece, as a single command over all 15 stages.
 
+R17c: a clean clone of ``d7be077``, in a later session
+-----------------------------------------------------
+
+R17c is ``make signoff`` in a clean clone of ``d7be077`` (R17's views, record and pending rows), with an empty home folder and CI's variables, sign-off on 8 jobs and no ``--record``. It ran from 15:09 to 17:33, alone but for one CI run of 17 minutes: the flow to GDS until 16:38, with the route on 14 threads in 32 min 15 s, then the views, sign-off and the own checks. Its report:
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 2 s
+   OPEN  antenna      0 of 1 items passed, 172 s
+           fail nets: 135 nets break an antenna rule
+   OPEN  electrical   17 of 19 items passed, 260 s
+           fail slew/func/ss_100C_1v60: 41 pins over; worst ANTENNA_201/DIODE 1.027 ns (at most 0.75)
+   OPEN  slack        46 of 48 items passed, 265 s
+           fail hold/shift/tt_025C_1v80: -0.077655 ns (at least 0), u_regs.fifo_wake_en_reg/Q to
+                u_ctrl.fifo_write_allow_reg/D; 9 of 36101 endpoints miss, by 0.2476 ns in all
+           fail hold/shift/ff_n40C_1v95: -0.10467 ns (at least 0), u_fifo.storage[34]_reg/Q to
+                u_pss.history[6130]_reg/D; 47 of 36101 endpoints miss, by 1.978 ns in all
+   OPEN  clocks       15 of 16 items passed, 514 s
+           fail port_skew/shift/ss_100C_1v60/scan_clk: 1.4199 ns (at most 1.2),
+                u_regs.read_coefficient[4]_reg/CLK at 3.723, mean 5.143; 720 of 16444 port registers over
+   PASS  ir           2 of 2 items passed, 1258 s
+   PASS  drc          3 of 3 items passed, 1540 s
+   PASS  mutants      2 of 2 items passed, 1610 s
+   PASS  gatesim      24 of 24 items passed, 1738 s
+   PASS  rtl          7 of 7 items passed, 1774 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN csce (not signed off): 26 passed; open: antenna, slack, clocks, electrical;
+   not applicable: lock, frozen, levels, faults
+
+The own checks read as R17's:
+
+.. code-block:: text
+
+   clock_tree: FAIL core_clk skew 0.760 ns, above 0.6 ns
+   clock_tree: FAIL cfg_clk skew 0.673 ns, above 0.6 ns
+   clock_tree: FAIL smp_clk skew 0.803 ns, above 0.6 ns
+   clock_tree: FAIL crossing skew +0.734 ns, beyond 0.6 ns
+   idle_power: idle 7.899 mW over full load 126.830 mW is 6.23%, limit 15%
+   scan_flush: 16 of 16 chains passed
+
+The clock slew, reset release, reset timing, utilization, gated flops, idle power, unknown value and scan flush checks pass. The rebuilt check compares the committed views with those that R17c built, so R17c reached R17's layout from the checkout alone. Whether this session ran on the machine of R17 or on another was not recorded.
+
 Before and after
 ----------------
 
@@ -172,5 +214,5 @@ What failed or was not checked
 - R17's sign-off failed the rebuilt check against R16's views; with R17's views committed, R17b's sign-off passes it. Slack (shift hold), clocks (``scan_clk``'s port skew), antenna and electrical stay open, as does the own clock tree check.
 - Which inner order of ``optimize_mirroring`` depends on the session's earlier work was not found, since OpenROAD's source is not on this machine. ``mirror_cells`` avoids it rather than mends it.
 - The repeat check ran in three parts on R17b's build, not as one ``make repeat`` over all stages.
-- Every build and repeat above ran on one machine, with the flow's pinned thread counts (8, and 14 for the route). Whether a build on another machine, or with other thread counts, reaches the same layout was not tried.
+- Every build and repeat above ran with the flow's pinned thread counts (8, and 14 for the route). A build with other thread counts was not tried, and whether R17c ran on another machine than R17 was not recorded.
 - R17's stage times were taken with R17b's build running beside it on the same 15 cores, so they are not those of a build alone.

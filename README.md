@@ -8,11 +8,11 @@ BEAMISH-CSCE is the MBSFN cell-search and channel-estimator block of a receive-o
 
 The design is not signed off. The layout, the picture, the views in `handoff/` and the figures below are those of run R17 (`runs/route_25_repeat.rst`), `make signoff` in a clean clone of `12cf545` (the RTL of `8a83c7d`), unless a row names another run. The commits after `12cf545` change only records, views and documents.
 
-`make signoff` on R17's layout with its views and record committed (R17b, a second clean clone of `12cf545` with `d7be077` pulled) reads SIGNOFF OPEN, with 26 checks passed. Routing, DRC, LVS, rtl, gatesim (24 of 24), crossings, equiv, ir, power, mutants, coverage, rebuilt (9 of 9) and record (19 of 19) pass. Open, on the pending list: slack (shift hold -0.078 ns at tt on 9 endpoints and -0.105 ns at ff on 47), clocks (`scan_clk`'s shift port skew 1.420 ns against 1.2), antenna (135 nets) and electrical (41 slew pins at ss). Setup is met (+0.268 ns at ss), and so is functional hold (+0.031 ns at ff). Of the own checks, the clock tree check fails and every other passes.
+`make signoff` in a clean clone of `d7be077`, which commits R17's views and record, rebuilds R17's layout and reads SIGNOFF OPEN, with 26 checks passed (R17c, and R17b before it). Routing, DRC, LVS, rtl, gatesim (24 of 24), crossings, equiv, ir, power, mutants, coverage, rebuilt (9 of 9) and record (19 of 19) pass. Open, on the pending list: slack (shift hold -0.078 ns at tt on 9 endpoints and -0.105 ns at ff on 47), clocks (`scan_clk`'s shift port skew 1.420 ns against 1.2), antenna (135 nets) and electrical (41 slew pins at ss). Setup is met (+0.268 ns at ss), and so is functional hold (+0.031 ns at ff). Of the own checks, the clock tree check fails and every other passes.
 
-R17 ran on 8 threads through global route, which ended at +0.082 ns at ss with no failing endpoint, no overflow, 66 nets over the antenna ratio and 55 pins over a slew or capacitance limit on its estimate, and routed on 14 threads to 0 violations after pass 20 (54 minutes). The route stage's database is the detailed route itself, since the routing session runs no repair round of the routed design (`ROUTE_REPAIR_ROUNDS` = 0, `flow/config.mk`). The whole `make signoff` took 3 h 2 min, beside a second build.
+R17 ran on 8 threads through global route, which ended at +0.082 ns at ss with no failing endpoint, no overflow, 66 nets over the antenna ratio and 55 pins over a slew or capacitance limit on its estimate, and routed on 14 threads to 0 violations after pass 20 (54 minutes). The route stage's database is the detailed route itself, since the routing session runs no repair round of the routed design (`ROUTE_REPAIR_ROUNDS` = 0, `flow/config.mk`). The whole `make signoff` took 3 h 2 min beside a second build, and in R17c, with only a CI run beside it, 2 h 24 min, the route 32 min.
 
-`make repeat` runs every stage a second time from the build's own input files and compares its outputs with the build's byte for byte (`flow/repeat.mk`). On R17b's build every stage passed, in three parts; `make repeat` has not been run as one command. R17b built every database, the GDS and the 15 views byte-identical to R17's.
+`make repeat` runs every stage a second time from the build's own input files and compares its outputs with the build's byte for byte (`flow/repeat.mk`). On R17b's build every stage passed, in three parts; `make repeat` has not been run as one command. R17b, a second clean clone of `12cf545`, built every database, the GDS and the 15 views byte-identical to R17's.
 
 A routed database read back from disk could not be routed again in this OpenROAD version (run R7h, `runs/route_17_converged.rst`; again in a small ECO probe on R14's route, `runs/route_23_row_start.rst`), so any repair of the routed design has to run in the routing session (`flow/route_repair.tcl`).
 
@@ -44,7 +44,7 @@ The clock trees still miss their insertion and skew aims. Read on R7n: `cfg_clk`
 | Clock pin slew at tt | 150 ps | 143.7 ps worst, 0 of 17,227 register clock pins over 150 ps (R16: 143.7 ps, R14: 150.98 ps on 8 pins) | R17, `scripts/clock_slew.tcl` | `12cf545` |
 | Reset release spread per domain, ss | 1.5 ns | every release within 1.5 ns, largest 1.048 ns (estimator domain) | R17, `scripts/reset_release.tcl` | `12cf545` |
 | Global route overflow | none | none | R17 | `12cf545` |
-| Detailed route | 0 violations within 2 h, no bound on passes | 0 after pass 20, 54 min on 14 threads (R16: pass 18, 54 min) | R17 | `12cf545` |
+| Detailed route | 0 violations within 2 h, no bound on passes | 0 after pass 20, 54 min on 14 threads beside a second build, 32 min in R17c (R16: pass 18, 54 min) | R17 | `12cf545` |
 | Routing, DRC | clean | 0 of 74,177 signal nets open, 0 shorts, 0 rule violations; DRC passes (236 KLayout rules), with the two npc pairs of the global route parted by `flow/npc.tcl` | R17 | `12cf545` |
 | LVS | clean | passes (the SRAMs as black boxes) | R17 | `12cf545` |
 | Antenna | clean | 135 nets over the ratio, worst 18,467 against 400 on met3 into the `csb1` pin of SRAM `u_est_store.sram_a1_b3` (46 times), 5,148 into `sram_a1_b2`'s `addr0[5]` (12.9 times) and 4,336 into `u_est_store.macro_write_data[19]` (10.8 times), the rest at most 7.3 times: missed (R16: 147) | R17 | `12cf545` |
@@ -61,7 +61,7 @@ The clock trees still miss their insertion and skew aims. Read on R7n: `cfg_clk`
 | RTL coverage, all bench runs | 90% of lines and branches | 99.5% of lines, 98.1% of branches | sign-off of R17 | `12cf545` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100%; survivors 15 and 20 (`doc/testbench.rst`) | sign-off of R17 | `12cf545` |
 
-`make ci` passed from a clean checkout with an empty home folder at `d7be077` (R17's views and records), in 1,982 s beside a sign-off run and a repeat run of the route stage, which slowed it (753 to 1,413 s before). CI runs the flow through placement only, with the placement stage run a second time and compared (`make repeat-place`); the stages after it run in `make signoff`. The later commits change only documents.
+`make ci` passed from a clean checkout with an empty home folder at `44f44f0`, in 1,054 s beside a `make signoff` run (1,982 s at `d7be077` beside two heavier runs). CI runs the flow through placement only, with the placement stage run a second time and compared (`make repeat-place`); the stages after it run in `make signoff`. The later commits change only documents.
 
 Open items, beyond the misses in the table:
 
